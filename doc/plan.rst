@@ -1,0 +1,517 @@
+Tile replay scheduler specification
+===================================
+
+The tile replay scheduler takes the replay list that the binning pass leaves
+in L2 and feeds it to the GPU's eight rasterizing cores. It fetches pass
+headers, draw descriptors, visibility streams and command segments over one
+256-bit AXI4 read master, hands each bin to a core, stages that core's command
+words in its own SRAM, holds back every tile-job whose draw depends on an
+unretired draw, and returns the cores' completion records to the command
+processor in API order.
+
+The block is ``tile_replay_scheduler``: one flat block in ASAP7 at 800 MHz
+(1.25 ns at SS, 0.63 V, 100 C), with twelve ``fakeram_256x64`` macros. The
+port and register behaviour that you see from outside is specified in the
+interface document (``interface.rst``). This document gives the data formats,
+the rules that the block keeps, the units and their pipelines, the memories,
+clocks and resets, scan, the floorplan and the budgets derived from them.
+
+Terms
+-----
+
+=================  ==========================================================
+term               meaning
+=================  ==========================================================
+pass               a run of consecutive draws with no cross-tile dependency
+                   among them, at most ``SCOREBOARD_ENTRIES``/2 draws
+bin                one screen tile of a pass, with its visibility stream
+tile-job           one record of a bin's visibility stream: one draw's
+                   command segment on one tile
+API order          the order of records in the replay list: pass by pass, bin
+                   by bin, record by record
+sequence number    a record's position in API order, modulo 512 (9 bits)
+state group        one of 32 groups of GPU state
+dependency         draw B depends on an older in-flight draw A of an earlier
+                   pass when B reads what A writes, B writes what A writes,
+                   or B writes what A reads
+retire             a draw retires when its pass has been parsed to the end
+                   and every record parsed for it has completed
+tag                the index of a draw's scoreboard entry (7 bits)
+=================  ==========================================================
+
+``SCOREBOARD_ENTRIES`` (E) is a parameter from 48 to 96. Tags are 7 bits wide
+for every E, so that the port formats do not change with it.
+
+The replay list
+---------------
+
+The replay list is a chain of passes in L2. All addresses are 40-bit byte
+addresses. Every structure starts on a 32-byte beat boundary, and every read
+that the block issues is a single 256-bit beat (``axi_arlen`` = 0,
+``axi_arsize`` = 5, ``axi_arburst`` = INCR). Words are little-endian: bits
+63:0 of a beat are the word at the lowest address.
+
+Pass header
+~~~~~~~~~~~
+
+The ``LIST_BASE`` register points at the first pass header. The first beat of
+a header holds four 64-bit words.
+
+=====  =======  ============================================================
+word   bits     field
+=====  =======  ============================================================
+0      7:0      ``first_draw``: global index of the pass's first draw
+0      15:8     ``draw_count``: draws in the pass, 1 to E/2
+0      31:16    ``bin_count``: bins in the pass, 1 to 65,535
+0      32       ``last``: no pass follows this one
+0      63:33    must be zero
+1      39:0     ``descriptor_base``: address of the pass's descriptor table
+2      39:0     ``segment_base``: address of command word 0 of the pass
+3      39:0     ``next_pass``: address of the next pass header (ignored when
+                ``last`` is set)
+=====  =======  ============================================================
+
+The bin table follows the header in the next beats, four 64-bit bin entries a
+beat, in API order.
+
+=======  ==================================================================
+bits     field
+=======  ==================================================================
+15:0     ``tile``: screen tile index
+21:16    ``record_count``: records in the bin's stream, 1 to ``draw_count``
+31:22    must be zero
+63:32    ``stream_offset``: beat offset of the visibility stream from the
+         pass header's address
+=======  ==================================================================
+
+The tile index and record count stand in the header, not at the head of the
+stream, so that the block can choose the bin's core and reserve its queue
+entries and sequence numbers before it reads any of the stream.
+
+Draw descriptors
+~~~~~~~~~~~~~~~~
+
+Descriptor ``i`` of a pass (the draw with global index ``first_draw + i``,
+modulo 256) lies at ``descriptor_base + 16 * i``, two to a beat. Word 0 is the
+low half and word 1 the high half.
+
+=====  =======  =========================================================
+word   bits     field
+=====  =======  =========================================================
+0      31:0     ``read_mask``: state groups that the draw reads
+0      63:32    ``write_mask``: state groups that the draw writes
+1      11:0     ``tile_count``: records that the pass holds for this draw
+1      63:12    passed to nobody; the block stores but does not read them
+=====  =======  =========================================================
+
+Visibility streams and records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bin's visibility stream is ``record_count`` 64-bit records, four to a beat,
+starting on a beat boundary. Words after the last record in the last beat are
+ignored.
+
+=======  ================================================================
+bits     field
+=======  ================================================================
+7:0      ``draw``: global draw index, inside
+         ``[first_draw, first_draw + draw_count)`` modulo 256
+11:8     ``word_count``: command words in the segment, 1 to 15
+35:12    ``word_offset``: first command word, in 64-bit words from
+         ``segment_base``
+63:36    must be zero
+=======  ================================================================
+
+Command words are 64 bits. A segment's words are consecutive in L2. The
+binning pass lays the segments of one bin back to back in draw order, so
+neighbouring records share beats.
+
+API order and sequence numbers
+------------------------------
+
+Sequence numbers are given in API order, modulo 512. Because each bin's record
+count is in the pass header, the reader allocates a whole bin's range of
+sequence numbers when it assigns the bin, in bin order, and streams several
+bins at once: record ``k`` of a bin whose range starts at ``s`` gets
+``s + k``. The window is 512 records: a bin is assigned only when its last
+sequence number lies less than 512 after the oldest record that has not left
+on the completion stream.
+
+Dependency and retire rules
+---------------------------
+
+The scoreboard holds one entry for every in-flight draw. A pass opens only
+when the E/2 or fewer entries that it will take are free. Entries are
+allocated in ring order: pass P takes tags ``t, t+1, ... t+draw_count-1``
+(modulo E), and the next pass starts at ``t+draw_count``.
+
+Each draw is registered once its descriptor is in the descriptor store. Its
+wait vector gets bit ``j`` when entry ``j`` holds a registered draw of an
+earlier pass that the new draw depends on. Draws of the same pass never wait
+on each other. A registration in the same cycle as a retire masks the retiring
+entries out of the new wait vector.
+
+The parser increments a draw's outstanding-records counter for every record
+it parses, and a completion decrements it. When the parser reaches the end of
+a pass, it marks every draw of the pass as parsed. An entry retires in the
+first cycle in which it is parsed, registered and has no outstanding records.
+Retiring clears its column in every wait vector and frees the entry. A draw
+with no records retires as soon as its pass is parsed.
+
+The descriptor's ``tile_count`` is only checked: at the end of a pass, a draw
+whose parsed record count differs from it is a replay error.
+
+A tile-job may issue when its draw's entry is registered and has an empty
+wait vector, its command words are staged in its core's SRAM, and its core's
+command port has space.
+
+Tile affinity
+-------------
+
+Inside a bin a core executes tile-jobs in stream order. Each core executes
+and completes its tile-jobs in the order it received them. A bin goes to the
+core that still holds an unfinished bin of the same tile. Otherwise it goes to
+the unparked core with the fewest unfinished records, ties to the lowest
+index. A bin is unfinished from its assignment until its last record
+completes. So a tile's passes run in order on one core, and a pass needs no
+scoreboard among its own draws.
+
+Each core holds at most 8 unfinished bins and one bin being streamed. A bin
+whose tile is held by a core that cannot take it (eight unfinished bins, or
+parked) waits, and so does the reader behind it.
+
+Reservation rules
+-----------------
+
+The reader reserves everything a read will need before it issues the read.
+
+=====================  ==================================================
+read                   reserved before the AR
+=====================  ==================================================
+pass header beat       room for one beat in the header buffer
+bin table beat         room for four bin entries in the bin buffer
+descriptor beat        nothing: the descriptor write buffer drains in two
+                       cycles and is never blocked
+visibility stream      four entries of the bin's core's job queue (fewer
+beat                   for the last beat of a bin)
+segment beat           four free words in the core's ring
+=====================  ==================================================
+
+Sequence numbers are reserved for a whole bin when it is assigned. Only
+visibility-stream reads and new passes wait for space. Segment and descriptor
+reads for records already parsed always go out, so the oldest record can
+always finish. The oldest open pass depends on nothing in flight, and all of
+its tile-jobs sit ahead of later passes in every core's queue, so the replay
+cannot deadlock.
+
+Replay errors
+-------------
+
+The parser checks every pass header and record. These are replay errors:
+
+=====  ================================================================
+code   error
+=====  ================================================================
+1      ``draw_count`` is 0 or above E/2 (oversize pass)
+2      ``bin_count`` is 0, or a reserved field of a header or bin is not 0
+3      a bin's ``record_count`` is 0 or above ``draw_count``
+4      a record's draw index lies outside the pass
+5      a record's ``word_count`` is 0 or a reserved field is not 0
+6      a draw's parsed record count differs from its ``tile_count``
+7      an AXI read returned SLVERR or DECERR
+=====  ================================================================
+
+On the first replay error the block logs the code, the pass number and the
+draw or bin index, and stops. It issues no further pass, bin table or
+visibility-stream reads. The pass being parsed is marked parsed as it stands,
+so that every draw retires once its parsed records complete. Tile-jobs already
+parsed are still fetched, issued and completed, and their completion records
+are returned in order up to the first sequence number that was allocated but
+never parsed. Records behind that gap stay in the reorderer until software
+writes ``ABORT`` or resets the core domain.
+
+Units
+-----
+
+============================  ===================================  =========
+unit                          module                               cells
+============================  ===================================  =========
+register file                 ``register_file``                    2,000
+clock crossing                ``register_crossing``                500
+visibility reader             ``visibility_reader``                4,500
+tile distributor              ``tile_distributor``                 1,200
+segment prefetcher (x8)       ``segment_prefetcher``               8 x 1,900
+draw scoreboard               ``draw_scoreboard``                  23,000
+issue arbiter                 ``issue_arbiter``                    1,500
+completion reorderer          ``completion_reorderer``             4,000
+============================  ===================================  =========
+
+Wrappers: ``sram_256x64`` (the macro, with address, enables and write data
+registered inside the wrapper), ``clock_gate`` (the kit's ICG, test enable on
+``scan_en``), ``synchronizer`` (two flops) and ``reset_synchronizer``.
+
+Instance names in the top: ``u_register_file``, ``u_crossing``, ``u_reader``,
+``u_distributor``, ``g_core[c].u_prefetch`` (c = 0 to 7), ``u_scoreboard``,
+``u_arbiter`` and ``u_reorderer``. Macros: ``g_core[c].u_prefetch.u_sram``,
+``u_scoreboard.u_desc_low`` and ``u_desc_high``, ``u_reorderer.u_bank0`` and
+``u_bank1``; the macro inside each wrapper is ``u_macro``.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Every signal between units leaves a flop in its source unit unless the table
+says otherwise. ``c`` indexes cores. The reader drives one shared R data bus
+(``r_data``, the registered beat) to every consumer, with a valid per
+consumer.
+
+Reader to scoreboard:
+
+=====================  =====  ===============================================
+signal                 width  meaning
+=====================  =====  ===============================================
+``pass_open``          1      a pass is opened; its fields below are valid
+``pass_first_draw``    8      global index of the pass's first draw
+``pass_draw_count``    6      draws in the pass (1 to 48)
+``pass_tag_base``      7      first tag of the pass
+``desc_valid``         1      ``r_data`` holds a descriptor beat
+``desc_draw``          8      global index of the beat's first descriptor
+``desc_pair``          1      the beat's second descriptor is of the pass
+``parse_valid``        1      a record was parsed
+``parse_tag``          7      its draw's tag
+``pass_parsed``        1      the open pass has been parsed to its end
+``flush``              1      clear every entry (abort or reset)
+=====================  =====  ===============================================
+
+Scoreboard to reader and arbiter:
+
+=====================  =====  ===============================================
+signal                 width  meaning
+=====================  =====  ===============================================
+``entry_free``         E      entry holds no draw
+``entry_ready``        E      entry is registered with an empty wait vector
+``registered_passes``  1      every opened pass is fully registered
+``count_error``        1      a draw's parsed records differ from its
+                              ``tile_count`` (error 6)
+``count_error_draw``   8      that draw's global index
+=====================  =====  ===============================================
+
+The scoreboard keeps, for each entry, the draw index, the read and write
+masks, the wait vector, the outstanding-records counter (parsed less
+completed) and the unparsed counter (``tile_count`` less parsed, loaded at
+registration from the high descriptor half). A parse on an entry whose
+unparsed count is zero, or a pass parsed with any entry's unparsed count
+above zero, raises ``count_error``.
+
+Reader and distributor to prefetcher ``c``:
+
+=====================  =====  ===============================================
+signal                 width  meaning
+=====================  =====  ===============================================
+``bin_start[c]``       1      a new bin starts for this core
+``bin_tile``           16     its tile
+``bin_segment_base``   37     the pass's ``segment_base`` in 64-bit words
+``job_push[c]``        1      one record for this core
+``job_seq``            9      its sequence number
+``job_tag``            7      its tag
+``job_draw``           8      its draw index
+``job_word_count``     4      its command word count
+``job_word_offset``    24     its ``word_offset``
+``seg_beat[c]``        1      ``r_data`` holds a segment beat for this core
+``seg_grant[c]``       1      the segment request was taken; a registered
+                              pulse in the cycle after the reader saw it
+``flush``              1      clear the slice
+=====================  =====  ===============================================
+
+Prefetcher ``c`` to reader, distributor and arbiter:
+
+=====================  =====  ===============================================
+signal                 width  meaning
+=====================  =====  ===============================================
+``seg_request[c]``     1      a segment beat is wanted, ring words reserved;
+                              held until the grant, then updated a cycle later
+``seg_address[c]``     35     its beat address (address bits 39:5)
+``queue_free[c]``      5      free job-queue entries (0 to 16); the reader
+                              subtracts what it has reserved and not pushed,
+                              and counts a push out of its reservation one
+                              cycle late to match this register
+``beat_busy[c]``       1      the write buffer holds a beat
+``head_valid[c]``      1      the head job is staged and the port has space
+``head_seq[c]``        9      its sequence number
+``head_tag[c]``        7      its tag
+``slice_idle[c]``      1      queue empty, nothing staged, requested or sent
+=====================  =====  ===============================================
+
+Arbiter to prefetchers: ``issue[c]`` (one-hot, at most one a cycle). The
+arbiter also takes ``entry_ready`` from the scoreboard and ``head_pointer``
+(9 bits, the oldest sequence number not yet returned) from the reorderer.
+
+Reorderer to scoreboard and distributor: ``cpl_valid``, ``cpl_tag`` (7) and
+``cpl_core`` (3), one completion a cycle from the intake register.
+
+Reorderer to reader and arbiter: ``head_pointer`` (9) and
+``record_released`` (a record left on the completion stream this cycle). The
+reader keeps the count of allocated sequence numbers not yet released, which
+must stay at or below 512.
+
+Distributor: takes each bin entry (``tile``, ``record_count``) from the
+reader with ``bin_offer``, ``cpl_valid`` and ``cpl_core`` from the
+reorderer, the park mask from the crossing, and ``slice_idle`` and the
+reader's ``core_reads_pending[7:0]``. It returns ``bin_accept`` and
+``bin_core`` (3), and gives ``core_parked[7:0]`` (parked and drained) and
+``core_clock_enable[7:0]``.
+
+Crossing, core side: ``cmd_start`` and ``cmd_abort`` (one-cycle pulses),
+``list_base`` (35 bits, address bits 39:5) and ``park_mask`` (8, held). The
+core side sends back a status snapshot whenever it changes: replay state,
+error code, pass number and index, ``core_parked``, and the job, record and
+pass counters.
+
+Pipelines
+~~~~~~~~~
+
+**Visibility reader.** One AR a cycle from a registered arbiter over four
+kinds of read, each on its own ID: pass headers and bin table beats (ID 0),
+descriptors (ID 1), visibility streams (ID 2) and segment beats (ID 3). L2
+returns the beats of one ID in order, so a FIFO of core numbers for the stream
+and segment IDs steers each beat, and stream beats arrive in pass order.
+Segment and descriptor reads go first, then stream beats in rotation over the
+cores with an assigned bin, then headers and bin table beats. Up to 64 beats
+are in flight. A core is granted a segment read at most once in four cycles.
+R beats are registered at the port, behind a two-beat skid buffer, and
+steered: segment beats to the core's write buffer, descriptor beats to the
+scoreboard, header and bin beats to their buffers, stream beats to the parse
+buffer. ``axi_rready`` falls when the beat at the head of the skid buffer
+cannot move on, for instance when two segment beats for one core arrive
+within four cycles after an L2 stall. The parser takes one record a cycle,
+and parses a pass only after every draw of that pass is registered.
+
+The reader also holds the replay control: idle, running, stopped after an
+error, and aborting. ``ABORT`` stops all new reads and issue, waits until
+every issued tile-job has completed and every read has returned (the beats
+are dropped), and then clears the whole core domain with a one-cycle
+``flush``. A tile-job whose header has left on its command port is sent to
+its end first.
+
+**Tile distributor.** Compares the bin's tile with every unfinished bin of
+every core (8 x 8 comparators), picks the holder or the least loaded unparked
+core in one registered step, and keeps per core a count of unfinished records
+and a FIFO of its unfinished bins (tile and remaining records), which
+completions from that core count down in order.
+
+**Segment prefetcher.** A job queue of 16 entries in flops, a 256-word ring
+in its SRAM (64 beats), a one-beat write buffer and a four-word output buffer
+with the registered command port. The fetch pointer walks the queue: for each
+record it requests the beats that its segment needs and that are not already
+fetched, reserving four ring words each. A beat takes four SRAM write cycles,
+and writes go first when a beat waits. When issued, the job sends its header
+word and then its command words, read from the ring one a cycle.
+
+**Draw scoreboard and issue arbiter.** The loop that sets the clock runs in
+three registered steps.
+
+1. A completion leaves the reorderer's intake register with its tag. That
+   entry's counter decrements, and when it reaches zero on a parsed,
+   registered entry, the entry's retire bit is registered.
+2. The retire bits clear their columns of every wait vector, free their
+   entries, and compute every entry's ready bit for the next cycle (an AND-OR
+   over E bits).
+3. The arbiter reads the ready bit of each queue's head tag (a multiplexer by
+   tag), keeps the heads that are staged and have port space, and issues the
+   oldest by sequence number relative to the reorderer's head pointer. The
+   queue pops and its next head is already in a register.
+
+Registration runs beside the loop, one draw a cycle: the descriptor is read
+from the low SRAM, compared with every registered entry that is not of the
+open pass, and written with its wait vector. The end of a pass's parse can
+retire many draws at once, so the wake clears any set of columns in one cycle.
+
+**Completion reorderer.** Each completion port has a registered skid buffer
+at the pin and one transport register. The intake takes one completion a cycle
+in rotation over the cores, writes its 64-bit record into bank ``seq[0]`` at
+``seq[8:1]``, sets its bit of the 512-bit valid map and passes its tag to the
+scoreboard. The head is read in alternate banks, one record a cycle. A
+four-entry write buffer holds completions that bunch on one bank, and a
+completion that is the head goes straight to the output register.
+
+Memories
+--------
+
+======================  ================================================
+instances               use
+======================  ================================================
+8 prefetch              one per core, a ring of 256 command words
+2 descriptor            256 descriptors of 128 bits, a macro per half,
+                        indexed by global draw index
+2 reorder               512 completion records, bank = ``seq[0]``
+======================  ================================================
+
+Clocks, resets and modes
+------------------------
+
+=========  =========  ==================================  ============
+clock      port       function period                     shift period
+=========  =========  ==================================  ============
+core       ``clk``    1.25 ns                             10 ns
+AHB-Lite   ``hclk``   2.5 ns, asynchronous to ``clk``     10 ns
+=========  =========  ==================================  ============
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
+Every flop resets synchronously.
+
+Core domain reset
+~~~~~~~~~~~~~~~~~
+
+``rst_n`` passes a ``reset_synchronizer`` (two flops) that gives the core
+domain's synchronous reset. Hold ``rst_n`` low for at least 4 ``clk`` cycles.
+The internal reset stays asserted for 2 cycles after ``rst_n`` rises. While
+it is asserted and for one cycle after, every core-domain port drives valid
+and ready low, and every clock gate of the core domain is forced open.
+
+Register file reset
+~~~~~~~~~~~~~~~~~~~
+
+``hresetn`` is released on an ``hclk`` edge by the AHB fabric and is used
+directly as the register file's synchronous reset. Hold it low for at least 2
+``hclk`` cycles. ``ahb_readyout`` is high during the reset, and the register
+file's clock gate is forced open.
+
+Clock crossing
+~~~~~~~~~~~~~~
+
+Commands cross from ``hclk`` to ``clk`` by a four-phase request and
+acknowledge, each through a ``synchronizer``. The data that goes with a
+command (list base, park mask and the command itself) is launched from
+registers that ``hresetn`` does not clear, and is reloaded only when the
+crossing is idle. Events cross from ``clk`` to ``hclk`` the same way, with
+their data in registers that ``rst_n`` does not clear. Each side also
+synchronizes the other side's reset, and ignores the other side while that is
+in reset, so that neither reset alone makes a spurious command or event.
+
+Clock gates
+~~~~~~~~~~~
+
+=====================================  ======================================
+gate                                   enabled
+=====================================  ======================================
+each core's slice (prefetcher)         unless the core is parked and drained
+R data path                            the cycle after ``axi_rvalid`` is
+                                       registered high
+each scoreboard entry                  when the entry is written or counts
+descriptor store buffer                while a descriptor beat waits
+reorderer and completion transport     while any completion or record is
+                                       outstanding
+register file                          during a transfer, and for every event
+                                       that the crossing delivers
+=====================================  ======================================
+
+Every enable comes from a flop beside its gate, computed a cycle early, and
+every enable is forced on while its domain's reset is asserted.
+
+Scan
+----
+
+Every flop is scanned except the first stage of each synchronizer. There are
+16 chains on ``clk`` and one on ``hclk``, and no chain mixes clocks. The RTL
+has the ports ``scan_en``, ``scan_in[16:0]`` and ``scan_out[16:0]`` with the
+outputs tied low. Flops are swapped to ``SDFH`` (QN only, so chains invert)
+after the floorplan and stitched by location after global placement.
