@@ -515,3 +515,104 @@ Every flop is scanned except the first stage of each synchronizer. There are
 has the ports ``scan_en``, ``scan_in[16:0]`` and ``scan_out[16:0]`` with the
 outputs tied low. Flops are swapped to ``SDFH`` (QN only, so chains invert)
 after the floorplan and stitched by location after global placement.
+
+Floorplan
+---------
+
+The outline is an L: the bounding square less its top-right quarter, where
+the command processor sits. The first estimate is 12 x 702 um2 of SRAM and
+about 10,000 um2 of standard cells, so at 53% utilization the L-shaped core is
+about 34,800 um2 and the bounding square about 216 um on a side, with a 108 x
+108 um notch. The side is set again at RTL freeze from the measured area.
+Utilization counts standard cells (taps included, fill excluded) and macros
+over the L-shaped core.
+
+===========================  ==================================================
+region                       contents
+===========================  ==================================================
+left edge channel (22 um)    core ports in eight bands of 27 um, each core's
+                             port registers and the even core's slice
+SRAM column                  four back-to-back pairs of prefetch SRAMs, one
+                             pair for cores 2k and 2k+1 beside their bands,
+                             12 um apart vertically; the even core's macro at
+                             R0, the odd core's mirrored (MY)
+elbow                        scoreboard and issue arbiter, between the reader
+                             and the SRAM column
+vertical leg, upper part     descriptor SRAMs above the scoreboard, the
+                             register file beside the notch's vertical edge
+lower leg, bottom            visibility reader and tile distributor, AXI pins
+                             on the bottom edge
+lower leg, under the notch   reorderer and its two SRAMs, its output
+                             registers on the notch's horizontal edge
+===========================  ==================================================
+
+The 256-bit fetch data runs from the reader along the bottom and up beside
+the SRAM column. Macros sit on the manufacturing grid with 2 um halos, and soft
+blockages fill the channels between them. No macro is turned by 90 degrees,
+because the SRAM pins are on M4.
+
+Signals route on M2 to M7. The power grid has rails on M1 and M2, straps on
+M5 and M6 with a macro grid over each SRAM, straps on M7, and a mesh on M8
+(horizontal) and M9 (vertical) fed from a bump array at a 50 um pitch, VDD
+and VSS in a checkerboard. The notch carries no grid of this block.
+
+Budgets
+-------
+
+Fetch
+~~~~~
+
+A tile-job costs one 256-bit beat as fetched: its 64-bit record (a quarter
+beat), its command words, and its share of descriptors, pass headers and bin
+tables. For a pass of D draws that all cover T tiles, with w command words a
+tile-job on average and segments back to back within each bin, the beats are
+
+    D T / 4 + D T w / 4 + D / 2 + 1 + T / 4
+
+so one beat per tile-job needs w = 3 - (2 D + 4 + T) / (D T). With D = 32 and
+T = 64 this is w = 2.94 words. The sustained workload is built that way.
+Partly used beats at the start and end of each bin lower w further.
+
+SRAM traffic
+~~~~~~~~~~~~
+
+At one tile-job a cycle over eight cores, each core takes a tile-job every 8
+cycles, about 3 command words written and 3 read: 6 of every 8 SRAM cycles
+(75%). A segment beat takes four write cycles, and a core is granted at most
+one segment read in four cycles. Each descriptor SRAM takes one write per
+descriptor and one read per registration. Each reorder bank is read every
+other cycle and written in the cycles between.
+
+Scoreboard loop
+~~~~~~~~~~~~~~~
+
+Of the 1.25 ns period, 37.5 ps are setup uncertainty, about 60 ps the 5%
+derate and about 80 ps the flop's clock-to-output and setup, which leaves
+about 1.07 ns for logic and wire in each of the loop's three steps.
+
+Port paths
+~~~~~~~~~~
+
+Every port is registered at the pin. Core ports have 625 ps outside, so an
+input has about 590 ps inside to its flop, and an output about 590 ps from
+its flop to the pin, less the clock's arrival. The completion stream has
+440 ps outside, and its output registers sit on the notch's edge. AHB-Lite
+ports have 1.0 ns of the 2.5 ns ``hclk`` period outside.
+
+Head latency
+~~~~~~~~~~~~
+
+A completion that arrives as the head passes the port register, the
+transport register, the intake with the head bypass and the output register:
+4 cycles, against the limit of 7.
+
+L2 latency and job queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Full throughput assumes an L2 latency of 32 core cycles. A core takes a
+tile-job every 8 cycles. Its queue holds the four entries reserved for the
+stream beat in flight, the records that wait for their segment beats (about
+(32 + 4 + 4) / 8 = 5), two staged tile-jobs that absorb the arbiter's choice,
+and the four entries reserved for the next stream beat, 15 in all, so the
+queue has 16 entries. Up to 64 reads are in flight, twice the 32 that one
+beat a cycle at that latency needs.
