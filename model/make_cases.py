@@ -1,0 +1,408 @@
+# Test case generator
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import trs_model as model
+
+COMMAND = "python3 model/make_cases.py"
+LIST_BASE = model.L2_BASE + 0x1_0000
+ENTRIES = 64
+GROUPS = 32
+
+
+@dataclass
+class DrawSpec:
+    read_mask: int
+    write_mask: int
+    tile_count: int | None = None
+
+
+@dataclass
+class BinSpec:
+    tile: int
+    records: list
+
+
+@dataclass
+class PassSpec:
+    first_draw: int
+    draws: list
+    bins: list
+
+
+@dataclass
+class PassPlace:
+    header: int
+    descriptors: int
+    bin_entries: list = field(default_factory=list)
+    streams: list = field(default_factory=list)
+
+
+def command_word(address, salt):
+    value = (address ^ salt) & model.WORD_MASK
+    value = (value + 0x9E37_79B9_7F4A_7C15) & model.WORD_MASK
+    value = ((value ^ (value >> 30)) * 0xBF58_476D_1CE4_E5B9) & model.WORD_MASK
+    value = ((value ^ (value >> 27)) * 0x94D0_49BB_1331_11EB) & model.WORD_MASK
+    return value ^ (value >> 31)
+
+
+# Lay the list out in L2
+
+class ListBuilder:
+
+    def __init__(self, seed):
+        self.memory = model.Memory()
+        self.cursor = LIST_BASE
+        self.random = random.Random(seed ^ 0x5EED)
+        self.salt = self.random.getrandbits(64)
+
+    def take(self, beats):
+        address = self.cursor
+        self.cursor += 32 * beats
+        return address
+
+    def junk(self, reserved_bit):
+        return self.random.getrandbits(64) | (1 << reserved_bit)
+
+    def build(self, passes):
+        places = []
+        for number, spec in enumerate(passes):
+            places.append(self.build_pass(spec, last=number == len(passes) - 1))
+        return places
+
+    def build_pass(self, spec, last):
+        memory = self.memory
+        bin_beats = -(-len(spec.bins) // 4)
+        header = self.take(1 + bin_beats)
+        descriptors = self.take(-(-len(spec.draws) // 2))
+        place = PassPlace(header, descriptors)
+
+        # Count each draw's records unless the spec overrides it
+        counts = [0] * len(spec.draws)
+        for this_bin in spec.bins:
+            for offset, _ in this_bin.records:
+                counts[offset] += 1
+
+        # Descriptors, with the unread bits filled
+        for offset, draw in enumerate(spec.draws):
+            tile_count = counts[offset] if draw.tile_count is None else draw.tile_count
+            address = descriptors + 16 * offset
+            memory.write_word(address, draw.read_mask | draw.write_mask << 32)
+            memory.write_word(address + 8, tile_count | self.random.getrandbits(52) << 12)
+        if len(spec.draws) % 2:
+            address = descriptors + 16 * len(spec.draws)
+            memory.write_word(address, self.random.getrandbits(64))
+            memory.write_word(address + 8, self.random.getrandbits(64))
+
+        # Streams, with junk after the last record
+        for this_bin in spec.bins:
+            stream = self.take(-(-len(this_bin.records) // 4))
+            place.streams.append(stream)
+            slots = 4 * (-(-len(this_bin.records) // 4))
+            for slot in range(len(this_bin.records), slots):
+                memory.write_word(stream + 8 * slot, self.junk(40))
+
+        # Segments, each bin's back to back from a beat boundary
+        segment_base = self.cursor
+        words = 0
+        for this_bin, stream in zip(spec.bins, place.streams):
+            words = -(-words // 4) * 4
+            for slot, (offset, word_count) in enumerate(this_bin.records):
+                record = ((spec.first_draw + offset) % 256
+                          | word_count << 8
+                          | words << 12)
+                memory.write_word(stream + 8 * slot, record)
+                for i in range(word_count):
+                    address = segment_base + 8 * (words + i)
+                    memory.write_word(address, command_word(address, self.salt))
+                words += word_count
+        padded = -(-words // 4) * 4
+        for i in range(words, padded):
+            memory.write_word(segment_base + 8 * i, self.random.getrandbits(64))
+        self.take(padded // 4)
+
+        # Bin table, with junk after the last bin
+        for index, (this_bin, stream) in enumerate(zip(spec.bins, place.streams)):
+            address = header + 32 + 8 * index
+            place.bin_entries.append(address)
+            offset = (stream - header) // 32
+            memory.write_word(address, this_bin.tile | len(this_bin.records) << 16 | offset << 32)
+        for index in range(len(spec.bins), 4 * bin_beats):
+            memory.write_word(header + 32 + 8 * index, self.junk(22))
+
+        # Header, linked to the next pass
+        word0 = (spec.first_draw
+                 | len(spec.draws) << 8
+                 | len(spec.bins) << 16
+                 | int(last) << 32)
+        memory.write_word(header, word0)
+        memory.write_word(header + 8, descriptors)
+        memory.write_word(header + 16, segment_base)
+        memory.write_word(header + 24, 0 if last else self.cursor)
+        return place
+
+
+# Pass shapes
+
+def split_words(total, count, rng):
+    """Split total command words over count records, 1 to 15 each, unevenly."""
+    words = [total // count + (1 if i < total % count else 0) for i in range(count)]
+    for _ in range(4 * count):
+        source = rng.randrange(count)
+        target = rng.randrange(count)
+        if words[source] > 1 and words[target] < 15:
+            words[source] -= 1
+            words[target] += 1
+    return words
+
+
+def half_masks(pass_number, draw_count, rng):
+    """Give draws masks in one half of the groups, alternating by pass.
+
+    Neighbouring passes then touch disjoint groups, so no draw waits, and a
+    pass two back has left the ring before its groups come round again.
+    """
+    low = 16 * (pass_number % 2)
+    draws = []
+    for offset in range(draw_count):
+        read_mask = 0
+        for _ in range(3):
+            read_mask |= 1 << (low + rng.randrange(16))
+        write_mask = 1 << (low + offset % 16)
+        draws.append(DrawSpec(read_mask, write_mask))
+    return draws
+
+
+def full_screen_pass(pass_number, first_draw, tiles, bin_words, rng):
+    """Build a pass of 32 full-screen draws, bin_words[i] command words in bin i."""
+    draw_count = 32
+    draws = half_masks(pass_number, draw_count, rng)
+    bins = []
+    for tile, total in zip(tiles, bin_words):
+        words = split_words(total, draw_count, rng)
+        bins.append(BinSpec(tile, list(zip(range(draw_count), words))))
+    return PassSpec(first_draw, draws, bins)
+
+
+def full_screen_list(passes, tiles, rng, balanced):
+    """Build passes of 32 full-screen draws over the given tiles.
+
+    With balanced set, each pass fetches exactly one beat per tile-job:
+    1 header beat, len(tiles)/4 bin table beats, 16 descriptor beats and
+    8 stream beats a bin leave 23.75 * len(tiles) - 17 beats of command
+    words, spread over the bins in whole beats.
+    """
+    specs = []
+    first_draw = 0
+    for pass_number in range(passes):
+        if balanced:
+            beats = 32 * len(tiles) - 1 - len(tiles) // 4 - 16 - 8 * len(tiles)
+            share, extra = divmod(beats, len(tiles))
+            rotation = pass_number % len(tiles)
+            bin_words = [4 * (share + (1 if (i - rotation) % len(tiles) < extra else 0))
+                         for i in range(len(tiles))]
+        else:
+            bin_words = [rng.randrange(64, 97) for _ in tiles]
+        specs.append(full_screen_pass(pass_number, first_draw, tiles, bin_words, rng))
+        first_draw = (first_draw + 32) % 256
+    return specs
+
+
+def random_list(rng, passes, max_draws, screen_tiles, max_bins, groups,
+                record_chance, cull_chance, first_draw=0, min_draws=1, min_bins=1):
+    """Build random passes with dependencies, repeated tiles and culled draws."""
+    specs = []
+    for _ in range(passes):
+        draw_count = rng.randint(min_draws, max_draws)
+        draws = []
+        for _ in range(draw_count):
+            read_mask = 0
+            for _ in range(rng.randint(0, 3)):
+                read_mask |= 1 << rng.randrange(groups)
+            write_mask = 0
+            for _ in range(rng.choice([0, 1, 1, 2])):
+                write_mask |= 1 << rng.randrange(groups)
+            draws.append(DrawSpec(read_mask, write_mask))
+        culled = {offset for offset in range(draw_count) if rng.random() < cull_chance}
+        if len(culled) == draw_count:
+            culled.discard(rng.randrange(draw_count))
+        live = [offset for offset in range(draw_count) if offset not in culled]
+        tiles = rng.sample(range(screen_tiles), rng.randint(min_bins, min(max_bins, screen_tiles)))
+        bins = []
+        for tile in tiles:
+            chosen = [offset for offset in live if rng.random() < record_chance]
+            if not chosen:
+                chosen = [rng.choice(live)]
+            bins.append(BinSpec(tile, [(offset, rng.randint(1, 15)) for offset in chosen]))
+        specs.append(PassSpec(first_draw, draws, bins))
+        first_draw = (first_draw + draw_count) % 256
+    return specs
+
+
+def chain_list(passes, tiles):
+    """Build one-record passes in which each draw writes what the last wrote."""
+    specs = []
+    for pass_number in range(passes):
+        draw = DrawSpec(read_mask=1, write_mask=1)
+        this_bin = BinSpec(tiles[pass_number % len(tiles)], [(0, 1 + pass_number % 3)])
+        specs.append(PassSpec(pass_number, [draw], [this_bin]))
+    return specs
+
+
+# Error cases
+
+def error_prefix(rng):
+    """Build a clean pass that leaves the next pass's first draw at index 0."""
+    return random_list(rng, passes=1, max_draws=8, screen_tiles=8, max_bins=8,
+                       groups=8, record_chance=0.6, cull_chance=0.0, first_draw=248,
+                       min_draws=8, min_bins=5)[0]
+
+
+def error_case(code, rng):
+    """Build a list that is clean up to one fault of the given code."""
+    prefix = error_prefix(rng)
+    faulty = random_list(rng, passes=1, max_draws=6, screen_tiles=8, max_bins=3,
+                         groups=8, record_chance=0.7, cull_chance=0.0, min_draws=6)[0]
+
+    # Put record faults in the pass's only bin, after two good records
+    if code in (4, 5):
+        faulty.bins = [BinSpec(3, [(offset, 2 + offset) for offset in range(6)])]
+    trailer = random_list(rng, passes=1, max_draws=6, screen_tiles=8, max_bins=3,
+                          groups=8, record_chance=0.7, cull_chance=0.0, first_draw=6)[0]
+    specs = [prefix, faulty] if code == 6 else [prefix, faulty, trailer]
+
+    # Leave one draw of the last pass a record short
+    if code == 6:
+        records = sum(1 for b in faulty.bins for offset, _ in b.records if offset == 3)
+        if records == 0:
+            faulty.bins[0].records = sorted(faulty.bins[0].records + [(3, 4)])
+            records = 1
+        faulty.draws[3] = DrawSpec(faulty.draws[3].read_mask, faulty.draws[3].write_mask,
+                                   tile_count=records + 1)
+
+    builder = ListBuilder(rng.getrandbits(32))
+    places = builder.build(specs)
+    memory = builder.memory
+    place = places[1]
+    header = memory.word(place.header)
+    if code == 1:
+        memory.write_word(place.header, (header & ~(0xFF << 8)) | (ENTRIES // 2 + 1) << 8)
+    elif code == 2:
+        memory.write_word(place.header, header | 1 << 40)
+    elif code == 3:
+        entry = memory.word(place.bin_entries[0])
+        memory.write_word(place.bin_entries[0], (entry & ~(0x3F << 16)) | 7 << 16)
+    elif code == 4:
+        address = place.streams[0] + 16
+        memory.write_word(address, (memory.word(address) & ~0xFF) | 0x80)
+    elif code == 5:
+        address = place.streams[0] + 16
+        memory.write_word(address, memory.word(address) & ~(0xF << 8))
+    return builder
+
+
+# Fetch accounting
+
+def fetch_beats(replay):
+    """Count the beats that a clean replay fetches, as the budget counts them."""
+    beats = 0
+    for draws in replay.pass_draws:
+        bins = [b for b in replay.bins if b.pass_number == draws[0].pass_number]
+        beats += 1 + -(-len(bins) // 4) + -(-len(draws) // 2)
+        for this_bin in bins:
+            beats += -(-len(this_bin.records) // 4)
+            covered = set()
+            for record in this_bin.records:
+                for i in range(record.word_count):
+                    covered.add((record.word_address + 8 * i) >> 5)
+            beats += len(covered)
+    return beats
+
+
+# Case table
+
+def build_case(name):
+    seed = sum(ord(c) << (8 * (i % 4)) for i, c in enumerate(name))
+    rng = random.Random(seed)
+    expected_error = 0
+
+    if name == "workload":
+        specs = full_screen_list(passes=4, tiles=rng.sample(range(64), 24), rng=rng, balanced=True)
+    elif name == "idle":
+        specs = [PassSpec(0, [DrawSpec(1, 2)], [BinSpec(5, [(0, 3)])])]
+    elif name == "partial":
+        specs = full_screen_list(passes=16, tiles=[9, 10], rng=rng, balanced=False)
+    elif name == "dependencies":
+        specs = random_list(rng, passes=16, max_draws=32, screen_tiles=16, max_bins=12,
+                            groups=8, record_chance=0.55, cull_chance=0.12, first_draw=200)
+    elif name == "latency":
+        specs = chain_list(passes=8, tiles=[0, 7, 12])
+    elif name == "backpressure":
+        specs = full_screen_list(passes=3, tiles=rng.sample(range(64), 16), rng=rng, balanced=True)
+    elif name in ("core_reset", "ahb_reset"):
+        specs = random_list(rng, passes=8, max_draws=24, screen_tiles=24, max_bins=16,
+                            groups=12, record_chance=0.5, cull_chance=0.05)
+    elif name == "park":
+        specs = random_list(rng, passes=6, max_draws=32, screen_tiles=32, max_bins=24,
+                            groups=32, record_chance=0.4, cull_chance=0.05)
+    elif name == "registers":
+        specs = random_list(rng, passes=2, max_draws=4, screen_tiles=4, max_bins=4,
+                            groups=4, record_chance=0.8, cull_chance=0.0)
+    elif name.startswith("errors_"):
+        expected_error = int(name.split("_")[1])
+        return error_case(expected_error, rng), expected_error, seed
+    else:
+        raise SystemExit(f"unknown case {name}")
+
+    builder = ListBuilder(seed)
+    builder.build(specs)
+    return builder, expected_error, seed
+
+
+CASES = ["workload", "idle", "partial", "dependencies", "latency", "backpressure",
+         "core_reset", "ahb_reset", "park", "registers",
+         "errors_1", "errors_2", "errors_3", "errors_4", "errors_5", "errors_6"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases of the replay scheduler.")
+    parser.add_argument("--output", default="tests/cases", help="directory of the cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+    failures = 0
+
+    for name in arguments.names or CASES:
+        builder, expected_error, seed = build_case(name)
+        replay = model.parse_list(builder.memory, LIST_BASE, ENTRIES)
+        title = f"generated by {COMMAND} (case {name}, seed {seed}); do not edit"
+        model.write_case(Path(arguments.output) / name, builder.memory, LIST_BASE, replay, title)
+
+        # Check the parse against the intended fault
+        code = replay.error.code if replay.error else 0
+        if code != expected_error:
+            print(f"{name}: FAIL, expected error {expected_error}, model gives {code}")
+            failures += 1
+        assignment = model.reference_assignment(replay)
+        busy = len(set(assignment.values()))
+        line = (f"{name}: {replay.passes} passes, {len(replay.draws)} draws, "
+                f"{len(replay.bins)} bins, {len(replay.records)} records, "
+                f"{len(builder.memory.beats)} beats in L2, {busy} cores in the reference")
+        if code:
+            line += (f", error {code} in pass {replay.error.pass_number} "
+                     f"index {replay.error.index:#x} after {replay.records_before_gap} records")
+        else:
+            beats = fetch_beats(replay)
+            line += f", {beats / len(replay.records):.3f} beats per tile-job"
+        print(line)
+
+    print(f"{len(arguments.names or CASES) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
