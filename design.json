@@ -1,0 +1,47 @@
+{
+  "top": "tile_replay_scheduler",
+  "files": [
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/register_file.sv",
+    "rtl/register_crossing.sv",
+    "rtl/visibility_reader.sv",
+    "rtl/tile_distributor.sv",
+    "rtl/segment_prefetcher.sv",
+    "rtl/tag_range_decoder.sv",
+    "rtl/pass_queue.sv",
+    "rtl/scoreboard_entry.sv",
+    "rtl/descriptor_buffer.sv",
+    "rtl/draw_scoreboard.sv",
+    "rtl/issue_arbiter.sv",
+    "rtl/completion_port.sv",
+    "rtl/completion_reorderer.sv",
+    "rtl/tile_replay_scheduler.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "tile_replay_scheduler_tb",
+    "files": ["tb/tile_replay_scheduler_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": null,
+    "plusargs": []
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/trs_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
