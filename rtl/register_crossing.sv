@@ -74,6 +74,10 @@ module register_crossing (
     logic        command_request_low_q;
     logic        command_acknowledge_q;
     logic        command_take;
+    logic        command_taken_q;
+    logic        taken_start_q;
+    logic        taken_abort_q;
+    logic        taken_park_q;
     logic        cmd_start_q;
     logic        cmd_abort_q;
     logic [34:0] list_base_q;
@@ -271,29 +275,47 @@ module register_crossing (
         end
     end
 
+    // Copy the command's kind
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            command_taken_q <= 1'b0;
+        end else begin
+            command_taken_q <= command_take;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (command_take) begin
+            taken_start_q <= launch_start_q;
+            taken_abort_q <= launch_abort_q;
+            taken_park_q <= launch_park_q;
+        end
+    end
+
     // Pulse start and abort
     always_ff @(posedge clk) begin
         if (reset) begin
             cmd_start_q <= 1'b0;
             cmd_abort_q <= 1'b0;
         end else begin
-            cmd_start_q <= command_take & launch_start_q;
-            cmd_abort_q <= command_take & launch_abort_q;
+            cmd_start_q <= command_taken_q & taken_start_q;
+            cmd_abort_q <= command_taken_q & taken_abort_q;
         end
     end
 
-    // Keep the core domain's own park mask
+    // Keep the core domain's own park mask and list base
+    // The register file holds the launched data until the acknowledge
+    // returns, so it is still stable a cycle after the take.
     always_ff @(posedge clk) begin
         if (reset) begin
             park_mask_q <= 8'd0;
-        end else if (command_take && launch_park_q) begin
+        end else if (command_taken_q && taken_park_q) begin
             park_mask_q <= launch_park_mask_q;
         end
     end
 
-    // Keep the list base of the last start
     always_ff @(posedge clk) begin
-        if (command_take && launch_start_q) begin
+        if (command_taken_q && taken_start_q) begin
             list_base_q <= launch_list_base_q;
         end
     end
