@@ -1,0 +1,101 @@
+// Completion port
+
+module completion_port (
+    input  logic        clk,
+    input  logic        gated_clk,
+    input  logic        reset,
+    input  logic        flush,
+    input  logic        clear,
+    input  logic        active,
+    input  logic        core_cpl_valid,
+    output logic        core_cpl_ready,
+    input  logic [31:0] core_cpl_data,
+    input  logic        picked,
+    output logic        transport_valid,
+    output logic [31:0] transport_data,
+    output logic        pin_valid,
+    output logic        holding
+);
+
+    // Pin registers
+    logic        pin_valid_q;
+    logic [31:0] pin_data_q;
+
+    always_ff @(posedge clk) begin
+        pin_valid_q <= core_cpl_valid;
+        pin_data_q <= core_cpl_data;
+    end
+
+    // Skid and transport registers
+    logic        ready_q;
+    logic        ready_delay_q;
+    logic        arrival;
+    logic        skid_valid_q;
+    logic [31:0] skid_data_q;
+    logic        transport_valid_q;
+    logic [31:0] transport_data_q;
+    logic        transport_load;
+    logic        skid_load;
+    logic        skid_valid_next;
+    logic        transport_valid_next;
+
+    // Qualify the raw pin register with the ready it was sampled under
+    assign arrival = pin_valid_q & ready_delay_q;
+
+    // Refill the transport register only once it is empty, so the pick drives no data enables
+    assign transport_load = !transport_valid_q & (skid_valid_q | arrival);
+    assign transport_valid_next = transport_valid_q ? !picked : (skid_valid_q | arrival);
+    assign skid_valid_next = transport_valid_q ? (skid_valid_q | arrival) : (skid_valid_q & arrival);
+    assign skid_load = arrival & (skid_valid_q | transport_valid_q);
+
+    always_ff @(posedge gated_clk) begin
+        if (clear) begin
+            skid_valid_q <= 1'b0;
+            transport_valid_q <= 1'b0;
+        end else begin
+            skid_valid_q <= skid_valid_next;
+            transport_valid_q <= transport_valid_next;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (transport_load) begin
+            transport_data_q <= skid_valid_q ? skid_data_q : pin_data_q;
+        end
+        if (skid_load) begin
+            skid_data_q <= pin_data_q;
+        end
+    end
+
+    // Offer ready only with room for the word in flight and one more
+    logic [1:0] held_next;
+    logic       room;
+
+    assign held_next = {1'b0, skid_valid_next} + {1'b0, transport_valid_next};
+    assign room = (held_next + {1'b0, ready_q}) <= 2'd1;
+
+    always_ff @(posedge clk) begin
+        if (reset || flush) begin
+            ready_q <= 1'b0;
+            ready_delay_q <= 1'b0;
+        end else begin
+            // Stay not ready while idle until the core shows a completion, so the gate can close
+            ready_q <= (active | pin_valid_q) & room;
+            ready_delay_q <= ready_q;
+        end
+    end
+
+    assign core_cpl_ready = ready_q;
+    assign transport_valid = transport_valid_q;
+    assign transport_data = transport_data_q;
+    assign pin_valid = pin_valid_q;
+    assign holding = skid_valid_q | transport_valid_q;
+
+    // Never a third word
+    always_ff @(posedge gated_clk) begin
+        if (!clear) begin
+            assert (!(skid_valid_q && transport_valid_q && arrival));
+        end
+    end
+
+endmodule
