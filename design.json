@@ -14,6 +14,8 @@
     "rtl/pass_queue.sv",
     "rtl/scoreboard_entry.sv",
     "rtl/descriptor_buffer.sv",
+    "rtl/tag_decoder.sv",
+    "rtl/count_error_select.sv",
     "rtl/draw_scoreboard.sv",
     "rtl/issue_arbiter.sv",
     "rtl/completion_port.sv",
@@ -26,9 +28,7 @@
     {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
-  ],
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "tile_replay_scheduler_tb",
     "files": ["tb/tile_replay_scheduler_tb.sv"],
