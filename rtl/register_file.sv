@@ -139,9 +139,11 @@ module register_file (
     assign blocked = pending | control_done | park_done;
 
     // Answer each transfer
-    // Reads take one wait state. A write of CONTROL or PARK_MASK waits while
-    // a command crosses, and CONTROL gets an ERROR while the core domain is
-    // in reset. Every ERROR takes the two cycles that AHB-Lite asks for.
+    // The response flops decode the address phase straight from the pins,
+    // because AHB-Lite wants the answer in the next cycle. Reads take one
+    // wait state. A write of CONTROL or PARK_MASK waits while a command
+    // crosses, and CONTROL gets an ERROR while the core domain is in reset.
+    // Every ERROR takes the two cycles that AHB-Lite asks for.
     always_ff @(posedge hclk) begin
         if (!hresetn) begin
             readyout_q <= 1'b1;
