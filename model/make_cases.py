@@ -254,6 +254,28 @@ def chain_list(passes, tiles):
     return specs
 
 
+def retire_registration_list(passes):
+    """Build passes whose draws all write one group, most of them culled.
+
+    A pass's culled draws retire together at the end of its parse. Passes
+    of 12 to 20 draws leave the next pass's entries free, so the next pass
+    registers against those draws at about that time, and with varied
+    sizes some registrations fall in the cycle of a retire.
+    """
+    specs = []
+    first_draw = 0
+    for pass_number in range(passes):
+        draw_count = 12 + (5 * pass_number) % 9
+        draws = [DrawSpec(read_mask=2, write_mask=1) for _ in range(draw_count)]
+        live = [(1, 1 + pass_number % 4), (draw_count - 2, 2)]
+        bins = [BinSpec(pass_number % 4, live)]
+        if pass_number % 3 == 1:
+            bins.append(BinSpec(4 + pass_number % 2, live[:1]))
+        specs.append(PassSpec(first_draw, draws, bins))
+        first_draw = (first_draw + draw_count) % 256
+    return specs
+
+
 # Error cases
 
 def error_prefix(rng):
@@ -350,6 +372,8 @@ def build_case(name):
     elif name == "park":
         specs = random_list(rng, passes=6, max_draws=32, screen_tiles=32, max_bins=24,
                             groups=32, record_chance=0.4, cull_chance=0.05)
+    elif name == "retire_registration":
+        specs = retire_registration_list(passes=24)
     elif name == "registers":
         specs = random_list(rng, passes=2, max_draws=4, screen_tiles=4, max_bins=4,
                             groups=4, record_chance=0.8, cull_chance=0.0)
@@ -365,7 +389,7 @@ def build_case(name):
 
 
 CASES = ["workload", "idle", "partial", "dependencies", "latency", "backpressure",
-         "core_reset", "ahb_reset", "park", "registers",
+         "core_reset", "ahb_reset", "park", "registers", "retire_registration",
          "errors_1", "errors_2", "errors_3", "errors_4", "errors_5", "errors_6"]
 
 

@@ -1,0 +1,333 @@
+Models
+======
+
+The replay rules of the scheduler are checked at two levels before the RTL is
+trusted with them. A Python reference model gives, for any replay list, what
+the block must do at its ports. Two Murphi models, checked with Rumur, explore
+every order of events at the smallest size at which requests collide. This
+document says what each model covers, what it found, what had to be decided
+to write it, and which test case covers each finding.
+
+Reference model and test cases
+------------------------------
+
+The reference model reads a replay list from an L2 image, as the block does,
+and gives the dependency set of every tile-job, each core's command stream
+for a bin assignment, the completion stream in API order and the replay
+error with the point at which the stream stops. It also computes one
+reference assignment, by the affinity and least-loaded rule of the
+specification (section Tile affinity), with cores and memory that have no
+latency. Any other assignment that keeps the rule is as valid, so the
+testbench checks only what holds for every assignment.
+
+The test cases in ``tests/cases`` are generated and must not be edited. Each
+case holds ``memory.hex``, ``case.txt``, ``records.txt`` and ``draws.txt`` in
+the format that the testbench reads. You regenerate all of them, or the named
+ones, with::
+
+    python3 model/make_cases.py [NAME ...]
+
+The generator is seeded by the case name, so the files come out the same on
+every run. It checks the model's parse against the fault that it built in and
+prints one line a case. To print the expected streams of a case, run::
+
+    python3 model/trs_model.py tests/cases/NAME [--assignment FILE] [--show SECTIONS]
+
+.. list-table:: Test cases (scoreboard entries 64)
+   :header-rows: 1
+   :widths: 20 8 8 10 10 44
+
+   * - case
+     - passes
+     - records
+     - stream stops after
+     - size (KiB)
+     - content
+   * - ``workload``
+     - 4
+     - 3,072
+     - 3,072
+     - 294
+     - 24 tiles, 32 full-screen draws a pass, neighbouring passes on disjoint
+       state groups, exactly one fetched beat per tile-job
+   * - ``idle``
+     - 1
+     - 1
+     - 1
+     - 1
+     - one record
+   * - ``partial``
+     - 16
+     - 1,024
+     - 1,024
+     - 120
+     - two tiles, so affinity keeps two cores busy
+   * - ``dependencies``
+     - 16
+     - 613
+     - 613
+     - 148
+     - random passes of 1 to 32 draws over 16 tiles and 8 state groups,
+       culled draws, word counts 1 to 15, draw indices wrapping past 255
+   * - ``latency``
+     - 8
+     - 8
+     - 8
+     - 4
+     - one record a pass, each draw depending on the last
+   * - ``backpressure``
+     - 3
+     - 1,536
+     - 1,536
+     - 148
+     - as ``workload`` on 16 tiles, three times the 512-record window
+   * - ``core_reset``
+     - 8
+     - 419
+     - 419
+     - 94
+     - random passes over 24 tiles
+   * - ``ahb_reset``
+     - 8
+     - 343
+     - 343
+     - 78
+     - random passes over 24 tiles
+   * - ``park``
+     - 6
+     - 236
+     - 236
+     - 53
+     - random passes over 32 tiles
+   * - ``registers``
+     - 2
+     - 8
+     - 8
+     - 3
+     - two small passes
+   * - ``retire_registration``
+     - 24
+     - 56
+     - 56
+     - 37
+     - passes of 12 to 20 draws that all write one group, most of them
+       culled, so that retires and registrations meet
+   * - ``errors_1`` to ``errors_6``
+     - 2 or 3
+     - 24 to 47
+     - all records
+     - 8 to 13
+     - a clean pass, then one fault of the error code in pass 1
+
+The stream of an error case stops exactly where ``records_before_gap`` says
+only if the block takes errors in API order, as described under Decisions.
+Error 7 comes from the testbench's L2 model and needs no case of its own.
+
+Replay message model
+--------------------
+
+``model/replay_messages.m`` models the reader, the scoreboard, two cores and
+the reorderer as units that exchange records, tile-jobs and completions. The
+list is endless and made up as the reader goes: passes of one or two draws on
+two tiles, each bin holding one or two records, with three scoreboard entries
+and a window of four sequence numbers. A pass may take two of the three
+entries, more than the E/2 limit, so that a pass wraps the ring onto the
+entries of the pass before it. A message that its receiver does not expect in
+its present state is an error.
+
+It checks these properties.
+
+* The completion stream leaves in API order, and no completion overwrites a
+  record that has not been returned.
+* A tile-job issues only when every earlier tile-job of its tile has issued
+  to the same core or has completed.
+* A tile-job issues only when every conflicting draw of an earlier pass has
+  been parsed to the end and has no outstanding record.
+* No entry is taken again while a tile-job of its draw is queued or running,
+  no draw retires while one of its tile-jobs is outstanding, and no
+  completion reaches an entry without a registered draw or without an
+  outstanding record.
+* No state is stuck, and from every state the replay can drain.
+
+It leaves out parking, abort, replay errors, segment fetch and read masks. A
+core holds two unfinished bins instead of eight, each draw writes one state
+group or none, and a completion reaches the reorderer, the scoreboard and the
+distributor in one step. The cycle timing of the scoreboard is left to the
+pipeline model.
+
+Scoreboard pipeline model
+-------------------------
+
+``model/scoreboard_pipeline.m`` takes one rule for one core clock cycle. It
+holds every register of the loop that the specification describes (section
+Pipelines): the completion intake register, each entry's counters, parsed
+flag, wait vector, retire bit and ready bit, the issue queues, and the
+reader's ``pass_open``, ``parse`` and ``pass_parsed`` flops. The only bypass
+is the one the specification states, which masks the retiring entries out of
+a new wait vector. The reader, the descriptor store, the prefetchers and the
+cores are free inputs that keep to their interfaces. Three entries take
+passes of one or two draws in ring order, so that a registration, a retire
+and a pass opening can fall in one cycle on neighbouring entries.
+
+It checks that no ready bit is set while a dependency of its draw is
+unretired, that no wait bit stands on an entry without a registered draw,
+which is what a stale bit of a freed entry would be, and that no state is
+stuck. It leaves out the ``tile_count`` check, flush and the age order of
+issue, and a draw has at most two outstanding records.
+
+Results
+-------
+
+``make model`` builds both verifiers with 8 threads and runs them. It needs
+the ``rumur`` package and fails when a verifier reports an error or runs past
+ten minutes.
+
+.. list-table:: Model runs (8 threads)
+   :header-rows: 1
+   :widths: 28 18 18 12 24
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - replay messages
+     - 1,392,591
+     - 5,201,136
+     - 54 s
+     - no error
+   * - scoreboard pipeline
+     - 948,456
+     - 10,042,836
+     - 64 s
+     - no error
+
+The message model spends about 10 s on the states and the rest on proving
+that every state can drain.
+
+Findings
+--------
+
+The pipeline model found one fault while it was written. In its first
+version the reader opened a pass on the entries that ``entry_free`` showed
+free. A pass of two draws on entries 0 and 1, followed in the next cycle by a
+pass of two draws on entries 2 and 0, took entry 0 twice, because the
+scoreboard takes a pass's entries in the cycle after ``pass_open`` and
+``entry_free`` still shows them free in that cycle. The reader must count the
+entries of the ``pass_open`` it sent in the last cycle as taken. With passes
+of at most E/2 draws, two passes opened back to back never share an entry,
+so the limit alone prevents the fault. No test case can reach it while the
+limit holds. The ``workload`` case, with passes of E/2 draws back to back,
+comes closest to it.
+
+Neither model found a fault in the rules of the specification once the
+decisions below were made.
+
+Decisions
+---------
+
+These points were not stated in the specification and had to be fixed to
+write the models and the test cases. Each must hold in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - decision
+     - reason
+   * - The scoreboard counts a parsed record before that record's completion
+       can reach it.
+     - ``parse_valid`` reaches the scoreboard one cycle after the push to the
+       queue, and a tile-job takes longer than that from push to completion.
+       A completion that arrived first would find no outstanding record.
+   * - The reorderer, the scoreboard and the distributor take a completion
+       from the same intake register.
+     - The distributor's count of unfinished records decides affinity, and
+       the scoreboard's count decides retirement. Both must see completions
+       in the same order.
+   * - Draws register in ring order, and "not of the open pass" means not of
+       the pass of the draw being registered.
+     - Every entry of an earlier pass is then registered before a later
+       pass compares with it, so no dependency is missed.
+   * - A retire frees its entry and clears its own retire bit in the same
+       cycle, and the retire bit is a one-cycle pulse.
+     - The retire condition still holds in the cycle of the free. A bit set
+       again would free the entry a second time a cycle later. The model
+       shows that this is harmless only because a pass opened on a freed
+       entry takes it two cycles after the free at the earliest.
+   * - The ready bit for the next cycle is the entry's registered flag and an
+       empty wait vector with the retiring columns masked out.
+     - A draw registered in one cycle can first be ready in the next, so its
+       first tile-job issues two cycles after its registration at the
+       earliest.
+   * - A tile-job issues only when every earlier tile-job of its tile has
+       issued to the same core or has completed.
+     - This is how the models and the testbench state per-tile order across
+       passes. Tile affinity keeps it, because a tile leaves its core only
+       when its bin there has finished.
+   * - A replay error is taken in API order. Every record ahead of the faulty
+       header, bin entry or record is parsed and returned, and none behind
+       it.
+     - The specification stops every visibility-stream read at the first
+       error. A header or bin fault that is found while earlier bins of the
+       pass before are still being read would cut that pass at a point that
+       depends on timing, and no test could state it. Errors 4 and 5 are
+       placed in the only bin of their pass and error 6 in the last pass, so
+       that those cases hold under either reading. Errors 1 to 3 need the
+       rule above.
+   * - The error log holds the pass number counted from 0. Its index is 0 for
+       errors 1 and 2 in a header, the bin index (bits 7:0) for errors 2 and
+       3 in a bin entry, the record's draw field for errors 4 and 5, and the
+       global draw index for error 6.
+     - The specification says only "the draw or bin index". Each faulty pass
+       in the error cases starts at draw index 0 and has its fault in bin 0,
+       so errors 1 to 3 give 0 under any reading.
+   * - Within a header, error 1 is checked before error 2, and within a
+       record, error 4 before error 5. A record beyond its draw's
+       ``tile_count`` is parsed and returned before error 6 stops the block.
+       A draw short of its ``tile_count`` raises error 6 at the end of the
+       pass.
+     - The scoreboard sees the excess record only after the reader has
+       pushed it.
+   * - Only word 0 bits 63:33 of a header, bits 31:22 of a bin entry and bits
+       63:36 of a record are reserved fields. Bits 63:40 of header words 1 to
+       3 are ignored.
+     - The header table lists no reserved field in words 1 to 3.
+   * - Tags start at 0 when a replay starts.
+     - The header words carry tags, so the testbench must know the ring's
+       start.
+
+Injected faults
+---------------
+
+Each model was run once with a fault put in by hand, to show that its checks
+fail. None of these changes is kept in the models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 16 20
+
+   * - fault
+     - failed check
+     - states to the error
+     - covered by the run
+   * - pipeline: the same-cycle mask is dropped from the registration
+     - no wait bit on an entry without a registered draw, after 9 cycles
+     - 1,121
+     - ``dependencies``, ``retire_registration``
+   * - pipeline: the same, with that invariant removed
+     - deadlock after 16 cycles
+     - 187,978
+     - ``dependencies``, ``retire_registration``
+   * - messages: the distributor ignores tile affinity
+     - a tile-job issued ahead of an earlier tile-job of its tile
+     - 14,356
+     - ``dependencies`` (repeated tiles across passes)
+   * - messages: the window is checked on a bin's first record
+     - the completion stream leaves API order
+     - 46,565
+     - ``backpressure``
+   * - messages: a draw retires before its pass is parsed to the end
+     - deadlock
+     - 14,680
+     - ``dependencies`` (culled draws), ``errors_6``
