@@ -221,14 +221,33 @@ code   error
 7      an AXI read returned SLVERR or DECERR
 =====  ================================================================
 
-On the first replay error the block logs the code, the pass number and the
-draw or bin index, and stops. It issues no further pass, bin table or
-visibility-stream reads. The pass being parsed is marked parsed as it stands,
-so that every draw retires once its parsed records complete. Tile-jobs already
-parsed are still fetched, issued and completed, and their completion records
-are returned in order up to the first sequence number that was allocated but
-never parsed. Records behind that gap stay in the reorderer until software
-writes ``ABORT`` or resets the core domain.
+Errors are taken in API order. On the first replay error the block logs the
+code, the pass number (counted from 0 at ``START``) and an index, and stops at
+the fault's place in API order: every record before the faulty header, bin
+entry or record is still read, parsed, issued, completed and returned, and no
+record after it is returned. So the reader finishes the streams of the bins
+ahead of a faulty bin or record, and reads no pass, bin table or stream beyond
+it. The pass being parsed is marked parsed as it stands, so that every draw
+retires once its parsed records complete. Records behind the fault that were
+already parsed (from bins streamed in rotation) still run on their cores, and
+their completion records stay in the reorderer until software writes
+``ABORT`` or resets the core domain.
+
+=====  ============================================================
+code   index logged
+=====  ============================================================
+1, 2   0 for a header fault, the bin's index (bits 7:0) for a bin
+       entry fault
+3      the bin's index (bits 7:0)
+4, 5   the record's ``draw`` field
+6      the draw's global index
+7      0
+=====  ============================================================
+
+Error 1 is checked before error 2, and error 4 before error 5. Bits 63:40 of
+header words 1 to 3 are ignored. A record beyond its draw's ``tile_count`` is
+parsed and returned, and a draw short of its ``tile_count`` raises error 6 at
+the end of its pass. Tags start at 0 at every ``START``.
 
 Units
 -----
@@ -463,9 +482,12 @@ Core domain reset
 
 ``rst_n`` passes a ``reset_synchronizer`` (two flops) that gives the core
 domain's synchronous reset. Hold ``rst_n`` low for at least 4 ``clk`` cycles.
-The internal reset stays asserted for 2 cycles after ``rst_n`` rises. While
-it is asserted and for one cycle after, every core-domain port drives valid
-and ready low, and every clock gate of the core domain is forced open.
+The internal reset follows ``rst_n`` two cycles late, at both edges. From the
+first ``clk`` edge at which it is asserted until one cycle after it is
+released, every core-domain port drives valid and ready low, and every clock
+gate of the core domain is forced open. Reads issued to L2 before the reset
+are not waited for, so you must reset the L2 port, the cores and the
+completion sink with ``rst_n``.
 
 Register file reset
 ~~~~~~~~~~~~~~~~~~~
