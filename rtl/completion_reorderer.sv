@@ -346,7 +346,8 @@ module completion_reorderer (
     logic        out_valid_q;
     logic [63:0] out_data_q;
     logic [37:0] position_q;
-    logic [37:0] position_next;
+    logic        loaded_q;
+    logic [37:0] position;
     logic [2:0]  tokens_held;
     logic [25:0] incoming_record;
     logic        incoming_valid;
@@ -356,8 +357,8 @@ module completion_reorderer (
     logic        out_push;
     logic [25:0] load_record;
 
-    // Count records apart from the load decision, which arrives late
-    assign position_next = position_q + 38'd1;
+    // Count a load in the cycle after it, so that cpl_ready feeds no carry chain
+    assign position = position_q + {37'd0, loaded_q};
 
     assign tokens_held = {1'b0, out_count_q} + {2'd0, out_valid_q} + {2'd0, stage1_valid_q} + {2'd0, stage2_valid_q};
     assign credit = tokens_held <= 3'd3;
@@ -369,7 +370,7 @@ module completion_reorderer (
     assign pass_through = take & (out_count_q == 2'd0) & incoming_valid;
     assign out_pop = take & (out_count_q != 2'd0);
     assign out_push = incoming_valid & !pass_through;
-    assign load_record = out_pop ? out_buffer_q[out_read_q] : incoming_record;
+    assign load_record = (out_count_q != 2'd0) ? out_buffer_q[out_read_q] : incoming_record;
 
     always_ff @(posedge reorder_clk) begin
         if (clear) begin
@@ -378,6 +379,7 @@ module completion_reorderer (
             out_read_q <= 2'd0;
             out_valid_q <= 1'b0;
             position_q <= 38'd0;
+            loaded_q <= 1'b0;
         end else begin
             out_count_q <= out_count_q + {1'b0, out_push} - {1'b0, out_pop};
             if (out_push) begin
@@ -389,19 +391,19 @@ module completion_reorderer (
             if (take) begin
                 out_valid_q <= out_pop | pass_through;
             end
-            if (out_pop || pass_through) begin
-                position_q <= position_next;
-            end
+            position_q <= position;
+            loaded_q <= out_pop | pass_through;
         end
     end
 
     // Number each record by its position as it reaches the port register
+    // Load the port register on every take, so cpl_ready drives only the enables.
     always_ff @(posedge reorder_clk) begin
         if (out_push) begin
             out_buffer_q[out_write_q] <= incoming_record;
         end
-        if (out_pop || pass_through) begin
-            out_data_q <= {position_q[37:9], load_record, position_q[8:0]};
+        if (take) begin
+            out_data_q <= {position[37:9], load_record, position[8:0]};
         end
     end
 
@@ -414,6 +416,7 @@ module completion_reorderer (
     logic [9:0] held_count_q;
     logic       released;
 
+    // Count a release from its registered pulse, a cycle late, to keep cpl_ready short
     assign released = out_valid_q & cpl_ready;
 
     always_ff @(posedge reorder_clk) begin
@@ -422,9 +425,9 @@ module completion_reorderer (
             record_released_q <= 1'b0;
             held_count_q <= 10'd0;
         end else begin
-            head_pointer_q <= head_pointer_q + {8'd0, released};
+            head_pointer_q <= head_pointer_q + {8'd0, record_released_q};
             record_released_q <= released;
-            held_count_q <= held_count_q + {9'd0, take_completion} - {9'd0, released};
+            held_count_q <= held_count_q + {9'd0, take_completion} - {9'd0, record_released_q};
         end
     end
 

@@ -489,14 +489,13 @@ module segment_prefetcher (
         end
     end
 
+    // Load the port register on every take, so core_cmd_ready drives only the enables
     always_ff @(posedge slice_clk) begin
         if (buffer_push) begin
             buffer_data_q[buffer_write_q] <= incoming_data;
         end
-        if (buffer_pop) begin
-            out_data_q <= buffer_data_q[buffer_read_q];
-        end else if (pass_through) begin
-            out_data_q <= incoming_data;
+        if (take) begin
+            out_data_q <= (buffer_count_q != 2'd0) ? buffer_data_q[buffer_read_q] : incoming_data;
         end
     end
 
