@@ -175,7 +175,11 @@ module visibility_reader #(
     logic [7:0]  record_error_index_q;
     logic [15:0] record_error_pass_q;
     logic [8:0]  record_error_seq_q;
-    logic [7:0]  frozen_q;
+    logic [15:0] ahead_q;
+    logic        classify_q;
+    logic [3:0]  classify_index_q;
+    logic        classify_start;
+    logic        classify_ahead;
     logic        record_error_now;
     logic        record_error_earlier;
     logic        record_finish;
@@ -184,7 +188,9 @@ module visibility_reader #(
     logic        response_error_now;
     logic        count_error_now;
     logic [15:0] count_error_pass;
-    logic [7:0]  blocking;
+    logic [7:0]  stream_ahead;
+    logic [3:0]  bin_entry_bad;
+    logic        bin_buffer_fault;
 
     // Port registers
     logic         port_enable_q;
@@ -510,7 +516,9 @@ module visibility_reader #(
 
     // Flush once every read has returned and every issued tile-job has completed
     assign flush_now = aborting && outstanding_q == 7'd0 && issued_q == 10'd0 && issue == 8'd0;
-    assign clear = reset || flush_now;
+    // A start clears the reader and, through flush, every other unit, so that
+    // sequence numbers, tags and positions count from 0 again.
+    assign clear = reset || flush_now || start_now;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -532,7 +540,7 @@ module visibility_reader #(
         if (reset) begin
             flush_q <= 1'b0;
         end else begin
-            flush_q <= flush_now;
+            flush_q <= flush_now || start_now;
         end
     end
 
@@ -576,15 +584,17 @@ module visibility_reader #(
                          && core_bin_valid_q == 16'd0
                          && !record_error_q;
 
+    // Stop reading headers once a faulty bin entry is in the buffer
     always_comb begin
-        for (int c = 0; c < 8; c++) begin
-            blocking[c] = !frozen_q[c]
-                        && ((core_bin_valid_q[2 * c] && core_bin_parity_q[2 * c] == head_parity)
-                            || (core_bin_valid_q[2 * c + 1] && core_bin_parity_q[2 * c + 1] == head_parity));
+        for (int k = 0; k < 4; k++) begin
+            bin_entry_bad[k] = bin_entry_valid_q[k]
+                             && (bin_entry_reserved_q[k] || bin_entry_count_q[k] == 6'd0 || bin_entry_count_q[k] > bin_draw_count_q);
         end
     end
 
-    assign record_finish = running && record_error_q && blocking == 8'd0;
+    assign bin_buffer_fault = bin_entry_bad != 4'd0;
+
+    assign record_finish = running && record_error_q && !classify_q && (ahead_q & core_bin_valid_q) == 16'd0;
     assign error_now = response_error_now || count_error_now || record_finish || bin_error_now || header_error_now;
 
     // Find the pass of a count error from its draw index
@@ -639,26 +649,55 @@ module visibility_reader #(
         end
     end
 
-    // Hold the earliest faulty record until its pass has drained
+    // Hold the earliest faulty record until the bins ahead of it are parsed
+    // Sequence numbers are compared relative to the oldest unreleased record.
     assign window_base = next_seq_q - allocated_q[8:0];
     assign record_error_earlier = (parse_seq - window_base) < (record_error_seq_q - window_base);
+    assign classify_start = record_error_now && (!record_error_q || record_error_earlier);
 
     always_ff @(posedge clk) begin
-        if (clear || start_now) begin
+        if (clear) begin
             record_error_q <= 1'b0;
-            frozen_q <= 8'd0;
         end else if (record_error_now) begin
             record_error_q <= 1'b1;
-            frozen_q[parse_core] <= 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (record_error_now && (!record_error_q || record_error_earlier)) begin
+        if (classify_start) begin
             record_error_code_q <= record_inside_q[parse_record] ? CODE_WORD_COUNT : CODE_DRAW_INDEX;
             record_error_index_q <= record_draw_q[parse_record];
-            record_error_pass_q <= parse_pass_q;
+            record_error_pass_q <= (parse_parity == head_parity) ? parse_pass_q : parse_pass_q + 16'd1;
             record_error_seq_q <= parse_seq;
+        end
+    end
+
+    // Sort the core bins into those ahead of the fault and the rest
+    // One bin is compared a cycle, and streams and the parser wait until
+    // all sixteen are sorted. No bin loads while a fault is pending.
+    assign classify_ahead = core_bin_valid_q[classify_index_q]
+                          && (core_bin_seq_q[classify_index_q] - window_base) < (record_error_seq_q - window_base);
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            classify_q <= 1'b0;
+            classify_index_q <= 4'd0;
+        end else if (classify_start) begin
+            classify_q <= 1'b1;
+            classify_index_q <= 4'd0;
+        end else if (classify_q) begin
+            classify_q <= classify_index_q != 4'd15;
+            classify_index_q <= classify_index_q + 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 16; i++) begin
+            if (clear || classify_start) begin
+                ahead_q[i] <= 1'b0;
+            end else if (classify_q && classify_index_q == 4'(i)) begin
+                ahead_q[i] <= classify_ahead;
+            end
         end
     end
 
@@ -893,7 +932,8 @@ module visibility_reader #(
     always_comb begin
         for (int c = 0; c < 8; c++) begin
             segment_candidate[c] = seg_request[c] && segment_age_q[c] >= 3'd3 && (segment_gap_q[c] == 2'd3 || segment_age_q[c] == 3'd7);
-            stream_candidate[c] = stream_ready_q[c] && !frozen_q[c];
+            stream_ahead[c] = stream_slot[c] ? ahead_q[2 * c + 1] : ahead_q[2 * c];
+            stream_candidate[c] = stream_ready_q[c] && (!record_error_q || (!classify_q && stream_ahead[c]));
         end
     end
 
@@ -906,6 +946,7 @@ module visibility_reader #(
                          && !header_outstanding_q;
     assign header_candidate = running
                             && !record_error_q
+                            && !bin_buffer_fault
                             && !header_valid_q
                             && !last_header_q
                             && !header_outstanding_q
@@ -1345,6 +1386,7 @@ module visibility_reader #(
 
     assign open_now = running
                     && !record_error_q
+                    && !bin_buffer_fault
                     && header_valid_q
                     && !header_opened_q
                     && header_error_q == 4'd0
@@ -1892,10 +1934,10 @@ module visibility_reader #(
     assign parse_pass_ok = parse_parity == head_parity && table_valid_q[head_parity];
 
     // Drop what lies behind a faulty record, and stall on the rest
-    assign parse_drop = running && record_error_q && parse_present && (frozen_q[parse_core] || !parse_pass_ok);
+    assign parse_drop = running && record_error_q && !classify_q && parse_present && !ahead_q[parse_bin];
     assign parse_go = running
                     && parse_present
-                    && !frozen_q[parse_core]
+                    && (!record_error_q || (!classify_q && ahead_q[parse_bin]))
                     && (parse_pass_ok || !parse_first)
                     && core_bin_valid_q[parse_bin]
                     && core_bin_started_q[parse_bin]
