@@ -1,0 +1,1900 @@
+// Tile replay scheduler testbench
+
+module tile_replay_scheduler_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    localparam int CORES = 8;
+    localparam int WINDOW = 512;
+    localparam int TILES = 1 << 16;
+    localparam int ERROR_LIMIT = 30;
+
+    // Register offsets
+    localparam logic [11:0] ID_REGISTER = 12'h000;
+    localparam logic [11:0] CONTROL = 12'h004;
+    localparam logic [11:0] STATUS = 12'h008;
+    localparam logic [11:0] LIST_BASE_LO = 12'h00C;
+    localparam logic [11:0] LIST_BASE_HI = 12'h010;
+    localparam logic [11:0] PARK_MASK = 12'h014;
+    localparam logic [11:0] PARK_STATUS = 12'h018;
+    localparam logic [11:0] ERROR_LOG = 12'h01C;
+    localparam logic [11:0] JOB_COUNT = 12'h020;
+    localparam logic [11:0] RECORD_COUNT = 12'h024;
+    localparam logic [11:0] PASS_COUNT = 12'h028;
+    localparam logic [31:0] ID_VALUE = 32'h5452_5301;
+
+    // Register fields
+    localparam logic [31:0] START = 32'h1;
+    localparam logic [31:0] ABORT = 32'h2;
+    localparam logic [31:0] BUSY = 32'h01;
+    localparam logic [31:0] DONE = 32'h02;
+    localparam logic [31:0] ERROR = 32'h04;
+    localparam logic [31:0] CORE_RESET = 32'h08;
+    localparam logic [31:0] PENDING = 32'h10;
+    localparam logic [31:0] ABORTED = 32'h20;
+
+    // AHB-Lite codes
+    localparam logic [1:0] IDLE = 2'b00;
+    localparam logic [1:0] BUSY_TRANSFER = 2'b01;
+    localparam logic [1:0] NONSEQ = 2'b10;
+    localparam logic [2:0] WORD = 3'd2;
+
+    // Clocks, resets and ports
+    logic         clk = 1'b0;
+    logic         hclk = 1'b0;
+    logic         rst_n = 1'b0;
+    logic         hresetn = 1'b0;
+    logic [7:0]   core_cmd_valid;
+    logic [7:0]   core_cmd_ready = '0;
+    logic [511:0] core_cmd_data;
+    logic [7:0]   core_cpl_valid = '0;
+    logic [7:0]   core_cpl_ready;
+    logic [255:0] core_cpl_data = '0;
+    logic         axi_arvalid;
+    logic         axi_arready;
+    logic [39:0]  axi_araddr;
+    logic [7:0]   axi_arlen;
+    logic [2:0]   axi_arsize;
+    logic [1:0]   axi_arburst;
+    logic [5:0]   axi_arid;
+    logic [3:0]   axi_arcache;
+    logic [2:0]   axi_arprot;
+    logic         axi_rvalid;
+    logic         axi_rready;
+    logic [255:0] axi_rdata;
+    logic [5:0]   axi_rid;
+    logic [1:0]   axi_rresp;
+    logic         axi_rlast;
+    logic         cpl_valid;
+    logic         cpl_ready = 1'b0;
+    logic [63:0]  cpl_data;
+    logic         ahb_sel;
+    logic [11:0]  ahb_addr;
+    logic [1:0]   ahb_trans;
+    logic         ahb_write;
+    logic [2:0]   ahb_size;
+    logic [2:0]   ahb_burst;
+    logic [3:0]   ahb_prot;
+    logic [31:0]  ahb_wdata;
+    logic         ahb_ready;
+    logic         ahb_readyout;
+    logic [31:0]  ahb_rdata;
+    logic         ahb_resp;
+    logic         scan_en = 1'b0;
+    logic [16:0]  scan_in = '0;
+    logic [16:0]  scan_out;
+    int           l2_errors;
+    int           ahb_errors;
+
+    tile_replay_scheduler dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .hclk           (hclk),
+        .hresetn        (hresetn),
+        .core_cmd_valid (core_cmd_valid),
+        .core_cmd_ready (core_cmd_ready),
+        .core_cmd_data  (core_cmd_data),
+        .core_cpl_valid (core_cpl_valid),
+        .core_cpl_ready (core_cpl_ready),
+        .core_cpl_data  (core_cpl_data),
+        .axi_arvalid    (axi_arvalid),
+        .axi_arready    (axi_arready),
+        .axi_araddr     (axi_araddr),
+        .axi_arlen      (axi_arlen),
+        .axi_arsize     (axi_arsize),
+        .axi_arburst    (axi_arburst),
+        .axi_arid       (axi_arid),
+        .axi_arcache    (axi_arcache),
+        .axi_arprot     (axi_arprot),
+        .axi_rvalid     (axi_rvalid),
+        .axi_rready     (axi_rready),
+        .axi_rdata      (axi_rdata),
+        .axi_rid        (axi_rid),
+        .axi_rresp      (axi_rresp),
+        .axi_rlast      (axi_rlast),
+        .cpl_valid      (cpl_valid),
+        .cpl_ready      (cpl_ready),
+        .cpl_data       (cpl_data),
+        .ahb_sel        (ahb_sel),
+        .ahb_addr       (ahb_addr),
+        .ahb_trans      (ahb_trans),
+        .ahb_write      (ahb_write),
+        .ahb_size       (ahb_size),
+        .ahb_burst      (ahb_burst),
+        .ahb_prot       (ahb_prot),
+        .ahb_wdata      (ahb_wdata),
+        .ahb_ready      (ahb_ready),
+        .ahb_readyout   (ahb_readyout),
+        .ahb_rdata      (ahb_rdata),
+        .ahb_resp       (ahb_resp),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    l2_read_slave u_l2 (
+        .rst_n       (rst_n),
+        .axi_arvalid (axi_arvalid),
+        .axi_arready (axi_arready),
+        .axi_araddr  (axi_araddr),
+        .axi_arlen   (axi_arlen),
+        .axi_arsize  (axi_arsize),
+        .axi_arburst (axi_arburst),
+        .axi_arid    (axi_arid),
+        .axi_arcache (axi_arcache),
+        .axi_arprot  (axi_arprot),
+        .axi_rvalid  (axi_rvalid),
+        .axi_rready  (axi_rready),
+        .axi_rdata   (axi_rdata),
+        .axi_rid     (axi_rid),
+        .axi_rresp   (axi_rresp),
+        .axi_rlast   (axi_rlast),
+        .error_count (l2_errors)
+    );
+
+    ahb_lite_master u_ahb (
+        .hclk         (hclk),
+        .hresetn      (hresetn),
+        .ahb_sel      (ahb_sel),
+        .ahb_addr     (ahb_addr),
+        .ahb_trans    (ahb_trans),
+        .ahb_write    (ahb_write),
+        .ahb_size     (ahb_size),
+        .ahb_burst    (ahb_burst),
+        .ahb_prot     (ahb_prot),
+        .ahb_wdata    (ahb_wdata),
+        .ahb_readyout (ahb_readyout),
+        .ahb_rdata    (ahb_rdata),
+        .ahb_resp     (ahb_resp),
+        .error_count  (ahb_errors)
+    );
+
+    // The block is the only slave on this fabric
+    assign ahb_ready = ahb_readyout;
+
+    // Core clock from the period plusarg
+    real clk_period_ns = 1.25;
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+            clk_period_ns = 1.25;
+        end
+        forever begin
+            #(clk_period_ns / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    // AHB clock at 2.5 ns with a phase offset and up to 20 ps of jitter a period
+    initial begin
+        int jitter_ps;
+        #0.37;
+        forever begin
+            hclk = 1'b1;
+            #1.25;
+            hclk = 1'b0;
+            jitter_ps = int'($urandom_range(40)) - 20;
+            #(1.25 + jitter_ps / 1000.0);
+        end
+    end
+
+    // Run state
+    string       test_name = "workload";
+    int          errors = 0;
+    longint      cycle = 0;
+
+    // Case contents
+    string       case_name;
+    logic [39:0] list_base;
+    int          case_passes;
+    int          case_draws;
+    int          case_records;
+    int          case_error_code;
+    int          case_error_pass;
+    int          case_error_index;
+    int          case_gap;
+    int          case_entries;
+    int          rec_tile [];
+    int          rec_draw [];
+    int          rec_draw_index [];
+    int          rec_words [];
+    logic [39:0] rec_address [];
+    int          rec_dep_first [];
+    int          rec_dep_count [];
+    int          dep_list [$];
+    int          draw_records [];
+
+    // Pass structure read back from the image
+    logic [39:0] pass_header [$];
+    int          pass_first_bin [$];
+    logic [39:0] bin_stream [$];
+    int          bin_first_position [$];
+
+    // Replay tracking
+    bit          tracking = 1'b0;
+    bit          prefix_mode = 1'b0;
+    int          expected_stream = 0;
+    int          issued_core [];
+    int          issued_tag [];
+    bit          completed [];
+    longint      accept_cycle [];
+    bit          latency_pending [];
+    logic [7:0]  status_of [];
+    int          draw_done [];
+    int          tile_last [TILES];
+    int          sink_count = 0;
+    int          headers_issued = 0;
+    int          tag_base = -1;
+
+    // Core models
+    int          command_left [CORES];
+    int          command_position [CORES];
+    int          command_index [CORES];
+    bit          header_watched [CORES];
+    logic [63:0] header_watched_word [CORES];
+    int          job_queue [CORES][$];
+    longint      job_due [CORES][$];
+    logic [23:0] job_word [CORES][$];
+    longint      last_due [CORES];
+    bit          completion_shown [CORES];
+
+    // Core and sink behaviour, set by each run
+    int          core_latency [CORES];
+    int          core_latency_spread = 0;
+    int          cmd_ready_percent [CORES];
+    int          core_depth = 0;
+    int          cpl_valid_percent [CORES];
+    int          cpl_ready_percent = 100;
+    bit          cpl_ready_hold = 1'b0;
+    bit          latency_gate = 1'b0;
+    int          slow_core = -1;
+    bit          slow_armed = 1'b0;
+    longint      slow_until = 0;
+
+    // Port rules, set by each run
+    bit          forbid_header [CORES];
+    bit          forbid_stream_reads = 1'b0;
+    bit          forbid_reads = 1'b0;
+    bit          expect_first_read = 1'b0;
+    longint      error_stop_cycle = 0;
+
+    // Reset tracking
+    int          reset_low_edges = 0;
+    int          reset_after_edges = 0;
+
+    // Traffic counters
+    longint      header_total = 0;
+    longint      header_by_core [CORES];
+    longint      beat_total = 0;
+    longint      rready_low_total = 0;
+    longint      outstanding_total = 0;
+    longint      ar_total = 0;
+    longint      last_busy_cycle = 0;
+    int          sink_history [1024];
+
+    // Steady window
+    bit          window_enabled = 1'b0;
+    int          window_open_count = 0;
+    int          window_close_count = 0;
+    int          window_state = 0;
+    longint      window_cycle [2];
+    longint      window_headers [2];
+    longint      window_beats [2];
+    longint      window_records [2];
+    longint      window_rready_low [2];
+    longint      window_reads [2][4];
+    longint      window_outstanding [2];
+    longint      window_core_headers [2][CORES];
+    realtime     window_time [2];
+
+    // Head latency
+    int          latency_worst = -1;
+    int          latency_samples = 0;
+
+    // Report a failed check
+    function automatic void fail(string message);
+        errors++;
+        $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+        if (errors >= ERROR_LIMIT) begin
+            $display("run %s stopped after %0d errors", test_name, errors);
+            $display("BENCH FAIL");
+            $finish;
+        end
+    endfunction
+
+    function automatic bit chance(int percent);
+        return percent >= 100 || int'($urandom_range(99)) < percent;
+    endfunction
+
+    // Count every failure and print the verdict
+    task automatic finish_run();
+        int total;
+        total = errors + l2_errors + ahb_errors;
+        $display("FIGURE cycles %0d", cycle);
+        $display("run %s: %0d cycles, %0d headers, %0d records, %0d beats, %0d reads, most %0d outstanding, %0d errors",
+                 test_name, cycle, header_total, sink_count, beat_total, ar_total, u_l2.most_outstanding, total);
+        if (total == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    task automatic fatal(string message);
+        fail(message);
+        finish_run();
+    endtask
+
+    // Check that every port of the core domain is quiet
+    function automatic void check_ports_quiet(string when);
+        if (core_cmd_valid != '0) begin
+            fail($sformatf("core_cmd_valid %b %s", core_cmd_valid, when));
+        end
+        if (core_cpl_ready != '0) begin
+            fail($sformatf("core_cpl_ready %b %s", core_cpl_ready, when));
+        end
+        if (cpl_valid) begin
+            fail($sformatf("cpl_valid high %s", when));
+        end
+        if (axi_arvalid) begin
+            fail($sformatf("axi_arvalid high %s", when));
+        end
+        if (axi_rready) begin
+            fail($sformatf("axi_rready high %s", when));
+        end
+    endfunction
+
+    // Drop every core model's work
+    function automatic void clear_cores();
+        for (int c = 0; c < CORES; c++) begin
+            command_left[c] = 0;
+            command_position[c] = -1;
+            command_index[c] = 0;
+            header_watched[c] = 1'b0;
+            job_queue[c].delete();
+            job_due[c].delete();
+            job_word[c].delete();
+            last_due[c] = 0;
+            completion_shown[c] = 1'b0;
+        end
+    endfunction
+
+    // Map a sequence number onto the open window of positions
+    function automatic int position_of(logic [8:0] sequence_number);
+        return sink_count + int'((sequence_number - 9'(sink_count)) & 9'h1FF);
+    endfunction
+
+    // Check a header while it is shown: dependencies and parking
+    function automatic void watch_header(int c, logic [63:0] word);
+        int position;
+        if (header_watched[c] && header_watched_word[c] == word) begin
+            return;
+        end
+        header_watched[c] = 1'b1;
+        header_watched_word[c] = word;
+        if (forbid_header[c]) begin
+            fail($sformatf("header %h shown on core %0d, which is parked and drained", word, c));
+        end
+        if (!tracking) begin
+            return;
+        end
+        position = position_of(word[8:0]);
+        if (position >= case_records) begin
+            return;
+        end
+        for (int i = 0; i < rec_dep_count[position]; i++) begin
+            int draw;
+            draw = dep_list[rec_dep_first[position] + i];
+            if (draw_done[draw] < draw_records[draw]) begin
+                fail($sformatf("header of record %0d (draw %0d) shown on core %0d while draw %0d has %0d of %0d records completed",
+                               position, rec_draw[position], c, draw, draw_done[draw], draw_records[draw]));
+            end
+        end
+    endfunction
+
+    // Take a header word
+    function automatic void take_header(int c, logic [63:0] word);
+        int position;
+        int tag;
+        int expected_tag;
+        header_total++;
+        header_by_core[c]++;
+        header_watched[c] = 1'b0;
+        command_left[c] = int'(word[43:40]);
+        command_position[c] = -1;
+        command_index[c] = 0;
+        if (!tracking) begin
+            fail($sformatf("header %h on core %0d with no replay running", word, c));
+            return;
+        end
+        position = position_of(word[8:0]);
+        if (word[63:44] != '0) begin
+            fail($sformatf("header %h on core %0d has bits 63:44 set", word, c));
+        end
+        if (position >= case_records) begin
+            fail($sformatf("header %h on core %0d names position %0d, beyond the %0d records", word, c, position, case_records));
+            return;
+        end
+        if (issued_core[position] >= 0) begin
+            fail($sformatf("record %0d issued again on core %0d (first on core %0d)", position, c, issued_core[position]));
+            return;
+        end
+        if (int'(word[23:16]) != rec_draw_index[position] || int'(word[39:24]) != rec_tile[position]
+            || int'(word[43:40]) != rec_words[position]) begin
+            fail($sformatf("header of record %0d on core %0d: draw %h tile %h count %0d, expected draw %h tile %h count %0d",
+                           position, c, word[23:16], word[39:24], word[43:40],
+                           rec_draw_index[position], rec_tile[position], rec_words[position]));
+        end
+
+        // Tags follow the draw number around the scoreboard ring
+        tag = int'(word[15:9]);
+        if (tag_base < 0) begin
+            tag_base = ((tag - rec_draw[position]) % case_entries + case_entries) % case_entries;
+        end
+        expected_tag = (tag_base + rec_draw[position]) % case_entries;
+        if (tag != expected_tag) begin
+            fail($sformatf("header of record %0d (draw %0d) carries tag %0d, expected %0d", position, rec_draw[position], tag, expected_tag));
+        end
+
+        // Headers of one tile leave in API order
+        if (tile_last[rec_tile[position]] >= position) begin
+            fail($sformatf("record %0d of tile %h issued after record %0d", position, rec_tile[position], tile_last[rec_tile[position]]));
+        end
+        tile_last[rec_tile[position]] = position;
+
+        issued_core[position] = c;
+        issued_tag[position] = tag;
+        headers_issued++;
+        command_position[c] = position;
+        if (command_left[c] == 0) begin
+            queue_completion(c, word);
+        end
+        header_watched_word[c] = word;
+    endfunction
+
+    // Queue the completion of the job that just ended on core c
+    function automatic void queue_completion(int c, logic [63:0] header);
+        longint due;
+        if (command_position[c] < 0) begin
+            return;
+        end
+        due = cycle + longint'(core_latency[c]);
+        if (core_latency_spread > 0) begin
+            due += longint'($urandom_range(core_latency_spread));
+        end
+        if (due <= last_due[c]) begin
+            due = last_due[c] + 1;
+        end
+        last_due[c] = due;
+        job_queue[c].push_back(command_position[c]);
+        job_due[c].push_back(due);
+        job_word[c].push_back(header[23:0]);
+    endfunction
+
+    // Take a command word and compare it with L2
+    function automatic void take_word(int c, logic [63:0] word);
+        int          position;
+        logic [39:0] address;
+        logic [63:0] expected;
+        position = command_position[c];
+        if (position >= 0) begin
+            address = rec_address[position] + 40'(8 * command_index[c]);
+            expected = u_l2.word_at(address);
+            if (word != expected) begin
+                fail($sformatf("command word %0d of record %0d on core %0d is %h, L2 holds %h at %h",
+                               command_index[c], position, c, word, expected, address));
+            end
+        end
+        command_index[c]++;
+        command_left[c]--;
+        if (command_left[c] == 0) begin
+            queue_completion(c, header_watched_word[c]);
+        end
+    endfunction
+
+    // Check a record taken from the completion stream
+    function automatic void take_record(logic [63:0] data);
+        int          position;
+        logic [63:0] expected;
+        position = sink_count;
+        sink_count++;
+        if (!tracking) begin
+            fail($sformatf("record %h on the completion stream with no replay running", data));
+            return;
+        end
+        if (position >= case_records || (!prefix_mode && position >= expected_stream)) begin
+            fail($sformatf("record %h at position %0d, but the stream must stop after %0d", data, position, expected_stream));
+            return;
+        end
+        if (!completed[position]) begin
+            fail($sformatf("record %0d on the completion stream before its completion was taken", position));
+            return;
+        end
+        expected[8:0] = 9'(position);
+        expected[11:9] = 3'(issued_core[position]);
+        expected[18:12] = 7'(issued_tag[position]);
+        expected[26:19] = 8'(rec_draw_index[position]);
+        expected[34:27] = status_of[position];
+        expected[63:35] = 29'(position >> 9);
+        if (data != expected) begin
+            fail($sformatf("record %0d is %h, expected %h (sequence %h core %0d tag %0d draw %h status %h)",
+                           position, data, expected, expected[8:0], expected[11:9], expected[18:12],
+                           expected[26:19], expected[34:27]));
+        end
+    endfunction
+
+    // Decide whether core c may show its next completion now
+    function automatic bit may_complete(int c);
+        int position;
+        position = job_queue[c][0];
+        if (job_due[c][0] > cycle) begin
+            return 1'b0;
+        end
+        if (slow_armed && c == slow_core && cycle < slow_until) begin
+            return 1'b0;
+        end
+        if (latency_gate && (position != sink_count || cpl_valid)) begin
+            return 1'b0;
+        end
+        return chance(cpl_valid_percent[c]);
+    endfunction
+
+    // Check the reads that the L2 model took at this edge
+    function automatic void check_reads();
+        while (u_l2.accepted.size() > 0) begin
+            logic [39:0] address;
+            logic [5:0]  id;
+            address = u_l2.accepted[0].address;
+            id = u_l2.accepted_id[0];
+            void'(u_l2.accepted.pop_front());
+            void'(u_l2.accepted_id.pop_front());
+            ar_total++;
+            if (expect_first_read) begin
+                expect_first_read = 1'b0;
+                if (address != list_base || id != 6'd0) begin
+                    fail($sformatf("first read of the replay is at %h ID %0d, expected the pass header at %h ID 0",
+                                   address, id, list_base));
+                end
+            end
+            if (!tracking) begin
+                fail($sformatf("read at %h ID %0d with no replay running", address, id));
+            end else if (forbid_reads) begin
+                fail($sformatf("read at %h ID %0d while nothing may be fetched", address, id));
+            end else if (forbid_stream_reads && id >= 6'd2) begin
+                fail($sformatf("stream or segment read at %h ID %0d while every core is parked", address, id));
+            end
+            if (error_stop_cycle > 0 && cycle > error_stop_cycle && (id == 6'd0 || id == 6'd2)) begin
+                fail($sformatf("pass, bin or stream read at %h ID %0d after the replay error", address, id));
+            end
+        end
+    endfunction
+
+    // Core domain models, one step a clk cycle. Each step runs at the falling edge: it reads the
+    // registered outputs of the block, drives the inputs for the next rising edge and counts the
+    // transfers of that edge. Sampling at the rising edge itself would race with the block.
+    always @(negedge clk) begin
+        cycle++;
+        sink_history[cycle % 1024] = sink_count;
+        u_l2.step(cycle);
+
+        if (!rst_n) begin
+            // Hold every access open through the reset
+            reset_low_edges++;
+            reset_after_edges = 3;
+            if (reset_low_edges >= 4) begin
+                check_ports_quiet("while rst_n is low");
+            end
+            tracking = 1'b0;
+            clear_cores();
+            u_l2.accepted.delete();
+            u_l2.accepted_id.delete();
+            core_cmd_ready = '1;
+            cpl_ready = 1'b1;
+            core_cpl_valid = reset_low_edges >= 4 ? '1 : '0;
+            core_cpl_data = {8{32'hA5C3_0000 | 32'(cycle & 16'hFFFF)}};
+            last_busy_cycle = cycle;
+        end else if (reset_after_edges > 0) begin
+            // The cycles after rst_n rises
+            reset_low_edges = 0;
+            reset_after_edges--;
+            check_ports_quiet("in the cycles after rst_n rises");
+            last_busy_cycle = cycle;
+        end else begin
+            logic busy;
+            busy = 1'b0;
+            check_reads();
+
+            // Completion stream
+            cpl_ready = !cpl_ready_hold && chance(cpl_ready_percent);
+            if (cpl_valid) begin
+                busy = 1'b1;
+                if (latency_pending.size() > sink_count && latency_pending[sink_count]) begin
+                    int latency;
+                    latency = int'(cycle - accept_cycle[sink_count]);
+                    latency_pending[sink_count] = 1'b0;
+                    latency_samples++;
+                    if (latency > latency_worst) begin
+                        latency_worst = latency;
+                    end
+                    if (latency > 7) begin
+                        fail($sformatf("record %0d reached cpl_data %0d cycles after its completion was taken", sink_count, latency));
+                    end
+                end
+                if (cpl_ready) begin
+                    take_record(cpl_data);
+                end
+            end
+
+            // Command ports
+            for (int c = 0; c < CORES; c++) begin
+                logic [63:0] word;
+                word = core_cmd_data[64 * c +: 64];
+                core_cmd_ready[c] = chance(cmd_ready_percent[c]);
+
+                // A core of bounded depth takes no header while it owes that many completions
+                if (core_depth > 0 && command_left[c] == 0 && job_queue[c].size() >= core_depth) begin
+                    core_cmd_ready[c] = 1'b0;
+                end
+                if (core_cmd_valid[c]) begin
+                    busy = 1'b1;
+                    if (command_left[c] == 0) begin
+                        watch_header(c, word);
+                    end
+                    if (core_cmd_ready[c]) begin
+                        if (command_left[c] == 0) begin
+                            take_header(c, word);
+                            if (slow_core < 0 && slow_armed && command_position[c] == 0) begin
+                                slow_core = c;
+                            end
+                        end else begin
+                            take_word(c, word);
+                        end
+                    end
+                end
+            end
+
+            // Completion ports
+            for (int c = 0; c < CORES; c++) begin
+                if (!completion_shown[c] && job_queue[c].size() > 0 && may_complete(c)) begin
+                    logic [7:0] status;
+                    status = 8'($urandom());
+                    status_of[job_queue[c][0]] = status;
+                    core_cpl_data[32 * c +: 32] = {status, job_word[c][0]};
+                    completion_shown[c] = 1'b1;
+                end
+                core_cpl_valid[c] = completion_shown[c];
+                if (completion_shown[c] && core_cpl_ready[c]) begin
+                    int position;
+                    position = job_queue[c].pop_front();
+                    void'(job_due[c].pop_front());
+                    void'(job_word[c].pop_front());
+                    completion_shown[c] = 1'b0;
+                    if (tracking) begin
+                        completed[position] = 1'b1;
+                        draw_done[rec_draw[position]]++;
+                        accept_cycle[position] = cycle;
+                        if (latency_gate && position == sink_count && !cpl_valid) begin
+                            latency_pending[position] = 1'b1;
+                        end
+                    end
+                end
+                if (completion_shown[c] || job_queue[c].size() > 0 || command_left[c] > 0) begin
+                    busy = 1'b1;
+                end
+            end
+
+            // Read channels
+            if (axi_arvalid || axi_rvalid || u_l2.outstanding > 0) begin
+                busy = 1'b1;
+            end
+            if (!axi_rready) begin
+                rready_low_total++;
+            end
+            beat_total = u_l2.beats_accepted;
+            outstanding_total += longint'(u_l2.outstanding);
+            if (busy) begin
+                last_busy_cycle = cycle;
+            end
+
+            // Steady window from one record count to another
+            if (window_enabled && window_state < 2 && sink_count >= (window_state == 0 ? window_open_count : window_close_count)) begin
+                window_cycle[window_state] = cycle;
+                window_headers[window_state] = header_total;
+                window_beats[window_state] = beat_total;
+                window_records[window_state] = sink_count;
+                window_rready_low[window_state] = rready_low_total;
+                window_outstanding[window_state] = outstanding_total;
+                for (int id = 0; id < 4; id++) begin
+                    window_reads[window_state][id] = longint'(u_l2.reads_by_id[id]);
+                end
+                window_time[window_state] = $realtime;
+                for (int c = 0; c < CORES; c++) begin
+                    window_core_headers[window_state][c] = header_by_core[c];
+                end
+                window_state++;
+            end
+        end
+    end
+
+    // Read one text file into lines, skipping comment lines
+    task automatic read_lines(input string path, output string lines [$]);
+        integer file;
+        string  line;
+        lines.delete();
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            fatal($sformatf("cannot open %s", path));
+        end
+        while (!$feof(file)) begin
+            line = "";
+            if ($fgets(line, file) == 0) begin
+                break;
+            end
+            if (line.len() == 0 || line.getc(0) == "#" || line.getc(0) == "\n") begin
+                continue;
+            end
+            lines.push_back(line);
+        end
+        $fclose(file);
+    endtask
+
+    // Split a line into hexadecimal numbers
+    function automatic void hex_fields(string line, output longint fields [$]);
+        longint value;
+        bit     in_number;
+        fields.delete();
+        value = 0;
+        in_number = 1'b0;
+        for (int i = 0; i < line.len(); i++) begin
+            byte character;
+            int  digit;
+            character = line.getc(i);
+            digit = -1;
+            if (character >= "0" && character <= "9") begin
+                digit = character - "0";
+            end else if (character >= "a" && character <= "f") begin
+                digit = character - "a" + 10;
+            end else if (character >= "A" && character <= "F") begin
+                digit = character - "A" + 10;
+            end
+            if (digit >= 0) begin
+                value = (value << 4) | longint'(digit);
+                in_number = 1'b1;
+            end else if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+                if (in_number) begin
+                    fields.push_back(value);
+                end
+                value = 0;
+                in_number = 1'b0;
+            end else begin
+                fields.delete();
+                fields.push_back(-1);
+                return;
+            end
+        end
+        if (in_number) begin
+            fields.push_back(value);
+        end
+    endfunction
+
+    // Load a case: settings, records, draws and the L2 image
+    task automatic load_case(input string name);
+        string  directory;
+        string  lines [$];
+        longint fields [$];
+        string  key;
+        longint value;
+        int     found;
+
+        case_name = name;
+        directory = {"tests/cases/", name};
+        $display("case %s", directory);
+
+        // Settings
+        read_lines({directory, "/case.txt"}, lines);
+        found = 0;
+        foreach (lines[i]) begin
+            if ($sscanf(lines[i], "%s %h", key, value) != 2) begin
+                fatal($sformatf("unreadable line in %s/case.txt: %s", directory, lines[i]));
+            end
+            found++;
+            case (key)
+                "list_base": list_base = 40'(value);
+                "passes": case_passes = int'(value);
+                "draws": case_draws = int'(value);
+                "records": case_records = int'(value);
+                "error_code": case_error_code = int'(value);
+                "error_pass": case_error_pass = int'(value);
+                "error_index": case_error_index = int'(value);
+                "records_before_gap": case_gap = int'(value);
+                "scoreboard_entries": case_entries = int'(value);
+                default: fatal($sformatf("unknown key %s in %s/case.txt", key, directory));
+            endcase
+        end
+        if (found != 9) begin
+            fatal($sformatf("%s/case.txt holds %0d of its 9 keys", directory, found));
+        end
+
+        // Records in API order
+        read_lines({directory, "/records.txt"}, lines);
+        if (lines.size() != case_records) begin
+            fatal($sformatf("%s/records.txt holds %0d records, case.txt says %0d", directory, lines.size(), case_records));
+        end
+        rec_tile = new[case_records];
+        rec_draw = new[case_records];
+        rec_draw_index = new[case_records];
+        rec_words = new[case_records];
+        rec_address = new[case_records];
+        rec_dep_first = new[case_records];
+        rec_dep_count = new[case_records];
+        dep_list.delete();
+        draw_records = new[case_draws];
+        foreach (draw_records[i]) begin
+            draw_records[i] = 0;
+        end
+        foreach (lines[i]) begin
+            hex_fields(lines[i], fields);
+            if (fields.size() < 9 || fields[0] != i || fields.size() != 9 + fields[8]) begin
+                fatal($sformatf("unreadable record line %0d in %s/records.txt: %s", i, directory, lines[i]));
+            end
+            rec_tile[i] = int'(fields[3]);
+            rec_draw[i] = int'(fields[4]);
+            rec_draw_index[i] = int'(fields[5]);
+            rec_words[i] = int'(fields[6]);
+            rec_address[i] = 40'(fields[7]);
+            rec_dep_first[i] = dep_list.size();
+            rec_dep_count[i] = int'(fields[8]);
+            if (rec_draw[i] >= case_draws) begin
+                fatal($sformatf("record %0d names draw %0d of %0d", i, rec_draw[i], case_draws));
+            end
+            for (int k = 0; k < rec_dep_count[i]; k++) begin
+                if (fields[9 + k] >= case_draws) begin
+                    fatal($sformatf("record %0d depends on draw %0d of %0d", i, fields[9 + k], case_draws));
+                end
+                dep_list.push_back(int'(fields[9 + k]));
+            end
+            draw_records[rec_draw[i]]++;
+        end
+
+        // Draws, to cross-check the record counts
+        read_lines({directory, "/draws.txt"}, lines);
+        if (lines.size() != case_draws) begin
+            fatal($sformatf("%s/draws.txt holds %0d draws, case.txt says %0d", directory, lines.size(), case_draws));
+        end
+        foreach (lines[i]) begin
+            hex_fields(lines[i], fields);
+            if (fields.size() != 7 || fields[0] != i) begin
+                fatal($sformatf("unreadable draw line %0d in %s/draws.txt: %s", i, directory, lines[i]));
+            end
+            if (fields[6] != draw_records[i]) begin
+                fatal($sformatf("draw %0d has %0d parsed records in draws.txt and %0d in records.txt", i, fields[6], draw_records[i]));
+            end
+        end
+
+        // L2 image
+        u_l2.load({directory, "/memory.hex"});
+        if (u_l2.word_at(list_base) == '0) begin
+            fatal($sformatf("%s/memory.hex holds no pass header at %h", directory, list_base));
+        end
+        $display("case %s: %0d passes, %0d draws, %0d records, error %0d, stream stops after %0d",
+                 name, case_passes, case_draws, case_records, case_error_code, case_gap);
+    endtask
+
+    // Walk the pass headers and bin tables of a clean list
+    task automatic walk_list();
+        logic [39:0] address;
+        int          position;
+        pass_header.delete();
+        pass_first_bin.delete();
+        bin_stream.delete();
+        bin_first_position.delete();
+        address = list_base;
+        position = 0;
+        for (int p = 0; p < case_passes; p++) begin
+            logic [63:0] first;
+            logic [63:0] next;
+            int          bin_count;
+            first = u_l2.word_at(address);
+            next = u_l2.word_at(address + 40'd24);
+            bin_count = int'(first[31:16]);
+            pass_header.push_back(address);
+            pass_first_bin.push_back(bin_stream.size());
+            for (int b = 0; b < bin_count; b++) begin
+                logic [63:0] entry;
+                entry = u_l2.word_at(address + 40'd32 + 40'(8 * b));
+                bin_stream.push_back(address + 40'(entry[63:32]) * 40'd32);
+                bin_first_position.push_back(position);
+                position += int'(entry[21:16]);
+            end
+            if (first[32]) begin
+                break;
+            end
+            address = next[39:0];
+        end
+        if (position != case_records || pass_header.size() != case_passes) begin
+            fatal($sformatf("list walk found %0d passes and %0d records, the case has %0d and %0d",
+                            pass_header.size(), position, case_passes, case_records));
+        end
+    endtask
+
+    // Clear the tracking of a replay
+    task automatic begin_tracking(input int stream_records, input bit prefix);
+        issued_core = new[case_records];
+        issued_tag = new[case_records];
+        completed = new[case_records];
+        accept_cycle = new[case_records];
+        latency_pending = new[case_records];
+        status_of = new[case_records];
+        draw_done = new[case_draws];
+        foreach (issued_core[i]) begin
+            issued_core[i] = -1;
+            issued_tag[i] = -1;
+            completed[i] = 1'b0;
+            latency_pending[i] = 1'b0;
+        end
+        foreach (draw_done[i]) begin
+            draw_done[i] = 0;
+        end
+        for (int t = 0; t < TILES; t++) begin
+            tile_last[t] = -1;
+        end
+        sink_count = 0;
+        headers_issued = 0;
+        tag_base = -1;
+        expected_stream = stream_records;
+        prefix_mode = prefix;
+        error_stop_cycle = 0;
+        tracking = 1'b1;
+    endtask
+
+    // Waits
+    task automatic wait_clk(input int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_records(input int count, input longint limit, input string what);
+        longint start;
+        start = cycle;
+        while (sink_count < count && cycle - start < limit) begin
+            @(posedge clk);
+        end
+        if (sink_count < count) begin
+            fatal($sformatf("%s: %0d of %0d records after %0d cycles (%0d headers issued)", what, sink_count, count, limit, headers_issued));
+        end
+    endtask
+
+    task automatic wait_quiet(input int quiet, input longint limit, input string what);
+        longint start;
+        start = cycle;
+        while (cycle - last_busy_cycle < quiet && cycle - start < limit) begin
+            @(posedge clk);
+        end
+        if (cycle - last_busy_cycle < quiet) begin
+            fatal($sformatf("%s: ports still busy after %0d cycles", what, limit));
+        end
+    endtask
+
+    task automatic wait_headers(input int count, input longint limit, input string what);
+        longint start;
+        start = cycle;
+        while (headers_issued < count && cycle - start < limit) begin
+            @(posedge clk);
+        end
+        if (headers_issued < count) begin
+            fatal($sformatf("%s: %0d of %0d headers after %0d cycles", what, headers_issued, count, limit));
+        end
+    endtask
+
+    // AHB transfers, served by the master one at a time
+    function automatic void post_request(input logic select, input logic [1:0] kind, input logic write,
+                                         input logic [11:0] address, input logic [2:0] size,
+                                         input logic [31:0] write_data);
+        u_ahb.request_select = select;
+        u_ahb.request_kind = kind;
+        u_ahb.request_write = write;
+        u_ahb.request_address = address;
+        u_ahb.request_size = size;
+        u_ahb.request_data = write_data;
+        u_ahb.request_count++;
+    endfunction
+
+    task automatic finish_request(output logic [31:0] read_data, output logic error, output int waits);
+        wait (u_ahb.served_count == u_ahb.request_count);
+        read_data = u_ahb.response_data;
+        error = u_ahb.response_error;
+        waits = u_ahb.response_waits;
+    endtask
+
+    task automatic register_access(input logic write, input logic [11:0] address, input logic [2:0] size,
+                                   input logic [31:0] write_data, output logic [31:0] read_data,
+                                   output logic error, output int waits);
+        post_request(1'b1, NONSEQ, write, address, size, write_data);
+        finish_request(read_data, error, waits);
+    endtask
+
+    task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+        logic error;
+        int   waits;
+        register_access(1'b0, address, WORD, '0, data, error, waits);
+        if (error) begin
+            fail($sformatf("read of %h got an ERROR response", address));
+        end
+    endtask
+
+    task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] unused;
+        logic        error;
+        int          waits;
+        register_access(1'b1, address, WORD, data, unused, error, waits);
+        if (error) begin
+            fail($sformatf("write of %h to %h got an ERROR response", data, address));
+        end
+    endtask
+
+    task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+        logic [31:0] data;
+        register_read(address, data);
+        if (data != expected) begin
+            fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+        end
+    endtask
+
+    // Read a register until its masked value matches
+    task automatic poll_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                 input int reads, input string what, output logic [31:0] data);
+        int count;
+        count = 0;
+        do begin
+            register_read(address, data);
+            count++;
+        end while ((data & mask) != value && count < reads);
+        if ((data & mask) != value) begin
+            fatal($sformatf("%s: register %h reads %h after %0d reads, expected %h under mask %h",
+                            what, address, data, count, value, mask));
+        end
+    endtask
+
+    // Read RECORD_COUNT until the stream ends; each read shows a snapshot at most 16 hclk cycles old
+    task automatic watch_record_count(input longint limit, input string what);
+        logic [31:0] data;
+        longint      start;
+        int          oldest;
+        int          reads;
+        start = cycle;
+        reads = 0;
+        while (sink_count < case_records && cycle - start < limit) begin
+            register_read(RECORD_COUNT, data);
+            reads++;
+
+            // 16 hclk cycles are 32 clk cycles; 8 more cover the transfer itself
+            oldest = cycle > 40 ? sink_history[(cycle - 40) % 1024] : 0;
+            if (int'(data) > sink_count || int'(data) < oldest) begin
+                fail($sformatf("%s: RECORD_COUNT reads %0d with %0d records returned, %0d of them 40 cycles ago",
+                               what, data, sink_count, oldest));
+            end
+        end
+        wait_records(case_records, 1, what);
+        $display("%s: %0d reads of RECORD_COUNT within bounds", what, reads);
+    endtask
+
+    // Park cores and wait until they are parked and drained
+    task automatic park(input logic [7:0] mask, input int reads);
+        logic [31:0] data;
+        for (int c = 0; c < CORES; c++) begin
+            if (!mask[c]) begin
+                forbid_header[c] = 1'b0;
+            end
+        end
+        register_write(PARK_MASK, {24'd0, mask});
+        poll_register(PARK_STATUS, 32'h0000_FFFF, {16'd0, mask, mask}, reads, "park", data);
+        for (int c = 0; c < CORES; c++) begin
+            forbid_header[c] = mask[c];
+        end
+    endtask
+
+    // Start the loaded case
+    task automatic start_replay(input int stream_records, input bit prefix);
+        begin_tracking(stream_records, prefix);
+        expect_first_read = 1'b1;
+        register_write(LIST_BASE_LO, {list_base[31:5], 5'd0});
+        register_write(LIST_BASE_HI, {24'd0, list_base[39:32]});
+        register_write(CONTROL, START);
+    endtask
+
+    // Check the registers after a clean replay has ended
+    task automatic check_clean_end(input string what);
+        logic [31:0] data;
+        poll_register(STATUS, BUSY | DONE, DONE, 40, {what, ": replay done"}, data);
+        if ((data & (ERROR | ABORTED | CORE_RESET)) != '0) begin
+            fail($sformatf("%s: STATUS reads %h after a clean replay", what, data));
+        end
+        poll_register(RECORD_COUNT, '1, 32'(case_records), 20, {what, ": RECORD_COUNT"}, data);
+        expect_register(JOB_COUNT, 32'(case_records), {what, ": JOB_COUNT"});
+        expect_register(PASS_COUNT, 32'(case_passes), {what, ": PASS_COUNT"});
+        expect_register(ERROR_LOG, '0, {what, ": ERROR_LOG"});
+        for (int i = 0; i < case_records; i++) begin
+            if (issued_core[i] < 0) begin
+                fail($sformatf("%s: record %0d never issued", what, i));
+                break;
+            end
+        end
+        tracking = 1'b0;
+    endtask
+
+    // Run the loaded case to its end and check it
+    task automatic run_clean(input string what, input longint limit);
+        start_replay(case_records, 1'b0);
+        wait_records(case_records, limit, what);
+        wait_quiet(64, 4000, what);
+        check_clean_end(what);
+        $display("%s: %0d records returned in order, cycle %0d", what, case_records, cycle);
+    endtask
+
+    // Change a reset just after a rising edge of its clock
+    task automatic drive_core_reset(input logic value);
+        @(posedge clk);
+        #0.2;
+        rst_n = value;
+    endtask
+
+    task automatic drive_ahb_reset(input logic value);
+        @(posedge hclk);
+        #0.2;
+        hresetn = value;
+    endtask
+
+    // Apply both resets at the start of a run
+    task automatic reset_both();
+        logic [31:0] data;
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        repeat (4) @(posedge hclk);
+        drive_ahb_reset(1'b1);
+        repeat (10) @(posedge clk);
+        drive_core_reset(1'b1);
+        repeat (8) @(posedge clk);
+        poll_register(STATUS, CORE_RESET, '0, 40, "core domain out of reset", data);
+    endtask
+
+    // Settings shared by the runs
+    task automatic default_behaviour();
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 24;
+            cmd_ready_percent[c] = 100;
+            cpl_valid_percent[c] = 100;
+            forbid_header[c] = 1'b0;
+            header_by_core[c] = 0;
+        end
+        core_latency_spread = 0;
+        core_depth = 0;
+        cpl_ready_percent = 100;
+        cpl_ready_hold = 1'b0;
+        latency_gate = 1'b0;
+        slow_armed = 1'b0;
+        slow_core = -1;
+        clear_cores();
+    endtask
+
+    // Print the rates of the steady window
+    task automatic report_window(input string prefix, input bit require_full);
+        longint cycles;
+        real    jobs;
+        real    records;
+        real    bits;
+        if (window_state < 2) begin
+            fatal($sformatf("%s window never closed", prefix));
+        end
+        cycles = window_cycle[1] - window_cycle[0];
+        jobs = real'(window_headers[1] - window_headers[0]) / real'(cycles);
+        records = real'(window_records[1] - window_records[0]) / real'(cycles);
+        bits = 256.0 * real'(window_beats[1] - window_beats[0]) / real'(cycles);
+        $display("%s window: records %0d to %0d, %0d cycles, %0d headers, %0d records, %0d beats, axi_rready low in %0d cycles",
+                 prefix, window_records[0], window_records[1], cycles, window_headers[1] - window_headers[0],
+                 window_records[1] - window_records[0], window_beats[1] - window_beats[0],
+                 window_rready_low[1] - window_rready_low[0]);
+        $display("%s window: reads by ID %0d %0d %0d %0d, %0.1f reads outstanding on average", prefix,
+                 window_reads[1][0] - window_reads[0][0], window_reads[1][1] - window_reads[0][1],
+                 window_reads[1][2] - window_reads[0][2], window_reads[1][3] - window_reads[0][3],
+                 real'(window_outstanding[1] - window_outstanding[0]) / real'(cycles));
+        for (int c = 0; c < CORES; c++) begin
+            $display("%s window: core %0d took %0d headers", prefix, c, window_core_headers[1][c] - window_core_headers[0][c]);
+            if (require_full && window_core_headers[1][c] == window_core_headers[0][c]) begin
+                fail($sformatf("core %0d took no header in the steady window", c));
+            end
+        end
+        $display("FIGURE %sjobs_per_cycle %0.4f", prefix, jobs);
+        $display("FIGURE %scompletions_per_cycle %0.4f", prefix, records);
+        $display("FIGURE %sfetch_bits_per_cycle %0.2f", prefix, bits);
+        $display("FIGURE %swindow_start_ns %0.3f", prefix, window_time[0]);
+        $display("FIGURE %swindow_end_ns %0.3f", prefix, window_time[1]);
+        if (require_full && window_rready_low[1] != window_rready_low[0]) begin
+            fail($sformatf("axi_rready low in %0d cycles of the steady window", window_rready_low[1] - window_rready_low[0]));
+        end
+    endtask
+
+    // Sustained eight-core workload
+    task automatic run_workload();
+        load_case("workload");
+        window_enabled = 1'b1;
+        window_open_count = case_records / 4;
+        window_close_count = case_records * 3 / 4;
+        run_clean("workload", 30000);
+        report_window("", 1'b1);
+    endtask
+
+    // All cores parked: nothing may be fetched
+    task automatic run_idle();
+        longint reads_before;
+        realtime idle_start;
+        load_case("idle");
+        park(8'hFF, 400);
+
+        // Block idle with no replay
+        forbid_reads = 1'b1;
+        idle_start = $realtime;
+        wait_clk(2000);
+        if (header_total != 0 || ar_total != 0 || sink_count != 0) begin
+            fail("traffic while idle");
+        end
+        $display("FIGURE idle_start_ns %0.3f", idle_start);
+        $display("FIGURE idle_end_ns %0.3f", $realtime);
+        forbid_reads = 1'b0;
+
+        // A replay with every core parked fetches no stream or segment
+        forbid_stream_reads = 1'b1;
+        start_replay(case_records, 1'b0);
+        wait_clk(1500);
+        expect_register(STATUS, BUSY, "replay with every core parked");
+        reads_before = ar_total;
+        wait_clk(500);
+        if (ar_total != reads_before || headers_issued != 0) begin
+            fail($sformatf("%0d reads and %0d headers with every core parked", ar_total - reads_before, headers_issued));
+        end
+        $display("idle: %0d reads with every core parked, then none in 500 cycles", reads_before);
+
+        // Unpark and finish
+        forbid_stream_reads = 1'b0;
+        park(8'h00, 400);
+        wait_records(case_records, 20000, "idle replay after unparking");
+        wait_quiet(64, 4000, "idle");
+        check_clean_end("idle");
+    endtask
+
+    // Two cores busy, six parked
+    task automatic run_partial();
+        load_case("partial");
+        park(8'hFC, 400);
+        window_enabled = 1'b1;
+        window_open_count = case_records / 4;
+        window_close_count = case_records * 3 / 4;
+        run_clean("partial", 30000);
+        report_window("partial_", 1'b0);
+    endtask
+
+    // Random dependencies with skewed core speeds
+    task automatic run_dependencies();
+        load_case("dependencies");
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 4 + 45 * c;
+        end
+        core_latency_spread = 24;
+        cmd_ready_percent[3] = 40;
+        run_clean("dependencies", 40000);
+    endtask
+
+    // Completions one at a time at the head of the order
+    task automatic run_latency();
+        load_case("latency");
+        latency_gate = 1'b1;
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 12;
+        end
+        run_clean("latency", 10000);
+        if (latency_samples != case_records) begin
+            fail($sformatf("head latency measured on %0d of %0d records", latency_samples, case_records));
+        end
+        $display("latency: %0d samples, worst %0d cycles", latency_samples, latency_worst);
+        $display("FIGURE head_latency_cycles %0d", latency_worst);
+    endtask
+
+    // Random ready everywhere, a slow head and a stalled stream
+    task automatic run_backpressure();
+        int held;
+        load_case("backpressure");
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 8 + 6 * c;
+            cmd_ready_percent[c] = 55 + 5 * c;
+            cpl_valid_percent[c] = 70;
+        end
+        core_latency_spread = 30;
+        cpl_ready_percent = 60;
+        u_l2.arready_percent = 70;
+        u_l2.stall_percent = 25;
+        u_l2.random_order = 1'b1;
+
+        // Hold the completions of the core that takes the first record
+        slow_armed = 1'b1;
+        slow_until = 64'h7FFF_FFFF_FFFF;
+        start_replay(case_records, 1'b0);
+        held = -1;
+        while (held != headers_issued) begin
+            held = headers_issued;
+            wait_clk(600);
+            if (cycle > 40000) begin
+                fatal("backpressure: issue never settled behind the held head");
+            end
+        end
+        if (sink_count != 0 || slow_core < 0) begin
+            fail($sformatf("backpressure: %0d records returned past the held head (slow core %0d)", sink_count, slow_core));
+        end
+        if (headers_issued > WINDOW) begin
+            fail($sformatf("backpressure: %0d headers issued with the head held, beyond the window", headers_issued));
+        end
+        $display("backpressure: %0d headers issued behind the head held on core %0d, cycle %0d", headers_issued, slow_core, cycle);
+
+        // Release the head, then stall the stream for a while
+        slow_until = cycle;
+        wait_records(64, 20000, "backpressure release");
+        cpl_ready_hold = 1'b1;
+        wait_clk(1500);
+        cpl_ready_hold = 1'b0;
+        watch_record_count(60000, "backpressure");
+        wait_quiet(64, 4000, "backpressure");
+        check_clean_end("backpressure");
+        $display("backpressure: %0d records returned in order, cycle %0d", case_records, cycle);
+    endtask
+
+    // rst_n alone in mid-traffic
+    task automatic run_core_reset();
+        logic [31:0] data;
+        logic        error;
+        int          waits;
+
+        load_case("core_reset");
+        core_latency_spread = 16;
+        park(8'h80, 400);
+        start_replay(case_records, 1'b0);
+        wait_records(case_records / 3, 20000, "core_reset traffic");
+
+        // Reset the core domain in mid-traffic
+        drive_core_reset(1'b0);
+        $display("core_reset: rst_n low at cycle %0d with %0d headers and %0d records", cycle, headers_issued, sink_count);
+        poll_register(STATUS, CORE_RESET, CORE_RESET, 40, "CORE_RESET during rst_n", data);
+        register_access(1'b1, CONTROL, WORD, START, data, error, waits);
+        if (!error) begin
+            fail("START during rst_n was not answered with ERROR");
+        end
+        expect_register(LIST_BASE_LO, {list_base[31:5], 5'd0}, "LIST_BASE_LO during rst_n");
+        forbid_reads = 1'b1;
+
+        // Release on a clk edge inside the hclk cycle whose end samples a START
+        @(posedge hclk);
+        post_request(1'b1, NONSEQ, 1'b1, CONTROL, WORD, START);
+        @(posedge clk);
+        #0.2;
+        rst_n = 1'b1;
+        finish_request(data, error, waits);
+        if (!error) begin
+            fail("START in the first hclk cycle after rst_n rose was not answered with ERROR");
+        end
+
+        // What survives: list base and park mask, an idle core domain
+        poll_register(STATUS, CORE_RESET, '0, 40, "CORE_RESET after rst_n", data);
+        poll_register(PARK_STATUS, 32'h0000_FFFF, 32'h0000_8080, 40, "park mask sent again after rst_n", data);
+        expect_register(PARK_MASK, 32'h80, "PARK_MASK after rst_n");
+        expect_register(LIST_BASE_LO, {list_base[31:5], 5'd0}, "LIST_BASE_LO after rst_n");
+        expect_register(LIST_BASE_HI, {24'd0, list_base[39:32]}, "LIST_BASE_HI after rst_n");
+        register_read(STATUS, data);
+        if ((data & (BUSY | ERROR)) != '0) begin
+            fail($sformatf("STATUS reads %h after rst_n, expected an idle core domain", data));
+        end
+        wait_clk(200);
+        forbid_reads = 1'b0;
+
+        // A park mask written during rst_n crosses once the reset ends
+        drive_core_reset(1'b0);
+        poll_register(STATUS, CORE_RESET, CORE_RESET, 40, "CORE_RESET during the second rst_n", data);
+        register_write(PARK_MASK, 32'h03);
+        drive_core_reset(1'b1);
+        poll_register(PARK_STATUS, 32'h0000_FFFF, 32'h0000_0303, 60, "park mask written during rst_n", data);
+        for (int c = 0; c < CORES; c++) begin
+            forbid_header[c] = c < 2;
+        end
+
+        // A clean replay from the start
+        run_clean("core_reset replay after rst_n", 30000);
+    endtask
+
+    // hresetn alone, right after a START and in mid-traffic
+    task automatic run_ahb_reset();
+        logic [31:0] data;
+        logic        error;
+        int          waits;
+
+        load_case("ahb_reset");
+        core_latency_spread = 16;
+        park(8'hC0, 400);
+
+        // START, then hresetn in the next hclk cycle
+        begin_tracking(case_records, 1'b0);
+        expect_first_read = 1'b1;
+        register_write(LIST_BASE_LO, {list_base[31:5], 5'd0});
+        register_write(LIST_BASE_HI, {24'd0, list_base[39:32]});
+        register_write(CONTROL, START);
+        drive_ahb_reset(1'b0);
+        repeat (2) @(posedge hclk);
+        drive_ahb_reset(1'b1);
+        post_request(1'b1, NONSEQ, 1'b1, LIST_BASE_LO, WORD, 32'h1234_5660);
+        finish_request(data, error, waits);
+        if (error) begin
+            fail("write in the first hclk cycle after hresetn got ERROR");
+        end
+        expect_register(LIST_BASE_LO, 32'h1234_5660, "LIST_BASE_LO written in the first cycle after hresetn");
+        expect_register(LIST_BASE_HI, '0, "LIST_BASE_HI after hresetn");
+        expect_register(PARK_MASK, '0, "PARK_MASK after hresetn");
+
+        // The START may be lost to the reset, but never run with other settings
+        for (int i = 0; i < 12; i++) begin
+            register_read(STATUS, data);
+            if ((data & BUSY) != '0 || ar_total != 0) begin
+                break;
+            end
+        end
+        if ((data & BUSY) == '0 && ar_total == 0) begin
+            $display("ahb_reset: the START before hresetn did not reach the core domain; starting again");
+            start_replay(case_records, 1'b0);
+        end
+        poll_register(STATUS, BUSY, BUSY, 20, "replay running after hresetn", data);
+        poll_register(PARK_STATUS, 32'h0000_00FF, 32'h0000_00C0, 20, "park mask in force after hresetn", data);
+
+        // hresetn again in mid-traffic, with a write in the first cycle after
+        wait_records(case_records / 3, 20000, "ahb_reset traffic");
+        drive_ahb_reset(1'b0);
+        $display("ahb_reset: hresetn low at cycle %0d with %0d headers and %0d records", cycle, headers_issued, sink_count);
+        repeat (3) @(posedge hclk);
+        drive_ahb_reset(1'b1);
+        post_request(1'b1, NONSEQ, 1'b1, LIST_BASE_HI, WORD, 32'h0000_005A);
+        finish_request(data, error, waits);
+        if (error) begin
+            fail("write in the first hclk cycle after the second hresetn got ERROR");
+        end
+        expect_register(LIST_BASE_HI, 32'h5A, "LIST_BASE_HI written in the first cycle after hresetn");
+        expect_register(PARK_MASK, '0, "PARK_MASK after the second hresetn");
+        expect_register(ID_REGISTER, ID_VALUE, "ID after hresetn");
+        poll_register(PARK_STATUS, 32'h0000_FFFF, 32'h0000_C0C0, 20, "park mask kept through hresetn", data);
+        poll_register(STATUS, BUSY, BUSY, 20, "replay kept through hresetn", data);
+
+        // The replay finishes unchanged
+        wait_records(case_records, 30000, "ahb_reset");
+        wait_quiet(64, 4000, "ahb_reset");
+        check_clean_end("ahb_reset");
+        park(8'h00, 400);
+    endtask
+
+    // Stop at an error, check the log, abort and replay cleanly
+    task automatic abort_and_replay(input string what);
+        logic [31:0] data;
+        int          returned;
+        returned = sink_count;
+        register_write(CONTROL, ABORT);
+        poll_register(STATUS, BUSY | ABORTED, ABORTED, 200, {what, ": ABORT"}, data);
+        wait_quiet(200, 20000, {what, ": after ABORT"});
+        if (sink_count != returned) begin
+            fail($sformatf("%s: %0d records returned after ABORT", what, sink_count - returned));
+        end
+        for (int c = 0; c < CORES; c++) begin
+            if (job_queue[c].size() != 0) begin
+                fail($sformatf("%s: core %0d still owes completions after ABORT", what, c));
+            end
+        end
+        tracking = 1'b0;
+        load_case("registers");
+        run_clean({what, ": clean replay after ABORT"}, 50000);
+    endtask
+
+    task automatic run_error_case(input int code);
+        string       name;
+        logic [31:0] data;
+        logic [31:0] expected;
+        name = $sformatf("errors_%0d", code);
+        load_case(name);
+        if (case_error_code != code) begin
+            fatal($sformatf("%s holds error code %0d", name, case_error_code));
+        end
+
+        // Leave the bus idle until the block has stopped
+        start_replay(case_gap, 1'b0);
+        wait_records(case_gap, 50000, name);
+        wait_quiet(400, 50000, name);
+        register_read(STATUS, data);
+        if ((data & (ERROR | DONE)) != ERROR) begin
+            fail($sformatf("%s: STATUS reads %h after the block stopped, expected ERROR", name, data));
+        end
+        expected = {16'(case_error_pass), 8'(case_error_index), 4'd0, 4'(case_error_code)};
+        expect_register(ERROR_LOG, expected, {name, ": ERROR_LOG"});
+        expect_register(RECORD_COUNT, 32'(case_gap), {name, ": RECORD_COUNT"});
+        expect_register(JOB_COUNT, 32'(headers_issued), {name, ": JOB_COUNT"});
+        $display("%s: stopped after %0d records with %0d headers issued, cycle %0d", name, sink_count, headers_issued, cycle);
+        abort_and_replay(name);
+    endtask
+
+    // AXI error response on one read
+    task automatic run_axi_error(input string what, input logic [39:0] address, input logic [1:0] response, input int bound);
+        logic [31:0] data;
+        u_l2.inject_address = address;
+        u_l2.inject_response = response;
+        u_l2.inject_done = 1'b0;
+        u_l2.inject_armed = 1'b1;
+        start_replay(bound, 1'b1);
+        while (!u_l2.inject_done && cycle < 400000) begin
+            @(posedge clk);
+        end
+        if (!u_l2.inject_done) begin
+            fatal($sformatf("%s: the read at %h never came", what, address));
+        end
+        error_stop_cycle = cycle + 16;
+        wait_quiet(400, 50000, what);
+        if (sink_count > bound) begin
+            fail($sformatf("%s: %0d records returned, but position %0d was never parsed", what, sink_count, bound));
+        end
+        register_read(STATUS, data);
+        if ((data & (ERROR | DONE)) != ERROR) begin
+            fail($sformatf("%s: STATUS reads %h after the block stopped, expected ERROR", what, data));
+        end
+        register_read(ERROR_LOG, data);
+        if (data[3:0] != 4'd7) begin
+            fail($sformatf("%s: ERROR_LOG reads %h, expected code 7", what, data));
+        end
+        $display("%s: stopped after %0d records (bound %0d) with %0d headers issued", what, sink_count, bound, headers_issued);
+        error_stop_cycle = 0;
+        abort_and_replay(what);
+    endtask
+
+    task automatic run_errors();
+        logic [39:0] header;
+        logic [39:0] stream;
+        int          bound;
+        for (int code = 1; code <= 6; code++) begin
+            run_error_case(code);
+        end
+
+        // SLVERR on the first stream beat of pass 2, DECERR on the header of pass 3
+        load_case("dependencies");
+        walk_list();
+        stream = bin_stream[pass_first_bin[2]];
+        bound = bin_first_position[pass_first_bin[2]];
+        run_axi_error("SLVERR on a stream beat", stream, 2'b10, bound);
+        load_case("dependencies");
+        walk_list();
+        header = pass_header[3];
+        bound = bin_first_position[pass_first_bin[3]];
+        run_axi_error("DECERR on a pass header", header, 2'b11, bound);
+    endtask
+
+    // Park every core early in the replay, then park and unpark halves and single cores
+    task automatic run_park();
+        longint reads_before;
+        int     returned;
+
+        // Slow cores of depth two keep the replay going through every step
+        load_case("park");
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 100;
+            cmd_ready_percent[c] = 60;
+        end
+        core_latency_spread = 100;
+        core_depth = 2;
+        start_replay(case_records, 1'b0);
+        wait_records(4, 50000, "park traffic");
+
+        // Park every core: fetch stops once they are drained
+        park(8'hFF, 4000);
+        if (sink_count >= case_records) begin
+            fatal("park: the replay ended before every core was parked and drained");
+        end
+        forbid_stream_reads = 1'b1;
+        wait_clk(400);
+        reads_before = ar_total;
+        returned = sink_count;
+        wait_clk(400);
+        if (ar_total != reads_before) begin
+            fail($sformatf("%0d reads with every core parked and drained", ar_total - reads_before));
+        end
+        if (sink_count != returned) begin
+            fail($sformatf("%0d records returned with every core parked and drained", sink_count - returned));
+        end
+        $display("park: every core parked and drained at cycle %0d with %0d headers and %0d records",
+                 cycle, headers_issued, sink_count);
+        forbid_stream_reads = 1'b0;
+
+        // Cores 4 to 7 run, and single cores among them are parked for a while with reads in flight
+        park(8'h0F, 400);
+        for (int i = 0; i < 4; i++) begin
+            int core;
+            core = 4 + int'($urandom_range(3));
+            register_write(PARK_MASK, 32'h0F | 32'(1 << core));
+            wait_clk(int'($urandom_range(80, 10)));
+            register_write(PARK_MASK, 32'h0F);
+            wait_clk(int'($urandom_range(80, 10)));
+        end
+        wait_records(sink_count + 16 < case_records ? sink_count + 16 : case_records, 50000, "park with cores 4 to 7");
+
+        // Swap the halves, then unpark every core
+        park(8'hF0, 4000);
+        $display("park: cores 4 to 7 parked and drained at cycle %0d with %0d records", cycle, sink_count);
+        wait_records(sink_count + 8 < case_records ? sink_count + 8 : case_records, 50000, "park with cores 0 to 3");
+        park(8'h00, 400);
+        wait_records(case_records, 60000, "park");
+        wait_quiet(64, 4000, "park");
+        check_clean_end("park");
+    endtask
+
+    // Every register, ERROR responses and wait states
+    task automatic run_registers();
+        logic [31:0] data;
+        logic        error;
+        int          waits;
+        logic [11:0] unmapped [5];
+
+        // Reset values
+        poll_register(STATUS, '1, '0, 40, "STATUS after reset", data);
+        expect_register(ID_REGISTER, ID_VALUE, "ID");
+        expect_register(CONTROL, '0, "CONTROL");
+        expect_register(LIST_BASE_LO, '0, "LIST_BASE_LO reset");
+        expect_register(LIST_BASE_HI, '0, "LIST_BASE_HI reset");
+        expect_register(PARK_MASK, '0, "PARK_MASK reset");
+        expect_register(PARK_STATUS, '0, "PARK_STATUS reset");
+        expect_register(ERROR_LOG, '0, "ERROR_LOG reset");
+        expect_register(JOB_COUNT, '0, "JOB_COUNT reset");
+        expect_register(RECORD_COUNT, '0, "RECORD_COUNT reset");
+        expect_register(PASS_COUNT, '0, "PASS_COUNT reset");
+
+        // Writable fields
+        register_write(LIST_BASE_LO, 32'hFFFF_FFFF);
+        expect_register(LIST_BASE_LO, 32'hFFFF_FFE0, "LIST_BASE_LO ones");
+        register_write(LIST_BASE_LO, 32'hA5A5_A5A5);
+        expect_register(LIST_BASE_LO, 32'hA5A5_A5A0, "LIST_BASE_LO pattern");
+        register_write(LIST_BASE_HI, 32'hFFFF_FFFF);
+        expect_register(LIST_BASE_HI, 32'h0000_00FF, "LIST_BASE_HI ones");
+        register_write(PARK_MASK, 32'hFFFF_FFFF);
+        expect_register(PARK_MASK, 32'h0000_00FF, "PARK_MASK ones");
+        poll_register(PARK_STATUS, '1, 32'h0000_FFFF, 40, "PARK_STATUS all parked", data);
+        register_write(PARK_MASK, 32'h0000_005A);
+        poll_register(PARK_STATUS, '1, 32'h0000_5A5A, 40, "PARK_STATUS pattern", data);
+        expect_register(CONTROL, '0, "CONTROL after writes");
+
+        // Unmapped addresses read zero and ignore writes
+        unmapped = '{12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFC};
+        foreach (unmapped[i]) begin
+            register_write(unmapped[i], 32'hFFFF_FFFF);
+            expect_register(unmapped[i], '0, "unmapped address");
+        end
+
+        // Other sizes get a two-cycle ERROR and change nothing
+        for (int size = 0; size < 4; size++) begin
+            if (size == 2) begin
+                continue;
+            end
+            register_access(1'b0, ID_REGISTER, 3'(size), '0, data, error, waits);
+            if (!error) begin
+                fail($sformatf("read of size %0d answered OKAY", size));
+            end
+            register_access(1'b1, LIST_BASE_LO, 3'(size), 32'h0000_0020, data, error, waits);
+            if (!error) begin
+                fail($sformatf("write of size %0d answered OKAY", size));
+            end
+        end
+        expect_register(LIST_BASE_LO, 32'hA5A5_A5A0, "LIST_BASE_LO after refused writes");
+
+        // Transfers that are not selected or not NONSEQ change nothing
+        post_request(1'b0, NONSEQ, 1'b1, LIST_BASE_LO, WORD, 32'h0000_0040);
+        finish_request(data, error, waits);
+        post_request(1'b1, IDLE, 1'b1, LIST_BASE_LO, WORD, 32'h0000_0060);
+        finish_request(data, error, waits);
+        post_request(1'b1, BUSY_TRANSFER, 1'b1, LIST_BASE_LO, WORD, 32'h0000_0080);
+        finish_request(data, error, waits);
+        expect_register(LIST_BASE_LO, 32'hA5A5_A5A0, "LIST_BASE_LO after unselected transfers");
+        post_request(1'b0, NONSEQ, 1'b1, CONTROL, WORD, START);
+        finish_request(data, error, waits);
+        register_access(1'b1, CONTROL, 3'd0, START, data, error, waits);
+        if (!error) begin
+            fail("byte write of START answered OKAY");
+        end
+        wait_clk(200);
+        if (ar_total != 0) begin
+            fail("a refused or unselected START began a replay");
+        end
+
+        // A crossing write waits while the previous one is pending
+        register_write(PARK_MASK, 32'h01);
+        register_access(1'b1, PARK_MASK, WORD, 32'h02, data, error, waits);
+        if (error || waits == 0) begin
+            fail($sformatf("PARK_MASK write behind a pending one: error %b, %0d wait states", error, waits));
+        end
+        register_read(STATUS, data);
+        if ((data & PENDING) == '0) begin
+            fail($sformatf("STATUS reads %h right after a PARK_MASK write, expected PENDING", data));
+        end
+        poll_register(STATUS, PENDING, '0, 40, "PENDING clears", data);
+        poll_register(PARK_STATUS, '1, 32'h0000_0202, 40, "second park mask", data);
+        $display("registers: %0d wait states on a write behind a pending crossing", waits);
+        park(8'h00, 400);
+
+        // START while busy is ignored
+        load_case("registers");
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 300;
+        end
+        start_replay(case_records, 1'b0);
+        poll_register(STATUS, BUSY, BUSY, 40, "BUSY after START", data);
+        register_write(CONTROL, START);
+        wait_records(case_records, 50000, "registers replay");
+        wait_quiet(64, 4000, "registers replay");
+        check_clean_end("registers replay");
+
+        // ABORT while idle is ignored
+        register_write(CONTROL, ABORT);
+        wait_clk(100);
+        register_read(STATUS, data);
+        if ((data & (DONE | ABORTED | BUSY)) != DONE) begin
+            fail($sformatf("STATUS reads %h after ABORT while idle", data));
+        end
+
+        // ABORT in mid-replay
+        start_replay(case_records, 1'b1);
+        wait_headers(3, 20000, "registers abort");
+        register_write(CONTROL, ABORT);
+        poll_register(STATUS, BUSY | ABORTED, ABORTED, 400, "ABORT in mid-replay", data);
+        for (int c = 0; c < CORES; c++) begin
+            if (job_queue[c].size() != 0) begin
+                fail($sformatf("core %0d still owes completions after the abort finished", c));
+            end
+        end
+        $display("registers: abort after %0d headers and %0d records", headers_issued, sink_count);
+        wait_quiet(200, 4000, "after ABORT");
+        tracking = 1'b0;
+
+        // A clean replay after the abort
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 24;
+        end
+        run_clean("registers replay after ABORT", 50000);
+    endtask
+
+    // Watchdog
+    initial begin
+        #200us;
+        fatal("watchdog: the run did not finish");
+    end
+
+    // Reset, then hand over to the run named by the plusarg
+    bit sequence_ready = 1'b0;
+    initial begin
+        int seed;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if ($value$plusargs("seed=%d", seed)) begin
+            void'($urandom(seed));
+        end
+        $display("run %s, clk period %0.3f ns", test_name, clk_period_ns);
+        if (!(test_name inside {"workload", "idle", "partial", "dependencies", "latency", "backpressure",
+                                "core_reset", "ahb_reset", "errors", "park", "registers"})) begin
+            fatal($sformatf("unknown test %s", test_name));
+        end
+        default_behaviour();
+        reset_both();
+        sequence_ready = 1'b1;
+    end
+
+    // Each run is its own process, which keeps the generated code small
+    initial begin
+        wait (sequence_ready);
+        if (test_name == "workload") begin
+            run_workload();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (sequence_ready);
+        if (test_name == "idle") begin
+            run_idle();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (sequence_ready);
+        if (test_name == "partial") begin
+            run_partial();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (sequence_ready);
+        if (test_name == "dependencies") begin
+            run_dependencies();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (sequence_ready);
+        if (test_name == "latency") begin
+            run_latency();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (sequence_ready);
+        if (test_name == "backpressure") begin
+            run_backpressure();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (sequence_ready);
+        if (test_name == "core_reset") begin
+            run_core_reset();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (sequence_ready);
+        if (test_name == "ahb_reset") begin
+            run_ahb_reset();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (sequence_ready);
+        if (test_name == "errors") begin
+            run_errors();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (sequence_ready);
+        if (test_name == "park") begin
+            run_park();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (sequence_ready);
+        if (test_name == "registers") begin
+            run_registers();
+            finish_run();
+        end
+    end
+
+endmodule
