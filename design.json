@@ -31,11 +31,13 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "tile_replay_scheduler_tb",
-    "files": ["tb/tile_replay_scheduler_tb.sv"],
+    "files": ["tb/l2_read_slave.sv", "tb/ahb_lite_master.sv", "tb/tile_replay_scheduler_tb.sv"],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": ["tests/cases"],
+    "seconds": 10,
+    "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=dependencies", "+test=latency",
+                 "+test=backpressure", "+test=core_reset", "+test=ahb_reset", "+test=errors", "+test=park",
+                 "+test=registers"]
   },
   "spec": "doc/plan.rst",
   "model": "model/trs_model.py",
