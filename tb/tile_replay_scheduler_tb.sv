@@ -599,10 +599,11 @@ module tile_replay_scheduler_tb;
         u_l2.step(cycle);
 
         if (!rst_n) begin
-            // Hold every access open through the reset
+            // Hold every access open through the reset. The synchronizer and a gate enable forced
+            // on through its flop may take the ports to the sixth edge to fall quiet.
             reset_low_edges++;
             reset_after_edges = 3;
-            if (reset_low_edges >= 4) begin
+            if (reset_low_edges >= 6) begin
                 check_ports_quiet("while rst_n is low");
             end
             tracking = 1'b0;
@@ -611,7 +612,7 @@ module tile_replay_scheduler_tb;
             u_l2.accepted_id.delete();
             core_cmd_ready = '1;
             cpl_ready = 1'b1;
-            core_cpl_valid = reset_low_edges >= 4 ? '1 : '0;
+            core_cpl_valid = reset_low_edges >= 6 ? '1 : '0;
             core_cpl_data = {8{32'hA5C3_0000 | 32'(cycle & 16'hFFFF)}};
             last_busy_cycle = cycle;
         end else if (reset_after_edges > 0) begin
