@@ -1,0 +1,21 @@
+# Placement timing repair
+
+# Repair setup on the placed cells, with wires estimated from placement
+# Hold waits for the clock tree, since the clocks are still ideal here.
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# Legalize the repaired cells
+detailed_placement
+optimize_mirroring
+utl::info FLW 941 "Placement violations after repair: [check_placement -verbose]."
+estimate_parasitics -placement
+
+# Report the worst paths at the slow corner
+set report $::env(REPORTS_DIR)/3_place_repair.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -format end -corner slow >> $report
+report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 1 -corner slow >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow >> $report

@@ -1,0 +1,119 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+# Return the scan flops that a clock reaches, as odb instances
+proc scan_flops {clock} {
+    set flops {}
+    foreach register [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $register]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# Order flops along a serpentine over bands of the given height
+# Bands run left to right and right to left in turn, so that neighbours in
+# the order are neighbours on the die.
+proc serpentine {flops band units} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / ($band * $units))}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $entry 2]
+    }
+    return $ordered
+}
+
+# Return the net that a scan input drives inside the block, past its port buffer
+proc inside_net {block bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$bterm getName]]
+        $bterm connect $net
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            return [[$buffer findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# Connect a chain's last scan output to its port in place of the tie
+# The port, or its port buffer, is driven by a tie cell until now. The tie is
+# removed once it drives nothing else.
+proc connect_chain_end {bterm last_output} {
+    set net [$bterm getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+        set input [$buffer findITerm A]
+        set tie_net [$input getNet]
+        $input disconnect
+        $input connect $last_output
+    } else {
+        set tie_net $net
+        $bterm disconnect
+        $bterm connect $last_output
+    }
+    set tie [[$tie_net getFirstOutput] getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+        utl::error FLW 931 "[$bterm getName] was driven by [$tie getName], not by a tie cell."
+    }
+    if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+}
+
+# Stitch one chain from its scan input port to its scan output port
+proc stitch_chain {block chain flops} {
+    set previous [inside_net $block [$block findBTerm "scan_in\[$chain\]"]]
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    connect_chain_end [$block findBTerm "scan_out\[$chain\]"] $previous
+}
+
+# Collect the scan flops of each clock
+# A chain never mixes clocks, so every scan flop must belong to exactly one.
+set core_flops [scan_flops clk]
+set fabric_flops [scan_flops hclk]
+set scan_count 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_count
+    }
+}
+if {$scan_count != [llength $core_flops] + [llength $fabric_flops]} {
+    utl::error FLW 932 "$scan_count scan flops, but [llength $core_flops] on clk and [llength $fabric_flops] on hclk."
+}
+
+# Stitch 16 chains on clk along the serpentine
+# Each chain takes a run of consecutive flops, so it stays in one region.
+set core_order [serpentine $core_flops 10.0 $units]
+set chain_length [expr {int(ceil([llength $core_order] / 16.0))}]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set first [expr {$chain * $chain_length}]
+    set last [expr {min($first + $chain_length, [llength $core_order]) - 1}]
+    stitch_chain $block $chain [lrange $core_order $first $last]
+}
+
+# Stitch one chain on hclk
+stitch_chain $block 16 [serpentine $fabric_flops 10.0 $units]
+utl::info FLW 933 "Stitched [llength $core_flops] flops on clk into 16 chains of up to $chain_length and [llength $fabric_flops] on hclk into one."
