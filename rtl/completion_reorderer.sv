@@ -397,9 +397,10 @@ module completion_reorderer (
     end
 
     // Number each record by its position as it reaches the port register
-    // Load the port register on every take, so cpl_ready drives only the enables.
+    // Load the port register on every take and write every record into the free slot,
+    // so cpl_ready drives only the port register enables and the pointers.
     always_ff @(posedge reorder_clk) begin
-        if (out_push) begin
+        if (incoming_valid) begin
             out_buffer_q[out_write_q] <= incoming_record;
         end
         if (take) begin

@@ -384,8 +384,8 @@ module segment_prefetcher (
     logic [6:0] head_start;
     logic [6:0] head_last;
     logic       head_staged;
-    logic       output_room;
     logic       head_valid_q;
+    logic       queued_q;
     logic [6:0] head_start_q;
     logic [6:0] head_last_q;
 
@@ -395,15 +395,11 @@ module segment_prefetcher (
     assign head_last = head_start + {4'd0, head_span};
     assign head_staged = (written_q - head_last - 7'd1) < 7'd64;
 
-    // Check the output path as it will be in the next cycle
-    assign output_room = ((words_left_q == 4'd0) | ((words_left_q == 4'd1) & read_now))
-                       & ((tokens_held + {2'd0, read_now}) <= 3'd3);
-
     always_ff @(posedge slice_clk) begin
         if (clear) begin
             head_valid_q <= 1'b0;
         end else begin
-            head_valid_q <= head_present_q & head_planned_q & head_staged & output_room & !issue_accept;
+            head_valid_q <= head_present_q & head_planned_q & head_staged & !queued_q & !issue_accept;
         end
     end
 
@@ -416,24 +412,49 @@ module segment_prefetcher (
     assign head_valid = head_valid_q;
     assign issue_accept = issue & head_valid_q;
 
-    // Start an issued job
+    // Queue an issued job behind the one being read
+    logic [8:0] queued_pointer_q;
+    logic [3:0] queued_count_q;
+    logic       start_now;
+
+    // Start it once the last word is read, with its header as the next token
+    assign start_now = queued_q & (words_left_q == 4'd0) & credit;
+
+    always_ff @(posedge slice_clk) begin
+        if (clear) begin
+            queued_q <= 1'b0;
+            last_slot_q <= 7'h7F;
+            issue_slot_q <= 3'h7;
+        end else if (issue_accept) begin
+            queued_q <= 1'b1;
+            last_slot_q <= head_last_q;
+            issue_slot_q <= head_slot;
+        end else if (start_now) begin
+            queued_q <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge slice_clk) begin
+        if (issue_accept) begin
+            queued_pointer_q <= {head_start_q, head_word_q};
+            queued_count_q <= head_count_q;
+        end
+    end
+
     always_ff @(posedge slice_clk) begin
         if (clear) begin
             read_pointer_q <= 9'd0;
             words_left_q <= 4'd0;
-            last_slot_q <= 7'h7F;
-            issue_slot_q <= 3'h7;
-        end else if (issue_accept) begin
-            read_pointer_q <= {head_start_q, head_word_q};
-            words_left_q <= head_count_q;
-            last_slot_q <= head_last_q;
-            issue_slot_q <= head_slot;
+        end else if (start_now) begin
+            read_pointer_q <= queued_pointer_q;
+            words_left_q <= queued_count_q;
         end else if (read_now) begin
             read_pointer_q <= read_pointer_q + 9'd1;
             words_left_q <= words_left_q - 4'd1;
         end
     end
 
+    // An issue never comes within two cycles of a start, so the header waits for its token
     always_ff @(posedge slice_clk) begin
         if (issue_accept) begin
             header_q <= {head_count_q, tile_table_q[head_slot], head_draw_q, head_tag_q, head_seq_q};
@@ -446,13 +467,13 @@ module segment_prefetcher (
             stage1_valid_q <= 1'b0;
             stage2_valid_q <= 1'b0;
         end else begin
-            stage1_valid_q <= issue_accept | read_now;
+            stage1_valid_q <= start_now | read_now;
             stage2_valid_q <= stage1_valid_q;
         end
     end
 
     always_ff @(posedge slice_clk) begin
-        stage1_header_q <= issue_accept;
+        stage1_header_q <= start_now;
         stage2_header_q <= stage1_header_q;
     end
 
@@ -489,9 +510,10 @@ module segment_prefetcher (
         end
     end
 
-    // Load the port register on every take, so core_cmd_ready drives only the enables
+    // Load the port register on every take and write every token into the free slot,
+    // so core_cmd_ready drives only the port register enables and the pointers.
     always_ff @(posedge slice_clk) begin
-        if (buffer_push) begin
+        if (stage2_valid_q) begin
             buffer_data_q[buffer_write_q] <= incoming_data;
         end
         if (take) begin
@@ -519,7 +541,7 @@ module segment_prefetcher (
         end else begin
             queue_free_q <= (fetch_room < issue_room) ? fetch_room : issue_room;
             slice_idle_q <= (occupancy == 5'd0) & !job_push & !push_q & (remaining_q == 3'd0) & !seg_request_q
-                          & (alloc_q == written_q) & !write_valid_q & !seg_beat & (words_left_q == 4'd0)
+                          & (alloc_q == written_q) & !write_valid_q & !seg_beat & !queued_q & (words_left_q == 4'd0)
                           & !stage1_valid_q & !stage2_valid_q & (buffer_count_q == 2'd0) & !out_valid_q;
         end
     end
