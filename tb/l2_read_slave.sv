@@ -41,6 +41,9 @@ module l2_read_slave (
     int          latency = 32;
     int          arready_percent = 100;
     int          stall_percent = 0;
+    int          pause_percent = 0;
+    int          pause_cycles = 0;
+    longint      pause_until = 0;
     bit          random_order = 1'b0;
     bit          inject_armed = 1'b0;
     logic [39:0] inject_address;
@@ -214,10 +217,15 @@ module l2_read_slave (
             end
         end
 
+        // Now and then hold every beat back for a while, so that they pour out back to back
+        if (pause_percent > 0 && cycle >= pause_until && $urandom_range(999) < pause_percent) begin
+            pause_until = cycle + longint'($urandom_range(pause_cycles, 1));
+        end
+
         // Present a beat until it is taken, then the next one
         if (!axi_rvalid) begin
             id = pick_id();
-            if (id >= 0 && stall_percent > 0 && $urandom_range(99) < stall_percent) begin
+            if (id >= 0 && (cycle < pause_until || (stall_percent > 0 && $urandom_range(99) < stall_percent))) begin
                 id = -1;
             end
             if (id >= 0) begin

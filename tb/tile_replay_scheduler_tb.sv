@@ -1293,15 +1293,17 @@ module tile_replay_scheduler_tb;
         report_window("partial_", 1'b0);
     endtask
 
-    // Random dependencies with skewed core speeds
+    // Random dependencies with skewed core speeds and a slow L2 that fills the 64 reads
     task automatic run_dependencies();
         load_case("dependencies");
+        u_l2.latency = 80;
         for (int c = 0; c < CORES; c++) begin
             core_latency[c] = 4 + 45 * c;
         end
         core_latency_spread = 24;
         cmd_ready_percent[3] = 40;
         run_clean("dependencies", 40000);
+        $display("dependencies: at most %0d reads outstanding", u_l2.most_outstanding);
     endtask
 
     // Completions one at a time at the head of the order
@@ -1331,7 +1333,9 @@ module tile_replay_scheduler_tb;
         core_latency_spread = 30;
         cpl_ready_percent = 60;
         u_l2.arready_percent = 70;
-        u_l2.stall_percent = 25;
+        u_l2.stall_percent = 15;
+        u_l2.pause_percent = 8;
+        u_l2.pause_cycles = 60;
         u_l2.random_order = 1'b1;
 
         // Hold the completions of the core that takes the first record
