@@ -16,3 +16,43 @@ $(MODELS:%=model-%): model-%: model/%.m
 	cc -O2 -mcx16 -o $(MODEL_WORK)/$* $(MODEL_WORK)/$*.c -lpthread
 	timeout 600 $(MODEL_WORK)/$* > $(MODEL_WORK)/$*.log; \
 	status=$$?; tail -6 $(MODEL_WORK)/$*.log; exit $$status
+
+# Flow of OpenROAD-flow-scripts, run from the project's root
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK = build/flow
+FLOW_CORES = 8
+
+# The platform sets its own list of cells to avoid, so the flow's list goes on
+# make's command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tile_replay_scheduler/base
+
+.PHONY: synth floorplan place check-floorplan layout-image
+
+synth:
+	$(FLOW) synth
+
+floorplan:
+	$(FLOW) floorplan
+
+place:
+	$(FLOW) place
+
+# Hold the placed design to the floorplan and scan rules
+check-floorplan:
+	FLOW_HOME=$(FLOW_HOME) FLOORPLAN_DB=$(FLOW_RESULTS)/3_place.odb \
+		openroad -exit -no_init flow/check_floorplan.tcl
+
+# Draw the placed design, with an offscreen GUI
+LAYOUT_STAGE = 3_place
+
+layout-image:
+	LAYOUT_DB=$(FLOW_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_IMAGE=$(FLOW_WORK)/$(LAYOUT_STAGE).png \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl
