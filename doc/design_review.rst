@@ -127,10 +127,10 @@ Hazards found on a second reading
      - ``dependencies`` (a tile held by a core with a full queue), message model
      - not yet run
    * - R16
-     - A whole bin goes to one core, so with 32-record bins the other cores starve and throughput falls to about a third.
+     - A whole bin goes to one core, so with 24-record bins the other cores starve and throughput falls to about a third.
      - serious
      - Sequence ranges are allocated per bin in bin order, and the streams of up to eight bins are read in rotation.
-     - ``workload`` (32-record bins)
+     - ``workload`` (24-record bins)
      - not yet run
    * - R17
      - ``hresetn`` in the cycle after a start clears the configuration while the core domain copies it.

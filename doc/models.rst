@@ -25,15 +25,20 @@ case holds ``memory.hex``, ``case.txt``, ``records.txt`` and ``draws.txt`` in
 the format that the testbench reads. You regenerate all of them, or the named
 ones, with::
 
-    python3 model/make_cases.py [NAME ...]
+    python3 model/make_cases.py [--entries E] [NAME ...]
 
-The generator is seeded by the case name, so the files come out the same on
-every run. It checks the model's parse against the fault that it built in and
+The generator reads the scoreboard's entry count E from the
+``SCOREBOARD_ENTRIES`` localparam of the top level, unless ``--entries``
+overrides it, and writes it into each ``case.txt``. Every pass size follows
+from E: the full-screen passes of ``workload``, ``partial`` and
+``backpressure`` hold E/2 draws, the random passes hold up to E/2, and the
+oversize pass of ``errors_1`` holds E/2 + 1. The generator is seeded by the
+case name, so the files come out the same on every run. It checks the model's parse against the fault that it built in and
 prints one line a case. To print the expected streams of a case, run::
 
     python3 model/trs_model.py tests/cases/NAME [--assignment FILE] [--show SECTIONS]
 
-.. list-table:: Test cases (scoreboard entries 64)
+.. list-table:: Test cases (scoreboard entries 48)
    :header-rows: 1
    :widths: 20 8 8 10 10 44
 
@@ -45,10 +50,10 @@ prints one line a case. To print the expected streams of a case, run::
      - content
    * - ``workload``
      - 4
-     - 3,072
-     - 3,072
-     - 294
-     - 24 tiles, 32 full-screen draws a pass, neighbouring passes on disjoint
+     - 2,304
+     - 2,304
+     - 221
+     - 24 tiles, 24 full-screen draws a pass, neighbouring passes on disjoint
        state groups, exactly one fetched beat per tile-job
    * - ``idle``
      - 1
@@ -58,16 +63,16 @@ prints one line a case. To print the expected streams of a case, run::
      - one record
    * - ``partial``
      - 16
-     - 1,024
-     - 1,024
-     - 120
+     - 768
+     - 768
+     - 90
      - two tiles, so affinity keeps two cores busy
    * - ``dependencies``
      - 16
-     - 613
-     - 613
-     - 148
-     - random passes of 1 to 32 draws over 16 tiles and 8 state groups,
+     - 614
+     - 614
+     - 139
+     - random passes of 1 to 24 draws over 16 tiles and 8 state groups,
        culled draws, word counts 1 to 15, draw indices wrapping past 255
    * - ``latency``
      - 8
@@ -76,7 +81,7 @@ prints one line a case. To print the expected streams of a case, run::
      - 4
      - one record a pass, each draw depending on the last
    * - ``backpressure``
-     - 3
+     - 4
      - 1,536
      - 1,536
      - 148
@@ -85,19 +90,19 @@ prints one line a case. To print the expected streams of a case, run::
      - 8
      - 419
      - 419
-     - 94
+     - 91
      - random passes over 24 tiles
    * - ``ahb_reset``
      - 8
      - 343
      - 343
-     - 78
+     - 76
      - random passes over 24 tiles
    * - ``park``
      - 6
-     - 236
-     - 236
-     - 53
+     - 422
+     - 422
+     - 82
      - random passes over 32 tiles
    * - ``registers``
      - 2
@@ -109,8 +114,8 @@ prints one line a case. To print the expected streams of a case, run::
      - 24
      - 56
      - 56
-     - 37
-     - passes of 12 to 20 draws that all write one group, most of them
+     - 30
+     - passes of 9 to 15 draws that all write one group, most of them
        culled, so that retires and registrations meet
    * - ``errors_1`` to ``errors_6``
      - 2 or 3

@@ -591,8 +591,8 @@ tile-job on average and segments back to back within each bin, the beats are
 
     D T / 4 + D T w / 4 + D / 2 + 1 + T / 4
 
-so one beat per tile-job needs w = 3 - (2 D + 4 + T) / (D T). With D = 32 and
-T = 64 this is w = 2.94 words. The sustained workload is built that way.
+so one beat per tile-job needs w = 3 - (2 D + 4 + T) / (D T). With D = 24 and
+T = 64 this is w = 2.92 words. The sustained workload is built that way.
 Partly used beats at the start and end of each bin lower w further.
 
 SRAM traffic

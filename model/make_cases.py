@@ -2,6 +2,7 @@
 
 import argparse
 import random
+import re
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -11,8 +12,16 @@ import trs_model as model
 
 COMMAND = "python3 model/make_cases.py"
 LIST_BASE = model.L2_BASE + 0x1_0000
-ENTRIES = 64
-GROUPS = 32
+TOP_RTL = Path(__file__).resolve().parent.parent / "rtl" / "tile_replay_scheduler.sv"
+WINDOW_MULTIPLE = 3
+
+
+def rtl_entries():
+    """Read SCOREBOARD_ENTRIES from the top level, the one place it is set."""
+    found = re.search(r"localparam\s+int\s+SCOREBOARD_ENTRIES\s*=\s*(\d+)\s*;", TOP_RTL.read_text())
+    if not found:
+        raise SystemExit(f"no localparam int SCOREBOARD_ENTRIES in {TOP_RTL}")
+    return int(found.group(1))
 
 
 @dataclass
@@ -178,9 +187,8 @@ def half_masks(pass_number, draw_count, rng):
     return draws
 
 
-def full_screen_pass(pass_number, first_draw, tiles, bin_words, rng):
-    """Build a pass of 32 full-screen draws, bin_words[i] command words in bin i."""
-    draw_count = 32
+def full_screen_pass(pass_number, first_draw, draw_count, tiles, bin_words, rng):
+    """Build a pass of full-screen draws, bin_words[i] command words in bin i."""
     draws = half_masks(pass_number, draw_count, rng)
     bins = []
     for tile, total in zip(tiles, bin_words):
@@ -189,27 +197,29 @@ def full_screen_pass(pass_number, first_draw, tiles, bin_words, rng):
     return PassSpec(first_draw, draws, bins)
 
 
-def full_screen_list(passes, tiles, rng, balanced):
-    """Build passes of 32 full-screen draws over the given tiles.
+def full_screen_list(passes, draw_count, tiles, rng, balanced):
+    """Build passes of draw_count full-screen draws over the given tiles.
 
-    With balanced set, each pass fetches exactly one beat per tile-job:
-    1 header beat, len(tiles)/4 bin table beats, 16 descriptor beats and
-    8 stream beats a bin leave 23.75 * len(tiles) - 17 beats of command
-    words, spread over the bins in whole beats.
+    With balanced set, each pass fetches exactly one beat per tile-job.
+    Of the draw_count * len(tiles) beats, the header, the bin table, the
+    descriptors and the streams take their share, and the rest carry
+    command words, spread over the bins in whole beats.
     """
     specs = []
     first_draw = 0
+    tile_count = len(tiles)
     for pass_number in range(passes):
         if balanced:
-            beats = 32 * len(tiles) - 1 - len(tiles) // 4 - 16 - 8 * len(tiles)
-            share, extra = divmod(beats, len(tiles))
-            rotation = pass_number % len(tiles)
-            bin_words = [4 * (share + (1 if (i - rotation) % len(tiles) < extra else 0))
-                         for i in range(len(tiles))]
+            beats = (draw_count * tile_count - 1 - -(-tile_count // 4) - -(-draw_count // 2)
+                     - -(-draw_count // 4) * tile_count)
+            share, extra = divmod(beats, tile_count)
+            rotation = pass_number % tile_count
+            bin_words = [4 * (share + (1 if (i - rotation) % tile_count < extra else 0))
+                         for i in range(tile_count)]
         else:
-            bin_words = [rng.randrange(64, 97) for _ in tiles]
-        specs.append(full_screen_pass(pass_number, first_draw, tiles, bin_words, rng))
-        first_draw = (first_draw + 32) % 256
+            bin_words = [rng.randrange(2 * draw_count, 3 * draw_count + 1) for _ in tiles]
+        specs.append(full_screen_pass(pass_number, first_draw, draw_count, tiles, bin_words, rng))
+        first_draw = (first_draw + draw_count) % 256
     return specs
 
 
@@ -254,18 +264,20 @@ def chain_list(passes, tiles):
     return specs
 
 
-def retire_registration_list(passes):
+def retire_registration_list(passes, entries):
     """Build passes whose draws all write one group, most of them culled.
 
     A pass's culled draws retire together at the end of its parse. Passes
-    of 12 to 20 draws leave the next pass's entries free, so the next pass
-    registers against those draws at about that time, and with varied
-    sizes some registrations fall in the cycle of a retire.
+    of 3/16 to 5/16 of the entries leave the next pass's entries free, so
+    the next pass registers against those draws at about that time, and
+    with varied sizes some registrations fall in the cycle of a retire.
     """
     specs = []
     first_draw = 0
+    smallest = 3 * entries // 16
+    spread = entries // 8 + 1
     for pass_number in range(passes):
-        draw_count = 12 + (5 * pass_number) % 9
+        draw_count = smallest + (5 * pass_number) % spread
         draws = [DrawSpec(read_mask=2, write_mask=1) for _ in range(draw_count)]
         live = [(1, 1 + pass_number % 4), (draw_count - 2, 2)]
         bins = [BinSpec(pass_number % 4, live)]
@@ -285,7 +297,7 @@ def error_prefix(rng):
                        min_draws=8, min_bins=5)[0]
 
 
-def error_case(code, rng):
+def error_case(code, rng, entries):
     """Build a list that is clean up to one fault of the given code."""
     prefix = error_prefix(rng)
     faulty = random_list(rng, passes=1, max_draws=6, screen_tiles=8, max_bins=3,
@@ -313,7 +325,7 @@ def error_case(code, rng):
     place = places[1]
     header = memory.word(place.header)
     if code == 1:
-        memory.write_word(place.header, (header & ~(0xFF << 8)) | (ENTRIES // 2 + 1) << 8)
+        memory.write_word(place.header, (header & ~(0xFF << 8)) | (entries // 2 + 1) << 8)
     elif code == 2:
         memory.write_word(place.header, header | 1 << 40)
     elif code == 3:
@@ -348,38 +360,45 @@ def fetch_beats(replay):
 
 # Case table
 
-def build_case(name):
+def build_case(name, entries):
     seed = sum(ord(c) << (8 * (i % 4)) for i, c in enumerate(name))
     rng = random.Random(seed)
     expected_error = 0
 
+    # Every pass size follows the largest pass, half the entries
+    half = entries // 2
+
     if name == "workload":
-        specs = full_screen_list(passes=4, tiles=rng.sample(range(64), 24), rng=rng, balanced=True)
+        specs = full_screen_list(passes=4, draw_count=half, tiles=rng.sample(range(64), 24),
+                                 rng=rng, balanced=True)
     elif name == "idle":
         specs = [PassSpec(0, [DrawSpec(1, 2)], [BinSpec(5, [(0, 3)])])]
     elif name == "partial":
-        specs = full_screen_list(passes=16, tiles=[9, 10], rng=rng, balanced=False)
+        specs = full_screen_list(passes=16, draw_count=half, tiles=[9, 10], rng=rng, balanced=False)
     elif name == "dependencies":
-        specs = random_list(rng, passes=16, max_draws=32, screen_tiles=16, max_bins=12,
+        specs = random_list(rng, passes=16, max_draws=half, screen_tiles=16, max_bins=12,
                             groups=8, record_chance=0.55, cull_chance=0.12, first_draw=200)
     elif name == "latency":
         specs = chain_list(passes=8, tiles=[0, 7, 12])
     elif name == "backpressure":
-        specs = full_screen_list(passes=3, tiles=rng.sample(range(64), 16), rng=rng, balanced=True)
+        # Hold enough passes of 16 bins to fill the window several times over
+        passes = -(-WINDOW_MULTIPLE * model.WINDOW // (16 * half))
+        specs = full_screen_list(passes=passes, draw_count=half, tiles=rng.sample(range(64), 16),
+                                 rng=rng, balanced=True)
     elif name in ("core_reset", "ahb_reset"):
-        specs = random_list(rng, passes=8, max_draws=24, screen_tiles=24, max_bins=16,
+        specs = random_list(rng, passes=8, max_draws=half, screen_tiles=24, max_bins=16,
                             groups=12, record_chance=0.5, cull_chance=0.05)
     elif name == "park":
-        specs = random_list(rng, passes=6, max_draws=32, screen_tiles=32, max_bins=24,
+        specs = random_list(rng, passes=6, max_draws=half, screen_tiles=32, max_bins=24,
                             groups=32, record_chance=0.4, cull_chance=0.05)
     elif name == "retire_registration":
-        specs = retire_registration_list(passes=24)
+        specs = retire_registration_list(passes=24, entries=entries)
     elif name == "registers":
         specs = random_list(rng, passes=2, max_draws=4, screen_tiles=4, max_bins=4,
                             groups=4, record_chance=0.8, cull_chance=0.0)
     elif name.startswith("errors_"):
         expected_error = int(name.split("_")[1])
-        return error_case(expected_error, rng), expected_error, seed
+        return error_case(expected_error, rng, entries), expected_error, seed
     else:
         raise SystemExit(f"unknown case {name}")
 
@@ -396,13 +415,17 @@ CASES = ["workload", "idle", "partial", "dependencies", "latency", "backpressure
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the replay scheduler.")
     parser.add_argument("--output", default="tests/cases", help="directory of the cases")
+    parser.add_argument("--entries", type=int, default=None,
+                        help="scoreboard entries (default: SCOREBOARD_ENTRIES of the top level)")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     arguments = parser.parse_args()
+    entries = arguments.entries if arguments.entries is not None else rtl_entries()
     failures = 0
+    print(f"cases for {entries} scoreboard entries, passes of at most {entries // 2} draws")
 
     for name in arguments.names or CASES:
-        builder, expected_error, seed = build_case(name)
-        replay = model.parse_list(builder.memory, LIST_BASE, ENTRIES)
+        builder, expected_error, seed = build_case(name, entries)
+        replay = model.parse_list(builder.memory, LIST_BASE, entries)
         title = f"generated by {COMMAND} (case {name}, seed {seed}); do not edit"
         model.write_case(Path(arguments.output) / name, builder.memory, LIST_BASE, replay, title)
 

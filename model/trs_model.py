@@ -13,7 +13,6 @@ WORD_MASK = (1 << 64) - 1
 WINDOW = 512
 CORES = 8
 UNFINISHED_BINS = 8
-DEFAULT_ENTRIES = 64
 
 ERROR_NAMES = {
     1: "oversize pass",
@@ -157,7 +156,7 @@ def conflicts(later, earlier):
 
 # Parse the list in API order
 
-def parse_list(memory, list_base, entries=DEFAULT_ENTRIES):
+def parse_list(memory, list_base, entries):
     """Walk the replay list as the block must, stopping at the first error.
 
     An error is taken in API order: every record ahead of the faulty header,

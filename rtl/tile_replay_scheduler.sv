@@ -59,7 +59,7 @@ module tile_replay_scheduler (
     output logic [16:0]  scan_out
 );
 
-    localparam int SCOREBOARD_ENTRIES = 64;
+    localparam int SCOREBOARD_ENTRIES = 48;
 
     // Replay states of the reader
     localparam logic [2:0] STATE_RUNNING = 3'd1;
