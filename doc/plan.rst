@@ -448,9 +448,15 @@ retire many draws at once, so the wake clears any set of columns in one cycle.
 at the pin and one transport register. The intake takes one completion a cycle
 in rotation over the cores, writes its 64-bit record into bank ``seq[0]`` at
 ``seq[8:1]``, sets its bit of the 512-bit valid map and passes its tag to the
-scoreboard. The head is read in alternate banks, one record a cycle. A
-four-entry write buffer holds completions that bunch on one bank, and a
-completion that is the head goes straight to the output register.
+scoreboard. The head is read in alternate banks, one record a cycle, so each
+bank takes a write only in every other cycle. A four-entry write buffer holds
+completions that bunch on one bank, and a completion that is the head goes
+straight to the output register. Each core returns consecutive sequence
+numbers, so a plain rotation brings completions of one bank in runs that fill
+the buffer. The intake therefore takes, in rotation, a completion for the bank
+that the head read leaves free when it reaches the buffer two cycles later,
+and any other completion only when none waits. The buffer takes a completion
+whenever it has room after this cycle's write.
 
 Memories
 --------

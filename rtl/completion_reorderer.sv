@@ -82,17 +82,44 @@ module completion_reorderer (
     logic        pick_valid;
     logic [2:0]  pick_index;
     logic        take_completion;
+    logic        write_now;
+    logic [9:0]  read_pointer_q;
+    logic [7:0]  writable;
+    logic        writable_valid;
+    logic [2:0]  writable_index;
 
-    assign intake_open = (buffer_count + {2'd0, intake_valid_q}) <= 3'd3;
+    // Count the write that leaves the buffer in this cycle
+    assign intake_open = (buffer_count + {2'd0, intake_valid_q} - {2'd0, write_now}) <= 3'd3;
+
+    // Prefer a completion for the bank that the head read leaves free
+    // Each core returns consecutive sequence numbers, so the cores' banks
+    // flip together from one round of the rotation to the next, and a plain
+    // rotation fills the buffer with one bank. A completion taken now reaches
+    // the buffer two cycles later, when the head read is on the same bank as
+    // now, so the other bank is the one free to write.
+    always_comb begin
+        for (int c = 0; c < 8; c++) begin
+            writable[c] = transport_valid[c] & (transport_data[c][0] != read_pointer_q[0]);
+        end
+    end
 
     always_comb begin
         pick_valid = 1'b0;
         pick_index = turn_q;
+        writable_valid = 1'b0;
+        writable_index = turn_q;
         for (int i = 0; i < 8; i++) begin
             if (!pick_valid && transport_valid[turn_q + 3'(i)]) begin
                 pick_valid = 1'b1;
                 pick_index = turn_q + 3'(i);
             end
+            if (!writable_valid && writable[turn_q + 3'(i)]) begin
+                writable_valid = 1'b1;
+                writable_index = turn_q + 3'(i);
+            end
+        end
+        if (writable_valid) begin
+            pick_index = writable_index;
         end
     end
 
@@ -130,7 +157,6 @@ module completion_reorderer (
     assign intake_record = {intake_data_q[31:9], intake_core_q};
 
     // Lap marker
-    logic [9:0] read_pointer_q;
     logic       intake_marker;
 
     // Mark each record with the lap of its sequence number, so stale bits never match
@@ -155,7 +181,6 @@ module completion_reorderer (
     logic        read_first_q;
     logic [1:0]  free_index;
     logic [3:0]  eligible;
-    logic        write_now;
     logic [1:0]  write_index;
     logic        write_bank;
     logic        write_skip;
