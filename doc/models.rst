@@ -177,8 +177,9 @@ and a pass opening can fall in one cycle on neighbouring entries.
 It checks that no ready bit is set while a dependency of its draw is
 unretired, that no wait bit stands on an entry without a registered draw,
 which is what a stale bit of a freed entry would be, and that no state is
-stuck. It leaves out the ``tile_count`` check, flush and the age order of
-issue, and a draw has at most two outstanding records.
+stuck. Every core whose head is ready may issue in the same cycle, as the
+arbiter does. It leaves out the ``tile_count`` check and flush, and a draw
+has at most two outstanding records.
 
 Results
 -------
@@ -203,8 +204,8 @@ ten minutes.
      - no error
    * - scoreboard pipeline
      - 948,456
-     - 10,042,836
-     - 64 s
+     - 11,112,771
+     - 87 s
      - no error
 
 The message model spends about 10 s on the states and the rest on proving

@@ -355,20 +355,20 @@ signal                 width  meaning
                               cycle late to match this register
 ``beat_busy[c]``       1      the write buffer holds a beat
 ``head_valid[c]``      1      the head job is staged and the port has space
-``head_seq[c]``        9      its sequence number
 ``head_tag[c]``        7      its tag
 ``slice_idle[c]``      1      queue empty, nothing staged, requested or sent
 =====================  =====  ===============================================
 
-Arbiter to prefetchers: ``issue[c]`` (one-hot, at most one a cycle). The
-arbiter also takes ``entry_ready`` from the scoreboard and ``head_pointer``
-(9 bits, the oldest sequence number not yet returned) from the reorderer.
+Arbiter to prefetchers: ``issue[c]``, for any number of cores in a cycle.
+The arbiter also takes ``entry_ready`` from the scoreboard, and gives
+``issue_count`` (4), the number of tile-jobs issued in the cycle, to the
+reader and the crossing.
 
 Reorderer to scoreboard and distributor: ``cpl_valid``, ``cpl_tag`` (7) and
 ``cpl_core`` (3), one completion a cycle from the intake register.
 
-Reorderer to reader and arbiter: ``head_pointer`` (9) and
-``record_released`` (a record left on the completion stream this cycle). The
+Reorderer to reader: ``record_released`` (a record left on the completion
+stream this cycle). The
 reader keeps the count of allocated sequence numbers not yet released, which
 must stay at or below 512.
 
@@ -435,9 +435,15 @@ three registered steps.
    entries, and compute every entry's ready bit for the next cycle (an AND-OR
    over E bits).
 3. The arbiter reads the ready bit of each queue's head tag (a multiplexer by
-   tag), keeps the heads that are staged and have port space, and issues the
-   oldest by sequence number relative to the reorderer's head pointer. The
-   queue pops and its next head is already in a register.
+   tag), keeps the heads that are staged and have port space, and issues all
+   of them in the same cycle. The queue pops and its next head is already in
+   a register.
+
+The cores share no resource at issue, so the arbiter keeps no order among
+them. With one issue a cycle to the oldest head, cores with staged heads
+waited while other cores issued, and the sustained workload stayed at 0.92
+tile-jobs a cycle, because a core can take its next tile-job only after the
+one before has started on its port.
 
 Registration runs beside the loop, one draw a cycle: the descriptor is read
 from the low SRAM, compared with every registered entry that is not of the

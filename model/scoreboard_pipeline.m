@@ -14,8 +14,9 @@
 -- reader's pass_open, parse and pass_parsed flops. The only bypass is the
 -- mask of retiring entries out of a new wait vector.
 --
--- Left out: the tile_count check, flush, and the age order of issue (any
--- ready head may issue). A draw has at most two outstanding records.
+-- Every core whose head is ready may issue in the same cycle, as the
+-- specification states. Left out: the tile_count check and flush. A draw has
+-- at most two outstanding records.
 
 const
   ENTRIES: 3;
@@ -29,6 +30,8 @@ type
   core_t: 0..CORES - 1;
   count_t: 0..MAX_RECORDS;
   draw_count_t: 1..2;
+  -- One bit for each of the two cores
+  issue_set_t: 0..3;
 
   fifo_t: record
     count: 0..DEPTH;
@@ -170,6 +173,30 @@ begin
        & entry[queue[c].tag[0]].ready;
 end;
 
+-- Bit c of an issue set names core c
+function issues(set: issue_set_t; c: core_t): boolean;
+var rest: issue_set_t;
+begin
+  rest := set;
+  for k: core_t do
+    if k = c then
+      return rest % 2 = 1;
+    endif;
+    rest := rest / 2;
+  endfor;
+  return false;
+end;
+
+function can_issue_set(set: issue_set_t): boolean;
+begin
+  for c: core_t do
+    if issues(set, c) & !can_issue(c) then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
 startstate
 begin
   for t: tag_t do
@@ -200,13 +227,13 @@ begin
 end;
 
 ruleset open_count: 0..2; register: boolean; writes: boolean; parse: 0..4;
-        end_pass: boolean; issue: 0..CORES; complete: 0..CORES do
+        end_pass: boolean; issue: issue_set_t; complete: 0..CORES do
   rule "clock"
     (open_count = 0 | can_open(open_count))
     & (register ? can_register() : !writes)
     & (parse = 0 | can_parse(parse))
     & (!end_pass | can_end_pass())
-    & (issue = 0 | can_issue(issue - 1))
+    & can_issue_set(issue)
     & (complete = 0 | running[complete - 1].count > 0)
   ==>
   var next: array [tag_t] of entry_t;
@@ -322,22 +349,24 @@ ruleset open_count: 0..2; register: boolean; writes: boolean; parse: 0..4;
       endfor;
     endif;
 
-    -- Issue a ready head tile-job
-    if issue > 0 then
-      t := queue[issue - 1].tag[0];
-      if !entry[t].registered then
-        error "tile-job issued for an entry that is not registered";
-      endif;
-      for k: tag_t do
-        if entry[t].depends[k] then
-          if !retired(k) then
-            error "tile-job issued before a draw that it depends on retired";
-          endif;
+    -- Issue every chosen ready head tile-job
+    for c: core_t do
+      if issues(issue, c) then
+        t := queue[c].tag[0];
+        if !entry[t].registered then
+          error "tile-job issued for an entry that is not registered";
         endif;
-      endfor;
-      pop(queue[issue - 1]);
-      push(running[issue - 1], t);
-    endif;
+        for k: tag_t do
+          if entry[t].depends[k] then
+            if !retired(k) then
+              error "tile-job issued before a draw that it depends on retired";
+            endif;
+          endif;
+        endfor;
+        pop(queue[c]);
+        push(running[c], t);
+      endif;
+    endfor;
 
     -- Take a completion into the intake register
     if complete > 0 then

@@ -11,7 +11,6 @@ module completion_reorderer (
     output logic         intake_valid,
     output logic [6:0]   cpl_tag,
     output logic [2:0]   cpl_core,
-    output logic [8:0]   head_pointer,
     output logic         record_released,
     output logic         cpl_valid,
     input  logic         cpl_ready,
@@ -437,7 +436,6 @@ module completion_reorderer (
     assign cpl_data = out_data_q;
 
     // Released records
-    logic [8:0] head_pointer_q;
     logic       record_released_q;
     logic [9:0] held_count_q;
     logic       released;
@@ -447,17 +445,14 @@ module completion_reorderer (
 
     always_ff @(posedge reorder_clk) begin
         if (clear) begin
-            head_pointer_q <= 9'd0;
             record_released_q <= 1'b0;
             held_count_q <= 10'd0;
         end else begin
-            head_pointer_q <= head_pointer_q + {8'd0, record_released_q};
             record_released_q <= released;
             held_count_q <= held_count_q + {9'd0, take_completion} - {9'd0, record_released_q};
         end
     end
 
-    assign head_pointer = head_pointer_q;
     assign record_released = record_released_q;
     assign active = held_count_q != 10'd0;
 

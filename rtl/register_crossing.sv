@@ -43,7 +43,7 @@ module register_crossing (
     input  logic [15:0] error_pass,
     input  logic [7:0]  core_parked,
     input  logic        counter_clear,
-    input  logic        job_pulse,
+    input  logic [3:0]  job_issued,
     input  logic        record_pulse,
     input  logic        pass_pulse
 );
@@ -329,8 +329,8 @@ module register_crossing (
     always_ff @(posedge clk) begin
         if (reset || counter_clear) begin
             job_count_q <= 32'd0;
-        end else if (job_pulse) begin
-            job_count_q <= job_count_q + 32'd1;
+        end else if (job_issued != 4'd0) begin
+            job_count_q <= job_count_q + 32'(job_issued);
         end
     end
 
@@ -353,7 +353,7 @@ module register_crossing (
     // Note a counter change since the last snapshot
     // A snapshot is also owed after either reset, so the flag sets while the
     // register file is in reset and comes out of the core reset set.
-    assign count_pulse = job_pulse | record_pulse | pass_pulse | counter_clear;
+    assign count_pulse = (job_issued != 4'd0) | record_pulse | pass_pulse | counter_clear;
 
     always_ff @(posedge clk) begin
         if (reset) begin

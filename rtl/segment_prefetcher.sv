@@ -24,7 +24,6 @@ module segment_prefetcher (
     output logic [4:0]   queue_free,
     output logic         beat_busy,
     output logic         head_valid,
-    output logic [8:0]   head_seq,
     output logic [6:0]   head_tag,
     output logic         slice_idle,
     output logic         core_cmd_valid,
@@ -374,7 +373,6 @@ module segment_prefetcher (
         end
     end
 
-    assign head_seq = head_seq_q;
     assign head_tag = head_tag_q;
 
     // Ring slots of the head job

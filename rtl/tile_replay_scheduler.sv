@@ -149,17 +149,15 @@ module tile_replay_scheduler (
     logic [39:0]                   queue_free;
     logic [7:0]                    beat_busy;
     logic [7:0]                    head_valid;
-    logic [71:0]                   head_seq;
     logic [55:0]                   head_tag;
     logic [7:0]                    slice_idle;
 
     // Arbiter and reorderer
     logic [7:0]                    issue;
-    logic                          issue_pulse;
+    logic [3:0]                    issue_count;
     logic                          intake_valid;
     logic [6:0]                    cpl_tag;
     logic [2:0]                    cpl_core;
-    logic [8:0]                    head_pointer;
     logic                          record_released;
 
     // Distributor
@@ -278,7 +276,7 @@ module tile_replay_scheduler (
         .error_pass            (error_pass),
         .core_parked           (core_parked),
         .counter_clear         (counter_clear),
-        .job_pulse             (issue_pulse),
+        .job_issued            (issue_count),
         .record_pulse          (record_released),
         .pass_pulse            (pass_parsed)
     );
@@ -344,7 +342,7 @@ module tile_replay_scheduler (
         .seg_address            (seg_address),
         .queue_free             (queue_free),
         .beat_busy              (beat_busy),
-        .issue                  (issue),
+        .issue_count            (issue_count),
         .cpl_valid              (intake_valid),
         .record_released        (record_released),
         .bin_offer              (bin_offer),
@@ -400,7 +398,6 @@ module tile_replay_scheduler (
             .queue_free        (queue_free[5*c +: 5]),
             .beat_busy         (beat_busy[c]),
             .head_valid        (head_valid[c]),
-            .head_seq          (head_seq[9*c +: 9]),
             .head_tag          (head_tag[7*c +: 7]),
             .slice_idle        (slice_idle[c]),
             .core_cmd_valid    (core_cmd_valid[c]),
@@ -439,19 +436,17 @@ module tile_replay_scheduler (
         .idle              (scoreboard_idle)
     );
 
-    // Issue the oldest ready tile-job
+    // Issue every ready tile-job
     issue_arbiter #(
         .SCOREBOARD_ENTRIES (SCOREBOARD_ENTRIES)
     ) u_arbiter (
-        .clk          (clk),
-        .reset        (reset),
-        .head_valid   (head_valid),
-        .head_seq     (head_seq),
-        .head_tag     (head_tag),
-        .entry_ready  (entry_ready),
-        .head_pointer (head_pointer),
-        .issue        (issue),
-        .issue_pulse  (issue_pulse)
+        .clk         (clk),
+        .reset       (reset),
+        .head_valid  (head_valid),
+        .head_tag    (head_tag),
+        .entry_ready (entry_ready),
+        .issue       (issue),
+        .issue_count (issue_count)
     );
 
     // Return completions in API order
@@ -466,7 +461,6 @@ module tile_replay_scheduler (
         .intake_valid    (intake_valid),
         .cpl_tag         (cpl_tag),
         .cpl_core        (cpl_core),
-        .head_pointer    (head_pointer),
         .record_released (record_released),
         .cpl_valid       (cpl_valid),
         .cpl_ready       (cpl_ready),

@@ -74,7 +74,7 @@ module visibility_reader #(
     input  logic [7:0]                    beat_busy,
 
     // Arbiter and reorderer
-    input  logic [7:0]                    issue,
+    input  logic [3:0]                    issue_count,
     input  logic                          cpl_valid,
     input  logic                          record_released,
 
@@ -515,7 +515,7 @@ module visibility_reader #(
     assign abort_now = cmd_abort && fetching;
 
     // Flush once every read has returned and every issued tile-job has completed
-    assign flush_now = aborting && outstanding_q == 7'd0 && issued_q == 10'd0 && issue == 8'd0;
+    assign flush_now = aborting && outstanding_q == 7'd0 && issued_q == 10'd0 && issue_count == 4'd0;
     // A start clears the reader and, through flush, every other unit, so that
     // sequence numbers, tags and positions count from 0 again.
     assign clear = reset || flush_now || start_now;
@@ -561,7 +561,7 @@ module visibility_reader #(
         if (clear) begin
             issued_q <= 10'd0;
         end else begin
-            issued_q <= issued_q + 10'(issue != 8'd0) - 10'(cpl_valid);
+            issued_q <= issued_q + 10'(issue_count) - 10'(cpl_valid);
         end
     end
 
