@@ -349,7 +349,9 @@ signal                 width  meaning
 ``seg_request[c]``     1      a segment beat is wanted, ring words reserved;
                               held until the grant, then updated a cycle later
 ``seg_address[c]``     35     its beat address (address bits 39:5)
-``queue_free[c]``      5      free job-queue entries (0 to 16); the reader
+``queue_free[c]``      5      free job-queue entries (0 to 16), and no more
+                              than the free places for beat addresses (0 to
+                              12); the reader
                               subtracts what it has reserved and not pushed,
                               and counts a push out of its reservation one
                               cycle late to match this register
@@ -421,9 +423,11 @@ completions from that core count down in order.
 in its SRAM (64 beats), a one-beat write buffer and a four-word output buffer
 with the registered command port. The fetch pointer walks the queue: for each
 record it requests the beats that its segment needs and that are not already
-fetched, reserving four ring words each. A beat takes four SRAM write cycles,
-and writes go first when a beat waits. When issued, the job sends its header
-word and then its command words, read from the ring one a cycle.
+fetched, reserving four ring words each. The beat addresses of the jobs that
+the fetch pointer has not reached are kept in a ring of twelve, so at most
+twelve pushed jobs wait for the fetch pointer. A beat takes four SRAM write
+cycles, and writes go first when a beat waits. When issued, the job sends its
+header word and then its command words, read from the ring one a cycle.
 
 **Draw scoreboard and issue arbiter.** The loop that sets the clock runs in
 three registered steps.
@@ -650,3 +654,11 @@ stream beat in flight, the records that wait for their segment beats (about
 and the four entries reserved for the next stream beat, 15 in all, so the
 queue has 16 entries. Up to 64 reads are in flight, twice the 32 that one
 beat a cycle at that latency needs.
+
+A stream beat brings a core four tile-jobs, 32 cycles of its work, so a core
+keeps up only when it can request its next stream beat while the last one's
+records still wait for the fetch pointer. That takes places for the beat
+addresses of two stream beats and of the jobs that wait for their segment
+requests. With eight places, the next beat was requested only once every job
+was walked, and the sustained workload stayed near 0.96 tile-jobs a cycle,
+so the ring holds twelve.

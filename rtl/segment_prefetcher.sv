@@ -133,6 +133,24 @@ module segment_prefetcher (
         end
     end
 
+    // Beat address ring of the unplanned jobs, twelve deep
+    logic [3:0] beat_write_q;
+    logic [3:0] beat_read_q;
+
+    always_ff @(posedge slice_clk) begin
+        if (clear) begin
+            beat_write_q <= 4'd0;
+            beat_read_q <= 4'd0;
+        end else begin
+            if (push_q) begin
+                beat_write_q <= (beat_write_q == 4'd11) ? 4'd0 : beat_write_q + 4'd1;
+            end
+            if (plan_now) begin
+                beat_read_q <= (beat_read_q == 4'd11) ? 4'd0 : beat_read_q + 4'd1;
+            end
+        end
+    end
+
     // Job entries
     logic [8:0]  entry_seq_q [16];
     logic [6:0]  entry_tag_q [16];
@@ -141,7 +159,7 @@ module segment_prefetcher (
     logic [1:0]  entry_word_q [16];
     logic [15:0] entry_first_q;
     logic [15:0] entry_shared_q;
-    logic [34:0] entry_beat_q [8];
+    logic [34:0] entry_beat_q [12];
     logic [36:0] push_address;
     logic        plan_shares;
 
@@ -156,7 +174,7 @@ module segment_prefetcher (
             entry_count_q[tail_q[3:0]] <= push_count_q;
             entry_word_q[tail_q[3:0]] <= push_address[1:0];
             entry_first_q[tail_q[3:0]] <= !bin_has_jobs_q;
-            entry_beat_q[tail_q[2:0]] <= push_address[36:2];
+            entry_beat_q[beat_write_q] <= push_address[36:2];
         end
         if (plan_now) begin
             entry_shared_q[plan_q[3:0]] <= plan_shares;
@@ -193,7 +211,7 @@ module segment_prefetcher (
 
     // Copy the next job to plan every cycle, valid when the pointer stood still
     always_ff @(posedge slice_clk) begin
-        plan_beat_q <= entry_beat_q[plan_q[2:0]];
+        plan_beat_q <= entry_beat_q[beat_read_q];
         plan_word_q <= entry_word_q[plan_q[3:0]];
         plan_count_q <= entry_count_q[plan_q[3:0]];
         plan_first_q <= entry_first_q[plan_q[3:0]];
@@ -528,9 +546,9 @@ module segment_prefetcher (
     logic [4:0] fetch_room;
     logic       slice_idle_q;
 
-    // Offer at most the eight unplanned jobs that the beat addresses hold
+    // Offer at most the twelve unplanned jobs that the beat addresses hold
     assign issue_room = 5'd16 - occupancy - {4'd0, push_q};
-    assign fetch_room = 5'd8 - unplanned - {4'd0, push_q};
+    assign fetch_room = 5'd12 - unplanned - {4'd0, push_q};
 
     always_ff @(posedge slice_clk) begin
         if (clear) begin
@@ -552,7 +570,7 @@ module segment_prefetcher (
         if (!reset) begin
             assert (!(seg_beat && write_valid_q && write_word_q != 2'd3));
             assert (!(seg_beat && alloc_q == written_q));
-            assert (!(push_q && (occupancy == 5'd16 || unplanned == 5'd8)));
+            assert (!(push_q && (occupancy == 5'd16 || unplanned == 5'd12)));
             assert (!(bin_start && job_push));
             assert (!(issue && !head_valid_q));
             assert (!(bin_start && (bin_has_jobs_q || push_q) && occupancy != 5'd0
