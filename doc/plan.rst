@@ -233,6 +233,13 @@ already parsed (from bins streamed in rotation) still run on their cores, and
 their completion records stay in the reorderer until software writes
 ``ABORT`` or resets the core domain.
 
+Error 6 is found two cycles after a pass has been parsed to its end, while
+records of the next pass may already be parsed. The first record of each
+pass therefore does not issue until five cycles after the pass before it has
+been parsed, and after error 6 it never issues, so the completion stream
+stops ahead of it. All other errors wait for that check, so that error 6 of
+a pass is taken before any error of the passes after it.
+
 =====  ============================================================
 code   index logged
 =====  ============================================================
@@ -338,6 +345,10 @@ signal                 width  meaning
 ``seg_beat[c]``        1      ``r_data`` holds a segment beat for this core
 ``seg_grant[c]``       1      the segment request was taken; a registered
                               pulse in the cycle after the reader saw it
+``issue_hold``         1      the record numbered ``issue_hold_seq`` must
+                              not issue yet
+``issue_hold_seq``     9      the sequence number of the first record of the
+                              pass that waits for the count check
 ``flush``              1      clear the slice
 =====================  =====  ===============================================
 
@@ -404,7 +415,11 @@ scoreboard, header and bin beats to their buffers, stream beats to the parse
 buffer. ``axi_rready`` falls when the beat at the head of the skid buffer
 cannot move on, for instance when two segment beats for one core arrive
 within four cycles after an L2 stall. The parser takes one record a cycle,
-and parses a pass only after every draw of that pass is registered.
+and parses a pass only after every draw of that pass is registered. Records
+of the next pass may be parsed before the pass ahead of them ends, so the
+parser does not stop at a pass boundary. With the parser waiting at each
+boundary for the count check, the sustained workload parsed only 0.97
+records a cycle.
 
 The reader also holds the replay control: idle, running, stopped after an
 error, and aborting. ``ABORT`` stops all new reads and issue, waits until

@@ -19,6 +19,8 @@ module segment_prefetcher (
     input  logic [255:0] r_data,
     input  logic         seg_grant,
     input  logic         issue,
+    input  logic         issue_hold,
+    input  logic [8:0]   issue_hold_seq,
     output logic         seg_request,
     output logic [34:0]  seg_address,
     output logic [4:0]   queue_free,
@@ -400,6 +402,7 @@ module segment_prefetcher (
     logic [6:0] head_start;
     logic [6:0] head_last;
     logic       head_staged;
+    logic       head_held;
     logic       head_valid_q;
     logic       queued_q;
     logic [6:0] head_start_q;
@@ -411,11 +414,14 @@ module segment_prefetcher (
     assign head_last = head_start + {4'd0, head_span};
     assign head_staged = (written_q - head_last - 7'd1) < 7'd64;
 
+    // Keep back the first record of a pass that the reader holds
+    assign head_held = issue_hold & (head_seq_q == issue_hold_seq);
+
     always_ff @(posedge slice_clk) begin
         if (clear) begin
             head_valid_q <= 1'b0;
         end else begin
-            head_valid_q <= head_present_q & head_planned_q & head_staged & !queued_q & !issue_accept;
+            head_valid_q <= head_present_q & head_planned_q & head_staged & !queued_q & !issue_accept & !head_held;
         end
     end
 

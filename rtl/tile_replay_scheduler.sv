@@ -142,6 +142,8 @@ module tile_replay_scheduler (
     logic [7:0]                    job_draw;
     logic [3:0]                    job_word_count;
     logic [23:0]                   job_word_offset;
+    logic                          issue_hold;
+    logic [8:0]                    issue_hold_seq;
     logic [7:0]                    seg_beat;
     logic [7:0]                    seg_grant;
     logic [7:0]                    seg_request;
@@ -336,6 +338,8 @@ module tile_replay_scheduler (
         .job_draw               (job_draw),
         .job_word_count         (job_word_count),
         .job_word_offset        (job_word_offset),
+        .issue_hold             (issue_hold),
+        .issue_hold_seq         (issue_hold_seq),
         .seg_beat               (seg_beat),
         .seg_grant              (seg_grant),
         .seg_request            (seg_request),
@@ -393,6 +397,8 @@ module tile_replay_scheduler (
             .r_data            (r_data),
             .seg_grant         (seg_grant[c]),
             .issue             (issue[c]),
+            .issue_hold        (issue_hold),
+            .issue_hold_seq    (issue_hold_seq),
             .seg_request       (seg_request[c]),
             .seg_address       (seg_address[35*c +: 35]),
             .queue_free        (queue_free[5*c +: 5]),

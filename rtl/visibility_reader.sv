@@ -66,6 +66,8 @@ module visibility_reader #(
     output logic [7:0]                    job_draw,
     output logic [3:0]                    job_word_count,
     output logic [23:0]                   job_word_offset,
+    output logic                          issue_hold,
+    output logic [8:0]                    issue_hold_seq,
     output logic [7:0]                    seg_beat,
     output logic [7:0]                    seg_grant,
     input  logic [7:0]                    seg_request,
@@ -119,8 +121,9 @@ module visibility_reader #(
     localparam logic [3:0] CODE_RESPONSE = 4'd7;
 
     // The scoreboard raises a count error two cycles after the pass end.
-    // The first record of the next pass waits this long, so that after a
-    // count error it stays unparsed and holds back every record behind it.
+    // The first record of the next pass does not issue until this long
+    // after, so that after a count error it never completes and the
+    // completion stream stops ahead of it.
     localparam logic [2:0] COUNT_HOLD = 3'd5;
 
     // Bins that wait behind another bin of their core hold sequence numbers
@@ -363,7 +366,6 @@ module visibility_reader #(
     logic [1:0][6:0] table_limit_q;
     logic [1:0][36:0] table_segment_q;
     logic [1:0][15:0] table_parse_left_q;
-    logic [1:0][15:0] table_request_left_q;
     logic [15:0]  parse_pass_q;
     logic         head_parity;
     logic         head_done;
@@ -413,7 +415,6 @@ module visibility_reader #(
     logic [15:0][5:0] core_bin_parse_left_q;
     logic [15:0][5:0] core_bin_request_left_q;
     logic [15:0]  core_bin_parity_q;
-    logic [15:0]  core_bin_first_q;
     logic [15:0][15:0] core_bin_tile_q;
     logic [15:0][34:0] core_bin_address_q;
     logic [7:0]   older_q;
@@ -425,16 +426,11 @@ module visibility_reader #(
     logic [7:0]   stream_slot;
     logic [7:0]   stream_has;
     logic [7:0]   stream_parity_of;
-    logic [7:0]   stream_first_of;
-    logic [7:0]   stream_fresh_of;
     logic [7:0][5:0] stream_left;
     logic [7:0][34:0] stream_address;
-    logic         stream_last_pick;
     logic [5:0]   stream_after_pick;
     logic [7:0][5:0] stream_after;
     logic [7:0][2:0] stream_size;
-    logic         stream_parity_pick;
-    logic         stream_opens_pass;
     logic [7:0]   start_candidate;
     logic [7:0]   start_pick;
     logic [3:0]   start_index;
@@ -471,9 +467,7 @@ module visibility_reader #(
     logic [3:0]   parse_bin;
     logic [2:0]   parse_record;
     logic         parse_present;
-    logic         parse_pass_ok;
     logic         parse_parity;
-    logic         parse_first;
     logic         parse_go;
     logic         parse_drop;
     logic         parse_good;
@@ -574,7 +568,7 @@ module visibility_reader #(
     // record ahead of the fault is returned.
     assign response_error_now = running && port_valid && rresp_q;
     assign count_error_now = running && count_error;
-    assign header_error_now = running && header_valid_q && header_error_q != 4'd0 && table_valid_q == 2'b00 && !record_error_q;
+    assign header_error_now = running && header_valid_q && header_error_q != 4'd0 && table_valid_q == 2'b00 && !record_error_q && count_hold_q == 3'd0;
     assign bin_reserved_bad = bin_entry_reserved_q[0];
     assign bin_count_bad = bin_entry_count_q[0] == 6'd0 || bin_entry_count_q[0] > bin_draw_count_q;
     assign bin_error_now = running
@@ -582,7 +576,8 @@ module visibility_reader #(
                          && (bin_reserved_bad || bin_count_bad)
                          && !pending_q
                          && core_bin_valid_q == 16'd0
-                         && !record_error_q;
+                         && !record_error_q
+                         && count_hold_q == 3'd0;
 
     // Stop reading headers once a faulty bin entry is in the buffer
     always_comb begin
@@ -594,7 +589,7 @@ module visibility_reader #(
 
     assign bin_buffer_fault = bin_entry_bad != 4'd0;
 
-    assign record_finish = running && record_error_q && !classify_q && (ahead_q & core_bin_valid_q) == 16'd0;
+    assign record_finish = running && record_error_q && !classify_q && (ahead_q & core_bin_valid_q) == 16'd0 && count_hold_q == 3'd0;
     assign error_now = response_error_now || count_error_now || record_finish || bin_error_now || header_error_now;
 
     // Find the pass of a count error from its draw index
@@ -975,9 +970,6 @@ module visibility_reader #(
         segment_address_pick = 35'd0;
         stream_address_pick = 35'd0;
         stream_size_pick = 3'd0;
-        stream_last_pick = 1'b0;
-        stream_parity_pick = 1'b0;
-        stream_opens_pass = 1'b0;
         stream_after_pick = 6'd0;
         for (int c = 0; c < 8; c++) begin
             if (segment_pick[c]) begin
@@ -986,9 +978,6 @@ module visibility_reader #(
             if (stream_pick[c]) begin
                 stream_address_pick = stream_address_pick | stream_address[c];
                 stream_size_pick = stream_size_pick | stream_size[c];
-                stream_last_pick = stream_last_pick | (stream_left[c] <= 6'd4);
-                stream_parity_pick = stream_parity_pick | stream_parity_of[c];
-                stream_opens_pass = stream_opens_pass | (stream_first_of[c] && stream_fresh_of[c]);
                 stream_after_pick = stream_after_pick | stream_after[c];
             end
         end
@@ -1057,9 +1046,8 @@ module visibility_reader #(
     // Pace stream reads to the parser
     // A stream read goes out only once the parse of the last one would have
     // begun, had the beats returned at once, so the parse buffer holds at
-    // most the beat being parsed and the next. The first beat of a pass
-    // also counts the parser's wait for the count check at the pass end.
-    assign pacing_add = {2'b00, stream_size_pick} + (stream_opens_pass ? 5'(COUNT_HOLD) + 5'd3 : 5'd0);
+    // most the beat being parsed and the next.
+    assign pacing_add = {2'b00, stream_size_pick};
 
     // The flags for the next cycle are compared without this cycle's grant,
     // and a grant clears them for one cycle.
@@ -1104,17 +1092,12 @@ module visibility_reader #(
 
     // Decide each core's stream readiness a cycle ahead
     // A core granted in this cycle sits out the next one, because its bin
-    // state and reservation change with the grant. The first bin of a pass
-    // waits until every bin of the pass before has been requested, because
-    // its beats wait in the parse buffer for that pass's count check.
+    // state and reservation change with the grant.
     always_comb begin
         for (int c = 0; c < 8; c++) begin
             stream_ready_next[c] = stream_has[c]
                                  && !(grant_stream && stream_pick[c])
                                  && table_registered_q[stream_parity_of[c]]
-                                 && !(stream_first_of[c]
-                                      && stream_parity_of[c] != head_parity
-                                      && table_request_left_q[head_parity] != 16'd0)
                                  && {1'b0, queue_free[5 * c +: 5]} >= {1'b0, reserved_q[c]} + 6'd4;
         end
     end
@@ -1510,21 +1493,13 @@ module visibility_reader #(
         end
     end
 
-    // Count each pass's bins still to request and to parse
+    // Count each pass's bins still to parse
     always_ff @(posedge clk) begin
         for (int p = 0; p < 2; p++) begin
             if (open_now && header_parity == 1'(p)) begin
                 table_parse_left_q[p] <= header_bin_count_q;
-                table_request_left_q[p] <= header_bin_count_q;
-            end else begin
-                if (parse_push && parse_bin_last && core_bin_parity_q[parse_bin] == 1'(p)) begin
-                    table_parse_left_q[p] <= table_parse_left_q[p] - 16'd1;
-                end
-                if (grant_stream
-                    && stream_parity_pick == 1'(p)
-                    && stream_last_pick) begin
-                    table_request_left_q[p] <= table_request_left_q[p] - 16'd1;
-                end
+            end else if (parse_push && parse_bin_last && core_bin_parity_q[parse_bin] == 1'(p)) begin
+                table_parse_left_q[p] <= table_parse_left_q[p] - 16'd1;
             end
         end
     end
@@ -1674,6 +1649,37 @@ module visibility_reader #(
         end
     end
 
+    // Hold the first record of a pass until the pass before is checked
+    // The hold is set when the pass's first bin is assigned and the count
+    // check of the pass before has not yet passed, and it lifts when that
+    // check ends without a count error. After one, the record never issues.
+    logic       hold_valid_q;
+    logic [8:0] hold_seq_q;
+    logic       check_passing;
+    logic       checked_before;
+
+    assign check_passing = count_hold_q == 3'd1 && error_code_q != CODE_TILE_COUNT && !count_error;
+    assign checked_before = head_parity == bin_parity_q && (count_hold_q == 3'd0 || check_passing);
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            hold_valid_q <= 1'b0;
+        end else if (accept_now && bin_first_q) begin
+            hold_valid_q <= !checked_before;
+        end else if (check_passing) begin
+            hold_valid_q <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept_now && bin_first_q) begin
+            hold_seq_q <= next_seq_q;
+        end
+    end
+
+    assign issue_hold = hold_valid_q;
+    assign issue_hold_seq = hold_seq_q;
+
     // Load the assigned bin into a free place of its core
     always_comb begin
         for (int c = 0; c < 8; c++) begin
@@ -1703,9 +1709,6 @@ module visibility_reader #(
             waiting_count = waiting_count + 4'(older_wants && newer_valid[c]);
             stream_has[c] = older_wants || newer_wants;
             stream_parity_of[c] = stream_slot[c] ? core_bin_parity_q[2 * c + 1] : core_bin_parity_q[2 * c];
-            stream_first_of[c] = stream_slot[c] ? core_bin_first_q[2 * c + 1] : core_bin_first_q[2 * c];
-            stream_fresh_of[c] = stream_slot[c] ? core_bin_request_left_q[2 * c + 1] == core_bin_parse_left_q[2 * c + 1]
-                                                : core_bin_request_left_q[2 * c] == core_bin_parse_left_q[2 * c];
             stream_left[c] = stream_slot[c] ? core_bin_request_left_q[2 * c + 1] : core_bin_request_left_q[2 * c];
             stream_after[c] = (stream_left[c] > 6'd4) ? stream_left[c] - 6'd4 : 6'd0;
             stream_size[c] = (stream_left[c] > 6'd4) ? 3'd4 : 3'(stream_left[c]);
@@ -1749,7 +1752,6 @@ module visibility_reader #(
                 core_bin_parse_left_q[i] <= bin_entry_count_q[0];
                 core_bin_request_left_q[i] <= bin_entry_count_q[0];
                 core_bin_parity_q[i] <= bin_parity_q;
-                core_bin_first_q[i] <= bin_first_q;
                 core_bin_tile_q[i] <= bin_entry_tile_q[0];
             end else begin
                 if (parse_push && parse_bin == 4'(i)) begin
@@ -1923,25 +1925,20 @@ module visibility_reader #(
     // Parser
 
     // Parse one record a cycle from the older bin of the beat's core
-    // Records of the next pass may go ahead of the current pass's end,
-    // except the first bin's, which waits for the count check.
+    // Records of the next pass may go ahead of the current pass's end.
     assign parse_core = parse_slot_core_q[parse_read_q];
     assign parse_bin = older_index[parse_core];
     assign parse_record = {parse_read_q, parse_record_q};
     assign parse_present = parse_slot_valid_q[parse_read_q];
     assign parse_parity = core_bin_parity_q[parse_bin];
-    assign parse_first = core_bin_first_q[parse_bin];
-    assign parse_pass_ok = parse_parity == head_parity && table_valid_q[head_parity];
 
     // Drop what lies behind a faulty record, and stall on the rest
     assign parse_drop = running && record_error_q && !classify_q && parse_present && !ahead_q[parse_bin];
     assign parse_go = running
                     && parse_present
                     && (!record_error_q || (!classify_q && ahead_q[parse_bin]))
-                    && (parse_pass_ok || !parse_first)
                     && core_bin_valid_q[parse_bin]
-                    && core_bin_started_q[parse_bin]
-                    && (count_hold_q == 3'd0 || !parse_first);
+                    && core_bin_started_q[parse_bin];
     assign parse_good = record_inside_q[parse_record] && record_format_q[parse_record];
     assign parse_push = parse_go && parse_good;
     assign record_error_now = parse_go && !parse_good;
