@@ -483,6 +483,13 @@ that the head read leaves free when it reaches the buffer two cycles later,
 and any other completion only when none waits. The buffer takes a completion
 whenever it has room after this cycle's write.
 
+At one record a cycle each bank is busy in every cycle, with a write or a
+read, so a record that skips the banks gives the others room. A completion
+that is the head goes out from the intake register, or from the write buffer
+once the reads ahead of it have left, without a bank write or read. Without
+the second path the heads that arrived during reads waited for their write
+and read, and the completion stream stayed at 0.96 records a cycle.
+
 Memories
 --------
 

@@ -82,13 +82,14 @@ module completion_reorderer (
     logic [2:0]  pick_index;
     logic        take_completion;
     logic        write_now;
+    logic        buffer_bypass;
     logic [9:0]  read_pointer_q;
     logic [7:0]  writable;
     logic        writable_valid;
     logic [2:0]  writable_index;
 
-    // Count the write that leaves the buffer in this cycle
-    assign intake_open = (buffer_count + {2'd0, intake_valid_q} - {2'd0, write_now}) <= 3'd3;
+    // Count the write or head that leaves the buffer in this cycle
+    assign intake_open = (buffer_count + {2'd0, intake_valid_q} - {2'd0, write_now} - {2'd0, buffer_bypass}) <= 3'd3;
 
     // Prefer a completion for the bank that the head read leaves free
     // Each core returns consecutive sequence numbers, so the cores' banks
@@ -174,6 +175,26 @@ module completion_reorderer (
     // Send the head straight to the port register when no read is in flight
     assign bypass = intake_valid_q & (intake_seq == read_pointer_q[8:0]) & !stage1_valid_q & !stage2_valid_q & credit;
 
+    // Or send it from the write buffer, where it waits unwritten
+    // A head that arrives while reads are in flight enters the buffer. It
+    // leaves from there once those reads are out, and never takes a bank
+    // write and read, for which the banks have no spare cycle at one record
+    // a cycle.
+    logic [3:0]  head_waiting;
+    logic [25:0] waiting_record;
+
+    always_comb begin
+        waiting_record = 26'd0;
+        for (int i = 0; i < 4; i++) begin
+            head_waiting[i] = buffer_valid_q[i] & !buffer_skip_q[i] & (buffer_seq_q[i] == read_pointer_q[8:0]);
+            if (head_waiting[i]) begin
+                waiting_record = waiting_record | buffer_record_q[i];
+            end
+        end
+    end
+
+    assign buffer_bypass = (head_waiting != 4'd0) & !stage1_valid_q & !stage2_valid_q & credit;
+
     // Write buffer
     logic [3:0]  buffer_marker_q;
     logic [1:0]  write_turn_q;
@@ -200,7 +221,7 @@ module completion_reorderer (
     // Keep the head's bank for the head read while reads have the turn
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            eligible[i] = buffer_valid_q[i]
+            eligible[i] = buffer_valid_q[i] & !head_waiting[i]
                         & (buffer_skip_q[i] | !read_first_q | (buffer_seq_q[i][0] != read_pointer_q[0]));
         end
     end
@@ -226,7 +247,7 @@ module completion_reorderer (
             write_turn_q <= 2'd0;
         end else begin
             for (int i = 0; i < 4; i++) begin
-                if (write_now && write_index == 2'(i)) begin
+                if ((write_now && write_index == 2'(i)) || (buffer_bypass && head_waiting[i])) begin
                     buffer_valid_q[i] <= 1'b0;
                 end else if (intake_valid_q && free_index == 2'(i)) begin
                     buffer_valid_q[i] <= 1'b1;
@@ -311,7 +332,7 @@ module completion_reorderer (
             stage2_valid_q <= 1'b0;
             read_first_q <= 1'b1;
         end else begin
-            read_pointer_q <= read_pointer_q + {9'd0, read_now | bypass};
+            read_pointer_q <= read_pointer_q + {9'd0, read_now | bypass | buffer_bypass};
             stage1_valid_q <= read_now;
             stage2_valid_q <= stage1_valid_q;
 
@@ -387,8 +408,8 @@ module completion_reorderer (
     assign tokens_held = {1'b0, out_count_q} + {2'd0, out_valid_q} + {2'd0, stage1_valid_q} + {2'd0, stage2_valid_q};
     assign credit = tokens_held <= 3'd3;
 
-    assign incoming_valid = stage2_valid_q | bypass;
-    assign incoming_record = !stage2_valid_q ? intake_record
+    assign incoming_valid = stage2_valid_q | bypass | buffer_bypass;
+    assign incoming_record = !stage2_valid_q ? (bypass ? intake_record : waiting_record)
                            : stage2_bank_q ? bank1_read_data[25:0] : bank0_read_data[25:0];
     assign take = !out_valid_q | cpl_ready;
     assign pass_through = take & (out_count_q == 2'd0) & incoming_valid;
@@ -462,7 +483,8 @@ module completion_reorderer (
     // Records never found twice, and room for every intake
     always_ff @(posedge reorder_clk) begin
         if (!clear) begin
-            assert (!(read_now && bypass));
+            assert (!(read_now && (bypass || buffer_bypass)));
+            assert (!(bypass && buffer_bypass));
             assert (!(intake_valid_q && buffer_count == 3'd4));
         end
     end
