@@ -89,7 +89,7 @@ module completion_reorderer (
     logic [2:0]  writable_index;
 
     // Count the write or head that leaves the buffer in this cycle
-    assign intake_open = (buffer_count + {2'd0, intake_valid_q} - {2'd0, write_now} - {2'd0, buffer_bypass}) <= 3'd3;
+    assign intake_open = (buffer_count + {2'd0, intake_valid_q} - {2'd0, write_now}) <= 3'd3;
 
     // Prefer a completion for the bank that the head read leaves free
     // Each core returns consecutive sequence numbers, so the cores' banks
@@ -247,7 +247,7 @@ module completion_reorderer (
             write_turn_q <= 2'd0;
         end else begin
             for (int i = 0; i < 4; i++) begin
-                if ((write_now && write_index == 2'(i)) || (buffer_bypass && head_waiting[i])) begin
+                if (write_now && write_index == 2'(i)) begin
                     buffer_valid_q[i] <= 1'b0;
                 end else if (intake_valid_q && free_index == 2'(i)) begin
                     buffer_valid_q[i] <= 1'b1;
@@ -264,7 +264,19 @@ module completion_reorderer (
             buffer_seq_q[free_index] <= intake_seq;
             buffer_record_q[free_index] <= intake_record;
             buffer_marker_q[free_index] <= intake_marker;
-            buffer_skip_q[free_index] <= bypass;
+        end
+    end
+
+    // Mark a record that went out past the banks, so that its turn only sets the valid map
+    // The map bit must still take the record's lap marker, or the bit of the
+    // record one lap earlier would stand for the record one lap later.
+    always_ff @(posedge reorder_clk) begin
+        for (int i = 0; i < 4; i++) begin
+            if (intake_valid_q && free_index == 2'(i)) begin
+                buffer_skip_q[i] <= bypass;
+            end else if (buffer_bypass && head_waiting[i]) begin
+                buffer_skip_q[i] <= 1'b1;
+            end
         end
     end
 
