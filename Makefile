@@ -46,8 +46,10 @@ place:
 	$(FLOW) place
 
 # Hold the placed design to the floorplan and scan rules
+FLOORPLAN_STAGE = 3_place
+
 check-floorplan:
-	FLOW_HOME=$(FLOW_HOME) FLOORPLAN_DB=$(FLOW_RESULTS)/3_place.odb \
+	FLOW_HOME=$(FLOW_HOME) FLOORPLAN_DB=$(FLOW_RESULTS)/$(FLOORPLAN_STAGE).odb \
 		openroad -exit -no_init flow/check_floorplan.tcl
 
 # Draw the placed design, with an offscreen GUI
@@ -56,3 +58,25 @@ LAYOUT_STAGE = 3_place
 layout-image:
 	LAYOUT_DB=$(FLOW_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_IMAGE=$(FLOW_WORK)/$(LAYOUT_STAGE).png \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl
+
+# Continuous integration: the function checks, the flow through global
+# placement, the constraints on the placed database and the floorplan rules
+SIGNOFF_CONFIG = signoff/tile_replay_scheduler.toml
+SIGNOFF_CORES = 8
+CI_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci ci-function ci-place ci-early ci-floorplan
+
+ci: ci-function ci-place ci-early ci-floorplan
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(SIGNOFF_CORES)
+
+ci-place:
+	$(FLOW) $(CI_PLACED)
+
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) --out build/signoff/ci-early -j $(SIGNOFF_CORES)
+
+ci-floorplan: ci-place
+	$(MAKE) check-floorplan FLOORPLAN_STAGE=3_3_place_gp
