@@ -1046,7 +1046,10 @@ module visibility_reader #(
     // Pace stream reads to the parser
     // A stream read goes out only once the parse of the last one would have
     // begun, had the beats returned at once, so the parse buffer holds at
-    // most the beat being parsed and the next.
+    // most the beat being parsed and the next. Two records of margin cover
+    // a beat that returns a cycle later than the one after it and the
+    // cycles from the port to the parse buffer; with none, three beats
+    // granted after an idle parser met in the buffer and axi_rready fell.
     assign pacing_add = {2'b00, stream_size_pick};
 
     // The flags for the next cycle are compared without this cycle's grant,
@@ -1064,7 +1067,7 @@ module visibility_reader #(
             if (grant_stream) begin
                 pacing_last_q <= stream_size_pick;
             end
-            pacing_ok_q <= !grant_stream && pacing_down <= {2'b00, pacing_last_q};
+            pacing_ok_q <= !grant_stream && (pacing_down == 5'd0 || pacing_down + 5'd2 <= {2'b00, pacing_last_q});
             pacing_urgent_q <= !grant_stream && pacing_down <= 5'd1;
         end
     end
