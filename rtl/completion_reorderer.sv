@@ -85,8 +85,10 @@ module completion_reorderer (
     logic        buffer_bypass;
     logic [9:0]  read_pointer_q;
     logic [7:0]  writable;
-    logic        writable_valid;
-    logic [2:0]  writable_index;
+    logic [7:0]  writable_pick;
+    logic [7:0]  any_pick;
+    logic [7:0]  pick_onehot;
+    logic [31:0] pick_data;
 
     // Count the write or head that leaves the buffer in this cycle
     assign intake_open = (buffer_count + {2'd0, intake_valid_q} - {2'd0, write_now}) <= 3'd3;
@@ -103,28 +105,33 @@ module completion_reorderer (
         end
     end
 
-    always_comb begin
-        pick_valid = 1'b0;
-        pick_index = turn_q;
-        writable_valid = 1'b0;
-        writable_index = turn_q;
-        for (int i = 0; i < 8; i++) begin
-            if (!pick_valid && transport_valid[turn_q + 3'(i)]) begin
-                pick_valid = 1'b1;
-                pick_index = turn_q + 3'(i);
-            end
-            if (!writable_valid && writable[turn_q + 3'(i)]) begin
-                writable_valid = 1'b1;
-                writable_index = turn_q + 3'(i);
-            end
+    // Pick the lowest request at or after the turn, one-hot
+    function automatic logic [7:0] rotate_pick(input logic [7:0] request, input logic [2:0] turn);
+        logic [7:0] upper;
+        upper = request & ~((8'd1 << turn) - 8'd1);
+        if (upper != 8'd0) begin
+            return upper & (~upper + 8'd1);
         end
-        if (writable_valid) begin
-            pick_index = writable_index;
+        return request & (~request + 8'd1);
+    endfunction
+
+    always_comb begin
+        writable_pick = rotate_pick(writable, turn_q);
+        any_pick = rotate_pick(transport_valid, turn_q);
+        pick_onehot = (writable != 8'd0) ? writable_pick : any_pick;
+        pick_index = 3'd0;
+        pick_data = 32'd0;
+        for (int c = 0; c < 8; c++) begin
+            if (pick_onehot[c]) begin
+                pick_index = pick_index | 3'(c);
+                pick_data = pick_data | transport_data[c];
+            end
         end
     end
 
+    assign pick_valid = transport_valid != 8'd0;
     assign take_completion = pick_valid & intake_open;
-    assign picked = take_completion ? 8'd1 << pick_index : 8'd0;
+    assign picked = take_completion ? pick_onehot : 8'd0;
 
     always_ff @(posedge reorder_clk) begin
         if (clear) begin
@@ -141,7 +148,7 @@ module completion_reorderer (
     always_ff @(posedge reorder_clk) begin
         if (take_completion) begin
             intake_core_q <= pick_index;
-            intake_data_q <= transport_data[pick_index];
+            intake_data_q <= pick_data;
         end
     end
 
@@ -221,7 +228,7 @@ module completion_reorderer (
     // Keep the head's bank for the head read while reads have the turn
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            eligible[i] = buffer_valid_q[i] & !head_waiting[i]
+            eligible[i] = buffer_valid_q[i]
                         & (buffer_skip_q[i] | !read_first_q | (buffer_seq_q[i][0] != read_pointer_q[0]));
         end
     end
