@@ -417,13 +417,13 @@ cannot move on, for instance when two segment beats for one core arrive
 within four cycles after an L2 stall. The parser takes one record a cycle,
 and parses a pass only after every draw of that pass is registered. Records
 of the next pass may be parsed before the pass ahead of them ends, so the
-parser does not stop at a pass boundary. Stream reads are paced so that, had
-the beats returned at once, the two-beat parse buffer would hold the beat
-being parsed and at most two records less than one more beat; the margin
-covers a beat that returns a cycle late and the cycles from the port to the
-buffer, so a stream beat never waits at the port. With the parser waiting at each
+parser does not stop at a pass boundary. With the parser waiting at each
 boundary for the count check, the sustained workload parsed only 0.97
-records a cycle.
+records a cycle. Stream reads are paced so that, had the beats returned at
+once, the two-beat parse buffer would hold the beat being parsed and at most
+two records less than one more beat. The margin covers a beat that returns a
+cycle late and the cycles from the port to the buffer, so a stream beat never
+waits at the port.
 
 The reader also holds the replay control: idle, running, stopped after an
 error, and aborting. ``ABORT`` stops all new reads and issue, waits until
