@@ -5,6 +5,22 @@ design = "design.json"
 [[macro]]
 name = "fakeram_256x64"
 
+# Modes: function with scan_en low, and scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/scan.sdc"]
+
+# Scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops after the floorplan and stitched after global placement"
+
 [files]
 synth = "build/flow/results/asap7/tile_replay_scheduler/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/tile_replay_scheduler/base/6_final.odb"
