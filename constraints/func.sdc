@@ -87,10 +87,11 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Synchronizer first stages
-# Their data comes from the other clock, so only the delay up to them is
-# bounded, to one core period, and no hold is checked.
-set_max_delay 1250 -ignore_clock_latency -to [get_cells *meta_q*]
-set_false_path -hold -to [get_cells *meta_q*]
+# Each synchronizer names its first stage meta_q. Its data comes from the
+# other clock, so only the delay up to it is bounded, to one core period,
+# and no hold is checked.
+set_max_delay 1250 -ignore_clock_latency -to [get_cells *.meta_q*]
+set_false_path -hold -to [get_cells *.meta_q*]
 
 # Command data from hclk to clk
 # The launch registers hold still from the request until the acknowledge,

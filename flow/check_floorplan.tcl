@@ -23,7 +23,7 @@ proc rule {passed text} {
 # Read the flow's settings, as the flow's own make evaluates them
 set settings [dict create]
 set names {DIE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y}
-set printed [exec make -s -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk {*}[lmap name $names {string cat print- $name}]]
+set printed [exec make -s -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk {*}[lmap name $names {string cat print- $name}] 2>@ stderr]
 foreach line [split $printed "\n"] {
     if {[regexp {^(\w+): (.*)$} $line -> name value]} {
         dict set settings $name [string trim $value]
@@ -229,7 +229,8 @@ puts "      $channels channels between SRAMs"
 # Each port's pin lies on its interface's edge: the core ports on the left,
 # core c in band c from the bottom, AXI, clk and rst_n at the bottom, the
 # completion stream and the AHB-Lite slave on the notch's horizontal and
-# vertical edges, scan on top of the vertical leg.
+# vertical edges, scan on top of the vertical leg. A copy of the placed
+# design with cpl_valid moved to the left edge fails here.
 proc pin_edge {bterm} {
     global left bottom right top notch_x notch_y
     set pins [$bterm getBPins]
@@ -408,7 +409,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         dict set on_chain $next $chain
         incr length
-        if {[string match *meta_q* [$next getName]]} {
+        if {[string match *.meta_q* [$next getName]]} {
             set problem "holds synchronizer first stage [$next getName]"
         }
         dict set clocks [clock_port $next] 1
@@ -440,7 +441,7 @@ while {[llength $pending]} {
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(DFF|SDF|ASYNC)} $master]} continue
-    if {[string match *meta_q* [$inst getName]]} continue
+    if {[string match *.meta_q* [$inst getName]]} continue
     if {![string match SDFH* $master] || ![dict exists $on_chain $inst] || ![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
         lappend unscanned [$inst getName]
     }

@@ -42,7 +42,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # The side is set from the synthesized area for 53% utilization over the L,
 # and is a multiple of 1.08 um, so that every edge of the L and of its core
 # falls on the row and site grid.
-export FLOORPLAN_SIDE ?= 297
+export FLOORPLAN_SIDE ?= 284.04
 OUTLINE_HALF := $(shell awk 'BEGIN { print $(FLOORPLAN_SIDE) / 2 }')
 export DIE_AREA = 0 0 $(FLOORPLAN_SIDE) 0 $(FLOORPLAN_SIDE) $(OUTLINE_HALF) $(OUTLINE_HALF) $(OUTLINE_HALF) $(OUTLINE_HALF) $(FLOORPLAN_SIDE) 0 $(FLOORPLAN_SIDE)
 

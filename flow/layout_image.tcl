@@ -17,8 +17,7 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Save the picture
-set block [ord::get_db_block]
-set height [ord::dbu_to_microns [[$block getBBox] getDY]]
-save_image -resolution [expr {$height / 800.0}] $::env(LAYOUT_IMAGE)
+# The GUI leaves out cells smaller than a pixel, so a row is at least one.
+save_image -resolution 0.25 $::env(LAYOUT_IMAGE)
 puts "Wrote $::env(LAYOUT_IMAGE)"
 exit

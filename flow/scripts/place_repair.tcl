@@ -5,10 +5,10 @@
 estimate_parasitics -placement
 repair_timing_helper -setup
 
-# Legalize the repaired cells
+# Legalize the repaired cells, and stop on any placement violation
 detailed_placement
 optimize_mirroring
-utl::info FLW 941 "Placement violations after repair: [check_placement -verbose]."
+check_placement -verbose
 estimate_parasitics -placement
 
 # Report the worst paths at the slow corner
@@ -17,5 +17,7 @@ report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -format end -corner slow >> $report
-report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 1 -corner slow >> $report
-report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow >> $report
+foreach clock {clk hclk} {
+    report_checks -path_delay max -path_group $clock -group_path_count 3 -fields {fanout} -digits 1 -corner slow >> $report
+}
+report_checks -path_delay min -group_path_count 3 -digits 1 -corner slow >> $report

@@ -10,9 +10,9 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Collect the flops to swap
-# Every flop is scanned but the first stage of each synchronizer. Each one
-# must be a DFFHQN, whose scan twin SDFH has the same clock, data and
-# inverted output.
+# Every flop is scanned but the first stage of each synchronizer, which the
+# synchronizer names meta_q. Each one must be a DFFHQN, whose scan twin SDFH
+# has the same clock, data and inverted output.
 set flops {}
 set first_stages 0
 foreach register [all_registers -edge_triggered -cells] {
@@ -22,7 +22,7 @@ foreach register [all_registers -edge_triggered -cells] {
     if {![string match DFFHQN* $master]} {
         utl::error FLW 922 "Flop [$inst getName] is a $master, which has no scan twin."
     }
-    if {[string match *meta_q* [$inst getName]]} {
+    if {[string match *.meta_q* [$inst getName]]} {
         incr first_stages
         continue
     }
