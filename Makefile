@@ -59,11 +59,13 @@ layout-image:
 	LAYOUT_DB=$(FLOW_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_IMAGE=$(FLOW_WORK)/$(LAYOUT_STAGE).png \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl
 
-# Continuous integration: the function checks, the flow through global
-# placement, the constraints on the placed database and the floorplan rules
+# Continuous integration: the function checks, the flow through placement,
+# the constraints on the placed database and the floorplan rules. The flow
+# goes on to detailed placement, because the halo rule holds only for
+# legalized cells.
 SIGNOFF_CONFIG = signoff/tile_replay_scheduler.toml
 SIGNOFF_CORES = 8
-CI_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
+CI_PLACED = $(FLOW_RESULTS)/3_place.odb
 
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
 
@@ -79,4 +81,4 @@ ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) --out build/signoff/ci-early -j $(SIGNOFF_CORES)
 
 ci-floorplan: ci-place
-	$(MAKE) check-floorplan FLOORPLAN_STAGE=3_3_place_gp
+	$(MAKE) check-floorplan
