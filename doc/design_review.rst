@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 and read again later for hazards between units. Each row below is a fault that
 was shown with a failing case, the fix that the specification now carries, and
-the testbench run or flow run that covers it. The status column says whether
-that run exists and what it gave. It is updated with every run that changes
-it.
+the testbench run or flow run that covers it. The status column gives what that run
+gave at commit 2dd5f14 (testbench runs through ``signoff``) or in the named
+layout run.
 
 Faults in the first plan
 ------------------------
@@ -26,85 +26,85 @@ Faults in the first plan
      - serious
      - Single-beat segment reads on one ID, in rotation over cores, at most one grant per core in four cycles, ring words reserved before the AR, a skid buffer on R.
      - ``workload`` (``fetch_bits_per_cycle`` at 256 with ``axi_rready`` high in the window), ``backpressure``
-     - not yet run
+     - runs pass; ``axi_rready`` high in the window, but 252.5 of 256 bits a cycle (open)
    * - R2
      - The fetch budget left out descriptors, headers and partly used beats, so full throughput was out of reach.
      - serious
      - One beat per tile-job as fetched, all shares included, with back-to-back segments sharing beats.
      - ``workload`` (all three figures in one steady window)
-     - not yet run
+     - open: 0.9992 jobs and 0.9771 completions a cycle
    * - R3
      - A pass of E draws leaves no entry for the next pass, so the pipe drains at every pass boundary.
      - serious
      - A pass holds at most E/2 draws. A longer header is replay error 1.
      - ``workload`` across passes, ``errors`` (code 1)
-     - not yet run
+     - ``errors`` passes; throughput open (R2)
    * - R4
      - Tile 5 of pass P on a busy core and of pass P+1 on an idle core renders P+1 first.
      - serious
      - Tile affinity: a bin goes to the core that holds an unfinished bin of its tile.
      - ``dependencies`` (repeated tiles, skewed core latencies), message model
-     - not yet run
+     - passes, and the message model finds no error
    * - R5
      - Nothing bounds the 512-record window, so a slow head lets a new record overwrite an old one, or parsing blocks R and deadlocks.
      - serious
      - Sequence numbers are reserved for a whole bin before its stream is read. Only stream reads wait for space.
      - ``backpressure`` (one core slow past 512 records, ``cpl_ready`` low), message model
-     - not yet run
+     - passes, and the message model finds no error
    * - R6
      - A draw with no records never retires, and a wrong tile count hangs or retires early.
      - serious
      - Retirement follows the parser's own count and the end of the pass. The tile count is only checked.
      - ``errors`` (code 6), ``dependencies`` (culled draws)
-     - not yet run
+     - passes
    * - R7
      - A gated entry whose enable flop starts at 0 gets no edge during reset and blocks the replay.
      - serious
      - Every gate enable is forced on while its domain's reset is asserted.
      - ``core_reset``, ``ahb_reset``, gate-level runs from random starts, four-state run
-     - not yet run
+     - bench runs pass; gate-level and four-state runs not run yet
    * - R8
      - A core parked before its bin's records arrive counts as drained, its clock stops and the records are lost.
      - serious
      - Drained also needs nothing reserved or in flight. The distributor chooses a core only the cycle after its gate opens.
      - ``park``
-     - not yet run
+     - passes
    * - R9
      - The register file held in reset by a synchronizer loses the first write after ``hresetn`` rises.
      - serious
      - ``hresetn`` is used directly as a synchronous reset and ``ahb_readyout`` is high in reset.
      - ``ahb_reset`` (access in the first cycle after reset)
-     - not yet run
+     - passes
    * - R10
      - ``hresetn`` alone clears the park mask in mid-replay.
      - minor
      - The core domain keeps its own copy of every setting, changed only by the crossing.
      - ``ahb_reset`` with cores parked
-     - not yet run
+     - passes
    * - R11
      - The edge channel beside the SRAM column is too narrow for a slice and two cores' port registers.
      - serious
      - The SRAM column stands 22 um from the left edge.
      - trial placement (density and congestion    n of the edge channel)
-     - ot yet run
+     - SRAM column at 22 um held by the floorplan check in run p2; congestion not measured yet (no global route)
    * - R12
      - At partial load the R path and reorderer gates never close, so partial power is near half of full.
      - serious
      - Beat-by-beat R gate, gates on the AR side, descriptor store, reorderer and register file.
      - power ratio script on ``idle`` and ``partial``
-     - not yet run
+     - not run yet
    * - R13
      - Each SRAM input needs hold buffers that no budget held.
      - minor
      - SRAM clock pins leave the macro tree, balanced with their wrapper registers. Buffers counted at the first placed run.
      - trial placement (hold buffer count), hold at FF
-     - not yet run
+     - not counted yet: hold is repaired after the clock tree
    * - R14
      - The head latency left out the port and transport registers.
      - minor
      - One transport stage, and the head bypass.
      - ``latency`` (``head_latency_cycles`` at most 7)
-     - not yet run
+     - passes: 4 cycles
 
 
 Hazards found on a second reading
@@ -125,29 +125,63 @@ Hazards found on a second reading
      - serious
      - Each bin's tile index and record count stand in the pass header, so the core is chosen and its entries reserved before the first stream read.
      - ``dependencies`` (a tile held by a core with a full queue), message model
-     - not yet run
+     - passes, and the message model finds no error
    * - R16
      - A whole bin goes to one core, so with 24-record bins the other cores starve and throughput falls to about a third.
      - serious
      - Sequence ranges are allocated per bin in bin order, and the streams of up to eight bins are read in rotation.
      - ``workload`` (24-record bins)
-     - not yet run
+     - open: 0.9992 jobs a cycle
    * - R17
      - ``hresetn`` in the cycle after a start clears the configuration while the core domain copies it.
      - serious
      - The crossing's launch registers are not cleared by ``hresetn`` and are reloaded only when the crossing is idle. The same holds for status data under ``rst_n``.
      - ``ahb_reset`` (reset right after a ``START``)
-     - not yet run
+     - passes
    * - R18
      - A one-beat write buffer reserved before the AR allows one segment read per core per 36 cycles.
      - serious
      - Only ring words are reserved before the AR. A skid buffer on R takes bunched beats, and ``axi_rready`` falls when a beat cannot move.
      - ``workload``, ``backpressure``
-     - not yet run
+     - passes; fetch figure open (R1)
    * - R19
      - An error reported while the bus is idle reaches a gated register file with no clock edge and is lost.
      - serious
      - Every event from the crossing also opens the register file's gate, and is acknowledged only after it is captured.
      - ``errors`` (status read after an error raised with the bus idle)
-     - not yet run
+     - passes
 
+
+Changes after the review
+------------------------
+
+These changes to the plan were made while the block was built, each for a
+measured reason that the specification states. No reviewer outside the work
+has read them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - reason
+   * - 48 scoreboard entries, so at most 24 draws a pass
+     - the first synthesis gave 168,235 cells at 64 entries, and 48 comes
+       nearest the planned 50,000
+   * - the arbiter issues every staged head whose draw is ready, one per
+       core, in the same cycle, not only the oldest
+     - with one issue a cycle, a core whose head became ready a cycle late
+       left a bubble; each core has its own queue, port and SRAM, so no
+       shared resource needs the age order
+   * - the first record of a pass issues only after the pass before it is
+       parsed and its count check is back
+     - stopping the parser at every pass boundary cost several percent of
+       throughput, and error 6 must still stop the completion stream at its
+       place
+   * - twelve beat addresses in each prefetcher, and stream reads paced with
+       two records of margin
+     - a core could not have a second stream beat in flight, and three
+       stream beats granted within five cycles met at the parse buffer
+   * - the reorderer prefers completions for the free bank and sends the
+       head from its write buffer past the banks
+     - the write buffer stalled the intake in 258 of 1,810 window cycles

@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow on the whole block. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates, the setup uncertainty and scan
+flops in, and ideal clocks until the clock tree is built. Hold before the
+clock tree is read at the fast corner with ideal clocks and is repaired only
+after the tree. A dash means that the stage that gives the figure was not
+reached. Each run that decided something has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 9 8 9 9 7 12 18
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - note
+   * - `p1 <p1-first-placement.rst>`_
+     - before c672b21, 64 entries
+     - placement
+     - +0.8
+     - 0
+     - -12.4
+     - \-
+     - \-
+     - 30,600 (synthesis)
+     - 168,235 cells synthesized, outline 297 um
+   * - `p2 <p2-placement-48-entries.rst>`_
+     - 79f0e3f, 48 entries
+     - placement
+     - +5.3
+     - 0
+     - -12.3
+     - \-
+     - \-
+     - 29,463 (synthesis)
+     - 160,146 cells synthesized, outline 284.04 um, 53.7% over the L

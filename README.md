@@ -1,0 +1,79 @@
+# Tile replay scheduler
+
+The tile replay scheduler feeds the eight rasterizing cores of a tile-based
+GPU. It reads the replay list that the binning pass leaves in L2 over a
+256-bit AXI4 read master, gives each screen tile's bin to a core, stages
+each core's command words in its own SRAM, holds back every tile-job whose
+draw depends on an unretired draw, and returns the cores' completion records
+to the command processor in API order. It is one flat block,
+`tile_replay_scheduler`, in ASAP7 at 800 MHz, with twelve 256x64 SRAMs and an
+L-shaped outline.
+
+![Placed design](runs/images/placed.png)
+
+The block is **not signed off**. The RTL, the testbench, the reference
+model, the constraints and the flow through placement are in place. Clock
+trees, routing and the whole sign-off run come next. Every open item is
+listed in `signoff/pending` with its figure and cause.
+
+## Targets
+
+Figures come from the runs named in the last column: testbench figures from
+`signoff run signoff/tile_replay_scheduler.toml --only design,bench` at the
+commit given, layout figures from the runs in [runs/index.rst](runs/index.rst).
+The specification's limits are in `signoff/tile_replay_scheduler.limits.toml`.
+The cell count is near three times the plan's estimate, because the plan did
+not count the storage that its own units hold (run p1 gives the split).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| tile-jobs issued a cycle | at least 1.0 | 0.9992 (open) | bench `test=workload`, 1e502bb |
+| completions returned a cycle | at least 1.0 | 0.9771 (open) | bench `test=workload`, 1e502bb |
+| bits fetched a cycle | at least 256 | 252.5 (open) | bench `test=workload`, 1e502bb |
+| head latency | at most 7 cycles | 4 | bench `test=latency`, 1e502bb |
+| setup at SS, placed, ideal clocks | slack at least 0 | +5.3 ps | [p2](runs/p2-placement-48-entries.rst) |
+| setup and hold at SS and FF, both modes, routed | slack at least 0 | not run yet | |
+| SLVT share of cells | at most 32% | 3.9% of placed cells | [p2](runs/p2-placement-48-entries.rst) |
+| power with every core parked | at most 15% of full load | not run yet | |
+| power with two cores busy | at most 40% of full load | not run yet | |
+| static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | not run yet | |
+| cells | about 50,000 planned | 160,146 synthesized, 144,636 without buffers and ties, at 48 entries | [p2](runs/p2-placement-48-entries.rst) |
+| utilization over the L at RTL freeze | 53% | 53.7% on a 284.04 um outline, before freeze | [p2](runs/p2-placement-48-entries.rst) |
+
+## Tools
+
+You need these installed tools. None is shipped here.
+
+| tool | used for |
+|---|---|
+| `signoff` | the project's sign-off: only its SIGNOFF PASS signs the block off |
+| OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`) | synthesis, floorplan, placement and the later stages |
+| Yosys with `read_slang`, OpenROAD, KLayout | run by the flow |
+| Verilator 5 | the testbench, run by `signoff` |
+| Python 3.11 | the reference model and the case generator |
+| Rumur | `make model` only |
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: lock, design, testbench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make place` | the flow through detailed placement and repair |
+| `make model` | the two Rumur models of the replay rules |
+| `python3 model/make_cases.py` | writes the test cases in `tests/cases` |
+
+`.ci/run` installs what it needs and calls `make ci`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the SystemVerilog of the block, one module a file |
+| `tb/` | the self-checking testbench and its models of L2, cores, sink and AHB master |
+| `model/` | the Python reference model, the case generator and the Rumur models |
+| `tests/cases/` | generated test cases |
+| `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and `scan.sdc` for the scan ports |
+| `flow/` | flow settings and the hook scripts by stage |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | the specification (`plan.rst`), the interface, the review table, the models and the integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
