@@ -688,3 +688,33 @@ addresses of two stream beats and of the jobs that wait for their segment
 requests. With eight places, the next beat was requested only once every job
 was walked, and the sustained workload stayed near 0.96 tile-jobs a cycle,
 so the ring holds twelve.
+
+Area
+~~~~
+
+The twelve SRAMs take 12 x 702 = 8,424 um2. At 48 entries synthesis gives
+about 29,500 um2 of standard cells, near three times the first estimate,
+because the storage that each unit holds (job queues, write and output
+buffers, scoreboard entries, the distributor's bin table) was not in it. The
+outline's side is set so that standard cells with taps and the SRAMs fill 53%
+of the L-shaped core. Run p2 placed the block on a 284.04 um square less its
+top-right quarter at 53.7%. The side is set again at RTL freeze.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Full-load power is the power of the ``workload`` run on the final netlist
+with extracted parasitics. With every core parked and fetch idle, every gate
+of the clock gate table is closed, so what remains is leakage, the tree above
+the gates and the register file's clock during status reads, and it must stay
+under 15% of full load. With two cores busy, the shared logic runs at about a
+quarter of its full rate and the R path and reorderer gates close between
+beats and records, which must stay under 40%.
+
+The drop limit is 3% at 1.25 times the workload's power, which is 2.4% at the
+workload's power itself. The grid is fed from bumps at a 50 um pitch, VDD and
+VSS in a checkerboard, each feeding the M9 straps under a 20 um square, so
+each rail has a bump about every 71 um. The sign-off IR check counts each
+SRAM at its Liberty power, above the 1.5 mW enabled and 0.1 mW disabled that
+the requirements give, so a pass there bounds the required drop. None of
+these figures has been measured yet.
