@@ -34,15 +34,24 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tile_replay_scheduler/base
 
+# Every file whose content the flow's results follow
+FLOW_INPUTS = Makefile design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	$(sort $(wildcard constraints/*.sdc flow/config.mk flow/scripts/*.tcl))
+
+.PHONY: flow-inputs
+
+flow-inputs:
+	flow/input_stamp.sh $(FLOW_WORK) $(FLOW_INPUTS)
+
 .PHONY: synth floorplan place check-floorplan layout-image
 
-synth:
+synth: flow-inputs
 	$(FLOW) synth
 
-floorplan:
+floorplan: flow-inputs
 	$(FLOW) floorplan
 
-place:
+place: flow-inputs
 	$(FLOW) place
 
 # Hold the placed design to the floorplan and scan rules
@@ -74,7 +83,7 @@ ci: ci-function ci-place ci-early ci-floorplan
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(SIGNOFF_CORES)
 
-ci-place:
+ci-place: flow-inputs
 	$(FLOW) $(CI_PLACED)
 
 ci-early: ci-place
