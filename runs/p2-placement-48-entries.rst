@@ -66,9 +66,19 @@ global placement                        25 minutes on 8 threads
 synthesis to detailed placement         64 minutes
 ======================================  ==========
 
-The SLVT share was counted from the placed database by master name. Hold is
-repaired after the clock tree, so the hold buffers for the SRAM inputs are
-still to be counted.
+The SLVT share was counted from the placed database by master name.
+
+Hold is repaired in the flow only after the clock tree. To count the hold
+buffers before the entry count was settled, a scratch session loaded the
+placed database with both corners, estimated wires from placement and ran
+``repair_timing -hold`` with ideal clocks and no margin::
+
+    [INFO RSZ-0046] Found 371 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 371 hold buffers.
+
+The worst of them are SRAM inputs (-12.3 ps at an SRAM's ``wd_in``). With a
+built tree the count will move with the skew between each SRAM's clock pin
+and its wrapper registers. The database was not saved.
 
 What was not run: clock trees, routing and every sign-off check that needs
 them.
