@@ -98,7 +98,7 @@ Faults in the first plan
      - minor
      - SRAM clock pins leave the macro tree, balanced with their wrapper registers. Buffers counted at the first placed run.
      - trial placement (hold buffer count), hold at FF
-     - 371 hold buffers with ideal clocks in run p2, against 1,800 to 4,400 feared; to be counted again after the clock tree
+     - 371 hold buffers with ideal clocks in run p2, against the review's estimate of 1,800 to 4,400; to be counted again after the clock tree
    * - R14
      - The head latency left out the port and transport registers.
      - minor
