@@ -3,7 +3,7 @@ Tile replay scheduler interface
 
 This document specifies what you see at the ports and registers of
 ``tile_replay_scheduler``. The replay list format and the internal rules are in
-the specification (``plan.rst``).
+the specification.
 
 Ports
 -----

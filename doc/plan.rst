@@ -12,7 +12,7 @@ processor in API order.
 The block is ``tile_replay_scheduler``: one flat block in ASAP7 at 800 MHz
 (1.25 ns at SS, 0.63 V, 100 C), with twelve ``fakeram_256x64`` macros. The
 port and register behaviour that you see from outside is specified in the
-interface document (``interface.rst``). This document gives the data formats,
+interface document. This document gives the data formats,
 the rules that the block keeps, the units and their pipelines, the memories,
 clocks and resets, scan, the floorplan and the budgets derived from them.
 
