@@ -17,33 +17,28 @@ $(MODELS:%=model-%): model-%: model/%.m
 	timeout 600 $(MODEL_WORK)/$* > $(MODEL_WORK)/$*.log; \
 	status=$$?; tail -6 $(MODEL_WORK)/$*.log; exit $$status
 
-# Flow of OpenROAD-flow-scripts, run from the project's root
-FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK = build/flow
-FLOW_CORES = 8
-
-# The platform sets its own list of cells to avoid, so the flow's list goes on
-# make's command line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-
-FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=$(FLOW_CORES) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+# Flow of OpenROAD-flow-scripts, run from the project's root, as
+# flow/run.mk calls it
+include flow/run.mk
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tile_replay_scheduler/base
 
-# Every file whose content the flow's results follow
-FLOW_INPUTS = Makefile design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+# Every file whose content the flow's results follow, in two groups: the
+# front group feeds synthesis to placement, the back group the clock tree to
+# the GDS. A change in the front group redoes the whole flow, one in the back
+# group the stages from the clock tree on.
+DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FRONT_INPUTS = flow/run.mk design.json $(DESIGN_SOURCES) \
 	$(sort $(wildcard constraints/*.sdc flow/config.mk flow/scripts/*.tcl))
+BACK_INPUTS = $(sort flow/back.mk $(wildcard flow/back/*.tcl))
 
 .PHONY: flow-inputs
 
 flow-inputs:
-	flow/input_stamp.sh $(FLOW_WORK) $(FLOW_INPUTS)
+	flow/input_stamp.sh $(FLOW_WORK) front 1 $(FRONT_INPUTS)
+	flow/input_stamp.sh $(FLOW_WORK) back 4 $(BACK_INPUTS)
 
-.PHONY: synth floorplan place check-floorplan layout-image
+.PHONY: synth floorplan place cts route finish check-floorplan layout-image
 
 synth: flow-inputs
 	$(FLOW) synth
@@ -53,6 +48,15 @@ floorplan: flow-inputs
 
 place: flow-inputs
 	$(FLOW) place
+
+cts: flow-inputs
+	$(FLOW) cts
+
+route: flow-inputs
+	$(FLOW) route
+
+finish: flow-inputs
+	$(FLOW) finish
 
 # Hold the placed design to the floorplan and scan rules
 FLOORPLAN_STAGE = 3_place
@@ -91,3 +95,6 @@ ci-early: ci-place
 
 ci-floorplan: ci-place
 	$(MAKE) check-floorplan
+
+# The project's own checks on the netlist and the layout
+include $(wildcard checks/*.mk)

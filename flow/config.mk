@@ -74,6 +74,5 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 # Repair
 export HOLD_SLACK_MARGIN = 20
 
-# Clock tree: port budgets follow the tree, so timing is repaired after the
-# constraints are read again in the stage's own hook
-export SKIP_CTS_REPAIR_TIMING = 1
+# Clock tree, routing and the final stages
+include flow/back.mk
