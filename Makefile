@@ -96,5 +96,29 @@ ci-early: ci-place
 ci-floorplan: ci-place
 	$(MAKE) check-floorplan
 
+# Bump feed points of the supply grid, generated from the floorplan's grid
+# into signoff/power_sources.toml, which is committed
+.PHONY: power-sources
+
+power-sources:
+	SOURCES_DB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_TOML=signoff/power_sources.toml \
+		openroad -exit -no_init flow/power_sources.tcl
+
+# Whole sign-off: the flow to the GDS, the sign-off command in every group,
+# mode and corner, then the project's own checks. Every check runs, and the
+# target fails if any of them fails.
+SIGNOFF_OUT = build/signoff/tile_replay_scheduler
+OWN_CHECKS = scan-check reset-check slvt-check utilization-check power-check
+
+.PHONY: signoff own-checks
+
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
 # The project's own checks on the netlist and the layout
 include $(wildcard checks/*.mk)

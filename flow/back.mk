@@ -1,5 +1,12 @@
 # Flow settings from the clock tree to the GDS
 
-# Clock tree: port budgets follow the tree, so timing is repaired after the
-# constraints are read again in the stage's own hook
+# Clock tree: the SRAM clock pins go on after the tree, and port budgets
+# follow the tree, so timing is repaired after the constraints are read
+# again in the stage's own hook
+export PRE_CTS_TCL = flow/back/cts_prepare.tcl
+export POST_CTS_TCL = flow/back/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Final report
+export PRE_FINAL_REPORT_TCL = flow/back/final_prepare.tcl

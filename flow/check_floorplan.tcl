@@ -146,6 +146,7 @@ foreach inst $macros {
     rule [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}] "$name lies on the manufacturing grid"
     rule [expr {$orient in {R0 MY MX R180}}] "$name is not turned by 90 degrees ($orient)"
     rule [expr {![in_notch $box]}] "$name lies outside the notch"
+    rule [expr {[$box xMin] >= $left && [$box yMin] >= $bottom && [$box xMax] <= $right && [$box yMax] <= $top}] "$name lies inside the die"
     rule [expr {$halo_box ne "NULL" && [$halo_box xMin] == $halo && [$halo_box yMin] == $halo && [$halo_box xMax] == $halo && [$halo_box yMax] == $halo}] \
         "$name has a $halo_um um halo"
     if {[regexp {^g_core\\?\[(\d+)\\?\]\.u_prefetch\.} $name -> core]} {
@@ -330,6 +331,28 @@ foreach supply {VDD VSS} {
     }
     rule [expr {[dict exists $mesh M8] && [dict exists $mesh M9]}] "$supply has its mesh on M8 (horizontal) and M9 (vertical): $mesh"
     rule [expr {$in_notch == 0}] "$supply has no grid in the notch ($in_notch shapes)"
+}
+
+# Supplies
+# Every supply pin of every cell and SRAM is on the supply net of its kind,
+# and each supply net reaches every instance through the grid. A copy of
+# the placed design with one cell's VDD pin disconnected fails here.
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [$iterm getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set expected [expr {$kind eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $expected} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+rule [expr {[llength $unconnected] == 0}] "every supply pin is on VDD or VSS by its kind ([llength $unconnected] not: [lrange $unconnected 0 4])"
+foreach supply {VDD VSS} {
+    set grid_failed [catch {check_power_grid -net $supply} message]
+    rule [expr {!$grid_failed}] "$supply passes the power grid check [expr {$grid_failed ? "($message)" : ""}]"
 }
 
 # Scan chains

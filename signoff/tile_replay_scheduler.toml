@@ -1,5 +1,5 @@
 # Tile replay scheduler sign-off
-include = "signoff/tile_replay_scheduler.limits.toml"
+include = ["signoff/tile_replay_scheduler.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [[macro]]

@@ -11,6 +11,9 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Connect the supply pins of the cells that repair added
+global_connect
+
 # Report the worst paths at the slow corner
 set report $::env(REPORTS_DIR)/3_place_repair.rpt
 report_worst_slack -max -digits 1 > $report
