@@ -288,6 +288,58 @@ def retire_registration_list(passes, entries):
     return specs
 
 
+def wrap_list(entries, distance=7, chain=7):
+    """Build passes that wrap the ring and hold single dependencies for long.
+
+    Lap one holds two chains of one-draw passes on one tile each, the second
+    after the first, each draw reading the group that the draw before it
+    writes, so the draws retire one at a time on one core. In lap two the
+    draw on tag j reads only the group of the chain draw on tag j + distance,
+    which still waits its turn when the draw on tag j registers. These draws
+    go to the other cores, where nothing queued ahead of them holds them
+    back. Chain records and lap two records carry at least eight command
+    words.
+    """
+    half = entries // 2
+    first_chain = entries - 2 * chain
+    first_consumer = first_chain - distance
+    tiles = iter(range(0x100, 0x200))
+    specs = []
+    first_draw = 0
+
+    def add_pass(draws, bins):
+        nonlocal first_draw
+        specs.append(PassSpec(first_draw, draws, bins))
+        first_draw = (first_draw + len(draws)) % 256
+
+    def fillers(count):
+        for start in range(0, count, half):
+            size = min(half, count - start)
+            bins = [BinSpec(next(tiles), [(offset, 3)]) for offset in range(0, size, 6)]
+            add_pass([DrawSpec(0, 0) for _ in range(size)], bins)
+
+    def chain_group(tag):
+        return 1 << (tag - first_chain)
+
+    def consumers(first_tag):
+        draws = [DrawSpec(chain_group(tag + distance), 0) for tag in range(first_tag, first_tag + chain)]
+        add_pass(draws, [BinSpec(next(tiles), [(offset, 15 - offset)]) for offset in range(chain)])
+
+    # Lap one: fillers, then two chains to the end of the ring
+    fillers(first_chain)
+    for link in range(2):
+        tile = next(tiles)
+        for tag in range(first_chain + chain * link, first_chain + chain * (link + 1)):
+            read_mask = chain_group(tag - 1) if tag > first_chain else 0
+            add_pass([DrawSpec(read_mask, chain_group(tag))], [BinSpec(tile, [(0, 8 + tag % 8)])])
+
+    # Lap two: fillers, then the draws that wait on each chain
+    fillers(first_consumer)
+    consumers(first_consumer)
+    consumers(first_consumer + chain)
+    return specs
+
+
 # Error cases
 
 def error_prefix(rng):
@@ -337,6 +389,31 @@ def error_case(code, rng, entries):
     elif code == 5:
         address = place.streams[0] + 16
         memory.write_word(address, memory.word(address) & ~(0xF << 8))
+    return builder
+
+
+def error_ahead_case(rng):
+    """Build a record fault that is parsed while bins ahead of it still stream.
+
+    Cores 0 and 1 get short first bins and cores 2 to 7 long ones, so the next
+    long bin goes to core 1 and the faulty bin to core 0. Core 0 reaches the
+    fault in its first beat while the long bins ahead of it still stream, and
+    the reader must finish them before it stops.
+    """
+    counts = [2, 1] + [24] * 6 + [24]
+    bins = [BinSpec(tile, [(offset, 2 + (tile + offset) % 5) for offset in range(count)])
+            for tile, count in enumerate(counts)]
+    bins.append(BinSpec(len(counts), [(offset, 2 + offset) for offset in range(6)]))
+    first = PassSpec(0, [DrawSpec(0, 0) for _ in range(24)], bins)
+    trailer = random_list(rng, passes=1, max_draws=6, screen_tiles=8, max_bins=3,
+                          groups=8, record_chance=0.7, cull_chance=0.0, first_draw=24)[0]
+
+    # Put a draw index outside the pass in the third record of the last bin
+    builder = ListBuilder(rng.getrandbits(32))
+    places = builder.build([first, trailer])
+    memory = builder.memory
+    address = places[0].streams[-1] + 16
+    memory.write_word(address, (memory.word(address) & ~0xFF) | 0x80)
     return builder
 
 
@@ -393,9 +470,13 @@ def build_case(name, entries):
                             groups=32, record_chance=0.4, cull_chance=0.05)
     elif name == "retire_registration":
         specs = retire_registration_list(passes=24, entries=entries)
+    elif name == "wrap":
+        specs = wrap_list(entries)
     elif name == "registers":
         specs = random_list(rng, passes=2, max_draws=4, screen_tiles=4, max_bins=4,
                             groups=4, record_chance=0.8, cull_chance=0.0)
+    elif name == "errors_4_ahead":
+        return error_ahead_case(rng), 4, seed
     elif name.startswith("errors_"):
         expected_error = int(name.split("_")[1])
         return error_case(expected_error, rng, entries), expected_error, seed
@@ -408,8 +489,8 @@ def build_case(name, entries):
 
 
 CASES = ["workload", "idle", "partial", "dependencies", "latency", "backpressure",
-         "core_reset", "ahb_reset", "park", "registers", "retire_registration",
-         "errors_1", "errors_2", "errors_3", "errors_4", "errors_5", "errors_6"]
+         "core_reset", "ahb_reset", "park", "registers", "retire_registration", "wrap",
+         "errors_1", "errors_2", "errors_3", "errors_4", "errors_5", "errors_6", "errors_4_ahead"]
 
 
 def main():
