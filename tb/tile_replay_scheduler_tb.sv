@@ -10,6 +10,12 @@ module tile_replay_scheduler_tb;
     localparam int TILES = 1 << 16;
     localparam int ERROR_LIMIT = 30;
 
+    // Completions a cycle that the workload's steady window must keep
+    // The required one a cycle is still an open goal (the design reaches 0.977),
+    // so this floor only holds the reorderer's bank scheduling to the rate it
+    // has. A change that loses a record every few hundred cycles fails here.
+    localparam real COMPLETION_FLOOR = 0.975;
+
     // Register offsets
     localparam logic [11:0] ID_REGISTER = 12'h000;
     localparam logic [11:0] CONTROL = 12'h004;
@@ -278,6 +284,13 @@ module tile_replay_scheduler_tb;
     bit          expect_first_read = 1'b0;
     longint      error_stop_cycle = 0;
 
+    // Word spacing: a tile-job's words follow its header one a cycle while its
+    // core is ready, except where a segment beat is being written to the ring
+    localparam int RING_WRITE_CYCLES = 32;
+    bit          spacing_armed [CORES];
+    longint      ring_write_cycle = -1000;
+    int          spacing_checked = 0;
+
     // Reset tracking
     int          reset_low_edges = 0;
     int          reset_after_edges = 0;
@@ -333,6 +346,7 @@ module tile_replay_scheduler_tb;
         $display("FIGURE cycles %0d", cycle);
         $display("run %s: %0d cycles, %0d headers, %0d records, %0d beats, %0d reads, most %0d outstanding, %0d errors",
                  test_name, cycle, header_total, sink_count, beat_total, ar_total, u_l2.most_outstanding, total);
+        $display("run %s: words checked one a cycle on %0d tile-jobs", test_name, spacing_checked);
         if (total == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -421,6 +435,7 @@ module tile_replay_scheduler_tb;
         header_total++;
         header_by_core[c]++;
         header_watched[c] = 1'b0;
+        spacing_armed[c] = 1'b1;
         command_left[c] = int'(word[43:40]);
         command_position[c] = -1;
         command_index[c] = 0;
@@ -509,6 +524,9 @@ module tile_replay_scheduler_tb;
         command_index[c]++;
         command_left[c]--;
         if (command_left[c] == 0) begin
+            if (spacing_armed[c]) begin
+                spacing_checked++;
+            end
             queue_completion(c, header_watched_word[c]);
         end
     endfunction
@@ -647,15 +665,36 @@ module tile_replay_scheduler_tb;
                 end
             end
 
+            // Note segment beats, which hold up reads of the ring while they are written
+            // A beat may wait in the block while axi_rready is low, so a stall counts too.
+            if ((axi_rvalid && axi_rready && axi_rid == 6'd3) || !axi_rready) begin
+                ring_write_cycle = cycle;
+            end
+
             // Command ports
             for (int c = 0; c < CORES; c++) begin
                 logic [63:0] word;
                 word = core_cmd_data[64 * c +: 64];
+
+                // Check that each word of a job follows the one before while the core is ready
+                // A job near a segment beat or an R stall is left unchecked.
+                if (command_left[c] > 0 && cycle - ring_write_cycle <= RING_WRITE_CYCLES) begin
+                    spacing_armed[c] = 1'b0;
+                end
+                if (command_left[c] > 0 && spacing_armed[c] && !core_cmd_valid[c]) begin
+                    fail($sformatf("core %0d shows no word in the cycle after the last one, with %0d words of record %0d left",
+                                   c, command_left[c], command_position[c]));
+                    spacing_armed[c] = 1'b0;
+                end
+
                 core_cmd_ready[c] = chance(cmd_ready_percent[c]);
 
                 // A core of bounded depth takes no header while it owes that many completions
                 if (core_depth > 0 && command_left[c] == 0 && job_queue[c].size() >= core_depth) begin
                     core_cmd_ready[c] = 1'b0;
+                end
+                if (!core_cmd_ready[c]) begin
+                    spacing_armed[c] = 1'b0;
                 end
                 if (core_cmd_valid[c]) begin
                     busy = 1'b1;
@@ -1232,6 +1271,9 @@ module tile_replay_scheduler_tb;
         if (require_full && window_rready_low[1] != window_rready_low[0]) begin
             fail($sformatf("axi_rready low in %0d cycles of the steady window", window_rready_low[1] - window_rready_low[0]));
         end
+        if (require_full && records < COMPLETION_FLOOR) begin
+            fail($sformatf("%0.4f completions a cycle in the steady window, below the floor of %0.3f", records, COMPLETION_FLOOR));
+        end
     endtask
 
     // Sustained eight-core workload
@@ -1293,7 +1335,8 @@ module tile_replay_scheduler_tb;
         report_window("partial_", 1'b0);
     endtask
 
-    // Random dependencies with skewed core speeds and a slow L2 that fills the 64 reads
+    // Random dependencies with skewed core speeds and a slow L2 that fills the 64 reads,
+    // then the list that wraps the scoreboard ring
     task automatic run_dependencies();
         load_case("dependencies");
         u_l2.latency = 80;
@@ -1304,6 +1347,7 @@ module tile_replay_scheduler_tb;
         cmd_ready_percent[3] = 40;
         run_clean("dependencies", 40000);
         $display("dependencies: at most %0d reads outstanding", u_l2.most_outstanding);
+        run_wrap();
     endtask
 
     // Completions one at a time at the head of the order
@@ -1518,11 +1562,9 @@ module tile_replay_scheduler_tb;
         run_clean({what, ": clean replay after ABORT"}, 50000);
     endtask
 
-    task automatic run_error_case(input int code);
-        string       name;
+    task automatic run_error_case(input string name, input int code);
         logic [31:0] data;
         logic [31:0] expected;
-        name = $sformatf("errors_%0d", code);
         load_case(name);
         if (case_error_code != code) begin
             fatal($sformatf("%s holds error code %0d", name, case_error_code));
@@ -1581,8 +1623,11 @@ module tile_replay_scheduler_tb;
         logic [39:0] stream;
         int          bound;
         for (int code = 1; code <= 6; code++) begin
-            run_error_case(code);
+            run_error_case($sformatf("errors_%0d", code), code);
         end
+
+        // A record fault parsed while bins ahead of it still stream on other cores
+        run_error_case("errors_4_ahead", 4);
 
         // SLVERR on the first stream beat of pass 2, DECERR on the header of pass 3
         load_case("dependencies");
@@ -1785,6 +1830,25 @@ module tile_replay_scheduler_tb;
             core_latency[c] = 24;
         end
         run_clean("registers replay after ABORT", 50000);
+    endtask
+
+    // Dependencies held across the wrap of the scoreboard ring, then the same list
+    // again with half the cores parked, which must not see the first replay's bins
+    // Slow cores let the reader walk the list well ahead of the chain of draws,
+    // so each dependency is registered long before it is released.
+    task automatic run_wrap();
+        load_case("wrap");
+        default_behaviour();
+        u_l2.latency = 32;
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 500;
+        end
+        run_clean("wrap", 20000);
+        park(8'hF0, 400);
+        run_clean("wrap with cores 4 to 7 parked", 20000);
+        park(8'h0F, 400);
+        run_clean("wrap with cores 0 to 3 parked", 20000);
+        park(8'h00, 400);
     endtask
 
     // Watchdog
