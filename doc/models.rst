@@ -117,12 +117,27 @@ prints one line a case. To print the expected streams of a case, run::
      - 30
      - passes of 9 to 15 draws that all write one group, most of them
        culled, so that retires and registrations meet
+   * - ``wrap``
+     - 20
+     - 39
+     - 39
+     - 19
+     - two chains of one-draw passes at the end of the scoreboard ring, then
+       a second lap in which the draw on tag j waits only on the chain draw
+       on tag j + 7, for hundreds of cycles
    * - ``errors_1`` to ``errors_6``
      - 2 or 3
      - 24 to 47
      - all records
      - 8 to 13
      - a clean pass, then one fault of the error code in pass 1
+   * - ``errors_4_ahead``
+     - 1
+     - 173
+     - 173
+     - 24
+     - error 4 in the last bin of a pass, parsed while long bins ahead of it,
+       one of them core 1's second bin, still stream
 
 The stream of an error case stops exactly where ``records_before_gap`` says
 only if the block takes errors in API order, as described under Decisions.
@@ -277,10 +292,11 @@ write the models and the test cases. Each must hold in the RTL.
      - The specification stops every visibility-stream read at the first
        error. A header or bin fault that is found while earlier bins of the
        pass before are still being read would cut that pass at a point that
-       depends on timing, and no test could state it. Errors 4 and 5 are
-       placed in the only bin of their pass and error 6 in the last pass, so
-       that those cases hold under either reading. Errors 1 to 3 need the
-       rule above.
+       depends on timing, and no test could state it. The cases
+       ``errors_4`` and ``errors_5`` place their fault in the only bin of its
+       pass and ``errors_6`` in the last pass, so that they hold under either
+       reading. Errors 1 to 3 and the case ``errors_4_ahead``, whose fault
+       lies behind bins that still stream, need the rule above.
    * - The error log holds the pass number counted from 0. Its index is 0 for
        errors 1 and 2 in a header, the bin index (bits 7:0) for errors 2 and
        3 in a bin entry, the record's draw field for errors 4 and 5, and the
