@@ -71,3 +71,100 @@ same bounding box, with ``initialize_floorplan``. The check printed
 ``UTILIZATION CHECK FAILED: the core has 4 vertices, not the six of an L``.
 The floorplan stage's database of run p2, whose standard cells are not placed
 yet, also fails, on the unplaced instances.
+
+Idle and partial power
+----------------------
+
+``make power-check`` runs ``checks/power_check.py``. It compares the
+standard-cell power of the bench's ``idle`` and ``partial`` runs with that of
+its ``workload`` run, and fails when idle exceeds 15% or partial exceeds 40%
+of the workload's, the limits of the requirements. It takes the database, the
+netlist and the SDC in ``POWER_DB``, ``POWER_NETLIST`` and ``POWER_SDC``
+(``6_final.odb``, ``6_final.v`` and ``6_final.sdc`` by default) and works in
+``POWER_WORK``. The steps are these.
+
+1. The cell models are written from the slow corner's Liberty by Yosys
+   (``read_liberty``), with tracing on their ports only. Liberty gives the
+   clock gate as a state table, so the script writes its model as
+   ``tb/sim_models.sv`` does. The SRAM model is that of ``tb/sim_models.sv``.
+2. Verilator builds the testbench around the netlist, under the harness
+   ``checks/power_window.sv``, with SAIF tracing and two build jobs. A build
+   whose inputs are unchanged is reused.
+3. Parasitics are extracted from the routed database with the platform's
+   extraction rules (``POWER_PARASITICS=extract``). Before routing you can
+   give ``POWER_PARASITICS=estimate`` instead, which estimates them from
+   placement, and an empty ``POWER_NETLIST``, which writes the netlist from
+   the database.
+4. Each run is simulated with ``+test=RUN``. The harness dumps the activity
+   of every cell pin from the start to the end of the run's steady window and
+   then ends the simulation. For ``workload`` and ``partial`` that is the
+   bench's own window, from a quarter to three quarters of the case's records,
+   over which the bench measures throughput, so the start of the replay and
+   its drain are left out. For ``idle`` it is the bench's 2,000 cycles with
+   every core parked and reads forbidden, before it starts a replay. The
+   script sets the SAIF duration to the window's length, since Verilator
+   counts it from time zero.
+5. OpenSTA reads the netlist, the SS Liberty of all three flavours and of the
+   SRAM, the SDC, the parasitics and the window's SAIF, and reports power.
+   Standard-cell power is the total less the twelve SRAMs.
+
+Power is taken at the slow corner (SS, 0.63 V, 100 C), at which the
+specification states the block. Leakage there is several times that at the
+typical corner, so this corner gives the highest idle ratio. The check also
+fails when a run reports a bench error before its window ends or never
+reaches its window, when the SAIF annotates fewer than 95% of the pins, when
+more than 1% of the drivers have no parasitics (a file of another netlist),
+when the SRAMs' sum differs from the report's macro group, and on any tool
+error or time-out.
+
+For each run the check prints the activity behind its power: the share of
+pins that the SAIF annotates, the mean output toggles of a flop per cycle,
+the share of flop cycles that get a clock edge, the share of clock pulses that
+pass the clock gates, the gates that pass none, and the share of time that
+the SRAMs are enabled.
+
+The check has run on the placed database of run p2 only, with parasitics
+estimated from placement. That database has no clock tree, so every gated and
+ungated clock net is an unbuffered net with thousands of loads, slews of 7 to
+11 ns at the flops' clock pins and no parasitics. The figures below therefore
+overstate the flops' clock power and carry no clock tree, and only the final
+database can decide the check.
+
+==========  ==============  =========  =========  =========  ========
+run         window (ns)     total mW   SRAMs mW   cells mW   ratio
+==========  ==============  =========  =========  =========  ========
+workload    1,621 to 3,106  30.21      9.56       20.65      100%
+idle        102 to 2,601    12.85      5.85       7.00       33.9%
+partial     1,626 to 3,794  20.44      7.43       13.01      63.0%
+==========  ==============  =========  =========  =========  ========
+
+==========  =========  ==============  ============  =============  ==========  ==============
+run         annotated  flop toggles    flop cycles   clock pulses   gates that  SRAMs enabled
+                       per cycle       clocked       passed         pass none
+==========  =========  ==============  ============  =============  ==========  ==============
+workload    100%       0.038           86.5%         49.4%          24 of 110   62.8%
+idle        100%       0.0001          18.7%         0.0%           109 of 110  0.0%
+partial     100%       0.009           46.9%         41.3%          6 of 110    13.2%
+==========  =========  ==============  ============  =============  ==========  ==============
+
+Both ratios are above their limits on this database. In the idle window 6,330
+of the 32,453 flops still get every clock edge, because no gate of the clock
+gate table covers them: 2,664 in the visibility reader, 1,734 in the tile
+distributor (its bin table among them), 1,042 in the draw scoreboard outside
+the entry gates, 358 in the clock crossing and 228 in the register file.
+Their clock pins make up most of the idle power, against the specification's
+estimate of leakage, the register file's clock and the tree above the gates.
+
+A gate-level build of the 160,000 instances took 17 minutes (6 minutes in
+Verilator and 10 in the C++ compiler, 4.4 GB). Each run then simulated in
+about 15 seconds and each power analysis took about two minutes. The
+generated C++ is compiled without optimization, each file on its own. With
+``-Os``, and the files merged into one per build job as ``-j`` does by
+default, one merged file of 190 MB had compiled for 16 minutes without ending,
+and that build was stopped.
+
+The bad input on which the check was seen to fail is the placed database with
+``POWER_PARASITICS=extract``. It has no routed wires, so the parasitics step
+printed ``POWER the database has no routed wires to extract``, and the check
+printed ``POWER CHECK FAILED: openroad exited with 1`` and exited with 1. The
+extraction itself has not run yet, because no routed database exists.
