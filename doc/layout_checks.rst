@@ -103,7 +103,9 @@ netlist and the SDC in ``POWER_DB``, ``POWER_NETLIST`` and ``POWER_SDC``
    its drain are left out. For ``idle`` it is the bench's 2,000 cycles with
    every core parked and reads forbidden, before it starts a replay. The
    script sets the SAIF duration to the window's length, since Verilator
-   counts it from time zero.
+   counts it from time zero. A pin that is high when the dump opens counts
+   one transition too many, at most one a pin in a window of over a thousand
+   cycles.
 5. OpenSTA reads the netlist, the SS Liberty of all three flavours and of the
    SRAM, the SDC, the parasitics and the window's SAIF, and reports power.
    Standard-cell power is the total less the twelve SRAMs.
@@ -113,9 +115,9 @@ specification states the block. Leakage there is several times that at the
 typical corner, so this corner gives the highest idle ratio. The check also
 fails when a run reports a bench error before its window ends or never
 reaches its window, when the SAIF annotates fewer than 95% of the pins, when
-more than 1% of the drivers have no parasitics (a file of another netlist),
-when the SRAMs' sum differs from the report's macro group, and on any tool
-error or time-out.
+the drivers without parasitics exceed 1% of the instances (a file of another
+netlist), when the SRAMs' sum differs from the report's macro group, and on
+any tool error or time-out.
 
 For each run the check prints the activity behind its power: the share of
 pins that the SAIF annotates, the mean output toggles of a flop per cycle,
@@ -125,10 +127,11 @@ the SRAMs are enabled.
 
 The check has run on the placed database of run p2 only, with parasitics
 estimated from placement. That database has no clock tree, so every gated and
-ungated clock net is an unbuffered net with thousands of loads, slews of 7 to
-11 ns at the flops' clock pins and no parasitics. The figures below therefore
-overstate the flops' clock power and carry no clock tree, and only the final
-database can decide the check.
+ungated clock net is an unbuffered net with thousands of loads and no
+parasitics, and the two flops examined saw clock slews of 7.5 and 11 ns. The
+figures below therefore overstate the flops' clock power and carry no clock
+tree, and only the final database can decide the check. The SRAM figures rest
+on the typical-only Liberty view of ``fakeram_256x64`` and are estimates.
 
 ==========  ==============  =========  =========  =========  ========
 run         window (ns)     total mW   SRAMs mW   cells mW   ratio
