@@ -1,7 +1,7 @@
 Layout checks
 =============
 
-Three targets of the requirements are not measured by sign-off, so the
+Three targets of the requirements are not judged by sign-off, so the
 project checks them with its own scripts on the layout: the SLVT share, the
 utilization over the L-shaped core and the idle and partial power ratios. You
 run each from the repository's root with make. Each reads the final database
