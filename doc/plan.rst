@@ -554,22 +554,104 @@ in reset, so that neither reset alone makes a spurious command or event.
 Clock gates
 ~~~~~~~~~~~
 
+Every register group that holds its state while its unit waits sits behind
+a clock gate. The tables give each gate, the registers behind it and the
+cycles in which it is open. A gate named for each core or part stands once
+for each.
+
+Gates of the core clock:
+
 =====================================  ======================================
-gate                                   enabled
+gate (registers behind it)             enabled
 =====================================  ======================================
-each core's slice (prefetcher)         unless the core is parked and drained
-R data path                            the cycle after ``axi_rvalid`` is
-                                       registered high
-each scoreboard entry                  when the entry is written or counts
-descriptor store buffer                while a descriptor beat waits
+each core's slice (the prefetcher)     unless the core is parked and drained
+reader port (R data register)          while any read is outstanding
+reader skid (the two buffered beats)   the cycle after ``axi_rvalid`` is
+                                       registered high, and while the second
+                                       beat waits
+reader request (AR address, its spare  a cycle ahead of any fetch work
+and the stream address write-back)
+reader core bins, one a core (the      for a load, a parse or a stream grant
+core's two bins: sequence, counts,     of that core, and for the write-back
+tile, pass, stream address)            of its stream address
+reader parse halves, two (four         when a stream beat is stored in that
+records and their core)                half
+reader header (header buffer and       for a header beat and for ``START``
+next header address)
+reader pass open (open-pass table,     when a pass opens, and while its
+pass fields for the scoreboard,        descriptor reads go out
+descriptor read address)
+reader bin table (bin buffer, bin      for a bin table read, a bin beat, an
+table read state, pending bin)         offer and the load of an accepted bin
+reader read FIFOs (core of each        while a core requests a segment read
+segment and stream read)               or is ready to stream
+reader parse output (job registers,    while a beat waits to be parsed or a
+record fault log, bin start)           bin to start
+distributor bins, one a bin (tile,     for an offer when the bin is its
+record count, valid bit)               core's next place, for a completion
+                                       when it is its core's oldest bin, and
+                                       for a flush
+distributor counts (per-core           for an offer, a completion and a flush
+pointers and counts)
+each scoreboard entry (counters and    for the entry's registration, a parse
+wait row)                              or a completion of its draw, and any
+                                       retire while it is registered
+each scoreboard entry's registration   the cycle before the entry is written
+(masks and draw index)
+scoreboard registration (sequence,     while a pass waits or registers, and
+read stages, compare register,         the cycle after its last compare
+same-pass vector)
+scoreboard pass queue (opened pass,    for an open, the slot write and the
+queued passes, parse range)            decode after it, and a pass end
+scoreboard count check (mismatches     for a parse, a pass end and the cycle
+and the draw of the first)             after a mismatch
+descriptor store (both descriptor      for each access and the cycle after
+SRAMs with their wrappers)             it, in which the macro takes it
+descriptor store buffer                while a descriptor beat is taken
 reorderer and completion transport     while any completion or record is
                                        outstanding
-register file                          during a transfer, and for every event
-                                       that the crossing delivers
+completion port pin data, one a port   while the port's ready is high
+completion port transport, one a port  for an arrival, and while a word waits
+(skid and transport words)             in the skid register
+reorderer write buffer (its records)   for an intake
+valid map, one an eighth (64 bits)     when a bit of that eighth is set, and
+                                       for a clear
+crossing counters, one a counter       for the counter's own pulse and for
+                                       ``START``
+crossing snapshot (the status sent     for a snapshot launch
+to the register file)
+crossing command (command kind, list   for a take and the cycle after it
+base, park mask)
 =====================================  ======================================
 
-Every enable comes from a flop beside its gate, computed a cycle early, and
-every enable is forced on while its domain's reset is asserted.
+Gates of the AHB-Lite clock:
+
+=====================================  ======================================
+gate (registers behind it)             enabled
+=====================================  ======================================
+register file                          during a transfer, and for every event
+                                       that the crossing delivers
+crossing launch (the launched          for an accepted command
+command)
+=====================================  ======================================
+
+A register behind a gate must get an edge in every cycle in which it loads,
+so each enable covers every load condition of the registers behind it, or a
+wider one. An enable comes from a flop beside its gate, computed a cycle
+early, or from registered signals through shallow logic (flags, zero tests
+of counters, compares of pointers), never from an arbiter's grant or a
+compare of data. So the tile compare of the distributor and the wake and
+select of the scoreboard feed no enable. Two enables take a wider path
+because nothing announces the load earlier: the crossing's snapshot gate
+opens on the snapshot launch, which compares the status with the last
+snapshot sent, and the crossing's launch gate opens on an accepted command,
+which decodes the AHB-Lite write data. Both have most of their cycle to
+spare. Every enable is forced on while its domain's reset is asserted.
+
+Control state stays on the free-running clocks: the replay state, pointers
+and flags that a flush clears, the registers at the AXI, core and AHB-Lite
+pins that sample every cycle, the arbiter's pacing and spacing counters, the
+control bits of each scoreboard entry, and each gate's own enable flop.
 
 Scan
 ----
@@ -705,11 +787,31 @@ Power and IR drop
 
 Full-load power is the power of the ``workload`` run on the final netlist
 with extracted parasitics. With every core parked and fetch idle, every gate
-of the clock gate table is closed, so what remains is leakage, the tree above
-the gates and the register file's clock during status reads, and it must stay
-under 15% of full load. With two cores busy, the shared logic runs at about a
-quarter of its full rate and the R path and reorderer gates close between
-beats and records, which must stay under 40%.
+of the clock gate tables is closed, so what remains is leakage, the tree
+above the gates, the gates' own clock pins, the control state on the
+free-running clock and the register file's clock during status reads, and it
+must stay under 15% of full load. With two cores busy, six slices are closed
+and the shared units clock only the groups that the two cores' work touches,
+which must stay under 40%.
+
+The table gives the flops that get a clock edge in an average cycle of each
+run's power window, from a simulation of the RTL with every gate modelled.
+The two busy slices are more than half of the partial load, and the reader's
+port register is clocked while any read is outstanding.
+
+====================  ======  ============  ========  ===========
+unit                  flops   ``workload``  ``idle``  ``partial``
+====================  ======  ============  ========  ===========
+segment prefetchers   16,136  16,136        8         4,040
+visibility reader     4,080   2,479         529       1,319
+draw scoreboard       8,086   643           319       701
+completion reorderer  1,890   1,036         26        656
+tile distributor      1,736   293           64        119
+crossing              359     81            21        43
+register file         229     17            5         17
+arbiter and reset     14      14            14        14
+total                 32,530  20,699        986       6,909
+====================  ======  ============  ========  ===========
 
 The drop limit is 3% at 1.25 times the workload's power, which is 2.4% at the
 workload's power itself. The grid is fed from bumps at a 50 um pitch, VDD and

@@ -3,6 +3,7 @@
 module completion_port (
     input  logic        clk,
     input  logic        gated_clk,
+    input  logic        scan_en,
     input  logic        reset,
     input  logic        flush,
     input  logic        clear,
@@ -20,14 +21,31 @@ module completion_port (
     // Pin registers
     logic        pin_valid_q;
     logic [31:0] pin_data_q;
+    logic        ready_q;
+    logic        pin_enable;
+    logic        pin_clk;
 
     always_ff @(posedge clk) begin
         pin_valid_q <= core_cpl_valid;
+    end
+
+    // Clock the pin data only under ready
+    // The data is read only when it arrived under ready, so the register
+    // needs an edge only after a cycle in which ready_q was high.
+    assign pin_enable = reset || ready_q;
+
+    clock_gate u_pin_gate (
+        .clk       (clk),
+        .enable    (pin_enable),
+        .scan_en   (scan_en),
+        .gated_clk (pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
         pin_data_q <= core_cpl_data;
     end
 
     // Skid and transport registers
-    logic        ready_q;
     logic        ready_delay_q;
     logic        arrival;
     logic        skid_valid_q;
@@ -58,7 +76,20 @@ module completion_port (
         end
     end
 
-    always_ff @(posedge gated_clk) begin
+    // Clock the transport and skid data for an arrival or a held word
+    logic data_enable;
+    logic data_clk;
+
+    assign data_enable = reset || arrival || skid_valid_q;
+
+    clock_gate u_data_gate (
+        .clk       (gated_clk),
+        .enable    (data_enable),
+        .scan_en   (scan_en),
+        .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
         if (transport_load) begin
             transport_data_q <= skid_valid_q ? skid_data_q : pin_data_q;
         end

@@ -56,6 +56,7 @@ module completion_reorderer (
         completion_port u_port (
             .clk             (clk),
             .gated_clk       (reorder_clk),
+            .scan_en         (scan_en),
             .reset           (reset),
             .flush           (flush),
             .clear           (clear),
@@ -266,7 +267,20 @@ module completion_reorderer (
         end
     end
 
-    always_ff @(posedge reorder_clk) begin
+    // Clock the buffer's records only for an intake
+    logic buffer_enable;
+    logic buffer_clk;
+
+    assign buffer_enable = reset || intake_valid_q;
+
+    clock_gate u_buffer_gate (
+        .clk       (reorder_clk),
+        .enable    (buffer_enable),
+        .scan_en   (scan_en),
+        .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
         if (intake_valid_q) begin
             buffer_seq_q[free_index] <= intake_seq;
             buffer_record_q[free_index] <= intake_record;
@@ -327,12 +341,30 @@ module completion_reorderer (
         end
     end
 
-    always_ff @(posedge reorder_clk) begin
-        for (int i = 0; i < 512; i++) begin
-            if (group_select[i / 8] && low_select[i % 8]) begin
-                map_q[i] <= map_value;
+    // Clock each eighth of the map only when it is set or cleared
+    for (genvar g = 0; g < 8; g++) begin : g_map
+        logic        eighth_enable;
+        logic        eighth_clk;
+        logic [63:0] eighth_q;
+
+        assign eighth_enable = clear || (set_valid_q && set_index_q[8:6] == 3'(g));
+
+        clock_gate u_gate (
+            .clk       (reorder_clk),
+            .enable    (eighth_enable),
+            .scan_en   (scan_en),
+            .gated_clk (eighth_clk)
+        );
+
+        always_ff @(posedge eighth_clk) begin
+            for (int i = 0; i < 64; i++) begin
+                if (group_select[8 * g + i / 8] && low_select[i % 8]) begin
+                    eighth_q[i] <= map_value;
+                end
             end
         end
+
+        assign map_q[64 * g +: 64] = eighth_q;
     end
 
     // Head read, yielding to a write that holds its bank

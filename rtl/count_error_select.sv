@@ -5,7 +5,9 @@ module count_error_select #(
 ) (
     input  logic                            clk,
     input  logic                            reset,
+    input  logic                            scan_en,
     input  logic                            flush,
+    input  logic                            count_event,
     input  logic [SCOREBOARD_ENTRIES-1:0]   mismatch,
     input  logic [SCOREBOARD_ENTRIES-1:0]   parse_upper,
     input  logic [SCOREBOARD_ENTRIES*8-1:0] entry_draw,
@@ -35,7 +37,22 @@ module count_error_select #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Open the clock for a parse or a pass end, and the cycle after a mismatch
+    // Mismatches arise only from a parse or a pass end, so the registers
+    // below hold zeros whenever the gate is closed, as they would clocked.
+    logic select_enable;
+    logic select_clk;
+
+    assign select_enable = reset || flush || count_event || mismatch_any_q;
+
+    clock_gate u_select_gate (
+        .clk       (clk),
+        .enable    (select_enable),
+        .scan_en   (scan_en),
+        .gated_clk (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
         mismatch_q <= mismatch;
         mismatch_upper_q <= mismatch & parse_upper;
     end
@@ -87,7 +104,7 @@ module count_error_select #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge select_clk) begin
         count_error_draw_q <= first_draw;
     end
 

@@ -115,6 +115,14 @@ module draw_scoreboard #(
     logic registered_passes_q;
     logic idle_q;
     logic busy;
+    logic retire_any;
+
+    // Clock gates of the shared state
+    logic registration_enable;
+    logic registration_clk;
+    logic store_enable_q;
+    logic store_clock_enable;
+    logic store_clk;
 
     // Queue the opened passes
     pass_queue #(
@@ -122,6 +130,7 @@ module draw_scoreboard #(
     ) u_pass_queue (
         .clk                     (clk),
         .reset                   (reset),
+        .scan_en                 (scan_en),
         .flush                   (flush),
         .pass_open               (pass_open),
         .pass_first_draw         (pass_first_draw),
@@ -158,6 +167,26 @@ module draw_scoreboard #(
         .write_high         (write_high)
     );
 
+    // Open the registration clock while a pass waits or registers
+    // The sequence loads only with a pass waiting or active, each read stage
+    // is wanted only behind a valid stage, and the compare register only
+    // matters behind compare_valid_q, which follows a valid stage or a bypass
+    // from the active sequence.
+    assign registration_enable = reset
+                               || flush
+                               || registration_waiting
+                               || sequence_active_q
+                               || read_stage1_valid_q
+                               || read_stage2_valid_q
+                               || compare_valid_q;
+
+    clock_gate u_registration_gate (
+        .clk       (clk),
+        .enable    (registration_enable),
+        .scan_en   (scan_en),
+        .gated_clk (registration_clk)
+    );
+
     // Step through the draws of each pass
     assign registration_take = !sequence_active_q && registration_waiting;
     assign sequence_issue = read_wanted_q || bypass_issue;
@@ -179,7 +208,7 @@ module draw_scoreboard #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge registration_clk) begin
         if (registration_take) begin
             sequence_tag_q <= registration_tag_base;
             sequence_draw_q <= registration_first_draw;
@@ -227,8 +256,27 @@ module draw_scoreboard #(
     assign store_enable = read_wanted_q || write_done;
     assign store_address = read_wanted_q ? sequence_draw_q : write_draw;
 
+    // Clock the store for each access and the cycle after, in which the
+    // macro takes the access from the wrapper's registers
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            store_enable_q <= 1'b0;
+        end else begin
+            store_enable_q <= store_enable;
+        end
+    end
+
+    assign store_clock_enable = reset || store_enable || store_enable_q;
+
+    clock_gate u_store_gate (
+        .clk       (clk),
+        .enable    (store_clock_enable),
+        .scan_en   (scan_en),
+        .gated_clk (store_clk)
+    );
+
     sram_256x64 u_desc_low (
-        .clk        (clk),
+        .clk        (store_clk),
         .reset      (reset),
         .enable     (store_enable),
         .write      (!read_wanted_q),
@@ -238,7 +286,7 @@ module draw_scoreboard #(
     );
 
     sram_256x64 u_desc_high (
-        .clk        (clk),
+        .clk        (store_clk),
         .reset      (reset),
         .enable     (store_enable),
         .write      (!read_wanted_q),
@@ -260,7 +308,7 @@ module draw_scoreboard #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge registration_clk) begin
         read_stage1_tag_q <= sequence_tag_q;
         read_stage1_draw_q <= sequence_draw_q;
         read_stage1_first_q <= sequence_first_q;
@@ -270,7 +318,7 @@ module draw_scoreboard #(
     end
 
     // Capture the descriptor from the store or the buffer
-    always_ff @(posedge clk) begin
+    always_ff @(posedge registration_clk) begin
         if (read_stage2_valid_q) begin
             compare_tag_q <= read_stage2_tag_q;
             compare_draw_q <= read_stage2_draw_q;
@@ -326,7 +374,7 @@ module draw_scoreboard #(
     );
 
     // Track the entries of the pass being registered
-    always_ff @(posedge clk) begin
+    always_ff @(posedge registration_clk) begin
         if (reset || flush) begin
             same_pass_q <= '0;
         end else if (compare_valid_q) begin
@@ -339,6 +387,9 @@ module draw_scoreboard #(
     // row built in the cycle of a retire never holds the retiring column.
     assign same_pass_exclude = compare_first_q ? '0 : same_pass_q;
     assign registration_wait = entry_conflict & entry_registered & ~same_pass_exclude;
+
+    // Note any retire for the entries' clock gates
+    assign retire_any = |entry_retire;
 
     // Instantiate the entries
     for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
@@ -361,6 +412,7 @@ module draw_scoreboard #(
             .completion_hit          (completion_hit[j]),
             .parsed_set              (parsed_set[j]),
             .retire_vector           (entry_retire),
+            .retire_any              (retire_any),
             .conflict                (entry_conflict[j]),
             .allocated               (entry_allocated[j]),
             .registered              (entry_registered[j]),
@@ -377,7 +429,9 @@ module draw_scoreboard #(
     ) u_count_error (
         .clk              (clk),
         .reset            (reset),
+        .scan_en          (scan_en),
         .flush            (flush),
+        .count_event      (parse_valid || pass_parsed),
         .mismatch         (entry_mismatch),
         .parse_upper      (parse_upper),
         .entry_draw       (entry_draw),

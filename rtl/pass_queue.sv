@@ -5,6 +5,7 @@ module pass_queue #(
 ) (
     input  logic                          clk,
     input  logic                          reset,
+    input  logic                          scan_en,
     input  logic                          flush,
     input  logic                          pass_open,
     input  logic [7:0]                    pass_first_draw,
@@ -57,6 +58,29 @@ module pass_queue #(
     logic [SCOREBOARD_ENTRIES-1:0] parse_range_q;
     logic [SCOREBOARD_ENTRIES-1:0] parse_upper_q;
 
+    // Open the queue clock for an open, a slot write and the decode after
+    // it, and the advance of the parse pointer
+    logic slot_written_q;
+    logic queue_enable;
+    logic queue_clk;
+
+    always_ff @(posedge clk) begin
+        if (reset || flush) begin
+            slot_written_q <= 1'b0;
+        end else begin
+            slot_written_q <= open_q;
+        end
+    end
+
+    assign queue_enable = reset || flush || pass_open || open_q || slot_written_q || pass_parsed;
+
+    clock_gate u_queue_gate (
+        .clk       (clk),
+        .enable    (queue_enable),
+        .scan_en   (scan_en),
+        .gated_clk (queue_clk)
+    );
+
     // Find the end of the opened range
     assign open_sum = {1'b0, pass_tag_base} + {2'b00, pass_draw_count};
     assign open_sum_wraps = open_sum >= 8'(SCOREBOARD_ENTRIES);
@@ -70,7 +94,7 @@ module pass_queue #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
         open_first_draw_q <= pass_first_draw;
         open_draw_count_q <= pass_draw_count;
         open_tag_base_q <= pass_tag_base;
@@ -97,7 +121,7 @@ module pass_queue #(
     assign opening = open_q;
 
     // Store the pass until it is parsed
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
         if (open_q) begin
             slot_first_draw[write_pointer_q[1:0]] <= open_first_draw_q;
             slot_draw_count[write_pointer_q[1:0]] <= open_draw_count_q;
@@ -143,7 +167,7 @@ module pass_queue #(
         .below_end         (parse_below_end)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
         if (slot_wraps[parse_slot_next]) begin
             parse_range_q <= parse_at_or_above | parse_below_end;
             parse_upper_q <= parse_at_or_above;

@@ -1,6 +1,8 @@
 // Register clock crossing
 
 module register_crossing (
+    input  logic        scan_en,
+
     // Register file side
     input  logic        hclk,
     input  logic        hresetn,
@@ -175,10 +177,23 @@ module register_crossing (
         end
     end
 
+    // Open the launch clock for a command that is accepted
+    logic launch_enable;
+    logic launch_clk;
+
+    assign launch_enable = !hresetn || command_accept;
+
+    clock_gate u_launch_gate (
+        .clk       (hclk),
+        .enable    (launch_enable),
+        .scan_en   (scan_en),
+        .gated_clk (launch_clk)
+    );
+
     // Hold the command data from launch to acknowledge
     // No reset here, because the core side may be copying it while hresetn
     // is asserted.
-    always_ff @(posedge hclk) begin
+    always_ff @(posedge launch_clk) begin
         if (command_accept) begin
             launch_start_q <= command_start;
             launch_abort_q <= command_abort;
@@ -284,7 +299,20 @@ module register_crossing (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Open the command clock for a take and the cycle after it
+    logic command_enable;
+    logic command_clk;
+
+    assign command_enable = reset || command_take || command_taken_q;
+
+    clock_gate u_command_gate (
+        .clk       (clk),
+        .enable    (command_enable),
+        .scan_en   (scan_en),
+        .gated_clk (command_clk)
+    );
+
+    always_ff @(posedge command_clk) begin
         if (command_take) begin
             taken_start_q <= launch_start_q;
             taken_abort_q <= launch_abort_q;
@@ -306,7 +334,7 @@ module register_crossing (
     // Keep the core domain's own park mask and list base
     // The register file holds the launched data until the acknowledge
     // returns, so it is still stable a cycle after the take.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge command_clk) begin
         if (reset) begin
             park_mask_q <= 8'd0;
         end else if (command_taken_q && taken_park_q) begin
@@ -314,7 +342,7 @@ module register_crossing (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge command_clk) begin
         if (command_taken_q && taken_start_q) begin
             list_base_q <= launch_list_base_q;
         end
@@ -325,8 +353,42 @@ module register_crossing (
     assign list_base = list_base_q;
     assign park_mask = park_mask_q;
 
+    // Open each counter's clock for its own pulse or a start
+    // counter_clear needs cmd_start, which is the registered cmd_start_q.
+    logic job_enable;
+    logic record_enable;
+    logic pass_enable;
+    logic job_clk;
+    logic record_clk;
+    logic pass_clk;
+
+    assign job_enable = reset || cmd_start_q || job_issued != 4'd0;
+    assign record_enable = reset || cmd_start_q || record_pulse;
+    assign pass_enable = reset || cmd_start_q || pass_pulse;
+
+    clock_gate u_job_gate (
+        .clk       (clk),
+        .enable    (job_enable),
+        .scan_en   (scan_en),
+        .gated_clk (job_clk)
+    );
+
+    clock_gate u_record_gate (
+        .clk       (clk),
+        .enable    (record_enable),
+        .scan_en   (scan_en),
+        .gated_clk (record_clk)
+    );
+
+    clock_gate u_pass_gate (
+        .clk       (clk),
+        .enable    (pass_enable),
+        .scan_en   (scan_en),
+        .gated_clk (pass_clk)
+    );
+
     // Count jobs, records and passes since start
-    always_ff @(posedge clk) begin
+    always_ff @(posedge job_clk) begin
         if (reset || counter_clear) begin
             job_count_q <= 32'd0;
         end else if (job_issued != 4'd0) begin
@@ -334,7 +396,7 @@ module register_crossing (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge record_clk) begin
         if (reset || counter_clear) begin
             record_count_q <= 32'd0;
         end else if (record_pulse) begin
@@ -342,7 +404,7 @@ module register_crossing (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pass_clk) begin
         if (reset || counter_clear) begin
             pass_count_q <= 32'd0;
         end else if (pass_pulse) begin
@@ -391,10 +453,23 @@ module register_crossing (
         end
     end
 
+    // Open the snapshot clock for a launch
+    logic sent_enable;
+    logic sent_clk;
+
+    assign sent_enable = reset || snapshot_launch;
+
+    clock_gate u_sent_gate (
+        .clk       (clk),
+        .enable    (sent_enable),
+        .scan_en   (scan_en),
+        .gated_clk (sent_clk)
+    );
+
     // Hold the snapshot from launch to acknowledge
     // No reset here, because the register file may be capturing it while
     // the core domain is in reset.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sent_clk) begin
         if (snapshot_launch) begin
             sent_busy_q <= replay_busy;
             sent_done_q <= replay_done;

@@ -19,6 +19,7 @@ module scoreboard_entry #(
     input  logic                          completion_hit,
     input  logic                          parsed_set,
     input  logic [SCOREBOARD_ENTRIES-1:0] retire_vector,
+    input  logic                          retire_any,
     output logic                          conflict,
     output logic                          allocated,
     output logic                          registered,
@@ -31,7 +32,7 @@ module scoreboard_entry #(
     logic registration_clk;
     logic registration_enable_q;
     logic entry_clk;
-    logic entry_enable_q;
+    logic entry_enable;
 
     logic [63:0] masks_q;
     logic [7:0]  draw_q;
@@ -107,16 +108,17 @@ module scoreboard_entry #(
         end
     end
 
-    // Open the entry clock while the entry is in use
-    // Counters and the wait row change only while the entry holds a draw,
-    // and all of them are loaded at registration, so they need no reset.
-    always_ff @(posedge clk) begin
-        entry_enable_q <= reset || allocated_next;
-    end
+    // Open the entry clock for the registration, a parse or a completion of
+    // this entry, and for any retire while it is registered
+    // Counters and the wait row change only then, and all of them are
+    // loaded at registration, so they need no reset. The retire term is one
+    // OR of the registered retire bits for all entries, beside the wake
+    // path, which drives no enable.
+    assign entry_enable = reset || registration_enable_q || parse_hit || completion_hit || (retire_any && registered_q);
 
     clock_gate u_entry_gate (
         .clk       (clk),
-        .enable    (entry_enable_q),
+        .enable    (entry_enable),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
     );

@@ -3,6 +3,7 @@
 module tile_distributor (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
     input  logic        flush,
 
     // Bins offered by the reader
@@ -77,6 +78,44 @@ module tile_distributor (
 
     assign clear = reset || flush;
 
+    // Clock gates of the bin table and the per-core counts
+    // A bin is written only in a cycle with an offer, and a bin is retired
+    // only by a completion of its core, so both enables are built from the
+    // registered offer, accept and completion alone and stay clear of the
+    // tile compare.
+    logic        count_enable;
+    logic        count_clk;
+    logic [63:0] entry_enable;
+    logic [63:0] entry_clk;
+
+    assign count_enable = clear || bin_offer || cpl_valid;
+
+    clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (count_enable),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+    );
+
+    always_comb begin
+        for (int c = 0; c < 8; c++) begin
+            for (int k = 0; k < 8; k++) begin
+                entry_enable[8 * c + k] = clear
+                                        || (bin_offer && !bin_accept_q && write_pointer_q[c] == 3'(k))
+                                        || (cpl_valid && cpl_core == 3'(c) && read_pointer_q[c] == 3'(k));
+            end
+        end
+    end
+
+    for (genvar i = 0; i < 64; i++) begin : g_entry_gate
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (entry_enable[i]),
+            .scan_en   (scan_en),
+            .gated_clk (entry_clk[i])
+        );
+    end
+
     // Decode completions and pushes by core
     always_comb begin
         for (int c = 0; c < 8; c++) begin
@@ -88,32 +127,36 @@ module tile_distributor (
     end
 
     // Store each assigned bin and retire it with its last completion
-    always_ff @(posedge clk) begin
-        for (int c = 0; c < 8; c++) begin
-            for (int k = 0; k < 8; k++) begin
+    for (genvar c = 0; c < 8; c++) begin : g_core
+        for (genvar k = 0; k < 8; k++) begin : g_bin
+            logic        valid_q;
+            logic [15:0] tile_q;
+            logic [5:0]  count_q;
+
+            always_ff @(posedge entry_clk[8 * c + k]) begin
                 if (clear) begin
-                    bin_valid_q[8 * c + k] <= 1'b0;
+                    valid_q <= 1'b0;
                 end else if (push[c] && write_pointer_q[c] == 3'(k)) begin
-                    bin_valid_q[8 * c + k] <= 1'b1;
+                    valid_q <= 1'b1;
                 end else if (finish[c] && read_pointer_q[c] == 3'(k)) begin
-                    bin_valid_q[8 * c + k] <= 1'b0;
+                    valid_q <= 1'b0;
                 end
             end
-        end
-    end
 
-    always_ff @(posedge clk) begin
-        for (int c = 0; c < 8; c++) begin
-            for (int k = 0; k < 8; k++) begin
+            always_ff @(posedge entry_clk[8 * c + k]) begin
                 if (push[c] && write_pointer_q[c] == 3'(k)) begin
-                    bin_tile_q[8 * c + k] <= bin_offer_tile;
-                    bin_count_q[8 * c + k] <= bin_offer_record_count;
+                    tile_q <= bin_offer_tile;
+                    count_q <= bin_offer_record_count;
                 end
             end
+
+            assign bin_valid_q[8 * c + k] = valid_q;
+            assign bin_tile_q[8 * c + k] = tile_q;
+            assign bin_count_q[8 * c + k] = count_q;
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clk) begin
         for (int c = 0; c < 8; c++) begin
             if (clear) begin
                 write_pointer_q[c] <= 3'd0;
@@ -130,7 +173,7 @@ module tile_distributor (
     end
 
     // Count down the oldest bin, then take the next one's count
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clk) begin
         for (int c = 0; c < 8; c++) begin
             if (finish[c]) begin
                 if (bins_q[c] != 4'd1) begin

@@ -239,6 +239,7 @@ module tile_replay_scheduler (
     assign counter_clear = cmd_start & !replay_busy;
 
     register_crossing u_crossing (
+        .scan_en               (scan_en),
         .hclk                  (hclk),
         .hresetn               (hresetn),
         .command_launch        (command_launch),
@@ -361,6 +362,7 @@ module tile_replay_scheduler (
     tile_distributor u_distributor (
         .clk                    (clk),
         .reset                  (reset),
+        .scan_en                (scan_en),
         .flush                  (flush),
         .bin_offer              (bin_offer),
         .bin_offer_tile         (bin_offer_tile),

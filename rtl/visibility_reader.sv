@@ -480,6 +480,8 @@ module visibility_reader #(
     logic         parse_pop;
     logic [6:0]   parse_tag_value;
     logic [8:0]   window_base;
+    logic         output_enable;
+    logic         output_clk;
 
     // Job outputs
     logic [7:0]   job_push_q;
@@ -658,7 +660,7 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clk) begin
         if (classify_start) begin
             record_error_code_q <= record_inside_q[parse_record] ? CODE_WORD_COUNT : CODE_DRAW_INDEX;
             record_error_index_q <= record_draw_q[parse_record];
@@ -1186,6 +1188,21 @@ module visibility_reader #(
 
     // Core numbers of segment and stream reads
 
+    // Open the FIFO clock while a core asks for a read
+    // A segment grant needs a segment request and a stream grant a core
+    // ready to stream, so no write meets a closed gate.
+    logic fifo_enable;
+    logic fifo_clk;
+
+    assign fifo_enable = reset || seg_request != 8'd0 || stream_ready_q != 8'd0;
+
+    clock_gate u_fifo_gate (
+        .clk       (clk),
+        .enable    (fifo_enable),
+        .scan_en   (scan_en),
+        .gated_clk (fifo_clk)
+    );
+
     // Keep the core of each read in issue order
     assign segment_read_next = segment_read_q + 6'(segment_pop);
 
@@ -1199,7 +1216,7 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fifo_clk) begin
         if (grant_segment) begin
             segment_fifo_q[segment_write_q] <= segment_core;
         end
@@ -1233,7 +1250,7 @@ module visibility_reader #(
 
     assign stream_count_after = stream_count_q - 5'(stream_pop);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fifo_clk) begin
         if (grant_stream) begin
             stream_fifo_q[stream_write_q] <= stream_push_value;
         end
@@ -1248,6 +1265,24 @@ module visibility_reader #(
     end
 
     // Descriptor reads
+
+    // Open the pass clock when a pass may open or a descriptor read may go out
+    // The first term keeps the flag and counter terms of open_now and leaves
+    // out its checks of the bin buffer.
+    logic open_enable;
+    logic open_clk;
+
+    assign open_enable = reset
+                      || (header_valid_q && !header_opened_q && scan_left_q == 6'd0 && desc_left_q == 6'd0
+                          && descriptor_ar_left_q == 5'd0 && !table_valid_q[header_parity])
+                      || descriptor_candidate;
+
+    clock_gate u_open_gate (
+        .clk       (clk),
+        .enable    (open_enable),
+        .scan_en   (scan_en),
+        .gated_clk (open_clk)
+    );
 
     // Issue a pass's descriptor beats, spaced like a core's segment beats
     always_ff @(posedge clk) begin
@@ -1275,7 +1310,7 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge open_clk) begin
         if (open_now) begin
             descriptor_ar_address_q <= header_descriptor_q;
         end else if (grant_descriptor) begin
@@ -1316,8 +1351,21 @@ module visibility_reader #(
         end
     end
 
+    // Open the header clock for a header beat or a start
+    logic header_enable;
+    logic header_clk;
+
+    assign header_enable = reset || header_load_q || cmd_start;
+
+    clock_gate u_header_gate (
+        .clk       (clk),
+        .enable    (header_enable),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk)
+    );
+
     // Check the header as it is stored
-    always_ff @(posedge clk) begin
+    always_ff @(posedge header_clk) begin
         if (header_load_q) begin
             header_first_draw_q <= r_data[7:0];
             header_draw_count_q <= header_draw_field[5:0];
@@ -1336,7 +1384,7 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge header_clk) begin
         if (start_now) begin
             header_fetch_q <= list_base;
             header_count_q <= 16'd0;
@@ -1399,7 +1447,7 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge open_clk) begin
         if (open_now) begin
             pass_first_draw_q <= header_first_draw_q;
             pass_draw_count_q <= header_draw_count_q;
@@ -1483,7 +1531,7 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge open_clk) begin
         for (int p = 0; p < 2; p++) begin
             if (open_now && header_parity == 1'(p)) begin
                 table_first_draw_q[p] <= header_first_draw_q;
@@ -1512,6 +1560,20 @@ module visibility_reader #(
     // Take the next opened pass once the last one's bins are all assigned
     assign bin_take = running && header_valid_q && header_opened_q && bin_offer_left_q == 16'd0 && !pending_q;
 
+    // Open the bin clock for a bin table read, a bin beat, an offer or a load
+    // A core load needs pending_q and an accept needs bin_offer_q.
+    logic bin_enable;
+    logic bin_clk;
+
+    assign bin_enable = reset || bin_take || bin_candidate || bin_load_q || bin_offer_q || pending_q;
+
+    clock_gate u_bin_gate (
+        .clk       (clk),
+        .enable    (bin_enable),
+        .scan_en   (scan_en),
+        .gated_clk (bin_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (clear) begin
             bin_fetch_left_q <= 16'd0;
@@ -1531,7 +1593,7 @@ module visibility_reader #(
 
     assign bin_fetch_size = (bin_fetch_left_q > 16'd4) ? 3'd4 : bin_fetch_left_q[2:0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bin_clk) begin
         if (bin_take) begin
             bin_first_q <= 1'b1;
             bin_parity_q <= header_parity;
@@ -1560,7 +1622,7 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bin_clk) begin
         if (grant_bin) begin
             bin_beat_count_q <= bin_fetch_size;
         end
@@ -1579,7 +1641,7 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bin_clk) begin
         for (int k = 0; k < 4; k++) begin
             if (bin_load_q) begin
                 bin_entry_tile_q[k] <= r_data[64 * k +: 16];
@@ -1645,7 +1707,7 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bin_clk) begin
         if (accept_now) begin
             pending_core_q <= bin_core;
             pending_seq_q <= next_seq_q;
@@ -1674,7 +1736,7 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bin_clk) begin
         if (accept_now && bin_first_q) begin
             hold_seq_q <= next_seq_q;
         end
@@ -1748,28 +1810,77 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < 16; i++) begin
-            if (core_load && load_index == 4'(i)) begin
-                core_bin_seq_q[i] <= pending_seq_q;
-                core_bin_parse_left_q[i] <= bin_entry_count_q[0];
-                core_bin_request_left_q[i] <= bin_entry_count_q[0];
-                core_bin_parity_q[i] <= bin_parity_q;
-                core_bin_tile_q[i] <= bin_entry_tile_q[0];
-            end else begin
-                if (parse_push && parse_bin == 4'(i)) begin
-                    core_bin_seq_q[i] <= parse_seq + 9'd1;
-                    core_bin_parse_left_q[i] <= parse_left - 6'd1;
-                end
-                if (grant_stream && stream_pick[i / 2] && stream_slot[i / 2] == 1'(i % 2)) begin
-                    core_bin_request_left_q[i] <= stream_after_pick;
-                end
-            end
+    // Open each core's bin clock for a load, a parse, a stream grant or an
+    // address write-back of that core
+    // A load needs pending_q, a parse a beat at the head of the parse
+    // buffer, and a stream grant the core's registered stream readiness.
+    logic [7:0] core_enable;
+    logic [7:0] core_clk;
+
+    always_comb begin
+        for (int c = 0; c < 8; c++) begin
+            core_enable[c] = reset
+                           || (pending_q && pending_core_q == 3'(c))
+                           || (parse_present && parse_core == 3'(c))
+                           || stream_ready_q[c]
+                           || (writeback_valid_q && writeback_index_q[3:1] == 3'(c));
         end
     end
 
-    // Advance each stream address a cycle after its grant
-    // The core sits out that cycle, so the old address is never read twice.
+    for (genvar c = 0; c < 8; c++) begin : g_core_gate
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (core_enable[c]),
+            .scan_en   (scan_en),
+            .gated_clk (core_clk[c])
+        );
+    end
+
+    for (genvar i = 0; i < 16; i++) begin : g_core_bin
+        logic [8:0]  seq_q;
+        logic [5:0]  parse_left_q;
+        logic [5:0]  request_left_q;
+        logic        parity_q;
+        logic [15:0] tile_q;
+        logic [34:0] address_q;
+
+        always_ff @(posedge core_clk[i / 2]) begin
+            if (core_load && load_index == 4'(i)) begin
+                seq_q <= pending_seq_q;
+                parse_left_q <= bin_entry_count_q[0];
+                request_left_q <= bin_entry_count_q[0];
+                parity_q <= bin_parity_q;
+                tile_q <= bin_entry_tile_q[0];
+            end else begin
+                if (parse_push && parse_bin == 4'(i)) begin
+                    seq_q <= parse_seq + 9'd1;
+                    parse_left_q <= parse_left - 6'd1;
+                end
+                if (grant_stream && stream_pick[i / 2] && stream_slot[i / 2] == 1'(i % 2)) begin
+                    request_left_q <= stream_after_pick;
+                end
+            end
+        end
+
+        // Advance the stream address a cycle after its grant
+        // The core sits out that cycle, so the old address is never read twice.
+        always_ff @(posedge core_clk[i / 2]) begin
+            if (core_load && load_index == 4'(i)) begin
+                address_q <= load_address;
+            end else if (writeback_valid_q && writeback_index_q == 4'(i)) begin
+                address_q <= writeback_address_q + 35'd1;
+            end
+        end
+
+        assign core_bin_seq_q[i] = seq_q;
+        assign core_bin_parse_left_q[i] = parse_left_q;
+        assign core_bin_request_left_q[i] = request_left_q;
+        assign core_bin_parity_q[i] = parity_q;
+        assign core_bin_tile_q[i] = tile_q;
+        assign core_bin_address_q[i] = address_q;
+    end
+
+    // Note each stream grant for the address write-back
     always_ff @(posedge clk) begin
         if (clear) begin
             writeback_valid_q <= 1'b0;
@@ -1782,16 +1893,6 @@ module visibility_reader #(
         if (grant_stream) begin
             writeback_index_q <= {stream_core, stream_slot[stream_core]};
             writeback_address_q <= stream_address_pick;
-        end
-    end
-
-    always_ff @(posedge request_clk) begin
-        for (int i = 0; i < 16; i++) begin
-            if (core_load && load_index == 4'(i)) begin
-                core_bin_address_q[i] <= load_address;
-            end else if (writeback_valid_q && writeback_index_q == 4'(i)) begin
-                core_bin_address_q[i] <= writeback_address_q + 35'd1;
-            end
         end
     end
 
@@ -1815,7 +1916,7 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clk) begin
         if (start_pick != 8'd0) begin
             bin_tile_q <= core_bin_tile_q[start_index];
             bin_segment_base_q <= table_segment_q[core_bin_parity_q[start_index]];
@@ -1862,27 +1963,51 @@ module visibility_reader #(
         end
     end
 
-    // Store the records in the free half
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < 8; i++) begin
-            if (stream_load_q && parse_write_q == 1'(i / 4)) begin
-                record_draw_q[i] <= r_data[64 * (i % 4) +: 8];
-                record_word_count_q[i] <= r_data[64 * (i % 4) + 8 +: 4];
-                record_word_offset_q[i] <= r_data[64 * (i % 4) + 12 +: 24];
-                record_offset_q[i] <= load_offset[i % 4];
-                record_inside_q[i] <= load_inside[i % 4];
-                record_wrap_q[i] <= load_wrap[i % 4];
-                record_format_q[i] <= load_format[i % 4];
-            end
-        end
-    end
+    // Store the records in the free half, behind that half's own gate
+    for (genvar s = 0; s < 2; s++) begin : g_parse_half
+        logic             half_enable;
+        logic             half_clk;
+        logic [3:0][7:0]  draw_q;
+        logic [3:0][3:0]  word_count_q;
+        logic [3:0][23:0] word_offset_q;
+        logic [3:0][5:0]  offset_q;
+        logic [3:0]       inside_q;
+        logic [3:0]       wrap_q;
+        logic [3:0]       format_q;
+        logic [2:0]       core_q;
 
-    always_ff @(posedge clk) begin
-        for (int s = 0; s < 2; s++) begin
+        assign half_enable = reset || (stream_load_q && parse_write_q == 1'(s));
+
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (half_enable),
+            .scan_en   (scan_en),
+            .gated_clk (half_clk)
+        );
+
+        always_ff @(posedge half_clk) begin
             if (stream_load_q && parse_write_q == 1'(s)) begin
-                parse_slot_core_q[s] <= head_meta_q[3:1];
+                for (int k = 0; k < 4; k++) begin
+                    draw_q[k] <= r_data[64 * k +: 8];
+                    word_count_q[k] <= r_data[64 * k + 8 +: 4];
+                    word_offset_q[k] <= r_data[64 * k + 12 +: 24];
+                    offset_q[k] <= load_offset[k];
+                    inside_q[k] <= load_inside[k];
+                    wrap_q[k] <= load_wrap[k];
+                    format_q[k] <= load_format[k];
+                end
+                core_q <= head_meta_q[3:1];
             end
         end
+
+        assign record_draw_q[4 * s +: 4] = draw_q;
+        assign record_word_count_q[4 * s +: 4] = word_count_q;
+        assign record_word_offset_q[4 * s +: 4] = word_offset_q;
+        assign record_offset_q[4 * s +: 4] = offset_q;
+        assign record_inside_q[4 * s +: 4] = inside_q;
+        assign record_wrap_q[4 * s +: 4] = wrap_q;
+        assign record_format_q[4 * s +: 4] = format_q;
+        assign parse_slot_core_q[s] = core_q;
     end
 
     always_ff @(posedge clk) begin
@@ -1935,6 +2060,17 @@ module visibility_reader #(
     assign parse_present = parse_slot_valid_q[parse_read_q];
     assign parse_parity = core_bin_parity_q[parse_bin];
 
+    // Open the output clock while a beat waits to be parsed or a bin to start
+    // A parse, a record fault and a bin start need one of these.
+    assign output_enable = reset || parse_present || start_candidate != 8'd0;
+
+    clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (output_enable),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
     // Drop what lies behind a faulty record, and stall on the rest
     assign parse_drop = running && record_error_q && !classify_q && parse_present && !ahead_q[parse_bin];
     assign parse_go = running
@@ -1965,7 +2101,7 @@ module visibility_reader #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clk) begin
         if (parse_push) begin
             job_seq_q <= parse_seq;
             job_tag_q <= parse_tag_value;
