@@ -18,7 +18,9 @@ utilization-check:
 
 # Power from gate-level activity on the final netlist with extracted
 # parasitics. Before routing, give POWER_PARASITICS=estimate and an empty
-# POWER_NETLIST, which writes the netlist from the database.
+# POWER_NETLIST, which writes the netlist from the database. To compare two
+# synthesized netlists, give POWER_PARASITICS=none with POWER_NETLIST and
+# POWER_SDC of the synthesis stage; no database is read then.
 POWER_DB = $(FLOW_RESULTS)/$(LAYOUT_CHECK_STAGE).odb
 POWER_NETLIST = $(FLOW_RESULTS)/$(LAYOUT_CHECK_STAGE).v
 POWER_SDC = $(FLOW_RESULTS)/$(LAYOUT_CHECK_STAGE).sdc

@@ -20,10 +20,11 @@ LIBERTY_DIR = PLATFORM / "lib" / "NLDM"
 LIMITS = {"idle": 15.0, "partial": 40.0}
 RUNS = ["workload", "idle", "partial"]
 
-# Liberty of the slow corner, at which the block is specified
+# Liberty of the typical corner, at which sign-off reports power
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 FLAVOURS = ["LVT", "RVT", "SLVT"]
-CORNER = "SS"
+CORNER = "TT"
+CORNER_TEXT = "typical corner (TT, 0.7 V, 25 C)"
 
 # Compile the generated model unoptimized, each file on its own. Merged into
 # one file per job, as -j does by default, and optimized, one 190 MB file
@@ -84,7 +85,8 @@ def netlist_masters(netlist):
     masters = {}
     connected = set()
     keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
-    pattern = re.compile(r"^ ([A-Za-z]\w*) (\\\S+ |\S+) ?\((.?)")
+    # OpenROAD indents an instance by one space, Yosys by two
+    pattern = re.compile(r"^ {1,2}([A-Za-z]\w*) (\\\S+ |\S+) ?\((.?)")
     for line in open(netlist):
         match = pattern.match(line)
         if match and match.group(1) not in keywords:
@@ -261,6 +263,9 @@ def write_netlist(database, work):
 
 
 def write_parasitics(database, sdc, mode, libraries, macro, work):
+    if mode == "none":
+        say("Parasitics: none, every wire load is zero (synthesized netlist)")
+        return None
     spef = work / (database.stem + ".spef")
     environment = openroad_environment(libraries, macro, POWER_DB=database, POWER_SDC=sdc,
                                        POWER_PARASITICS=mode, POWER_SPEF=spef)
@@ -310,8 +315,9 @@ def parasitic_gaps(text, log):
 
 def analyse_power(run, netlist, sdc, spef, activity, libraries, macro, work):
     log = work / f"{run}.power.log"
-    environment = openroad_environment(libraries, macro, POWER_NETLIST=netlist, POWER_SDC=sdc, POWER_SPEF=spef,
-                                       POWER_ACTIVITY=activity, POWER_SCOPE=ACTIVITY_SCOPE)
+    environment = openroad_environment(libraries, macro, POWER_NETLIST=netlist, POWER_SDC=sdc,
+                                       POWER_SPEF=spef if spef else "", POWER_ACTIVITY=activity,
+                                       POWER_SCOPE=ACTIVITY_SCOPE)
     say(f"Power of run {run}")
     seconds = run_logged(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", "checks/power_report.tcl"],
                          log, 3600, environment)
@@ -395,10 +401,11 @@ def macro_power(text, count, log):
 
 def main():
     parser = argparse.ArgumentParser(description="Idle and partial power against the workload's")
-    parser.add_argument("--database", required=True, type=Path)
+    parser.add_argument("--database", type=Path, help="placed or routed database; not read with --parasitics none")
     parser.add_argument("--netlist", default="", help="netlist of the database; empty to write it from the database")
     parser.add_argument("--sdc", required=True, type=Path)
-    parser.add_argument("--parasitics", choices=["extract", "estimate"], default="extract")
+    parser.add_argument("--parasitics", choices=["extract", "estimate", "none"], default="extract",
+                        help="none takes a synthesized netlist with zero wire load, to compare netlists only")
     parser.add_argument("--work", required=True, type=Path)
     arguments = parser.parse_args()
 
@@ -406,10 +413,15 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     times = {}
     try:
-        for path in (arguments.database, arguments.sdc):
+        without_parasitics = arguments.parasitics == "none"
+        if without_parasitics and not arguments.netlist:
+            raise CheckError("--parasitics none needs the synthesized netlist in --netlist")
+        if not without_parasitics and arguments.database is None:
+            raise CheckError(f"--parasitics {arguments.parasitics} needs --database")
+        for path in ([] if without_parasitics else [arguments.database]) + [arguments.sdc]:
             if not path.exists():
                 raise CheckError(f"{path} is missing")
-        database = arguments.database.absolute()
+        database = None if without_parasitics else arguments.database.absolute()
         sdc = arguments.sdc.absolute()
         if arguments.netlist:
             netlist = Path(arguments.netlist).absolute()
@@ -439,7 +451,7 @@ def main():
             # Parasitics from another netlist leave most drivers unannotated.
             # A matching file misses only unused pins and, before the clock
             # tree, the ideal clock nets.
-            gaps = parasitic_gaps(text, work / f"{run}.power.log")
+            gaps = 0 if without_parasitics else parasitic_gaps(text, work / f"{run}.power.log")
             if gaps > 0.01 * len(masters):
                 raise CheckError(f"run {run}: {gaps} drivers have no parasitics, so they do not match the netlist")
             sram_count = sum(1 for master in masters.values() if master.startswith("fakeram"))
@@ -468,8 +480,9 @@ def main():
     # Report power and activity for each run
     full = results["workload"]["cells"]
     say("")
-    say(f"Power at the slow corner ({CORNER}, 0.63 V, 100 C), parasitics "
-        f"{'extracted' if arguments.parasitics == 'extract' else 'estimated from placement'}")
+    parasitics_text = {"extract": "extracted", "estimate": "estimated from placement",
+                       "none": "none (synthesized netlist, zero wire load)"}[arguments.parasitics]
+    say(f"Power at the {CORNER_TEXT}, parasitics {parasitics_text}")
     say(f"{'run':10} {'window ns':>19} {'total mW':>9} {'SRAMs mW':>9} {'cells mW':>9} {'clock mW':>9} "
         f"{'leak mW':>8} {'ratio':>7} {'limit':>6}")
     for run in RUNS:

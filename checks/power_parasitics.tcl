@@ -1,6 +1,6 @@
 # Parasitics for the power runs
 
-# Read the database with the slow corner's Liberty
+# Read the database with the typical corner's Liberty
 foreach library $::env(POWER_LIBERTY) {
     read_liberty $library
 }

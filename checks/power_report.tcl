@@ -1,14 +1,20 @@
 # Power of one bench run
 
-# Read the netlist, the slow corner's Liberty, the constraints and parasitics
+# Read the netlist, the typical corner's Liberty, the constraints and parasitics
 foreach library $::env(POWER_LIBERTY) {
     read_liberty $library
 }
 read_verilog $::env(POWER_NETLIST)
 link_design tile_replay_scheduler
 read_sdc $::env(POWER_SDC)
-read_spef $::env(POWER_SPEF)
-report_parasitic_annotation
+
+# A synthesized netlist has no parasitics, so every wire load is zero
+if {$::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+    report_parasitic_annotation
+} else {
+    puts "POWER no parasitics, every wire load is zero"
+}
 
 # Annotate the run's activity
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)

@@ -83,7 +83,7 @@ netlist and the SDC in ``POWER_DB``, ``POWER_NETLIST`` and ``POWER_SDC``
 (``6_final.odb``, ``6_final.v`` and ``6_final.sdc`` by default) and works in
 ``POWER_WORK``. The steps are these.
 
-1. The cell models are written from the slow corner's Liberty by Yosys
+1. The cell models are written from the typical corner's Liberty by Yosys
    (``read_liberty``), with tracing on their ports only. Liberty gives the
    clock gate as a state table, so the script writes its model as
    ``tb/sim_models.sv`` does. The SRAM model is that of ``tb/sim_models.sv``.
@@ -94,7 +94,10 @@ netlist and the SDC in ``POWER_DB``, ``POWER_NETLIST`` and ``POWER_SDC``
    extraction rules (``POWER_PARASITICS=extract``). Before routing you can
    give ``POWER_PARASITICS=estimate`` instead, which estimates them from
    placement, and an empty ``POWER_NETLIST``, which writes the netlist from
-   the database.
+   the database. To compare two synthesized netlists, give
+   ``POWER_PARASITICS=none`` with the synthesis stage's netlist and SDC
+   (``1_2_yosys.v`` and ``1_synth.sdc``). No database is read then, and every
+   wire load is zero.
 4. Each run is simulated with ``+test=RUN``. The harness dumps the activity
    of every cell pin from the start to the end of the run's steady window and
    then ends the simulation. For ``workload`` and ``partial`` that is the
@@ -106,13 +109,13 @@ netlist and the SDC in ``POWER_DB``, ``POWER_NETLIST`` and ``POWER_SDC``
    counts it from time zero. A pin that is high when the dump opens counts
    one transition too many, at most one a pin in a window of over a thousand
    cycles.
-5. OpenSTA reads the netlist, the SS Liberty of all three flavours and of the
+5. OpenSTA reads the netlist, the TT Liberty of all three flavours and of the
    SRAM, the SDC, the parasitics and the window's SAIF, and reports power.
    Standard-cell power is the total less the twelve SRAMs.
 
-Power is taken at the slow corner (SS, 0.63 V, 100 C), at which the
-specification states the block. Leakage there is several times that at the
-typical corner, so this corner gives the highest idle ratio. The check also
+Power is taken at the typical corner (TT, 0.7 V, 25 C), the corner of
+sign-off's own power check, so that the ratios and sign-off's power figure
+rest on the same corner. The SRAM's Liberty view is typical only. The check also
 fails when a run reports a bench error before its window ends or never
 reaches its window, when the SAIF annotates fewer than 95% of the pins, when
 the drivers without parasitics exceed 1% of the instances (a file of another
@@ -125,8 +128,9 @@ the share of flop cycles that get a clock edge, the share of clock pulses that
 pass the clock gates, the gates that pass none, and the share of time that
 the SRAMs are enabled.
 
-The check has run on the placed database of run p2 only, with parasitics
-estimated from placement. That database has no clock tree, so every gated and
+The check first ran on the placed database of run p2, with parasitics
+estimated from placement and at the slow corner (SS, 0.63 V, 100 C), which
+the script used then. That database has no clock tree, so every gated and
 ungated clock net is an unbuffered net with thousands of loads and no
 parasitics, and the two flops examined saw clock slews of 7.5 and 11 ns. The
 figures below therefore overstate the flops' clock power and carry no clock
