@@ -38,6 +38,10 @@ BUILD_TIMEOUT_S = 7200
 # Scope of the block in the activity file: harness, bench, design
 ACTIVITY_SCOPE = "power_window/bench/dut"
 
+# Transition of every clock pin in ps where the database has no clock tree,
+# inside the Liberty tables as a built tree would be
+CLOCK_TRANSITION_PS = 20
+
 
 class CheckError(Exception):
     pass
@@ -313,11 +317,11 @@ def parasitic_gaps(text, log):
     return int(match.group(1))
 
 
-def analyse_power(run, netlist, sdc, spef, activity, libraries, macro, work):
+def analyse_power(run, netlist, sdc, spef, activity, libraries, macro, work, clock_transition):
     log = work / f"{run}.power.log"
     environment = openroad_environment(libraries, macro, POWER_NETLIST=netlist, POWER_SDC=sdc,
                                        POWER_SPEF=spef if spef else "", POWER_ACTIVITY=activity,
-                                       POWER_SCOPE=ACTIVITY_SCOPE)
+                                       POWER_SCOPE=ACTIVITY_SCOPE, POWER_CLOCK_TRANSITION=clock_transition)
     say(f"Power of run {run}")
     seconds = run_logged(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", "checks/power_report.tcl"],
                          log, 3600, environment)
@@ -356,11 +360,27 @@ def read_cell_activity(activity, masters, wanted):
     return cells
 
 
+def unit_of(instance):
+    """Name the unit of a flop from its instance name: the top-level instance,
+    with the eight slices taken together."""
+    if "." not in instance:
+        return "unnamed"
+    unit = instance.split(".", 1)[0]
+    return "g_core[*]" if unit.startswith("g_core[") else unit
+
+
 def activity_figures(activity, masters, period_ns, duration_ps):
     """Summarise the activity behind a run's power."""
     cells = read_cell_activity(activity, masters, ("SDF", "DFF", "ICG", "fakeram"))
     cycles = duration_ps / (period_ns * 1000)
     flops = [pins for name, pins in cells.items() if masters[name].startswith(("SDF", "DFF"))]
+    unit_flops = {}
+    unit_edges = {}
+    for name, pins in cells.items():
+        if masters[name].startswith(("SDF", "DFF")) and "CLK" in pins:
+            unit = unit_of(name)
+            unit_flops[unit] = unit_flops.get(unit, 0) + 1
+            unit_edges[unit] = unit_edges.get(unit, 0.0) + pins["CLK"][1] / 2 / cycles
     gates = [pins for name, pins in cells.items() if masters[name].startswith("ICG")]
     srams = [pins for name, pins in cells.items() if masters[name].startswith("fakeram")]
     expected_flops = sum(1 for master in masters.values() if master.startswith(("SDF", "DFF")))
@@ -384,6 +404,8 @@ def activity_figures(activity, masters, period_ns, duration_ps):
         "gates_closed": closed_gates,
         "gates": len(gates),
         "sram_enabled_share": sram_enabled,
+        "unit_flops": unit_flops,
+        "unit_clocked": unit_edges,
     }
 
 
@@ -440,13 +462,18 @@ def main():
         binary, times["build"] = build_simulation(netlist, models, work)
         spef = write_parasitics(database, sdc, arguments.parasitics, libraries, macro, work)
 
+        # Only a routed database has its clock tree
+        clock_transition = "" if arguments.parasitics == "extract" else str(CLOCK_TRANSITION_PS)
+        if clock_transition:
+            say(f"No clock tree: every clock pin is given a transition of {clock_transition} ps")
+
         # Simulate each run and analyse its window
         results = {}
         for run in RUNS:
             start_ns, end_ns, times[f"simulate {run}"] = simulate(binary, run, period_ns, work)
             window = clip_activity(run, start_ns, end_ns, work)
             groups, counts, times[f"power {run}"], text = analyse_power(
-                run, netlist, sdc, spef, window, libraries, macro, work)
+                run, netlist, sdc, spef, window, libraries, macro, work, clock_transition)
 
             # Parasitics from another netlist leave most drivers unannotated.
             # A matching file misses only unused pins and, before the clock
@@ -482,7 +509,8 @@ def main():
     say("")
     parasitics_text = {"extract": "extracted", "estimate": "estimated from placement",
                        "none": "none (synthesized netlist, zero wire load)"}[arguments.parasitics]
-    say(f"Power at the {CORNER_TEXT}, parasitics {parasitics_text}")
+    say(f"Power at the {CORNER_TEXT}, parasitics {parasitics_text}"
+        + ("" if arguments.parasitics == "extract" else f", clock pins at {CLOCK_TRANSITION_PS} ps"))
     say(f"{'run':10} {'window ns':>19} {'total mW':>9} {'SRAMs mW':>9} {'cells mW':>9} {'clock mW':>9} "
         f"{'leak mW':>8} {'ratio':>7} {'limit':>6}")
     for run in RUNS:
@@ -501,6 +529,18 @@ def main():
         say(f"{run:10} {result['cycles']:7.0f} {100 * result['annotated']:14.1f}% {result['flop_toggle_rate']:13.4f} "
             f"{100 * result['flop_clocked_share']:13.1f}% {100 * result['gate_open_share']:10.1f}% "
             f"{result['gates_closed']:5d} of {result['gates']:3d} {100 * result['sram_enabled_share']:13.1f}%")
+    say("")
+    say("Flops by unit, and those that get a clock edge in an average cycle of each run")
+    say(f"{'unit':22} {'flops':>7} " + " ".join(f"{run:>9}" for run in RUNS))
+    units = sorted(results["workload"]["unit_flops"])
+    for unit in units + ["total"]:
+        if unit == "total":
+            count = sum(results["workload"]["unit_flops"].values())
+            rates = [sum(results[run]["unit_clocked"].values()) for run in RUNS]
+        else:
+            count = results["workload"]["unit_flops"][unit]
+            rates = [results[run]["unit_clocked"].get(unit, 0.0) for run in RUNS]
+        say(f"{unit:22} {count:7d} " + " ".join(f"{rate:9.0f}" for rate in rates))
     say("")
     say("Times: " + ", ".join(f"{name} {seconds:.0f} s" for name, seconds in times.items()))
 

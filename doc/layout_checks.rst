@@ -111,11 +111,25 @@ netlist and the SDC in ``POWER_DB``, ``POWER_NETLIST`` and ``POWER_SDC``
    cycles.
 5. OpenSTA reads the netlist, the TT Liberty of all three flavours and of the
    SRAM, the SDC, the parasitics and the window's SAIF, and reports power.
-   Standard-cell power is the total less the twelve SRAMs.
+   Standard-cell power is the total less the twelve SRAMs. Before the clock
+   tree (``estimate`` and ``none``), every clock pin of a flop, clock gate
+   and SRAM is given a transition of 20 ps, inside the Liberty tables, as a
+   built tree would give.
 
 Power is taken at the typical corner (TT, 0.7 V, 25 C), the corner of
 sign-off's own power check, so that the ratios and sign-off's power figure
-rest on the same corner. The SRAM's Liberty view is typical only. The check also
+rest on the same corner. The SRAM's Liberty view is typical only.
+
+The clock transition matters because OpenSTA caps a pin's toggle rate by
+its slew. Without a tree, a gated clock net drives a thousand or more flops
+from one clock gate and its slew runs to several nanoseconds, so a flop
+behind an open gate was counted at an eighth of its edges. A flop of a
+prefetch slice in the ``workload`` run, whose clock pin toggles 2,358 times
+in the window, was annotated with 2.02e8 transitions a second instead of
+1.6e9, and the flops behind the clock gates together came to 5,972 clocked
+flops a cycle instead of about 22,000. Flops on the ungated clock take the
+clock's own rate and were not affected. With the transition given, the
+annotated rate matches the SAIF. The check also
 fails when a run reports a bench error before its window ends or never
 reaches its window, when the SAIF annotates fewer than 95% of the pins, when
 the drivers without parasitics exceed 1% of the instances (a file of another
@@ -126,7 +140,10 @@ For each run the check prints the activity behind its power: the share of
 pins that the SAIF annotates, the mean output toggles of a flop per cycle,
 the share of flop cycles that get a clock edge, the share of clock pulses that
 pass the clock gates, the gates that pass none, and the share of time that
-the SRAMs are enabled.
+the SRAMs are enabled. It also prints, for each unit, the flops that get a
+clock edge in an average cycle. The unit is the top-level instance at the
+head of the flop's name, with the eight slices taken together, and a flop
+whose name has no instance path is counted as unnamed.
 
 The check first ran on the placed database of run p2, with parasitics
 estimated from placement and at the slow corner (SS, 0.63 V, 100 C), which
@@ -136,6 +153,8 @@ parasitics, and the two flops examined saw clock slews of 7.5 and 11 ns. The
 figures below therefore overstate the flops' clock power and carry no clock
 tree, and only the final database can decide the check. The SRAM figures rest
 on the typical-only Liberty view of ``fakeram_256x64`` and are estimates.
+They were also taken before the clock pins were given a transition, so the
+flops behind open clock gates counted at a fraction of their edges.
 
 ==========  ==============  =========  =========  =========  ========
 run         window (ns)     total mW   SRAMs mW   cells mW   ratio
@@ -161,6 +180,63 @@ distributor (its bin table among them), 1,042 in the draw scoreboard outside
 the entry gates, 358 in the clock crossing and 228 in the register file.
 Their clock pins make up most of the idle power, against the specification's
 estimate of leakage, the register file's clock and the tree above the gates.
+
+The clock gates that the specification's clock gate tables now list were
+measured with ``POWER_PARASITICS=none`` on two synthesized netlists: that of
+the RTL before them and that of the RTL with them, both from ``make synth``
+with the same flow settings and SDC. The figures are for the synthesized
+netlist, with no parasitics and no clock tree, at the typical corner, and
+compare the two netlists only.
+
+==========  ===========  =========  =========  =========  ========
+netlist     run          total mW   SRAMs mW   cells mW   ratio
+==========  ===========  =========  =========  =========  ========
+before      workload     65.27      27.43      37.84      100%
+before      idle         12.16      5.85       6.31       16.7%
+before      partial      32.28      13.76      18.52      48.9%
+after       workload     53.52      23.25      30.27      100%
+after       idle         2.89       1.55       1.34       4.4%
+after       partial      19.92      10.18      9.74       32.2%
+==========  ===========  =========  =========  =========  ========
+
+The check printed the flops that get a clock edge in an average cycle of
+each window, by unit.
+
+=======================  ======  ========  =====  =======
+unit (before)            flops   workload  idle   partial
+=======================  ======  ========  =====  =======
+prefetchers              16,088  16,088    8      4,028
+visibility reader        4,067   4,060     2,626  3,689
+draw scoreboard          8,122   3,977     1,042  3,869
+completion reorderer     1,786   1,786     282    1,535
+tile distributor         1,734   1,734     1,734  1,734
+crossing                 358     329       329    329
+register file            228     17        5      17
+arbiter, reset, unnamed  32      32        14     20
+total                    32,415  28,023    6,041  15,221
+=======================  ======  ========  =====  =======
+
+=======================  ======  ========  ====  =======
+unit (after)             flops   workload  idle  partial
+=======================  ======  ========  ====  =======
+prefetchers              16,088  16,088    8     4,028
+visibility reader        4,067   2,478     531   1,320
+draw scoreboard          8,076   643       319   699
+completion reorderer     1,786   932       26    569
+tile distributor         1,734   291       62    117
+crossing                 358     81        21    43
+register file            228     17        5     17
+arbiter, reset, unnamed  32      32        14    20
+total                    32,369  20,561    986   6,812
+=======================  ======  ========  ====  =======
+
+The gates removed the clock from 5,055 flops a cycle at idle and 8,409 at
+partial load, and 7,462 in the workload. The netlist has 225 clock gates
+instead of 110, and 160,065 standard cells of 21,195 um2 instead of 159,401
+of 21,131 um2 (Yosys's count, without the twelve SRAMs). The SRAM
+power falls as well, because the descriptor store's macros now take a clock
+edge only around an access. Both ratios pass on this netlist. The final
+database, with its clock tree and extracted parasitics, decides the check.
 
 A gate-level build of the 160,000 instances took 17 minutes (6 minutes in
 Verilator and 10 in the C++ compiler, 4.4 GB). Each run then simulated in

@@ -797,7 +797,10 @@ which must stay under 40%.
 The table gives the flops that get a clock edge in an average cycle of each
 run's power window, from a simulation of the RTL with every gate modelled.
 The two busy slices are more than half of the partial load, and the reader's
-port register is clocked while any read is outstanding.
+port register is clocked while any read is outstanding. On the synthesized
+netlist without parasitics, idle comes to 4.4% and partial load to 32.2% of
+the workload's standard-cell power at the typical corner, as the layout
+checks document gives under idle and partial power.
 
 ====================  ======  ============  ========  ===========
 unit                  flops   ``workload``  ``idle``  ``partial``
