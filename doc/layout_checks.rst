@@ -133,7 +133,7 @@ annotated rate matches the SAIF. The check also
 fails when a run reports a bench error before its window ends or never
 reaches its window, when the SAIF annotates fewer than 95% of the pins, when
 the drivers without parasitics exceed 1% of the instances (a file of another
-netlist), when the SRAMs' sum differs from the report's macro group, and on
+netlist, not judged with ``none``), when the SRAMs' sum differs from the report's macro group, and on
 any tool error or time-out.
 
 For each run the check prints the activity behind its power: the share of
