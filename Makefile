@@ -38,7 +38,7 @@ flow-inputs:
 	flow/input_stamp.sh $(FLOW_WORK) front 1 $(FRONT_INPUTS)
 	flow/input_stamp.sh $(FLOW_WORK) back 4 $(BACK_INPUTS)
 
-.PHONY: synth floorplan place cts route finish check-floorplan layout-image
+.PHONY: synth floorplan place cts grt route finish check-floorplan layout-image
 
 synth: flow-inputs
 	$(FLOW) synth
@@ -51,6 +51,9 @@ place: flow-inputs
 
 cts: flow-inputs
 	$(FLOW) cts
+
+grt: flow-inputs
+	$(FLOW) grt
 
 route: flow-inputs
 	$(FLOW) route

@@ -1,10 +1,14 @@
 # Clock tree completion and timing repair
 
-# Hang each SRAM clock pin on its wrapper's leaf net
-# The leaf net that clocks most of the wrapper's input registers clocks the
-# macro too, so that the macro's input hold check sees almost no skew.
+# Hang each SRAM clock pin on its wrapper's tree
+# Of the leaf nets that clock the wrapper's input registers, the one whose
+# buffer lies nearest the macro's clock pin clocks the macro too. Leaves of
+# one tree arrive within a few ps of each other, so the macro's input hold
+# check then sees almost no skew. The leaf with the most wrapper registers
+# (the first choice) could lie 40 um away, and its wire put 220 ps on the
+# macro's clock at the fast corner.
 set block [ord::get_db_block]
-set leaf_counts [dict create]
+set wrapper_leaves [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set cut [string first ".u_sram." $name]
@@ -20,26 +24,38 @@ foreach inst [$block getInsts] {
     set wrapper [string range $name 0 [string first "." $name [expr {$cut + 1}]]]
     foreach pin [$inst getITerms] {
         if {[$pin isClocked] && [$pin getNet] ne "NULL"} {
-            dict incr leaf_counts [list $wrapper [[$pin getNet] getName]]
+            dict set wrapper_leaves $wrapper [[$pin getNet] getName] 1
         }
     }
 }
 foreach {macro_name old_net} $::sram_clock_nets {
     set wrapper [string range $macro_name 0 end-[string length "u_macro"]]
-    set best_net ""
-    set best_count 0
-    dict for {key count} $leaf_counts {
-        if {[lindex $key 0] eq $wrapper && $count > $best_count} {
-            set best_net [lindex $key 1]
-            set best_count $count
-        }
-    }
-    if {$best_net eq ""} {
+    if {![dict exists $wrapper_leaves $wrapper]} {
         error "no wrapper register clock found for $macro_name"
     }
     set macro [$block findInst $macro_name]
-    [$macro findITerm clk] connect [$block findNet $best_net]
-    puts "SRAM $macro_name clocked by $best_net with $best_count wrapper registers (was $old_net)"
+    set clock_pin [$macro findITerm clk]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    if {!$found} {
+        error "$macro_name/clk has no location"
+    }
+    set best_net ""
+    set best_distance 0
+    foreach net_name [dict keys [dict get $wrapper_leaves $wrapper]] {
+        set driver [[$block findNet $net_name] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+        if {$best_net eq "" || $distance < $best_distance} {
+            set best_net $net_name
+            set best_distance $distance
+        }
+    }
+    $clock_pin connect [$block findNet $best_net]
+    puts [format "SRAM %s clocked by %s, its buffer %.1f um from the pin (was %s)" \
+        $macro_name $best_net [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $old_net]
 }
 
 # Read the constraints again with the tree built
@@ -48,6 +64,13 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC_FILES) {
     source $sdc
 }
+
+# Leave the scan enable's hold to the tester
+# The enable carries input delays on both clocks, so the timer held every
+# flop's SE pin to the other clock's arrival too and asked for 29,801 hold
+# repairs. Sign-off holds the enable constant in both modes, and it changes
+# only while the clocks are stopped, so the flow repairs no path from it.
+set_false_path -hold -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize
