@@ -2,6 +2,9 @@
 include = ["signoff/tile_replay_scheduler.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# About 160,000 cells: every tool's time-out four times its default
+patience = 4
+
 [[macro]]
 name = "fakeram_256x64"
 
