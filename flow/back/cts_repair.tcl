@@ -74,6 +74,7 @@ set_false_path -hold -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize
+source flow/back/hold_margin.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
