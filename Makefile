@@ -23,20 +23,22 @@ include flow/run.mk
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tile_replay_scheduler/base
 
-# Every file whose content the flow's results follow, in two groups: the
-# front group feeds synthesis to placement, the back group the clock tree to
-# the GDS. A change in the front group redoes the whole flow, one in the back
-# group the stages from the clock tree on.
+# Every file whose content the flow's results follow, in three groups: the
+# front group feeds synthesis to placement, the back group the clock tree,
+# the route group global routing to the GDS. A change in a group redoes the
+# flow from that group's first stage on.
 DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FRONT_INPUTS = flow/run.mk design.json $(DESIGN_SOURCES) \
 	$(sort $(wildcard constraints/*.sdc flow/config.mk flow/scripts/*.tcl))
 BACK_INPUTS = $(sort flow/back.mk $(wildcard flow/back/*.tcl))
+ROUTE_INPUTS = $(sort flow/route.mk $(wildcard flow/route/*.tcl))
 
 .PHONY: flow-inputs
 
 flow-inputs:
 	flow/input_stamp.sh $(FLOW_WORK) front 1 $(FRONT_INPUTS)
 	flow/input_stamp.sh $(FLOW_WORK) back 4 $(BACK_INPUTS)
+	flow/input_stamp.sh $(FLOW_WORK) route 5 $(ROUTE_INPUTS)
 
 .PHONY: synth floorplan place cts grt route finish check-floorplan layout-image
 

@@ -11,9 +11,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/back/final_prepare.tcl
 
-# Global route: the same hold margin as the clock tree stage's repair
-export PRE_GLOBAL_ROUTE_TCL = flow/back/hold_margin.tcl
-
 # The stock metrics reports took 11 minutes a stage at this size; each
 # stage's own hook writes the reports that the runs use
 export SKIP_REPORT_METRICS = 1
+
+# Routing and the final stages
+include flow/route.mk

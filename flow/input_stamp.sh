@@ -6,8 +6,9 @@
 # Keeps the flow's results whose inputs are unchanged, whatever the files'
 # dates, and clears those that follow from changed inputs. The inputs come in
 # groups: the front group (synthesis to placement) clears every result from
-# stage 1 on, the back group (clock tree to GDS) from stage 4 on. Each group's
-# stamp holds the hash of its files' content.
+# stage 1 on, the back group (the clock tree) from stage 4 on, the route
+# group (global routing to the GDS) from stage 5 on. Each group's stamp
+# holds the hash of its files' content.
 set -euo pipefail
 
 work=$1

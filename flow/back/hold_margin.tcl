@@ -1,4 +1,4 @@
-# Hold margin of the repairs after the clock tree
+# Hold margin of the clock tree stage's repair
 
 # Repair hold to 8 ps, not the 20 ps of the flow's settings
 # Sign-off read hold within 6 ps of the flow on other blocks. At 20 ps,

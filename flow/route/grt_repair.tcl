@@ -1,0 +1,26 @@
+# Global route repair
+
+# Repair slew, capacitance and setup on global route parasitics
+# Hold was repaired after the clock tree. At global route, hold repair at
+# this size took two seconds an iteration for 4,543 endpoints, so what it
+# leaves goes to sign-off and an ECO.
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+
+# Connect the supply pins of the repair's cells
+global_connect
+
+# Report the worst paths at both corners
+set report $::env(REPORTS_DIR)/5_grt_repair.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -format end -corner slow >> $report
+report_checks -path_delay max -group_path_count 2 -fields {fanout} -digits 1 -corner slow >> $report
+report_checks -path_delay min -group_path_count 10 -format end -corner fast >> $report
+report_checks -path_delay min -group_path_count 2 -digits 1 -corner fast >> $report
