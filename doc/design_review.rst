@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it,
 and read again later for hazards between units. Each row below is a fault that
 was shown with a failing case, the fix that the specification now carries, and
 the testbench run or flow run that covers it. The status column gives what that run
-gave at commit 2dd5f14 (testbench runs through ``signoff``) or in the named
-layout run.
+gave at commit 2dd5f14 (testbench runs through ``signoff``), at the commit
+named, or in the named layout run.
 
 Faults in the first plan
 ------------------------
@@ -62,7 +62,7 @@ Faults in the first plan
      - serious
      - Every gate enable is forced on while its domain's reset is asserted.
      - ``core_reset``, ``ahb_reset``, gate-level runs from random starts, four-state run
-     - bench runs pass; gate-level and four-state runs not run yet
+     - bench runs pass; all eleven runs pass on run p3's synthesized netlist from three random starts and from all ones (``signoff --only gatesim``, 815aab5); the four-state reset check passes on the RTL and on p3's synthesized netlist (``make reset-check``); the final netlist's runs wait for the whole sign-off run
    * - R8
      - A core parked before its bin's records arrive counts as drained, its clock stops and the records are lost.
      - serious
@@ -86,19 +86,19 @@ Faults in the first plan
      - serious
      - The SRAM column stands 22 um from the left edge.
      - trial placement (density and congestion    n of the edge channel)
-     - SRAM column at 22 um held by the floorplan check in run p2; congestion not measured yet (no global route)
+     - SRAM column at 22 um held by the floorplan check in runs p2 and p3; global route of run p3 had no overflow on any layer (23.7% of the M2 to M7 resources used, 45.3% on M3, the fullest)
    * - R12
      - At partial load the R path and reorderer gates never close, so partial power is near half of full.
      - serious
      - Beat-by-beat R gate, gates on the AR side, descriptor store, reorderer and register file.
-     - power ratio script on ``idle`` and ``partial``
-     - not run yet
+     - power ratio script on ``idle`` and ``partial`` (``make power-check``)
+     - miss: on run p2's placed netlist, idle 33.9% and partial 63.0% of workload's standard-cell power (slow corner, parasitics estimated from placement, no clock tree). The gates of the clock gate table leave the reader, the distributor's bin table, the scoreboard outside its entries and the crossing clocked at idle (6,080 flops a cycle). Open until those units are gated and the check runs on a routed database
    * - R13
      - Each SRAM input needs hold buffers that no budget held.
      - minor
      - SRAM clock pins leave the macro tree, balanced with their wrapper registers. Buffers counted at the first placed run.
      - trial placement (hold buffer count), hold at FF
-     - 371 hold buffers with ideal clocks in run p2, against the review's estimate of 1,800 to 4,400; to be counted again after the clock tree
+     - 371 hold buffers with ideal clocks in run p2. After the tree in run p3: 11,442 hold buffers to an 8 ps margin, most of them on scan inputs, with 267 SRAM inputs still short at the fast corner and 4,543 endpoints in all left at global route (see the record of p3)
    * - R14
      - The head latency left out the port and transport registers.
      - minor
