@@ -1,0 +1,122 @@
+p3: first full pass
+===================
+
+The third run takes the RTL of 91170f2 (48 scoreboard entries, the
+reorderer's shortened head path of 1e502bb) through the whole flow: the
+same floorplan as p2, placement, the clock tree from the project's own
+hooks, global and detailed routing, fill and the GDS. The flow's inputs
+were split into a front group (synthesis to placement) and a back group
+(the clock tree on) first, so that clock tree and routing changes redo only
+the later stages.
+
+Synthesis and placement
+-----------------------
+
+============================  ==========  ==========
+figure                        p2          p3
+============================  ==========  ==========
+cells after synthesis         160,146     159,413
+cell area after synthesis     29,463      29,385
+placed cells, taps left out   153,009     152,033
+setup WNS, slow corner        +5.3 ps     +21.6 ps
+setup TNS                     0           0
+hold WNS, ideal clocks        -12.3 ps    -12.3 ps
+utilization over the L        53.7%       53.5%
+============================  ==========  ==========
+
+The reorderer path that was worst in p2 has left the top of the list. The
+worst path now runs from the reader's bin offer through the distributor's
+tile-affinity compare to its bin table, 17 cells deep::
+
+    Startpoint: u_reader.bin_offer_tile[9]
+    Endpoint:   u_distributor.bin_tile_q[708]
+      1156.6   data arrival time
+      1178.2   data required time
+        21.6   slack (MET)
+
+The floorplan check passed on the placed database
+(``make check-floorplan``: 53.5% over the L, 32,408 scan flops on 17
+chains). Its new supply rule failed on a copy with one cell's VDD pin
+disconnected, and its new die rule on a copy with one SRAM moved past the
+right edge. ``signoff run --early`` on the placed database passed lock,
+placement, exceptions, constrained and sdc.
+
+.. image:: images/p3-placed.png
+   :width: 600
+
+Clock tree, first attempt
+-------------------------
+
+The first attempt hung each SRAM's clock pin, after the tree, on the leaf
+net with the most of its wrapper's input registers, and read the
+constraints again with the tree built. Hold repair then began with::
+
+    [INFO RSZ-0046] Found 29801 endpoints with hold violations.
+    0 | ... | -248.042 | -136633.094 | g_core[7].u_prefetch.core_cmd_data[60]/SE
+
+and after 4,800 iterations and 6,237 buffers still stood at -167 ps on an
+SRAM's ``we_in``, so the run was stopped. A probe session rebuilt the tree
+on the placed database and reported the worst hold paths at the fast
+corner. Two causes stood out:
+
+- The leaf chosen for ``u_reorderer.u_bank0`` had 6 of the wrapper's 74
+  registers, and its buffer lay far from the macro's clock pin: the wire
+  from ``clkbuf_leaf_80`` to the pin took 222.5 ps, and ``we_in`` missed
+  hold by 220.6 ps.
+- ``scan_en`` has input delays on both clocks. The timer held each
+  ``clk`` flop's SE pin to ``hclk``'s arrival (136.6 ps at the fast
+  corner) against the flop's own clock at 334.4 ps: -176.5 ps on every
+  scan flop.
+
+Register clock arrivals at the slow corner lay between about 500 and
+577 ps, with the clock gates' own clock pins at 222 ps. The tree is deep
+(BUFx12 throughout, six to eight levels to a gated flop).
+
+The fix (93ef6ee): each SRAM clock pin now joins the wrapper leaf whose
+buffer lies nearest the pin, and the flow repairs no hold path from
+``scan_en``, which sign-off holds constant in both modes.
+
+Clock tree
+----------
+
+The second attempt took each SRAM's clock pin to the nearest wrapper leaf:
+3.7 to 12 um from the pin for ten SRAMs, but 28.3 um for
+``u_reorderer.u_bank0`` and 76.2 um for ``u_bank1``, whose wrapper
+registers lie away from the macros' pin edges. With a 20 ps hold margin,
+29,353 endpoints still asked for repair, nearly all of them scan inputs right
+behind a neighbour's QN, so that attempt was stopped too and the stages
+after the tree now repair hold to 8 ps (b401b29). The third attempt
+finished:
+
+=============================================  ==========
+figure                                         value
+=============================================  ==========
+balancing buffers from the tree builder        43
+register clock arrival, slow corner            about 460 to 580 ps
+setup WNS after repair, slow corner            +6.9 ps
+setup TNS                                      0
+hold endpoints under 8 ps before repair        10,042
+hold buffers inserted                          11,442
+hold WNS after repair, slow corner             -52.5 ps
+hold TNS after repair                          -25,758 ps
+=============================================  ==========
+
+Hold repair stopped with ``RSZ-0064 Unable to repair all hold checks within
+margin``. The worst remaining miss is a scan input whose chain neighbour is
+clocked 121 ps earlier: the neighbour sits behind a prefetcher's clock gate
+(458.6 ps) and the receiving flop, a descriptor SRAM's wrapper register, on
+the ungated register tree (579.7 ps)::
+
+    Startpoint: g_core[4].u_prefetch.entry_beat_q[7][26]   (clock 458.6)
+    Endpoint:   u_scoreboard.u_desc_high.write_data_q[50]/SI   (clock 579.7)
+      548.8   data arrival time
+      601.3   data required time
+      -52.5   slack (VIOLATED)
+
+The gated and ungated branches of ``clk`` are balanced only coarsely
+(43 delay buffers), and stitching chains by location joins flops of
+different branches, so scan inputs see the branches' skew. A probe session
+on the clock tree database, with the platform's default clock wire
+estimate, counted the remaining hold misses at the fast corner by pin:
+2,522 scan inputs, 1,883 data inputs, and 267 SRAM inputs (232 of them
+``wd_in``).
