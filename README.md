@@ -49,7 +49,8 @@ You need these installed tools. None is shipped here.
 | `signoff` | the project's sign-off: only its SIGNOFF PASS signs the block off |
 | OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`) | synthesis, floorplan, placement and the later stages |
 | Yosys with `read_slang`, OpenROAD, KLayout | run by the flow |
-| Verilator 5 | the testbench, run by `signoff` |
+| Verilator 5 | the testbench, run by `signoff`, and the gate-level runs of the power check |
+| Icarus Verilog 13 | the scan shift and four-state reset checks |
 | Python 3.11 | the reference model and the case generator |
 | Rumur | `make model` only |
 
@@ -58,11 +59,18 @@ You need these installed tools. None is shipped here.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, testbench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
-| `make place` | the flow through detailed placement and repair |
+| `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow up to each stage; `finish` writes the final database and the GDS |
+| `make signoff` | the flow to the GDS, `signoff run` with every group in both modes, then the project's own checks |
+| `make own-checks` | the project's own checks on the final netlist and layout: `scan-check`, `reset-check`, `slvt-check`, `utilization-check`, `power-check` (see `doc/netlist_checks.rst` and `doc/layout_checks.rst`) |
+| `make check-floorplan` | the floorplan, supply and scan rules on the placed database |
+| `make power-sources` | writes `signoff/power_sources.toml`, the bump feed points, from the floorplan's grid |
 | `make model` | the two Rumur models of the replay rules |
 | `python3 model/make_cases.py` | writes the test cases in `tests/cases` |
 
-`.ci/run` installs what it needs and calls `make ci`.
+`.ci/run` installs what it needs and calls `make ci`. The flow keeps its
+results while the content of its inputs is unchanged, in three groups
+(synthesis to placement, the clock tree, routing to the GDS), and redoes
+the stages from the first one whose group changed.
 
 ## Layout of the repository
 
@@ -73,7 +81,8 @@ You need these installed tools. None is shipped here.
 | `model/` | the Python reference model, the case generator and the Rumur models |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and `scan.sdc` for the scan ports |
-| `flow/` | flow settings and the hook scripts by stage |
+| `flow/` | flow settings and hook scripts: `config.mk` and `scripts/` up to placement, `back.mk` and `back/` for the clock tree, `route.mk` and `route/` for routing to the GDS |
+| `checks/` | the project's own checks on the netlist and the layout |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface, the review table, the models and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
