@@ -120,3 +120,35 @@ on the clock tree database, with the platform's default clock wire
 estimate, counted the remaining hold misses at the fast corner by pin:
 2,522 scan inputs, 1,883 data inputs, and 267 SRAM inputs (232 of them
 ``wd_in``).
+
+Global route
+------------
+
+Global routing on M2 to M7 found no overflow on any layer::
+
+    Layer  Resource  Demand   Usage (%)  Max H / Max V / Total Overflow
+    M2     1242303   498573   40.13%     0 / 0 / 0
+    M3     1804613   817212   45.28%     0 / 0 / 0
+    M4     1381747   279696   20.24%     0 / 0 / 0
+    M5     1407625   199203   14.15%     0 / 0 / 0
+    M6      984308    53737    5.46%     0 / 0 / 0
+    M7      998946     7841    0.78%     0 / 0 / 0
+    Total  7819542  1856262   23.74%     0 / 0 / 0
+    [INFO GRT-0018] Total wirelength: 1376067 um
+
+The stock repair after global routing spent ten minutes on 300 hold
+iterations of 4,543 endpoints, and was stopped. The stage now repairs
+slew, capacitance and setup only, in its own hook (7f7d380). On global
+route parasitics, setup went from -38.5 ps to +5.1 ps (TNS 0) at the slow
+corner; hold stood at -57.9 ps at the fast corner. The worst setup path
+runs through a scoreboard entry's ready logic; the worst hold path is a
+scan input fed from a scoreboard entry clocked 100 ps earlier than the
+receiving reorderer flop::
+
+    Startpoint: u_scoreboard.g_entry[3].u_entry.wait_q[4]   (clock 281.0)
+    Endpoint:   u_reorderer.position_q[1]/SI               (clock 381.6)
+      327.8   data arrival time
+      385.7   data required time
+      -57.9   slack (VIOLATED)
+
+Global route took 28 minutes, 14 of them in pin access.
