@@ -68,6 +68,13 @@ it received them, and may do so once it has taken the header word. A
 completion transfers when ``core_cpl_valid[c]`` and ``core_cpl_ready[c]`` are
 both high.
 
+``core_cpl_ready[c]`` is low while the port is idle, so that the port's clock
+gate can close. It is high while the reorderer holds any record, and
+otherwise rises in the cycle after the core raises ``core_cpl_valid[c]``
+(with room in the port's two-word buffer in either case), so hold
+``core_cpl_valid[c]`` and its data until the transfer, and do not wait for
+ready before raising valid.
+
 =======  ============================================
 bits     field
 =======  ============================================
