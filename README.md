@@ -12,9 +12,12 @@ L-shaped outline.
 ![Placed design](runs/images/placed.png)
 
 The block is **not signed off**. The RTL, the testbench, the reference
-model, the constraints and the flow through placement are in place. Clock
-trees, routing and the whole sign-off run come next. Every open item is
-listed in `signoff/pending` with its figure and cause.
+model, the constraints, the project's own checks and the flow through the
+clock tree and global routing are in place, and run p3 is the first to go on
+to detailed routing and the GDS. The whole sign-off run has not been made
+yet. The RTL is not frozen: the clock gates that the idle and partial power
+budgets need are still to be added. Every open item is listed in
+`signoff/pending` with its figure and cause.
 
 ## Targets
 
@@ -27,18 +30,21 @@ not count the storage that its own units hold (run p1 gives the split).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile-jobs issued a cycle | at least 1.0 | 0.9992 (open) | bench `test=workload`, 1e502bb |
-| completions returned a cycle | at least 1.0 | 0.9771 (open) | bench `test=workload`, 1e502bb |
-| bits fetched a cycle | at least 256 | 252.5 (open) | bench `test=workload`, 1e502bb |
-| head latency | at most 7 cycles | 4 | bench `test=latency`, 1e502bb |
-| setup at SS, placed, ideal clocks | slack at least 0 | +5.3 ps | [p2](runs/p2-placement-48-entries.rst) |
+| tile-jobs issued a cycle | at least 1.0 | 0.9992 (open) | bench `test=workload`, e45a302 |
+| completions returned a cycle | at least 1.0 | 0.9771 (open) | bench `test=workload`, e45a302 |
+| bits fetched a cycle | at least 256 | 252.5 (open) | bench `test=workload`, e45a302 |
+| head latency | at most 7 cycles | 4 | bench `test=latency`, e45a302 |
+| setup at SS, placed, ideal clocks | slack at least 0 | +21.6 ps | [p3](runs/p3-first-full-pass.rst) |
+| setup at SS after the clock tree, global route parasitics | slack at least 0 | +5.1 ps | [p3](runs/p3-first-full-pass.rst) |
+| hold at FF after the clock tree, global route parasitics | slack at least 0 | -57.9 ps (open: scan inputs across gated branches) | [p3](runs/p3-first-full-pass.rst) |
 | setup and hold at SS and FF, both modes, routed | slack at least 0 | not run yet | |
+| global route overflow | none | none (23.7% of M2 to M7 used) | [p3](runs/p3-first-full-pass.rst) |
 | SLVT share of cells | at most 32% | 3.9% of placed cells | [p2](runs/p2-placement-48-entries.rst) |
-| power with every core parked | at most 15% of full load | not run yet | |
-| power with two cores busy | at most 40% of full load | not run yet | |
+| power with every core parked | at most 15% of full load | 33.9% on a placed netlist (open) | `make power-check` on p2's placed database |
+| power with two cores busy | at most 40% of full load | 63.0% on a placed netlist (open) | `make power-check` on p2's placed database |
 | static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | not run yet | |
-| cells | about 50,000 planned | 160,146 synthesized, 144,636 without buffers and ties, at 48 entries | [p2](runs/p2-placement-48-entries.rst) |
-| utilization over the L at RTL freeze | 53% | 53.7% on a 284.04 um outline, before freeze | [p2](runs/p2-placement-48-entries.rst) |
+| cells | about 50,000 planned; sign-off's size bar 150,000 | 159,413 synthesized; the size check passes | [p3](runs/p3-first-full-pass.rst), `signoff --only size` at e45a302 |
+| utilization over the L at RTL freeze | 53% | 53.5% on a 284.04 um outline, before freeze | [p3](runs/p3-first-full-pass.rst) |
 
 ## Tools
 
