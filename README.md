@@ -40,8 +40,8 @@ not count the storage that its own units hold (run p1 gives the split).
 | setup and hold at SS and FF, both modes, routed | slack at least 0 | not run yet | |
 | global route overflow | none | none (23.7% of M2 to M7 used) | [p3](runs/p3-first-full-pass.rst) |
 | SLVT share of cells | at most 32% | 3.9% of placed cells | [p2](runs/p2-placement-48-entries.rst) |
-| power with every core parked | at most 15% of full load | 33.9% on a placed netlist (open) | `make power-check` on p2's placed database |
-| power with two cores busy | at most 40% of full load | 63.0% on a placed netlist (open) | `make power-check` on p2's placed database |
+| power with every core parked | at most 15% of full load | 33.9% on a placed netlist without a clock tree (open) | `make power-check` on p2's placed database |
+| power with two cores busy | at most 40% of full load | 63.0% on a placed netlist without a clock tree (open) | `make power-check` on p2's placed database |
 | static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | not run yet | |
 | cells | about 50,000 planned; sign-off's size bar 150,000 | 159,413 synthesized; the size check passes | [p3](runs/p3-first-full-pass.rst), `signoff --only size` at e45a302 |
 | utilization over the L at RTL freeze | 53% | 53.5% on a 284.04 um outline, before freeze | [p3](runs/p3-first-full-pass.rst) |
