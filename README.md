@@ -12,9 +12,12 @@ L-shaped outline.
 ![Placed design](runs/images/placed.png)
 
 The block is **not signed off**. The RTL, the testbench, the reference
-model, the constraints and the flow through placement are in place. Clock
-trees, routing and the whole sign-off run come next. Every open item is
-listed in `signoff/pending` with its figure and cause.
+model, the constraints, the project's own checks and the flow through the
+clock tree and global routing are in place, and run p3 is the first to go on
+to detailed routing and the GDS. The whole sign-off run has not been made
+yet. The RTL is not frozen: the clock gates that the idle and partial power
+budgets need are still to be added. Every open item is listed in
+`signoff/pending` with its figure and cause.
 
 ## Targets
 
@@ -27,18 +30,21 @@ not count the storage that its own units hold (run p1 gives the split).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile-jobs issued a cycle | at least 1.0 | 0.9992 (open) | bench `test=workload`, 1e502bb |
-| completions returned a cycle | at least 1.0 | 0.9771 (open) | bench `test=workload`, 1e502bb |
-| bits fetched a cycle | at least 256 | 252.5 (open) | bench `test=workload`, 1e502bb |
-| head latency | at most 7 cycles | 4 | bench `test=latency`, 1e502bb |
-| setup at SS, placed, ideal clocks | slack at least 0 | +5.3 ps | [p2](runs/p2-placement-48-entries.rst) |
+| tile-jobs issued a cycle | at least 1.0 | 0.9992 (open) | bench `test=workload`, e45a302 |
+| completions returned a cycle | at least 1.0 | 0.9771 (open) | bench `test=workload`, e45a302 |
+| bits fetched a cycle | at least 256 | 252.5 (open) | bench `test=workload`, e45a302 |
+| head latency | at most 7 cycles | 4 | bench `test=latency`, e45a302 |
+| setup at SS, placed, ideal clocks | slack at least 0 | +21.6 ps | [p3](runs/p3-first-full-pass.rst) |
+| setup at SS after the clock tree, global route parasitics | slack at least 0 | +5.1 ps | [p3](runs/p3-first-full-pass.rst) |
+| hold at FF after the clock tree, global route parasitics | slack at least 0 | -57.9 ps (open: scan inputs across gated branches) | [p3](runs/p3-first-full-pass.rst) |
 | setup and hold at SS and FF, both modes, routed | slack at least 0 | not run yet | |
+| global route overflow | none | none (23.7% of M2 to M7 used) | [p3](runs/p3-first-full-pass.rst) |
 | SLVT share of cells | at most 32% | 3.9% of placed cells | [p2](runs/p2-placement-48-entries.rst) |
-| power with every core parked | at most 15% of full load | not run yet | |
-| power with two cores busy | at most 40% of full load | not run yet | |
+| power with every core parked | at most 15% of full load | 33.9% on a placed netlist without a clock tree (open) | `make power-check` on p2's placed database |
+| power with two cores busy | at most 40% of full load | 63.0% on a placed netlist without a clock tree (open) | `make power-check` on p2's placed database |
 | static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | not run yet | |
-| cells | about 50,000 planned | 160,146 synthesized, 144,636 without buffers and ties, at 48 entries | [p2](runs/p2-placement-48-entries.rst) |
-| utilization over the L at RTL freeze | 53% | 53.7% on a 284.04 um outline, before freeze | [p2](runs/p2-placement-48-entries.rst) |
+| cells | about 50,000 planned; sign-off's size bar 150,000 | 159,413 synthesized; the size check passes | [p3](runs/p3-first-full-pass.rst), `signoff --only size` at e45a302 |
+| utilization over the L at RTL freeze | 53% | 53.5% on a 284.04 um outline, before freeze | [p3](runs/p3-first-full-pass.rst) |
 
 ## Tools
 
@@ -49,7 +55,8 @@ You need these installed tools. None is shipped here.
 | `signoff` | the project's sign-off: only its SIGNOFF PASS signs the block off |
 | OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`) | synthesis, floorplan, placement and the later stages |
 | Yosys with `read_slang`, OpenROAD, KLayout | run by the flow |
-| Verilator 5 | the testbench, run by `signoff` |
+| Verilator 5 | the testbench, run by `signoff`, and the gate-level runs of the power check |
+| Icarus Verilog 13 | the scan shift and four-state reset checks |
 | Python 3.11 | the reference model and the case generator |
 | Rumur | `make model` only |
 
@@ -58,11 +65,18 @@ You need these installed tools. None is shipped here.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, testbench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
-| `make place` | the flow through detailed placement and repair |
+| `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow up to each stage; `finish` writes the final database and the GDS |
+| `make signoff` | the flow to the GDS, `signoff run` with every group in both modes, then the project's own checks |
+| `make own-checks` | the project's own checks on the final netlist and layout: `scan-check`, `reset-check`, `slvt-check`, `utilization-check`, `power-check` (see `doc/netlist_checks.rst` and `doc/layout_checks.rst`) |
+| `make check-floorplan` | the floorplan, supply and scan rules on the placed database |
+| `make power-sources` | writes `signoff/power_sources.toml`, the bump feed points, from the floorplan's grid |
 | `make model` | the two Rumur models of the replay rules |
 | `python3 model/make_cases.py` | writes the test cases in `tests/cases` |
 
-`.ci/run` installs what it needs and calls `make ci`.
+`.ci/run` installs what it needs and calls `make ci`. The flow keeps its
+results while the content of its inputs is unchanged, in three groups
+(synthesis to placement, the clock tree, routing to the GDS), and redoes
+the stages from the first one whose group changed.
 
 ## Layout of the repository
 
@@ -73,7 +87,8 @@ You need these installed tools. None is shipped here.
 | `model/` | the Python reference model, the case generator and the Rumur models |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and `scan.sdc` for the scan ports |
-| `flow/` | flow settings and the hook scripts by stage |
+| `flow/` | flow settings and hook scripts: `config.mk` and `scripts/` up to placement, `back.mk` and `back/` for the clock tree, `route.mk` and `route/` for routing to the GDS |
+| `checks/` | the project's own checks on the netlist and the layout |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface, the review table, the models and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
