@@ -33,6 +33,42 @@ proc serpentine {flops band units} {
     return $ordered
 }
 
+# Return the clock gate, or the clock port, that clocks a flop
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        return [[$driver getInst] getName]
+    }
+    return [$net getName]
+}
+
+# Group an order of flops by clock gate, keeping the order within each group
+# Each group takes the place of its median flop. A chain then crosses from
+# one gated branch to another only once a group, and so meets the skew
+# between branches at a few hundred scan inputs, not at thousands.
+proc group_by_clock {ordered} {
+    set positions [dict create]
+    set index 0
+    foreach inst $ordered {
+        dict lappend positions [clock_source $inst] $index
+        incr index
+    }
+    set keyed {}
+    set index 0
+    foreach inst $ordered {
+        set places [dict get $positions [clock_source $inst]]
+        set median [lindex $places [expr {[llength $places] / 2}]]
+        lappend keyed [list $median $index $inst]
+        incr index
+    }
+    set grouped {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend grouped [lindex $entry 2]
+    }
+    return $grouped
+}
+
 # Return the net that a scan input drives inside the block, past its port buffer
 proc inside_net {block bterm} {
     set net [$bterm getNet]
@@ -104,9 +140,9 @@ if {$scan_count != [llength $core_flops] + [llength $fabric_flops]} {
     utl::error FLW 932 "$scan_count scan flops, but [llength $core_flops] on clk and [llength $fabric_flops] on hclk."
 }
 
-# Stitch 16 chains on clk along the serpentine
+# Stitch 16 chains on clk along the serpentine, grouped by clock gate
 # Each chain takes a run of consecutive flops, so it stays in one region.
-set core_order [serpentine $core_flops 10.0 $units]
+set core_order [group_by_clock [serpentine $core_flops 10.0 $units]]
 set chain_length [expr {int(ceil([llength $core_order] / 16.0))}]
 for {set chain 0} {$chain < 16} {incr chain} {
     set first [expr {$chain * $chain_length}]
@@ -115,5 +151,5 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # Stitch one chain on hclk
-stitch_chain $block 16 [serpentine $fabric_flops 10.0 $units]
+stitch_chain $block 16 [group_by_clock [serpentine $fabric_flops 10.0 $units]]
 utl::info FLW 933 "Stitched [llength $core_flops] flops on clk into 16 chains of up to $chain_length and [llength $fabric_flops] on hclk into one."
