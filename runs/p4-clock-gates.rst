@@ -31,4 +31,16 @@ The repair cloned the reorderer's clock gate
 clock reaches the gate 220 ps before the registers (423.8 ps of setup
 skew on that check, uncertainty included).
 
-Global route was running when this record was written.
+Global route
+------------
+
+Global routing needed 27 of its 30 extra iterations to clear overflow, and
+ended with none: 27.7% of the M2 to M7 resources (45.6% on M2, 48.2% on
+M3) and 1,577,559 um of wire, against 23.7% and 1,376,067 um in p3. The
+setup repair in the stage's hook then stalled at -186.5 ps (TNS -24.3 ns)
+on ``scan_out[8]``: grouping by clock gate leaves each chain's last flop
+wherever its last group lies, often far from the scan ports on the top
+edge, and the port's budget is half a period in function mode too. The
+chains must end next to their ports (for example, by cutting each chain so
+that its last group is the one nearest its port), and the extra wire of the
+grouped chains needs a look before the next run. The run was stopped here.
