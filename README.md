@@ -46,6 +46,33 @@ not count the storage that its own units hold (run p1 gives the split).
 | cells | about 50,000 planned; sign-off's size bar 150,000 | 159,413 synthesized; the size check passes | [p3](runs/p3-first-full-pass.rst), `signoff --only size` at e45a302 |
 | utilization over the L at RTL freeze | 53% | 53.5% on a 284.04 um outline, before freeze | [p3](runs/p3-first-full-pass.rst) |
 
+## Known weaknesses
+
+These were found by runs, probes or reading, and are not yet mended.
+
+- Two mutants survive (`signoff --only mutants` at e45a302, 29 of 30 and 19
+  of 20 caught). One inverts the test enable of one scoreboard entry's clock
+  gate: with `scan_en` low it only keeps a free entry's clock running, and
+  every register behind that gate is loaded again when the entry registers,
+  so no port shows it. The other holds the reader's `desc_ready` look-ahead
+  (`visibility_reader.sv`, `certain_next`) at 1: it only keeps `axi_rready`
+  high in cycles where the design could drop it, which the interface
+  allows. No bench test tells either from the design.
+- The scoreboard's descriptor store read path (`draw_scoreboard.sv`, the
+  store's read side) is never reached by any run: a pass opens only after
+  the pass before has sent all its descriptor beats, so the store never
+  fills ahead of registration. It may be dead logic.
+- The prefetcher's assertions (`segment_prefetcher.sv`, interface rules)
+  check under `!reset`, where `reset` comes from the reset synchronizer.
+  From a random or all-ones start they fire before `rst_n` has passed the
+  synchronizer. The sign-off's gate-level runs carry no assertions, so no
+  check fails on it.
+- After the clock tree, gated and ungated branches of `clk` differ by up to
+  120 ps, and chains stitched by location cross between them at thousands
+  of scan inputs (run p3).
+- `make ci` takes about 84 minutes, against an aim of 20: most of it is the
+  flow through placement at this size.
+
 ## Tools
 
 You need these installed tools. None is shipped here.
