@@ -5,7 +5,8 @@ Each row is one run of the flow on the whole block. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates, the setup uncertainty and scan
 flops in, and ideal clocks until the clock tree is built. Hold before the
 clock tree is read at the fast corner with ideal clocks and is repaired only
-after the tree. A dash means that the stage that gives the figure was not
+after the tree. After the tree, slack comes from global route parasitics
+until the run is routed. A dash means that the stage that gives the figure was not
 reached. Each run that decided something has a record beside this file.
 
 .. list-table::
@@ -42,3 +43,13 @@ reached. Each run that decided something has a record beside this file.
      - \-
      - 29,463 (synthesis)
      - 160,146 cells synthesized, outline 284.04 um, 53.7% over the L
+   * - `p3 <p3-first-full-pass.rst>`_
+     - 91170f2, 48 entries
+     - global route (detailed route running)
+     - +5.1
+     - 0
+     - -57.9
+     - 0
+     - \-
+     - 29,385 (synthesis)
+     - 159,413 cells synthesized, 53.5% over the L placed, 11,442 hold buffers after the tree
