@@ -152,3 +152,13 @@ receiving reorderer flop::
       -57.9   slack (VIOLATED)
 
 Global route took 28 minutes, 14 of them in pin access.
+
+Detailed route
+--------------
+
+Detailed routing started at 03:45 with eight threads. Pin access took 21
+minutes. At 04:50 the first iteration stood at 80% with 26,330
+violations, about ten minutes for each tenth. Its end, the later
+iterations, fill, the final database and the GDS are still to come, and so
+are the whole sign-off run and the project's own checks on the final
+netlist.
