@@ -156,9 +156,26 @@ Global route took 28 minutes, 14 of them in pin access.
 Detailed route
 --------------
 
-Detailed routing started at 03:45 with eight threads. Pin access took 21
-minutes. At 04:50 the first iteration stood at 80% with 26,330
-violations, about ten minutes for each tenth. Its end, the later
-iterations, fill, the final database and the GDS are still to come, and so
-are the whole sign-off run and the project's own checks on the final
-netlist.
+Detailed routing started at 03:45 with eight threads, after 21 minutes of
+pin access. The first iteration did not finish: the kernel killed the
+router for want of memory at 80% of it, 1 h 34 min in::
+
+    Completing 70% with 25490 violations.
+    elapsed time = 00:51:34, memory = 43074.76 (MB).
+    Completing 80% with 26330 violations.
+    elapsed time = 01:02:43, memory = 44592.31 (MB).
+    Command terminated by signal 9
+    Out of memory: Killed process (openroad.bin) anon-rss:45776328kB
+
+The machine has 47 GB. The router's memory grew with its violation count,
+from 22.7 GB at 10% to 44.6 GB at 80%, and a second flow run (placement and
+clock tree of another netlist, about 3 to 5 GB) shared the machine for the
+last hour. The router saved nothing on the way, so the stage starts again
+from the global route database. Before it does, its memory needs a cause:
+the count of violations rising through the first iteration, with global
+routing at 23.7% and no overflow, points at pin access and local crowding on
+M2 and M3 rather than at a lack of tracks. The next attempt should run
+alone, with fewer threads, and with the router's progress written out.
+
+Fill, the final database and the GDS, the whole sign-off run and the
+project's own checks on the final netlist were not reached.

@@ -13,9 +13,10 @@ L-shaped outline.
 
 The block is **not signed off**. The RTL, the testbench, the reference
 model, the constraints, the project's own checks and the flow through the
-clock tree and global routing are in place, and run p3 is the first to go on
-to detailed routing and the GDS. The whole sign-off run has not been made
-yet. The RTL is not frozen: the clock gates that the idle and partial power
+clock tree and global routing are in place. Run p3 reached global routing
+with no overflow; its detailed routing ran out of the machine's 47 GB at
+80% of the first iteration, so there is no routed database or GDS yet, and
+the whole sign-off run has not been made. The RTL is not frozen: the clock gates that the idle and partial power
 budgets need are still to be added. Every open item is listed in
 `signoff/pending` with its figure and cause.
 
