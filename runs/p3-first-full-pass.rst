@@ -179,3 +179,21 @@ alone, with fewer threads, and with the router's progress written out.
 
 Fill, the final database and the GDS, the whole sign-off run and the
 project's own checks on the final netlist were not reached.
+
+Own checks on the global route database
+---------------------------------------
+
+With no final database, three of the project's own checks ran on the
+global route database (``5_1_grt.odb``, clock tree and hold buffers in),
+with the netlist written from it for the scan check:
+
+=============================  ================================================
+check                          result
+=============================  ================================================
+``make scan-check``            passed: 17 chains (16 of 2,005 to 2,008 flops on
+                               ``clk``, 283 on ``hclk``) return their patterns,
+                               3 min 14 s
+``make slvt-check``            passed: 3.79% of standard cells are SLVT
+``make utilization-check``     56.86% over the L, 3.86 points above the
+                               planned 53% (clock tree and 11,442 hold buffers)
+=============================  ================================================
