@@ -171,11 +171,16 @@ The machine has 47 GB. The router's memory grew with its violation count,
 from 22.7 GB at 10% to 44.6 GB at 80%, and a second flow run (placement and
 clock tree of another netlist, about 3 to 5 GB) shared the machine for the
 last hour. The router saved nothing on the way, so the stage starts again
-from the global route database. Before it does, its memory needs a cause:
-the count of violations rising through the first iteration, with global
-routing at 23.7% and no overflow, points at pin access and local crowding on
-M2 and M3 rather than at a lack of tracks. The next attempt should run
-alone, with fewer threads, and with the router's progress written out.
+from the global route database.
+
+A probe then ran the same stage on a copy of the global route database with
+four threads instead of eight. Its memory at 10% of the first iteration was
+22.0 GB (22.7 GB with eight threads), rising by about 1.5 GB a minute with no
+violations yet, so the router's memory at this size does not follow its
+thread count, and the first iteration needs more than the machine's 47 GB
+whatever the threads. The next attempt needs more memory (a swap file on
+the local disk was tried and works here), a smaller routing problem, or
+both.
 
 Fill, the final database and the GDS, the whole sign-off run and the
 project's own checks on the final netlist were not reached.
