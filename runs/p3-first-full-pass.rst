@@ -178,7 +178,9 @@ four threads instead of eight. Its memory at 10% of the first iteration was
 22.0 GB (22.7 GB with eight threads), rising by about 1.5 GB a minute with no
 violations yet, so the router's memory at this size does not follow its
 thread count, and the first iteration needs more than the machine's 47 GB
-whatever the threads. The next attempt needs more memory (a swap file on
+whatever the threads. Through 40% of the iteration the probe matched the
+eight-thread run's violation counts and memory step for step (34.3 GB at
+20%, 34.7 GB at 40%), at about half its speed. The next attempt needs more memory (a swap file on
 the local disk was tried and works here), a smaller routing problem, or
 both.
 
