@@ -152,3 +152,55 @@ receiving reorderer flop::
       -57.9   slack (VIOLATED)
 
 Global route took 28 minutes, 14 of them in pin access.
+
+Detailed route
+--------------
+
+Detailed routing started at 03:45 with eight threads, after 21 minutes of
+pin access. The first iteration did not finish: the kernel killed the
+router for want of memory at 80% of it, 1 h 34 min in::
+
+    Completing 70% with 25490 violations.
+    elapsed time = 00:51:34, memory = 43074.76 (MB).
+    Completing 80% with 26330 violations.
+    elapsed time = 01:02:43, memory = 44592.31 (MB).
+    Command terminated by signal 9
+    Out of memory: Killed process (openroad.bin) anon-rss:45776328kB
+
+The machine has 47 GB. The router's memory grew with its violation count,
+from 22.7 GB at 10% to 44.6 GB at 80%, and a second flow run (placement and
+clock tree of another netlist, about 3 to 5 GB) shared the machine for the
+last hour. The router saved nothing on the way, so the stage starts again
+from the global route database.
+
+A probe then ran the same stage on a copy of the global route database with
+four threads instead of eight. Its memory at 10% of the first iteration was
+22.0 GB (22.7 GB with eight threads), rising by about 1.5 GB a minute with no
+violations yet, so the router's memory at this size does not follow its
+thread count, and the first iteration needs more than the machine's 47 GB
+whatever the threads. Through 40% of the iteration the probe matched the
+eight-thread run's violation counts and memory step for step (34.3 GB at
+20%, 34.7 GB at 40%), at about half its speed. The next attempt needs more memory (a swap file on
+the local disk was tried and works here), a smaller routing problem, or
+both.
+
+Fill, the final database and the GDS, the whole sign-off run and the
+project's own checks on the final netlist were not reached.
+
+Own checks on the global route database
+---------------------------------------
+
+With no final database, three of the project's own checks ran on the
+global route database (``5_1_grt.odb``, clock tree and hold buffers in),
+with the netlist written from it for the scan check:
+
+=============================  ================================================
+check                          result
+=============================  ================================================
+``make scan-check``            passed: 17 chains (16 of 2,005 to 2,008 flops on
+                               ``clk``, 283 on ``hclk``) return their patterns,
+                               3 min 14 s
+``make slvt-check``            passed: 3.79% of standard cells are SLVT
+``make utilization-check``     56.86% over the L, 3.86 points above the
+                               planned 53% (clock tree and 11,442 hold buffers)
+=============================  ================================================
