@@ -109,6 +109,7 @@ module draw_scoreboard #(
     logic [ENTRIES-1:0]   entry_registered;
     logic [ENTRIES-1:0]   entry_ready_bits;
     logic [ENTRIES-1:0]   entry_retire;
+    logic [ENTRIES-1:0]   entry_retire_next;
     logic [ENTRIES-1:0]   entry_mismatch;
     logic [ENTRIES*8-1:0] entry_draw;
 
@@ -389,7 +390,19 @@ module draw_scoreboard #(
     assign registration_wait = entry_conflict & entry_registered & ~same_pass_exclude;
 
     // Note any retire for the entries' clock gates
-    assign retire_any = |entry_retire;
+    // The OR is taken over the entries' next retire bits and registered, so
+    // that it equals the OR of the registered retire bits in every cycle
+    // while each entry's gate enable comes from this flop alone. In run p4's
+    // clock tree stage, the OR of 48 bits spread over the scoreboard took
+    // 300 ps of the enable path, whose gate is clocked 280 ps before the
+    // launch flop.
+    always_ff @(posedge clk) begin
+        if (reset || flush) begin
+            retire_any <= 1'b0;
+        end else begin
+            retire_any <= |entry_retire_next;
+        end
+    end
 
     // Instantiate the entries
     for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
@@ -418,6 +431,7 @@ module draw_scoreboard #(
             .registered              (entry_registered[j]),
             .ready                   (entry_ready_bits[j]),
             .retire                  (entry_retire[j]),
+            .retire_next             (entry_retire_next[j]),
             .count_mismatch          (entry_mismatch[j]),
             .draw                    (entry_draw[8*j +: 8])
         );

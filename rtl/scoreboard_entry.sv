@@ -25,6 +25,7 @@ module scoreboard_entry #(
     output logic                          registered,
     output logic                          ready,
     output logic                          retire,
+    output logic                          retire_next,
     output logic                          count_mismatch,
     output logic [7:0]                    draw
 );
@@ -44,7 +45,6 @@ module scoreboard_entry #(
     logic        ready_q;
     logic        allocated_next;
     logic        parsed_next;
-    logic        retire_next;
     logic        ready_next;
 
     logic [9:0]  outstanding_q;
@@ -111,9 +111,9 @@ module scoreboard_entry #(
     // Open the entry clock for the registration, a parse or a completion of
     // this entry, and for any retire while it is registered
     // Counters and the wait row change only then, and all of them are
-    // loaded at registration, so they need no reset. The retire term is one
-    // OR of the registered retire bits for all entries, beside the wake
-    // path, which drives no enable.
+    // loaded at registration, so they need no reset. The retire term is a
+    // flop that holds the OR of the retire bits of all entries, beside the
+    // wake path, which drives no enable.
     assign entry_enable = reset || registration_enable_q || parse_hit || completion_hit || (retire_any && registered_q);
 
     clock_gate u_entry_gate (
