@@ -112,8 +112,48 @@ proc connect_chain_end {bterm last_output} {
     }
 }
 
+# Return a port's centre, in database units
+proc port_centre {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Return the index of the flop nearest a point
+proc nearest_flop {flops point} {
+    lassign $point px py
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+# Begin a chain at its flop nearest the scan input port and end it at its
+# flop nearest the scan output port
+# The ports' paths have half a period in both modes, and a chain that ends
+# where its last clock gate group happens to lie can be a die's height away
+# from its port. Each move adds at most one crossing between gated branches.
+proc ends_at_ports {block chain flops} {
+    set in_port [port_centre [$block findBTerm "scan_in\[$chain\]"]]
+    set out_port [port_centre [$block findBTerm "scan_out\[$chain\]"]]
+    set index [nearest_flop $flops $in_port]
+    set flops [linsert [lreplace $flops $index $index] 0 [lindex $flops $index]]
+    set rest [lrange $flops 1 end]
+    set index [nearest_flop $rest $out_port]
+    return [concat [lindex $flops 0] [lreplace $rest $index $index] [list [lindex $rest $index]]]
+}
+
 # Stitch one chain from its scan input port to its scan output port
 proc stitch_chain {block chain flops} {
+    set flops [ends_at_ports $block $chain $flops]
     set previous [inside_net $block [$block findBTerm "scan_in\[$chain\]"]]
     foreach inst $flops {
         [$inst findITerm SI] connect $previous
