@@ -685,11 +685,13 @@ SRAM column                  four back-to-back pairs of prefetch SRAMs, one
 elbow                        scoreboard and issue arbiter, between the reader
                              and the SRAM column
 vertical leg, upper part     descriptor SRAMs above the scoreboard, the
-                             register file beside the notch's vertical edge
+                             register file in an 11.5 um strip beside the
+                             notch's vertical edge
 lower leg, bottom            visibility reader and tile distributor, AXI pins
                              on the bottom edge
-lower leg, under the notch   reorderer and its two SRAMs, its output
-                             registers on the notch's horizontal edge
+lower leg, under the notch   reorderer and its two SRAMs, 12 um below the
+                             notch's horizontal edge, its output registers
+                             in that channel along the edge
 ===========================  ==================================================
 
 The 256-bit fetch data runs from the reader along the bottom and up beside

@@ -66,13 +66,17 @@ if {[array size prefetch] != 8} {
 # Size of the SRAM, and the spacing of the floorplan
 # Each pair of prefetch SRAMs takes two cores' port bands, a quarter of the
 # left edge. The strip beside the notch's vertical edge holds the register
-# file and the descriptor SRAMs' wrapper.
+# file and the descriptor SRAMs' wrapper, and carries the wires that turn
+# the notch's corner; the channel under its horizontal edge holds the
+# reorderer's output registers. Run p4 overflowed in both at 5.5 um and with
+# no channel.
 set master [[$block findInst $prefetch(0)] getMaster]
 set width [expr {double([$master getWidth]) / $units}]
 set height [expr {double([$master getHeight]) / $units}]
 set halo $::env(MACRO_ROWS_HALO_X)
 set edge_channel 22.0
-set notch_strip 5.5
+set notch_strip 11.5
+set notch_channel 12.0
 set leg_start 5.0
 set pair_pitch [expr {(double([$die yMax]) / $units - $bottom) / 4}]
 set pair_gap [expr {$pair_pitch - $height}]
@@ -99,9 +103,12 @@ place_macro -macro_name $descriptor_high -location [list [expr {$descriptor_x + 
 
 # Place the reorder SRAMs under the notch's inner corner
 # Bank 0 faces left to the intake, bank 1 faces right to the output
-# registers on the notch's horizontal edge.
+# registers on the notch's horizontal edge. A channel is left between the
+# pair and that edge for the output registers and the wires that turn the
+# corner: in run p4, with the pair against the edge, global routing
+# overflowed in the strips between the SRAMs and the notch's two edges.
 set reorder_x [expr {$notch_x + $halo}]
-set reorder_y [expr {$core_notch_y - $halo - $height}]
+set reorder_y [expr {$core_notch_y - $halo - $height - $notch_channel}]
 place_macro -macro_name $reorder_bank0 -location [list $reorder_x $reorder_y] -orientation R0
 place_macro -macro_name $reorder_bank1 -location [list [expr {$reorder_x + $width}] $reorder_y] -orientation MY
 
