@@ -660,7 +660,11 @@ Every flop is scanned except the first stage of each synchronizer. There are
 16 chains on ``clk`` and one on ``hclk``, and no chain mixes clocks. The RTL
 has the ports ``scan_en``, ``scan_in[16:0]`` and ``scan_out[16:0]`` with the
 outputs tied low. Flops are swapped to ``SDFH`` (QN only, so chains invert)
-after the floorplan and stitched by location after global placement.
+after the floorplan and stitched after global placement. The flops of each
+clock are ordered along a serpentine over 10 um bands, and then grouped by
+the clock gate that drives them, so that a chain crosses between gated
+branches of the tree once a group. Each chain takes a run of that order,
+and begins and ends at its flops nearest its two scan ports.
 
 Floorplan
 ---------
