@@ -1473,6 +1473,60 @@ module tile_replay_scheduler_tb;
 
         // A clean replay from the start
         run_clean("core_reset replay after rst_n", 30000);
+        run_reset_during_snapshot();
+    endtask
+
+    // Read ERROR_LOG, which must show the logged error or the cleared log
+    task automatic check_error_log(input logic [31:0] logged, input string what, output logic [31:0] data);
+        register_read(ERROR_LOG, data);
+        if (data != logged && data != '0) begin
+            fail($sformatf("%s: ERROR_LOG reads %h, which the core domain never held (logged %h, cleared 0)", what, data, logged));
+        end
+    endtask
+
+    // rst_n while a snapshot that holds a replay error crosses to the register file
+    // A PARK_MASK write launches a snapshot a few clk cycles after it ends, and the
+    // register file takes it a few hclk cycles after that. Each repeat drops rst_n one
+    // cycle later than the one before, so that some repeats reset the core domain
+    // between the launch and the capture, whatever the phase of the two clocks.
+    task automatic run_reset_during_snapshot();
+        logic [31:0] logged;
+        logic [31:0] data;
+        string       what;
+        int          reads;
+
+        load_case("errors_2");
+        logged = {16'(case_error_pass), 8'(case_error_index), 4'd0, 4'(case_error_code)};
+        park(8'h00, 400);
+        for (int delay = 2; delay <= 14; delay++) begin
+            what = $sformatf("core_reset: rst_n %0d cycles after a PARK_MASK write with error %0d logged", delay, case_error_code);
+
+            // Stop at the error
+            start_replay(case_gap, 1'b0);
+            wait_records(case_gap, 50000, what);
+            wait_quiet(64, 50000, what);
+            expect_register(ERROR_LOG, logged, what);
+
+            // Launch a snapshot, then reset the core domain
+            register_write(PARK_MASK, delay % 2 == 0 ? 32'h80 : 32'h40);
+            wait_clk(delay);
+            drive_core_reset(1'b0);
+            poll_register(STATUS, CORE_RESET, CORE_RESET, 40, what, data);
+            check_error_log(logged, {what, ", during rst_n"}, data);
+            $display("%s: ERROR_LOG reads %h during rst_n", what, data);
+
+            // Wait for the idle core domain's snapshot
+            drive_core_reset(1'b1);
+            poll_register(STATUS, CORE_RESET, '0, 40, what, data);
+            reads = 0;
+            do begin
+                check_error_log(logged, {what, ", after rst_n"}, data);
+                reads++;
+            end while (data != '0 && reads < 20);
+            if (data != '0) begin
+                fail($sformatf("%s: ERROR_LOG still reads %h after rst_n", what, data));
+            end
+        end
     endtask
 
     // hresetn alone, right after a START and in mid-traffic
