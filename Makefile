@@ -57,10 +57,10 @@ cts: flow-inputs
 grt: flow-inputs
 	$(FLOW) grt
 
-route: flow-inputs
-	$(FLOW) route
+route: grt
+	$(FLOW) NUM_CORES=$(ROUTE_CORES) route
 
-finish: flow-inputs
+finish: route
 	$(FLOW) finish
 
 # Hold the placed design to the floorplan and scan rules

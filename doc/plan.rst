@@ -673,9 +673,9 @@ The outline is an L: the bounding square less its top-right quarter, where
 the command processor sits. The first estimate is 12 x 702 um2 of SRAM and
 about 10,000 um2 of standard cells, so at 53% utilization the L-shaped core is
 about 34,800 um2 and the bounding square about 216 um on a side, with a 108 x
-108 um notch. The side is set again at RTL freeze from the measured area.
-Utilization counts standard cells (taps included, fill excluded) and macros
-over the L-shaped core.
+108 um notch. The side was set again at RTL freeze from the measured area
+(see Area below). Utilization counts standard cells (taps included, fill
+excluded) and macros over the L-shaped core.
 
 ===========================  ==================================================
 region                       contents
@@ -786,7 +786,32 @@ because the storage that each unit holds (job queues, write and output
 buffers, scoreboard entries, the distributor's bin table) was not in it. The
 outline's side is set so that standard cells with taps and the SRAMs fill 53%
 of the L-shaped core. Run p2 placed the block on a 284.04 um square less its
-top-right quarter at 53.7%. The side is set again at RTL freeze.
+top-right quarter at 53.7%.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that brings the clock gates and the
+registered retire flag of the scoreboard onto the main line. From then on an
+RTL change needs a reason from a report, a review or a failing test, given
+in its commit message.
+
+Run p5 placed the frozen RTL (159,982 cells and 29,454 um2 after synthesis)
+on the 284.04 um outline. Its standard cells took 23,212 um2, the taps
+214 um2 and the SRAMs 8,427 um2, so 31,853 um2 in all, which is 53.73% of
+that outline's L-shaped core. The outline for 53% is set from that figure,
+with its side on the 1.08 um grid:
+
+========================================  ==============================
+figure                                    value
+========================================  ==============================
+bounding box (die)                        286.20 x 286.20 um
+notch (top-right quarter)                 143.10 x 143.10 um
+die area                                  61,432.8 um2
+core inset from every edge                1.08 um
+L-shaped core area                        60,201.1 um2
+utilization at p5's placed area           52.9%
+========================================  ==============================
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

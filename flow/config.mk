@@ -39,10 +39,11 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # Outline: a square less its top-right quarter, where the command processor sits
-# The side is set from the synthesized area for 53% utilization over the L,
-# and is a multiple of 1.08 um, so that every edge of the L and of its core
-# falls on the row and site grid.
-export FLOORPLAN_SIDE ?= 284.04
+# The side is set at RTL freeze for 53% utilization over the L, from run p5's
+# placed area of standard cells, taps and SRAMs (31,853 um2, 53.73% of the
+# L-shaped core on a 284.04 um side). It is a multiple of 1.08 um, so that
+# every edge of the L and of its core falls on the row and site grid.
+export FLOORPLAN_SIDE ?= 286.20
 OUTLINE_HALF := $(shell awk 'BEGIN { print $(FLOORPLAN_SIDE) / 2 }')
 export DIE_AREA = 0 0 $(FLOORPLAN_SIDE) 0 $(FLOORPLAN_SIDE) $(OUTLINE_HALF) $(OUTLINE_HALF) $(OUTLINE_HALF) $(OUTLINE_HALF) $(FLOORPLAN_SIDE) 0 $(FLOORPLAN_SIDE)
 

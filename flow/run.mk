@@ -8,6 +8,10 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK = build/flow
 FLOW_CORES = 8
 
+# Detailed routing needs most of the machine's memory at this size, so it
+# runs alone, on all cores but one
+ROUTE_CORES = 14
+
 # The platform sets its own list of cells to avoid, so the flow's list goes on
 # make's command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

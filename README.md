@@ -13,12 +13,15 @@ L-shaped outline.
 
 The block is **not signed off**. The RTL, the testbench, the reference
 model, the constraints, the project's own checks and the flow through the
-clock tree and global routing are in place. Run p3 reached global routing
-with no overflow; its detailed routing ran out of the machine's 47 GB at
-80% of the first iteration, so there is no routed database or GDS yet, and
-the whole sign-off run has not been made. The RTL is not frozen: the clock gates that the idle and partial power
-budgets need are still to be added. Every open item is listed in
+clock tree and global routing are in place. No run has reached a routed
+database or GDS yet, so the whole sign-off run has not been made: detailed
+routing at this size needs about 45 GB of memory and took 98 minutes for
+its first iteration alone (run p3). Every open item is listed in
 `signoff/pending` with its figure and cause.
+
+The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
+outline set at freeze). From here on an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets
 
