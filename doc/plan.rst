@@ -791,10 +791,9 @@ top-right quarter at 53.7%.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the commit that brings the clock gates and the
-registered retire flag of the scoreboard onto the main line. From then on an
-RTL change needs a reason from a report, a review or a failing test, given
-in its commit message.
+The RTL is frozen at commit 63ea86d, which registers the scoreboard's retire
+flag after the clock gate work. From then on an RTL change needs a reason
+from a report, a review or a failing test, given in its commit message.
 
 Run p5 placed the frozen RTL (159,982 cells and 29,454 um2 after synthesis)
 on the 284.04 um outline. Its standard cells took 23,212 um2, the taps
