@@ -45,7 +45,7 @@ reached. Each run that decided something has a record beside this file.
      - 160,146 cells synthesized, outline 284.04 um, 53.7% over the L
    * - `p3 <p3-first-full-pass.rst>`_
      - 91170f2, 48 entries
-     - global route (detailed route killed for memory at 80% of its first iteration)
+     - global route (detailed route killed for memory at 80% of its first iteration; a second attempt with swap stopped in its second iteration)
      - +5.1
      - 0
      - -57.9

@@ -184,6 +184,27 @@ eight-thread run's violation counts and memory step for step (34.3 GB at
 the local disk was tried and works here), a smaller routing problem, or
 both.
 
+A second attempt ran the stage again from the same global route database
+with eight threads and a 32 GB swap file on the local disk (not part of the
+project). The first iteration finished this time, in 97.9 minutes, with a
+peak of 44.4 GB and 53,402 violations, most of them on M2::
+
+    [INFO DRT-0199]   Number of violations = 53402.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+    EOL                  0      0   2391      0    611      0    180
+    Metal Spacing      270      0   1250      0   3241      0    325
+    Recheck             55      0  11372      0   7118      0   1285
+    Short                0      2   4983    207   1266     43    258
+    eolKeepOut           0      0  14667      0   1867      0    762
+    [INFO DRT-0267] cpu time = 12:06:58, elapsed time = 01:37:54, memory = 41922.15 (MB), peak = 44442.09 (MB)
+
+The second iteration cleared about 12,000 of them in its first 20%, but at
+23 minutes for each 10% (with run p5's clock tree and global route sharing
+the machine, and up to 12 GB in swap), the routing would have taken five to
+six hours in all. The run was stopped there, because the RTL was about to
+be frozen with the clock gates and a changed outline, which restart the
+flow anyway. The next detailed route runs alone on 14 threads.
+
 Fill, the final database and the GDS, the whole sign-off run and the
 project's own checks on the final netlist were not reached.
 
