@@ -1,0 +1,8 @@
+# Global route preparation
+
+# Route clock nets on M4 to M7
+# In run p5 the scoreboard entries' gated clock nets shared M2 and M3 with
+# the congested corner of the L. Their global route parasitics put 196 ps of
+# skew inside one entry's tree, against 47 ps estimated on M5 after the
+# tree, and left hold at -134 ps.
+set_routing_layers -clock M4-M7
