@@ -17,6 +17,33 @@ module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
     end
 endmodule
 
+module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
+    output reg QN;
+    input D, SE, SI, CLK;
+
+    always @(posedge CLK) begin
+        QN <= #0.010 ~(SE ? SI : D);
+    end
+endmodule
+
+module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
+    output reg QN;
+    input D, SE, SI, CLK;
+
+    always @(posedge CLK) begin
+        QN <= #0.010 ~(SE ? SI : D);
+    end
+endmodule
+
+module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
+    output reg QN;
+    input D, SE, SI, CLK;
+
+    always @(posedge CLK) begin
+        QN <= #0.010 ~(SE ? SI : D);
+    end
+endmodule
+
 module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
     output reg QN;
     input D, CLK;
@@ -46,6 +73,62 @@ endmodule
 
 // Latch the enable while the clock is low, as the kit's ICG does
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg enable_latch;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg enable_latch;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg enable_latch;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg enable_latch;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
     output GCLK;
     input ENA, SE, CLK;
     reg enable_latch;
