@@ -53,3 +53,23 @@ reached. Each run that decided something has a record beside this file.
      - \-
      - 29,385 (synthesis)
      - 159,413 cells synthesized, 53.5% over the L placed, 11,442 hold buffers after the tree
+   * - `p4 <p4-clock-gates.rst>`_
+     - 7048fee, clock gates
+     - global route (stopped in its setup repair)
+     - -186.5
+     - -24,300
+     - \-
+     - 0
+     - \-
+     - 29,454 (synthesis)
+     - 160,077 cells synthesized; overflow cleared after 27 extra iterations, and the detours cost 460 ps of setup
+   * - `p5 <p5-frozen-rtl.rst>`_
+     - 63ea86d, frozen RTL
+     - global route
+     - -9.6
+     - -24.1
+     - -134.2
+     - 0
+     - \-
+     - 29,454 (synthesis)
+     - 159,982 cells synthesized, 53.73% over the L placed, 6,372 hold buffers after the tree
