@@ -310,10 +310,10 @@ def annotation(text, log):
 
 
 def parasitic_gaps(text, log):
-    """Read how many drivers the parasitics left unannotated."""
-    match = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+    """Read how many drivers of a load the parasitics left unannotated."""
+    match = re.search(r"^POWER unannotated_loaded_drivers (\d+)$", text, re.M)
     if not match:
-        raise CheckError(f"report_parasitic_annotation printed no driver count, see {log}")
+        raise CheckError(f"the power report printed no count of unannotated drivers, see {log}")
     return int(match.group(1))
 
 
@@ -476,8 +476,8 @@ def main():
                 run, netlist, sdc, spef, window, libraries, macro, work, clock_transition)
 
             # Parasitics from another netlist leave most drivers unannotated.
-            # A matching file misses only unused pins and, before the clock
-            # tree, the ideal clock nets.
+            # A matching file misses only drivers of no load and, before the
+            # clock tree, the ideal clock nets.
             gaps = 0 if without_parasitics else parasitic_gaps(text, work / f"{run}.power.log")
             if gaps > 0.01 * len(masters):
                 raise CheckError(f"run {run}: {gaps} drivers have no parasitics, so they do not match the netlist")

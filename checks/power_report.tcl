@@ -12,6 +12,39 @@ read_sdc $::env(POWER_SDC)
 if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
     report_parasitic_annotation
+
+    # Count the unannotated drivers that drive a load
+    # The tree's dummy loads, unused SRAM outputs and unread input ports
+    # drive nothing, so they carry no parasitics and switch no load. A name
+    # that is not found counts as loaded.
+    with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
+    set loaded 0
+    foreach line [split $unannotated "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        set driver [get_pins -quiet $name]
+        set net ""
+        if {$driver ne ""} {
+            set net [get_nets -quiet -of_objects $driver]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set driver [get_ports -quiet $name]
+            set net [get_nets -quiet $name]
+        }
+        set loads 1
+        if {$driver ne ""} {
+            if {$net eq ""} {
+                set loads 0
+            } else {
+                set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+            }
+        }
+        if {$loads > 0} {
+            incr loaded
+        }
+    }
+    puts "POWER unannotated_loaded_drivers $loaded"
 } else {
     puts "POWER no parasitics, every wire load is zero"
 }
