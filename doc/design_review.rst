@@ -62,7 +62,7 @@ Faults in the first plan
      - serious
      - Every gate enable is forced on while its domain's reset is asserted.
      - ``core_reset``, ``ahb_reset``, gate-level runs from random starts, four-state run
-     - bench runs pass; all eleven runs pass on run p3's synthesized netlist from three random starts and from all ones (``signoff --only gatesim``, 815aab5); the four-state reset check passes on the RTL and on p3's synthesized netlist (``make reset-check``); the final netlist's runs wait for the whole sign-off run
+     - bench runs pass; all eleven runs pass on run p3's synthesized netlist from three random starts and from all ones (``signoff --only gatesim``, 815aab5), and on the frozen RTL's synthesized netlist (run p6, ``signoff --only gatesim`` at 479ba1f, 458 s); the four-state reset check passes on the frozen RTL and on run p5's synthesized netlist (``make reset-check``); the final netlist's runs wait for a routed database
    * - R8
      - A core parked before its bin's records arrive counts as drained, its clock stops and the records are lost.
      - serious
@@ -85,20 +85,20 @@ Faults in the first plan
      - The edge channel beside the SRAM column is too narrow for a slice and two cores' port registers.
      - serious
      - The SRAM column stands 22 um from the left edge.
-     - trial placement (density and congestion    n of the edge channel)
-     - SRAM column at 22 um held by the floorplan check in runs p2 and p3; global route of run p3 had no overflow on any layer (23.7% of the M2 to M7 resources used, 45.3% on M3, the fullest)
+     - trial placement (density and congestion of the edge channel)
+     - SRAM column at 22 um held by the floorplan check in runs p2, p3 and p5. Global route of run p5 (frozen RTL) ended with no overflow after 29 extra iterations; what overflowed on the way lay at the notch's inner corner, not in the edge channel
    * - R12
      - At partial load the R path and reorderer gates never close, so partial power is near half of full.
      - serious
      - Beat-by-beat R gate, gates on the AR side, descriptor store, reorderer and register file.
      - power ratio script on ``idle`` and ``partial`` (``make power-check``)
-     - miss: on run p2's placed netlist, idle 33.9% and partial 63.0% of workload's standard-cell power (slow corner, parasitics estimated from placement, no clock tree). The gates of the clock gate table leave the reader, the distributor's bin table, the scoreboard outside its entries and the crossing clocked at idle (6,080 flops a cycle). Open until those units are gated and the check runs on a routed database
+     - on run p5's global route database (frozen RTL with the gates of the clock gate table, clock tree built, parasitics estimated from placement, typical corner, clock pins at 20 ps): idle 8.2% and partial 35.0% of the workload's standard-cell power, against 15% and 40% (``make power-check``). Run p2's placed netlist, before those gates, gave 33.9% and 63.0%. The check on the final database with extracted parasitics waits for a routed database
    * - R13
      - Each SRAM input needs hold buffers that no budget held.
      - minor
      - SRAM clock pins leave the macro tree, balanced with their wrapper registers. Buffers counted at the first placed run.
      - trial placement (hold buffer count), hold at FF
-     - 371 hold buffers with ideal clocks in run p2. After the tree in run p3: 11,442 hold buffers to an 8 ps margin, most of them on scan inputs, with 267 SRAM inputs still short at the fast corner and 4,543 endpoints in all left at global route (see the record of p3)
+     - 371 hold buffers with ideal clocks in run p2, 11,442 after the tree in run p3. After the tree in run p5 (frozen RTL, chains grouped by clock gate): 6,372 hold buffers to an 8 ps margin, hold met at the fast corner. At global route p5 read -134.2 ps, from scoreboard entry clock nets routed on M2 and M3; the next run routes clock nets on M4 to M7 (see the record of p5). Routed hold not run yet
    * - R14
      - The head latency left out the port and transport registers.
      - minor

@@ -238,6 +238,32 @@ power falls as well, because the descriptor store's macros now take a clock
 edge only around an access. Both ratios pass on this netlist. The final
 database, with its clock tree and extracted parasitics, decides the check.
 
+The check then ran on the global route database of run p5, the frozen RTL
+with its clock tree and hold buffers, with ``POWER_PARASITICS=estimate``.
+The tree is built there, but the check still gives every clock pin a 20 ps
+transition in that mode, and the parasitics come from placement, not from
+the global routes. The netlist was written from the database.
+
+==========  ==============  =========  =========  =========  =========  ========
+run         window (ns)     total mW   SRAMs mW   cells mW   clock mW   ratio
+==========  ==============  =========  =========  =========  =========  ========
+workload    1,554 to 3,028  77.45      23.25      54.19      22.98      100%
+idle        102 to 2,601    5.99       1.55       4.45       3.21       8.2%
+partial     1,626 to 3,765  29.14      10.18      18.96      9.20       35.0%
+==========  ==============  =========  =========  =========  =========  ========
+
+Both ratios pass. The flops clocked in an average cycle by unit match those
+of the synthesized netlist above to within one flop (987 at idle, 6,813 at
+partial load, of 32,370), so the gates behave as simulated on the RTL. The
+clock tree takes 3.2 mW of the 6.0 mW at idle, most of it in the buffers
+above the gates and the delay buffers that balance gated and free branches.
+
+On its first run there the check failed, because 2,805 drivers had no
+parasitics: the tree's dummy loads, unused SRAM outputs and unread input
+ports, which drive nothing. The check now counts only unannotated drivers
+that drive a load. A copy of p5's parasitics with every tenth net removed
+left 16,504 such drivers, which fails it.
+
 A gate-level build of the 160,000 instances took 17 minutes (6 minutes in
 Verilator and 10 in the C++ compiler, 4.4 GB). Each run then simulated in
 about 15 seconds and each power analysis took about two minutes. The

@@ -829,7 +829,8 @@ run's power window, from a simulation of the RTL with every gate modelled.
 The two busy slices are more than half of the partial load, and the reader's
 port register is clocked while any read is outstanding. On the synthesized
 netlist without parasitics, idle comes to 4.4% and partial load to 32.2% of
-the workload's standard-cell power at the typical corner, as the layout
+the workload's standard-cell power at the typical corner, and on run p5's
+global route database, with the clock tree, to 8.2% and 35.0%, as the layout
 checks document gives under idle and partial power.
 
 ====================  ======  ============  ========  ===========

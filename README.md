@@ -34,21 +34,21 @@ not count the storage that its own units hold (run p1 gives the split).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile-jobs issued a cycle | at least 1.0 | 0.9992 (open) | bench `test=workload`, e45a302 |
-| completions returned a cycle | at least 1.0 | 0.9771 (open) | bench `test=workload`, e45a302 |
-| bits fetched a cycle | at least 256 | 252.5 (open) | bench `test=workload`, e45a302 |
-| head latency | at most 7 cycles | 4 | bench `test=latency`, e45a302 |
-| setup at SS, placed, ideal clocks | slack at least 0 | +21.6 ps | [p3](runs/p3-first-full-pass.rst) |
-| setup at SS after the clock tree, global route parasitics | slack at least 0 | +5.1 ps | [p3](runs/p3-first-full-pass.rst) |
-| hold at FF after the clock tree, global route parasitics | slack at least 0 | -57.9 ps (open: scan inputs across gated branches) | [p3](runs/p3-first-full-pass.rst) |
+| tile-jobs issued a cycle | at least 1.0 | 0.9992 (open) | bench `test=workload`, 63ea86d |
+| completions returned a cycle | at least 1.0 | 0.9771 (open) | bench `test=workload`, 63ea86d |
+| bits fetched a cycle | at least 256 | 252.5 (open) | bench `test=workload`, 63ea86d |
+| head latency | at most 7 cycles | 4 | bench `test=latency`, 63ea86d |
+| setup at SS, placed, ideal clocks | slack at least 0 | +4.7 ps | [p5](runs/p5-frozen-rtl.rst) |
+| setup at SS after the clock tree, global route parasitics | slack at least 0 | -9.6 ps, TNS -24.1 ps (open: two scoreboard wake paths) | [p5](runs/p5-frozen-rtl.rst) |
+| hold at FF after the clock tree, global route parasitics | slack at least 0 | -134.2 ps (open: entry clock nets on M2 and M3) | [p5](runs/p5-frozen-rtl.rst) |
 | setup and hold at SS and FF, both modes, routed | slack at least 0 | not run yet | |
-| global route overflow | none | none (23.7% of M2 to M7 used) | [p3](runs/p3-first-full-pass.rst) |
-| SLVT share of cells | at most 32% | 3.9% of placed cells | [p2](runs/p2-placement-48-entries.rst) |
-| power with every core parked | at most 15% of full load | 33.9% on a placed netlist without a clock tree (open) | `make power-check` on p2's placed database |
-| power with two cores busy | at most 40% of full load | 63.0% on a placed netlist without a clock tree (open) | `make power-check` on p2's placed database |
+| global route overflow | none | none after 29 extra iterations (25.9% of M2 to M7 used) | [p5](runs/p5-frozen-rtl.rst) |
+| SLVT share of cells | at most 32% | 4.41% at global route | [p5](runs/p5-frozen-rtl.rst) |
+| power with every core parked | at most 15% of full load | 8.2% at global route (parasitics estimated from placement, clock pins at 20 ps); the final database decides | `make power-check` on [p5](runs/p5-frozen-rtl.rst)'s global route database |
+| power with two cores busy | at most 40% of full load | 35.0% at global route, as above | `make power-check` on [p5](runs/p5-frozen-rtl.rst)'s global route database |
 | static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | not run yet | |
-| cells | about 50,000 planned; sign-off's size bar 150,000 | 159,413 synthesized; the size check passes | [p3](runs/p3-first-full-pass.rst), `signoff --only size` at e45a302 |
-| utilization over the L at RTL freeze | 53% | 53.5% on a 284.04 um outline, before freeze | [p3](runs/p3-first-full-pass.rst) |
+| cells | about 50,000 planned; sign-off's size bar 150,000 | 159,982 synthesized; the size check passes | [p5](runs/p5-frozen-rtl.rst), `signoff --only size` at e45a302 |
+| utilization over the L at RTL freeze | 53% | 53.73% placed on the 284.04 um outline; the frozen outline of 286.20 um gives 52.9% | [p5](runs/p5-frozen-rtl.rst) |
 
 ## Known weaknesses
 
