@@ -54,14 +54,15 @@ not count the storage that its own units hold (run p1 gives the split).
 
 These were found by runs, probes or reading, and are not yet mended.
 
-- Two mutants survive (`signoff --only mutants` at e45a302, 29 of 30 and 19
-  of 20 caught). One inverts the test enable of one scoreboard entry's clock
-  gate: with `scan_en` low it only keeps a free entry's clock running, and
-  every register behind that gate is loaded again when the entry registers,
-  so no port shows it. The other holds the reader's `desc_ready` look-ahead
-  (`visibility_reader.sv`, `certain_next`) at 1: it only keeps `axi_rready`
-  high in cycles where the design could drop it, which the interface
-  allows. No bench test tells either from the design.
+- One mutant survives (`signoff --only mutants` on the frozen RTL with the
+  current bench, 30 of 30 and 19 of 20 caught). It holds the reader's
+  `desc_ready` look-ahead (`visibility_reader.sv`, `certain_next`) at 1,
+  which only keeps `axi_rready` high in cycles where the design could drop
+  it, and the interface allows that. No bench test tells it from the design.
+- The test that catches the crossing's snapshot registers loading during the
+  core reset (in the `core_reset` run) sweeps the reset over 2 to 14 cycles
+  after a snapshot launch. The mutant shows only for delays of 6 to 10, so a
+  change to the crossing's timing could move that window out of the sweep.
 - The scoreboard's descriptor store read path (`draw_scoreboard.sv`, the
   store's read side) is never reached by any run: a pass opens only after
   the pass before has sent all its descriptor beats, so the store never
@@ -71,9 +72,18 @@ These were found by runs, probes or reading, and are not yet mended.
   From a random or all-ones start they fire before `rst_n` has passed the
   synchronizer. The sign-off's gate-level runs carry no assertions, so no
   check fails on it.
-- After the clock tree, gated and ungated branches of `clk` differ by up to
-  120 ps, and chains stitched by location cross between them at thousands
-  of scan inputs (run p3).
+- Global routing needs 29 extra iterations to clear its overflow at the
+  notch's inner corner, where the scoreboard's gated clock nets and the
+  wires between the two legs meet (run p5).
+- Scan chains cut from the bottom of the serpentine end 220 to 270 um from
+  their ports on the top edge (run p5), which their half-period budget
+  has so far covered.
+- Detailed routing of the whole block needs about 45 GB of the machine's
+  47 GB, and its first iteration took 98 minutes on 8 threads (run p3). A
+  swap file on the local disk, which is not part of the project, let that
+  iteration finish.
+- Before a routed database exists, the power check gives every clock pin a
+  20 ps transition, also on a database whose tree is built.
 - `make ci` takes about 84 minutes, against an aim of 20: most of it is the
   flow through placement at this size.
 
