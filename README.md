@@ -84,8 +84,9 @@ These were found by runs, probes or reading, and are not yet mended.
   iteration finish.
 - Before a routed database exists, the power check gives every clock pin a
   20 ps transition, also on a database whose tree is built.
-- `make ci` takes about 84 minutes, against an aim of 20: most of it is the
-  flow through placement at this size.
+- `make ci` took 50 minutes in its last run (3,003 s), against an aim of
+  20. Most of it is the flow through placement at this size: synthesis
+  takes 8 minutes and global placement 34 (run p6).
 
 ## Tools
 
