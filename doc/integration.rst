@@ -39,6 +39,14 @@ reset          what you must provide
 Either reset may be applied alone. A core-domain reset leaves the registers
 as they are, and a register-file reset leaves a running replay running.
 
+Outline
+-------
+
+The block is an L: a 286.20 um square less its top-right quarter, a notch
+of 143.10 x 143.10 um, so the die covers 61,432.8 um2. The core stands
+1.08 um inside every edge. Signals use M2 to M7, and the supply grid ends
+in straps on M8 and M9.
+
 Ports by edge
 -------------
 
@@ -46,7 +54,7 @@ Ports by edge
 edge                              ports
 ================================  ===========================================
 left                              core command and completion ports, core 0
-                                  at the bottom, in eight bands of 27 um
+                                  at the bottom, in eight bands of 35.8 um
 bottom                            AXI4 read master, ``clk``, ``rst_n``
 notch, horizontal edge            completion stream (``cpl_*``)
 notch, vertical edge              AHB-Lite slave, ``hclk``, ``hresetn``
