@@ -45,6 +45,9 @@ module l2_read_slave (
     int          pause_cycles = 0;
     longint      pause_until = 0;
     bit          random_order = 1'b0;
+    bit          descriptor_pairs = 1'b0;
+    int          pair_wait = 16;
+    int          pair_rest = 8;
     bit          inject_armed = 1'b0;
     logic [39:0] inject_address;
     logic [1:0]  inject_response;
@@ -54,6 +57,7 @@ module l2_read_slave (
     longint      cycle = 0;
     longint      reads_accepted = 0;
     longint      beats_accepted = 0;
+    longint      pairs_sent = 0;
     int          reads_by_id [IDS];
     int          outstanding = 0;
     int          most_outstanding = 0;
@@ -62,6 +66,9 @@ module l2_read_slave (
     read_t       accepted [$];
     logic [5:0]  accepted_id [$];
     logic        beat_taken = 1'b0;
+    logic [39:0] beat_address;
+    bit          pair_second = 1'b0;
+    longint      pair_rest_until = 0;
     logic        ar_waiting = 1'b0;
     logic [39:0] ar_waiting_address;
     logic [5:0]  ar_waiting_id;
@@ -139,12 +146,12 @@ module l2_read_slave (
     endfunction
 
     // Pick the next beat: oldest due, or a random due ID
-    function automatic int pick_id();
+    function automatic int pick_id(int skipped = -1);
         int candidates [$];
         int oldest;
         oldest = -1;
         for (int id = 0; id < IDS; id++) begin
-            if (queue[id].size() > 0 && queue[id][0].due <= cycle) begin
+            if (id != skipped && queue[id].size() > 0 && queue[id][0].due <= cycle) begin
                 candidates.push_back(id);
                 if (oldest < 0 || queue[id][0].due < queue[oldest][0].due) begin
                     oldest = id;
@@ -160,6 +167,30 @@ module l2_read_slave (
         return oldest;
     endfunction
 
+    // Send descriptor beats two at a time, back to back, then rest
+    // A descriptor beat waits for the next one while other IDs go ahead of it,
+    // but no longer than pair_wait cycles, because a pass's last descriptor
+    // beat may have no partner.
+    function automatic int pick_paired();
+        if (pair_second) begin
+            pair_second = 1'b0;
+            pair_rest_until = cycle + 1 + longint'(pair_rest);
+            return 1;
+        end
+        if (cycle < pair_rest_until) begin
+            return -1;
+        end
+        if (queue[1].size() >= 2 && queue[1][0].due <= cycle && queue[1][1].due <= cycle) begin
+            pair_second = 1'b1;
+            pairs_sent++;
+            return 1;
+        end
+        if (queue[1].size() > 0 && queue[1][0].due + longint'(pair_wait) <= cycle) begin
+            return 1;
+        end
+        return pick_id(1);
+    endfunction
+
     // One step a clk cycle, called at the falling edge before the rising edge it drives
     function automatic void step(longint now);
         int    id;
@@ -172,6 +203,8 @@ module l2_read_slave (
                 queue[i].delete();
             end
             outstanding = 0;
+            pair_second = 1'b0;
+            pair_rest_until = 0;
             ar_waiting = 1'b0;
             beat_taken = 1'b0;
             axi_rvalid = 1'b0;
@@ -224,7 +257,7 @@ module l2_read_slave (
 
         // Present a beat until it is taken, then the next one
         if (!axi_rvalid) begin
-            id = pick_id();
+            id = descriptor_pairs ? pick_paired() : pick_id();
             if (id >= 0 && (cycle < pause_until || (stall_percent > 0 && $urandom_range(99) < stall_percent))) begin
                 id = -1;
             end
@@ -234,6 +267,7 @@ module l2_read_slave (
                 axi_rid = 6'(id);
                 axi_rresp = read.response;
                 axi_rlast = 1'b1;
+                beat_address = read.address;
                 if (read.response == 2'b00) begin
                     axi_rdata = beat_at(read.address);
                 end else begin

@@ -16,6 +16,11 @@ module tile_replay_scheduler_tb;
     // has. A change that loses a record every few hundred cycles fails here.
     localparam real COMPLETION_FLOOR = 0.975;
 
+    // Cycles after the second of two back-to-back descriptor beats within
+    // which axi_rready must fall. This covers the port register, the skid
+    // buffer and the write buffer's two cycles, with margin.
+    localparam int DESCRIPTOR_STALL_CYCLES = 6;
+
     // Register offsets
     localparam logic [11:0] ID_REGISTER = 12'h000;
     localparam logic [11:0] CONTROL = 12'h004;
@@ -235,6 +240,7 @@ module tile_replay_scheduler_tb;
     int          pass_first_bin [$];
     logic [39:0] bin_stream [$];
     int          bin_first_position [$];
+    bit          two_descriptor_beat [logic [39:0]];
 
     // Replay tracking
     bit          tracking = 1'b0;
@@ -323,6 +329,15 @@ module tile_replay_scheduler_tb;
     // Head latency
     int          latency_worst = -1;
     int          latency_samples = 0;
+
+    // Descriptor beats back to back
+    bit          check_descriptor_stall = 1'b0;
+    longint      descriptor_cycle = -10;
+    logic [39:0] descriptor_address;
+    logic [39:0] stalled_pair [2];
+    longint      rready_fall_due = 0;
+    int          descriptor_pairs_checked = 0;
+    int          descriptor_stalls_seen = 0;
 
     // Report a failed check
     function automatic void fail(string message);
@@ -621,6 +636,7 @@ module tile_replay_scheduler_tb;
             // on through its flop may take the ports to the sixth edge to fall quiet.
             reset_low_edges++;
             reset_after_edges = 3;
+            rready_fall_due = 0;
             if (reset_low_edges >= 6) begin
                 check_ports_quiet("while rst_n is low");
             end
@@ -643,6 +659,29 @@ module tile_replay_scheduler_tb;
             logic busy;
             busy = 1'b0;
             check_reads();
+
+            // Check that axi_rready falls behind two descriptor beats taken back to back
+            // The descriptor write buffer holds one beat and drains it in two cycles, so
+            // when the first beat holds two descriptors the second cannot move on from
+            // the head of the skid buffer at once, and axi_rready falls while it waits
+            // (specification, Reservation rules and Pipelines).
+            if (u_l2.beat_taken && axi_rid == 6'd1) begin
+                if (check_descriptor_stall && cycle == descriptor_cycle + 1 && two_descriptor_beat.exists(descriptor_address)) begin
+                    rready_fall_due = cycle + longint'(DESCRIPTOR_STALL_CYCLES);
+                    stalled_pair[0] = descriptor_address;
+                    stalled_pair[1] = u_l2.beat_address;
+                    descriptor_pairs_checked++;
+                end
+                descriptor_cycle = cycle;
+                descriptor_address = u_l2.beat_address;
+            end else if (rready_fall_due > 0 && !axi_rready) begin
+                rready_fall_due = 0;
+                descriptor_stalls_seen++;
+            end else if (rready_fall_due > 0 && cycle >= rready_fall_due) begin
+                fail($sformatf("descriptor beats at %h and %h taken back to back, but axi_rready stayed high for %0d cycles after",
+                               stalled_pair[0], stalled_pair[1], DESCRIPTOR_STALL_CYCLES));
+                rready_fall_due = 0;
+            end
 
             // Completion stream
             cpl_ready = !cpl_ready_hold && chance(cpl_ready_percent);
@@ -949,15 +988,24 @@ module tile_replay_scheduler_tb;
         pass_first_bin.delete();
         bin_stream.delete();
         bin_first_position.delete();
+        two_descriptor_beat.delete();
         address = list_base;
         position = 0;
         for (int p = 0; p < case_passes; p++) begin
             logic [63:0] first;
             logic [63:0] next;
+            logic [63:0] descriptors;
             int          bin_count;
             first = u_l2.word_at(address);
             next = u_l2.word_at(address + 40'd24);
             bin_count = int'(first[31:16]);
+
+            // Note the descriptor beats that hold two of the pass's descriptors
+            descriptors = u_l2.word_at(address + 40'd8);
+            for (int k = 0; 2 * k + 1 < int'(first[15:8]); k++) begin
+                two_descriptor_beat[descriptors[39:0] + 40'(32 * k)] = 1'b1;
+            end
+
             pass_header.push_back(address);
             pass_first_bin.push_back(bin_stream.size());
             for (int b = 0; b < bin_count; b++) begin
@@ -1365,7 +1413,7 @@ module tile_replay_scheduler_tb;
         $display("FIGURE head_latency_cycles %0d", latency_worst);
     endtask
 
-    // Random ready everywhere, a slow head and a stalled stream
+    // Random ready everywhere, a slow head and a stalled stream, then descriptor beats in pairs
     task automatic run_backpressure();
         int held;
         load_case("backpressure");
@@ -1412,6 +1460,37 @@ module tile_replay_scheduler_tb;
         wait_quiet(64, 4000, "backpressure");
         check_clean_end("backpressure");
         $display("backpressure: %0d records returned in order, cycle %0d", case_records, cycle);
+        run_descriptor_pairs();
+    endtask
+
+    // Descriptor beats two at a time from an otherwise quiet L2
+    // The L2 rests after each pair, so no later beat fills the skid buffer and
+    // only the descriptor write buffer can make axi_rready fall.
+    task automatic run_descriptor_pairs();
+        default_behaviour();
+        u_l2.arready_percent = 100;
+        u_l2.stall_percent = 0;
+        u_l2.pause_percent = 0;
+        u_l2.random_order = 1'b0;
+        load_case("workload");
+        walk_list();
+
+        // Replay the list with the checks of back-to-back descriptor beats
+        descriptor_pairs_checked = 0;
+        descriptor_stalls_seen = 0;
+        u_l2.descriptor_pairs = 1'b1;
+        check_descriptor_stall = 1'b1;
+        run_clean("backpressure: descriptor beats in pairs", 30000);
+        check_descriptor_stall = 1'b0;
+        u_l2.descriptor_pairs = 1'b0;
+
+        // Expect a checked pair in every pass
+        if (descriptor_pairs_checked < case_passes) begin
+            fail($sformatf("backpressure: %0d descriptor pairs taken back to back behind a full beat in %0d passes",
+                           descriptor_pairs_checked, case_passes));
+        end
+        $display("backpressure: %0d descriptor pairs sent, %0d taken back to back behind a full beat, axi_rready fell behind %0d",
+                 u_l2.pairs_sent, descriptor_pairs_checked, descriptor_stalls_seen);
     endtask
 
     // rst_n alone in mid-traffic
