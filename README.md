@@ -52,13 +52,12 @@ not count the storage that its own units hold (run p1 gives the split).
 
 ## Known weaknesses
 
-These were found by runs, probes or reading, and are not yet mended.
+These were found by runs, probes or reading, and are not yet mended. The
+mutation run catches every mutant it draws (`signoff run --only mutants` at
+b91096d: 30 of 30, and 20 of 20 in control logic), after a test that
+`axi_rready` falls behind two back-to-back descriptor beats when the first
+holds two descriptors (specification, Pipelines and Reservation rules).
 
-- One mutant survives (`signoff --only mutants` on the frozen RTL with the
-  current bench, 30 of 30 and 19 of 20 caught). It holds the reader's
-  `desc_ready` look-ahead (`visibility_reader.sv`, `certain_next`) at 1,
-  which only keeps `axi_rready` high in cycles where the design could drop
-  it, and the interface allows that. No bench test tells it from the design.
 - The test that catches the crossing's snapshot registers loading during the
   core reset (in the `core_reset` run) sweeps the reset over 2 to 14 cycles
   after a snapshot launch. The mutant shows only for delays of 6 to 10, so a
