@@ -73,3 +73,13 @@ reached. Each run that decided something has a record beside this file.
      - \-
      - 29,454 (synthesis)
      - 159,982 cells synthesized, 53.73% over the L placed, 6,372 hold buffers after the tree
+   * - `p6 <p6-frozen-outline.rst>`_
+     - 63ea86d, frozen RTL
+     - global route (cut off at its 21st extra iteration)
+     - +0.3 (tree)
+     - 0 (tree)
+     - +8.0 (tree)
+     - 427 left
+     - \-
+     - 29,454 (synthesis)
+     - frozen outline of 286.20 um, 52.91% over the L placed; clock nets on M4 to M7 and M2 held back at global route
