@@ -13,8 +13,8 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route/grt_prepare.tcl
 # of them, when the run was cut off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
-# Detailed route: at most three iterations. At this size one iteration took
+# Detailed route: at most two iterations. At this size one iteration took
 # 98 minutes in run p3, so the stock 64 cannot end within a working session,
 # and the router saves nothing until it ends. The routed database that this
 # gives can still have violations; sign-off then lists them.
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 2

@@ -9,7 +9,14 @@ repair_design_helper
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+# Route the repaired nets, and keep the database if some overflow is left
+# In run p7 the global route itself ended with no overflow after 29 extra
+# iterations, at the notch's inner corner. The repair then took 44 minutes to
+# bring setup from -291.4 to -47.3 ps with 147 buffers and 523 resized cells,
+# and the incremental route after it stopped the stage with GRT-0116, which
+# threw the whole stage away. What overflow is left now stands in
+# congestion_post_repair.rpt, and detailed routing takes it on.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 
 # Connect the supply pins of the repair's cells
