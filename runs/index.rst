@@ -78,8 +78,18 @@ reached. Each run that decided something has a record beside this file.
      - global route (cut off at its 21st extra iteration)
      - +0.3 (tree)
      - 0 (tree)
-     - +8.0 (tree)
+     - \-
      - 427 left
      - \-
      - 29,454 (synthesis)
      - frozen outline of 286.20 um, 52.91% over the L placed; clock nets on M4 to M7 and M2 held back at global route
+   * - `p7 <p7-global-route-repair.rst>`_
+     - 63ea86d, frozen RTL
+     - global route (stopped by the incremental route after its repair)
+     - -47.3 (global route)
+     - \-
+     - +5.2 (tree)
+     - 0, then GRT-0116
+     - \-
+     - 29,454 (synthesis)
+     - p6 again on a new machine, the same to the last digit through the tree; 29 extra iterations to no overflow; the repair's incremental route failed and the stage kept nothing

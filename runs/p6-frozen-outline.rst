@@ -23,7 +23,6 @@ setup WNS after the tree, before its repair     -66.9 ps     -70.0 ps
 setup WNS after the tree's repair               +0.2 ps      +0.3 ps
 hold endpoints under 8 ps after the tree        3,086        3,482
 hold buffers after the tree                     6,372        7,164
-hold WNS after the tree's repair, fast corner   +8.0 ps      +8.0 ps
 overflow at the fifth extra global route        23,404       5,978
 iteration
 overflow at the 21st extra iteration            \-           427
