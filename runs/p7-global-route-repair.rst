@@ -86,7 +86,24 @@ What changed for the next run
 - Detailed route stops after two iterations, so that the final stage fits
   in a working session.
 
-Neither removes the cause, which is the demand at the notch's inner corner:
-the descriptor SRAM pair stands beside the notch's vertical edge and the
-reorder pair under its horizontal edge, so the wires between the legs pass
-the corner between two macros.
+Neither removes the cause. Two global route probes afterwards (global route
+alone for 10 extra iterations, without pin access, on p7's clock tree
+database and on a copy of it with the SRAMs moved) found it in the clock
+tree's root nets. Each root net keeps the tree's non-default rule (double
+spacing), and counts 200 of overflow in every global route cell with no
+capacity that it crosses. In p7's own reports, 5,278 of the 5,978 overflow at the
+fifth iteration and 1,630 of the 1,685 at the tenth lie in cells that such
+a net crosses, and from the 15th on nearly all of it is one corner cell on
+the root of ``u_scoreboard.g_entry[33].u_entry.entry_clk``. Three root nets
+span the corner (``u_crossing.sent_clk``, ``u_register_file.gated_hclk``
+and ``u_scoreboard.registration_clk``). The probe on p7's database read
+10,570 at the fifth iteration. Global route took the rule off one root net
+itself after the ninth (GRT-0273), and its second pass then reached no
+overflow after six iterations.
+
+With the reorder pair one pair width further right and the descriptor pair
+51 um further up, the probe found no overflow after the second iteration,
+but mostly because the placer then put those clock gates elsewhere, and
+the reorder SRAMs broke the floorplan rule that keeps them within 40 um of
+the notch. That change was not taken. The next global route takes the
+non-default rule off the clock root nets before it routes.
