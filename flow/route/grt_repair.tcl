@@ -1,12 +1,13 @@
 # Global route repair
 
-# Repair slew, capacitance and setup on global route parasitics
-# Hold was repaired after the clock tree. At global route, hold repair at
-# this size took two seconds an iteration for 4,543 endpoints, so what it
-# leaves goes to sign-off and an ECO.
+# Repair slew, capacitance, setup and hold on global route parasitics
+# Hold was repaired after the clock tree on estimated clock wires. On global
+# route parasitics, the probe on run p7's tree database read -80.5 ps of hold
+# before any repair, so hold is repaired again here.
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 # Route the repaired nets, and keep the database if some overflow is left
