@@ -93,3 +93,13 @@ reached. Each run that decided something has a record beside this file.
      - \-
      - 29,454 (synthesis)
      - p6 again on a new machine, the same to the last digit through the tree; 29 extra iterations to no overflow; the repair's incremental route failed and the stage kept nothing
+   * - `p8 <p8-global-route-kept.rst>`_
+     - 63ea86d, frozen RTL
+     - global route (detailed route stopped in its pin access)
+     - -52.1 (global route)
+     - -367.9
+     - -615.2
+     - some left after the repair (GRT-0115)
+     - \-
+     - 29,454 (synthesis)
+     - p7's global route kept; hold far off inside scoreboard entries from clock nets routed far out of their way; probes put the cause in the tree's non-default rule
