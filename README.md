@@ -14,10 +14,13 @@ L-shaped outline.
 The block is **not signed off**. The RTL, the testbench, the reference
 model, the constraints, the project's own checks and the flow through the
 clock tree and global routing are in place. No run has reached a routed
-database or GDS yet, so the whole sign-off run has not been made: detailed
-routing at this size needs about 45 GB of memory and took 98 minutes for
-its first iteration alone (run p3). Every open item is listed in
-`signoff/pending` with its figure and cause.
+database or GDS yet, so the whole sign-off run has not been made. Runs p7
+and p8 on the frozen RTL found why global routing struggled at the notch's
+inner corner and left hold far off: the clock tree's root nets kept their
+double-spacing rule there. Run p9 routes without it. Detailed routing at
+this size needs about 45 GB of memory and took 98 minutes for its first
+iteration alone (run p3). Every open item is listed in `signoff/pending`
+with its figure and cause.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
 outline set at freeze). From here on an RTL change needs a reason from a
@@ -38,17 +41,17 @@ not count the storage that its own units hold (run p1 gives the split).
 | completions returned a cycle | at least 1.0 | 0.9771 (open) | bench `test=workload`, 63ea86d |
 | bits fetched a cycle | at least 256 | 252.5 (open) | bench `test=workload`, 63ea86d |
 | head latency | at most 7 cycles | 4 | bench `test=latency`, 63ea86d |
-| setup at SS, placed, ideal clocks | slack at least 0 | +4.7 ps | [p5](runs/p5-frozen-rtl.rst) |
-| setup at SS after the clock tree, global route parasitics | slack at least 0 | -9.6 ps, TNS -24.1 ps (open: two scoreboard wake paths) | [p5](runs/p5-frozen-rtl.rst) |
-| hold at FF after the clock tree, global route parasitics | slack at least 0 | -134.2 ps (open: entry clock nets on M2 and M3) | [p5](runs/p5-frozen-rtl.rst) |
+| setup at SS, placed, ideal clocks | slack at least 0 | +3.1 ps | [p7](runs/p7-global-route-repair.rst) |
+| setup at SS after the clock tree, global route parasitics | slack at least 0 | -52.1 ps, TNS -367.9 ps (open: scoreboard entry `ready` paths) | [p8](runs/p8-global-route-kept.rst) |
+| hold at FF after the clock tree, global route parasitics | slack at least 0 | -615.2 ps (open: scoreboard entry clock nets routed far out of their way) | [p8](runs/p8-global-route-kept.rst) |
 | setup and hold at SS and FF, both modes, routed | slack at least 0 | not run yet | |
-| global route overflow | none | none after 29 extra iterations (25.9% of M2 to M7 used) | [p5](runs/p5-frozen-rtl.rst) |
+| global route overflow | none | none after 29 extra iterations, some left after the repair's incremental route (26.75% of M2 to M7 used) | [p8](runs/p8-global-route-kept.rst) |
 | SLVT share of cells | at most 32% | 4.41% at global route | [p5](runs/p5-frozen-rtl.rst) |
 | power with every core parked | at most 15% of full load | 8.2% at global route (parasitics estimated from placement, clock pins at 20 ps); the final database decides | `make power-check` on [p5](runs/p5-frozen-rtl.rst)'s global route database |
 | power with two cores busy | at most 40% of full load | 35.0% at global route, as above | `make power-check` on [p5](runs/p5-frozen-rtl.rst)'s global route database |
 | static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | not run yet | |
 | cells | about 50,000 planned; sign-off's size bar 150,000 | 159,982 synthesized; the size check passes | [p5](runs/p5-frozen-rtl.rst), `signoff --only size` at e45a302 |
-| utilization over the L at RTL freeze | 53% | 53.73% placed on the 284.04 um outline; the frozen outline of 286.20 um gives 52.9% | [p5](runs/p5-frozen-rtl.rst) |
+| utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
 
 ## Known weaknesses
 
@@ -72,8 +75,16 @@ holds two descriptors (specification, Pipelines and Reservation rules).
   synchronizer. The sign-off's gate-level runs carry no assertions, so no
   check fails on it.
 - Global routing needs 29 extra iterations to clear its overflow at the
-  notch's inner corner, where the scoreboard's gated clock nets and the
-  wires between the two legs meet (run p5).
+  notch's inner corner (runs p5, p7 and p8), and in p8 it routed scoreboard
+  entry clock nets up to five times their pin box, which left hold at
+  -615.2 ps. Probes on p7's tree database put the cause in the tree's
+  double-spacing rule on the root nets that cross the corner; run p9 takes
+  the rule off before global route, and no run has yet judged that at
+  detailed route.
+- Three root nets of gated clocks (`u_crossing.sent_clk`,
+  `u_register_file.gated_hclk` and `u_scoreboard.registration_clk`) span
+  the notch's inner corner, so their trees cross the narrowest part of the
+  L (run p7).
 - Scan chains cut from the bottom of the serpentine end 220 to 270 um from
   their ports on the top edge (run p5), which their half-period budget
   has so far covered.
@@ -85,7 +96,11 @@ holds two descriptors (specification, Pipelines and Reservation rules).
   20 ps transition, also on a database whose tree is built.
 - `make ci` took 50 minutes in its last run (3,003 s), against an aim of
   20. Most of it is the flow through placement at this size: synthesis
-  takes 8 minutes and global placement 34 (run p6).
+  takes 9 minutes and global placement 20 to 34 (runs p6 and p7).
+- The flow from an empty build folder to global route takes about three
+  hours and a half (run p7: synthesis 9 minutes, placement 33, clock tree
+  28, global route 1 h 43 min), and detailed routing more than that, so
+  `make signoff` from an empty build folder takes well over eight hours.
 
 ## Tools
 
