@@ -86,7 +86,7 @@ Faults in the first plan
      - serious
      - The SRAM column stands 22 um from the left edge.
      - trial placement (density and congestion of the edge channel)
-     - SRAM column at 22 um held by the floorplan check in runs p2, p3 and p5. Global route of run p5 (frozen RTL) ended with no overflow after 29 extra iterations; what overflowed on the way lay at the notch's inner corner, not in the edge channel
+     - SRAM column at 22 um held by the floorplan check in runs p2, p3 and p5. Global route of runs p5 and p7 (frozen RTL) ended with no overflow after 29 extra iterations; what overflowed on the way lay at the notch's inner corner, not in the edge channel
    * - R12
      - At partial load the R path and reorderer gates never close, so partial power is near half of full.
      - serious
@@ -98,7 +98,7 @@ Faults in the first plan
      - minor
      - SRAM clock pins leave the macro tree, balanced with their wrapper registers. Buffers counted at the first placed run.
      - trial placement (hold buffer count), hold at FF
-     - 371 hold buffers with ideal clocks in run p2, 11,442 after the tree in run p3. After the tree in run p5 (frozen RTL, chains grouped by clock gate): 6,372 hold buffers to an 8 ps margin, hold met at the fast corner. At global route p5 read -134.2 ps, from scoreboard entry clock nets routed on M2 and M3; the next run routes clock nets on M4 to M7 (see the record of p5). Routed hold not run yet
+     - 371 hold buffers with ideal clocks in run p2, 11,442 after the tree in run p3. After the tree in run p5 (frozen RTL, chains grouped by clock gate): 6,372 hold buffers to an 8 ps margin, hold met at the fast corner. At global route p5 read -134.2 ps. On the frozen outline, run p7 gave 7,164 hold buffers after the tree and +5.2 ps, and run p8 read -615.2 ps at global route, inside scoreboard entries whose leaf clock nets were routed up to five times their pin box round the tree's double-spacing root nets; run p9 takes that rule off and repairs hold at global route. Routed hold not run yet
    * - R14
      - The head latency left out the port and transport registers.
      - minor
