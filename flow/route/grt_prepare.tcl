@@ -13,18 +13,3 @@ set_routing_layers -clock M4-M7
 # where its global route had used 40% of the tracks that it counted.
 set_global_routing_layer_adjustment M2 0.4
 
-# Take the tree's non-default rule off the clock nets
-# A root net with double spacing counts 200 of overflow in every global
-# route cell without capacity that it crosses, and three roots cross the
-# notch's inner corner. On run p7's tree database, a global route probe
-# read 10,570 of overflow at the fifth extra iteration with the rule and 21
-# without it, setup went from -226.2 to -144.4 ps and hold from -245.9 to
-# -80.5 ps.
-set rule_count 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr rule_count
-    }
-}
-puts "Non-default rule taken off $rule_count clock nets"
