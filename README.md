@@ -17,7 +17,11 @@ clock tree and global routing are in place. No run has reached a routed
 database or GDS yet, so the whole sign-off run has not been made. Runs p7
 and p8 on the frozen RTL found why global routing struggled at the notch's
 inner corner and left hold far off: the clock tree's root nets kept their
-double-spacing rule there. Run p9 routes without it. Detailed routing at
+double-spacing rule there. Run p9 took the rule off before global route,
+which cleared the overflow in 8 extra iterations in place of 29 and
+brought setup before the repair from -291.4 to -101.9 ps, but the repair's
+incremental route then stopped with GRT-0229. The tree is now built
+without the rule, and no run has tried that yet. Detailed routing at
 this size needs about 45 GB of memory and took 98 minutes for its first
 iteration alone (run p3). Every open item is listed in `signoff/pending`
 with its figure and cause.
@@ -78,9 +82,14 @@ holds two descriptors (specification, Pipelines and Reservation rules).
   notch's inner corner (runs p5, p7 and p8), and in p8 it routed scoreboard
   entry clock nets up to five times their pin box, which left hold at
   -615.2 ps. Probes on p7's tree database put the cause in the tree's
-  double-spacing rule on the root nets that cross the corner; run p9 takes
-  the rule off before global route, and no run has yet judged that at
-  detailed route.
+  double-spacing rule on the root nets that cross the corner. With the
+  rule taken off before global route (run p9), the overflow went in 8
+  iterations, and no run has yet judged that at detailed route.
+- In run p9 the setup repair's incremental global route stopped the stage
+  with GRT-0229 and an edge usage of 65535, a count that fell below zero,
+  after the rule had been taken off the clock nets between the tree and
+  global route. The tree is now built without the rule instead
+  (`flow/back.mk`), which no run has tried yet.
 - Three root nets of gated clocks (`u_crossing.sent_clk`,
   `u_register_file.gated_hclk` and `u_scoreboard.registration_clk`) span
   the notch's inner corner, so their trees cross the narrowest part of the
