@@ -49,7 +49,7 @@ not count the storage that its own units hold (run p1 gives the split).
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | -52.1 ps, TNS -367.9 ps (open: scoreboard entry `ready` paths) | [p8](runs/p8-global-route-kept.rst) |
 | hold at FF after the clock tree, global route parasitics | slack at least 0 | -615.2 ps (open: scoreboard entry clock nets routed far out of their way) | [p8](runs/p8-global-route-kept.rst) |
 | setup and hold at SS and FF, both modes, routed | slack at least 0 | not run yet | |
-| global route overflow | none | none after 29 extra iterations, some left after the repair's incremental route (26.75% of M2 to M7 used) | [p8](runs/p8-global-route-kept.rst) |
+| global route overflow | none | none after 8 extra iterations with the clock rule off (25.69% of M2 to M7 used), then the repair stopped the stage; 29 iterations with the rule on | [p9](runs/p9-clock-rule-off.rst), [p8](runs/p8-global-route-kept.rst) |
 | SLVT share of cells | at most 32% | 4.41% at global route | [p5](runs/p5-frozen-rtl.rst) |
 | power with every core parked | at most 15% of full load | 8.2% at global route (parasitics estimated from placement, clock pins at 20 ps); the final database decides | `make power-check` on [p5](runs/p5-frozen-rtl.rst)'s global route database |
 | power with two cores busy | at most 40% of full load | 35.0% at global route, as above | `make power-check` on [p5](runs/p5-frozen-rtl.rst)'s global route database |
