@@ -64,6 +64,9 @@ mutation run catches every mutant it draws (`signoff run --only mutants` at
 b91096d: 30 of 30, and 20 of 20 in control logic), after a test that
 `axi_rready` falls behind two back-to-back descriptor beats when the first
 holds two descriptors (specification, Pipelines and Reservation rules).
+With that bench, coverage reaches 99.38% of lines and 98.82% of branches,
+and the eleven gate-level runs pass on the synthesized netlist of run p7
+(`signoff run --only coverage,gatesim` at 5af0a25).
 
 - The test that catches the crossing's snapshot registers loading during the
   core reset (in the `core_reset` run) sweeps the reset over 2 to 14 cycles
