@@ -113,3 +113,13 @@ reached. Each run that decided something has a record beside this file.
      - \-
      - 29,454 (synthesis)
      - the tree's non-default rule taken off before global route: overflow gone in 8 iterations in place of 29, setup -101.9 ps before the repair in place of -291.4; the repair's incremental route then stopped with an edge usage of 65535
+   * - `p10 <p9-clock-rule-off.rst>`_
+     - 63ea86d, frozen RTL
+     - global route (stopped in its repair by GRT-0229)
+     - -60.7 (in the repair)
+     - \-
+     - +5.2 (tree)
+     - 0 after 8 extra iterations
+     - \-
+     - 29,454 (synthesis)
+     - the tree built without the non-default rule; the same figures as p9 and the same stop at the repair's 330th pass

@@ -41,10 +41,28 @@ Fix for the next run
 
 The tree is now built without the rule (``-apply_ndr none`` in
 ``flow/back.mk``), so no net changes its rule between the tree and global
-route, and the step that took it off before global route is gone. No run
-has yet tried that.
+route, and the step that took it off before global route is gone. Run
+p10 tried that, below.
 
 The clock layer line in ``flow/route/grt_prepare.tcl`` repeats the
 platform's own setting (its ``MIN_CLK_ROUTING_LAYER`` is M4), so runs p5
 to p9 all routed clock nets with the same layer range. Run p5's reading
 that entry clock nets lay on M2 and M3 was not checked against its guides.
+
+Run p10: the tree built without the rule
+----------------------------------------
+
+Run p10 (main at 5af0a25) built the tree with ``-apply_ndr none`` and
+global route without the removal step. The tree gave p7's figures (7,164
+hold buffers, +0.3 ps setup and +5.2 ps hold), and global route gave p9's
+to the last digit (8 extra iterations, 1,454,792 um, setup -101.9 ps before
+the repair). The setup repair then stopped at the same 330th pass, with
+the same line::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (279, 197) usage=65535 limit=3400
+
+So the rule's removal was not the crash's cause. The fault lies in the
+repair's incremental global route on this routing, and is still open. The
+next step is to find the net that the 330th pass changes at that cell, or
+to repair setup without the incremental route (estimated parasitics from
+placement, then one global route).

@@ -20,8 +20,9 @@ inner corner and left hold far off: the clock tree's root nets kept their
 double-spacing rule there. Run p9 took the rule off before global route,
 which cleared the overflow in 8 extra iterations in place of 29 and
 brought setup before the repair from -291.4 to -101.9 ps, but the repair's
-incremental route then stopped with GRT-0229. The tree is now built
-without the rule, and no run has tried that yet. Detailed routing at
+incremental route then stopped with GRT-0229. Run p10, with the tree built
+without the rule, stopped at the same pass with the same line, so that
+fault is still open. Detailed routing at
 this size needs about 45 GB of memory and took 98 minutes for its first
 iteration alone (run p3). Every open item is listed in `signoff/pending`
 with its figure and cause.
@@ -91,8 +92,9 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
 - In run p9 the setup repair's incremental global route stopped the stage
   with GRT-0229 and an edge usage of 65535, a count that fell below zero,
   after the rule had been taken off the clock nets between the tree and
-  global route. The tree is now built without the rule instead
-  (`flow/back.mk`), which no run has tried yet.
+  global route. Run p10, with the tree built without the rule
+  (`flow/back.mk`), stopped at the same pass with the same line, so the
+  fault lies in the repair's incremental route on this routing.
 - Three root nets of gated clocks (`u_crossing.sent_clk`,
   `u_register_file.gated_hclk` and `u_scoreboard.registration_clk`) span
   the notch's inner corner, so their trees cross the narrowest part of the
