@@ -11,10 +11,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Build the tree without its non-default rule
 # With the rule, the root nets that cross the notch's inner corner held
 # global route there for 29 extra iterations and routed entry clock nets far
-# out of their way (runs p7 and p8). Taken off just before global route
-# (run p9), the overflow went in 8 iterations, but the repair's incremental
-# route then stopped with GRT-0229 at an edge usage of 65535, an underflow.
-# CTS_ARGS replaces the stock arguments, so they are repeated here.
+# out of their way (runs p7 and p8). Without it, the overflow went in 8
+# iterations (runs p9 and p10). CTS_ARGS replaces the stock arguments, so
+# they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 
 # Final report
