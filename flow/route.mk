@@ -18,3 +18,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # and the router saves nothing until it ends. The routed database that this
 # gives can still have violations; sign-off then lists them.
 export DETAILED_ROUTE_END_ITERATION = 2
+
+# Antenna repair after detailed route: one round. Each round repairs with
+# diodes and routes the design again, which at this size costs most of a
+# detailed route iteration; the global route stage has already repaired with
+# up to five rounds on the guides.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

@@ -6,7 +6,18 @@
 # before any repair, so hold is repaired again here.
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup
+# Setup is repaired without buffer removal. In runs p9 and p10 every large
+# step back of the worst slack (-64.6 to -182.8 ps at the 30th pass, -60.7
+# to -192.5 at the 220th) came with a removed buffer, which the repair then
+# undid, and the incremental route stopped with GRT-0229 (an edge usage of
+# 65535) three passes after the fifth such undo.
+repair_timing_helper -setup -skip_buffer_removal
+# Hold is repaired to 0 ps here, not to the tree stage's 8 ps. In run p11's
+# first attempt, at the flow's 20 ps, 24,356 endpoints asked for repair and
+# each pass took about 1.7 s with the incremental route. Slack below zero
+# went from -4,835.6 to -53.1 ps of TNS within about 420 passes; the next 110
+# passes, on endpoints above zero but under the margin, left it there.
+set ::env(HOLD_SLACK_MARGIN) 0
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
