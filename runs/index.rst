@@ -123,3 +123,13 @@ reached. Each run that decided something has a record beside this file.
      - \-
      - 29,454 (synthesis)
      - the tree built without the non-default rule; the same figures as p9 and the same stop at the repair's 330th pass
+   * - `p11 <p11-global-route-done.rst>`_
+     - 63ea86d, frozen RTL
+     - global route (detailed route started)
+     - -11.1
+     - -50.0
+     - -1.8
+     - 0 after 8 extra iterations
+     - \-
+     - 29,454 (synthesis)
+     - setup repaired without buffer removal (no GRT-0229 stop, -7.2 ps at the end of the repair), hold repaired to 0 ps with 151 buffers; figures after the incremental route and detailed placement
