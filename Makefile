@@ -33,12 +33,19 @@ FRONT_INPUTS = flow/run.mk design.json $(DESIGN_SOURCES) \
 BACK_INPUTS = $(sort flow/back.mk $(wildcard flow/back/*.tcl))
 ROUTE_INPUTS = $(sort flow/route.mk $(wildcard flow/route/*.tcl))
 
+# The final report stage has a fourth group of its own, so that a change to
+# its hook redoes only the final stages. Its hook is given on the flow's
+# command line, which overrides the one named in flow/back.mk.
+FINAL_INPUTS = $(sort $(wildcard flow/final/*.tcl))
+FINAL_HOOK = flow/final/final_prepare.tcl
+
 .PHONY: flow-inputs
 
 flow-inputs:
 	flow/input_stamp.sh $(FLOW_WORK) front 1 $(FRONT_INPUTS)
 	flow/input_stamp.sh $(FLOW_WORK) back 4 $(BACK_INPUTS)
 	flow/input_stamp.sh $(FLOW_WORK) route 5 $(ROUTE_INPUTS)
+	flow/input_stamp.sh $(FLOW_WORK) final 6 $(FINAL_INPUTS)
 
 .PHONY: synth floorplan place cts grt route finish check-floorplan layout-image
 
@@ -61,7 +68,7 @@ route: grt
 	$(FLOW) NUM_CORES=$(ROUTE_CORES) route
 
 finish: route
-	$(FLOW) finish
+	$(FLOW) PRE_FINAL_REPORT_TCL=$(FINAL_HOOK) finish
 
 # Hold the placed design to the floorplan and scan rules
 FLOORPLAN_STAGE = 3_place
