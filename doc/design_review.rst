@@ -62,7 +62,7 @@ Faults in the first plan
      - serious
      - Every gate enable is forced on while its domain's reset is asserted.
      - ``core_reset``, ``ahb_reset``, gate-level runs from random starts, four-state run
-     - bench runs pass; all eleven runs pass on run p3's synthesized netlist from three random starts and from all ones (``signoff --only gatesim``, 815aab5), and on the frozen RTL's synthesized netlist (run p6, ``signoff --only gatesim`` at 479ba1f, 458 s); the four-state reset check passes on the frozen RTL and on run p5's synthesized netlist (``make reset-check``); the final netlist's runs wait for a routed database
+     - bench runs pass; all eleven runs pass on run p3's synthesized netlist from three random starts and from all ones (``signoff --only gatesim``, 815aab5), and on the frozen RTL's synthesized netlist (run p6, ``signoff --only gatesim`` at 479ba1f, 458 s); the four-state reset check passes on the frozen RTL and on run p5's synthesized netlist (``make reset-check``). On run p11's final netlist, sign-off's gate-level group passed in the whole sign-off run, and ``make reset-check`` passed its four runs
    * - R8
      - A core parked before its bin's records arrive counts as drained, its clock stops and the records are lost.
      - serious
@@ -86,19 +86,19 @@ Faults in the first plan
      - serious
      - The SRAM column stands 22 um from the left edge.
      - trial placement (density and congestion of the edge channel)
-     - SRAM column at 22 um held by the floorplan check in runs p2, p3 and p5. Global route of runs p5 and p7 (frozen RTL) ended with no overflow after 29 extra iterations; what overflowed on the way lay at the notch's inner corner, not in the edge channel
+     - SRAM column at 22 um held by the floorplan check in runs p2, p3 and p5. Global route of runs p5 and p7 (frozen RTL) ended with no overflow after 29 extra iterations; what overflowed on the way lay at the notch's inner corner, not in the edge channel. Run p11 cleared global route in 8 extra iterations with no overflow after its repair; its detailed route markers cluster at the notch's inner corner and in the lower leg, not in the edge channel (``runs/images/p11-routed.png``)
    * - R12
      - At partial load the R path and reorderer gates never close, so partial power is near half of full.
      - serious
      - Beat-by-beat R gate, gates on the AR side, descriptor store, reorderer and register file.
      - power ratio script on ``idle`` and ``partial`` (``make power-check``)
-     - on run p5's global route database (frozen RTL with the gates of the clock gate table, clock tree built, parasitics estimated from placement, typical corner, clock pins at 20 ps): idle 8.2% and partial 35.0% of the workload's standard-cell power, against 15% and 40% (``make power-check``). Run p2's placed netlist, before those gates, gave 33.9% and 63.0%. The check on the final database with extracted parasitics waits for a routed database
+     - on run p5's global route database (frozen RTL with the gates of the clock gate table, clock tree built, parasitics estimated from placement, typical corner, clock pins at 20 ps): idle 8.2% and partial 35.0% of the workload's standard-cell power, against 15% and 40% (``make power-check``). Run p2's placed netlist, before those gates, gave 33.9% and 63.0%. On run p11's final netlist with extracted parasitics: idle 8.00% and partial 34.88% (``make power-check``), within both limits
    * - R13
      - Each SRAM input needs hold buffers that no budget held.
      - minor
      - SRAM clock pins leave the macro tree, balanced with their wrapper registers. Buffers counted at the first placed run.
      - trial placement (hold buffer count), hold at FF
-     - 371 hold buffers with ideal clocks in run p2, 11,442 after the tree in run p3. After the tree in run p5 (frozen RTL, chains grouped by clock gate): 6,372 hold buffers to an 8 ps margin, hold met at the fast corner. At global route p5 read -134.2 ps. On the frozen outline, run p7 gave 7,164 hold buffers after the tree and +5.2 ps, and run p8 read -615.2 ps at global route, inside scoreboard entries whose leaf clock nets were routed up to five times their pin box, which probes tied to the double-spacing rule on the tree's root nets; run p9 took that rule off before global route and stopped in its setup repair (GRT-0229), as did run p10 with the tree built without it. Routed hold not run yet
+     - 371 hold buffers with ideal clocks in run p2, 11,442 after the tree in run p3. After the tree in run p5 (frozen RTL, chains grouped by clock gate): 6,372 hold buffers to an 8 ps margin, hold met at the fast corner. At global route p5 read -134.2 ps. On the frozen outline, run p7 gave 7,164 hold buffers after the tree and +5.2 ps, and run p8 read -615.2 ps at global route, inside scoreboard entries whose leaf clock nets were routed up to five times their pin box, which probes tied to the double-spacing rule on the tree's root nets; run p9 took that rule off before global route and stopped in its setup repair (GRT-0229), as did run p10 with the tree built without it. Run p11 repaired hold at global route to 0 ps with 151 buffers; routed, the whole sign-off run read hold at -30.3 ps at FF over 516 endpoints, the worst inside the scoreboard (open); which of them lie at SRAM inputs was not read
    * - R14
      - The head latency left out the port and transport registers.
      - minor

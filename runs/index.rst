@@ -123,13 +123,13 @@ reached. Each run that decided something has a record beside this file.
      - \-
      - 29,454 (synthesis)
      - the tree built without the non-default rule; the same figures as p9 and the same stop at the repair's 330th pass
-   * - `p11 <p11-global-route-done.rst>`_
+   * - `p11 <p11-first-routed.rst>`_
      - 63ea86d, frozen RTL
-     - global route (detailed route started)
-     - -11.1
-     - -50.0
-     - -1.8
+     - GDS and the whole sign-off run
+     - -35.3 (routed, sign-off)
+     - -695.6
+     - -30.3 (FF)
      - 0 after 8 extra iterations
-     - \-
+     - 3,157 (three iterations)
      - 29,454 (synthesis)
-     - setup repaired without buffer removal (no GRT-0229 stop, -7.2 ps at the end of the repair), hold repaired to 0 ps with 151 buffers; figures after the incremental route and detailed placement
+     - setup repaired without buffer removal (no GRT-0229 stop, -7.2 ps at the end of the repair), hold repaired to 0 ps with 151 buffers (-11.1 / -1.8 ps at global route); detailed route capped at three iterations; sign-off run with LVS shorts, DRC, slew, setup and hold misses listed

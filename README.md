@@ -9,23 +9,20 @@ to the command processor in API order. It is one flat block,
 `tile_replay_scheduler`, in ASAP7 at 800 MHz, with twelve 256x64 SRAMs and an
 L-shaped outline.
 
-![Placed design](runs/images/placed.png)
+![Routed design, run p11, with detailed route markers as white crosses](runs/images/p11-routed.png)
 
 The block is **not signed off**. The RTL, the testbench, the reference
-model, the constraints, the project's own checks and the flow through the
-clock tree and global routing are in place. No run has reached a routed
-database or GDS yet, so the whole sign-off run has not been made. Runs p7
-and p8 on the frozen RTL found why global routing struggled at the notch's
-inner corner and left hold far off: the clock tree's root nets kept their
-double-spacing rule there. Run p9 took the rule off before global route,
-which cleared the overflow in 8 extra iterations in place of 29 and
-brought setup before the repair from -291.4 to -101.9 ps, but the repair's
-incremental route then stopped with GRT-0229. Run p10, with the tree built
-without the rule, stopped at the same pass with the same line, so that
-fault is still open. Detailed routing at
-this size needs about 45 GB of memory and took 98 minutes for its first
-iteration alone (run p3). Every open item is listed in `signoff/pending`
-with its figure and cause.
+model, the constraints, the project's own checks and the flow to the GDS
+are in place, and run p11 reached a routed database and a GDS for the first
+time. Its global route repaired setup without buffer removal, which ended
+the GRT-0229 stop of runs p9 and p10, and its detailed route was capped at
+three iterations, which left 3,157 violations. The whole sign-off run on
+that layout (`signoff run signoff/tile_replay_scheduler.toml`, both modes,
+every corner) read setup at -35.3 ps and hold at -30.3 ps, 85 shorts in
+the GDS and 47 markers in the judged DRC rules; the project's own checks
+all passed on the final database. Every open item is listed in
+`signoff/pending` with its figure and cause, and run p11's record gives
+the rest.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
 outline set at freeze). From here on an RTL change needs a reason from a
@@ -47,16 +44,18 @@ not count the storage that its own units hold (run p1 gives the split).
 | bits fetched a cycle | at least 256 | 252.5 (open) | bench `test=workload`, 63ea86d |
 | head latency | at most 7 cycles | 4 | bench `test=latency`, 63ea86d |
 | setup at SS, placed, ideal clocks | slack at least 0 | +3.1 ps | [p7](runs/p7-global-route-repair.rst) |
-| setup at SS after the clock tree, global route parasitics | slack at least 0 | -52.1 ps, TNS -367.9 ps (open: scoreboard entry `ready` paths) | [p8](runs/p8-global-route-kept.rst) |
-| hold at FF after the clock tree, global route parasitics | slack at least 0 | -615.2 ps (open: scoreboard entry clock nets routed far out of their way) | [p8](runs/p8-global-route-kept.rst) |
-| setup and hold at SS and FF, both modes, routed | slack at least 0 | not run yet | |
-| global route overflow | none | none after 8 extra iterations with the clock rule off (25.69% of M2 to M7 used), then the repair stopped the stage; 29 iterations with the rule on | [p9](runs/p9-clock-rule-off.rst), [p8](runs/p8-global-route-kept.rst) |
-| SLVT share of cells | at most 32% | 4.41% at global route | [p5](runs/p5-frozen-rtl.rst) |
-| power with every core parked | at most 15% of full load | 8.2% at global route (parasitics estimated from placement, clock pins at 20 ps); the final database decides | `make power-check` on [p5](runs/p5-frozen-rtl.rst)'s global route database |
-| power with two cores busy | at most 40% of full load | 35.0% at global route, as above | `make power-check` on [p5](runs/p5-frozen-rtl.rst)'s global route database |
-| static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | not run yet | |
+| setup at SS after the clock tree, global route parasitics | slack at least 0 | -11.1 ps, TNS -50.0 ps (open: scoreboard entry `ready` registers) | [p11](runs/p11-first-routed.rst) |
+| hold at FF after the clock tree, global route parasitics | slack at least 0 | -1.8 ps after 151 hold buffers at global route | [p11](runs/p11-first-routed.rst) |
+| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | function mode: setup -35.3 ps at SS (45 endpoints), hold -30.3 ps at FF (516 endpoints); shift mode: setup -4,358 ps at SS on `rst_n` to the reset synchronizer (open) | `signoff run`, [p11](runs/p11-first-routed.rst) |
+| global route overflow | none | none after 8 extra iterations, and none after the repair (25.69% of M2 to M7 used) | [p11](runs/p11-first-routed.rst) |
+| SLVT share of cells | at most 32% | 4.34% on the final database | `make slvt-check` on [p11](runs/p11-first-routed.rst) |
+| power with every core parked | at most 15% of full load | 8.0% on the final netlist with extracted parasitics | `make power-check` on [p11](runs/p11-first-routed.rst) |
+| power with two cores busy | at most 40% of full load | 34.9% on the final netlist with extracted parasitics | `make power-check` on [p11](runs/p11-first-routed.rst) |
+| static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.35% on VDD and 1.26% on VSS in sign-off's static analysis from the bump array; the check passes | `signoff run`, [p11](runs/p11-first-routed.rst) |
 | cells | about 50,000 planned; sign-off's size bar 150,000 | 159,982 synthesized; the size check passes | [p5](runs/p5-frozen-rtl.rst), `signoff --only size` at e45a302 |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
+| utilization over the L, final database | (53% planned) | 55.85%, taps and repair buffers in, fill out | `make utilization-check` on [p11](runs/p11-first-routed.rst) |
+| detailed route violations | none | 3,157 after three iterations (the cap); 85 shorts in the GDS, 47 markers in the judged DRC rules (open) | [p11](runs/p11-first-routed.rst), `signoff run` |
 
 ## Known weaknesses
 
@@ -82,19 +81,33 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   From a random or all-ones start they fire before `rst_n` has passed the
   synchronizer. The sign-off's gate-level runs carry no assertions, so no
   check fails on it.
-- Global routing needs 29 extra iterations to clear its overflow at the
-  notch's inner corner (runs p5, p7 and p8), and in p8 it routed scoreboard
-  entry clock nets up to five times their pin box, which left hold at
-  -615.2 ps. Probes on p7's tree database put the cause in the tree's
-  double-spacing rule on the root nets that cross the corner. With the
-  rule taken off before global route (run p9), the overflow went in 8
-  iterations, and no run has yet judged that at detailed route.
-- In run p9 the setup repair's incremental global route stopped the stage
-  with GRT-0229 and an edge usage of 65535, a count that fell below zero,
-  after the rule had been taken off the clock nets between the tree and
-  global route. Run p10, with the tree built without the rule
-  (`flow/back.mk`), stopped at the same pass with the same line, so the
-  fault lies in the repair's incremental route on this routing.
+- Global routing needed 29 extra iterations at the notch's inner corner
+  while the clock tree's root nets kept their double-spacing rule (runs p5,
+  p7 and p8). The tree is now built without it (`flow/back.mk`), and
+  global route clears its overflow in 8 (runs p9 to p11).
+- The setup repair at global route stopped twice with GRT-0229 (an edge
+  usage of 65535) after undoing buffer removals (runs p9 and p10). It now
+  runs without buffer removal, and run p11 ended without the stop; the
+  fault in the incremental route itself is not mended.
+- Detailed route is capped at three iterations (`flow/route.mk`), so run
+  p11's routed database kept 3,157 violations, and its GDS 85 shorts. The
+  count fell from 5,248 to 3,157 in the last iteration, which took 9
+  minutes, so a higher cap is the next step.
+- The scoreboard entries' `ready` registers miss setup by up to 35.3 ps
+  after routing (run p11). At global route their gated clock arrived 91.7
+  ps before the clock of the `compare_masks_q` register that launches the
+  worst path (609.4 against 517.7 ps).
+- `rst_n` carries an input delay of 625 ps counted from the mean clock
+  arrival, and a `set_max_delay` of 1,250 ps that ignores clock latency, so
+  the path to the reset synchronizer has about 29 ps left (-7.2 ps at
+  global route in run p11), and in shift mode sign-off reads -4,358 ps on
+  it. The constraint needs mending; the path itself is one buffer.
+- Sign-off's crossing check finds the status snapshot registers under the
+  name `u_crossing.snapshot_*` in the final netlist, and the qualified
+  entry names `u_crossing.sent_*`, so 143 crossings are unlisted (run p11).
+- The flow's final report deletes every obstruction, and the database
+  refuses to delete the system-reserved ones over the notch (ODB-1111).
+  The final stage's hook skips those (`flow/final/final_prepare.tcl`).
 - Three root nets of gated clocks (`u_crossing.sent_clk`,
   `u_register_file.gated_hclk` and `u_scoreboard.registration_clk`) span
   the notch's inner corner, so their trees cross the narrowest part of the
@@ -102,19 +115,19 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
 - Scan chains cut from the bottom of the serpentine end 220 to 270 um from
   their ports on the top edge (run p5), which their half-period budget
   has so far covered.
-- Detailed routing of the whole block needs about 45 GB of the machine's
-  47 GB, and its first iteration took 98 minutes on 8 threads (run p3). A
-  swap file on the local disk, which is not part of the project, let that
-  iteration finish.
+- Detailed routing of the whole block needed about 45 GB in run p3 and
+  26.9 GB in run p11 on 14 threads. A swap file on the local disk, which is
+  not part of the project, is kept on the machine for it.
 - Before a routed database exists, the power check gives every clock pin a
   20 ps transition, also on a database whose tree is built.
 - `make ci` took 50 minutes in its last run (3,003 s), against an aim of
   20. Most of it is the flow through placement at this size: synthesis
   takes 9 minutes and global placement 20 to 34 (runs p6 and p7).
-- The flow from an empty build folder to global route takes about three
-  hours and a half (run p7: synthesis 9 minutes, placement 33, clock tree
-  28, global route 1 h 43 min), and detailed routing more than that, so
-  `make signoff` from an empty build folder takes well over eight hours.
+- The flow from an empty build folder to the GDS takes about three hours
+  and a quarter (run p7: synthesis 9 minutes, placement 33, clock tree 28;
+  run p11: global route 47 minutes, detailed route 61, final stages 16),
+  and the whole sign-off run more than an hour and a half on 8 cores, so
+  `make signoff` from an empty build folder takes about five hours.
 
 ## Tools
 
