@@ -209,3 +209,19 @@ passed:
 - ``power-check`` on the final netlist with extracted parasitics: idle at
   8.00% and partial at 34.88% of the workload's standard-cell power (at
   most 15% and 40%).
+
+Constant and unread ports, and the snapshot crossing
+----------------------------------------------------
+
+The structure and crossing misses above lay in the sign-off configuration,
+not in the design. The 29 constant outputs are the fixed fields of the
+single-beat AXI read (the five low address bits, burst, cache, length,
+protection, size and ID bits 2 to 5), and the 14 unread inputs are
+``ahb_burst``, ``ahb_prot``, ``ahb_trans[0]``, ``axi_rid[2]`` to ``[5]``,
+``axi_rlast`` and ``axi_rresp[0]``, all as the interface notes give them.
+The qualified crossing entry named the snapshot's held registers by their
+RTL name (``sent_*_q``), and synthesis names them after the crossing's
+``snapshot_*`` outputs. With ``[[allow]]`` entries for the ports and the
+entry's name mended, ``signoff run --only structure,crossings --out
+build/signoff/fix-check -j 4`` on the same final netlist passed every item
+of both groups but their pending rows, which are now removed.

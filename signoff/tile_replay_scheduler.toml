@@ -29,6 +29,18 @@ synth = "build/flow/results/asap7/tile_replay_scheduler/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/tile_replay_scheduler/base/6_final.odb"
 gds = "build/flow/results/asap7/tile_replay_scheduler/base/6_final.gds"
 
+# Ports that the interface leaves constant or unread (interface notes,
+# AXI4 read master and AHB-Lite slave)
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_arburst", "axi_arcache", "axi_arlen", "axi_arprot", "axi_arsize", "axi_arid[2]", "axi_arid[3]", "axi_arid[4]", "axi_arid[5]"]
+reason = "every read is one 256-bit beat at a 32-byte aligned address, with fixed length, size, burst, cache and protection, and IDs 0 to 3 only"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]", "axi_rid[2]", "axi_rid[3]", "axi_rid[4]", "axi_rid[5]", "axi_rlast", "axi_rresp[0]"]
+reason = "the AHB-Lite slave ignores burst and protection and tells NONSEQ and SEQ from IDLE and BUSY by ahb_trans[1]; reads use IDs 0 to 3, are single beats, and SLVERR and DECERR differ from OKAY in axi_rresp[1]"
+
 # Clock-domain crossings between hclk and clk
 [[crossing]]
 scheme = "reset"
@@ -42,5 +54,5 @@ reason = "request and acknowledge of the command and snapshot handshakes, and ea
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_crossing.launch_*", "u_crossing.sent_*"]
-reason = "launch registers held from request to acknowledge and read only under the synchronized request"
+from = ["u_crossing.launch_*", "u_crossing.snapshot_*"]
+reason = "launch and snapshot registers held from request to acknowledge and read only under the synchronized request; synthesis names the snapshot's held registers (sent_*_q in the RTL) after the crossing's snapshot_* outputs"
