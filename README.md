@@ -89,10 +89,10 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   usage of 65535) after undoing buffer removals (runs p9 and p10). It now
   runs without buffer removal, and run p11 ended without the stop; the
   fault in the incremental route itself is not mended.
-- Detailed route is capped at three iterations (`flow/route.mk`), so run
-  p11's routed database kept 3,157 violations, and its GDS 85 shorts. The
-  count fell from 5,248 to 3,157 in the last iteration, which took 9
-  minutes, so a higher cap is the next step.
+- Run p11's detailed route was capped at three iterations, so its routed
+  database kept 3,157 violations, and its GDS 85 shorts. The count fell
+  from 5,248 to 3,157 in the last iteration, which took 9 minutes, so the
+  cap in `flow/route.mk` is now 16 iterations; no run has used it yet.
 - The scoreboard entries' `ready` registers miss setup by up to 35.3 ps
   after routing (run p11). At global route their gated clock arrived 91.7
   ps before the clock of the `compare_masks_q` register that launches the
