@@ -225,3 +225,26 @@ RTL name (``sent_*_q``), and synthesis names them after the crossing's
 entry's name mended, ``signoff run --only structure,crossings --out
 build/signoff/fix-check -j 4`` on the same final netlist passed every item
 of both groups but their pending rows, which are now removed.
+
+End of the sign-off run
+-----------------------
+
+The whole run ended at 02:48, 2 h 29 min after it started (routing 9,010 s,
+the timing audits about 7,440 s), wrote ``runs/signoff.csv`` (27 figures)
+and read::
+
+    SIGNOFF FAIL tile_replay_scheduler (not signed off): 6 passed; failed: gatesim, equiv, rtl, placement, macros, grid, antenna, power, ir, corners, parasitics, sdc, constrained, exceptions, record; open: structure, crossings, routing, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, rebuilt, levels, faults
+
+Every failed group failed only because its pending row had nothing left to
+fail under it; those rows are removed. The groups reported after 02:00:
+
+- clocks (OPEN): clock slew over 60 ps at 233 of 32,370 clock pins at TT
+  (worst 180.3 ps at ``u_scoreboard.g_entry[34].u_entry.wait_q[29]``),
+  and port register skew over 62.5 ps at 19 of 1,300 port registers at SS
+  (worst ``u_crossing.snapshot_pass_count[17]``, 97.9 ps), one at TT and FF.
+- routing (OPEN): 27 of 31 items fail on detailed route's leftovers, among
+  them 972 end-of-line keep-outs on M2, 192 end-of-line spacings on M2 and
+  75 cut spacings on V3.
+- sdc, constrained and exceptions passed every item; constrained notes that
+  ``rst_n`` is timed by ``set_max_delay`` alone, with no port budget.
+- goals (OPEN): the three bench throughput figures, as before.
