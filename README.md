@@ -19,8 +19,10 @@ the GRT-0229 stop of runs p9 and p10, and its detailed route was capped at
 three iterations, which left 3,157 violations. The whole sign-off run on
 that layout (`signoff run signoff/tile_replay_scheduler.toml`, both modes,
 every corner) read setup at -35.3 ps and hold at -30.3 ps, 85 shorts in
-the GDS and 47 markers in the judged DRC rules; the project's own checks
-all passed on the final database. Every open item is listed in
+the GDS, 47 markers in the judged DRC rules and clock slew up to 180 ps
+inside the scoreboard's gated trees; the project's own checks all passed
+on the final database. That run's verdict was SIGNOFF FAIL, and its
+figures are in `runs/signoff.csv`. Every open item is listed in
 `signoff/pending` with its figure and cause, and run p11's record gives
 the rest.
 
@@ -126,8 +128,8 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
 - The flow from an empty build folder to the GDS takes about three hours
   and a quarter (run p7: synthesis 9 minutes, placement 33, clock tree 28;
   run p11: global route 47 minutes, detailed route 61, final stages 16),
-  and the whole sign-off run more than an hour and a half on 8 cores, so
-  `make signoff` from an empty build folder takes about five hours.
+  and the whole sign-off run 2 h 29 min on 8 cores (run p11), so
+  `make signoff` from an empty build folder takes close to six hours.
 
 ## Tools
 
