@@ -63,8 +63,11 @@ set_input_delay {*}$fabric_clock -min 0 -add_delay [get_ports scan_en]
 
 # Core domain reset
 # rst_n is asynchronous and reaches only the reset synchronizer. Bound its
-# delay to one core period and check no hold against clk.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+# delay to one period of the mode's core clock and check no hold against
+# clk. Its input delay is half that period, counted from the mean clock
+# arrival, so a bound of the function mode's 1,250 ps left it 4,358 ps
+# short at SS in run p11's sign-off run.
+set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Synchronizer first stages
