@@ -23,17 +23,27 @@ include flow/run.mk
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tile_replay_scheduler/base
 
-# Every file whose content the flow's results follow, in three groups: the
-# front group feeds synthesis to placement, the back group the clock tree,
-# the route group global routing to the GDS. A change in a group redoes the
-# flow from that group's first stage on.
+# Every file whose content the flow's results follow, in groups: the front
+# group feeds synthesis to placement, the back group the clock tree, the
+# route group global and detailed routing, the ECO group the repair on the
+# routed database, the final group the final report. A change in a group
+# redoes the flow from that group's first stage or step on. The flow reads
+# the function mode's constraints and the scan ports' (FLOW_SDC_FILES in
+# flow/config.mk); the shift mode's file serves sign-off alone.
 DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC = constraints/func.sdc constraints/scan.sdc
 FRONT_INPUTS = flow/run.mk design.json $(DESIGN_SOURCES) \
-	$(sort $(wildcard constraints/*.sdc flow/config.mk flow/scripts/*.tcl))
+	$(sort $(FLOW_SDC) $(wildcard flow/config.mk flow/scripts/*.tcl))
 BACK_INPUTS = $(sort flow/back.mk $(wildcard flow/back/*.tcl))
 ROUTE_INPUTS = $(sort flow/route.mk $(wildcard flow/route/*.tcl))
 
-# The final report stage has a fourth group of its own, so that a change to
+# The repair on the routed database runs as the hook of the fill cell step
+# (5_3), so that a change to it redoes that step and the final stages only.
+# Its hook is given on the flow's command line.
+ECO_INPUTS = $(sort $(wildcard flow/eco/*.tcl))
+ECO_HOOK = flow/eco/eco_repair.tcl
+
+# The final report stage has a group of its own, so that a change to
 # its hook redoes only the final stages. Its hook is given on the flow's
 # command line, which overrides the one named in flow/back.mk.
 FINAL_INPUTS = $(sort $(wildcard flow/final/*.tcl))
@@ -45,6 +55,7 @@ flow-inputs:
 	flow/input_stamp.sh $(FLOW_WORK) front 1 $(FRONT_INPUTS)
 	flow/input_stamp.sh $(FLOW_WORK) back 4 $(BACK_INPUTS)
 	flow/input_stamp.sh $(FLOW_WORK) route 5 $(ROUTE_INPUTS)
+	flow/input_stamp.sh $(FLOW_WORK) eco 5_3 $(ECO_INPUTS)
 	flow/input_stamp.sh $(FLOW_WORK) final 6 $(FINAL_INPUTS)
 
 .PHONY: synth floorplan place cts grt route finish check-floorplan layout-image
@@ -65,10 +76,10 @@ grt: flow-inputs
 	$(FLOW) grt
 
 route: grt
-	$(FLOW) NUM_CORES=$(ROUTE_CORES) route
+	$(FLOW) NUM_CORES=$(ROUTE_CORES) PRE_FILLCELL_TCL=$(ECO_HOOK) route
 
 finish: route
-	$(FLOW) PRE_FINAL_REPORT_TCL=$(FINAL_HOOK) finish
+	$(FLOW) PRE_FILLCELL_TCL=$(ECO_HOOK) PRE_FINAL_REPORT_TCL=$(FINAL_HOOK) finish
 
 # Hold the placed design to the floorplan and scan rules
 FLOORPLAN_STAGE = 3_place

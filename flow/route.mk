@@ -13,15 +13,11 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route/grt_prepare.tcl
 # of them, when the run was cut off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
-# Detailed route: at most 16 iterations (numbered 0 to 15). At this size one
-# iteration took 98 minutes in run p3 on 8 threads, and the router saves
-# nothing until it ends, so the stock 64 cannot end within a working session.
-# In run p11 (14 threads, capped at iterations 0 to 2) the violations fell
-# from 49,367 to 5,248 and 3,157, in 20, 19 and 9 minutes, and the GDS kept
-# 85 shorts, so the cap is raised. The router stops earlier when no
-# violation is left. The routed database that this gives can still have
-# violations; sign-off then lists them.
-export DETAILED_ROUTE_END_ITERATION = 15
+# Detailed route: at most two iterations. At this size one iteration took
+# 98 minutes in run p3, so the stock 64 cannot end within a working session,
+# and the router saves nothing until it ends. The routed database that this
+# gives can still have violations; sign-off then lists them.
+export DETAILED_ROUTE_END_ITERATION = 2
 
 # Antenna repair after detailed route: one round. Each round repairs with
 # diodes and routes the design again, which at this size costs most of a
