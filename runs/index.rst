@@ -133,3 +133,13 @@ reached. Each run that decided something has a record beside this file.
      - 3,157 (three iterations)
      - 29,454 (synthesis)
      - setup repaired without buffer removal (no GRT-0229 stop, -7.2 ps at the end of the repair), hold repaired to 0 ps with 151 buffers (-11.1 / -1.8 ps at global route); detailed route capped at three iterations; sign-off run with LVS shorts, DRC, slew, setup and hold misses listed
+   * - `p12 <p12-routed-repair.rst>`_
+     - 63ea86d, frozen RTL
+     - GDS and the whole sign-off run
+     - -27.3 (routed, extracted)
+     - -166.6
+     - -3.5 (fast)
+     - 0 (p11's global route)
+     - 1 (nine iterations)
+     - 29,454 (synthesis)
+     - p11 to its route step, then the repair stage on the routed layout: extraction read p11's sign-off figures; 214 buffers (12 at scan ports, 14 for slew, 14 for setup, 174 for hold), every signal net routed again; figures from the stage's own extraction after the route

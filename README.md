@@ -9,7 +9,7 @@ to the command processor in API order. It is one flat block,
 `tile_replay_scheduler`, in ASAP7 at 800 MHz, with twelve 256x64 SRAMs and an
 L-shaped outline.
 
-![Routed design, run p11, with detailed route markers as white crosses](runs/images/p11-routed.png)
+![Routed design, run p12, with its one detailed route marker as a white cross at the notch's inner corner](runs/images/p12-routed.png)
 
 The block is **not signed off**. The RTL, the testbench, the reference
 model, the constraints, the project's own checks and the flow to the GDS
@@ -57,7 +57,7 @@ not count the storage that its own units hold (run p1 gives the split).
 | cells | about 50,000 planned; sign-off's size bar 150,000 | 159,982 synthesized; the size check passes | [p5](runs/p5-frozen-rtl.rst), `signoff --only size` at e45a302 |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
 | utilization over the L, final database | (53% planned) | 55.85%, taps and repair buffers in, fill out | `make utilization-check` on [p11](runs/p11-first-routed.rst) |
-| detailed route violations | none | 3,157 after three iterations (the cap); 85 shorts in the GDS, 47 markers in the judged DRC rules (open) | [p11](runs/p11-first-routed.rst), `signoff run` |
+| detailed route violations | none | 1 after the repair stage's route (iterations 0 to 8): an M2 spacing to the notch's obstruction at its inner edge (open); run p11's route step left 3,157 | [p12](runs/p12-routed-repair.rst) |
 
 ## Known weaknesses
 
@@ -92,21 +92,36 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   runs without buffer removal, and run p11 ended without the stop; the
   fault in the incremental route itself is not mended.
 - Run p11's detailed route was capped at three iterations, so its routed
-  database kept 3,157 violations, and its GDS 85 shorts. The count fell
-  from 5,248 to 3,157 in the last iteration, which took 9 minutes, so the
-  cap in `flow/route.mk` is now 16 iterations; no run has used it yet.
+  database kept 3,157 violations, and its GDS 85 shorts. The route step
+  still stops there (`flow/route.mk`); the repair stage on the routed
+  database (`flow/eco/eco_repair.tcl`) then routes every signal net again:
+  in run p12 it ran iterations 0 to 8 and left one violation. Detailed
+  route on the routed database with the wires taken off the changed nets
+  alone counted 3.3 million violations at half the die in its first
+  iteration, so the stage takes every wire off, and a repair on the routed
+  layout costs a whole detailed route (62 minutes in run p12). The routing
+  after the repair moved the scoreboard's worst setup path by up to 32 ps
+  from what the repair had seen, so one round does not close setup.
+  The stage's comment on its cap says ten iterations (0 to 9); the router
+  ran nine (0 to 8) with `-droute_end_iter 9`.
 - The scoreboard entries' `ready` registers miss setup by up to 35.3 ps
   after routing (run p11). At global route their gated clock arrived 91.7
   ps before the clock of the `compare_masks_q` register that launches the
   worst path (609.4 against 517.7 ps).
-- `rst_n` carries an input delay of 625 ps counted from the mean clock
-  arrival, and a `set_max_delay` of 1,250 ps that ignores clock latency, so
-  the path to the reset synchronizer has about 29 ps left (-7.2 ps at
-  global route in run p11), and in shift mode sign-off reads -4,358 ps on
-  it. The constraint needs mending; the path itself is one buffer.
-- Sign-off's crossing check finds the status snapshot registers under the
-  name `u_crossing.snapshot_*` in the final netlist, and the qualified
-  entry names `u_crossing.sent_*`, so 143 crossings are unlisted (run p11).
+- The clock tree builder placed leaf buffers over SRAMs and in the notch,
+  and legalization moved them to the macros' and the notch's edges: on run
+  p11's routed database 192 clock nets have their driver more than 25 um
+  from the mean place of their sinks or more than 60 um from one of them
+  (up to 88.5 um, `clknet_3_7__leaf_u_scoreboard.g_entry[25].u_entry.entry_clk`).
+  The clock slew over 60 ps at 233 scoreboard clock pins follows from such
+  wires, 60 to 80 um long on M4 to M7.
+- `rst_n` carries an input delay of half the core period counted from the
+  mean clock arrival, and a `set_max_delay` of one period that ignores
+  clock latency. In the function mode the path to the reset synchronizer
+  has about 29 ps left (-7.2 ps at global route in run p11), which covers
+  one buffer. In shift mode the bound was the function mode's 1,250 ps
+  against a 5,000 ps input delay (sign-off read -4,358 ps); it is now the
+  shift period.
 - The flow's final report deletes every obstruction, and the database
   refuses to delete the system-reserved ones over the notch (ODB-1111).
   The final stage's hook skips those (`flow/final/final_prepare.tcl`).
@@ -117,19 +132,20 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
 - Scan chains cut from the bottom of the serpentine end 220 to 270 um from
   their ports on the top edge (run p5), which their half-period budget
   has so far covered.
-- Detailed routing of the whole block needed about 45 GB in run p3 and
-  26.9 GB in run p11 on 14 threads. A swap file on the local disk, which is
+- Detailed routing of the whole block needed about 45 GB in run p3,
+  26.9 GB in run p11 and 31.8 GB in run p12's repair stage on 14 threads. A swap file on the local disk, which is
   not part of the project, is kept on the machine for it.
 - Before a routed database exists, the power check gives every clock pin a
   20 ps transition, also on a database whose tree is built.
 - `make ci` took 50 minutes in its last run (3,003 s), against an aim of
   20. Most of it is the flow through placement at this size: synthesis
   takes 9 minutes and global placement 20 to 34 (runs p6 and p7).
-- The flow from an empty build folder to the GDS takes about three hours
-  and a quarter (run p7: synthesis 9 minutes, placement 33, clock tree 28;
-  run p11: global route 47 minutes, detailed route 61, final stages 16),
-  and the whole sign-off run 2 h 29 min on 8 cores (run p11), so
-  `make signoff` from an empty build folder takes close to six hours.
+- The flow from an empty build folder to the GDS takes about four hours
+  and three quarters (17,086 s in the flow's own table of run p12:
+  synthesis 8 minutes, placement 30, clock tree 25, global route 47, the
+  route step 61, the repair stage with its second detailed route 96, final
+  stages 15), and the whole sign-off run 2 h 29 min on 8 cores (run p11),
+  so `make signoff` from an empty build folder takes over seven hours.
 
 ## Tools
 
