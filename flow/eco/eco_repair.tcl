@@ -11,10 +11,9 @@
 
 # Setup and hold are repaired to 5 ps over the extracted parasitics, since
 # the repaired nets are estimated from placement until they are routed
-# again, and detailed
-# route runs ten iterations (0 to 9) at most. Run p11's route step took
-# 20, 19 and 9 minutes for its first three, from 49,367 violations to
-# 5,248 and 3,157.
+# again. Detailed route runs nine iterations (0 to 8) at most: run p12 ran
+# those with -droute_end_iter 9, from 49,685 violations to 5,101, 3,245,
+# 94, 16 and 1.
 set ::eco_setup_margin 5
 set ::eco_hold_margin 5
 set ::eco_route_iterations 9
@@ -107,7 +106,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Scan stitching added the scan ports after the flow's port buffers, and run
 # p11's sign-off found 9 of them meeting a flop or logic directly. Each such
 # port gets a buffer of its own beside its pin: an input drives its loads
-# through it, an output is driven through it.
+# through it, an output is driven through it. The port keeps its own net,
+# which may carry the port's name, and the cells' pins move to the new one.
+# In run p12 the stage also buffered three outputs that a buffer already
+# drove (scan_out[7], [9] and [10]) and kept that driver on their nets,
+# which carry the ports' names, so the netlist joined the new buffer's input
+# and output through the port: three loops in sign-off's structure check,
+# and three drivers on scan_out in the scan shift simulation. On run p11's
+# routed database the stage now buffers the 9 ports that sign-off named.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set port_buffers 0
@@ -120,39 +126,39 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL"} {
         continue
     }
-    set others [list]
-    set buffered 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[llength [$net getITerms]] == 1 && [string match BUF* [$master getName]]} {
+    # An input whose only load is a buffer, and an output driven by a
+    # buffer, have theirs already
+    set iterms [$net getITerms]
+    set buffered [expr {[llength $iterms] == 0}]
+    foreach iterm $iterms {
+        set buffer [string match BUF* [[[$iterm getInst] getMaster] getName]]
+        if {[$bterm getIoType] eq "INPUT" && [llength $iterms] == 1 && $buffer} {
             set buffered 1
         }
-        lappend others $iterm
+        if {[$bterm getIoType] ne "INPUT" && [$iterm isOutputSignal] && $buffer} {
+            set buffered 1
+        }
     }
-    if {$buffered || [llength $others] == 0} {
+    if {$buffered} {
         continue
     }
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_x [$pin_box xMin]
-    set pin_y [$pin_box yMin]
     set inst [odb::dbInst_create $block $port_buffer "port_buffer_$port_buffers"]
     set new_net [odb::dbNet_create $block "port_buffer_net_$port_buffers"]
-    $inst setLocation $pin_x $pin_y
+    $inst setLocation [$pin_box xMin] [$pin_box yMin]
     $inst setPlacementStatus PLACED
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
         # The port drives the buffer, the buffer the old loads
-        foreach iterm $others {
-            $iterm disconnect
-            $iterm connect $new_net
-        }
         [$inst findITerm A] connect $net
         [$inst findITerm Y] connect $new_net
     } else {
-        # The old driver and loads keep their net, the buffer drives the port
-        $bterm disconnect
-        $bterm connect $new_net
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $new_net
+        # The old driver and loads drive the buffer, the buffer the port
+        [$inst findITerm A] connect $new_net
+        [$inst findITerm Y] connect $net
     }
     incr port_buffers
     puts "ECO port buffer on $name"
