@@ -1,5 +1,71 @@
 # Clock tree completion and timing repair
 
+# Bring the tree's buffers back beside their loads
+# The tree builder places buffers over SRAMs and in the notch, and the
+# legalization after it moves them to the edges of those: on run p11's
+# routed database 192 clock nets had their driver more than 25 um from the
+# mean place of their loads, up to 88.5 um, and the wires from those
+# buffers put clock slew over 60 ps on 233 scoreboard clock pins. Each tree
+# buffer that lies more than 25 um from the mean place of its loads goes
+# there, and detailed placement finds it the nearest free site.
+proc clock_buffer_spread {block} {
+    set units [$block getDbUnitsPerMicron]
+    set far [list]
+    set worst 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        if {$output eq "" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {$iterm eq $output} {
+                continue
+            }
+            set box [[$iterm getInst] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr loads
+        }
+        if {$loads == 0} {
+            continue
+        }
+        set box [$inst getBBox]
+        set mean_x [expr {$sum_x / $loads}]
+        set mean_y [expr {$sum_y / $loads}]
+        set distance [expr {(abs($mean_x - ([$box xMin] + [$box xMax]) / 2) \
+            + abs($mean_y - ([$box yMin] + [$box yMax]) / 2)) / double($units)}]
+        if {$distance > $worst} {
+            set worst $distance
+        }
+        if {$distance > 25} {
+            lappend far $inst [expr {$mean_x - [$box getDX] / 2}] [expr {$mean_y - [$box getDY] / 2}]
+        }
+    }
+    return [list $far $worst]
+}
+set block [ord::get_db_block]
+lassign [clock_buffer_spread $block] far worst
+foreach {inst x y} $far {
+    $inst setLocation $x $y
+}
+puts [format "Clock buffers more than 25 um from their loads: %d, the farthest %.1f um; moved beside them" \
+    [expr {[llength $far] / 3}] $worst]
+detailed_placement
+lassign [clock_buffer_spread $block] far worst
+puts [format "After legalization: %d more than 25 um from their loads, the farthest %.1f um" \
+    [expr {[llength $far] / 3}] $worst]
+
 # Hang each SRAM clock pin on its wrapper's tree
 # Of the leaf nets that clock the wrapper's input registers, the one whose
 # buffer lies nearest the macro's clock pin clocks the macro too. Leaves of
