@@ -13,14 +13,17 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route/grt_prepare.tcl
 # of them, when the run was cut off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
-# Detailed route: at most two iterations. At this size one iteration took
-# 98 minutes in run p3, so the stock 64 cannot end within a working session,
-# and the router saves nothing until it ends. The routed database that this
-# gives can still have violations; sign-off then lists them.
-export DETAILED_ROUTE_END_ITERATION = 2
+# Detailed route: iteration 0 only. The repair stage after it (flow/eco)
+# extracts this layout, repairs on it and then routes every signal net again
+# from its guides, so this route serves only the extraction. At this size
+# one iteration took 98 minutes in run p3; in run p12 the repair stage's own
+# route took 23 minutes for iteration 0 and 32 for iterations 1 and 2, which
+# a cap at iteration 0 saves here. The database that this gives has the
+# violations of a first iteration (49,685 in run p12's repair stage).
+export DETAILED_ROUTE_END_ITERATION = 1
 
-# Antenna repair after detailed route: one round. Each round repairs with
-# diodes and routes the design again, which at this size costs most of a
-# detailed route iteration; the global route stage has already repaired with
-# up to five rounds on the guides.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# No antenna repair after this route: each round routes the design again,
+# and the repair stage checks and repairs antennas after its own route. The
+# global route stage has already repaired with up to five rounds on the
+# guides.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

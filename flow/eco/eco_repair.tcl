@@ -6,8 +6,9 @@
 # sign-off read it on the routed layout (run p11: -1.8 ps against -30.3 ps at
 # 516 endpoints). Here the layout's parasitics are extracted, the repairs run
 # on them, the changed nets get new guides, and every signal net is routed
-# again in detail. The route step's database held 3,157 violations in run
-# p11 after its iterations 0 to 2 (flow/route.mk's cap names the last one).
+# again in detail. The route step runs the detailed route's iteration 0
+# only (flow/route.mk), since its wires serve only this extraction; run p11's
+# route step, with iterations 0 to 2, had left 3,157 violations.
 
 # Setup and hold are repaired to 5 ps over the extracted parasitics, since
 # the repaired nets are estimated from placement until they are routed
