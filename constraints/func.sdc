@@ -69,8 +69,13 @@ set_output_delay {*}$fabric_clock -max 1000 [get_ports -filter "direction == out
 set_output_delay {*}$fabric_clock -min 0 [get_ports -filter "direction == output" ahb_*]
 
 # Resets, half a period of their clock
-set_input_delay {*}$core_clock -max 625 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+# rst_n is timed only by its max delay below, which ignores clock latency,
+# so its input delay counts from the clock's edge at the port, not from the
+# mean arrival at the registers: counted from the mean arrival (620.7 ps at
+# SS in run p13's global route) the port itself was reached 6.3 ps after
+# the bound, and that stage read -31.9 ps at the reset synchronizer.
+set_input_delay -clock clk -max 625 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric_clock -max 1250 [get_ports hresetn]
 set_input_delay {*}$fabric_clock -min 0 [get_ports hresetn]
 

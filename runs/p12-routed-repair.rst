@@ -142,5 +142,51 @@ scoreboard setup misses that follow from it stay open.
 Final stages and sign-off
 -------------------------
 
-See the rows below, filled in from the final stages and the whole
-sign-off run on this layout.
+The final stages ran on the repaired database (17,086 s for the whole
+flow in its own table). The whole sign-off run on this layout
+(``signoff run signoff/tile_replay_scheduler.toml -j 8 --record``) did not
+end: the machine that ran it was replaced before its last groups, so it
+gave no verdict and recorded nothing in ``runs/signoff.csv``, and its
+reports are lost. What its log had printed by then:
+
+=============  ======  =================================================
+group          result  what it read
+=============  ======  =================================================
+lock           pass
+design         pass
+size           pass
+bench          pass
+coverage       pass
+mutants        pass
+placement      pass
+grid           pass
+antenna        n/a
+structure      fail    3 combinational loops through ``port_buffer_2``,
+                       ``_10`` and ``_11``, and 3 nets with two drivers
+                       (``scan_out[7]``, ``[9]``, ``[10]``)
+equiv          fail    5 registers differ from synthesis, and the loops
+gatesim        fail    11 of 22 runs
+rtl            fail    6 registers, and the loops
+lvs            open    6 of 7 items; no short (run p11 had 85); the GDS
+                       lacks 29 M2 wires or vias of the database
+drc            open    2 of 9 items; rules that run p11's GDS passed now
+                       fail: V1.M2.EN.2 48,327 markers (spread over the
+                       whole core, about 1,000 a 20 um window), M3.S.6
+                       3,346, M2.S.6 494, V1.S.3 20, M4.S.2 2, M2.S.2 1;
+                       run p11's M4.AUX.3, V4 and V5 markers are gone
+=============  ======  =================================================
+
+The structure, equivalence, gate-level and RTL failures come from the
+port buffers: the stage buffered three outputs that a buffer already
+drove and kept that driver on the port's net (see the stage's comment in
+``flow/eco/eco_repair.tcl``); the stage now buffers only the nine ports
+that run p11's sign-off named. The project's own checks on this final
+database: the reset check passed (4 runs), the SLVT share was 4.33%,
+utilization 55.95%, and the scan shift simulation failed to compile, with
+four drivers on ``scan_out`` from the same fault. The power check's result
+was not read before the machine was replaced.
+
+The new DRC markers came with the repair stage's second detailed route;
+their cause was not found on this run (the router's set-up lines in the
+route step's and the stage's logs match, and the DEFs hold one V1 via,
+VIA12, 517,665 of them after the route step and 518,752 after the stage).
