@@ -143,3 +143,13 @@ reached. Each run that decided something has a record beside this file.
      - 1 (nine iterations)
      - 29,454 (synthesis)
      - p11 to its route step, then the repair stage on the routed layout: extraction read p11's sign-off figures; 214 buffers (12 at scan ports, 14 for slew, 14 for setup, 174 for hold), every signal net routed again; figures from the stage's own extraction after the route
+   * - `p13 <p13-full-rebuild.rst>`_
+     - 63ea86d, frozen RTL
+     - the whole flow from an empty build folder, GDS and the whole sign-off run
+     - -19.6 (sign-off, SS)
+     - -145.7
+     - -16.5 (sign-off, FF)
+     - 0 (25.74% used)
+     - 1 (repair stage's route)
+     - 29,454 (synthesis)
+     - clock tree's far buffers moved to their loads (165 to 46), route step at iteration 0, port buffers fixed; structure, equivalence, gate-level and RTL pass; DRC V1.M2.EN.2 and corner spacings open after the second route
