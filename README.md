@@ -9,22 +9,24 @@ to the command processor in API order. It is one flat block,
 `tile_replay_scheduler`, in ASAP7 at 800 MHz, with twelve 256x64 SRAMs and an
 L-shaped outline.
 
-![Routed design, run p12, with its one detailed route marker as a white cross at the notch's inner corner](runs/images/p12-routed.png)
+![Routed design, run p13, from the flow's final picture](runs/images/p13-routed.png)
 
 The block is **not signed off**. The RTL, the testbench, the reference
 model, the constraints, the project's own checks and the flow to the GDS
-are in place, and run p11 reached a routed database and a GDS for the first
-time. Its global route repaired setup without buffer removal, which ended
-the GRT-0229 stop of runs p9 and p10, and its detailed route was capped at
-three iterations, which left 3,157 violations. The whole sign-off run on
-that layout (`signoff run signoff/tile_replay_scheduler.toml`, both modes,
-every corner) read setup at -35.3 ps and hold at -30.3 ps, 85 shorts in
-the GDS, 47 markers in the judged DRC rules and clock slew up to 180 ps
-inside the scoreboard's gated trees; the project's own checks all passed
-on the final database. That run's verdict was SIGNOFF FAIL, and its
-figures are in `runs/signoff.csv`. Every open item is listed in
-`signoff/pending` with its figure and cause, and run p11's record gives
-the rest.
+are in place. Run p13 made the whole flow from an empty build folder
+(7,108 s in the flow's own table) and the whole sign-off run on its layout
+(`signoff run signoff/tile_replay_scheduler.toml --record`, both modes,
+every corner, 12 threads): structure, equivalence, gate-level simulation,
+RTL, crossings, grid, IR drop, power, coverage and mutants pass; setup
+misses by 19.6 ps at SS (14 endpoints, scoreboard entries), hold by 16.5 ps
+at FF (81 endpoints at ports), slew on 6 pins, clock slew on 22 pins inside
+the scoreboard's gated trees, port skew at 114 port registers, and the
+shift mode's rst_n bound is over the specification's; the GDS lacks 23 M2
+items of the database and fails five DRC rules that came with the repair
+stage's second detailed route (48,304 V1.M2.EN.2 markers), whose cause is
+not yet found. The project's own checks all pass on the final database.
+Every open item is listed in `signoff/pending` with its figure and cause,
+and [run p13's record](runs/p13-full-rebuild.rst) gives the rest.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
 outline set at freeze). From here on an RTL change needs a reason from a
