@@ -50,15 +50,15 @@ not count the storage that its own units hold (run p1 gives the split).
 | setup at SS, placed, ideal clocks | slack at least 0 | +3.1 ps | [p7](runs/p7-global-route-repair.rst) |
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | -11.1 ps, TNS -50.0 ps (open: scoreboard entry `ready` registers) | [p11](runs/p11-first-routed.rst) |
 | hold at FF after the clock tree, global route parasitics | slack at least 0 | -1.8 ps after 151 hold buffers at global route | [p11](runs/p11-first-routed.rst) |
-| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | function mode: setup -35.3 ps at SS (45 endpoints), hold -30.3 ps at FF (516 endpoints); shift mode: setup -4,358 ps at SS on `rst_n` to the reset synchronizer (open) | `signoff run`, [p11](runs/p11-first-routed.rst) |
+| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup -19.6 ps at SS (14 endpoints); hold -16.5 ps at FF (81 endpoints), -14.9 ps at SS, -13.9 ps at TT, both modes (open) | `signoff run`, [p13](runs/p13-full-rebuild.rst) |
 | global route overflow | none | none after 8 extra iterations, and none after the repair (25.69% of M2 to M7 used) | [p11](runs/p11-first-routed.rst) |
-| SLVT share of cells | at most 32% | 4.34% on the final database | `make slvt-check` on [p11](runs/p11-first-routed.rst) |
-| power with every core parked | at most 15% of full load | 8.0% on the final netlist with extracted parasitics | `make power-check` on [p11](runs/p11-first-routed.rst) |
-| power with two cores busy | at most 40% of full load | 34.9% on the final netlist with extracted parasitics | `make power-check` on [p11](runs/p11-first-routed.rst) |
+| SLVT share of cells | at most 32% | 4.36% on the final database | `make slvt-check` on [p13](runs/p13-full-rebuild.rst) |
+| power with every core parked | at most 15% of full load | 8.1% on the final netlist with extracted parasitics | `make power-check` on [p13](runs/p13-full-rebuild.rst) |
+| power with two cores busy | at most 40% of full load | 35.0% on the final netlist with extracted parasitics | `make power-check` on [p13](runs/p13-full-rebuild.rst) |
 | static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.35% on VDD and 1.26% on VSS in sign-off's static analysis from the bump array; the check passes | `signoff run`, [p11](runs/p11-first-routed.rst) |
 | cells | about 50,000 planned; sign-off's size bar 150,000 | 159,982 synthesized; the size check passes | [p5](runs/p5-frozen-rtl.rst), `signoff --only size` at e45a302 |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
-| utilization over the L, final database | (53% planned) | 55.85%, taps and repair buffers in, fill out | `make utilization-check` on [p11](runs/p11-first-routed.rst) |
+| utilization over the L, final database | (53% planned) | 55.87%, taps and repair buffers in, fill out | `make utilization-check` on [p13](runs/p13-full-rebuild.rst) |
 | detailed route violations | none | 1 after the repair stage's route (iterations 0 to 8): an M2 spacing to the notch's obstruction at its inner edge (open); run p11's route step left 3,157 | [p12](runs/p12-routed-repair.rst) |
 
 ## Known weaknesses
