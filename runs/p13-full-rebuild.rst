@@ -116,8 +116,17 @@ slack          open    29 of 36: setup -19.6 ps at SS (14 endpoints,
                        register), both modes; ``rst_n`` now passes
 =============  ======  =================================================
 
-The groups after ``corners`` and the verdict are in the rows that follow
-this table when the run ended within the session; see ``runs/signoff.csv``.
+After ``corners``: exceptions, constrained and ir pass; clocks open (11 of
+16: clock slew over 60 ps at 22 pins at TT, worst 200.2 ps inside the
+scoreboard entries' gated trees; port skew over 62.5 ps at 114 of 1,300
+port registers at SS, worst 109.6 ps at ``u_crossing``); sdc fails (22 of
+23: the shift mode's ``rst_n`` max delay of 10 ns against the
+specification's 1.25 ns); routing open (5 of 22: corner spacing on M2
+1,412, M3 10,294 and M4 2,060, which the detailed router did not count);
+goals open (the workload's throughput, unchanged). The verdict:
+``SIGNOFF FAIL tile_replay_scheduler (not signed off): 20 passed; failed:
+sdc; open: routing, drc, lvs, slack, clocks, electrical, goals``, 8,212 s
+on 12 threads. Its figures are in ``runs/signoff.csv``.
 
 Own checks (``make -k own-checks`` on this final database, log
 ``build/p13-own.log``): scan shift passed (17 chains return their
