@@ -149,3 +149,16 @@ What this run shows
   16.5 ps at sign-off after the repair stage read -2.2 ps: the stage
   repairs on its own extraction with the single-corner SPEF at both
   corners, and its margin of 5 ps is short of the difference.
+
+A probe on the flow's small example design for the same platform (gcd,
+430 cells) ran the repair stage's reroute (every wire taken off, the
+incremental global route, a detailed route of at most nine iterations) as
+the fill cell step's hook, and the platform's KLayout deck found the same
+markers as without it: no V1.M2.EN.2, M2.S.6, M3.S.6 or V1.S.3, and an
+identical GDS, since no net got new guides there. Running the detailed
+route a second time, and a hold repair before it, added M4.S.5 markers
+(1 nm parallel runs on neighbouring tracks next to the router's patches),
+which the stock route had none of. The probe did not reproduce this
+run's markers, so their cause stays open. Run p13's ``6_final.def`` holds
+19 via definitions (11 of them power grid vias named ``via1``); the
+signal nets' vias were not yet compared with the GDS at a marker.
