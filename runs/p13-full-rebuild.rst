@@ -160,5 +160,6 @@ route a second time, and a hold repair before it, added M4.S.5 markers
 (1 nm parallel runs on neighbouring tracks next to the router's patches),
 which the stock route had none of. The probe did not reproduce this
 run's markers, so their cause stays open. Run p13's ``6_final.def`` holds
-19 via definitions (11 of them power grid vias named ``via1``); the
+19 via definitions (11 of them named ``via1_*``; which nets use them was
+not read); the
 signal nets' vias were not yet compared with the GDS at a marker.
