@@ -39,8 +39,8 @@ set fabric_clock [at_mean_arrival hclk]
 set core_half [expr {[get_property [get_clocks clk] period] / 2}]
 set fabric_half [expr {[get_property [get_clocks hclk] period] / 2}]
 
-# Ports on clk: the cores, AXI, the completion stream and rst_n, half a period
-set core_inputs [get_ports -filter "direction == input" {core_* axi_* cpl_* rst_n}]
+# Ports on clk: the cores, AXI and the completion stream, half a period
+set core_inputs [get_ports -filter "direction == input" {core_* axi_* cpl_*}]
 set core_outputs [get_ports -filter "direction == output" {core_* axi_* cpl_*}]
 set_input_delay {*}$core_clock -max $core_half $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
@@ -62,12 +62,15 @@ set_input_delay {*}$fabric_clock -max $fabric_half -add_delay [get_ports scan_en
 set_input_delay {*}$fabric_clock -min 0 -add_delay [get_ports scan_en]
 
 # Core domain reset
-# rst_n is asynchronous and reaches only the reset synchronizer. Bound its
-# delay to one period of the mode's core clock and check no hold against
-# clk. Its input delay is half that period, counted from the mean clock
-# arrival, so a bound of the function mode's 1,250 ps left it 4,358 ps
-# short at SS in run p11's sign-off run.
-set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous and reaches only the reset synchronizer. As in the
+# function mode, it is timed only by a max delay of 1,250 ps, the
+# specification's bound, which ignores clock latency; so its input delay
+# counts from the clock's edge at the port, not from the mean clock arrival
+# at the registers, and is the function mode's 625 ps. No hold is checked
+# against clk.
+set_input_delay -clock clk -max 625 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Synchronizer first stages
