@@ -25,7 +25,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tile_replay_scheduler/base
 
 # Every file whose content the flow's results follow, in groups: the front
 # group feeds synthesis to placement, the back group the clock tree, the
-# route group global and detailed routing, the ECO group the repair on the
+# route group global and detailed routing, the ECO group the report on the
 # routed database, the final group the final report. A change in a group
 # redoes the flow from that group's first stage or step on. The flow reads
 # the function mode's constraints and the scan ports' (FLOW_SDC_FILES in
@@ -37,11 +37,11 @@ FRONT_INPUTS = flow/run.mk design.json $(DESIGN_SOURCES) \
 BACK_INPUTS = $(sort flow/back.mk $(wildcard flow/back/*.tcl))
 ROUTE_INPUTS = $(sort flow/route.mk $(wildcard flow/route/*.tcl))
 
-# The repair on the routed database runs as the hook of the fill cell step
+# The report on the routed database runs as the hook of the fill cell step
 # (5_3), so that a change to it redoes that step and the final stages only.
 # Its hook is given on the flow's command line.
 ECO_INPUTS = $(sort $(wildcard flow/eco/*.tcl))
-ECO_HOOK = flow/eco/eco_repair.tcl
+ECO_HOOK = flow/eco/routed_report.tcl
 
 # The final report stage has a group of its own, so that a change to
 # its hook redoes only the final stages. Its hook is given on the flow's

@@ -13,17 +13,12 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route/grt_prepare.tcl
 # of them, when the run was cut off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
-# Detailed route: iteration 0 only. The repair stage after it (flow/eco)
-# extracts this layout, repairs on it and then routes every signal net again
-# from its guides, so this route serves only the extraction. At this size
-# one iteration took 98 minutes in run p3; in run p12 the repair stage's own
-# route took 23 minutes for iteration 0 and 32 for iterations 1 and 2, which
-# a cap at iteration 0 saves here. The database that this gives has the
-# violations of a first iteration (49,685 in run p12's repair stage).
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed route: the flow's default of up to 64 iterations, to no
+# violation if it can. The layout is routed once: runs p12 and p13 routed
+# every net a second time after a repair on the routed layout, and their
+# GDS broke rules that run p11's, routed once, did not (flow/eco).
 
 # No antenna repair after this route: each round routes the design again,
-# and the repair stage checks and repairs antennas after its own route. The
-# global route stage has already repaired with up to five rounds on the
-# guides.
+# the kit has no antenna rules for sign-off to judge, and the global route
+# stage has already repaired with up to five rounds on the guides.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -139,9 +139,18 @@ foreach sdc $::env(FLOW_SDC_FILES) {
 set_false_path -hold -from [get_ports scan_en]
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners, then legalize
+# Buffer the scan ports that meet a flop or logic directly
+source flow/back/port_buffers.tcl
+buffer_scan_ports $block
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize, with the port
+# registers' larger hold margin
 source flow/back/hold_margin.tcl
+source flow/back/port_hold.tcl
+port_hold_set
 repair_timing_helper
+port_hold_unset
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,20 +5,34 @@
 # route parasitics, the probe on run p7's tree database read -80.5 ps of hold
 # before any repair, so hold is repaired again here.
 global_route -start_incremental
+# Slew and capacitance are repaired to 10% under their limits: the one
+# detailed route that follows lengthens some nets, and run p13's sign-off
+# read slew up to 330.2 ps against the 320 ps limit on 6 pins at SS.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
 repair_design_helper
 # Setup is repaired without buffer removal. In runs p9 and p10 every large
 # step back of the worst slack (-64.6 to -182.8 ps at the 30th pass, -60.7
 # to -192.5 at the 220th) came with a removed buffer, which the repair then
 # undid, and the incremental route stopped with GRT-0229 (an edge usage of
 # 65535) three passes after the fifth such undo.
+# Setup is repaired to 15 ps over zero: run p11, routed once from its
+# global route, read setup 28.1 ps worse at sign-off (-35.3 ps) than its
+# global route repair had left (-7.2 ps).
+set ::env(SETUP_SLACK_MARGIN) 15
 repair_timing_helper -setup -skip_buffer_removal
 # Hold is repaired to 0 ps here, not to the tree stage's 8 ps. In run p11's
 # first attempt, at the flow's 20 ps, 24,356 endpoints asked for repair and
 # each pass took about 1.7 s with the incremental route. Slack below zero
 # went from -4,835.6 to -53.1 ps of TNS within about 420 passes; the next 110
 # passes, on endpoints above zero but under the margin, left it there.
+# The registers that data inputs reach get a larger margin
+# (flow/back/port_hold.tcl).
 set ::env(HOLD_SLACK_MARGIN) 0
+source flow/back/port_hold.tcl
+port_hold_set
 repair_timing_helper -hold
+port_hold_unset
 detailed_placement
 check_placement -verbose
 # Route the repaired nets, and keep the database if some overflow is left

@@ -94,18 +94,19 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   runs without buffer removal, and run p11 ended without the stop; the
   fault in the incremental route itself is not mended.
 - Run p11's detailed route was capped at three iterations, so its routed
-  database kept 3,157 violations, and its GDS 85 shorts. The route step
-  still stops there (`flow/route.mk`); the repair stage on the routed
-  database (`flow/eco/eco_repair.tcl`) then routes every signal net again:
-  in run p12 it ran iterations 0 to 8 and left one violation. Detailed
-  route on the routed database with the wires taken off the changed nets
-  alone counted 3.3 million violations at half the die in its first
-  iteration, so the stage takes every wire off, and a repair on the routed
-  layout costs a whole detailed route (62 minutes in run p12). The routing
-  after the repair moved the scoreboard's worst setup path by up to 32 ps
-  from what the repair had seen, so one round does not close setup.
-  The stage's comment on its cap says ten iterations (0 to 9); the router
-  ran nine (0 to 8) with `-droute_end_iter 9`.
+  database kept 3,157 violations, and its GDS 85 shorts. Runs p12 and p13
+  then repaired on the routed database and routed every signal net a second
+  time (detailed route on the routed database with the wires taken off the
+  changed nets alone had counted 3.3 million violations at half the die in
+  its first iteration). Their GDS broke V1.M2.EN.2 at 48,304 vias, corner
+  spacing on M2 and M3 and lacked 23 M2 items, which run p11's GDS, routed
+  once, did not; the cause was not found. The layout is now routed once, to
+  the router's default of 64 iterations (`flow/route.mk`): the scan ports
+  are buffered after the clock tree (`flow/back/port_buffers.tcl`), the
+  global route repair carries margins for what routing costs, and the stage
+  on the routed database (`flow/eco/routed_report.tcl`) only extracts and
+  reports. No repair on the routed layout is left, so what routing costs
+  beyond those margins stays unrepaired.
 - The scoreboard entries' `ready` registers miss setup by up to 35.3 ps
   after routing (run p11). At global route their gated clock arrived 91.7
   ps before the clock of the `compare_masks_q` register that launches the
