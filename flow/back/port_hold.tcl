@@ -11,9 +11,14 @@
 # specification's 8 ps.
 set ::port_hold_extra 30
 
-# Clock pins of the registers that the data input ports reach. The clocks,
-# the resets (timed by max delay alone) and the scan enable (held constant
-# by sign-off in both modes) are left out.
+# Clock pins of the registers at the end of a hold path from a data input
+# port whose slack is under port_hold_extra. The clocks, the resets (timed by
+# max delay alone) and the scan enable (held constant by sign-off in both
+# modes) are left out. A first try gave the margin to every register that a
+# data input reaches through any depth of logic (1,375 clock pins): the
+# tree's repair then needed 10,467 hold buffers, against 6,393 in run p13,
+# and put them on setup paths inside the AXI reader (setup -39.3 ps at
+# u_reader.spare_address_q[32], with five hold buffers on its path).
 proc port_hold_clock_pins {} {
     set ports {}
     foreach port [all_inputs -no_clocks] {
@@ -24,17 +29,11 @@ proc port_hold_clock_pins {} {
         lappend ports $port
     }
     set pins [dict create]
-    foreach endpoint [get_fanout -from $ports -endpoints_only -flat] {
-        set inst [get_cells -quiet -of_objects $endpoint]
-        if {$inst eq ""} {
-            continue
-        }
-        # The flops' clock pin is CLK, the SRAMs' clk
-        foreach pin [get_pins -of_objects $inst] {
-            set name [get_full_name $pin]
-            if {[string match */CLK $name] || [string match */clk $name]} {
-                dict set pins $name $pin
-            }
+    foreach path [find_timing_paths -from $ports -path_delay min -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max $::port_hold_extra] {
+        set pin [get_property $path endpoint_clock_pin]
+        if {$pin ne ""} {
+            dict set pins [get_full_name $pin] $pin
         }
     }
     return [dict values $pins]
