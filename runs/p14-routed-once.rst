@@ -120,8 +120,14 @@ A probe outside the flow (not part of the build) ran the old repair stage
 on a copy of this run's ``5_2_route.odb`` with only the changed nets' wires
 taken off: the extraction read setup -37.7 ps and hold -25.1 ps, as the
 routed report did; the repair changed 1,193 cells and 2,168 nets (37 hold
-buffers), and 1,631 wires were taken off. Its detailed route is reported
-below.
+buffers), and 1,631 wires were taken off. Its detailed route then counted 1,949,059 violations at 20%
+of its first iteration (no violation at 10%), with 33.0 GB in use on 3
+threads, and the probe was stopped. A try at main 8c43613 had counted
+3.3 million at half the die in the same way, on a route that still had
+3,157 violations; this one started from a route with none. Which shapes
+the router counted was not read. Until that is found, a repair on this
+routed layout costs a whole detailed route, and runs p12 and p13 showed
+that one such route does not close timing either.
 
 Sign-off
 --------
