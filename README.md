@@ -50,16 +50,16 @@ not count the storage that its own units hold (run p1 gives the split).
 | setup at SS, placed, ideal clocks | slack at least 0 | +3.1 ps | [p7](runs/p7-global-route-repair.rst) |
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | -11.1 ps, TNS -50.0 ps (open: scoreboard entry `ready` registers) | [p11](runs/p11-first-routed.rst) |
 | hold at FF after the clock tree, global route parasitics | slack at least 0 | -1.8 ps after 151 hold buffers at global route | [p11](runs/p11-first-routed.rst) |
-| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup -19.6 ps at SS (14 endpoints); hold -16.5 ps at FF (81 endpoints), -14.9 ps at SS, -13.9 ps at TT, both modes (open) | `signoff run`, [p13](runs/p13-full-rebuild.rst) |
-| global route overflow | none | none after 8 extra iterations, and none after the repair (25.69% of M2 to M7 used) | [p11](runs/p11-first-routed.rst) |
-| SLVT share of cells | at most 32% | 4.36% on the final database | `make slvt-check` on [p13](runs/p13-full-rebuild.rst) |
-| power with every core parked | at most 15% of full load | 8.1% on the final netlist with extracted parasitics | `make power-check` on [p13](runs/p13-full-rebuild.rst) |
-| power with two cores busy | at most 40% of full load | 35.0% on the final netlist with extracted parasitics | `make power-check` on [p13](runs/p13-full-rebuild.rst) |
+| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup -37.7 ps at SS (28 endpoints, scoreboard entries); hold -25.1 ps at FF (265 endpoints), -5.8 ps at SS, -3.5 ps at TT, both modes (open) | `signoff run`, [p14](runs/p14-routed-once.rst) |
+| global route overflow | none | none after 8 extra iterations (25.88% of M2 to M7 used) | [p14](runs/p14-routed-once.rst) |
+| SLVT share of cells | at most 32% | 4.33% on the final database | `make slvt-check` on [p14](runs/p14-routed-once.rst) |
+| power with every core parked | at most 15% of full load | 8.0% on the final netlist with extracted parasitics | `make power-check` on [p14](runs/p14-routed-once.rst) |
+| power with two cores busy | at most 40% of full load | 34.9% on the final netlist with extracted parasitics | `make power-check` on [p14](runs/p14-routed-once.rst) |
 | static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.35% on VDD and 1.26% on VSS in sign-off's static analysis from the bump array; the check passes | `signoff run`, [p11](runs/p11-first-routed.rst) |
 | cells | about 50,000 planned; sign-off's size bar 150,000 | 159,982 synthesized; the size check passes | [p5](runs/p5-frozen-rtl.rst), `signoff --only size` at e45a302 |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
-| utilization over the L, final database | (53% planned) | 55.87%, taps and repair buffers in, fill out | `make utilization-check` on [p13](runs/p13-full-rebuild.rst) |
-| detailed route violations | none | 1 after the repair stage's route (iterations 0 to 8): an M2 spacing to the notch's obstruction at its inner edge (open); run p11's route step left 3,157 | [p12](runs/p12-routed-repair.rst) |
+| utilization over the L, final database | (53% planned) | 56.12%, taps and repair buffers in, fill out | `make utilization-check` on [p14](runs/p14-routed-once.rst) |
+| detailed route violations | none | 0 after iteration 7 of the one detailed route | [p14](runs/p14-routed-once.rst) |
 
 ## Known weaknesses
 
@@ -118,13 +118,11 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   (up to 88.5 um, `clknet_3_7__leaf_u_scoreboard.g_entry[25].u_entry.entry_clk`).
   The clock slew over 60 ps at 233 scoreboard clock pins follows from such
   wires, 60 to 80 um long on M4 to M7.
-- `rst_n` carries an input delay of half the core period counted from the
-  mean clock arrival, and a `set_max_delay` of one period that ignores
-  clock latency. In the function mode the path to the reset synchronizer
-  has about 29 ps left (-7.2 ps at global route in run p11), which covers
-  one buffer. In shift mode the bound was the function mode's 1,250 ps
-  against a 5,000 ps input delay (sign-off read -4,358 ps); it is now the
-  shift period.
+- `rst_n` is timed only by a `set_max_delay` of 1,250 ps that ignores
+  clock latency, in both modes, with an input delay of 625 ps counted from
+  the clock's edge at the port. Counted from the mean clock arrival, as
+  the other ports' budgets are, the port itself was reached after the bound
+  (run p13's global route: -31.9 ps).
 - The flow's final report deletes every obstruction, and the database
   refuses to delete the system-reserved ones over the notch (ODB-1111).
   The final stage's hook skips those (`flow/final/final_prepare.tcl`).
