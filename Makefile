@@ -32,7 +32,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tile_replay_scheduler/base
 # flow/config.mk); the shift mode's file serves sign-off alone.
 DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC = constraints/func.sdc constraints/scan.sdc
-FRONT_INPUTS = flow/run.mk design.json $(DESIGN_SOURCES) \
+FRONT_INPUTS = flow/run.mk flow/tech_lef.py design.json $(DESIGN_SOURCES) \
 	$(sort $(FLOW_SDC) $(wildcard flow/config.mk flow/scripts/*.tcl))
 BACK_INPUTS = $(sort flow/back.mk $(wildcard flow/back/*.tcl))
 ROUTE_INPUTS = $(sort flow/route.mk $(wildcard flow/route/*.tcl))
@@ -51,7 +51,11 @@ FINAL_HOOK = flow/final/final_prepare.tcl
 
 .PHONY: flow-inputs
 
+# The run-time copy of the technology LEF, made again whenever the flow's
+# inputs are stamped, since its generator is a front input
 flow-inputs:
+	mkdir -p $(dir $(FLOW_TECH_LEF))
+	python3 flow/tech_lef.py $(PLATFORM_TECH_LEF) $(FLOW_TECH_LEF)
 	flow/input_stamp.sh $(FLOW_WORK) front 1 $(FRONT_INPUTS)
 	flow/input_stamp.sh $(FLOW_WORK) back 4 $(BACK_INPUTS)
 	flow/input_stamp.sh $(FLOW_WORK) route 5 $(ROUTE_INPUTS)

@@ -129,6 +129,49 @@ the router counted was not read. Until that is found, a repair on this
 routed layout costs a whole detailed route, and runs p12 and p13 showed
 that one such route does not close timing either.
 
+DRC markers on the layout routed once
+-------------------------------------
+
+This run's GDS has the same judged DRC markers as runs p12 and p13 (see
+Sign-off), so the second detailed route of those runs did not cause them.
+Read in the GDS:
+
+- Each of 6 V1.M2.EN.2 markers drawn at random is a V1 cut stacked under a
+  V2 cut at the same place, with no M2 wire: the M2 there is only the two
+  vias' own pads (the kit's VIA12 and VIA23, 28 by 18 nm, 5 nm past the
+  cut on either side). The deck's one-side enclosure check rings the cut
+  with 5 nm plus 2 database units of M2 and then opens that ring by
+  2.5 nm, so a strip of exactly 5 nm vanishes. On the kit's deck, a test
+  layout of four such stacks gave 4 V1.M2.EN.2 markers with 28 nm pads and
+  none with 30 or 32 nm pads.
+- Each of 6 M2.S.6 and M3.S.6 markers drawn at random lies between via
+  pads on neighbouring tracks, 18 nm apart across and 8 nm along.
+- The LVS misses: see the pending row ``lvs``.
+
+A probe outside the flow then routed this run's global route
+(``5_1_grt.odb``) again in detail with the M2 pads of VIA12 and VIA23
+widened to 30 nm in the database's technology (8 threads): 48,495
+violations after iteration 0, then 4,851, 3,009, 75, 19, 19 and 0 after
+iteration 6. Its DEF was streamed by the flow's own merge step with a copy
+of the technology LEF carrying the same pads (no "Joining path" warning),
+and the kit's deck ran on five 20 by 20 um clips of that GDS and of this
+run's GDS, at the same places. Markers more than 0.3 um from the clips'
+edges:
+
+==============  ===========  ==================
+rule            this run     probe, 30 nm pads
+==============  ===========  ==================
+V1.M2.EN.2      6,506        0
+M3.S.6          524          0
+M2.S.6          93           0
+V1.S.3          4            0
+M4.S.5          150          458
+==============  ===========  ==================
+
+M4.S.5 is a rule that sign-off does not judge here (stock blocks break it
+too); this run's sign-off did not list it. The flow now builds with that
+copy of the technology LEF (``flow/tech_lef.py``), from the next run on.
+
 Sign-off
 --------
 

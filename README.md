@@ -93,20 +93,24 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   usage of 65535) after undoing buffer removals (runs p9 and p10). It now
   runs without buffer removal, and run p11 ended without the stop; the
   fault in the incremental route itself is not mended.
-- Run p11's detailed route was capped at three iterations, so its routed
-  database kept 3,157 violations, and its GDS 85 shorts. Runs p12 and p13
-  then repaired on the routed database and routed every signal net a second
-  time (detailed route on the routed database with the wires taken off the
-  changed nets alone had counted 3.3 million violations at half the die in
-  its first iteration). Their GDS broke V1.M2.EN.2 at 48,304 vias, corner
-  spacing on M2 and M3 and lacked 23 M2 items, which run p11's GDS, routed
-  once, did not; the cause was not found. The layout is now routed once, to
-  the router's default of 64 iterations (`flow/route.mk`): the scan ports
-  are buffered after the clock tree (`flow/back/port_buffers.tcl`), the
-  global route repair carries margins for what routing costs, and the stage
-  on the routed database (`flow/eco/routed_report.tcl`) only extracts and
-  reports. No repair on the routed layout is left, so what routing costs
-  beyond those margins stays unrepaired.
+- The layout is routed once, to the router's default of 64 iterations
+  (`flow/route.mk`; run p14: no violation after iteration 7). The scan
+  ports are buffered after the clock tree (`flow/back/port_buffers.tcl`),
+  the global route repair carries margins for what routing costs, and the
+  stage on the routed database (`flow/eco/routed_report.tcl`) only
+  extracts and reports. No repair follows the route: a repair that takes
+  the wires off only the changed nets made the router count 1.9 million
+  violations at 20% of its first iteration (run p14's probe), and one that
+  routes every net again costs a whole detailed route. Run p14's sign-off
+  read the same worst slacks as the flow's own extraction.
+- The kit's deck rejects a V1 stacked under a V2 with no M2 wire, since
+  the default vias' M2 pads reach only 5 nm past the cut (V1.M2.EN.2 at
+  48,679 places in run p14, with the corner spacings on M2 and M3 beside
+  them). The flow now routes with a run-time copy of the technology LEF
+  whose VIA12 and VIA23 pads are 30 nm wide (`flow/tech_lef.py`); a probe
+  on run p14's global route cleared those rules in five sample windows and
+  raised M4.S.5, which sign-off does not judge here. No full run has used
+  the copy yet.
 - The scoreboard entries' `ready` registers miss setup by up to 35.3 ps
   after routing (run p11). At global route their gated clock arrived 91.7
   ps before the clock of the `compare_masks_q` register that launches the
