@@ -32,14 +32,17 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tile_replay_scheduler/base
 # flow/config.mk); the shift mode's file serves sign-off alone.
 DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC = constraints/func.sdc constraints/scan.sdc
-FRONT_INPUTS = flow/run.mk flow/tech_lef.py design.json $(DESIGN_SOURCES) \
+FRONT_INPUTS = flow/run.mk design.json $(DESIGN_SOURCES) \
 	$(sort $(FLOW_SDC) $(wildcard flow/config.mk flow/scripts/*.tcl))
 BACK_INPUTS = $(sort flow/back.mk $(wildcard flow/back/*.tcl))
 ROUTE_INPUTS = $(sort flow/route.mk $(wildcard flow/route/*.tcl))
 
 # The report on the routed database runs as the hook of the fill cell step
 # (5_3), so that a change to it redoes that step and the final stages only.
-# Its hook is given on the flow's command line.
+# Its hook is given on the flow's command line. It runs after the step has
+# written its database, since extract_parasitics takes the router's patches
+# off the wires: in run p14, where it ran before, the final database had no
+# patch left (sign-off's routing note).
 ECO_INPUTS = $(sort $(wildcard flow/eco/*.tcl))
 ECO_HOOK = flow/eco/routed_report.tcl
 
@@ -51,11 +54,7 @@ FINAL_HOOK = flow/final/final_prepare.tcl
 
 .PHONY: flow-inputs
 
-# The run-time copy of the technology LEF, made again whenever the flow's
-# inputs are stamped, since its generator is a front input
 flow-inputs:
-	mkdir -p $(dir $(FLOW_TECH_LEF))
-	python3 flow/tech_lef.py $(PLATFORM_TECH_LEF) $(FLOW_TECH_LEF)
 	flow/input_stamp.sh $(FLOW_WORK) front 1 $(FRONT_INPUTS)
 	flow/input_stamp.sh $(FLOW_WORK) back 4 $(BACK_INPUTS)
 	flow/input_stamp.sh $(FLOW_WORK) route 5 $(ROUTE_INPUTS)
@@ -80,10 +79,10 @@ grt: flow-inputs
 	$(FLOW) grt
 
 route: grt
-	$(FLOW) NUM_CORES=$(ROUTE_CORES) PRE_FILLCELL_TCL=$(ECO_HOOK) route
+	$(FLOW) NUM_CORES=$(ROUTE_CORES) POST_FILLCELL_TCL=$(ECO_HOOK) route
 
 finish: route
-	$(FLOW) PRE_FILLCELL_TCL=$(ECO_HOOK) PRE_FINAL_REPORT_TCL=$(FINAL_HOOK) finish
+	$(FLOW) POST_FILLCELL_TCL=$(ECO_HOOK) PRE_FINAL_REPORT_TCL=$(FINAL_HOOK) finish
 
 # Hold the placed design to the floorplan and scan rules
 FLOORPLAN_STAGE = 3_place

@@ -16,15 +16,8 @@ ROUTE_CORES = 14
 # make's command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The technology LEF is a run-time copy of the platform's with wider M2
-# pads on VIA12 and VIA23 (flow/tech_lef.py). The platform sets TECH_LEF
-# itself, so the copy too goes on make's command line.
-PLATFORM_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-FLOW_TECH_LEF = $(abspath $(FLOW_WORK))/tech/asap7_tech_1x_pads.lef
-
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	TECH_LEF=$(FLOW_TECH_LEF)
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"

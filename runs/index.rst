@@ -153,3 +153,13 @@ reached. Each run that decided something has a record beside this file.
      - 1 (repair stage's route)
      - 29,454 (synthesis)
      - clock tree's far buffers moved to their loads (165 to 46), route step at iteration 0, port buffers fixed; structure, equivalence, gate-level and RTL pass; DRC V1.M2.EN.2 and corner spacings open after the second route
+   * - `p14 <p14-routed-once.rst>`_
+     - 63ea86d, frozen RTL
+     - the whole flow from an empty build folder, GDS and the whole sign-off run
+     - -37.7 (sign-off, SS)
+     - -343
+     - -25.1 (sign-off, FF)
+     - 0 (25.88% used)
+     - 0 (iteration 7)
+     - 29,454 (synthesis)
+     - routed once, scan ports buffered after the tree, port hold margin; sign-off OPEN (21 pass); the judged DRC rules absent from sample windows of the route database, whose router patches the final database lost to an extraction before it was written

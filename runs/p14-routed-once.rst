@@ -133,54 +133,122 @@ DRC markers on the layout routed once
 -------------------------------------
 
 This run's GDS has the same judged DRC markers as runs p12 and p13 (see
-Sign-off), so the second detailed route of those runs did not cause them.
+Sign-off), so the second detailed route of those runs was not their cause.
+Sign-off's routing group noted that no wire of the final database has a
+patch (the router's small added shapes), and that extract_parasitics takes
+them off. The fill step's hook (``flow/eco/routed_report.tcl``) extracted
+parasitics before that step wrote its database, and in runs p12 and p13
+the repair stage extracted after its own detailed route: in each of those
+runs the database, the DEF and the GDS lost the router's patches. Run p11,
+which had no extraction between its route and its database, had none of
+these markers.
+
 Read in the GDS:
 
 - Each of 6 V1.M2.EN.2 markers drawn at random is a V1 cut stacked under a
-  V2 cut at the same place, with no M2 wire: the M2 there is only the two
-  vias' own pads (the kit's VIA12 and VIA23, 28 by 18 nm, 5 nm past the
-  cut on either side). The deck's one-side enclosure check rings the cut
-  with 5 nm plus 2 database units of M2 and then opens that ring by
-  2.5 nm, so a strip of exactly 5 nm vanishes. On the kit's deck, a test
-  layout of four such stacks gave 4 V1.M2.EN.2 markers with 28 nm pads and
-  none with 30 or 32 nm pads.
+  V2 cut with no M2 wire: the M2 there is only the two vias' own pads (the
+  kit's VIA12 and VIA23, 28 by 18 nm, 5 nm past the cut either side). The
+  deck's one-side enclosure check rings the cut with 5 nm plus 2 database
+  units of M2 and then opens that ring by 2.5 nm, so a strip of exactly
+  5 nm vanishes. On the kit's deck, a test layout of four such stacks gave
+  4 markers with 28 nm pads and none with 30 or 32 nm pads.
 - Each of 6 M2.S.6 and M3.S.6 markers drawn at random lies between via
   pads on neighbouring tracks, 18 nm apart across and 8 nm along.
-- The LVS misses: see the pending row ``lvs``.
 
-A probe outside the flow then routed this run's global route
-(``5_1_grt.odb``) again in detail with the M2 pads of VIA12 and VIA23
-widened to 30 nm in the database's technology (8 threads): 48,495
-violations after iteration 0, then 4,851, 3,009, 75, 19, 19 and 0 after
-iteration 6. Its DEF was streamed by the flow's own merge step with a copy
-of the technology LEF carrying the same pads (no "Joining path" warning),
-and the kit's deck ran on five 20 by 20 um clips of that GDS and of this
-run's GDS, at the same places. Markers more than 0.3 um from the clips'
-edges:
+Probes outside the flow then ran the kit's deck on five 20 by 20 um clips
+of three GDS files, each streamed by the flow's own merge step: this run's
+final GDS; this run's detailed route database (``5_2_route.odb``, patches
+kept) written to DEF and streamed as it was; and a second detailed route
+of this run's global route with the M2 pads of VIA12 and VIA23 widened to
+30 nm (48,495 violations after iteration 0, 0 after iteration 6, on 8
+threads). Markers more than 0.3 um from the clips' edges:
 
-==============  ===========  ==================
-rule            this run     probe, 30 nm pads
-==============  ===========  ==================
-V1.M2.EN.2      6,506        0
-M3.S.6          524          0
-M2.S.6          93           0
-V1.S.3          4            0
-M4.S.5          150          458
-==============  ===========  ==================
+==============  ===========  ===============  ==================
+rule            final GDS    route, patches   route, 30 nm pads
+==============  ===========  ===============  ==================
+V1.M2.EN.2      6,506        0                0
+M3.S.6          524          0                0
+M2.S.6          93           0                0
+V1.S.3          4            0                0
+V1.S.4          260          254              0
+M4.S.5          150          468              458
+==============  ===========  ===============  ==================
 
-M4.S.5 is a rule that sign-off does not judge here (stock blocks break it
-too); this run's sign-off did not list it. The flow now builds with that
-copy of the technology LEF (``flow/tech_lef.py``), from the next run on.
+So the router's patches alone clear every rule that sign-off judged here;
+V1.S.4 and M4.S.5 are rules that stock blocks break too, which sign-off
+did not judge. The merge of the route database gave no "Joining path"
+warning (the final GDS's merge gave 27), so the missing M2 items of the
+LVS check are likely lost patches too; LVS was not run on that GDS. The
+wider pads are not used. The fill step's hook now runs after the step has
+written its database (``POST_FILLCELL_TCL``); no full run has used that
+yet.
 
 Sign-off
 --------
 
 ``signoff run signoff/tile_replay_scheduler.toml --out
 build/signoff/tile_replay_scheduler -j 12 --record`` (log
-``build/p14-signoff.log``).
+``build/p14-signoff.log``), 9,532 s. The verdict::
+
+    SIGNOFF OPEN tile_replay_scheduler (not signed off): 21 passed; open:
+    routing, drc, lvs, slack, clocks, electrical, goals; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+Every miss was on the pending list. Passed: lock, size, structure, design,
+bench, coverage, mutants, equiv, gatesim, rtl, placement, crossings, power,
+parasitics, corners, grid, macros, exceptions, constrained, sdc (23 of 23,
+with the shift mode's new ``rst_n`` bound) and ir. Open:
+
+=============  ==================================================================
+group          what it read
+=============  ==================================================================
+slack          29 of 36: setup -37.7 ps at SS (28 endpoints, -343 ps in all,
+               ``compare_masks_q[10]`` to ``g_entry[41].u_entry.ready``); hold
+               -25.1 ps at FF (265 endpoints, -1,196 ps in all, the crossing
+               register above), -5.8 ps at SS (1, ``scan_in[5]``), -3.5 ps at
+               TT (7), both modes. Run p13: setup -19.6, hold -16.5 ps at FF
+               with 81 endpoints at ports
+electrical     11 of 13: slew on 2 pins at SS, 365.3 ps at a scoreboard entry's
+               clock gate enable (run p13: 6 pins at SS, 4 at FF)
+clocks         12 of 16: clock slew over 60 ps at 23 pins at TT, worst 159.7 ps
+               (run p13: 22, 200.2 ps); port skew over 62.5 ps at 308 of 1,300
+               port registers at SS, worst 88.6 ps (run p13: 114, 109.6 ps),
+               and at one at TT
+drc            2 of 8: V1.M2.EN.2 48,679, M3.S.6 3,394, M2.S.6 548, V1.S.3 22,
+               M2.S.2 1, and the missing M2 items
+lvs            6 of 7: 26 M2 items of the database missing from the GDS; no
+               short
+routing        5 of 24: corner spacing on M2 1,423, M3 10,258, M4 2,103, M5
+               79, M6 2, and end-of-line misses on M2 to M4; note: no wire
+               has a patch
+goals          1 of 4: the workload's throughput, unchanged
+=============  ==================================================================
+
+The run wrote ``runs/signoff.csv`` (27 figures).
 
 Own checks (``make -k own-checks`` on this final database, log
 ``build/p14-own.log``): scan shift passed (17 chains return their
 patterns), reset check passed (4 runs), SLVT 4.33%, utilization 56.12%
 over the L, power idle 8.0% and partial 34.9% of the workload run (limits
 15% and 40%).
+
+What this run shows
+-------------------
+
+- One detailed route of the whole block converges: 0 violations after
+  iteration 7, 25 minutes on 14 threads, 26.5 GB.
+- The port hold margin worked where it was aimed: sign-off's hold misses
+  at ports fell to one endpoint at SS (-5.8 ps, ``scan_in[5]``), against 81
+  at FF in run p13. It cost 2,410 more hold buffers at the tree than run
+  p13 needed.
+- Without a repair after the route, the routed layout keeps what routing
+  cost on internal paths: hold at FF -25.1 ps behind clocks that arrive
+  142 ps apart, and setup -37.7 ps at the scoreboard's gated ``ready``
+  registers. Both come from clock arrival differences that the tree leaves
+  between gated and free branches, so balancing the tree is the next step,
+  not another margin.
+- The judged DRC rules that runs p12 to p14 broke are absent from sample
+  windows of this run's route database, which kept the router's patches;
+  the final database had lost them to an extraction before it was written.
+  The LVS and routing misses likely come from the same loss, which is not
+  yet shown. The hook that extracted now runs after the write.

@@ -1,8 +1,11 @@
 # Report on the routed database
 #
-# Runs as the fill cell step's hook, on the detailed route's database,
-# before the fill cells go in. It extracts the layout's parasitics and
-# reports the routed timing at both corners; it changes nothing.
+# Runs as the fill cell step's last hook, after the step has written its
+# database. It extracts the layout's parasitics and reports the routed
+# timing at both corners. Extraction takes the router's patches off the
+# wires, so nothing written after it may keep the database: in run p14 the
+# hook ran before the step wrote it, and sign-off found no patch left in
+# the final database.
 #
 # Runs p12 and p13 repaired here instead: the port buffers and the slew,
 # setup and hold repair went in on the routed layout, and every signal net

@@ -9,24 +9,27 @@ to the command processor in API order. It is one flat block,
 `tile_replay_scheduler`, in ASAP7 at 800 MHz, with twelve 256x64 SRAMs and an
 L-shaped outline.
 
-![Routed design, run p13, from the flow's final picture](runs/images/p13-routed.png)
+![Routed design, run p14, from the flow's final picture](runs/images/p14-routed.png)
 
 The block is **not signed off**. The RTL, the testbench, the reference
 model, the constraints, the project's own checks and the flow to the GDS
-are in place. Run p13 made the whole flow from an empty build folder
-(7,108 s in the flow's own table) and the whole sign-off run on its layout
-(`signoff run signoff/tile_replay_scheduler.toml --record`, both modes,
-every corner, 12 threads): structure, equivalence, gate-level simulation,
-RTL, crossings, grid, IR drop, power, coverage and mutants pass; setup
-misses by 19.6 ps at SS (14 endpoints, scoreboard entries), hold by 16.5 ps
-at FF (81 endpoints at ports), slew on 6 pins, clock slew on 22 pins inside
-the scoreboard's gated trees, port skew at 114 port registers, and the
-shift mode's rst_n bound is over the specification's; the GDS lacks 23 M2
-items of the database and fails five DRC rules that came with the repair
-stage's second detailed route (48,304 V1.M2.EN.2 markers), whose cause is
-not yet found. The project's own checks all pass on the final database.
-Every open item is listed in `signoff/pending` with its figure and cause,
-and [run p13's record](runs/p13-full-rebuild.rst) gives the rest.
+are in place. Run p14 made the whole flow from an empty build folder
+(7,189 s in the flow's own table), routing the layout once to no
+violation, and the whole sign-off run on it (`signoff run
+signoff/tile_replay_scheduler.toml --record`, both modes, every corner,
+12 threads): SIGNOFF OPEN, with 21 groups passing, among them structure,
+equivalence, gate-level simulation, RTL, crossings, constraints, grid, IR
+drop, power, coverage and mutants. Open: setup misses by 37.7 ps at SS (28
+endpoints, the scoreboard's gated `ready` registers) and hold by 25.1 ps at
+FF (265 endpoints, behind clock arrivals that differ by up to 142 ps);
+slew on 2 pins, clock slew on 23 pins inside the scoreboard's gated trees
+and port skew at 308 port registers; and the DRC, LVS and routing misses
+of a final database that had lost the router's patches to an extraction
+run before it was written (the step that did it now runs after the write,
+not yet run on a full build). The project's own checks all pass on the
+final database. Every open item is listed in `signoff/pending` with its
+figure and cause, and [run p14's record](runs/p14-routed-once.rst) gives
+the rest.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
 outline set at freeze). From here on an RTL change needs a reason from a
@@ -103,14 +106,14 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   violations at 20% of its first iteration (run p14's probe), and one that
   routes every net again costs a whole detailed route. Run p14's sign-off
   read the same worst slacks as the flow's own extraction.
-- The kit's deck rejects a V1 stacked under a V2 with no M2 wire, since
-  the default vias' M2 pads reach only 5 nm past the cut (V1.M2.EN.2 at
-  48,679 places in run p14, with the corner spacings on M2 and M3 beside
-  them). The flow now routes with a run-time copy of the technology LEF
-  whose VIA12 and VIA23 pads are 30 nm wide (`flow/tech_lef.py`); a probe
-  on run p14's global route cleared those rules in five sample windows and
-  raised M4.S.5, which sign-off does not judge here. No full run has used
-  the copy yet.
+- extract_parasitics takes the router's patches off the wires. Runs p12 to
+  p14 extracted on the routed database before it was written, and their
+  GDS broke V1.M2.EN.2 (48,679 places in run p14), the M2 and M3 corner
+  spacings and V1.S.3, lacked M2 items, and sign-off's routing check found
+  corner spacing and end-of-line misses. On five sample windows of run
+  p14's route database streamed with its patches, the kit's deck found
+  none of the judged rules. The routed report now runs after the fill step
+  has written its database; no full run has used that yet.
 - The scoreboard entries' `ready` registers miss setup by up to 35.3 ps
   after routing (run p11). At global route their gated clock arrived 91.7
   ps before the clock of the `compare_masks_q` register that launches the
