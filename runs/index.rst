@@ -163,3 +163,13 @@ reached. Each run that decided something has a record beside this file.
      - 0 (iteration 7)
      - 29,454 (synthesis)
      - routed once, scan ports buffered after the tree, port hold margin; sign-off OPEN (21 pass); the judged DRC rules absent from sample windows of the route database, whose router patches the final database lost to an extraction before it was written
+   * - `p15 <p15-patches-kept.rst>`_
+     - 63ea86d, frozen RTL
+     - run p14's route; fill and final stages again; sign-off's drc, lvs and routing groups
+     - -37.7 (flow's extraction)
+     - -343
+     - -25.1 (flow's extraction)
+     - 0 (run p14's)
+     - 0 (run p14's)
+     - 29,454 (synthesis)
+     - the routed report after the fill step's write, so the router's patches stay: drc, lvs and routing pass every check

@@ -180,8 +180,8 @@ did not judge. The merge of the route database gave no "Joining path"
 warning (the final GDS's merge gave 27), so the missing M2 items of the
 LVS check are likely lost patches too; LVS was not run on that GDS. The
 wider pads are not used. The fill step's hook now runs after the step has
-written its database (``POST_FILLCELL_TCL``); no full run has used that
-yet.
+written its database (``POST_FILLCELL_TCL``); run p15 made the final
+stages so and passed sign-off's drc, lvs and routing groups.
 
 Sign-off
 --------
@@ -250,5 +250,5 @@ What this run shows
 - The judged DRC rules that runs p12 to p14 broke are absent from sample
   windows of this run's route database, which kept the router's patches;
   the final database had lost them to an extraction before it was written.
-  The LVS and routing misses likely come from the same loss, which is not
-  yet shown. The hook that extracted now runs after the write.
+  The LVS and routing misses likely come from the same loss. The hook
+  that extracted now runs after the write; run p15 shows the result.

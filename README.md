@@ -9,7 +9,7 @@ to the command processor in API order. It is one flat block,
 `tile_replay_scheduler`, in ASAP7 at 800 MHz, with twelve 256x64 SRAMs and an
 L-shaped outline.
 
-![Routed design, run p14, from the flow's final picture](runs/images/p14-routed.png)
+![Routed design, run p15, from the flow's final picture](runs/images/p15-routed.png)
 
 The block is **not signed off**. The RTL, the testbench, the reference
 model, the constraints, the project's own checks and the flow to the GDS
@@ -23,13 +23,16 @@ drop, power, coverage and mutants. Open: setup misses by 37.7 ps at SS (28
 endpoints, the scoreboard's gated `ready` registers) and hold by 25.1 ps at
 FF (265 endpoints, behind clock arrivals that differ by up to 142 ps);
 slew on 2 pins, clock slew on 23 pins inside the scoreboard's gated trees
-and port skew at 308 port registers; and the DRC, LVS and routing misses
-of a final database that had lost the router's patches to an extraction
-run before it was written (the step that did it now runs after the write,
-not yet run on a full build). The project's own checks all pass on the
-final database. Every open item is listed in `signoff/pending` with its
-figure and cause, and [run p14's record](runs/p14-routed-once.rst) gives
-the rest.
+and port skew at 308 port registers. Run p14's final database had lost the
+router's patches to an extraction run before it was written, and broke
+DRC, LVS and routing checks; run p15 made its final stages again with
+that extraction after the write, and sign-off's drc, lvs and routing
+groups then passed every check (`signoff run ... --only drc,lvs,routing`;
+the other groups were not run again). The project's own checks all pass
+on run p14's final database. Every open item is listed in
+`signoff/pending` with its figure and cause, and the records of
+[run p14](runs/p14-routed-once.rst) and [run p15](runs/p15-patches-kept.rst)
+give the rest.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
 outline set at freeze). From here on an RTL change needs a reason from a
@@ -113,7 +116,8 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   corner spacing and end-of-line misses. On five sample windows of run
   p14's route database streamed with its patches, the kit's deck found
   none of the judged rules. The routed report now runs after the fill step
-  has written its database; no full run has used that yet.
+  has written its database, and on run p15's final database sign-off's
+  drc, lvs and routing groups passed every check.
 - The scoreboard entries' `ready` registers miss setup by up to 35.3 ps
   after routing (run p11). At global route their gated clock arrived 91.7
   ps before the clock of the `compare_masks_q` register that launches the
