@@ -14,7 +14,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # out of their way (runs p7 and p8). Without it, the overflow went in 8
 # iterations (runs p9 and p10). CTS_ARGS replaces the stock arguments, so
 # they are repeated here.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+#
+# -no_insertion_delay: the builder does not balance the gated branches
+# with its own delay buffers; flow/back/clock_balance.tcl balances them
+# after the tree is built (run p14: up to fourteen delay buffers in front
+# of short branches, and a spread of 200 ps between branches)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none -no_insertion_delay
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/back/final_prepare.tcl

@@ -66,6 +66,19 @@ lassign [clock_buffer_spread $block] far worst
 puts [format "After legalization: %d more than 25 um from their loads, the farthest %.1f um" \
     [expr {[llength $far] / 3}] $worst]
 
+# Split the slow leaves and balance the tree (flow/back/clock_balance.tcl),
+# before the SRAM clock pins join it, so that each SRAM takes the balanced
+# arrival of its wrapper's leaf
+set_propagated_clock [all_clocks]
+source flow/back/clock_balance.tcl
+foreach port {clk hclk} {
+    clock_balance::split_leaves $block $port 50.0 12.0
+}
+detailed_placement
+foreach port {clk hclk} {
+    clock_balance::run $block $port
+}
+
 # Hang each SRAM clock pin on its wrapper's tree
 # Of the leaf nets that clock the wrapper's input registers, the one whose
 # buffer lies nearest the macro's clock pin clocks the macro too. Leaves of

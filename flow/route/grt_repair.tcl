@@ -5,10 +5,12 @@
 # route parasitics, the probe on run p7's tree database read -80.5 ps of hold
 # before any repair, so hold is repaired again here.
 global_route -start_incremental
-# Slew and capacitance are repaired to 10% under their limits: the one
-# detailed route that follows lengthens some nets, and run p13's sign-off
-# read slew up to 330.2 ps against the 320 ps limit on 6 pins at SS.
-set ::env(SLEW_MARGIN) 10
+# Slew and capacitance are repaired under their limits: the one detailed
+# route that follows lengthens some nets. Run p13's sign-off read slew up
+# to 330.2 ps against the 320 ps limit on 6 pins at SS; with a 10% margin,
+# run p14's read 365.3 ps on a clock gate's enable and 326.2 ps on one
+# more pin, so slew now gets 20%.
+set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 10
 repair_design_helper
 # Setup is repaired without buffer removal. In runs p9 and p10 every large
