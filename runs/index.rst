@@ -173,3 +173,13 @@ reached. Each run that decided something has a record beside this file.
      - 0 (run p14's)
      - 29,454 (synthesis)
      - the routed report after the fill step's write, so the router's patches stay: drc, lvs and routing pass every check
+   * - `p16 <p16-clock-balance.rst>`_
+     - 63ea86d, frozen RTL
+     - run p14's placement; clock tree to GDS again, the whole sign-off run
+     - -22.8 (sign-off, SS)
+     - -72.3
+     - -4.6 (sign-off, FF)
+     - 0 (25.88% used)
+     - 1 (left at the end)
+     - 29,454 (synthesis)
+     - tree built without the builder's delay buffers, leaves split and balanced by the flow's own step: clock arrivals at SS 596 to 661 ps (1st to 99th percentile), port skew passes; sign-off FAIL (23 pass): one routing violation, a stale pending row; slack, 2 clock slew pins and goals open

@@ -9,30 +9,28 @@ to the command processor in API order. It is one flat block,
 `tile_replay_scheduler`, in ASAP7 at 800 MHz, with twelve 256x64 SRAMs and an
 L-shaped outline.
 
-![Routed design, run p15, from the flow's final picture](runs/images/p15-routed.png)
+![Routed design, run p16, from the flow's final picture](runs/images/p16-routed.png)
 
 The block is **not signed off**. The RTL, the testbench, the reference
 model, the constraints, the project's own checks and the flow to the GDS
-are in place. Run p14 made the whole flow from an empty build folder
-(7,189 s in the flow's own table), routing the layout once to no
-violation, and the whole sign-off run on it (`signoff run
+are in place. Run p16 made the flow again from the clock tree on run
+p14's placement, with the tree built without the builder's delay buffers
+and balanced by the flow's own step (`flow/back/clock_balance.tcl`), and
+the whole sign-off run on it (`signoff run
 signoff/tile_replay_scheduler.toml --record`, both modes, every corner,
-12 threads): SIGNOFF OPEN, with 21 groups passing, among them structure,
-equivalence, gate-level simulation, RTL, crossings, constraints, grid, IR
-drop, power, coverage and mutants. Open: setup misses by 37.7 ps at SS (28
-endpoints, the scoreboard's gated `ready` registers) and hold by 25.1 ps at
-FF (265 endpoints, behind clock arrivals that differ by up to 142 ps);
-slew on 2 pins, clock slew on 23 pins inside the scoreboard's gated trees
-and port skew at 308 port registers. Run p14's final database had lost the
-router's patches to an extraction run before it was written, and broke
-DRC, LVS and routing checks; run p15 made its final stages again with
-that extraction after the write, and sign-off's drc, lvs and routing
-groups then passed every check (`signoff run ... --only drc,lvs,routing`;
-the other groups were not run again). The project's own checks all pass
-on run p14's final database. Every open item is listed in
-`signoff/pending` with its figure and cause, and the records of
-[run p14](runs/p14-routed-once.rst) and [run p15](runs/p15-patches-kept.rst)
-give the rest.
+12 threads): SIGNOFF FAIL, with 23 groups passing, among them structure,
+equivalence, gate-level simulation, RTL, crossings, constraints, DRC,
+LVS, electrical limits, grid, IR drop, power, coverage and mutants.
+Failed: routing, on the one spacing violation that detailed routing left
+beside obstructions at the edge of the rows, and electrical, only because
+its pending row had nothing left to cover (the row is now removed). Open:
+setup misses by 22.8 ps at SS (8 endpoints, the scoreboard's `ready`
+registers) and hold by 4.6 ps at FF (35 SRAM write data inputs); clock
+slew on 2 pins beside the reorder banks' SRAMs; the workload goals. Port
+register skew, which run p14 missed at 308 registers, passes at every
+corner. The project's own checks all pass on run p16's final database.
+Every open item is listed in `signoff/pending` with its figure and cause,
+and the record of [run p16](runs/p16-clock-balance.rst) gives the rest.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
 outline set at freeze). From here on an RTL change needs a reason from a
@@ -56,16 +54,18 @@ not count the storage that its own units hold (run p1 gives the split).
 | setup at SS, placed, ideal clocks | slack at least 0 | +3.1 ps | [p7](runs/p7-global-route-repair.rst) |
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | -11.1 ps, TNS -50.0 ps (open: scoreboard entry `ready` registers) | [p11](runs/p11-first-routed.rst) |
 | hold at FF after the clock tree, global route parasitics | slack at least 0 | -1.8 ps after 151 hold buffers at global route | [p11](runs/p11-first-routed.rst) |
-| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup -37.7 ps at SS (28 endpoints, scoreboard entries); hold -25.1 ps at FF (265 endpoints), -5.8 ps at SS, -3.5 ps at TT, both modes (open) | `signoff run`, [p14](runs/p14-routed-once.rst) |
-| global route overflow | none | none after 8 extra iterations (25.88% of M2 to M7 used) | [p14](runs/p14-routed-once.rst) |
-| SLVT share of cells | at most 32% | 4.33% on the final database | `make slvt-check` on [p14](runs/p14-routed-once.rst) |
-| power with every core parked | at most 15% of full load | 8.0% on the final netlist with extracted parasitics | `make power-check` on [p14](runs/p14-routed-once.rst) |
-| power with two cores busy | at most 40% of full load | 34.9% on the final netlist with extracted parasitics | `make power-check` on [p14](runs/p14-routed-once.rst) |
-| static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.35% on VDD and 1.26% on VSS in sign-off's static analysis from the bump array; the check passes | `signoff run`, [p11](runs/p11-first-routed.rst) |
+| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup -22.8 ps at SS, function mode (8 endpoints, scoreboard entries); hold -4.6 ps at FF, both modes (35 SRAM write data inputs); hold at SS and TT met | `signoff run`, [p16](runs/p16-clock-balance.rst) |
+| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 52.6 ps at SS, 0 of 1,300 over | `signoff run`, [p16](runs/p16-clock-balance.rst) |
+| clock pin slew at TT, routed | at most 60 ps | 86.7 ps at 2 pins (open) | `signoff run`, [p16](runs/p16-clock-balance.rst) |
+| global route overflow | none | none after 8 extra iterations (25.88% of M2 to M7 used) | [p16](runs/p16-clock-balance.rst) |
+| SLVT share of cells | at most 32% | 4.30% on the final database | `make slvt-check` on [p16](runs/p16-clock-balance.rst) |
+| power with every core parked | at most 15% of full load | 10.6% on the final netlist with extracted parasitics | `make power-check` on [p16](runs/p16-clock-balance.rst) |
+| power with two cores busy | at most 40% of full load | 36.8% on the final netlist with extracted parasitics | `make power-check` on [p16](runs/p16-clock-balance.rst) |
+| static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.47% on VDD and 1.19% on VSS in sign-off's static analysis from the bump array at full load; the check passes | `signoff run`, [p16](runs/p16-clock-balance.rst) |
 | cells | about 50,000 planned; sign-off's size bar 150,000 | 159,982 synthesized; the size check passes | [p5](runs/p5-frozen-rtl.rst), `signoff --only size` at e45a302 |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
-| utilization over the L, final database | (53% planned) | 56.12%, taps and repair buffers in, fill out | `make utilization-check` on [p14](runs/p14-routed-once.rst) |
-| detailed route violations | none | 0 after iteration 7 of the one detailed route | [p14](runs/p14-routed-once.rst) |
+| utilization over the L, final database | (53% planned) | 56.54%, taps and repair buffers in, fill out | `make utilization-check` on [p16](runs/p16-clock-balance.rst) |
+| detailed route violations | none | 1 at the end of the one detailed route (64 iterations) (M2 spacing beside obstructions, open) | [p16](runs/p16-clock-balance.rst) |
 
 ## Known weaknesses
 
@@ -107,8 +107,11 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   extracts and reports. No repair follows the route: a repair that takes
   the wires off only the changed nets made the router count 1.9 million
   violations at 20% of its first iteration (run p14's probe), and one that
-  routes every net again costs a whole detailed route. Run p14's sign-off
-  read the same worst slacks as the flow's own extraction.
+  routes every net again costs a whole detailed route. Run p14's and run
+  p16's sign-off read the same worst slacks as the flow's own extraction.
+  Run p16's detailed route left one M2 spacing violation beside
+  obstructions at the edge of the rows, from iteration 6 to the end of its
+  64 iterations.
 - extract_parasitics takes the router's patches off the wires. Runs p12 to
   p14 extracted on the routed database before it was written, and their
   GDS broke V1.M2.EN.2 (48,679 places in run p14), the M2 and M3 corner
@@ -118,17 +121,37 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   none of the judged rules. The routed report now runs after the fill step
   has written its database, and on run p15's final database sign-off's
   drc, lvs and routing groups passed every check.
-- The scoreboard entries' `ready` registers miss setup by up to 35.3 ps
-  after routing (run p11). At global route their gated clock arrived 91.7
-  ps before the clock of the `compare_masks_q` register that launches the
-  worst path (609.4 against 517.7 ps).
+- The scoreboard entries' `ready` registers miss setup by up to 22.8 ps
+  after routing (run p16; 37.7 ps in run p14). With the tree balanced,
+  the capturing clock still arrives about 45 ps before the launching
+  `compare_masks_q` clock, and the 5% derates on the two clock paths,
+  which part near the root, cost about 38 ps after reconvergence
+  pessimism. The entry's ready logic takes 1,129 ps of the 1,250 ps cycle.
+- The balanced tree is deep: the clk registers' mean arrival at SS is
+  620.8 ps on run p16's routed database (run p14: 544.0 ps), through up
+  to thirteen chain buffers in front of a leaf, so the derates weigh more
+  on every path whose clock paths part early. The chain buffers in front
+  of the clock gates toggle in every run, and the idle power rose from
+  8.0% to 10.6% of full load (run p14 to p16). The tree's hold repair
+  inserted 9,920 buffers (run p14: 8,803).
+- The balancing reads placement parasitics with clock wires estimated on
+  M5. On run p14 the routed mean arrival per gated branch differed from
+  that estimate by 11 ps (standard deviation) and by up to 40 ps on the
+  scoreboard entries and the crossing; on run p16 27 scoreboard `wait_q`
+  clock pins arrive more than 62.5 ps after the mean (none is a port
+  register).
+- The SRAM clock pins join the wrapper leaf nearest each macro after the
+  balancing. Both reorder bank SRAMs hang on a leaf whose buffer is 59.4
+  and 26.0 um from their clock pins, and two registers on that leaf read
+  86.7 ps of clock slew at TT in run p16 (the limit is 60). The prefetch
+  SRAMs' write data inputs miss hold by up to 4.6 ps at FF after routing.
 - The clock tree builder placed leaf buffers over SRAMs and in the notch,
-  and legalization moved them to the macros' and the notch's edges: on run
-  p11's routed database 192 clock nets have their driver more than 25 um
-  from the mean place of their sinks or more than 60 um from one of them
-  (up to 88.5 um, `clknet_3_7__leaf_u_scoreboard.g_entry[25].u_entry.entry_clk`).
-  The clock slew over 60 ps at 233 scoreboard clock pins follows from such
-  wires, 60 to 80 um long on M4 to M7.
+  and legalization moved them to the macros' and the notch's edges (run
+  p11: 192 clock nets with their driver more than 25 um from the mean
+  place of their sinks). The tree stage now moves such buffers back beside
+  their loads (157 in run p16, 43 still over 25 um after legalization) and
+  splits the leaves whose clock pins read over 50 ps of slew on placement
+  parasitics (11 nets in run p16).
 - `rst_n` is timed only by a `set_max_delay` of 1,250 ps that ignores
   clock latency, in both modes, with an input delay of 625 ps counted from
   the clock's edge at the port. Counted from the mean clock arrival, as
