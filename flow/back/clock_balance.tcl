@@ -105,7 +105,7 @@ proc clock_balance::remove_chain {head n} {
 
 # The clock tree below a port, as dicts keyed by the cell that drives each
 # net ("" for the port): children (tree cells on the net) and pins (the
-# register clock pins on it). Macros are left out.
+# register and SRAM clock pins on it).
 proc clock_balance::tree {block port} {
     set children [dict create]
     set pins [dict create]
@@ -122,6 +122,10 @@ proc clock_balance::tree {block port} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             if {[$master isBlock]} {
+                # An SRAM's clock pin counts as a register's
+                if {[[$iterm getMTerm] getName] eq "clk"} {
+                    dict lappend pins $node "[$inst getName]/clk"
+                }
                 continue
             }
             if {[is_gate $inst] || ![$master isSequential]} {

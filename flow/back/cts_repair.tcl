@@ -66,26 +66,17 @@ lassign [clock_buffer_spread $block] far worst
 puts [format "After legalization: %d more than 25 um from their loads, the farthest %.1f um" \
     [expr {[llength $far] / 3}] $worst]
 
-# Split the slow leaves and balance the tree (flow/back/clock_balance.tcl),
-# before the SRAM clock pins join it, so that each SRAM takes the balanced
-# arrival of its wrapper's leaf
-set_propagated_clock [all_clocks]
-source flow/back/clock_balance.tcl
-foreach port {clk hclk} {
-    clock_balance::split_leaves $block $port 50.0 12.0
-}
-detailed_placement
-foreach port {clk hclk} {
-    clock_balance::run $block $port
-}
-
-# Hang each SRAM clock pin on its wrapper's tree
+# Hang each SRAM clock pin on its wrapper's tree, behind a buffer of its own
 # Of the leaf nets that clock the wrapper's input registers, the one whose
-# buffer lies nearest the macro's clock pin clocks the macro too. Leaves of
-# one tree arrive within a few ps of each other, so the macro's input hold
-# check then sees almost no skew. The leaf with the most wrapper registers
-# (the first choice) could lie 40 um away, and its wire put 220 ps on the
-# macro's clock at the fast corner.
+# buffer lies nearest the macro's clock pin clocks the macro, through a
+# BUFx12 beside the pin; the balancing after this treats that buffer as a
+# leaf, so the macro arrives with its wrapper's registers and the macro's
+# input hold check sees almost no skew. The leaf with the most wrapper
+# registers (the first choice) could lie 40 um away, and its wire put
+# 220 ps on the macro's clock at the fast corner. In run p16 the pins hung
+# on the nearest leaf directly, after the balancing: both reorder bank
+# SRAMs came onto a leaf 59.4 and 26.0 um from their pins, and two
+# registers on it read 86.7 ps of clock slew at TT (limit 60).
 set block [ord::get_db_block]
 set wrapper_leaves [dict create]
 foreach inst [$block getInsts] {
@@ -132,9 +123,39 @@ foreach {macro_name old_net} $::sram_clock_nets {
             set best_distance $distance
         }
     }
-    $clock_pin connect [$block findNet $best_net]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkmacro_[$macro getId]]
+    set output [odb::dbNet_create $block clkmacro_net_[$macro getId]]
+    $output setSigType CLOCK
+    # The buffer hangs beside the leaf's buffer, on the net that drives it,
+    # so that it arrives no later than the leaf and the balancing can give
+    # it a chain; on the leaf itself, the wire to a far macro made it the
+    # latest group and raised the target by 18.5 ps (first start of run p17)
+    set source [$block findNet $best_net]
+    set leaf_input [[[$source getFirstOutput] getInst] findITerm A]
+    if {$leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL"} {
+        set source [$leaf_input getNet]
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    $clock_pin connect $output
     puts [format "SRAM %s clocked by %s, its buffer %.1f um from the pin (was %s)" \
         $macro_name $best_net [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $old_net]
+}
+
+detailed_placement
+
+# Split the slow leaves and balance the tree (flow/back/clock_balance.tcl),
+# with the SRAMs' clock buffers in it
+set_propagated_clock [all_clocks]
+source flow/back/clock_balance.tcl
+foreach port {clk hclk} {
+    clock_balance::split_leaves $block $port 50.0 12.0
+}
+detailed_placement
+foreach port {clk hclk} {
+    clock_balance::run $block $port
 }
 
 # Read the constraints again with the tree built

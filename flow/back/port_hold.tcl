@@ -39,14 +39,36 @@ proc port_hold_clock_pins {} {
     return [dict values $pins]
 }
 
-# Repair hold with the port registers' larger margin
+# Hold margin at the SRAMs
+# Run p16's global route repair left hold at -0.1 ps, and its routed layout
+# read -4.6 ps at FF at the prefetch SRAMs' write data inputs (35
+# endpoints), from their wrappers' write data registers. The SRAM clock
+# pins get macro_hold_extra more hold uncertainty for the repairs alone.
+set ::macro_hold_extra 10
+
+proc macro_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins [get_pins [$inst getName]/clk]
+        }
+    }
+    return $pins
+}
+
+# Repair hold with the port registers' and the SRAMs' larger margins
 proc port_hold_set {} {
     set ::port_hold_pins [port_hold_clock_pins]
     set uncertainty [expr {8 + $::port_hold_extra}]
     puts "Port hold margin: $uncertainty ps of hold uncertainty at [llength $::port_hold_pins] register clock pins"
     set_clock_uncertainty -hold $uncertainty $::port_hold_pins
+    set ::macro_hold_pins [macro_clock_pins]
+    set uncertainty [expr {8 + $::macro_hold_extra}]
+    puts "SRAM hold margin: $uncertainty ps of hold uncertainty at [llength $::macro_hold_pins] SRAM clock pins"
+    set_clock_uncertainty -hold $uncertainty $::macro_hold_pins
 }
 
 proc port_hold_unset {} {
     unset_clock_uncertainty -hold $::port_hold_pins
+    unset_clock_uncertainty -hold $::macro_hold_pins
 }
