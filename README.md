@@ -140,11 +140,16 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   scoreboard entries and the crossing; on run p16 27 scoreboard `wait_q`
   clock pins arrive more than 62.5 ps after the mean (none is a port
   register).
-- The SRAM clock pins join the wrapper leaf nearest each macro after the
-  balancing. Both reorder bank SRAMs hang on a leaf whose buffer is 59.4
-  and 26.0 um from their clock pins, and two registers on that leaf read
-  86.7 ps of clock slew at TT in run p16 (the limit is 60). The prefetch
-  SRAMs' write data inputs miss hold by up to 4.6 ps at FF after routing.
+- In run p16 the SRAM clock pins joined the wrapper leaf nearest each
+  macro after the balancing. Both reorder bank SRAMs hung on a leaf whose
+  buffer is 59.4 and 26.0 um from their clock pins, and two registers on
+  that leaf read 86.7 ps of clock slew at TT (the limit is 60). The
+  prefetch SRAMs' write data inputs missed hold by up to 4.6 ps at FF
+  after routing. Since 16046ed each SRAM clock pin hangs behind a buffer
+  of its own that the balancing treats as a leaf, and the hold repairs
+  give the SRAM clock pins 10 ps more hold uncertainty; the tree stage of
+  run p17 kept the balancing target at 693.5 ps and left hold at +4.8 ps
+  (run p16: +0.8 ps). No routed run has read these changes yet.
 - The clock tree builder placed leaf buffers over SRAMs and in the notch,
   and legalization moved them to the macros' and the notch's edges (run
   p11: 192 clock nets with their driver more than 25 um from the mean
