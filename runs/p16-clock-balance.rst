@@ -208,3 +208,6 @@ What is left
   them. Not tried: a buffer of its own beside each SRAM clock pin.
 - The one routing violation is beside obstructions at the edge of the
   rows; no repair follows the route.
+
+The SRAM clock buffer and the SRAM hold margin went into the flow at
+16046ed, for run p17.
