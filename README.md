@@ -31,6 +31,8 @@ register skew, which run p14 missed at 308 registers, passes at every
 corner. The project's own checks all pass on run p16's final database.
 Every open item is listed in `signoff/pending` with its figure and cause,
 and the record of [run p16](runs/p16-clock-balance.rst) gives the rest.
+Run p17, with a clock buffer of its own for each SRAM, routed with no
+violation; its sign-off run has not been read yet.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
 outline set at freeze). From here on an RTL change needs a reason from a
@@ -149,7 +151,11 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   of its own that the balancing treats as a leaf, and the hold repairs
   give the SRAM clock pins 10 ps more hold uncertainty; the tree stage of
   run p17 kept the balancing target at 693.5 ps and left hold at +4.8 ps
-  (run p16: +0.8 ps). No routed run has read these changes yet.
+  (run p16: +0.8 ps). On run p17's routed layout the flow's own
+  extraction read setup -9.8 ps (2 endpoints) and hold -16.3 ps at a
+  scoreboard entry's scan input, with no SRAM input among the ten worst
+  hold endpoints and no detailed route violation; sign-off has not yet
+  read run p17 ([record](runs/p17-sram-clock-buffers.rst)).
 - The clock tree builder placed leaf buffers over SRAMs and in the notch,
   and legalization moved them to the macros' and the notch's edges (run
   p11: 192 clock nets with their driver more than 25 um from the mean
