@@ -185,11 +185,11 @@ reached. Each run that decided something has a record beside this file.
      - tree built without the builder's delay buffers, leaves split and balanced by the flow's own step: clock arrivals at SS 596 to 661 ps (1st to 99th percentile), port skew passes; sign-off FAIL (23 pass): one routing violation, a stale pending row; slack, 2 clock slew pins and goals open
    * - `p17 <p17-sram-clock-buffers.rst>`_
      - 63ea86d, frozen RTL
-     - run p14's placement; clock tree to GDS again
-     - -9.8 (flow's extraction)
+     - run p14's placement; clock tree to GDS again, the whole sign-off run
+     - -9.8 (sign-off, SS)
      - -15.8
-     - -16.3 (flow's extraction)
+     - -16.3 (sign-off, FF)
      - 0 (25.87% used)
      - 0 (iteration 6)
      - 29,454 (synthesis)
-     - each SRAM clock pin behind a buffer of its own in the balanced tree, 10 ps SRAM hold margin in the repairs; sign-off started, not read
+     - each SRAM clock pin behind a buffer of its own in the balanced tree, 10 ps SRAM hold margin in the repairs; sign-off FAIL (25 pass) only on the stale routing row; slack, 1 clock slew pin and goals open

@@ -59,5 +59,32 @@ Sign-off
 --------
 
 ``signoff run signoff/tile_replay_scheduler.toml --out build/signoff/p17
--j 12`` (no ``--record``; log ``build/p17-signoff.log``) was started on this
-final database and had not been read when this record was written.
+-j 12`` (no ``--record``; log ``build/p17-signoff.log``), 4,860 s, with run
+p16's pending rows. The verdict::
+
+    SIGNOFF FAIL tile_replay_scheduler (not signed off): 25 passed;
+    failed: routing; open: slack, clocks, goals
+
+=============  ===============================================================
+group          what it read
+=============  ===============================================================
+routing        6 of 7: every rule passes; the one failure is that nothing
+               failed under the pending row ``routing`` any more, which is
+               now removed
+electrical     13 of 13, pass
+slack          31 of 36: setup -9.8 ps at SS in the function mode (2
+               endpoints, -15.8 ps in all); hold -16.3 ps at FF in both
+               modes (19 endpoints, -71.6 ps in all, scan inputs of
+               scoreboard entry ``wait_q`` registers) and -0.75 ps at TT in
+               both modes (1 endpoint, ``u_scoreboard.u_desc_high.write_data_q[20]``)
+clocks         14 of 16: port register skew passes at every corner (worst
+               34.2 ps at SS, 0 of 1,300 over); clock slew 75.0 ps at 1 pin
+               at TT, ``u_scoreboard.g_entry[33].u_entry.wait_q[7]`` (run
+               p16: 2 pins, 86.7 ps)
+goals          1 of 4, unchanged
+=============  ===============================================================
+
+Every other group passed, drc and lvs among them. With the stale routing
+row removed, the open groups are slack, clocks and goals. The figures in
+``runs/signoff.csv`` are still run p16's: this run was made without
+``--record``. The project's own checks were not run on this database.

@@ -32,7 +32,11 @@ corner. The project's own checks all pass on run p16's final database.
 Every open item is listed in `signoff/pending` with its figure and cause,
 and the record of [run p16](runs/p16-clock-balance.rst) gives the rest.
 Run p17, with a clock buffer of its own for each SRAM, routed with no
-violation; its sign-off run has not been read yet.
+violation, and its whole sign-off run (without `--record`) ended SIGNOFF
+FAIL with 25 groups passing, failed only on the pending row of that
+routing violation, now removed; open: setup -9.8 ps (2 endpoints), hold
+-16.3 ps at FF (19 scoreboard scan inputs) and -0.75 ps at TT, clock slew
+75.0 ps at 1 pin, and the goals ([record](runs/p17-sram-clock-buffers.rst)).
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
 outline set at freeze). From here on an RTL change needs a reason from a
@@ -154,8 +158,8 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   (run p16: +0.8 ps). On run p17's routed layout the flow's own
   extraction read setup -9.8 ps (2 endpoints) and hold -16.3 ps at a
   scoreboard entry's scan input, with no SRAM input among the ten worst
-  hold endpoints and no detailed route violation; sign-off has not yet
-  read run p17 ([record](runs/p17-sram-clock-buffers.rst)).
+  hold endpoints and no detailed route violation; sign-off read the same
+  ([record](runs/p17-sram-clock-buffers.rst)).
 - The clock tree builder placed leaf buffers over SRAMs and in the notch,
   and legalization moved them to the macros' and the notch's edges (run
   p11: 192 clock nets with their driver more than 25 um from the mean
