@@ -60,9 +60,9 @@ not count the storage that its own units hold (run p1 gives the split).
 | setup at SS, placed, ideal clocks | slack at least 0 | +3.1 ps | [p7](runs/p7-global-route-repair.rst) |
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | -11.1 ps, TNS -50.0 ps (open: scoreboard entry `ready` registers) | [p11](runs/p11-first-routed.rst) |
 | hold at FF after the clock tree, global route parasitics | slack at least 0 | -1.8 ps after 151 hold buffers at global route | [p11](runs/p11-first-routed.rst) |
-| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup -22.8 ps at SS, function mode (8 endpoints, scoreboard entries); hold -4.6 ps at FF, both modes (35 SRAM write data inputs); hold at SS and TT met | `signoff run`, [p16](runs/p16-clock-balance.rst) |
-| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 52.6 ps at SS, 0 of 1,300 over | `signoff run`, [p16](runs/p16-clock-balance.rst) |
-| clock pin slew at TT, routed | at most 60 ps | 86.7 ps at 2 pins (open) | `signoff run`, [p16](runs/p16-clock-balance.rst) |
+| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup -9.8 ps at SS, function mode (2 endpoints, scoreboard entries); hold -16.3 ps at FF (19 scoreboard scan inputs) and -0.75 ps at TT (1 endpoint), both modes | `signoff run`, [p17](runs/p17-sram-clock-buffers.rst) |
+| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 34.2 ps at SS, 0 of 1,300 over | `signoff run`, [p17](runs/p17-sram-clock-buffers.rst) |
+| clock pin slew at TT, routed | at most 60 ps | 75.0 ps at 1 pin (open) | `signoff run`, [p17](runs/p17-sram-clock-buffers.rst) |
 | global route overflow | none | none after 8 extra iterations (25.88% of M2 to M7 used) | [p16](runs/p16-clock-balance.rst) |
 | SLVT share of cells | at most 32% | 4.30% on the final database | `make slvt-check` on [p16](runs/p16-clock-balance.rst) |
 | power with every core parked | at most 15% of full load | 10.6% on the final netlist with extracted parasitics | `make power-check` on [p16](runs/p16-clock-balance.rst) |
@@ -71,7 +71,7 @@ not count the storage that its own units hold (run p1 gives the split).
 | cells | about 50,000 planned; sign-off's size bar 150,000 | 159,982 synthesized; the size check passes | [p5](runs/p5-frozen-rtl.rst), `signoff --only size` at e45a302 |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
 | utilization over the L, final database | (53% planned) | 56.54%, taps and repair buffers in, fill out | `make utilization-check` on [p16](runs/p16-clock-balance.rst) |
-| detailed route violations | none | 1 at the end of the one detailed route (64 iterations) (M2 spacing beside obstructions, open) | [p16](runs/p16-clock-balance.rst) |
+| detailed route violations | none | 0 after iteration 6 of the one detailed route (run p16 left 1) | [p17](runs/p17-sram-clock-buffers.rst) |
 
 ## Known weaknesses
 
