@@ -261,6 +261,109 @@ proc clock_balance::move_behind_chain {block names n} {
     }
 }
 
+# Hang the registers that lie far from their leaf buffer on the nearest
+# leaf of their own gated branch
+# Run p17's builder hung one register of a scoreboard entry on a leaf
+# buffer 125.8 um away (u_scoreboard.g_entry[37].u_entry.wait_q[25]), while
+# the register next to it in the scan chain had a leaf beside it. The
+# placement estimate with clock wires on M5 read that wire as short; routed
+# and extracted, it put the register's clock 100 ps later than the rest of
+# its entry at SS (730.3 against 621.5 to 634.7 ps), 252 ps of slew on the
+# split buffer in front of it at FF, and -16.3 ps of hold at FF on its scan
+# input. A register more than limit um from its leaf buffer moves to the
+# nearest leaf (a tree cell that drives registers) below the same clock
+# gate, or below the port if no gate is above it, where that leaf is
+# closer by a third at least. SRAM clock pins stay where the SRAM hookup
+# put them.
+proc clock_balance::reattach_far {block port limit} {
+    set units [$block getDbUnitsPerMicron]
+    set reach [expr {$limit * $units}]
+    lassign [tree $block $port] children pins
+    set parent [dict create]
+    dict for {node kids} $children {
+        foreach kid $kids {
+            dict set parent $kid $node
+        }
+    }
+    # The leaves of each branch, with their drivers' centres
+    set leaves [dict create]
+    set branch_of [dict create]
+    set centre [dict create]
+    dict for {node names} $pins {
+        if {$node eq "" || [llength $names] == 0} {
+            continue
+        }
+        set top [dict get $parent $node]
+        while {$top ne "" && ![is_gate [$block findInst $top]]} {
+            set top [dict get $parent $top]
+        }
+        set box [[$block findInst $node] getBBox]
+        dict set centre $node [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        dict lappend leaves $top $node
+        dict set branch_of $node $top
+    }
+    set moved 0
+    set far 0
+    set worst 0.0
+    dict for {node names} $pins {
+        if {![dict exists $branch_of $node]} {
+            continue
+        }
+        lassign [dict get $centre $node] node_x node_y
+        foreach name $names {
+            set cut [string last / $name]
+            set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
+            if {$distance <= $reach} {
+                continue
+            }
+            incr far
+            set worst [expr {max($worst, $distance / double($units))}]
+            set best ""
+            set best_distance $distance
+            foreach leaf [dict get $leaves [dict get $branch_of $node]] {
+                lassign [dict get $centre $leaf] leaf_x leaf_y
+                set d [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+                if {$d < $best_distance} {
+                    set best $leaf
+                    set best_distance $d
+                }
+            }
+            if {$best eq "" || $best_distance > 2 * $distance / 3} {
+                puts [format "Clock pin %s stays %.1f um from its leaf %s" $name \
+                    [expr {$distance / double($units)}] $node]
+                continue
+            }
+            set target [[clock_balance::output_pin [$block findInst $best]] getNet]
+            set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+            $iterm disconnect
+            $iterm connect $target
+            incr moved
+            puts [format "Clock pin %s moved from %s (%.1f um) to %s (%.1f um)" $name $node \
+                [expr {$distance / double($units)}] $best [expr {$best_distance / double($units)}]]
+        }
+    }
+    puts [format "Clock pins of %s over %.1f um from their leaf: %d (worst %.1f um), %d moved" \
+        $port $limit $far $worst $moved]
+    return $moved
+}
+
+# The output pin of a clock tree cell
+proc clock_balance::output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 # Split the clock nets whose registers lie far apart
 # Where the builder hung registers that lie far apart on one leaf (run
 # p14: a scoreboard entry's leaf buffer drove 8 registers over 84.8 by

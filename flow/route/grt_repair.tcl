@@ -18,19 +18,27 @@ repair_design_helper
 # to -192.5 at the 220th) came with a removed buffer, which the repair then
 # undid, and the incremental route stopped with GRT-0229 (an edge usage of
 # 65535) three passes after the fifth such undo.
-# Setup is repaired to 15 ps over zero: run p11, routed once from its
+# Setup is repaired to 25 ps over zero: run p11, routed once from its
 # global route, read setup 28.1 ps worse at sign-off (-35.3 ps) than its
-# global route repair had left (-7.2 ps).
-set ::env(SETUP_SLACK_MARGIN) 15
+# global route repair had left (-7.2 ps). At 15 ps, run p17's repair left
+# +12.3 ps and its routed layout read -9.8 ps at sign-off (22.1 ps worse),
+# at scoreboard ready registers behind a data path of 1,147 ps from
+# u_scoreboard.compare_masks_q.
+set ::env(SETUP_SLACK_MARGIN) 25
 repair_timing_helper -setup -skip_buffer_removal
-# Hold is repaired to 0 ps here, not to the tree stage's 8 ps. In run p11's
+# Hold is repaired to 8 ps here, the tree stage's margin. In run p11's
 # first attempt, at the flow's 20 ps, 24,356 endpoints asked for repair and
 # each pass took about 1.7 s with the incremental route. Slack below zero
 # went from -4,835.6 to -53.1 ps of TNS within about 420 passes; the next 110
 # passes, on endpoints above zero but under the margin, left it there.
+# Runs p11 to p17 repaired to 0 ps. Run p17's repair found 119 endpoints
+# (127 s) and left hold at 0.0 ps, and its routed layout read 19 endpoints
+# below zero at FF, down to -7.2 ps (u_scoreboard.u_desc_high.write_data_q)
+# apart from one register on a far leaf (flow/back/clock_balance.tcl),
+# with 406 endpoints under 8 ps.
 # The registers that data inputs reach get a larger margin
 # (flow/back/port_hold.tcl).
-set ::env(HOLD_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) 8
 source flow/back/port_hold.tcl
 port_hold_set
 repair_timing_helper -hold
