@@ -192,4 +192,4 @@ reached. Each run that decided something has a record beside this file.
      - 0 (25.87% used)
      - 0 (iteration 6)
      - 29,454 (synthesis)
-     - each SRAM clock pin behind a buffer of its own in the balanced tree, 10 ps SRAM hold margin in the repairs; sign-off FAIL (25 pass) only on the stale routing row; slack, 1 clock slew pin and goals open
+     - each SRAM clock pin behind a buffer of its own in the balanced tree, 10 ps SRAM hold margin in the repairs; sign-off FAIL (25 pass) only on the stale routing row; recorded again with the row removed: SIGNOFF OPEN (25 pass), slack, 1 clock slew pin and goals open; own checks pass

@@ -85,6 +85,27 @@ goals          1 of 4, unchanged
 =============  ===============================================================
 
 Every other group passed, drc and lvs among them. With the stale routing
-row removed, the open groups are slack, clocks and goals. The figures in
-``runs/signoff.csv`` are still run p16's: this run was made without
-``--record``. The project's own checks were not run on this database.
+row removed, the open groups are slack, clocks and goals.
+
+Recorded sign-off run
+---------------------
+
+On the same database, with the routing row removed (main at f55f977):
+``signoff run signoff/tile_replay_scheduler.toml --record --out
+build/signoff/tile_replay_scheduler -j 8`` (log ``build/p17-record.log``),
+3,958 s. The verdict::
+
+    SIGNOFF OPEN tile_replay_scheduler (not signed off): 25 passed; open:
+    slack, clocks, goals; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+Every group passed but the three open ones, routing (6 of 6), drc, lvs
+and electrical among them; slack, clocks and goals read the same figures
+as above. ``runs/signoff.csv`` holds this run's figures: setup
+-0.009771 ns, hold -0.016346 ns, 75.50 mW, 1,155,660 um of wire.
+
+The project's own checks on this database (``make -k own-checks``, log
+``build/p17-own.log``) all pass: scan shift through 17 chains, 4 reset
+runs with no unknown control output, SLVT share 4.25%, utilization
+56.54% over the L, idle power 10.53% and partial 36.79% of the workload
+run.

@@ -37,6 +37,11 @@ FAIL with 25 groups passing, failed only on the pending row of that
 routing violation, now removed; open: setup -9.8 ps (2 endpoints), hold
 -16.3 ps at FF (19 scoreboard scan inputs) and -0.75 ps at TT, clock slew
 75.0 ps at 1 pin, and the goals ([record](runs/p17-sram-clock-buffers.rst)).
+Run again with `--record` on the same database (8 threads, 3,958 s), the
+whole sign-off run ended SIGNOFF OPEN: 25 groups pass, routing, DRC and
+LVS among them, and slack, clocks and goals stay open with the same
+figures; `runs/signoff.csv` holds its figures, and the project's own
+checks all pass on this database.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
 outline set at freeze). From here on an RTL change needs a reason from a
