@@ -17,3 +17,7 @@ proc ::odb::dbObstruction_destroy {obstruction} {
     }
     ::odb::dbObstruction_destroy_any $obstruction
 }
+
+# Mend the last setup and hold misses of the routed layout by threshold
+# voltage swaps, before the stage writes the final database
+source flow/final/vt_swap.tcl

@@ -1,0 +1,297 @@
+# Threshold voltage ECO on the routed database
+#
+# Runs in the final report stage's hook, before the stage writes the final
+# database, DEF and netlist. It mends the last setup and hold misses of the
+# routed layout by swapping cells between their LVT, RVT and SLVT flavors.
+# The flavors of a cell share one footprint: in the kit's three cell LEFs
+# only the threshold layer of the obstruction differs, so a swap moves no
+# pin and keeps every wire. The layout is still routed once.
+#
+# Timing is read with the routed report's parasitics (5_3_routed.spef, from
+# the layout that this stage fills with metal only), at the flow's slow and
+# fast corners. A setup miss is mended by swapping cells of its data path to
+# a faster flavor, a hold miss by swapping them to a slower one. A swap
+# stands only if the endpoint's slack improves and the other kind of slack
+# through the cell and through the cells that drive it stays at its target,
+# or no worse than it was. Clock tree cells are never swapped, so the tree's
+# balance is kept; a flop is swapped only as a hold path's launch point.
+#
+# Each swap is written to the stage's report (vt_swap.rpt), and the stage
+# stops with an error if the parasitics are missing.
+
+namespace eval ::vt_swap {
+    # Slack targets in ps (the flow's time unit): sign-off's extraction read
+    # the same worst slacks as the routed report in run p17, and its
+    # typical corner, which the flow does not load, read a hold miss of
+    # 0.75 ps where the fast corner passed
+    variable setup_target 3.0
+    variable hold_target 3.0
+    # Bounds on the work
+    variable max_rounds 40
+    variable max_swaps 600
+    variable paths_per_round 100
+
+    variable flavors {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
+    variable report
+    variable swaps 0
+    variable log {}
+}
+
+proc ::vt_swap::note {line} {
+    variable report
+    puts $report $line
+    puts "Vt swap: $line"
+}
+
+# The master of the same cell one flavor faster (step 1) or slower (-1), or
+# an empty string
+proc ::vt_swap::neighbour_master {master step} {
+    variable flavors
+    set name [$master getName]
+    foreach flavor $flavors {
+        if {[string match "*$flavor" $name]} {
+            set base [string range $name 0 end-[string length $flavor]]
+            set index [expr {[lsearch -exact $flavors $flavor] + $step}]
+            if {$index < 0 || $index >= [llength $flavors]} {
+                return ""
+            }
+            set other [[ord::get_db] findMaster "$base[lindex $flavors $index]"]
+            if {$other eq "NULL"} {
+                return ""
+            }
+            return $other
+        }
+    }
+    return ""
+}
+
+proc ::vt_swap::is_sequential {master} {
+    return [regexp {^(DFF|SDF|DLL|DHL|ICG|fakeram)} [$master getName]]
+}
+
+# A cell of the clock network: it drives a clock net
+proc ::vt_swap::is_clock_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Slack of a pin or port by name: objects are looked up again after each
+# swap, and a path's own objects are read out before any timing update,
+# which frees them
+proc ::vt_swap::pin_slack {name kind} {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+        set object [get_ports -quiet $name]
+    }
+    if {$object eq ""} {
+        error "Vt swap: no pin or port $name"
+    }
+    set value [get_property $object slack_$kind]
+    if {![string is double -strict $value]} {
+        return 1e9
+    }
+    return $value
+}
+
+# Output pins of the cell and of every cell that drives one of its inputs:
+# the paths that a swap of the cell changes pass through them
+proc ::vt_swap::affected_pins {name} {
+    set pins {}
+    foreach pin [get_pins -quiet $name/*] {
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} {
+            lappend pins [get_full_name $pin]
+        } elseif {$direction eq "input"} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                lappend pins [get_full_name $driver]
+            }
+        }
+    }
+    return $pins
+}
+
+proc ::vt_swap::worst {pins kind} {
+    set worst 1e9
+    foreach pin $pins {
+        set worst [expr {min($worst, [pin_slack $pin $kind])}]
+    }
+    return $worst
+}
+
+# A path read out as its endpoint's name and the cells of its data part
+# that may be swapped, in path order; with_launch adds the launch flop last
+proc ::vt_swap::read_path {path with_launch} {
+    set block [ord::get_db_block]
+    set cells {}
+    set launch ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+            continue
+        }
+        set pin_name [get_full_name $pin]
+        set name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [is_clock_cell $inst]} {
+            continue
+        }
+        if {[is_sequential [$inst getMaster]]} {
+            # The path's first sequential cell is its launch point
+            if {$launch eq ""} {
+                set launch $name
+            }
+            continue
+        }
+        if {[lsearch -exact $cells $name] < 0} {
+            lappend cells $name
+        }
+    }
+    if {$with_launch && $launch ne ""
+        && ![string match "fakeram*" [[[$block findInst $launch] getMaster] getName]]} {
+        lappend cells $launch
+    }
+    return [list [get_full_name [get_property $path endpoint]] $cells]
+}
+
+# Try one swap of a cell on a path towards an endpoint. kind is max for a
+# setup miss (faster flavor) and min for a hold miss (slower flavor).
+proc ::vt_swap::try_swap {name endpoint kind} {
+    variable setup_target
+    variable hold_target
+    variable swaps
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    if {$kind eq "max"} {
+        set other min
+        set other_target $hold_target
+        set step 1
+    } else {
+        set other max
+        set other_target $setup_target
+        set step -1
+    }
+    set new [neighbour_master $master $step]
+    if {$new eq ""} {
+        return 0
+    }
+    set pins [affected_pins $name]
+    set before [pin_slack $endpoint $kind]
+    set other_before [worst $pins $other]
+    set same_before [worst $pins $kind]
+    $inst swapMaster $new
+    set after [pin_slack $endpoint $kind]
+    set other_after [worst $pins $other]
+    set same_after [worst $pins $kind]
+    # The endpoint improves, the other kind of slack stays at its target or
+    # no worse than before, and no path through the pins falls below the
+    # endpoint's new slack
+    set keep [expr {$after > $before + 0.05
+        && ($other_after >= $other_target || $other_after >= $other_before)
+        && ($same_after >= min($after, $same_before))}]
+    if {!$keep} {
+        $inst swapMaster $master
+        # The routed parasitics must survive a swap: a swap undone gives the
+        # endpoint its slack back to the hundredth of a ps
+        set restored [pin_slack $endpoint $kind]
+        if {abs($restored - $before) > 0.01} {
+            error [format "Vt swap: undoing %s on %s left slack %.3f ps at %s, not %.3f ps" \
+                [$new getName] $name $restored $endpoint $before]
+        }
+        return 0
+    }
+    incr swaps
+    note [format "%-4s %-60s %-26s -> %-26s endpoint %8.2f -> %8.2f, %s %8.2f -> %8.2f" \
+        [expr {$kind eq "max" ? "setup" : "hold"}] $name [$master getName] [$new getName] \
+        $before $after [expr {$other eq "min" ? "hold" : "setup"}] $other_before $other_after]
+    return 1
+}
+
+# Worst slack of a kind over every path group, from the paths themselves:
+# after many swaps and undos, the timer's own worst slack figure was seen
+# stale (-874 ps where its worst path read +20 ps)
+proc ::vt_swap::worst_slack_of {kind} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc ::vt_swap::repair {kind} {
+    variable setup_target
+    variable hold_target
+    variable max_rounds
+    variable max_swaps
+    variable paths_per_round
+    variable swaps
+    set target [expr {$kind eq "max" ? $setup_target : $hold_target}]
+    for {set round 1} {$round <= $max_rounds && $swaps < $max_swaps} {incr round} {
+        set paths [find_timing_paths -path_delay $kind -group_path_count $paths_per_round \
+            -endpoint_path_count 1 -slack_max $target -sort_by_slack]
+        if {[llength $paths] == 0} {
+            break
+        }
+        set work {}
+        foreach path $paths {
+            lappend work [read_path $path [expr {$kind eq "min"}]]
+        }
+        set count [llength $paths]
+        set changed 0
+        foreach item $work {
+            lassign $item endpoint cells
+            # One swap a path a round, the cell that helps first in path order
+            foreach name $cells {
+                if {[pin_slack $endpoint $kind] >= $target} {
+                    break
+                }
+                if {[try_swap $name $endpoint $kind]} {
+                    incr changed
+                    break
+                }
+            }
+            if {$swaps >= $max_swaps} {
+                break
+            }
+        }
+        note [format "%s round %d: %d paths under %.1f ps, %d swaps; worst now %.2f ps" \
+            [expr {$kind eq "max" ? "setup" : "hold"}] $round $count $target $changed \
+            [worst_slack_of $kind]]
+        if {$changed == 0} {
+            break
+        }
+    }
+}
+
+proc ::vt_swap::run {} {
+    variable report
+    variable swaps
+    set spef $::env(RESULTS_DIR)/5_3_routed.spef
+    if {![file exists $spef]} {
+        error "Vt swap: the routed parasitics $spef are missing"
+    }
+    set report [open $::env(REPORTS_DIR)/vt_swap.rpt w]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    set_propagated_clock [all_clocks]
+    note [format "before: setup %.2f ps, hold %.2f ps" [worst_slack_of max] [worst_slack_of min]]
+    repair min
+    repair max
+    repair min
+    note [format "after %d swaps: setup %.2f ps, hold %.2f ps" $swaps [worst_slack_of max] [worst_slack_of min]]
+    close $report
+}
+
+::vt_swap::run
