@@ -34,7 +34,11 @@ namespace eval ::vt_swap {
     variable flavors {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
     variable report
     variable swaps 0
-    variable log {}
+    # Database instance of each cell read off a path, by the timer's name:
+    # the database keeps bus brackets escaped (g_entry\[1\]), so a lookup
+    # by the timer's name finds nothing
+    variable db_inst
+    array set db_inst {}
 }
 
 proc ::vt_swap::note {line} {
@@ -132,7 +136,7 @@ proc ::vt_swap::worst {pins kind} {
 # A path read out as its endpoint's name and the cells of its data part
 # that may be swapped, in path order; with_launch adds the launch flop last
 proc ::vt_swap::read_path {path with_launch} {
-    set block [ord::get_db_block]
+    variable db_inst
     set cells {}
     set launch ""
     foreach point [get_property $path points] {
@@ -140,10 +144,14 @@ proc ::vt_swap::read_path {path with_launch} {
         if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
             continue
         }
-        set pin_name [get_full_name $pin]
-        set name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [is_clock_cell $inst]} {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || $inst eq ""} {
+            error "Vt swap: no database instance for $name"
+        }
+        set db_inst($name) $inst
+        if {[is_clock_cell $inst]} {
             continue
         }
         if {[is_sequential [$inst getMaster]]} {
@@ -158,7 +166,7 @@ proc ::vt_swap::read_path {path with_launch} {
         }
     }
     if {$with_launch && $launch ne ""
-        && ![string match "fakeram*" [[[$block findInst $launch] getMaster] getName]]} {
+        && ![string match "fakeram*" [[$db_inst($launch) getMaster] getName]]} {
         lappend cells $launch
     }
     return [list [get_full_name [get_property $path endpoint]] $cells]
@@ -170,8 +178,8 @@ proc ::vt_swap::try_swap {name endpoint kind} {
     variable setup_target
     variable hold_target
     variable swaps
-    set block [ord::get_db_block]
-    set inst [$block findInst $name]
+    variable db_inst
+    set inst $db_inst($name)
     set master [$inst getMaster]
     if {$kind eq "max"} {
         set other min
