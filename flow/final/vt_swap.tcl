@@ -16,6 +16,9 @@
 # or no worse than it was. Clock tree cells are never swapped, so the tree's
 # balance is kept; a flop is swapped only as a hold path's launch point.
 #
+# The same swaps, towards a faster flavor, mend a pin whose slew is over
+# its Liberty limit, by the cell that drives its net.
+#
 # Each swap is written to the stage's report (vt_swap.rpt), and the stage
 # stops with an error if the parasitics are missing.
 
@@ -282,6 +285,76 @@ proc ::vt_swap::repair {kind} {
     }
 }
 
+# Slew misses: the pins over their Liberty limit, read off the timer's
+# report, each mended by swapping the cell that drives its net to a faster
+# flavor, under the same slack rules as above
+proc ::vt_swap::slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return $pins
+}
+
+proc ::vt_swap::repair_slew {} {
+    variable setup_target
+    variable hold_target
+    variable swaps
+    foreach pin_name [slew_violators] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            note "slew: $pin_name is no cell pin; left as it is"
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            note "slew: $pin_name has no single driving pin; left as it is"
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[is_clock_cell $inst]} {
+            note "slew: $pin_name is driven by clock cell $name; left as it is"
+            continue
+        }
+        for {set step 0} {$step < 2} {incr step} {
+            set master [$inst getMaster]
+            set new [neighbour_master $master 1]
+            if {$new eq ""} {
+                break
+            }
+            set pins [affected_pins $name]
+            set slew_before [get_property [get_pins $pin_name] slew_max]
+            set setup_before [worst $pins max]
+            set hold_before [worst $pins min]
+            $inst swapMaster $new
+            set slew_after [get_property [get_pins $pin_name] slew_max]
+            set setup_after [worst $pins max]
+            set hold_after [worst $pins min]
+            if {$slew_after < $slew_before
+                && ($hold_after >= $hold_target || $hold_after >= $hold_before)
+                && ($setup_after >= $setup_target || $setup_after >= $setup_before)} {
+                incr swaps
+                note [format "slew %-60s %-26s -> %-26s slew at %s %8.2f -> %8.2f, setup %8.2f -> %8.2f, hold %8.2f -> %8.2f" \
+                    $name [$master getName] [$new getName] $pin_name $slew_before $slew_after \
+                    $setup_before $setup_after $hold_before $hold_after]
+            } else {
+                $inst swapMaster $master
+                break
+            }
+        }
+    }
+    set left [slew_violators]
+    note "slew: [llength $left] pins over their limit after the swaps: $left"
+}
+
 proc ::vt_swap::run {} {
     variable report
     variable swaps
@@ -298,6 +371,7 @@ proc ::vt_swap::run {} {
     repair min
     repair max
     repair min
+    repair_slew
     note [format "after %d swaps: setup %.2f ps, hold %.2f ps" $swaps [worst_slack_of max] [worst_slack_of min]]
     close $report
 }
