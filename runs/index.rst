@@ -193,3 +193,13 @@ reached. Each run that decided something has a record beside this file.
      - 0 (iteration 6)
      - 29,454 (synthesis)
      - each SRAM clock pin behind a buffer of its own in the balanced tree, 10 ps SRAM hold margin in the repairs; sign-off FAIL (25 pass) only on the stale routing row; recorded again with the row removed: SIGNOFF OPEN (25 pass), slack, 1 clock slew pin and goals open; own checks pass
+   * - `p18 <p18-far-leaves.rst>`_
+     - 63ea86d, frozen RTL
+     - empty build folder to GDS, final stages again with the ECO
+     - +16.06 (flow's extraction, SS, after the ECO)
+     - 0
+     - +3.07 (flow's extraction, FF, after the ECO; -0.56 before)
+     - 0 (25.79% used)
+     - 0 (iteration 7)
+     - 29,454 (synthesis)
+     - registers over 30 um from their leaf moved to a nearer leaf of their branch, global route repair to 25 ps setup and 8 ps hold, threshold voltage ECO in the final stage (36 swaps, slew miss at one clock gate enable mended); no whole sign-off run yet

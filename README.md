@@ -9,7 +9,7 @@ to the command processor in API order. It is one flat block,
 `tile_replay_scheduler`, in ASAP7 at 800 MHz, with twelve 256x64 SRAMs and an
 L-shaped outline.
 
-![Routed design, run p16, from the flow's final picture](runs/images/p16-routed.png)
+![Routed design, run p18, from the flow's final picture](runs/images/p18-routed.png)
 
 The block is **not signed off**. The RTL, the testbench, the reference
 model, the constraints, the project's own checks and the flow to the GDS
@@ -42,6 +42,15 @@ whole sign-off run ended SIGNOFF OPEN: 25 groups pass, routing, DRC and
 LVS among them, and slack, clocks and goals stay open with the same
 figures; `runs/signoff.csv` holds its figures, and the project's own
 checks all pass on this database.
+Run p18 made the flow again from an empty build folder, with registers
+far from their leaf moved to a nearer leaf in the tree stage, larger
+margins in the global route repair, and a threshold voltage ECO in the
+final stage (`flow/final/vt_swap.tcl`): the routed layout had no
+detailed route violation, and after 36 swaps the flow's own extraction
+read setup +16.06 ps and hold +3.07 ps at its slow and fast corners, with
+no pin over its slew limit ([record](runs/p18-far-leaves.rst)). No whole
+sign-off run has been made on run p18's database yet; what was run on it
+is in its record, and `runs/signoff.csv` still holds run p17's figures.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
 outline set at freeze). From here on an RTL change needs a reason from a
@@ -77,6 +86,8 @@ not count the storage that its own units hold (run p1 gives the split).
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
 | utilization over the L, final database | (53% planned) | 56.54%, taps and repair buffers in, fill out | `make utilization-check` on [p16](runs/p16-clock-balance.rst) |
 | detailed route violations | none | 0 after iteration 6 of the one detailed route (run p16 left 1) | [p17](runs/p17-sram-clock-buffers.rst) |
+| setup and hold at SS and FF, routed, flow's extraction | slack at least 0 | setup +16.06 ps, hold +3.07 ps after the threshold voltage ECO (before it +16.06 and -0.56 ps) | [p18](runs/p18-far-leaves.rst) |
+| detailed route violations, run p18 | none | 0 after iteration 7 | [p18](runs/p18-far-leaves.rst) |
 
 ## Known weaknesses
 
@@ -115,7 +126,12 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   ports are buffered after the clock tree (`flow/back/port_buffers.tcl`),
   the global route repair carries margins for what routing costs, and the
   stage on the routed database (`flow/eco/routed_report.tcl`) only
-  extracts and reports. No repair follows the route: a repair that takes
+  extracts and reports. Since run p18 the final stage swaps cells between
+  their threshold voltage flavors, which share one footprint, to mend the
+  last setup, hold and slew misses (`flow/final/vt_swap.tcl`); it moves
+  no pin and adds no wire, so it cannot mend a miss that needs a new
+  buffer, and it reads timing at the flow's slow and fast corners only,
+  not at TT. No repair that changes wires follows the route: a repair that takes
   the wires off only the changed nets made the router count 1.9 million
   violations at 20% of its first iteration (run p14's probe), and one that
   routes every net again costs a whole detailed route. Run p14's and run
@@ -243,7 +259,7 @@ the stages from the first one whose group changed.
 | `model/` | the Python reference model, the case generator and the Rumur models |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and `scan.sdc` for the scan ports |
-| `flow/` | flow settings and hook scripts: `config.mk` and `scripts/` up to placement, `back.mk` and `back/` for the clock tree, `route.mk` and `route/` for routing to the GDS |
+| `flow/` | flow settings and hook scripts: `config.mk` and `scripts/` up to placement, `back.mk` and `back/` for the clock tree, `route.mk` and `route/` for routing, `eco/` for the routed report, `final/` for the final stage and its threshold voltage ECO |
 | `checks/` | the project's own checks on the netlist and the layout |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface, the review table, the models and the integration notes |
