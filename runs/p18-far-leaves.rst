@@ -116,5 +116,26 @@ The routed layout (the flow's final picture):
 Sign-off
 --------
 
-No whole sign-off run has been made on this database yet. See the
-section below for what has been run on it.
+No whole sign-off run has been made on this database yet.
+``signoff run signoff/tile_replay_scheduler.toml --only slack,clocks
+--out build/signoff/p18-timing -j 12`` was started on it (log
+``build/p18-timing.log``) and stopped after 33 minutes, before its
+verdict, when the session's time ran out. What it had written by then,
+read from its ``sta.tsv`` tables (function mode):
+
+=====  =====================================================================
+corner what its tables read
+=====  =====================================================================
+SS     worst setup +11.98 ps at ``g_core[2].u_prefetch.buffer_write_q[0]``
+       from the input ``core_cmd_ready[2]`` (the flow's extraction: +16.06
+       ps at the same endpoint); worst hold +9.96 ps
+FF     worst hold +3.07 ps at ``g_core[0].u_prefetch.bin_base_q[13]``, the
+       same figure as the flow's extraction after the ECO
+TT     not finished
+=====  =====================================================================
+
+The shift mode, the TT corner and the clocks group (clock pin slew at TT,
+port register skew) were not read, and no verdict was given. The pending
+rows ``slack`` and ``clocks`` still give run p17's figures: a whole run on
+this database must be read before they are kept, changed or removed,
+since a row with nothing left to cover fails.
