@@ -195,11 +195,11 @@ reached. Each run that decided something has a record beside this file.
      - each SRAM clock pin behind a buffer of its own in the balanced tree, 10 ps SRAM hold margin in the repairs; sign-off FAIL (25 pass) only on the stale routing row; recorded again with the row removed: SIGNOFF OPEN (25 pass), slack, 1 clock slew pin and goals open; own checks pass
    * - `p18 <p18-far-leaves.rst>`_
      - 63ea86d, frozen RTL
-     - empty build folder to GDS, final stages again with the ECO
-     - +16.06 (flow's extraction, SS, after the ECO)
+     - empty build folder to GDS, final stages again with the ECO, the whole sign-off run
+     - +11.98 (sign-off, SS)
      - 0
-     - +3.07 (flow's extraction, FF, after the ECO; -0.56 before)
+     - +3.07 (sign-off, FF; -0.56 before the ECO)
      - 0 (25.79% used)
      - 0 (iteration 7)
      - 29,454 (synthesis)
-     - registers over 30 um from their leaf moved to a nearer leaf of their branch, global route repair to 25 ps setup and 8 ps hold, threshold voltage ECO in the final stage (36 swaps, slew miss at one clock gate enable mended); no whole sign-off run yet
+     - registers over 30 um from their leaf moved to a nearer leaf of their branch, global route repair to 25 ps setup and 8 ps hold, threshold voltage ECO in the final stage (36 swaps); sign-off: slack and clocks pass at every corner in both modes, FAIL (25 pass) only on their two stale pending rows, now removed; goals open; own checks pass

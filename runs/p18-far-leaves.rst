@@ -116,26 +116,73 @@ The routed layout (the flow's final picture):
 Sign-off
 --------
 
-No whole sign-off run has been made on this database yet.
-``signoff run signoff/tile_replay_scheduler.toml --only slack,clocks
---out build/signoff/p18-timing -j 12`` was started on it (log
-``build/p18-timing.log``) and stopped after 33 minutes, before its
-verdict, when the session's time ran out. What it had written by then,
-read from its ``sta.tsv`` tables (function mode):
+``signoff run signoff/tile_replay_scheduler.toml --record --out
+build/signoff/tile_replay_scheduler -j 12`` from a worktree at main
+303dfa9 on this database (log ``build/p18-signoff.log``, not committed),
+7,245 s, both modes, every corner, with the pending rows of run p17. The
+verdict::
 
-=====  =====================================================================
-corner what its tables read
-=====  =====================================================================
-SS     worst setup +11.98 ps at ``g_core[2].u_prefetch.buffer_write_q[0]``
-       from the input ``core_cmd_ready[2]`` (the flow's extraction: +16.06
-       ps at the same endpoint); worst hold +9.96 ps
-FF     worst hold +3.07 ps at ``g_core[0].u_prefetch.bin_base_q[13]``, the
-       same figure as the flow's extraction after the ECO
-TT     not finished
-=====  =====================================================================
+    SIGNOFF FAIL tile_replay_scheduler (not signed off): 25 passed;
+    failed: slack, clocks; open: goals; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
 
-The shift mode, the TT corner and the clocks group (clock pin slew at TT,
-port register skew) were not read, and no verdict was given. The pending
-rows ``slack`` and ``clocks`` still give run p17's figures: a whole run on
-this database must be read before they are kept, changed or removed,
-since a row with nothing left to cover fails.
+slack and clocks failed only because nothing failed under their pending
+rows any more (``nothing fails under the pending row
+tile_replay_scheduler:slack: remove the row``, and the same for clocks):
+every other item of both groups passed. Both rows are now removed, and
+``runs/signoff.csv`` holds this run's figures. Read from its
+``report.json``:
+
+=============  ===============================================================
+group          what it read
+=============  ===============================================================
+slack          36 of 37. Function mode: setup +11.98 ps at SS
+               (``core_cmd_ready[2]`` to
+               ``g_core[2].u_prefetch.buffer_write_q[0]``), +177.2 ps at
+               TT, +261.1 ps at FF; hold +9.96 ps at SS and +8.42 ps at TT
+               (``u_crossing.u_sync_command_request.data_out`` to the scan
+               input of ``u_reader.segment_spacing_q[7]``), +3.07 ps at FF
+               (``u_reader.bin_segment_base[13]`` to
+               ``g_core[0].u_prefetch.bin_base_q[13]``); output hold +36.0
+               ps at FF. Shift mode: setup +582.2 ps at SS, hold as in the
+               function mode. Run p17: setup -9.8 ps, hold -16.3 ps at FF
+               and -0.75 ps at TT
+clocks         16 of 17. Clock pin slew at TT 44.89 ps, 0 of 32,370 pins
+               over 60 (run p17: 75.0 ps at 1 pin); port register skew on
+               clk 29.5 ps at SS, 24.9 at TT, 22.1 at FF against 62.5 (0 of
+               1,300 over), on hclk 11.2 ps against 125 (0 of 279); mean
+               clk arrival at the port registers 609.5 ps at SS
+electrical     13 of 13: worst slew 311.1 ps at SS against 320, worst load
+               13.7 fF against 23.0
+power          4 of 4: 75.32 mW on the workload run at TT (clock network
+               24.49 mW, SRAMs 22.68 mW, leakage 1.77 mW), 100% of pins
+               annotated
+ir             2 of 2: static drop 1.43% on VDD and 1.19% on VSS against
+               2.4%, from the bump array
+routing        6 of 6: 0 violations, 0 opens of 170,762 signal nets, 0
+               shorts; 1,151,720 um of wire
+drc            3 of 3: the deck's 258 rules on 169 of the die's 841
+               windows, 0 violations in the judged rules (120,942 markers
+               lie in 17 rules that stock blocks break too, which sign-off
+               does not judge); the SRAMs are black boxes with their LEF
+               pins
+lvs            7 of 7: the kit has no LVS deck, so the GDS's metal and
+               vias were traced to the cells' pins and no device was
+               extracted
+goals          1 of 4, unchanged: 0.9992 jobs, 0.9771 completions and 252.53
+               fetched bits a cycle against 1, 1 and 256
+=============  ===============================================================
+
+Every other group passed: lock, size, structure, design, bench,
+placement, coverage, mutants, gatesim, equiv, grid, macros, rtl, corners,
+crossings, exceptions, constrained and sdc. The hold figure at FF is the
+one that the ECO read with the flow's extraction (+3.07 ps at the same
+endpoint), and the setup figure at SS is 4.1 ps under the flow's (+16.06
+ps).
+
+The project's own checks on this database (``make -k own-checks``, log
+``build/p18-own.log``, not committed) all pass: scan shift through 17
+chains (16 of 2,005 flops on clk, 1 of 283 on hclk, 0 of 64 bits wrong),
+4 reset runs with no unknown control output, SLVT share 4.27% (at most
+32%), utilization 56.52% over the L, idle power 10.45% and partial power
+36.73% of the workload's (at most 15% and 40%).

@@ -11,46 +11,24 @@ L-shaped outline.
 
 ![Routed design, run p18, from the flow's final picture](runs/images/p18-routed.png)
 
-The block is **not signed off**. The RTL, the testbench, the reference
-model, the constraints, the project's own checks and the flow to the GDS
-are in place. Run p16 made the flow again from the clock tree on run
-p14's placement, with the tree built without the builder's delay buffers
-and balanced by the flow's own step (`flow/back/clock_balance.tcl`), and
-the whole sign-off run on it (`signoff run
+The block is **not signed off**: the workload's throughput goals are
+open, and every other group of the sign-off passes on the routed design.
+The RTL, the testbench, the reference model, the constraints, the
+project's own checks and the flow to the GDS are in place. Run p18 made
+the flow from an empty build folder, with registers far from their leaf
+moved to a nearer leaf in the tree stage, margins in the global route
+repair, and a threshold voltage ECO in the final stage
+(`flow/final/vt_swap.tcl`). Its whole sign-off run (`signoff run
 signoff/tile_replay_scheduler.toml --record`, both modes, every corner,
-12 threads): SIGNOFF FAIL, with 23 groups passing, among them structure,
-equivalence, gate-level simulation, RTL, crossings, constraints, DRC,
-LVS, electrical limits, grid, IR drop, power, coverage and mutants.
-Failed: routing, on the one spacing violation that detailed routing left
-beside obstructions at the edge of the rows, and electrical, only because
-its pending row had nothing left to cover (the row is now removed). Open:
-setup misses by 22.8 ps at SS (8 endpoints, the scoreboard's `ready`
-registers) and hold by 4.6 ps at FF (35 SRAM write data inputs); clock
-slew on 2 pins beside the reorder banks' SRAMs; the workload goals. Port
-register skew, which run p14 missed at 308 registers, passes at every
-corner. The project's own checks all pass on run p16's final database.
-Every open item is listed in `signoff/pending` with its figure and cause,
-and the record of [run p16](runs/p16-clock-balance.rst) gives the rest.
-Run p17, with a clock buffer of its own for each SRAM, routed with no
-violation, and its whole sign-off run (without `--record`) ended SIGNOFF
-FAIL with 25 groups passing, failed only on the pending row of that
-routing violation, now removed; open: setup -9.8 ps (2 endpoints), hold
--16.3 ps at FF (19 scoreboard scan inputs) and -0.75 ps at TT, clock slew
-75.0 ps at 1 pin, and the goals ([record](runs/p17-sram-clock-buffers.rst)).
-Run again with `--record` on the same database (8 threads, 3,958 s), the
-whole sign-off run ended SIGNOFF OPEN: 25 groups pass, routing, DRC and
-LVS among them, and slack, clocks and goals stay open with the same
-figures; `runs/signoff.csv` holds its figures, and the project's own
-checks all pass on this database.
-Run p18 made the flow again from an empty build folder, with registers
-far from their leaf moved to a nearer leaf in the tree stage, larger
-margins in the global route repair, and a threshold voltage ECO in the
-final stage (`flow/final/vt_swap.tcl`): the routed layout had no
-detailed route violation, and after 36 swaps the flow's own extraction
-read setup +16.06 ps and hold +3.07 ps at its slow and fast corners, with
-no pin over its slew limit ([record](runs/p18-far-leaves.rst)). No whole
-sign-off run has been made on run p18's database yet; what was run on it
-is in its record, and `runs/signoff.csv` still holds run p17's figures.
+12 threads, 7,245 s) ended SIGNOFF FAIL with 25 groups passing; slack and
+clocks failed only because nothing failed under their pending rows any
+more, so those rows are removed, and goals is open. Setup is +11.98 ps at
+SS and hold +3.07 ps at FF; clock pin slew is 44.89 ps at TT; routing,
+DRC, LVS, electrical limits, grid, IR drop, power, crossings, equivalence,
+gate-level simulation, coverage and mutants pass. The project's own checks
+all pass on the same database. `runs/signoff.csv` holds this run's
+figures, and the [record](runs/p18-far-leaves.rst) gives the rest. The
+records of earlier runs are listed in [runs/index.rst](runs/index.rst).
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
 outline set at freeze). From here on an RTL change needs a reason from a
@@ -74,20 +52,19 @@ not count the storage that its own units hold (run p1 gives the split).
 | setup at SS, placed, ideal clocks | slack at least 0 | +3.1 ps | [p7](runs/p7-global-route-repair.rst) |
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | -11.1 ps, TNS -50.0 ps (open: scoreboard entry `ready` registers) | [p11](runs/p11-first-routed.rst) |
 | hold at FF after the clock tree, global route parasitics | slack at least 0 | -1.8 ps after 151 hold buffers at global route | [p11](runs/p11-first-routed.rst) |
-| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup -9.8 ps at SS, function mode (2 endpoints, scoreboard entries); hold -16.3 ps at FF (19 scoreboard scan inputs) and -0.75 ps at TT (1 endpoint), both modes | `signoff run`, [p17](runs/p17-sram-clock-buffers.rst) |
-| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 34.2 ps at SS, 0 of 1,300 over | `signoff run`, [p17](runs/p17-sram-clock-buffers.rst) |
-| clock pin slew at TT, routed | at most 60 ps | 75.0 ps at 1 pin (open) | `signoff run`, [p17](runs/p17-sram-clock-buffers.rst) |
-| global route overflow | none | none after 8 extra iterations (25.88% of M2 to M7 used) | [p16](runs/p16-clock-balance.rst) |
-| SLVT share of cells | at most 32% | 4.30% on the final database | `make slvt-check` on [p16](runs/p16-clock-balance.rst) |
-| power with every core parked | at most 15% of full load | 10.6% on the final netlist with extracted parasitics | `make power-check` on [p16](runs/p16-clock-balance.rst) |
-| power with two cores busy | at most 40% of full load | 36.8% on the final netlist with extracted parasitics | `make power-check` on [p16](runs/p16-clock-balance.rst) |
-| static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.47% on VDD and 1.19% on VSS in sign-off's static analysis from the bump array at full load; the check passes | `signoff run`, [p16](runs/p16-clock-balance.rst) |
+| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +11.98 ps at SS (function mode), hold +8.42 ps at TT and +3.07 ps at FF (both modes) | `signoff run`, [p18](runs/p18-far-leaves.rst) |
+| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 29.5 ps at SS, 0 of 1,300 over | `signoff run`, [p18](runs/p18-far-leaves.rst) |
+| clock pin slew at TT, routed | at most 60 ps | 44.89 ps, 0 of 32,370 pins over | `signoff run`, [p18](runs/p18-far-leaves.rst) |
+| global route overflow | none | none (25.79% of M2 to M7 used) | [p18](runs/p18-far-leaves.rst) |
+| SLVT share of cells | at most 32% | 4.27% on the final database | `make slvt-check` on [p18](runs/p18-far-leaves.rst) |
+| power with every core parked | at most 15% of full load | 10.45% on the final netlist with extracted parasitics | `make power-check` on [p18](runs/p18-far-leaves.rst) |
+| power with two cores busy | at most 40% of full load | 36.73% on the final netlist with extracted parasitics | `make power-check` on [p18](runs/p18-far-leaves.rst) |
+| static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.43% on VDD and 1.19% on VSS in sign-off's static analysis from the bump array at full load; the check passes | `signoff run`, [p18](runs/p18-far-leaves.rst) |
 | cells | about 50,000 planned; sign-off's size bar 150,000 | 159,982 synthesized; the size check passes | [p5](runs/p5-frozen-rtl.rst), `signoff --only size` at e45a302 |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
-| utilization over the L, final database | (53% planned) | 56.54%, taps and repair buffers in, fill out | `make utilization-check` on [p16](runs/p16-clock-balance.rst) |
-| detailed route violations | none | 0 after iteration 6 of the one detailed route (run p16 left 1) | [p17](runs/p17-sram-clock-buffers.rst) |
+| utilization over the L, final database | (53% planned) | 56.52%, taps and repair buffers in, fill out | `make utilization-check` on [p18](runs/p18-far-leaves.rst) |
+| detailed route violations | none | 0 after iteration 7 of the one detailed route; sign-off's routing group: 0 violations, opens and shorts | [p18](runs/p18-far-leaves.rst) |
 | setup and hold at SS and FF, routed, flow's extraction | slack at least 0 | setup +16.06 ps, hold +3.07 ps after the threshold voltage ECO (before it +16.06 and -0.56 ps) | [p18](runs/p18-far-leaves.rst) |
-| detailed route violations, run p18 | none | 0 after iteration 7 | [p18](runs/p18-far-leaves.rst) |
 
 ## Known weaknesses
 
@@ -131,7 +108,8 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   last setup, hold and slew misses (`flow/final/vt_swap.tcl`); it moves
   no pin and adds no wire, so it cannot mend a miss that needs a new
   buffer, and it reads timing at the flow's slow and fast corners only,
-  not at TT. No repair that changes wires follows the route: a repair that takes
+  not at TT (on run p18 sign-off read hold +8.42 ps at TT, against +3.07
+  ps at FF). No repair that changes wires follows the route: a repair that takes
   the wires off only the changed nets made the router count 1.9 million
   violations at 20% of its first iteration (run p14's probe), and one that
   routes every net again costs a whole detailed route. Run p14's and run
@@ -148,18 +126,21 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   none of the judged rules. The routed report now runs after the fill step
   has written its database, and on run p15's final database sign-off's
   drc, lvs and routing groups passed every check.
-- The scoreboard entries' `ready` registers miss setup by up to 22.8 ps
-  after routing (run p16; 37.7 ps in run p14). With the tree balanced,
+- The scoreboard entries' `ready` registers missed setup by up to 22.8 ps
+  after routing (run p16; 37.7 ps in run p14, 9.8 ps in run p17); in run
+  p18 setup passes at SS by 11.98 ps, at a prefetch buffer register fed
+  from `core_cmd_ready[2]`. With the tree balanced,
   the capturing clock still arrives about 45 ps before the launching
   `compare_masks_q` clock, and the 5% derates on the two clock paths,
   which part near the root, cost about 38 ps after reconvergence
   pessimism. The entry's ready logic takes 1,129 ps of the 1,250 ps cycle.
 - The balanced tree is deep: the clk registers' mean arrival at SS is
-  620.8 ps on run p16's routed database (run p14: 544.0 ps), through up
+  620.8 ps on run p16's routed database (run p14: 544.0 ps; sign-off read
+  609.5 ps at the port registers on run p18), through up
   to thirteen chain buffers in front of a leaf, so the derates weigh more
   on every path whose clock paths part early. The chain buffers in front
   of the clock gates toggle in every run, and the idle power rose from
-  8.0% to 10.6% of full load (run p14 to p16). The tree's hold repair
+  8.0% to 10.6% of full load (run p14 to p16; 10.45% in run p18). The tree's hold repair
   inserted 9,920 buffers (run p14: 8,803).
 - The balancing reads placement parasitics with clock wires estimated on
   M5. On run p14 the routed mean arrival per gated branch differed from
@@ -188,6 +169,11 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   their loads (157 in run p16, 43 still over 25 um after legalization) and
   splits the leaves whose clock pins read over 50 ps of slew on placement
   parasitics (11 nets in run p16).
+- The routed block passes sign-off with thin margins: hold +3.07 ps at FF
+  and setup +11.98 ps at SS (run p18). Timed flat inside a chip, hold of a
+  block of this kind reads a few picoseconds worse than alone, so the
+  integration may see hold misses at FF that this block's sign-off does
+  not; the threshold voltage ECO aims at 3 ps of hold and setup.
 - `rst_n` is timed only by a `set_max_delay` of 1,250 ps that ignores
   clock latency, in both modes, with an input delay of 625 ps counted from
   the clock's edge at the port. Counted from the mean clock arrival, as
@@ -211,12 +197,15 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
 - `make ci` took 50 minutes in its last run (3,003 s), against an aim of
   20. Most of it is the flow through placement at this size: synthesis
   takes 9 minutes and global placement 20 to 34 (runs p6 and p7).
-- The flow from an empty build folder to the GDS takes about four hours
-  and three quarters (17,086 s in the flow's own table of run p12:
-  synthesis 8 minutes, placement 30, clock tree 25, global route 47, the
-  route step 61, the repair stage with its second detailed route 96, final
-  stages 15), and the whole sign-off run 2 h 29 min on 8 cores (run p11),
-  so `make signoff` from an empty build folder takes over seven hours.
+- The flow from an empty build folder to the GDS takes about three hours
+  and a quarter (run p18, from the flow's logs: synthesis 8 minutes,
+  floorplan 3, placement 27, clock tree 28, global route with its repair
+  42, detailed route 68, fill 5, final stages with the ECO 16), the whole
+  sign-off run 2 h 1 min on 12 threads (7,245 s, run p18; its exceptions
+  group ended at 6,714 s, 58 minutes after the group before it, while the
+  timer went through the ports one at a time at SS), and the own checks
+  about half an hour, so `make signoff` from an empty build folder takes close
+  to six hours.
 
 ## Tools
 
