@@ -24,11 +24,13 @@
 
 namespace eval ::vt_swap {
     # Slack targets in ps (the flow's time unit): sign-off's extraction read
-    # the same worst slacks as the routed report in run p17, and its
-    # typical corner, which the flow does not load, read a hold miss of
-    # 0.75 ps where the fast corner passed
+    # the same worst slacks as the routed report in runs p17 and p18, and
+    # its typical corner, which the flow does not load, read a hold miss of
+    # 0.75 ps in run p17 where the fast corner passed. Hold gets 8 ps,
+    # since a block timed flat inside a chip reads hold a few ps worse
+    # than alone, and run p18's 3 ps left +3.07 ps at FF.
     variable setup_target 3.0
-    variable hold_target 3.0
+    variable hold_target 8.0
     # Bounds on the work
     variable max_rounds 40
     variable max_swaps 600
