@@ -77,6 +77,16 @@ With that bench, coverage reaches 99.38% of lines and 98.82% of branches,
 and the eleven gate-level runs pass on the synthesized netlist of run p7
 (`signoff run --only coverage,gatesim` at 5af0a25).
 
+- The workload run measures its three figures between a quarter and three
+  quarters of a four-pass replay, and that window is not steady: the
+  records outstanding in the reorderer grow from 185 to 211 through it
+  (trace of the run at 63ea86d), and every such record is a completion
+  that the window misses. A change that starts the replay faster can
+  therefore lower the completions figure. On a twelve-pass copy of the
+  workload, run outside the bench, the rates were 0.9891 jobs, 0.9917
+  completions and 253.28 bits a cycle, so in the long run the fetch rate
+  limits all three. The causes found by that trace are listed in the
+  pending row `goals`.
 - The test that catches the crossing's snapshot registers loading during the
   core reset (in the `core_reset` run) sweeps the reset over 2 to 14 cycles
   after a snapshot launch. The mutant shows only for delays of 6 to 10, so a
