@@ -83,7 +83,7 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   (trace of the run at 63ea86d), and every such record is a completion
   that the window misses. A change that starts the replay faster can
   therefore lower the completions figure. On a twelve-pass copy of the
-  workload, run outside the bench, the rates were 0.9891 jobs, 0.9917
+  workload (a scratch copy of the bench, not committed) the rates were 0.9891 jobs, 0.9917
   completions and 253.28 bits a cycle, so in the long run the fetch rate
   limits all three. The causes found by that trace are listed in the
   pending row `goals`.
