@@ -98,7 +98,7 @@ Faults in the first plan
      - minor
      - SRAM clock pins leave the macro tree, balanced with their wrapper registers. Buffers counted at the first placed run.
      - trial placement (hold buffer count), hold at FF
-     - 371 hold buffers with ideal clocks in run p2, 11,442 after the tree in run p3. After the tree in run p5 (frozen RTL, chains grouped by clock gate): 6,372 hold buffers to an 8 ps margin, hold met at the fast corner. At global route p5 read -134.2 ps. On the frozen outline, run p7 gave 7,164 hold buffers after the tree and +5.2 ps, and run p8 read -615.2 ps at global route, inside scoreboard entries whose leaf clock nets were routed up to five times their pin box, which probes tied to the double-spacing rule on the tree's root nets; run p9 took that rule off before global route and stopped in its setup repair (GRT-0229), as did run p10 with the tree built without it. Run p11 repaired hold at global route to 0 ps with 151 buffers; routed, the whole sign-off run read hold at -30.3 ps at FF over 516 endpoints, the worst inside the scoreboard; which of them lie at SRAM inputs was not read. Since run p17 each SRAM clock pin hangs behind a buffer of its own in the balanced tree. On run p18's routed design the whole sign-off run read hold +3.07 ps at FF (passes, both modes); of the 812 SRAM input pins in its FF table the worst is a reorder bank address input at +4.72 ps and the next a prefetch SRAM write data input at +6.86 ps
+     - 371 hold buffers with ideal clocks in run p2, 11,442 after the tree in run p3. After the tree in run p5 (frozen RTL, chains grouped by clock gate): 6,372 hold buffers to an 8 ps margin, hold met at the fast corner. At global route p5 read -134.2 ps. On the frozen outline, run p7 gave 7,164 hold buffers after the tree and +5.2 ps, and run p8 read -615.2 ps at global route, inside scoreboard entries whose leaf clock nets were routed up to five times their pin box, which probes tied to the double-spacing rule on the tree's root nets; run p9 took that rule off before global route and stopped in its setup repair (GRT-0229), as did run p10 with the tree built without it. Run p11 repaired hold at global route to 0 ps with 151 buffers; routed, the whole sign-off run read hold at -30.3 ps at FF over 516 endpoints, the worst inside the scoreboard; which of them lie at SRAM inputs was not read. Since run p17 each SRAM clock pin hangs behind a buffer of its own in the balanced tree. On run p18's routed design the whole sign-off run read hold +3.07 ps at FF (passes, both modes); of the 812 SRAM input pins in its FF table the worst is a reorder bank address input at +4.72 ps and the next a prefetch SRAM write data input at +6.86 ps. With the final stage's threshold voltage swaps aimed at 8 ps of hold, run p19's whole sign-off run read hold +7.58 ps at FF (passes)
    * - R14
      - The head latency left out the port and transport registers.
      - minor

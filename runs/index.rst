@@ -203,3 +203,13 @@ reached. Each run that decided something has a record beside this file.
      - 0 (iteration 7)
      - 29,454 (synthesis)
      - registers over 30 um from their leaf moved to a nearer leaf of their branch, global route repair to 25 ps setup and 8 ps hold, threshold voltage ECO in the final stage (36 swaps); sign-off: slack and clocks pass at every corner in both modes, FAIL (25 pass) only on their two stale pending rows, now removed; goals open; own checks pass
+   * - `p19 <p19-hold-margin.rst>`_
+     - 63ea86d, frozen RTL
+     - run p18's route; final stages again with the ECO at 8 ps of hold, the whole sign-off run
+     - +12.41 (sign-off, SS)
+     - 0
+     - +7.58 (sign-off, FF)
+     - 0 (run p18's)
+     - 0 (run p18's)
+     - 29,454 (synthesis)
+     - 251 threshold voltage swaps (run p18: 36), 4 FF hold endpoints left under 8 ps; SIGNOFF OPEN (27 pass), only goals open; own checks pass

@@ -18,11 +18,11 @@ tile_replay_scheduler,core_area_um2,80678.7
 tile_replay_scheduler,die_area_um2,81910.4
 tile_replay_scheduler,excepted_endpoints,788
 tile_replay_scheduler,exceptions,18
-tile_replay_scheduler,hold_slack_ns,0.003072
+tile_replay_scheduler,hold_slack_ns,0.00758
 tile_replay_scheduler,max_delays_ns,1.25
 tile_replay_scheduler,period_ns,1.25
-tile_replay_scheduler,power_mw,75.323
-tile_replay_scheduler,setup_slack_ns,0.011979
+tile_replay_scheduler,power_mw,75.3175
+tile_replay_scheduler,setup_slack_ns,0.012412
 tile_replay_scheduler,synth_cells,159970
 tile_replay_scheduler,timed_endpoints,132908
 tile_replay_scheduler,wire_length_um,1.15172e+06

@@ -18,17 +18,18 @@ project's own checks and the flow to the GDS are in place. Run p18 made
 the flow from an empty build folder, with registers far from their leaf
 moved to a nearer leaf in the tree stage, margins in the global route
 repair, and a threshold voltage ECO in the final stage
-(`flow/final/vt_swap.tcl`). Its whole sign-off run (`signoff run
+(`flow/final/vt_swap.tcl`) ([record](runs/p18-far-leaves.rst)). Run p19
+ran the final stages again on that route with the ECO aiming at 8 ps of
+hold. Its whole sign-off run (`signoff run
 signoff/tile_replay_scheduler.toml --record`, both modes, every corner,
-12 threads, 7,245 s) ended SIGNOFF FAIL with 25 groups passing; slack and
-clocks failed only because nothing failed under their pending rows any
-more, so those rows are removed, and goals is open. Setup is +11.98 ps at
-SS and hold +3.07 ps at FF; clock pin slew is 44.89 ps at TT; routing,
-DRC, LVS, electrical limits, grid, IR drop, power, crossings, equivalence,
-gate-level simulation, coverage and mutants pass. The project's own checks
-all pass on the same database. `runs/signoff.csv` holds this run's
-figures, and the [record](runs/p18-far-leaves.rst) gives the rest. The
-records of earlier runs are listed in [runs/index.rst](runs/index.rst).
+12 threads, 8,678 s) ended **SIGNOFF OPEN**: 27 groups pass and goals is
+the only open one. Setup is +12.41 ps at SS, hold +7.58 ps at FF, clock
+pin slew 44.89 ps at TT; routing, DRC, LVS, electrical limits, grid, IR
+drop, power, crossings, equivalence, gate-level simulation, coverage and
+mutants pass. The project's own checks all pass on the same database.
+`runs/signoff.csv` holds this run's figures, and the
+[record](runs/p19-hold-margin.rst) gives the rest. The records of earlier
+runs are listed in [runs/index.rst](runs/index.rst).
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
 outline set at freeze). From here on an RTL change needs a reason from a
@@ -52,19 +53,19 @@ not count the storage that its own units hold (run p1 gives the split).
 | setup at SS, placed, ideal clocks | slack at least 0 | +3.1 ps | [p7](runs/p7-global-route-repair.rst) |
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | -11.1 ps, TNS -50.0 ps (open: scoreboard entry `ready` registers) | [p11](runs/p11-first-routed.rst) |
 | hold at FF after the clock tree, global route parasitics | slack at least 0 | -1.8 ps after 151 hold buffers at global route | [p11](runs/p11-first-routed.rst) |
-| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +11.98 ps at SS (function mode), hold +8.42 ps at TT and +3.07 ps at FF (both modes) | `signoff run`, [p18](runs/p18-far-leaves.rst) |
-| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 29.5 ps at SS, 0 of 1,300 over | `signoff run`, [p18](runs/p18-far-leaves.rst) |
-| clock pin slew at TT, routed | at most 60 ps | 44.89 ps, 0 of 32,370 pins over | `signoff run`, [p18](runs/p18-far-leaves.rst) |
+| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +12.41 ps at SS (function mode), hold +11.29 ps at TT and +7.58 ps at FF (both modes) | `signoff run`, [p19](runs/p19-hold-margin.rst) |
+| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 29.5 ps at SS, 0 of 1,300 over | `signoff run`, [p19](runs/p19-hold-margin.rst) |
+| clock pin slew at TT, routed | at most 60 ps | 44.89 ps, 0 of 32,370 pins over | `signoff run`, [p19](runs/p19-hold-margin.rst) |
 | global route overflow | none | none (25.79% of M2 to M7 used) | [p18](runs/p18-far-leaves.rst) |
-| SLVT share of cells | at most 32% | 4.27% on the final database | `make slvt-check` on [p18](runs/p18-far-leaves.rst) |
-| power with every core parked | at most 15% of full load | 10.45% on the final netlist with extracted parasitics | `make power-check` on [p18](runs/p18-far-leaves.rst) |
-| power with two cores busy | at most 40% of full load | 36.73% on the final netlist with extracted parasitics | `make power-check` on [p18](runs/p18-far-leaves.rst) |
-| static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.43% on VDD and 1.19% on VSS in sign-off's static analysis from the bump array at full load; the check passes | `signoff run`, [p18](runs/p18-far-leaves.rst) |
+| SLVT share of cells | at most 32% | 4.27% on the final database | `make slvt-check` on [p19](runs/p19-hold-margin.rst) |
+| power with every core parked | at most 15% of full load | 10.45% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
+| power with two cores busy | at most 40% of full load | 36.73% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
+| static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.43% on VDD and 1.19% on VSS in sign-off's static analysis from the bump array at full load; the check passes | `signoff run`, [p19](runs/p19-hold-margin.rst) |
 | cells | about 50,000 planned; sign-off's size bar 150,000 | 159,982 synthesized; the size check passes | [p5](runs/p5-frozen-rtl.rst), `signoff --only size` at e45a302 |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
-| utilization over the L, final database | (53% planned) | 56.52%, taps and repair buffers in, fill out | `make utilization-check` on [p18](runs/p18-far-leaves.rst) |
+| utilization over the L, final database | (53% planned) | 56.52%, taps and repair buffers in, fill out | `make utilization-check` on [p19](runs/p19-hold-margin.rst) |
 | detailed route violations | none | 0 after iteration 7 of the one detailed route; sign-off's routing group: 0 violations, opens and shorts | [p18](runs/p18-far-leaves.rst) |
-| setup and hold at SS and FF, routed, flow's extraction | slack at least 0 | setup +16.06 ps, hold +3.07 ps after the threshold voltage ECO (before it +16.06 and -0.56 ps) | [p18](runs/p18-far-leaves.rst) |
+| setup and hold at SS and FF, routed, flow's extraction | slack at least 0 | setup +15.13 ps, hold +7.58 ps after the threshold voltage ECO's 251 swaps (before it +16.06 and -0.56 ps) | [p19](runs/p19-hold-margin.rst) |
 
 ## Known weaknesses
 
@@ -118,7 +119,7 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   last setup, hold and slew misses (`flow/final/vt_swap.tcl`); it moves
   no pin and adds no wire, so it cannot mend a miss that needs a new
   buffer, and it reads timing at the flow's slow and fast corners only,
-  not at TT (on run p18 sign-off read hold +8.42 ps at TT, against +3.07
+  not at TT (on run p19 sign-off read hold +11.29 ps at TT, against +7.58
   ps at FF). No repair that changes wires follows the route: a repair that takes
   the wires off only the changed nets made the router count 1.9 million
   violations at 20% of its first iteration (run p14's probe), and one that
@@ -179,11 +180,12 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   their loads (157 in run p16, 43 still over 25 um after legalization) and
   splits the leaves whose clock pins read over 50 ps of slew on placement
   parasitics (11 nets in run p16).
-- The routed block passes sign-off with thin margins: hold +3.07 ps at FF
-  and setup +11.98 ps at SS (run p18). Timed flat inside a chip, hold of a
-  block of this kind reads a few picoseconds worse than alone, so the
-  integration may see hold misses at FF that this block's sign-off does
-  not; the threshold voltage ECO aims at 3 ps of hold and setup.
+- The routed block passes sign-off with small margins: hold +7.58 ps at
+  FF and setup +12.41 ps at SS (run p19). Timed flat inside a chip, hold
+  of a block of this kind reads a few picoseconds worse than alone, which
+  is why the threshold voltage ECO aims at 8 ps of hold since run p19 (3
+  ps in run p18, which left +3.07 ps). Four FF hold paths stay between
+  7.58 and 8 ps, where no swap was allowed.
 - `rst_n` is timed only by a `set_max_delay` of 1,250 ps that ignores
   clock latency, in both modes, with an input delay of 625 ps counted from
   the clock's edge at the port. Counted from the mean clock arrival, as
@@ -211,11 +213,12 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   and a quarter (run p18, from the flow's logs: synthesis 8 minutes,
   floorplan 3, placement 27, clock tree 28, global route with its repair
   42, detailed route 68, fill 5, final stages with the ECO 16), the whole
-  sign-off run 2 h 1 min on 12 threads (7,245 s, run p18; its exceptions
-  group ended at 6,714 s, 58 minutes after the group before it, while the
-  timer went through the ports one at a time at SS), and the own checks
-  about half an hour, so `make signoff` from an empty build folder takes close
-  to six hours.
+  sign-off run 2 to 2.5 hours on 12 threads (7,245 s in run p18 and
+  8,678 s in run p19, which shared the machine with the own checks; in
+  run p18 the exceptions group ended 58 minutes after the group before it,
+  while the timer went through the ports one at a time at SS), and the own
+  checks about half an hour, so `make signoff` from an empty build folder
+  takes about six hours.
 
 ## Tools
 
