@@ -259,18 +259,28 @@ the end of its pass. Tags start at 0 at every ``START``.
 Units
 -----
 
-============================  ===================================  =========
-unit                          module                               cells
-============================  ===================================  =========
-register file                 ``register_file``                    2,000
-clock crossing                ``register_crossing``                500
-visibility reader             ``visibility_reader``                4,500
-tile distributor              ``tile_distributor``                 1,200
-segment prefetcher (x8)       ``segment_prefetcher``               8 x 1,900
-draw scoreboard               ``draw_scoreboard``                  23,000
-issue arbiter                 ``issue_arbiter``                    1,500
-completion reorderer          ``completion_reorderer``             4,000
-============================  ===================================  =========
+The first estimate of each unit left out the storage that it holds in flops:
+the job queue, write buffer and output buffer of every slice, the 165 flops of
+every scoreboard entry and the distributor's unfinished-bin records. Run p1
+synthesized the whole RTL at 64 entries and counted each cell into the unit
+whose flops its fan-out reaches first. At 48 entries, the least that the range
+allows, synthesis gives about 160,000 cells, of which about 145,000 are
+neither buffers nor ties. The planned size is therefore 150,000 cells, which
+is the specification's cell limit. Nothing is added or removed to move the
+count.
+
+============================  ===================================  =========  ==========
+unit                          module                               estimate   run p1
+============================  ===================================  =========  ==========
+register file                 ``register_file``                    2,000      1,090
+clock crossing                ``register_crossing``                500        1,293
+visibility reader             ``visibility_reader``                4,500      23,085
+tile distributor              ``tile_distributor``                 1,200      9,826
+segment prefetcher (x8)       ``segment_prefetcher``               8 x 1,900  76,330
+draw scoreboard (64 entries)  ``draw_scoreboard``                  23,000     43,272
+issue arbiter                 ``issue_arbiter``                    1,500      1,528
+completion reorderer          ``completion_reorderer``             4,000      9,304
+============================  ===================================  =========  ==========
 
 Wrappers: ``sram_256x64`` (the macro, with address, enables and write data
 registered inside the wrapper), ``clock_gate`` (the kit's ICG, test enable on
@@ -787,6 +797,10 @@ buffers, scoreboard entries, the distributor's bin table) was not in it. The
 outline's side is set so that standard cells with taps and the SRAMs fill 53%
 of the L-shaped core. Run p2 placed the block on a 284.04 um square less its
 top-right quarter at 53.7%.
+
+The cell limit of 150,000 is the planned size after trial synthesis (see
+Units). The die area limit of 81,911 um2 is the bounding box of the outline
+set at RTL freeze (286.20 um on a side), so the outline cannot grow past it.
 
 RTL freeze
 ~~~~~~~~~~

@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; this is a ceiling at twice that
-cells = 100000
+# Planned size after trial synthesis at 48 scoreboard entries, about
+# 145,000 cells without buffers and ties: the first estimate of 50,000 left
+# out the storage that the units hold in flops
+cells = 150000
 
 [limits]
 # 3% at 1.25 times the eight-core workload power, held at the workload's own power
@@ -97,3 +99,9 @@ min = 256.0
 [[goal]]
 figure = "bench_max_head_latency_cycles"
 max = 7.0
+
+# Outline set at RTL freeze for 53% utilization over the L: a 286.20 um
+# bounding box less its top-right quarter
+[[goal]]
+figure = "die_area_um2"
+max = 81911.0

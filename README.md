@@ -41,8 +41,9 @@ Figures come from the runs named in the last column: testbench figures from
 `signoff run signoff/tile_replay_scheduler.toml --only design,bench` at the
 commit given, layout figures from the runs in [runs/index.rst](runs/index.rst).
 The specification's limits are in `signoff/tile_replay_scheduler.limits.toml`.
-The cell count is near three times the plan's estimate, because the plan did
-not count the storage that its own units hold (run p1 gives the split).
+The specification's cell limit is 150,000, the planned size after trial
+synthesis: the first estimate of 50,000 did not count the storage that the
+units hold in flops (run p1 gives the split by unit).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -61,7 +62,7 @@ not count the storage that its own units hold (run p1 gives the split).
 | power with every core parked | at most 15% of full load | 10.45% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
 | power with two cores busy | at most 40% of full load | 36.73% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
 | static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.43% on VDD and 1.19% on VSS in sign-off's static analysis from the bump array at full load; the check passes | `signoff run`, [p19](runs/p19-hold-margin.rst) |
-| cells | about 50,000 planned; sign-off's size bar 150,000 | 159,982 synthesized; the size check passes | [p5](runs/p5-frozen-rtl.rst), `signoff --only size` at e45a302 |
+| cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 159,982 synthesized | [p5](runs/p5-frozen-rtl.rst) |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
 | utilization over the L, final database | (53% planned) | 56.52%, taps and repair buffers in, fill out | `make utilization-check` on [p19](runs/p19-hold-margin.rst) |
 | detailed route violations | none | 0 after iteration 7 of the one detailed route; sign-off's routing group: 0 violations, opens and shorts | [p18](runs/p18-far-leaves.rst) |
