@@ -98,17 +98,34 @@ layout-image:
 	LAYOUT_DB=$(FLOW_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_IMAGE=$(FLOW_WORK)/$(LAYOUT_STAGE).png \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl
 
-# Continuous integration: the function checks, the flow through placement,
-# the constraints on the placed database and the floorplan rules. The flow
-# goes on to detailed placement, because the halo rule holds only for
-# legalized cells.
+# Continuous integration: the function checks run beside the flow through
+# placement, on 6 and 8 threads, and then the constraints on the placed
+# database and the floorplan rules. The flow goes on to detailed
+# placement, because the grid's connectivity rule and the halo rule hold
+# only for cells on rows: on the globally placed database of run p20 the
+# grid check found every cell's supply pins unconnected (PSM-0069). The
+# function checks' log is printed once they end.
 SIGNOFF_CONFIG = signoff/tile_replay_scheduler.toml
 SIGNOFF_CORES = 8
+CI_FUNCTION_CORES = 6
 CI_PLACED = $(FLOW_RESULTS)/3_place.odb
+CI_FUNCTION_LOG = build/ci-function.log
 
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
 
-ci: ci-function ci-place ci-early ci-floorplan
+ci:
+	mkdir -p build
+	@echo "ci: function checks on $(CI_FUNCTION_CORES) threads in the background, log $(CI_FUNCTION_LOG)"
+	start=$$(date +%s); \
+	$(MAKE) ci-function SIGNOFF_CORES=$(CI_FUNCTION_CORES) > $(CI_FUNCTION_LOG) 2>&1 & \
+	function=$$!; \
+	status=0; \
+	$(MAKE) ci-early ci-floorplan || status=1; \
+	echo "ci: layout checks ended after $$(( $$(date +%s) - start )) s, waiting for the function checks"; \
+	wait $$function || status=1; \
+	cat $(CI_FUNCTION_LOG); \
+	echo "ci: ended after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(SIGNOFF_CORES)
