@@ -787,6 +787,72 @@ requests. With eight places, the next beat was requested only once every job
 was walked, and the sustained workload stayed near 0.96 tile-jobs a cycle,
 so the ring holds twelve.
 
+Throughput measurement
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``workload`` run measures the three throughput figures (tile-jobs issued,
+records returned and bits fetched a cycle) over one window of its replay, all
+three over the same cycles. The window is placed by pass. It opens when the
+completion stream has returned the last record of pass 1 and closes when it
+has returned the last record of pass n - 3, where n is the number of passes in
+the list, so it holds exactly the records of passes 2 to n - 3. The workload
+has 12 passes, and its window holds passes 2 to 9 (4,608 records). The rule is
+fixed, and it is never moved to improve a figure.
+
+Two passes are left out at each end. In the first two the read pipeline and
+the reorderer fill, and the records outstanding (issued on a command port and
+not yet returned on the completion stream) climb to about 200 by the end of
+pass 1. At the other end the fetch runs about 260 beats and the issue about
+200 records ahead of the completion stream, so the end of the list already
+changes the counts at the end of pass n - 2. Copies of the workload with 8,
+10 and 32 passes (made by the generator, not kept) gave the same cycle,
+issue, return and fetch counts at every pass end up to their pass n - 3 as
+the longest list, and in the 32-pass copy the records outstanding stayed
+between 191 and 223 at every pass end from pass 1 to pass 29.
+
+The run fails when its window is not steady by either of two bounds:
+
+* The records outstanding at the window's two ends differ by more than 1% of
+  the records in the window. That difference over the window's cycles is the
+  difference between the issue and completion figures.
+* A rate (tile-jobs, records or beats a cycle) in the first half of the
+  window differs from the same rate in the second half by more than 0.025.
+  The halves meet at the first record of pass n/2.
+
+On the 32-pass copy, every window of eight passes after pass 1 kept both
+bounds, with records outstanding moving by at most 24 and halves at most
+0.019 apart. The
+earlier window of the four-pass workload, from a quarter to three quarters of
+its records, broke both: its records outstanding rose from 185 to 211, and it
+returned 0.962 records a cycle in its first half and 0.993 in its second.
+
+The run also prints, for the window, the records outstanding and the records
+in the reorderer (completions taken from the cores and not yet returned) at
+both ends, and counts the cycles without an issue, without a returned record
+and without an R beat, each by the cause that the ports show.
+
+==================  ========================================================
+cycle without       causes told apart
+==================  ========================================================
+an issue            a header refused by its core; every command port busy
+                    with command words; an idle port whose next record in
+                    its bin has returned on R (stream beat and command
+                    words) and is free of dependencies; one whose next
+                    record waits on an earlier draw; one whose next record
+                    has not returned on R; every idle port at the end of
+                    its bin
+a record            ``cpl_ready`` low; the head record not yet issued; its
+                    completion not yet taken from its core; its completion
+                    taken less than the head latency (4 cycles) before; its
+                    completion taken earlier than that
+an R beat           ``axi_rready`` low; no read outstanding; reads
+                    outstanding but none due yet from L2
+==================  ========================================================
+
+Several cores may issue in one cycle, so the run also counts the cycles with
+more than one issue. A cycle without an issue is lost only where these do not
+make up for it.
+
 Area
 ~~~~
 
