@@ -49,12 +49,13 @@ prints one line a case. To print the expected streams of a case, run::
      - size (KiB)
      - content
    * - ``workload``
-     - 4
-     - 2,304
-     - 2,304
-     - 221
+     - 12
+     - 6,912
+     - 6,912
+     - 666
      - 24 tiles, 24 full-screen draws a pass, neighbouring passes on disjoint
-       state groups, exactly one fetched beat per tile-job
+       state groups, exactly one fetched beat per tile-job; twelve passes so
+       that the steady window keeps eight
    * - ``idle``
      - 1
      - 1

@@ -15,6 +15,9 @@ LIST_BASE = model.L2_BASE + 0x1_0000
 TOP_RTL = Path(__file__).resolve().parent.parent / "rtl" / "tile_replay_scheduler.sv"
 WINDOW_MULTIPLE = 3
 
+# The workload's steady window leaves out two passes at each end and keeps eight
+WORKLOAD_PASSES = 12
+
 
 def rtl_entries():
     """Read SCOREBOARD_ENTRIES from the top level, the one place it is set."""
@@ -446,7 +449,7 @@ def build_case(name, entries):
     half = entries // 2
 
     if name == "workload":
-        specs = full_screen_list(passes=4, draw_count=half, tiles=rng.sample(range(64), 24),
+        specs = full_screen_list(passes=WORKLOAD_PASSES, draw_count=half, tiles=rng.sample(range(64), 24),
                                  rng=rng, balanced=True)
     elif name == "idle":
         specs = [PassSpec(0, [DrawSpec(1, 2)], [BinSpec(5, [(0, 3)])])]

@@ -9,12 +9,23 @@ module tile_replay_scheduler_tb;
     localparam int WINDOW = 512;
     localparam int TILES = 1 << 16;
     localparam int ERROR_LIMIT = 30;
+    localparam int LOSS_CAUSES = 14;
 
     // Completions a cycle that the workload's steady window must keep
-    // The required one a cycle is still an open goal (the design reaches 0.977),
-    // so this floor only holds the reorderer's bank scheduling to the rate it
-    // has. A change that loses a record every few hundred cycles fails here.
+    // The required one a cycle is still an open goal (the design reaches 0.99),
+    // so this floor only holds the reorderer's bank scheduling near the rate it
+    // has. A change that loses one record in seventy cycles fails here.
     localparam real COMPLETION_FLOOR = 0.975;
+
+    // Steady window of the workload (specification, Throughput measurement)
+    localparam int STEADY_START_PASSES = 2;
+    localparam int STEADY_END_PASSES = 2;
+    localparam real STEADY_DRIFT = 0.01;
+    localparam real STEADY_HALF_DIFFERENCE = 0.025;
+
+    // Cycles from a completion that arrives as the head to its record on
+    // cpl_data (specification, Head latency)
+    localparam int HEAD_LATENCY_CYCLES = 4;
 
     // Cycles after the second of two back-to-back descriptor beats within
     // which axi_rready must fall. This covers the port register, the skid
@@ -226,6 +237,7 @@ module tile_replay_scheduler_tb;
     int          case_gap;
     int          case_entries;
     int          rec_tile [];
+    int          rec_bin [];
     int          rec_draw [];
     int          rec_draw_index [];
     int          rec_words [];
@@ -311,20 +323,50 @@ module tile_replay_scheduler_tb;
     longint      last_busy_cycle = 0;
     int          sink_history [1024];
 
-    // Steady window
+    // Steady window, sampled where it opens (0), where it closes (1) and at its middle (2)
     bit          window_enabled = 1'b0;
     int          window_open_count = 0;
     int          window_close_count = 0;
+    int          window_middle_count = 0;
     int          window_state = 0;
-    longint      window_cycle [2];
-    longint      window_headers [2];
-    longint      window_beats [2];
-    longint      window_records [2];
-    longint      window_rready_low [2];
-    longint      window_reads [2][4];
-    longint      window_outstanding [2];
-    longint      window_core_headers [2][CORES];
-    realtime     window_time [2];
+    bit          window_middle_taken = 1'b0;
+    longint      window_cycle [3];
+    longint      window_headers [3];
+    longint      window_beats [3];
+    longint      window_records [3];
+    longint      window_completions [3];
+    longint      window_rready_low [3];
+    longint      window_reads [3][4];
+    longint      window_outstanding [3];
+    longint      window_core_headers [3][CORES];
+    longint      window_lost [3][LOSS_CAUSES];
+    realtime     window_time [3];
+    int          next_pass_mark = 0;
+
+    // Cycles without an issue, a record or a beat, by cause
+    localparam int ISSUE_REFUSED = 0;
+    localparam int ISSUE_PORTS_BUSY = 1;
+    localparam int ISSUE_STAGED = 2;
+    localparam int ISSUE_DEPENDENCY = 3;
+    localparam int ISSUE_NOT_FETCHED = 4;
+    localparam int ISSUE_BETWEEN_BINS = 5;
+    localparam int RECORD_REFUSED = 6;
+    localparam int RECORD_NOT_ISSUED = 7;
+    localparam int RECORD_AT_CORE = 8;
+    localparam int RECORD_ARRIVING = 9;
+    localparam int RECORD_IN_BLOCK = 10;
+    localparam int BEAT_REFUSED = 11;
+    localparam int BEAT_NONE_OUTSTANDING = 12;
+    localparam int BEAT_LATENCY = 13;
+    longint      multiple_issue_cycles = 0;
+    longint      extra_issues = 0;
+    longint      window_multiple_issue [3];
+    longint      window_extra_issues [3];
+    longint      lost_total [LOSS_CAUSES];
+    longint      completion_total = 0;
+    int          next_record [CORES];
+    logic [39:0] rec_stream_beat [];
+    bit          beat_returned [logic [39:0]];
 
     // Head latency
     int          latency_worst = -1;
@@ -352,6 +394,92 @@ module tile_replay_scheduler_tb;
 
     function automatic bit chance(int percent);
         return percent >= 100 || int'($urandom_range(99)) < percent;
+    endfunction
+
+    // Name a cause of cycles lost in the steady window
+    function automatic string loss_name(int cause);
+        case (cause)
+            ISSUE_REFUSED: return "a header shown with core_cmd_ready low";
+            ISSUE_PORTS_BUSY: return "every command port busy with command words";
+            ISSUE_STAGED: return "an idle port whose next record had returned on R, free of dependencies";
+            ISSUE_DEPENDENCY: return "an idle port whose next record waited on an earlier draw";
+            ISSUE_NOT_FETCHED: return "an idle port whose next record or its command words had not returned on R";
+            ISSUE_BETWEEN_BINS: return "every idle port at the end of its bin";
+            RECORD_REFUSED: return "cpl_valid high with cpl_ready low";
+            RECORD_NOT_ISSUED: return "the head record not yet issued";
+            RECORD_AT_CORE: return "the head record issued, its completion not yet taken from its core";
+            RECORD_ARRIVING: return "the head record's completion taken less than the head latency before";
+            RECORD_IN_BLOCK: return "the head record's completion taken the head latency or more before";
+            BEAT_REFUSED: return "axi_rvalid high with axi_rready low";
+            BEAT_NONE_OUTSTANDING: return "axi_rvalid low with no read outstanding";
+            BEAT_LATENCY: return "axi_rvalid low with reads outstanding, none due yet (L2 latency)";
+            default: return "unknown";
+        endcase
+    endfunction
+
+    // Check that a record's stream beat and command words have come back on R
+    function automatic bit record_fetched(int position);
+        logic [39:0] address;
+        logic [39:0] last;
+        if (!beat_returned.exists(rec_stream_beat[position])) begin
+            return 1'b0;
+        end
+        address = {rec_address[position][39:5], 5'd0};
+        last = rec_address[position] + 40'(8 * rec_words[position] - 8);
+        while (address <= last) begin
+            if (!beat_returned.exists(address)) begin
+                return 1'b0;
+            end
+            address += 40'd32;
+        end
+        return 1'b1;
+    endfunction
+
+    // Check that every draw a record depends on has completed
+    function automatic bit record_free(int position);
+        for (int i = 0; i < rec_dep_count[position]; i++) begin
+            int draw;
+            draw = dep_list[rec_dep_first[position] + i];
+            if (draw_done[draw] < draw_records[draw]) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // Give the cause of a cycle in which no core took a header
+    // The ports are read as they stood before this edge. An idle port's next
+    // record is the one after its last header in the same bin; a cycle with
+    // several idle ports takes the first cause in the order below.
+    function automatic int issue_loss_cause(int left_before [CORES]);
+        bit idle_found;
+        int cause;
+        for (int c = 0; c < CORES; c++) begin
+            if (core_cmd_valid[c] && left_before[c] == 0 && !core_cmd_ready[c]) begin
+                return ISSUE_REFUSED;
+            end
+        end
+        idle_found = 1'b0;
+        cause = ISSUE_BETWEEN_BINS;
+        for (int c = 0; c < CORES; c++) begin
+            int position;
+            if (left_before[c] > 0 || core_cmd_valid[c]) begin
+                continue;
+            end
+            idle_found = 1'b1;
+            position = next_record[c];
+            if (position < 0) begin
+                continue;
+            end
+            if (!record_free(position)) begin
+                cause = cause == ISSUE_STAGED ? cause : ISSUE_DEPENDENCY;
+            end else if (!record_fetched(position)) begin
+                cause = cause inside {ISSUE_STAGED, ISSUE_DEPENDENCY} ? cause : ISSUE_NOT_FETCHED;
+            end else begin
+                cause = ISSUE_STAGED;
+            end
+        end
+        return idle_found ? cause : ISSUE_PORTS_BUSY;
     endfunction
 
     // Count every failure and print the verdict
@@ -406,6 +534,7 @@ module tile_replay_scheduler_tb;
             job_word[c].delete();
             last_due[c] = 0;
             completion_shown[c] = 1'b0;
+            next_record[c] = -1;
         end
     endfunction
 
@@ -496,6 +625,7 @@ module tile_replay_scheduler_tb;
         issued_core[position] = c;
         issued_tag[position] = tag;
         headers_issued++;
+        next_record[c] = position + 1 < case_records && rec_bin[position + 1] == rec_bin[position] ? position + 1 : -1;
         command_position[c] = position;
         if (command_left[c] == 0) begin
             queue_completion(c, word);
@@ -656,9 +786,24 @@ module tile_replay_scheduler_tb;
             check_ports_quiet("in the cycles after rst_n rises");
             last_busy_cycle = cycle;
         end else begin
-            logic busy;
+            logic   busy;
+            int     left_before [CORES];
+            longint headers_before;
             busy = 1'b0;
             check_reads();
+
+            // Note the beats that return on R, and the cause of a cycle without one
+            if (tracking && window_enabled) begin
+                if (u_l2.beat_taken) begin
+                    beat_returned[u_l2.beat_address] = 1'b1;
+                end else if (axi_rvalid) begin
+                    lost_total[BEAT_REFUSED]++;
+                end else if (u_l2.outstanding == 0) begin
+                    lost_total[BEAT_NONE_OUTSTANDING]++;
+                end else begin
+                    lost_total[BEAT_LATENCY]++;
+                end
+            end
 
             // Check that axi_rready falls behind two descriptor beats taken back to back
             // The descriptor write buffer holds one beat and drains it in two cycles, so
@@ -685,6 +830,21 @@ module tile_replay_scheduler_tb;
 
             // Completion stream
             cpl_ready = !cpl_ready_hold && chance(cpl_ready_percent);
+
+            // Classify a cycle without a record by the state of the head record
+            if (tracking && window_enabled && !(cpl_valid && cpl_ready) && sink_count < case_records) begin
+                if (cpl_valid) begin
+                    lost_total[RECORD_REFUSED]++;
+                end else if (issued_core[sink_count] < 0) begin
+                    lost_total[RECORD_NOT_ISSUED]++;
+                end else if (!completed[sink_count]) begin
+                    lost_total[RECORD_AT_CORE]++;
+                end else if (cycle - accept_cycle[sink_count] < longint'(HEAD_LATENCY_CYCLES)) begin
+                    lost_total[RECORD_ARRIVING]++;
+                end else begin
+                    lost_total[RECORD_IN_BLOCK]++;
+                end
+            end
             if (cpl_valid) begin
                 busy = 1'b1;
                 if (latency_pending.size() > sink_count && latency_pending[sink_count]) begin
@@ -711,6 +871,8 @@ module tile_replay_scheduler_tb;
             end
 
             // Command ports
+            left_before = command_left;
+            headers_before = header_total;
             for (int c = 0; c < CORES; c++) begin
                 logic [63:0] word;
                 word = core_cmd_data[64 * c +: 64];
@@ -753,6 +915,14 @@ module tile_replay_scheduler_tb;
                 end
             end
 
+            // Classify a cycle in which no core took a header
+            if (tracking && window_enabled && header_total == headers_before && headers_issued < case_records) begin
+                lost_total[issue_loss_cause(left_before)]++;
+            end else if (tracking && window_enabled && header_total > headers_before + 1) begin
+                multiple_issue_cycles++;
+                extra_issues += header_total - headers_before - 1;
+            end
+
             // Completion ports
             for (int c = 0; c < CORES; c++) begin
                 if (!completion_shown[c] && job_queue[c].size() > 0 && may_complete(c)) begin
@@ -771,6 +941,7 @@ module tile_replay_scheduler_tb;
                     completion_shown[c] = 1'b0;
                     if (tracking) begin
                         completed[position] = 1'b1;
+                        completion_total++;
                         draw_done[rec_draw[position]]++;
                         accept_cycle[position] = cycle;
                         if (latency_gate && position == sink_count && !cpl_valid) begin
@@ -796,25 +967,49 @@ module tile_replay_scheduler_tb;
                 last_busy_cycle = cycle;
             end
 
-            // Steady window from one record count to another
+            // Report each pass as its last record leaves
+            if (window_enabled && tracking && next_pass_mark < pass_first_bin.size()
+                && sink_count >= pass_first_record(next_pass_mark + 1)) begin
+                $display("%s: pass %0d returned at cycle %0d: %0d headers, %0d records, %0d beats, %0d records in the reorderer, %0d outstanding",
+                         case_name, next_pass_mark, cycle, header_total, sink_count, beat_total,
+                         completion_total - longint'(sink_count), headers_issued - sink_count);
+                next_pass_mark++;
+            end
+
+            // Sample the steady window where it opens, at its middle and where it closes
             if (window_enabled && window_state < 2 && sink_count >= (window_state == 0 ? window_open_count : window_close_count)) begin
-                window_cycle[window_state] = cycle;
-                window_headers[window_state] = header_total;
-                window_beats[window_state] = beat_total;
-                window_records[window_state] = sink_count;
-                window_rready_low[window_state] = rready_low_total;
-                window_outstanding[window_state] = outstanding_total;
-                for (int id = 0; id < 4; id++) begin
-                    window_reads[window_state][id] = longint'(u_l2.reads_by_id[id]);
-                end
-                window_time[window_state] = $realtime;
-                for (int c = 0; c < CORES; c++) begin
-                    window_core_headers[window_state][c] = header_by_core[c];
-                end
+                take_window_sample(window_state);
                 window_state++;
+            end
+            if (window_enabled && !window_middle_taken && sink_count >= window_middle_count) begin
+                take_window_sample(2);
+                window_middle_taken = 1'b1;
             end
         end
     end
+
+    // Keep the counters at one point of the steady window
+    function automatic void take_window_sample(int point);
+        window_cycle[point] = cycle;
+        window_headers[point] = header_total;
+        window_beats[point] = beat_total;
+        window_records[point] = sink_count;
+        window_completions[point] = completion_total;
+        window_rready_low[point] = rready_low_total;
+        window_outstanding[point] = outstanding_total;
+        for (int id = 0; id < 4; id++) begin
+            window_reads[point][id] = longint'(u_l2.reads_by_id[id]);
+        end
+        window_time[point] = $realtime;
+        for (int c = 0; c < CORES; c++) begin
+            window_core_headers[point][c] = header_by_core[c];
+        end
+        for (int i = 0; i < LOSS_CAUSES; i++) begin
+            window_lost[point][i] = lost_total[i];
+        end
+        window_multiple_issue[point] = multiple_issue_cycles;
+        window_extra_issues[point] = extra_issues;
+    endfunction
 
     // Read one text file into lines, skipping comment lines
     task automatic read_lines(input string path, output string lines [$]);
@@ -921,6 +1116,7 @@ module tile_replay_scheduler_tb;
             fatal($sformatf("%s/records.txt holds %0d records, case.txt says %0d", directory, lines.size(), case_records));
         end
         rec_tile = new[case_records];
+        rec_bin = new[case_records];
         rec_draw = new[case_records];
         rec_draw_index = new[case_records];
         rec_words = new[case_records];
@@ -937,6 +1133,7 @@ module tile_replay_scheduler_tb;
             if (fields.size() < 9 || fields[0] != i || fields.size() != 9 + fields[8]) begin
                 fatal($sformatf("unreadable record line %0d in %s/records.txt: %s", i, directory, lines[i]));
             end
+            rec_bin[i] = int'(fields[1] << 16 | fields[2]);
             rec_tile[i] = int'(fields[3]);
             rec_draw[i] = int'(fields[4]);
             rec_draw_index[i] = int'(fields[5]);
@@ -989,6 +1186,7 @@ module tile_replay_scheduler_tb;
         bin_stream.delete();
         bin_first_position.delete();
         two_descriptor_beat.delete();
+        rec_stream_beat = new[case_records];
         address = list_base;
         position = 0;
         for (int p = 0; p < case_passes; p++) begin
@@ -1013,6 +1211,9 @@ module tile_replay_scheduler_tb;
                 entry = u_l2.word_at(address + 40'd32 + 40'(8 * b));
                 bin_stream.push_back(address + 40'(entry[63:32]) * 40'd32);
                 bin_first_position.push_back(position);
+                for (int k = 0; k < int'(entry[21:16]) && position + k < case_records; k++) begin
+                    rec_stream_beat[position + k] = address + 40'(entry[63:32]) * 40'd32 + 40'(32 * (k / 4));
+                end
                 position += int'(entry[21:16]);
             end
             if (first[32]) begin
@@ -1049,6 +1250,14 @@ module tile_replay_scheduler_tb;
         end
         sink_count = 0;
         headers_issued = 0;
+        completion_total = 0;
+        beat_returned.delete();
+        foreach (lost_total[i]) begin
+            lost_total[i] = 0;
+        end
+        multiple_issue_cycles = 0;
+        extra_issues = 0;
+        next_pass_mark = 0;
         tag_base = -1;
         expected_stream = stream_records;
         prefix_mode = prefix;
@@ -1284,32 +1493,103 @@ module tile_replay_scheduler_tb;
         clear_cores();
     endtask
 
+    // Print the records in flight at the window's ends and its lost cycles by cause
+    function automatic void report_losses(string prefix);
+        longint count [3];
+        $display("%swindow: records in the reorderer (completions taken, not yet returned) %0d at the start, %0d at the middle, %0d at the end",
+                 prefix, window_completions[0] - window_records[0], window_completions[2] - window_records[2],
+                 window_completions[1] - window_records[1]);
+        $display("%swindow: records outstanding (issued, not yet returned) %0d at the start, %0d at the middle, %0d at the end",
+                 prefix, window_headers[0] - window_records[0], window_headers[2] - window_records[2],
+                 window_headers[1] - window_records[1]);
+        count = '{0, 0, 0};
+        for (int i = 0; i < LOSS_CAUSES; i++) begin
+            count[i <= ISSUE_BETWEEN_BINS ? 0 : i <= RECORD_IN_BLOCK ? 1 : 2] += window_lost[1][i] - window_lost[0][i];
+        end
+        $display("%swindow: %0d cycles without an issue, %0d cycles with more than one (%0d headers beyond one a cycle)",
+                 prefix, count[0], window_multiple_issue[1] - window_multiple_issue[0],
+                 window_extra_issues[1] - window_extra_issues[0]);
+        $display("%swindow: %0d cycles without a record, %0d without a beat", prefix, count[1], count[2]);
+        for (int i = 0; i < LOSS_CAUSES; i++) begin
+            string lost;
+            lost = "a beat";
+            if (i <= ISSUE_BETWEEN_BINS) begin
+                lost = "an issue";
+            end else if (i <= RECORD_IN_BLOCK) begin
+                lost = "a record";
+            end
+            $display("%swindow: %0d cycles without %s: %s", prefix, window_lost[1][i] - window_lost[0][i], lost, loss_name(i));
+        end
+    endfunction
+
+    // Give one of the window's three rates between two of its points
+    function automatic real window_rate(int figure, int from, int to);
+        longint count;
+        count = figure == 0 ? window_headers[to] - window_headers[from]
+              : figure == 1 ? window_records[to] - window_records[from]
+              : window_beats[to] - window_beats[from];
+        return real'(count) / real'(window_cycle[to] - window_cycle[from]);
+    endfunction
+
+    // Fail a window that is not steady (specification, Throughput measurement)
+    function automatic void check_steady(string prefix);
+        string  names [3];
+        longint drift;
+        longint records;
+        int     steady_errors;
+        steady_errors = errors;
+        names = '{"tile-jobs", "records", "beats"};
+        records = window_records[1] - window_records[0];
+        drift = (window_headers[1] - window_records[1]) - (window_headers[0] - window_records[0]);
+        if (real'(drift < 0 ? -drift : drift) > STEADY_DRIFT * real'(records)) begin
+            fail($sformatf("%swindow not steady: records outstanding moved by %0d from start to end, more than %0.1f%% of its %0d records",
+                           prefix, drift, 100.0 * STEADY_DRIFT, records));
+        end
+        for (int figure = 0; figure < 3; figure++) begin
+            real first;
+            real second;
+            first = window_rate(figure, 0, 2);
+            second = window_rate(figure, 2, 1);
+            $display("%swindow: %0.4f %s a cycle in the first half, %0.4f in the second", prefix, first, names[figure], second);
+            if (first - second > STEADY_HALF_DIFFERENCE || second - first > STEADY_HALF_DIFFERENCE) begin
+                fail($sformatf("%swindow not steady: %0.4f %s a cycle in the first half and %0.4f in the second, more than %0.3f apart",
+                               prefix, first, names[figure], second, STEADY_HALF_DIFFERENCE));
+            end
+        end
+        $display("%swindow: records outstanding moved by %0d (at most %0.0f), halves at most %0.3f apart: %0s",
+                 prefix, drift, STEADY_DRIFT * real'(records), STEADY_HALF_DIFFERENCE, steady_errors == errors ? "steady" : "not steady");
+    endfunction
+
     // Print the rates of the steady window
     task automatic report_window(input string prefix, input bit require_full);
         longint cycles;
         real    jobs;
         real    records;
         real    bits;
-        if (window_state < 2) begin
+        if (window_state < 2 || !window_middle_taken) begin
             fatal($sformatf("%s window never closed", prefix));
         end
         cycles = window_cycle[1] - window_cycle[0];
-        jobs = real'(window_headers[1] - window_headers[0]) / real'(cycles);
-        records = real'(window_records[1] - window_records[0]) / real'(cycles);
-        bits = 256.0 * real'(window_beats[1] - window_beats[0]) / real'(cycles);
-        $display("%s window: records %0d to %0d, %0d cycles, %0d headers, %0d records, %0d beats, axi_rready low in %0d cycles",
+        jobs = window_rate(0, 0, 1);
+        records = window_rate(1, 0, 1);
+        bits = 256.0 * window_rate(2, 0, 1);
+        $display("%swindow: records %0d to %0d, %0d cycles, %0d headers, %0d records, %0d beats, axi_rready low in %0d cycles",
                  prefix, window_records[0], window_records[1], cycles, window_headers[1] - window_headers[0],
                  window_records[1] - window_records[0], window_beats[1] - window_beats[0],
                  window_rready_low[1] - window_rready_low[0]);
-        $display("%s window: reads by ID %0d %0d %0d %0d, %0.1f reads outstanding on average", prefix,
+        $display("%swindow: reads by ID %0d %0d %0d %0d, %0.1f reads outstanding on average", prefix,
                  window_reads[1][0] - window_reads[0][0], window_reads[1][1] - window_reads[0][1],
                  window_reads[1][2] - window_reads[0][2], window_reads[1][3] - window_reads[0][3],
                  real'(window_outstanding[1] - window_outstanding[0]) / real'(cycles));
         for (int c = 0; c < CORES; c++) begin
-            $display("%s window: core %0d took %0d headers", prefix, c, window_core_headers[1][c] - window_core_headers[0][c]);
+            $display("%swindow: core %0d took %0d headers", prefix, c, window_core_headers[1][c] - window_core_headers[0][c]);
             if (require_full && window_core_headers[1][c] == window_core_headers[0][c]) begin
                 fail($sformatf("core %0d took no header in the steady window", c));
             end
+        end
+        report_losses(prefix);
+        if (require_full) begin
+            check_steady(prefix);
         end
         $display("FIGURE %sjobs_per_cycle %0.4f", prefix, jobs);
         $display("FIGURE %scompletions_per_cycle %0.4f", prefix, records);
@@ -1324,12 +1604,29 @@ module tile_replay_scheduler_tb;
         end
     endtask
 
-    // Sustained eight-core workload
+    // First record of a pass, or the record count after the last pass
+    function automatic int pass_first_record(int pass_number);
+        return pass_number < pass_first_bin.size() ? bin_first_position[pass_first_bin[pass_number]] : case_records;
+    endfunction
+
+    // Sustained eight-core workload, measured from the first record of pass 2 to the
+    // first record of the last pass but one (specification, Throughput measurement)
     task automatic run_workload();
+        int last_pass;
         load_case("workload");
+        walk_list();
+        last_pass = case_passes - STEADY_END_PASSES;
+        if (last_pass - STEADY_START_PASSES < 2) begin
+            fatal($sformatf("workload: %0d passes leave no steady window of two passes or more between pass %0d and pass %0d",
+                            case_passes, STEADY_START_PASSES, last_pass));
+            return;
+        end
         window_enabled = 1'b1;
-        window_open_count = case_records / 4;
-        window_close_count = case_records * 3 / 4;
+        window_open_count = pass_first_record(STEADY_START_PASSES);
+        window_close_count = pass_first_record(last_pass);
+        window_middle_count = pass_first_record((STEADY_START_PASSES + last_pass) / 2);
+        $display("workload: window from the first record of pass %0d (record %0d) to the first record of pass %0d (record %0d)",
+                 STEADY_START_PASSES, window_open_count, last_pass, window_close_count);
         run_clean("workload", 30000);
         report_window("", 1'b1);
     endtask
@@ -1375,10 +1672,12 @@ module tile_replay_scheduler_tb;
     // Two cores busy, six parked
     task automatic run_partial();
         load_case("partial");
+        walk_list();
         park(8'hFC, 400);
         window_enabled = 1'b1;
         window_open_count = case_records / 4;
         window_close_count = case_records * 3 / 4;
+        window_middle_count = case_records / 2;
         run_clean("partial", 30000);
         report_window("partial_", 1'b0);
     endtask
