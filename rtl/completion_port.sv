@@ -122,9 +122,13 @@ module completion_port (
     assign pin_valid = pin_valid_q;
     assign holding = skid_valid_q | transport_valid_q;
 
-    // Never a third word
+    // Never a third word, once the synchronized reset has acted
+    logic reset_applied_q = 1'b0;
+
     always_ff @(posedge gated_clk) begin
-        if (!clear) begin
+        if (reset) begin
+            reset_applied_q <= 1'b1;
+        end else if (reset_applied_q && !clear) begin
             assert (!(skid_valid_q && transport_valid_q && arrival));
         end
     end

@@ -531,9 +531,13 @@ module completion_reorderer (
     // Keep the clock while anything is held or a pulse must fall
     assign busy = active | (|holding) | intake_valid_q | (|buffer_valid_q) | set_valid_q | out_valid_q | record_released_q;
 
-    // Records never found twice, and room for every intake
+    // Records never found twice, and room for every intake, once the synchronized reset has acted
+    logic reset_applied_q = 1'b0;
+
     always_ff @(posedge reorder_clk) begin
-        if (!clear) begin
+        if (reset) begin
+            reset_applied_q <= 1'b1;
+        end else if (reset_applied_q && !clear) begin
             assert (!(read_now && (bypass || buffer_bypass)));
             assert (!(bypass && buffer_bypass));
             assert (!(intake_valid_q && buffer_count == 3'd4));

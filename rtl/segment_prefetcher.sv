@@ -572,8 +572,14 @@ module segment_prefetcher (
     assign slice_idle = slice_idle_q;
 
     // Interface rules that the other units keep
+    // They hold only once the synchronized reset has acted, because from a
+    // random start the registers hold any value until then.
+    logic reset_applied_q = 1'b0;
+
     always_ff @(posedge slice_clk) begin
-        if (!reset) begin
+        if (reset) begin
+            reset_applied_q <= 1'b1;
+        end else if (reset_applied_q) begin
             assert (!(seg_beat && write_valid_q && write_word_q != 2'd3));
             assert (!(seg_beat && alloc_q == written_q));
             assert (!(push_q && (occupancy == 5'd16 || unplanned == 5'd12)));
