@@ -154,7 +154,9 @@ offset   register          access  fields
 Writing ``START`` begins a replay at ``LIST_BASE`` with the counters and the
 error log cleared. Writing ``ABORT`` stops a replay as the specification
 describes. ``STATUS``, ``PARK_STATUS``, ``ERROR_LOG`` and the counters show a
-snapshot from the core domain that is at most 16 ``hclk`` cycles old.
+snapshot from the core domain that is at most 16 ``hclk`` cycles old. While
+the core domain is in reset (``CORE_RESET``), they keep the last snapshot that
+it launched before the reset.
 
 A write of ``CONTROL`` or ``PARK_MASK`` starts a crossing to the core domain.
 While one is under way (``PENDING``), the next such write waits with

@@ -561,6 +561,46 @@ their data in registers that ``rst_n`` does not clear. Each side also
 synchronizes the other side's reset, and ignores the other side while that is
 in reset, so that neither reset alone makes a spurious command or event.
 
+The core side launches a status snapshot in the cycle after its status
+differs from the last snapshot sent, once the snapshot handshake is idle, and
+never while it is in reset. While ``rst_n`` holds the core domain in reset,
+the register file therefore keeps the last snapshot launched before the reset,
+and it shows the reset state only with the first snapshot after ``rst_n``
+rises.
+
+A ``PARK_MASK`` write gives the crossing's latency in both directions. The
+table counts ``clk`` cycles from the ``hclk`` edge at which the write
+completes. Each synchronizer takes two edges of its receiving clock, plus up to
+one period of that clock for the phase between the two clocks.
+
+=======================================================  ===============
+event                                                    ``clk`` cycles
+=======================================================  ===============
+register file raises the command request                 2
+core side sees the request                               3 to 4
+core side takes the command, loads the park mask and     6 to 7
+launches the first snapshot (its held registers load)
+register file sees the snapshot request and takes the    12 to 15
+snapshot
+core side sees the acknowledge and drops the request     14 to 18
+register file sees the request low and drops the         18 to 24
+acknowledge
+core side sees the acknowledge low and launches the      20 to 27
+second snapshot
+register file takes the second snapshot                  26 to 35
+core side drops the second request                       28 to 38
+=======================================================  ===============
+
+The second snapshot follows because the cores parked and drained change a
+cycle after the park mask, when the first snapshot has already been launched.
+``rst_n`` reaches the core domain's flops at the third ``clk`` edge after it
+falls. A core reset therefore meets a snapshot in flight, between the launch
+and the dropped request, when ``rst_n`` falls from about 4 to about 36 cycles
+after the write. The ``core_reset`` run drops ``rst_n`` at every delay from 0
+to 48 cycles after a ``PARK_MASK`` write, which covers that window with margin
+at both ends, and checks that ``ERROR_LOG`` shows the logged error until
+``rst_n`` rises.
+
 Clock gates
 ~~~~~~~~~~~
 

@@ -27,6 +27,11 @@ module tile_replay_scheduler_tb;
     // cpl_data (specification, Head latency)
     localparam int HEAD_LATENCY_CYCLES = 4;
 
+    // Last delay of rst_n after a PARK_MASK write in the core_reset run, in clk
+    // cycles. The write's two snapshots are in flight until cycle 38 at the latest
+    // (specification, Clock crossing), and ten more give margin.
+    localparam int SNAPSHOT_RESET_CYCLES = 48;
+
     // Cycles after the second of two back-to-back descriptor beats within
     // which axi_rready must fall. This covers the port register, the skid
     // buffer and the write buffer's two cycles, with margin.
@@ -1854,19 +1859,22 @@ module tile_replay_scheduler_tb;
         run_reset_during_snapshot();
     endtask
 
-    // Read ERROR_LOG, which must show the logged error or the cleared log
-    task automatic check_error_log(input logic [31:0] logged, input string what, output logic [31:0] data);
+    // Read ERROR_LOG, which must show the logged error, or after rst_n also the cleared log
+    task automatic check_error_log(input logic [31:0] logged, input bit cleared_allowed, input string what,
+                                   output logic [31:0] data);
         register_read(ERROR_LOG, data);
-        if (data != logged && data != '0) begin
-            fail($sformatf("%s: ERROR_LOG reads %h, which the core domain never held (logged %h, cleared 0)", what, data, logged));
+        if (data != logged && !(cleared_allowed && data == '0)) begin
+            fail($sformatf("%s: ERROR_LOG reads %h, expected the logged %h or, after rst_n, 0", what, data, logged));
         end
     endtask
 
     // rst_n while a snapshot that holds a replay error crosses to the register file
-    // A PARK_MASK write launches a snapshot a few clk cycles after it ends, and the
-    // register file takes it a few hclk cycles after that. Each repeat drops rst_n one
-    // cycle later than the one before, so that some repeats reset the core domain
-    // between the launch and the capture, whatever the phase of the two clocks.
+    // A PARK_MASK write launches two snapshots, in flight from 6 to 38 clk cycles
+    // after it completes (specification, Clock crossing). Each repeat drops rst_n
+    // one cycle later than the one before, from 0 to 48 cycles after the write, so
+    // that the core reset falls before, during and after both flights, whatever the
+    // phase of the two clocks. The core side launches no snapshot while it is in
+    // reset, so until rst_n rises the register file shows the logged error.
     task automatic run_reset_during_snapshot();
         logic [31:0] logged;
         logic [31:0] data;
@@ -1876,7 +1884,7 @@ module tile_replay_scheduler_tb;
         load_case("errors_2");
         logged = {16'(case_error_pass), 8'(case_error_index), 4'd0, 4'(case_error_code)};
         park(8'h00, 400);
-        for (int delay = 2; delay <= 14; delay++) begin
+        for (int delay = 0; delay <= SNAPSHOT_RESET_CYCLES; delay++) begin
             what = $sformatf("core_reset: rst_n %0d cycles after a PARK_MASK write with error %0d logged", delay, case_error_code);
 
             // Stop at the error
@@ -1890,7 +1898,7 @@ module tile_replay_scheduler_tb;
             wait_clk(delay);
             drive_core_reset(1'b0);
             poll_register(STATUS, CORE_RESET, CORE_RESET, 40, what, data);
-            check_error_log(logged, {what, ", during rst_n"}, data);
+            check_error_log(logged, 1'b0, {what, ", during rst_n"}, data);
             $display("%s: ERROR_LOG reads %h during rst_n", what, data);
 
             // Wait for the idle core domain's snapshot
@@ -1898,7 +1906,7 @@ module tile_replay_scheduler_tb;
             poll_register(STATUS, CORE_RESET, '0, 40, what, data);
             reads = 0;
             do begin
-                check_error_log(logged, {what, ", after rst_n"}, data);
+                check_error_log(logged, 1'b1, {what, ", after rst_n"}, data);
                 reads++;
             end while (data != '0 && reads < 20);
             if (data != '0) begin
