@@ -26,13 +26,13 @@ Faults in the first plan
      - serious
      - Single-beat segment reads on one ID, in rotation over cores, at most one grant per core in four cycles, ring words reserved before the AR, a skid buffer on R.
      - ``workload`` (``fetch_bits_per_cycle`` at 256 with ``axi_rready`` high in the window), ``backpressure``
-     - runs pass; ``axi_rready`` high in the window, but 252.5 of 256 bits a cycle (open)
+     - runs pass; ``axi_rready`` high in the steady window, but 253.19 of 256 bits a cycle (open, 8544c76)
    * - R2
      - The fetch budget left out descriptors, headers and partly used beats, so full throughput was out of reach.
      - serious
      - One beat per tile-job as fetched, all shares included, with back-to-back segments sharing beats.
      - ``workload`` (all three figures in one steady window)
-     - open: 0.9992 jobs and 0.9771 completions a cycle
+     - open: 0.9910 jobs and 0.9905 completions a cycle in the steady window (8544c76)
    * - R3
      - A pass of E draws leaves no entry for the next pass, so the pipe drains at every pass boundary.
      - serious
@@ -131,7 +131,7 @@ Hazards found on a second reading
      - serious
      - Sequence ranges are allocated per bin in bin order, and the streams of up to eight bins are read in rotation.
      - ``workload`` (24-record bins)
-     - open: 0.9992 jobs a cycle
+     - open: 0.9910 jobs a cycle (8544c76)
    * - R17
      - ``hresetn`` in the cycle after a start clears the configuration while the core domain copies it.
      - serious

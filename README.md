@@ -47,9 +47,9 @@ units hold in flops (run p1 gives the split by unit).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile-jobs issued a cycle | at least 1.0 | 0.9992 (open) | bench `test=workload`, 63ea86d |
-| completions returned a cycle | at least 1.0 | 0.9771 (open) | bench `test=workload`, 63ea86d |
-| bits fetched a cycle | at least 256 | 252.5 (open) | bench `test=workload`, 63ea86d |
+| tile-jobs issued a cycle | at least 1.0 | 0.9910 (open) | bench `test=workload`, 8544c76 |
+| completions returned a cycle | at least 1.0 | 0.9905 (open) | bench `test=workload`, 8544c76 |
+| bits fetched a cycle | at least 256 | 253.2 (open) | bench `test=workload`, 8544c76 |
 | head latency | at most 7 cycles | 4 | bench `test=latency`, 63ea86d |
 | setup at SS, placed, ideal clocks | slack at least 0 | +3.1 ps | [p7](runs/p7-global-route-repair.rst) |
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | -11.1 ps, TNS -50.0 ps (open: scoreboard entry `ready` registers) | [p11](runs/p11-first-routed.rst) |
@@ -71,37 +71,43 @@ units hold in flops (run p1 gives the split by unit).
 ## Known weaknesses
 
 These were found by runs, probes or reading, and are not yet mended. The
-mutation run catches every mutant it draws (`signoff run --only mutants` at
-b91096d: 30 of 30, and 20 of 20 in control logic), after a test that
-`axi_rready` falls behind two back-to-back descriptor beats when the first
-holds two descriptors (specification, Pipelines and Reservation rules).
-With that bench, coverage reaches 99.38% of lines and 98.82% of branches,
-and the eleven gate-level runs pass on the synthesized netlist of run p7
+mutation run catches 29 of the 30 mutants it draws and 20 of 20 in control
+logic, and coverage reaches 99.39% of lines and 98.69% of branches
+(`signoff run --only design,bench,coverage,mutants` at a374cbd). The
+eleven gate-level runs pass on the synthesized netlist of run p7
 (`signoff run --only coverage,gatesim` at 5af0a25).
 
-- The workload run measures its three figures between a quarter and three
-  quarters of a four-pass replay, and that window is not steady: the
-  records outstanding in the reorderer grow from 185 to 211 through it
-  (trace of the run at 63ea86d), and every such record is a completion
-  that the window misses. A change that starts the replay faster can
-  therefore lower the completions figure. On a twelve-pass copy of the
-  workload (a scratch copy of the bench, not committed) the rates were 0.9891 jobs, 0.9917
-  completions and 253.28 bits a cycle, so in the long run the fetch rate
-  limits all three. The causes found by that trace are listed in the
-  pending row `goals`.
-- The test that catches the crossing's snapshot registers loading during the
-  core reset (in the `core_reset` run) sweeps the reset over 2 to 14 cycles
-  after a snapshot launch. The mutant shows only for delays of 6 to 10, so a
-  change to the crossing's timing could move that window out of the sweep.
+- One mutant survives the bench: the reorderer's write buffer entries lose
+  the `!read_first_q` term of their eligibility (`completion_reorderer.sv`,
+  the write buffer; mutant 28 of the run at a374cbd). It costs throughput
+  only: 0.9895 completions a cycle in the steady window instead of 0.9905,
+  and 17 cycles on the whole workload. The bench at 03e2068 caught it only
+  because its window, which was not steady, gave 0.9705 with the mutant
+  and 0.9771 without, 0.002 above the bench's floor of 0.975. No run yet
+  measures the reorderer's bank scheduling closely enough to catch it.
+- The workload's figures stay short of one a cycle on its steady window,
+  passes 2 to 9 of its twelve (specification, Throughput measurement):
+  0.9910 jobs, 0.9905 completions and 253.19 bits a cycle on the frozen
+  RTL (bench at 8544c76; the RTL has not changed since 63ea86d). The fetch
+  budget is exactly one beat a tile-job, and R carries no beat in 51 of the
+  window's 4,652 cycles, each with reads outstanding and none due yet, so
+  the block sent no read a latency earlier. That limits all three figures
+  to about 0.989 in the long run. The pending row `goals` gives the lost
+  cycles by cause. Until 8544c76 the figures came from a quarter to three
+  quarters of a four-pass replay (0.9992, 0.9771 and 252.53), a window that
+  was not steady: the records outstanding rose from 185 to 211 through it,
+  and the bench now fails such a window.
+- The `core_reset` run catches held snapshot registers that load during the
+  core reset only where the reset falls after the register file has seen
+  the snapshot's request and before it takes the snapshot: at delays 6 to 10
+  and 23 to 29 of the 0 to 48 clk cycles that it sweeps after a `PARK_MASK`
+  write (a mutant put in by hand, at a374cbd). The sweep spans both of the
+  write's snapshots with margin (specification, Clock crossing), so a change
+  of a few cycles in the crossing stays inside it.
 - The scoreboard's descriptor store read path (`draw_scoreboard.sv`, the
   store's read side) is never reached by any run: a pass opens only after
   the pass before has sent all its descriptor beats, so the store never
   fills ahead of registration. It may be dead logic.
-- The prefetcher's assertions (`segment_prefetcher.sv`, interface rules)
-  check under `!reset`, where `reset` comes from the reset synchronizer.
-  From a random or all-ones start they fire before `rst_n` has passed the
-  synchronizer. The sign-off's gate-level runs carry no assertions, so no
-  check fails on it.
 - Global routing needed 29 extra iterations at the notch's inner corner
   while the clock tree's root nets kept their double-spacing rule (runs p5,
   p7 and p8). The tree is now built without it (`flow/back.mk`), and
