@@ -1759,6 +1759,13 @@ module tile_replay_scheduler_tb;
             run_error_case($sformatf("errors_%0d", code), code);
         end
 
+        // Error 6 at a short L2 latency, where the last pass is parsed to its
+        // end while the count check of the pass before is still running
+        u_l2.latency = 8;
+        $display("errors: error 6 at an L2 latency of %0d cycles", u_l2.latency);
+        run_error_case("errors_6", 6);
+        u_l2.latency = 32;
+
         // A record fault parsed while bins ahead of it still stream on other cores
         run_error_case("errors_4_ahead", 4);
 
@@ -1924,6 +1931,11 @@ module tile_replay_scheduler_tb;
         $display("registers: %0d wait states on a write behind a pending crossing", waits);
         park(8'h00, 400);
 
+        // Replay at a short L2 latency from here on
+        // The tile-jobs that wait on the first pass are then staged before the
+        // ABORT below, and the last completion wakes one as the flush begins.
+        u_l2.latency = 4;
+
         // START while busy is ignored
         load_case("registers");
         for (int c = 0; c < CORES; c++) begin
@@ -1956,6 +1968,7 @@ module tile_replay_scheduler_tb;
         end
         $display("registers: abort after %0d headers and %0d records", headers_issued, sink_count);
         wait_quiet(200, 4000, "after ABORT");
+        expect_register(JOB_COUNT, 32'(headers_issued), "JOB_COUNT after ABORT");
         tracking = 1'b0;
 
         // A clean replay after the abort
