@@ -157,6 +157,7 @@ module tile_replay_scheduler (
     // Arbiter and reorderer
     logic [7:0]                    issue;
     logic [3:0]                    issue_count;
+    logic                          issue_enable;
     logic                          intake_valid;
     logic [6:0]                    cpl_tag;
     logic [2:0]                    cpl_core;
@@ -237,6 +238,9 @@ module tile_replay_scheduler (
     assign replay_error = error_code != 4'd0;
     assign replay_aborted = replay_state == STATE_ABORTED;
     assign counter_clear = cmd_start & !replay_busy;
+
+    // Issue while the replay runs or has stopped at an error, not while aborting
+    assign issue_enable = (replay_state == STATE_RUNNING) | (replay_state == STATE_STOPPED);
 
     register_crossing u_crossing (
         .scan_en               (scan_en),
@@ -448,13 +452,14 @@ module tile_replay_scheduler (
     issue_arbiter #(
         .SCOREBOARD_ENTRIES (SCOREBOARD_ENTRIES)
     ) u_arbiter (
-        .clk         (clk),
-        .reset       (reset),
-        .head_valid  (head_valid),
-        .head_tag    (head_tag),
-        .entry_ready (entry_ready),
-        .issue       (issue),
-        .issue_count (issue_count)
+        .clk          (clk),
+        .reset        (reset),
+        .head_valid   (head_valid),
+        .head_tag     (head_tag),
+        .entry_ready  (entry_ready),
+        .issue_enable (issue_enable),
+        .issue        (issue),
+        .issue_count  (issue_count)
     );
 
     // Return completions in API order
