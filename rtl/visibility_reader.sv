@@ -1466,9 +1466,12 @@ module visibility_reader #(
 
     // Mark the oldest pass parsed
     // After an error, every open pass up to the faulty one is marked as it
-    // stands.
+    // stands. A pass is marked only once the count check of the pass before it
+    // has ended, because a check restarted early would never lift the hold on
+    // the first record of the pass after.
     assign head_done = fetching
                      && table_valid_q[head_parity]
+                     && count_hold_q == 3'd0
                      && (table_parse_left_q[head_parity] == 16'd0 || (stopped && parse_pass_q <= error_pass_q));
 
     always_ff @(posedge clk) begin
