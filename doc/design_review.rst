@@ -152,6 +152,40 @@ Hazards found on a second reading
      - passes
 
 
+Faults found after RTL freeze
+-----------------------------
+
+These faults were found by running the testbench with the L2 model at fixed
+latencies from 1 to 40 cycles, on a copy of the testbench outside the
+repository. The interface sets no minimum L2 latency. Each fault was fixed at
+its cause in the RTL, and the testbench now replays at short latencies. The
+status column gives ``signoff run --only design,bench`` at commit 4911cfd,
+and at 8e68ba1 (the same testbench on the RTL before the fixes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 22 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R20
+     - At an L2 latency of 1 to 8 cycles, ``ABORT`` in mid-replay: the last completion lets the flush begin and, in the same cycle, retires the first pass's draw and wakes a tile-job staged on core 0. The arbiter still issued while aborting, so it issues that tile-job in the cycle after the flush, into a cleared slice, and ``JOB_COUNT`` reads one more than the headers sent.
+     - minor
+     - The arbiter chooses no tile-job while the reader is aborting, as the specification states.
+     - ``registers`` (replays at an L2 latency of 4 cycles, ``JOB_COUNT`` read after ``ABORT``)
+     - passes; at 8e68ba1 the prefetcher's issue assertion fails
+   * - R21
+     - At an L2 latency of 1 to 16 cycles, in the error 6 case, the last pass is parsed to its end two cycles after the pass before it. Its end restarts the count check while the earlier pass's check runs, so the hold on the last pass's first record is never lifted, and after the last pass's own error 6 the completion stream stops at 23 of 34 records instead of at the fault.
+     - serious
+     - A pass is marked parsed only once the count check of the pass before it has ended.
+     - ``errors`` (error 6 again at an L2 latency of 8 cycles)
+     - passes; at 8e68ba1 the case returns 23 of 34 records
+
+
 Changes after the review
 ------------------------
 

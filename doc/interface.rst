@@ -119,6 +119,11 @@ SLVERR or DECERR is replay error 7, and its data is discarded.
 Up to 64 reads are outstanding. ``axi_rready`` is high in normal operation
 and falls only when a beat cannot be stored, for a few cycles.
 
+A read may return at any latency, from the cycle after its address is
+accepted on. The block's function does not depend on the latency. Its
+throughput is specified at an L2 latency of 32 ``clk`` cycles, which the
+specification uses to size the job queues.
+
 AHB-Lite slave
 --------------
 

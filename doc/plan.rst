@@ -238,7 +238,10 @@ records of the next pass may already be parsed. The first record of each
 pass therefore does not issue until five cycles after the pass before it has
 been parsed, and after error 6 it never issues, so the completion stream
 stops ahead of it. All other errors wait for that check, so that error 6 of
-a pass is taken before any error of the passes after it.
+a pass is taken before any error of the passes after it. A pass is marked
+parsed only once the check of the pass before it has ended, so each pass
+gets its own check even when all of its records were parsed before the pass
+ahead of it ended, as happens at a short L2 latency.
 
 =====  ============================================================
 code   index logged
@@ -440,7 +443,10 @@ error, and aborting. ``ABORT`` stops all new reads and issue, waits until
 every issued tile-job has completed and every read has returned (the beats
 are dropped), and then clears the whole core domain with a one-cycle
 ``flush``. A tile-job whose header has left on its command port is sent to
-its end first.
+its end first. The arbiter chooses no tile-job while the reader is aborting,
+and one chosen in the cycle that takes ``ABORT`` issues and is waited for.
+Otherwise the last completion could wake a staged tile-job as the flush
+begins, and it would issue into a cleared slice.
 
 **Tile distributor.** Compares the bin's tile with every unfinished bin of
 every core (8 x 8 comparators), picks the holder or the least loaded unparked
@@ -771,13 +777,14 @@ transport register, the intake with the head bypass and the output register:
 L2 latency and job queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Full throughput assumes an L2 latency of 32 core cycles. A core takes a
-tile-job every 8 cycles. Its queue holds the four entries reserved for the
-stream beat in flight, the records that wait for their segment beats (about
-(32 + 4 + 4) / 8 = 5), two staged tile-jobs that absorb the arbiter's choice,
-and the four entries reserved for the next stream beat, 15 in all, so the
-queue has 16 entries. Up to 64 reads are in flight, twice the 32 that one
-beat a cycle at that latency needs.
+Full throughput assumes an L2 latency of 32 core cycles. The function does
+not depend on the latency, and the testbench also replays at 4, 8 and 80
+cycles. A core takes a tile-job every 8 cycles. Its queue holds the four
+entries reserved for the stream beat in flight, the records that wait for
+their segment beats (about (32 + 4 + 4) / 8 = 5), two staged tile-jobs that
+absorb the arbiter's choice, and the four entries reserved for the next
+stream beat, 15 in all, so the queue has 16 entries. Up to 64 reads are in
+flight, twice the 32 that one beat a cycle at that latency needs.
 
 A stream beat brings a core four tile-jobs, 32 cycles of its work, so a core
 keeps up only when it can request its next stream beat while the last one's

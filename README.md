@@ -89,6 +89,14 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   completions and 253.28 bits a cycle, so in the long run the fetch rate
   limits all three. The causes found by that trace are listed in the
   pending row `goals`.
+- The workload's figures move with the L2 latency, which the specification
+  fixes at 32 cycles for throughput only. On a copy of the testbench with
+  the L2 model at each fixed latency from 1 to 40 cycles (not committed),
+  on the RTL at 4911cfd, the completions figure ranged from 0.9238 (40
+  cycles) to 0.9948 (16 cycles) and fell below the workload run's floor of
+  0.975 at 21 of the 40 latencies, among them 30 and 31 cycles (0.9443 and
+  0.9616). Tile-jobs stayed above 1.0 a cycle up to 31 cycles and fell to
+  0.9381 at 39. Every other run passed at every latency.
 - The test that catches the crossing's snapshot registers loading during the
   core reset (in the `core_reset` run) sweeps the reset over 2 to 14 cycles
   after a snapshot launch. The mutant shows only for delays of 6 to 10, so a
