@@ -104,6 +104,15 @@ eleven gate-level runs pass on the synthesized netlist of run p7
   write (a mutant put in by hand, at a374cbd). The sweep spans both of the
   write's snapshots with margin (specification, Clock crossing), so a change
   of a few cycles in the crossing stays inside it.
+- The workload's figures move with the L2 latency, which the specification
+  fixes at 32 cycles for throughput only. On a copy of the testbench with
+  the L2 model at each fixed latency from 1 to 40 cycles (not committed),
+  on the RTL at 4911cfd and the four-pass workload with its earlier
+  quarter-to-three-quarters window, the completions figure ranged from 0.9238 (40
+  cycles) to 0.9948 (16 cycles) and fell below the workload run's floor of
+  0.975 at 21 of the 40 latencies, among them 30 and 31 cycles (0.9443 and
+  0.9616). Tile-jobs stayed above 1.0 a cycle up to 31 cycles and fell to
+  0.9381 at 39. Every other run passed at every latency.
 - The scoreboard's descriptor store read path (`draw_scoreboard.sv`, the
   store's read side) is never reached by any run: a pass opens only after
   the pass before has sent all its descriptor beats, so the store never
