@@ -120,7 +120,7 @@ ci:
 	$(MAKE) ci-function SIGNOFF_CORES=$(CI_FUNCTION_CORES) > $(CI_FUNCTION_LOG) 2>&1 & \
 	function=$$!; \
 	status=0; \
-	$(MAKE) ci-early ci-floorplan || status=1; \
+	$(MAKE) -k ci-early ci-floorplan || status=1; \
 	echo "ci: layout checks ended after $$(( $$(date +%s) - start )) s, waiting for the function checks"; \
 	wait $$function || status=1; \
 	cat $(CI_FUNCTION_LOG); \
