@@ -213,3 +213,13 @@ reached. Each run that decided something has a record beside this file.
      - 0 (run p18's)
      - 29,454 (synthesis)
      - 251 threshold voltage swaps (run p18: 36), 4 FF hold endpoints left under 8 ps; SIGNOFF OPEN (27 pass), only goals open; own checks pass
+   * - `p20 <p20-rebuild.rst>`_
+     - 63ea86d, frozen RTL
+     - empty build folder to GDS at 5b80f28 (run p19's flow inputs)
+     - +15.13 (flow's extraction, SS)
+     - 0
+     - +7.58 (flow's extraction, FF)
+     - 0
+     - 0
+     - 29,454 (synthesis)
+     - run p19 made again on a new machine, with the same figures at every stage; the base of the hand-off views and the clock insertion check
