@@ -25,8 +25,8 @@ promise:
 =========================  ==================================  ==================
 figure                     run p20                             run p18 / p19
 =========================  ==================================  ==================
-detailed route violations  49,666 after iteration 0, 5,365,    the same
-                           ..., 7, 0
+detailed route violations  49,666 after iteration 0, then     the same (p18)
+                           5,365, 3,117, 75, 7, 7, 3 and 0
 routed report (5_3)        setup +16.06 ps, hold -0.56 ps      the same (p18)
 threshold voltage ECO      251 swaps; setup +15.13 ps,         the same (p19)
                            hold +7.58 ps
