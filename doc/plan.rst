@@ -370,7 +370,7 @@ signal                 width  meaning
 ``seg_request[c]``     1      a segment beat is wanted, ring words reserved;
                               held until the grant, then updated a cycle later
 ``seg_address[c]``     35     its beat address (address bits 39:5)
-``queue_free[c]``      5      free job-queue entries (0 to 16), and no more
+``queue_free[c]``      5      free job-queue entries (0 to 20), and no more
                               than the free places for beat addresses (0 to
                               12); the reader
                               subtracts what it has reserved and not pushed,
@@ -416,9 +416,69 @@ kinds of read, each on its own ID: pass headers and bin table beats (ID 0),
 descriptors (ID 1), visibility streams (ID 2) and segment beats (ID 3). L2
 returns the beats of one ID in order, so a FIFO of core numbers for the stream
 and segment IDs steers each beat, and stream beats arrive in pass order.
-Segment and descriptor reads go first, then stream beats in rotation over the
-cores with an assigned bin, then headers and bin table beats. Up to 64 beats
-are in flight. A core is granted a segment read at most once in four cycles.
+Up to 64 beats are in flight (see L2 latency and job queue depth).
+
+A read is eligible once the space that its beat needs is reserved (see
+Reservation rules) and its own ordering rule lets it go. A core is ready to
+stream when it has a bin with stream beats left, the bin's pass is
+registered, and its job queue has four free entries beyond those already
+reserved. The arbiter grants the first eligible read in this order:
+
+=====  ====================  ================================================
+order  read                  eligible when
+=====  ====================  ================================================
+1      urgent stream beat    a paced stream beat is eligible and at most one
+                             record is left in the pacing count
+2      descriptor beat       the open pass has descriptor beats left and
+                             their spacing has passed
+3      bin table beat        bin entries of the pass are left, the bin buffer
+                             is empty and no list read is in flight
+4      pass header           no header is held, the last pass has not been
+                             read and no list read is in flight
+5      segment beat          a core's segment request has passed its spacing,
+                             in rotation over the cores
+6      paced stream beat     a core is ready to stream and at most two
+                             records less than the last beat are left in the
+                             pacing count
+7      early stream beat     a core is ready to stream and at most three
+                             records are left in the pacing count
+=====  ====================  ================================================
+
+Stream beats go to the ready cores in rotation. The channel therefore stays
+idle only when no read is eligible at all (no list read, no segment request
+past its spacing, and no core ready to stream or a pacing count above three
+records), when 64 reads are outstanding, or when ``axi_arready`` has held
+both the AR register and its spare. Every grant comes from registered flags and counters (the candidate
+bits, the pacing flags and the spacing counters) through the priority above,
+so ``axi_arready`` and the R channel reach none of it.
+
+An urgent stream beat goes ahead of descriptor, bin table and header reads
+because a stream beat granted a cycle late leaves the parser a cycle without
+a record, which is a tile-job lost at one tile-job a cycle, while those reads
+only wait a cycle. Segment beats go ahead of paced stream beats, so that the
+records already parsed get their command words first.
+
+Segment reads rotate over the cores, and a core is granted a segment read at
+most once in four cycles, after three other grants or after eight cycles
+alone. The rotation does not serve the oldest bin first: every core's SRAM is
+about three quarters busy, so a core whose requests wait behind an older bin
+on another core loses SRAM cycles that it cannot make up later.
+
+The pacing count holds the records of the stream beats granted and not yet
+parsed, had the beats returned at once, and falls by one a cycle. A paced
+stream beat keeps two records of margin in the two-beat parse buffer: it goes
+out only when the buffer would hold the beat being parsed and at most two
+records less than one more beat. The margin covers a beat that returns a
+cycle late and the cycles from the port to the buffer, so a paced stream beat
+never waits at the port. An early stream beat goes out only in a cycle in
+which no other read is eligible, and keeps one record of margin. That is
+enough while L2 returns each beat at its latency. After an L2 stall that returns
+stream beats back to back, an early stream beat may wait at the port for a
+cycle, and ``axi_rready`` falls, as it does for two segment beats of one core.
+The flags of the pacing count are registered before the grant of their cycle
+is counted, so no stream beat is granted in the cycle after a stream grant,
+and the core granted sits out that cycle as well.
+
 R beats are registered at the port, behind a two-beat skid buffer, and
 steered: segment beats to the core's write buffer, descriptor beats to the
 scoreboard, header and bin beats to their buffers, stream beats to the parse
@@ -429,11 +489,7 @@ and parses a pass only after every draw of that pass is registered. Records
 of the next pass may be parsed before the pass ahead of them ends, so the
 parser does not stop at a pass boundary. With the parser waiting at each
 boundary for the count check, the sustained workload parsed only 0.97
-records a cycle. Stream reads are paced so that, had the beats returned at
-once, the two-beat parse buffer would hold the beat being parsed and at most
-two records less than one more beat. The margin covers a beat that returns a
-cycle late and the cycles from the port to the buffer, so a stream beat never
-waits at the port.
+records a cycle.
 
 The reader also holds the replay control: idle, running, stopped after an
 error, and aborting. ``ABORT`` stops all new reads and issue, waits until
@@ -448,9 +504,12 @@ core in one registered step, and keeps per core a count of unfinished records
 and a FIFO of its unfinished bins (tile and remaining records), which
 completions from that core count down in order.
 
-**Segment prefetcher.** A job queue of 16 entries in flops, a 256-word ring
+**Segment prefetcher.** A job queue of 20 entries in flops, a 256-word ring
 in its SRAM (64 beats), a one-beat write buffer and a four-word output buffer
-with the registered command port. The fetch pointer walks the queue: for each
+with the registered command port. The queue's pointers wrap at 20, and two
+registered counts, of the jobs queued and of the jobs that the fetch pointer
+has not reached, give the free entries and the fetch pointer's place without
+a subtraction of pointers. The fetch pointer walks the queue: for each
 record it requests the beats that its segment needs and that are not already
 fetched, reserving four ring words each. The beat addresses of the jobs that
 the fetch pointer has not reached are kept in a ring of twelve, so at most
@@ -484,25 +543,52 @@ open pass, and written with its wait vector. The end of a pass's parse can
 retire many draws at once, so the wake clears any set of columns in one cycle.
 
 **Completion reorderer.** Each completion port has a registered skid buffer
-at the pin and one transport register. The intake takes one completion a cycle
-in rotation over the cores, writes its 64-bit record into bank ``seq[0]`` at
-``seq[8:1]``, sets its bit of the 512-bit valid map and passes its tag to the
-scoreboard. The head is read in alternate banks, one record a cycle, so each
-bank takes a write only in every other cycle. A four-entry write buffer holds
-completions that bunch on one bank, and a completion that is the head goes
-straight to the output register. Each core returns consecutive sequence
-numbers, so a plain rotation brings completions of one bank in runs that fill
-the buffer. The intake therefore takes, in rotation, a completion for the bank
-that the head read leaves free when it reaches the buffer two cycles later,
-and any other completion only when none waits. The buffer takes a completion
-whenever it has room after this cycle's write.
+at the pin and one transport register. The intake takes one completion a cycle,
+writes its 64-bit record into bank ``seq[0]`` at ``seq[8:1]``, sets its bit of
+the 512-bit valid map and passes its tag to the scoreboard. The head is read
+in alternate banks, one record a cycle, so each bank takes a write only in
+every other cycle. A four-entry write buffer holds completions that bunch on
+one bank. The buffer takes a completion whenever it has room after this
+cycle's write.
+
+The intake picks one transport register a cycle in this order:
+
+1. the completion that is the head, whose sequence number equals the read
+   pointer;
+2. in rotation, a completion for the bank that the head read leaves free when
+   the completion reaches the buffer two cycles later;
+3. in rotation, any other completion.
+
+Each core returns consecutive sequence numbers, so a plain rotation brings
+completions of one bank in runs that fill the buffer, which the second rule
+prevents. The head itself is always of the bank being read, so without the
+first rule it waits in its transport register while other cores offer
+completions for the free bank, and the completion stream stops behind it.
+The head compare is a 9-bit equality of each transport register with the
+read pointer, both registered.
 
 At one record a cycle each bank is busy in every cycle, with a write or a
-read, so a record that skips the banks gives the others room. A completion
-that is the head goes out from the intake register, or from the write buffer
-once the reads ahead of it have left, without a bank write or read. Without
-the second path the heads that arrived during reads waited for their write
-and read, and the completion stream stayed at 0.96 records a cycle.
+read, so the head never takes a bank write and read when it can be found
+unwritten. In the cycle in which a record becomes the head, it is taken from
+the intake register or from the write buffer, wherever it waits:
+
+* With no read in stage 1 or 2 of the bank read pipeline, it goes straight
+  to the output register. This is the head bypass that sets the head
+  latency.
+* With reads in flight, it is carried: it enters stage 1 in place of a bank
+  read, in a record register that loads only for a carry, moves to stage 2
+  with the reads ahead of it, and in stage 2 replaces the bank's data on the
+  way to the output register. The read pointer advances as for a read, so
+  the next head read goes out in the next cycle and the record stays in
+  order behind the reads ahead of it.
+
+A head read and a carry never meet, because a record reaches the valid map
+only a cycle after it has left the write buffer. After a carried head, as
+after a read, the head read keeps its bank ahead of a buffer write in the
+next cycle. A bypassed or carried record keeps its place in the write buffer,
+marked, and its write turn only sets its bit of the valid map to its lap
+marker, without a bank write. The output credit counts a carried record in
+stage 1 or 2 as it counts a read.
 
 Memories
 --------
@@ -771,13 +857,47 @@ transport register, the intake with the head bypass and the output register:
 L2 latency and job queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Full throughput assumes an L2 latency of 32 core cycles. A core takes a
-tile-job every 8 cycles. Its queue holds the four entries reserved for the
-stream beat in flight, the records that wait for their segment beats (about
-(32 + 4 + 4) / 8 = 5), two staged tile-jobs that absorb the arbiter's choice,
-and the four entries reserved for the next stream beat, 15 in all, so the
-queue has 16 entries. Up to 64 reads are in flight, twice the 32 that one
-beat a cycle at that latency needs.
+Full throughput assumes an L2 latency of 32 core cycles. A read counts as
+outstanding from the cycle after its grant, when it stands in the AR register,
+until its beat has left the R port register: one cycle in the AR register, 32
+in L2 and one in the port register, 34 cycles. At one beat a cycle the block
+therefore has 34 reads outstanding. It allows 64, which keeps one beat a
+cycle up to an L2 latency of 62 cycles. A quarter of the beats are stream
+beats, so about 9 stream reads are outstanding, and the FIFO of their cores
+holds 16. The FIFO of segment read cores holds all 64.
+
+The reads that a core can keep outstanding are bounded by its job queue,
+because a stream read needs four free entries before its grant. An entry is
+reserved at the grant of its record's stream read and freed when the record's
+tile-job issues:
+
+=====================================================  ==========
+step                                                   cycles
+=====================================================  ==========
+stream read to the record's entry in the queue         about 40
+segment request                                        about 4
+segment read to the issue of the tile-job              about 43
+waits for the segment grant and for the core's SRAM    about 25
+total                                                  about 112
+=====================================================  ==========
+
+The stream read counts the AR register, L2, the port and skid registers, the
+parse buffer, the parse of up to four records, the job register and the
+slice's push register. The segment request counts planning and the request
+register. The segment read counts the AR register, L2, the port and skid
+registers, steering, four write cycles, staging and the issue. A core's SRAM
+is three quarters busy, and its tile-jobs issue in order, so a staged
+tile-job waits for the ones ahead of it.
+
+A core takes a tile-job every 8 cycles, so it holds about 14 entries on
+average. While they are held, the core must still find four free entries for
+its next stream beat, or its stream read waits and the parser runs dry. The
+entries in use also swing around their mean as beats of four records arrive
+and a core's segment beats bunch. The queue therefore has 14 entries for the
+mean, four for the next stream beat and two for the swing, 20 in all.
+Counting only the segment round trip gives 16 entries, which is too few: with
+every queue at its mean and one reservation, no core can reserve a stream
+beat, the parser runs dry and the read channel idles behind it.
 
 A stream beat brings a core four tile-jobs, 32 cycles of its work, so a core
 keeps up only when it can request its next stream beat while the last one's
