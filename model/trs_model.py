@@ -1,6 +1,7 @@
 # Tile replay scheduler reference model
 
 import argparse
+import math
 import sys
 from collections import deque
 from dataclasses import dataclass, field
@@ -13,6 +14,15 @@ WORD_MASK = (1 << 64) - 1
 WINDOW = 512
 CORES = 8
 UNFINISHED_BINS = 8
+
+# Read pipeline of the specification (L2 latency and job queue depth)
+L2_LATENCY = 32
+TILE_JOB_CYCLES = 8
+STREAM_RECORDS = 4
+QUEUE_SWING = 2
+OUTSTANDING_READS = 64
+STREAM_FIFO = 16
+JOB_QUEUE_DEPTH = 20
 
 ERROR_NAMES = {
     1: "oversize pass",
@@ -370,6 +380,40 @@ def reference_assignment(replay, park_mask=0):
     return assignment
 
 
+# Read budget
+
+@dataclass
+class ReadBudget:
+    reads_outstanding: int
+    stream_reads_outstanding: int
+    latency_at_limit: int
+    entry_cycles: int
+    entries_held: int
+    queue_depth: int
+
+
+def read_budget(l2_latency=L2_LATENCY):
+    """Derive the reads and job-queue entries that one beat a cycle needs.
+
+    A read is outstanding for the AR register, L2 and the R port register.
+    A job-queue entry is held from the grant of its record's stream read to
+    the issue of its tile-job, and a core takes a tile-job every 8 cycles.
+    """
+    reads = 1 + l2_latency + 1
+    stream_to_entry = l2_latency + 8
+    segment_request = 4
+    segment_to_issue = l2_latency + 11
+    waits = 25
+    entry_cycles = stream_to_entry + segment_request + segment_to_issue + waits
+    held = math.ceil(entry_cycles / TILE_JOB_CYCLES)
+    return ReadBudget(reads_outstanding=reads,
+                      stream_reads_outstanding=math.ceil(reads / STREAM_RECORDS),
+                      latency_at_limit=OUTSTANDING_READS - 2,
+                      entry_cycles=entry_cycles,
+                      entries_held=held,
+                      queue_depth=held + STREAM_RECORDS + QUEUE_SWING)
+
+
 # Expected streams
 
 def core_streams(replay, memory, assignment):
@@ -506,6 +550,19 @@ def main():
         for record in replay.records:
             depends = " ".join(f"{d.number:x}" for d in record.draw.dependencies)
             out.write(f"{record.position:x} {record.draw.number:x}: {depends}\n")
+
+    if "budget" in sections:
+        budget = read_budget()
+        out.write(f"# read budget at an L2 latency of {L2_LATENCY} cycles\n")
+        out.write(f"reads outstanding {budget.reads_outstanding} of {OUTSTANDING_READS} "
+                  f"(one beat a cycle up to {budget.latency_at_limit} cycles of latency), "
+                  f"stream reads {budget.stream_reads_outstanding} of {STREAM_FIFO}\n")
+        out.write(f"job-queue entry held {budget.entry_cycles} cycles, "
+                  f"{budget.entries_held} entries a core, queue depth {budget.queue_depth} "
+                  f"(the design has {JOB_QUEUE_DEPTH})\n")
+        if budget.queue_depth > JOB_QUEUE_DEPTH or budget.reads_outstanding > OUTSTANDING_READS:
+            out.write("the design holds fewer than the budget needs\n")
+            return 1
 
     if "completions" in sections:
         out.write("# completion stream: position record\n")
