@@ -1,7 +1,8 @@
 # Tile replay scheduler build
 
-# Model checking of the replay messages and the scoreboard pipeline
-MODELS = replay_messages scoreboard_pipeline
+# Model checking of the replay messages, the scoreboard pipeline and the
+# reorder pipeline
+MODELS = replay_messages scoreboard_pipeline reorder_pipeline
 MODEL_WORK = build/model
 MODEL_THREADS = 8
 

@@ -3,8 +3,10 @@ Models
 
 The replay rules of the scheduler are checked at two levels before the RTL is
 trusted with them. A Python reference model gives, for any replay list, what
-the block must do at its ports. Two Murphi models, checked with Rumur, explore
-every order of events at the smallest size at which requests collide. This
+the block must do at its ports. Three Murphi models, checked with Rumur,
+explore every order of events at the smallest size at which requests collide:
+the messages between the units, the scoreboard pipeline and the reorder
+pipeline. This
 document says what each model covers, what it found, what had to be decided
 to write it, and which test case covers each finding.
 
@@ -37,6 +39,11 @@ case name, so the files come out the same on every run. It checks the model's pa
 prints one line a case. To print the expected streams of a case, run::
 
     python3 model/trs_model.py tests/cases/NAME [--assignment FILE] [--show SECTIONS]
+
+The section ``budget`` derives, from the L2 latency, the reads that one beat
+a cycle keeps outstanding and the job-queue depth that a core needs, as the
+specification does (section L2 latency and job queue depth), and fails when
+the design holds fewer.
 
 .. list-table:: Test cases (scoreboard entries 48)
    :header-rows: 1
@@ -196,14 +203,46 @@ stuck. Every core whose head is ready may issue in the same cycle, as the
 arbiter does. It leaves out the ``tile_count`` check and flush, and a draw
 has at most two outstanding records.
 
+Reorder pipeline model
+----------------------
+
+``model/reorder_pipeline.m`` takes one rule for one core clock cycle of the
+completion reorderer. It holds every register of the reorderer's pipeline that
+the specification describes (section Pipelines): a transport register for each
+of two cores, the intake register, the write buffer, the two banks with the
+valid map and its lap markers, the two read stages with the carried record,
+the output buffer and the output register. The cores take records in any
+order of assignment and complete them in the order they took them, and
+``cpl_ready`` is a free input. The intake follows the specification's order of
+classes (the head, then the bank that the head read leaves free, then any
+completion), with a free choice inside a class for the rotation, and so does
+the buffer's choice of its write. The only bypasses are the two that the
+specification states: the head goes straight to the output register with no
+read in flight, and is carried through the read stages with reads in flight.
+
+The window is four sequence numbers and the write buffer has two entries
+instead of four, the smallest sizes at which the buffer fills and a bank holds
+records of two laps. The bank read returns its word in the cycle after the
+read, as the macro does behind its input registers.
+
+It checks that records leave in order and each once, that a head read finds
+the record of its own lap, that a head read never meets a head that waits
+unwritten, that a record's lap marker is its lap, that the intake never finds
+the write buffer full, and that every record can leave. Cover statements show
+that heads are carried behind head reads and ahead of them, that the buffer
+and the output buffer fill, and that a bank holds a record of the second lap.
+It leaves out the skid registers of the ports, the tag and status fields, and
+flush.
+
 Results
 -------
 
-``make model`` builds both verifiers with 8 threads and runs them. It needs
-the ``rumur`` package and fails when a verifier reports an error or runs past
-ten minutes.
+``make model`` builds the three verifiers with ``MODEL_THREADS`` threads (8
+unless you set it) and runs them. It needs the ``rumur`` package and fails
+when a verifier reports an error or runs past ten minutes.
 
-.. list-table:: Model runs (8 threads)
+.. list-table:: Model runs (``make model MODEL_THREADS=3``, on the commit that
+   adds the reorder pipeline model)
    :header-rows: 1
    :widths: 28 18 18 12 24
 
@@ -215,12 +254,17 @@ ten minutes.
    * - replay messages
      - 1,392,591
      - 5,201,136
-     - 54 s
+     - 70 s
      - no error
    * - scoreboard pipeline
      - 948,456
      - 11,112,771
-     - 87 s
+     - 238 s
+     - no error
+   * - reorder pipeline
+     - 18,001
+     - 100,774
+     - 4 s
      - no error
 
 The message model spends about 10 s on the states and the rest on proving
@@ -241,8 +285,9 @@ so the limit alone prevents the fault. No test case can reach it while the
 limit holds. The ``workload`` case, with passes of E/2 draws back to back,
 comes closest to it.
 
-Neither model found a fault in the rules of the specification once the
-decisions below were made.
+The reorder pipeline model found no fault in the specified carry of a head
+through the read stages. No model found a fault in the rules of the
+specification once the decisions below were made.
 
 Decisions
 ---------
@@ -318,6 +363,20 @@ write the models and the test cases. Each must hold in the RTL.
    * - Tags start at 0 when a replay starts.
      - The header words carry tags, so the testbench must know the ring's
        start.
+   * - A head that goes out past the banks, bypassed or carried, keeps its
+       write-buffer entry, marked, and its write turn sets its valid map bit
+       to its lap marker without a bank write.
+     - Otherwise the bit of the record one lap earlier stands for this
+       record one lap later, and the head read of the next lap meets a head
+       that still waits unwritten (second reorder fault below).
+   * - The intake register's record goes to the lowest slot that was free
+       before the cycle's buffer write, and the intake takes a completion
+       only when the buffer has room after that write.
+     - This is how the specification counts the buffer's room. The write
+       buffer is then never full when a record arrives from the intake.
+   * - A carried head counts in the output credit as a head read does.
+     - The output buffer has room only for the records that the credit
+       counts, so a carried head that did not count could overflow it.
 
 Injected faults
 ---------------
@@ -353,3 +412,13 @@ fail. None of these changes is kept in the models.
      - deadlock
      - 14,680
      - ``dependencies`` (culled draws), ``errors_6``
+   * - reorder: a carried head goes straight to the output register while
+       reads are in flight
+     - a record leaves out of order
+     - 1,774
+     - ``workload``
+   * - reorder: a head that went out past the banks does not set its valid
+       map bit
+     - a head read meets a head that waits unwritten, on the next lap
+     - 1,501
+     - ``workload``, ``backpressure`` (several laps of the window)

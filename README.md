@@ -245,7 +245,7 @@ You need these installed tools. None is shipped here.
 | `make own-checks` | the project's own checks on the final netlist and layout: `scan-check`, `reset-check`, `slvt-check`, `utilization-check`, `power-check` (see `doc/netlist_checks.rst` and `doc/layout_checks.rst`) |
 | `make check-floorplan` | the floorplan, supply and scan rules on the placed database |
 | `make power-sources` | writes `signoff/power_sources.toml`, the bump feed points, from the floorplan's grid |
-| `make model` | the two Rumur models of the replay rules |
+| `make model` | the three Rumur models of the replay rules and the reorder pipeline |
 | `python3 model/make_cases.py` | writes the test cases in `tests/cases` |
 
 `.ci/run` installs what it needs and calls `make ci`. The flow keeps its
