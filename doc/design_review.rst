@@ -26,13 +26,13 @@ Faults in the first plan
      - serious
      - Single-beat segment reads on one ID, in rotation over cores, at most one grant per core in four cycles, ring words reserved before the AR, a skid buffer on R.
      - ``workload`` (``fetch_bits_per_cycle`` at 256 with ``axi_rready`` high in the window), ``backpressure``
-     - runs pass; ``axi_rready`` high in the window, but 252.5 of 256 bits a cycle (open)
+     - runs pass; ``axi_rready`` high in the steady window, but 253.19 of 256 bits a cycle (open, 8544c76)
    * - R2
      - The fetch budget left out descriptors, headers and partly used beats, so full throughput was out of reach.
      - serious
      - One beat per tile-job as fetched, all shares included, with back-to-back segments sharing beats.
      - ``workload`` (all three figures in one steady window)
-     - open: 0.9992 jobs and 0.9771 completions a cycle
+     - open: 0.9910 jobs and 0.9905 completions a cycle in the steady window (8544c76)
    * - R3
      - A pass of E draws leaves no entry for the next pass, so the pipe drains at every pass boundary.
      - serious
@@ -131,7 +131,7 @@ Hazards found on a second reading
      - serious
      - Sequence ranges are allocated per bin in bin order, and the streams of up to eight bins are read in rotation.
      - ``workload`` (24-record bins)
-     - open: 0.9992 jobs a cycle
+     - open: 0.9910 jobs a cycle (8544c76)
    * - R17
      - ``hresetn`` in the cycle after a start clears the configuration while the core domain copies it.
      - serious
@@ -150,6 +150,40 @@ Hazards found on a second reading
      - Every event from the crossing also opens the register file's gate, and is acknowledged only after it is captured.
      - ``errors`` (status read after an error raised with the bus idle)
      - passes
+
+
+Faults found after RTL freeze
+-----------------------------
+
+These faults were found by running the testbench with the L2 model at fixed
+latencies from 1 to 40 cycles, on a copy of the testbench outside the
+repository. The interface sets no minimum L2 latency. Each fault was fixed at
+its cause in the RTL, and the testbench now replays at short latencies. The
+status column gives ``signoff run --only design,bench`` at commit 4911cfd,
+and at 8e68ba1 (the same testbench on the RTL before the fixes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 22 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R20
+     - At an L2 latency of 1 to 8 cycles, ``ABORT`` in mid-replay: the last completion lets the flush begin and, in the same cycle, retires the first pass's draw and wakes a tile-job staged on core 0. The arbiter still issued while aborting, so it issues that tile-job in the cycle after the flush, into a cleared slice, and ``JOB_COUNT`` reads one more than the headers sent.
+     - minor
+     - The arbiter chooses no tile-job while the reader is aborting, as the specification states.
+     - ``registers`` (replays at an L2 latency of 4 cycles, ``JOB_COUNT`` read after ``ABORT``)
+     - passes; at 8e68ba1 the prefetcher's issue assertion fails
+   * - R21
+     - At an L2 latency of 1 to 16 cycles, in the error 6 case, the last pass is parsed to its end two cycles after the pass before it. Its end restarts the count check while the earlier pass's check runs, so the hold on the last pass's first record is never lifted, and after the last pass's own error 6 the completion stream stops at 23 of 34 records instead of at the fault.
+     - serious
+     - A pass is marked parsed only once the count check of the pass before it has ended.
+     - ``errors`` (error 6 again at an L2 latency of 8 cycles)
+     - passes; at 8e68ba1 the case returns 23 of 34 records
 
 
 Changes after the review

@@ -119,6 +119,11 @@ SLVERR or DECERR is replay error 7, and its data is discarded.
 Up to 64 reads are outstanding. ``axi_rready`` is high in normal operation
 and falls only when a beat cannot be stored, for a few cycles.
 
+A read may return at any latency, from the cycle after its address is
+accepted on. The block's function does not depend on the latency. Its
+throughput is specified at an L2 latency of 32 ``clk`` cycles, which the
+specification uses to size the job queues.
+
 AHB-Lite slave
 --------------
 
@@ -154,7 +159,9 @@ offset   register          access  fields
 Writing ``START`` begins a replay at ``LIST_BASE`` with the counters and the
 error log cleared. Writing ``ABORT`` stops a replay as the specification
 describes. ``STATUS``, ``PARK_STATUS``, ``ERROR_LOG`` and the counters show a
-snapshot from the core domain that is at most 16 ``hclk`` cycles old.
+snapshot from the core domain that is at most 16 ``hclk`` cycles old. While
+the core domain is in reset (``CORE_RESET``), they keep the last snapshot that
+it launched before the reset.
 
 A write of ``CONTROL`` or ``PARK_MASK`` starts a crossing to the core domain.
 While one is under way (``PENDING``), the next such write waits with
