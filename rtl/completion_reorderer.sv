@@ -86,6 +86,7 @@ module completion_reorderer (
     logic        buffer_bypass;
     logic [9:0]  read_pointer_q;
     logic [7:0]  writable;
+    logic [7:0]  head_ports;
     logic [7:0]  writable_pick;
     logic [7:0]  any_pick;
     logic [7:0]  pick_onehot;
@@ -94,14 +95,17 @@ module completion_reorderer (
     // Count the write or head that leaves the buffer in this cycle
     assign intake_open = (buffer_count + {2'd0, intake_valid_q} - {2'd0, write_now}) <= 3'd3;
 
-    // Prefer a completion for the bank that the head read leaves free
-    // Each core returns consecutive sequence numbers, so the cores' banks
-    // flip together from one round of the rotation to the next, and a plain
-    // rotation fills the buffer with one bank. A completion taken now reaches
-    // the buffer two cycles later, when the head read is on the same bank as
-    // now, so the other bank is the one free to write.
+    // Prefer the head, then a completion for the bank that the head read leaves free
+    // The head is always of the bank being read, so without its own rule it
+    // waits while other cores offer completions for the free bank. Each core
+    // returns consecutive sequence numbers, so the cores' banks flip together
+    // from one round of the rotation to the next, and a plain rotation fills
+    // the buffer with one bank. A completion taken now reaches the buffer two
+    // cycles later, when the head read is on the same bank as now, so the
+    // other bank is the one free to write.
     always_comb begin
         for (int c = 0; c < 8; c++) begin
+            head_ports[c] = transport_valid[c] & (transport_data[c][8:0] == read_pointer_q[8:0]);
             writable[c] = transport_valid[c] & (transport_data[c][0] != read_pointer_q[0]);
         end
     end
@@ -119,7 +123,7 @@ module completion_reorderer (
     always_comb begin
         writable_pick = rotate_pick(writable, turn_q);
         any_pick = rotate_pick(transport_valid, turn_q);
-        pick_onehot = (writable != 8'd0) ? writable_pick : any_pick;
+        pick_onehot = (head_ports != 8'd0) ? head_ports : (writable != 8'd0) ? writable_pick : any_pick;
         pick_index = 3'd0;
         pick_data = 32'd0;
         for (int c = 0; c < 8; c++) begin
@@ -202,6 +206,17 @@ module completion_reorderer (
     end
 
     assign buffer_bypass = (head_waiting != 4'd0) & !stage1_valid_q & !stage2_valid_q & credit;
+
+    // Carry the head through the read stages when reads are in flight
+    logic        head_in_intake;
+    logic        carry;
+    logic        stage1_carry_q;
+    logic        stage2_carry_q;
+    logic [25:0] stage1_record_q;
+    logic [25:0] stage2_record_q;
+
+    assign head_in_intake = intake_valid_q & (intake_seq == read_pointer_q[8:0]);
+    assign carry = (head_in_intake | (head_waiting != 4'd0)) & (stage1_valid_q | stage2_valid_q) & credit;
 
     // Write buffer
     logic [3:0]  buffer_marker_q;
@@ -294,8 +309,8 @@ module completion_reorderer (
     always_ff @(posedge reorder_clk) begin
         for (int i = 0; i < 4; i++) begin
             if (intake_valid_q && free_index == 2'(i)) begin
-                buffer_skip_q[i] <= bypass;
-            end else if (buffer_bypass && head_waiting[i]) begin
+                buffer_skip_q[i] <= bypass | (carry & head_in_intake);
+            end else if ((buffer_bypass || carry) && head_waiting[i]) begin
                 buffer_skip_q[i] <= 1'b1;
             end
         end
@@ -374,7 +389,7 @@ module completion_reorderer (
     logic stage2_bank_q;
 
     assign map_hit = map_q[read_pointer_q[8:0]] == read_pointer_q[9];
-    assign read_now = map_hit & credit & !write_blocks_read;
+    assign read_now = map_hit & credit & !write_blocks_read & !carry;
 
     always_ff @(posedge reorder_clk) begin
         if (clear) begin
@@ -383,18 +398,22 @@ module completion_reorderer (
             stage2_valid_q <= 1'b0;
             read_first_q <= 1'b1;
         end else begin
-            read_pointer_q <= read_pointer_q + {9'd0, read_now | bypass | buffer_bypass};
-            stage1_valid_q <= read_now;
+            read_pointer_q <= read_pointer_q + {9'd0, read_now | bypass | buffer_bypass | carry};
+            stage1_valid_q <= read_now | carry;
             stage2_valid_q <= stage1_valid_q;
 
             // Give the head read the next turn after a write took its bank
-            read_first_q <= read_now | write_blocks_read;
+            read_first_q <= read_now | write_blocks_read | carry;
         end
     end
 
     always_ff @(posedge reorder_clk) begin
         stage1_bank_q <= read_pointer_q[0];
         stage2_bank_q <= stage1_bank_q;
+        stage1_carry_q <= carry;
+        stage2_carry_q <= stage1_carry_q;
+        stage1_record_q <= head_in_intake ? intake_record : waiting_record;
+        stage2_record_q <= stage1_record_q;
     end
 
     // Banks, of which only the low 26 bits of a word are written
@@ -461,7 +480,7 @@ module completion_reorderer (
 
     assign incoming_valid = stage2_valid_q | bypass | buffer_bypass;
     assign incoming_record = !stage2_valid_q ? (bypass ? intake_record : waiting_record)
-                           : stage2_bank_q ? bank1_read_data[25:0] : bank0_read_data[25:0];
+                           : stage2_carry_q ? stage2_record_q : stage2_bank_q ? bank1_read_data[25:0] : bank0_read_data[25:0];
     assign take = !out_valid_q | cpl_ready;
     assign pass_through = take & (out_count_q == 2'd0) & incoming_valid;
     assign out_pop = take & (out_count_q != 2'd0);
