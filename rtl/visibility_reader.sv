@@ -269,6 +269,7 @@ module visibility_reader #(
     logic [7:0]   stream_candidate;
     logic         stream_allowed;
     logic         stream_urgent;
+    logic         stream_early;
     logic         list_candidate;
     logic         bin_candidate;
     logic         header_candidate;
@@ -301,6 +302,7 @@ module visibility_reader #(
     logic [7:0]   stream_ready_next;
     logic         pacing_ok_q;
     logic         pacing_urgent_q;
+    logic         pacing_early_q;
     logic         stream_room_left_q;
     logic [4:0]   pacing_down;
     logic [4:0]   stream_count_after;
@@ -950,20 +952,30 @@ module visibility_reader #(
                             && !bin_outstanding_q;
 
     assign segment_pick = rotate_pick(segment_candidate, segment_pointer_q);
-    assign stream_pick = rotate_pick(stream_candidate & {8{stream_allowed}}, stream_pointer_q);
+
+    // Let a stream beat go early when no other read is eligible
+    assign stream_early = running
+                        && stream_room_left_q
+                        && pacing_early_q
+                        && segment_candidate == 8'd0
+                        && !descriptor_candidate
+                        && !bin_candidate
+                        && !header_candidate;
+    assign stream_pick = rotate_pick(stream_candidate & {8{stream_allowed || stream_early}}, stream_pointer_q);
     assign segment_core = encode(segment_pick);
     assign stream_core = encode(stream_pick);
 
     // Bin table and header reads, at most one of each in flight, go ahead
     // of the steady segment and stream traffic, which would otherwise hold
     // them back until the cores run out of bins. A stream read goes ahead of
-    // segments when the parser is about to run dry.
+    // every other read when the parser is about to run dry, because a record
+    // lost then is a tile-job lost, while the other reads only wait a cycle.
     assign stream_urgent = stream_pick != 8'd0 && pacing_urgent_q;
-    assign grant_descriptor = issue_ok && descriptor_candidate;
-    assign grant_bin = issue_ok && !descriptor_candidate && bin_candidate;
-    assign grant_header = issue_ok && !descriptor_candidate && !bin_candidate && header_candidate;
+    assign grant_descriptor = issue_ok && !stream_urgent && descriptor_candidate;
+    assign grant_bin = issue_ok && !stream_urgent && !descriptor_candidate && bin_candidate;
+    assign grant_header = issue_ok && !stream_urgent && !descriptor_candidate && !bin_candidate && header_candidate;
     assign list_candidate = descriptor_candidate || bin_candidate || header_candidate;
-    assign grant_stream = issue_ok && !list_candidate && (stream_urgent || segment_candidate == 8'd0) && stream_pick != 8'd0;
+    assign grant_stream = issue_ok && (stream_urgent || (!list_candidate && segment_candidate == 8'd0)) && stream_pick != 8'd0;
     assign grant_segment = issue_ok && !list_candidate && !stream_urgent && segment_candidate != 8'd0;
     assign grant_any = grant_descriptor || grant_segment || grant_stream || grant_bin || grant_header;
 
@@ -1064,6 +1076,7 @@ module visibility_reader #(
             pacing_last_q <= 3'd0;
             pacing_ok_q <= 1'b1;
             pacing_urgent_q <= 1'b1;
+            pacing_early_q <= 1'b1;
         end else begin
             pacing_q <= pacing_down + (grant_stream ? pacing_add : 5'd0);
             if (grant_stream) begin
@@ -1071,6 +1084,7 @@ module visibility_reader #(
             end
             pacing_ok_q <= !grant_stream && (pacing_down == 5'd0 || pacing_down + 5'd2 <= {2'b00, pacing_last_q});
             pacing_urgent_q <= !grant_stream && pacing_down <= 5'd1;
+            pacing_early_q <= !grant_stream && pacing_down <= 5'd3;
         end
     end
 
