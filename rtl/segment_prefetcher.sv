@@ -111,27 +111,36 @@ module segment_prefetcher (
         end
     end
 
-    // Job queue pointers
+    // Job queue pointers and counts
+    localparam int QUEUE_DEPTH = 20;
+    localparam logic [4:0] QUEUE_LAST = 5'(QUEUE_DEPTH - 1);
     logic [4:0] tail_q;
     logic [4:0] head_q;
     logic [4:0] plan_q;
-    logic [4:0] occupancy;
-    logic [4:0] unplanned;
+    logic [4:0] occupancy_q;
+    logic [4:0] unplanned_q;
     logic       issue_accept;
     logic       plan_now;
-
-    assign occupancy = tail_q - head_q;
-    assign unplanned = tail_q - plan_q;
 
     always_ff @(posedge slice_clk) begin
         if (clear) begin
             tail_q <= 5'd0;
             head_q <= 5'd0;
             plan_q <= 5'd0;
+            occupancy_q <= 5'd0;
+            unplanned_q <= 5'd0;
         end else begin
-            tail_q <= tail_q + {4'd0, push_q};
-            head_q <= head_q + {4'd0, issue_accept};
-            plan_q <= plan_q + {4'd0, plan_now};
+            if (push_q) begin
+                tail_q <= (tail_q == QUEUE_LAST) ? 5'd0 : tail_q + 5'd1;
+            end
+            if (issue_accept) begin
+                head_q <= (head_q == QUEUE_LAST) ? 5'd0 : head_q + 5'd1;
+            end
+            if (plan_now) begin
+                plan_q <= (plan_q == QUEUE_LAST) ? 5'd0 : plan_q + 5'd1;
+            end
+            occupancy_q <= occupancy_q + {4'd0, push_q} - {4'd0, issue_accept};
+            unplanned_q <= unplanned_q + {4'd0, push_q} - {4'd0, plan_now};
         end
     end
 
@@ -154,13 +163,13 @@ module segment_prefetcher (
     end
 
     // Job entries
-    logic [8:0]  entry_seq_q [16];
-    logic [6:0]  entry_tag_q [16];
-    logic [7:0]  entry_draw_q [16];
-    logic [3:0]  entry_count_q [16];
-    logic [1:0]  entry_word_q [16];
-    logic [15:0] entry_first_q;
-    logic [15:0] entry_shared_q;
+    logic [8:0]  entry_seq_q [QUEUE_DEPTH];
+    logic [6:0]  entry_tag_q [QUEUE_DEPTH];
+    logic [7:0]  entry_draw_q [QUEUE_DEPTH];
+    logic [3:0]  entry_count_q [QUEUE_DEPTH];
+    logic [1:0]  entry_word_q [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0] entry_first_q;
+    logic [QUEUE_DEPTH-1:0] entry_shared_q;
     logic [34:0] entry_beat_q [12];
     logic [36:0] push_address;
     logic        plan_shares;
@@ -170,16 +179,16 @@ module segment_prefetcher (
     // Write a pushed job at the tail
     always_ff @(posedge slice_clk) begin
         if (push_q) begin
-            entry_seq_q[tail_q[3:0]] <= push_seq_q;
-            entry_tag_q[tail_q[3:0]] <= push_tag_q;
-            entry_draw_q[tail_q[3:0]] <= push_draw_q;
-            entry_count_q[tail_q[3:0]] <= push_count_q;
-            entry_word_q[tail_q[3:0]] <= push_address[1:0];
-            entry_first_q[tail_q[3:0]] <= !bin_has_jobs_q;
+            entry_seq_q[tail_q] <= push_seq_q;
+            entry_tag_q[tail_q] <= push_tag_q;
+            entry_draw_q[tail_q] <= push_draw_q;
+            entry_count_q[tail_q] <= push_count_q;
+            entry_word_q[tail_q] <= push_address[1:0];
+            entry_first_q[tail_q] <= !bin_has_jobs_q;
             entry_beat_q[beat_write_q] <= push_address[36:2];
         end
         if (plan_now) begin
-            entry_shared_q[plan_q[3:0]] <= plan_shares;
+            entry_shared_q[plan_q] <= plan_shares;
         end
     end
 
@@ -214,16 +223,16 @@ module segment_prefetcher (
     // Copy the next job to plan every cycle, valid when the pointer stood still
     always_ff @(posedge slice_clk) begin
         plan_beat_q <= entry_beat_q[beat_read_q];
-        plan_word_q <= entry_word_q[plan_q[3:0]];
-        plan_count_q <= entry_count_q[plan_q[3:0]];
-        plan_first_q <= entry_first_q[plan_q[3:0]];
+        plan_word_q <= entry_word_q[plan_q];
+        plan_count_q <= entry_count_q[plan_q];
+        plan_first_q <= entry_first_q[plan_q];
     end
 
     always_ff @(posedge slice_clk) begin
         if (clear) begin
             plan_ready_q <= 1'b0;
         end else begin
-            plan_ready_q <= (unplanned != 5'd0) & !plan_now;
+            plan_ready_q <= (unplanned_q != 5'd0) & !plan_now;
         end
     end
 
@@ -374,13 +383,13 @@ module segment_prefetcher (
     logic       head_planned_q;
 
     always_ff @(posedge slice_clk) begin
-        head_seq_q <= entry_seq_q[head_q[3:0]];
-        head_tag_q <= entry_tag_q[head_q[3:0]];
-        head_draw_q <= entry_draw_q[head_q[3:0]];
-        head_count_q <= entry_count_q[head_q[3:0]];
-        head_word_q <= entry_word_q[head_q[3:0]];
-        head_first_q <= entry_first_q[head_q[3:0]];
-        head_shared_q <= entry_shared_q[head_q[3:0]];
+        head_seq_q <= entry_seq_q[head_q];
+        head_tag_q <= entry_tag_q[head_q];
+        head_draw_q <= entry_draw_q[head_q];
+        head_count_q <= entry_count_q[head_q];
+        head_word_q <= entry_word_q[head_q];
+        head_first_q <= entry_first_q[head_q];
+        head_shared_q <= entry_shared_q[head_q];
     end
 
     always_ff @(posedge slice_clk) begin
@@ -388,8 +397,8 @@ module segment_prefetcher (
             head_present_q <= 1'b0;
             head_planned_q <= 1'b0;
         end else begin
-            head_present_q <= (occupancy != 5'd0) & !issue_accept;
-            head_planned_q <= (head_q != plan_q) & !issue_accept;
+            head_present_q <= (occupancy_q != 5'd0) & !issue_accept;
+            head_planned_q <= (unplanned_q != occupancy_q) & !issue_accept;
         end
     end
 
@@ -553,8 +562,8 @@ module segment_prefetcher (
     logic       slice_idle_q;
 
     // Offer at most the twelve unplanned jobs that the beat addresses hold
-    assign issue_room = 5'd16 - occupancy - {4'd0, push_q};
-    assign fetch_room = 5'd12 - unplanned - {4'd0, push_q};
+    assign issue_room = 5'(QUEUE_DEPTH) - occupancy_q - {4'd0, push_q};
+    assign fetch_room = 5'd12 - unplanned_q - {4'd0, push_q};
 
     always_ff @(posedge slice_clk) begin
         if (clear) begin
@@ -562,7 +571,7 @@ module segment_prefetcher (
             slice_idle_q <= 1'b1;
         end else begin
             queue_free_q <= (fetch_room < issue_room) ? fetch_room : issue_room;
-            slice_idle_q <= (occupancy == 5'd0) & !job_push & !push_q & (remaining_q == 3'd0) & !seg_request_q
+            slice_idle_q <= (occupancy_q == 5'd0) & !job_push & !push_q & (remaining_q == 3'd0) & !seg_request_q
                           & (alloc_q == written_q) & !write_valid_q & !seg_beat & !queued_q & (words_left_q == 4'd0)
                           & !stage1_valid_q & !stage2_valid_q & (buffer_count_q == 2'd0) & !out_valid_q;
         end
@@ -582,10 +591,10 @@ module segment_prefetcher (
         end else if (reset_applied_q) begin
             assert (!(seg_beat && write_valid_q && write_word_q != 2'd3));
             assert (!(seg_beat && alloc_q == written_q));
-            assert (!(push_q && (occupancy == 5'd16 || unplanned == 5'd12)));
+            assert (!(push_q && (occupancy_q == 5'(QUEUE_DEPTH) || unplanned_q == 5'd12)));
             assert (!(bin_start && job_push));
             assert (!(issue && !head_valid_q));
-            assert (!(bin_start && (bin_has_jobs_q || push_q) && occupancy != 5'd0
+            assert (!(bin_start && (bin_has_jobs_q || push_q) && occupancy_q != 5'd0
                       && push_slot_q + 3'd1 == head_slot && head_present_q));
         end
     end
