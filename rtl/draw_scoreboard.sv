@@ -52,13 +52,9 @@ module draw_scoreboard #(
     logic       sequence_issue;
     logic       read_wanted_q;
     logic       read_wanted_next;
-    logic       bypass_issue;
-    logic       write_hold;
-    logic       write_hold_next;
     logic       write_blocked_next;
     logic       write_grant;
     logic       reads_in_flight;
-    logic       registration_next_in_buffer;
     logic [7:0] stored_count_q;
     logic [7:0] stored_count_next;
 
@@ -170,9 +166,8 @@ module draw_scoreboard #(
 
     // Open the registration clock while a pass waits or registers
     // The sequence loads only with a pass waiting or active, each read stage
-    // is wanted only behind a valid stage, and the compare register only
-    // matters behind compare_valid_q, which follows a valid stage or a bypass
-    // from the active sequence.
+    // is wanted only behind a valid stage, and the compare register loads
+    // only behind the second read stage.
     assign registration_enable = reset
                                || flush
                                || registration_waiting
@@ -190,7 +185,7 @@ module draw_scoreboard #(
 
     // Step through the draws of each pass
     assign registration_take = !sequence_active_q && registration_waiting;
-    assign sequence_issue = read_wanted_q || bypass_issue;
+    assign sequence_issue = read_wanted_q;
 
     always_comb begin
         sequence_active_next = sequence_active_q;
@@ -224,23 +219,18 @@ module draw_scoreboard #(
     end
 
     // Count descriptors stored ahead of registration
-    // Registration takes a descriptor straight from the buffer as it is
-    // written when none is stored and no read is in flight, so a stream of
-    // beats after the pass opens costs only the writes. A write that would
-    // land behind reads still in flight waits for them instead, or every
-    // later descriptor would be stored and read again.
+    // Every descriptor is written to the store and read back for its
+    // registration. A read goes out the cycle after its write at the
+    // earliest, and the store keeps one access a cycle in order, so the read
+    // always finds the written word.
     assign reads_in_flight = read_stage1_valid_q || read_stage2_valid_q;
-    assign registration_next_in_buffer = sequence_active_q && stored_count_q == 8'd0;
-    assign write_hold = registration_next_in_buffer && reads_in_flight;
-    assign write_grant = !read_wanted_q && !write_hold;
+    assign write_grant = !read_wanted_q;
     assign write_done = write_valid && write_grant;
-    assign bypass_issue = registration_next_in_buffer && write_valid && !reads_in_flight;
-    assign stored_count_next = stored_count_q + 8'(write_done && !bypass_issue) - 8'(read_wanted_q);
+    assign stored_count_next = stored_count_q + 8'(write_done) - 8'(read_wanted_q);
 
     // Predict the next cycle's use of the store for the buffer's ready
     assign read_wanted_next = sequence_active_next && stored_count_next != 8'd0;
-    assign write_hold_next = sequence_active_next && stored_count_next == 8'd0 && (read_wanted_q || read_stage1_valid_q);
-    assign write_blocked_next = read_wanted_next || write_hold_next;
+    assign write_blocked_next = read_wanted_next;
 
     always_ff @(posedge clk) begin
         if (reset || flush) begin
@@ -305,7 +295,7 @@ module draw_scoreboard #(
         end else begin
             read_stage1_valid_q <= read_wanted_q;
             read_stage2_valid_q <= read_stage1_valid_q;
-            compare_valid_q <= read_stage2_valid_q || bypass_issue;
+            compare_valid_q <= read_stage2_valid_q;
         end
     end
 
@@ -318,7 +308,7 @@ module draw_scoreboard #(
         read_stage2_first_q <= read_stage1_first_q;
     end
 
-    // Capture the descriptor from the store or the buffer
+    // Capture the descriptor from the store
     always_ff @(posedge registration_clk) begin
         if (read_stage2_valid_q) begin
             compare_tag_q <= read_stage2_tag_q;
@@ -326,20 +316,14 @@ module draw_scoreboard #(
             compare_first_q <= read_stage2_first_q;
             compare_masks_q <= low_read_data;
             compare_tile_count_q <= high_read_data[11:0];
-        end else begin
-            compare_tag_q <= sequence_tag_q;
-            compare_draw_q <= sequence_draw_q;
-            compare_first_q <= sequence_first_q;
-            compare_masks_q <= write_low;
-            compare_tile_count_q <= write_high[11:0];
         end
     end
 
     assign compare_access = compare_masks_q[31:0] | compare_masks_q[63:32];
 
     // Decode the entries written next cycle and in this one
-    assign early_valid = read_stage2_valid_q || bypass_issue;
-    assign early_tag = read_stage2_valid_q ? read_stage2_tag_q : sequence_tag_q;
+    assign early_valid = read_stage2_valid_q;
+    assign early_tag = read_stage2_tag_q;
 
     tag_decoder #(
         .SCOREBOARD_ENTRIES (ENTRIES)
