@@ -155,12 +155,15 @@ Hazards found on a second reading
 Faults found after RTL freeze
 -----------------------------
 
-These faults were found by running the testbench with the L2 model at fixed
+R20 and R21 were found by running the testbench with the L2 model at fixed
 latencies from 1 to 40 cycles, on a copy of the testbench outside the
 repository. The interface sets no minimum L2 latency. Each fault was fixed at
-its cause in the RTL, and the testbench now replays at short latencies. The
+its cause in the RTL, and the testbench now replays at short latencies. Their
 status column gives ``signoff run --only design,bench`` at commit 4911cfd,
-and at 8e68ba1 (the same testbench on the RTL before the fixes).
+and at 8e68ba1 (the same testbench on the RTL before the fixes). R22 was
+found by reading the registration rules against the RTL and its coverage,
+and its status gives the same run at 95f9185 and at 55e8574 (the commit
+before the fix).
 
 .. list-table::
    :header-rows: 1
@@ -184,14 +187,21 @@ and at 8e68ba1 (the same testbench on the RTL before the fixes).
      - A pass is marked parsed only once the count check of the pass before it has ended.
      - ``errors`` (error 6 again at an L2 latency of 8 cycles)
      - passes; at 8e68ba1 the case returns 23 of 34 records
+   * - R22
+     - Registration took each descriptor from the write buffer whenever its pass was registering. A pass opens only after the pass before has handed its last descriptor beat to the write buffer, the new pass starts registering two cycles after ``pass_open``, and its first descriptor is written three cycles after that at the earliest, so no descriptor was ever stored ahead of registration. The store's read side (the read address, the read data to the compare register, the tag from the second read stage) was reached by no run, both descriptor SRAMs were written and never read, and synthesis could drop them, against the two 256x64 descriptor macros of the requirements and the floorplan.
+     - serious
+     - Every descriptor is written to the store and read back through its two read stages for its registration, reads ahead of writes, and the path from the write buffer is removed. Registration takes one draw a cycle from stored descriptors, and otherwise follows the descriptor fetch with two writes and two reads in every four cycles.
+     - coverage of the store's read side; ``workload`` (every pass returns 4 cycles later, once, from the read stages at the first pass; the steady window is unchanged); every bench run
+     - passes, steady window 1.0011 tile-jobs, 0.9983 completions, 255.94 bits a cycle at 95f9185 and at 55e8574
 
 
 Changes after the review
 ------------------------
 
 These changes to the plan were made while the block was built, each for a
-measured reason that the specification states. No reviewer outside the work
-has read them yet.
+measured reason that the specification states. The last three were reviewed
+afterwards (see Review of the fetch and completion changes), and the others
+have not been read by a reviewer outside the work.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +229,198 @@ has read them yet.
    * - the reorderer prefers completions for the free bank and sends the
        head from its write buffer past the banks
      - the write buffer stalled the intake in 258 of 1,810 window cycles
+   * - an urgent stream beat goes ahead of every other read, and a stream
+       beat goes early when no other read is eligible
+     - the parser ran dry while a stream beat waited behind descriptor, bin
+       table and header reads (46 window cycles without a beat at 6f22e16)
+   * - a job queue of 20 entries, with registered counts
+     - a core holds about 14 entries at 32 cycles of latency, so with 16 it
+       seldom had four free for its next stream beat (56 window cycles
+       without a beat at 69432f7, 1 at 55e8574)
+   * - the reorderer takes the head first at the intake and carries it
+       through the read stages while reads are in flight
+     - the head waited in its transport register or for its bank write and
+       read (44 window cycles without a record at acbf507, 37 at 6f22e16,
+       8 at 55e8574)
+
+
+Review of the fetch and completion changes
+------------------------------------------
+
+The specification's read arbiter order, the job queue of 20 entries and the
+reorderer's head-first intake with the head carried through the read stages
+were reviewed by a reviewer who had no part in them. The review read the
+requirements, the changed specification and the port behaviour only, not the
+RTL. Rows R23 to R32 are faults that the review showed with a failing case,
+and R33 to R48 are statements that two engineers could build differently.
+Each was held against the RTL. Where the RTL already did what the fix asks,
+only the specification was changed. The status column refers to ``signoff
+run --only design,bench,coverage,mutants`` on the RTL of commit 95f9185, in
+which every bench run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 22 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R23
+     - No rule stopped a stream grant when the 16-entry FIFO of stream cores was full. At 100 cycles of L2 latency every core keeps three stream beats in flight (24 in all), and with bins of one or two records stream grants go every two cycles, so the FIFO overflows and beats are steered to the wrong core.
+     - serious
+     - The specification now states the RTL's rule: a stream beat is granted only while the FIFO has a free entry after the grants already counted, stream grants are at least two cycles apart, and "about 9" is given as a mean only.
+     - ``workload``; no run fills the FIFO
+     - specification fixed; RTL unchanged (it counts the FIFO entries); a run at 100 cycles of latency is open
+   * - R24
+     - With bins streamed in rotation, the last bin of a pass in API order can be parsed before an earlier bin's last beats, so a pass marked parsed at its last bin raises error 6 on a valid list or retires a draw that still has records.
+     - serious
+     - The specification now states the RTL's rule: the reader counts, for each open pass, the bins not yet parsed to their last record, and the pass is parsed when that count of the oldest pass reaches zero. Stream beats arrive in grant order, and bins of two passes interleave.
+     - ``workload`` (24-record bins of two passes in rotation), ``errors`` (error 6)
+     - specification fixed; RTL unchanged
+   * - R25
+     - Two heads carried from the write buffer, then a third with only carried records in stages 1 and 2: the bypass rule named only reads, so the third head goes straight to the output register, collides with the first carried record and overtakes the second.
+     - serious
+     - The bypass now needs no read and no carried record in stage 1 or 2, and output credit, as the RTL does (a carry sets the stage's valid bit).
+     - ``workload`` (carries at one record a cycle; the testbench checks the order of every record); no directed case of three heads from the buffer
+     - specification fixed; RTL unchanged; directed case open
+   * - R26
+     - The lap marker of a bypassed or carried record was not fixed in time. Taken at its write turn, the record lies behind the read pointer and gets the next lap, so one lap later the head read returns the bank's stale record.
+     - serious
+     - The lap marker is fixed at the intake register, where the sequence number is at or ahead of the read pointer, and kept with the record in the write buffer, as the RTL does.
+     - ``workload``, ``backpressure`` (many laps of the 512-record window)
+     - specification fixed; RTL unchanged
+   * - R27
+     - Read literally, a record that arrives as the head never "becomes the head" in the intake, so it is written and read through a bank, and reaches ``cpl_data`` 7 to 9 cycles after its port, against the limit of 7.
+     - serious
+     - The record at the read pointer is taken from the intake register or the write buffer in every cycle in which it waits there unmarked and output credit allows, as the RTL does.
+     - ``latency`` (``head_latency_cycles`` 4)
+     - specification fixed; RTL unchanged
+   * - R28
+     - With ``beat_busy`` defined as "the write buffer holds a beat", segment beats of one core granted four cycles apart find the flag still high when the second is steered, and R stalls for a cycle at each.
+     - serious
+     - The reader steers a core's segment beats at least four cycles apart from its own count, and ``beat_busy`` is defined as the RTL has it, a look-ahead that is high in the three cycles after a beat is taken. The write buffer writes a beat's four words in four consecutive cycles.
+     - ``workload`` (``axi_rready`` low in 0 window cycles)
+     - specification fixed; RTL unchanged
+   * - R29
+     - At full load most stream beats go out urgent at a pacing count of 1, with no margin, so a stream beat that returns a cycle later than the one before costs a tile-job, although the specification claimed a margin for a late beat.
+     - minor
+     - The claim is removed, and the specification states that an urgent beat keeps no margin and that a stream beat returning later than the one before costs the parser a cycle. Making a beat urgent at a count of 2 was not tried.
+     - ``workload`` (1 window cycle without a beat)
+     - specification fixed; RTL unchanged; open at a varying latency
+   * - R30
+     - After an L2 stall that returns about 9 stream beats back to back, every beat beyond the two that the parse buffer holds waits about three cycles at the port, and ``axi_rready`` stays low for about 20 cycles, where the specification and the port behaviour said a cycle or a few.
+     - minor
+     - The specification and the port behaviour now give the bound (about three cycles for each stream beat beyond the first two, about 20 cycles at 32 cycles of latency, at most about 40 with the 16 stream reads that the FIFO allows) and state why no deadlock follows.
+     - ``backpressure``; no directed case that returns all stream beats first after a stall
+     - specification fixed; directed case open
+   * - R31
+     - The job queue holds an entry over two L2 round trips, so 20 entries keep full throughput up to about 40 to 48 cycles of latency, not up to the 62 cycles that the 64 reads allow.
+     - minor
+     - The specification gives the hold time as 112 + 2(L - 32) cycles, the limit of about 40 to 48 cycles, and the fall above it, as estimates, and says that the 64 reads bound the AR side only.
+     - none (no run at 40 to 62 cycles)
+     - specification fixed; the figures are estimates
+   * - R32
+     - The area, utilization, cell count and power tables predate the larger queue, about 5,000 to 6,000 more cells.
+     - minor
+     - Synthesis was run on the changed RTL, and the cell count is given in the specification's unit notes. Utilization and power were not measured again.
+     - ``make synth`` and ``signoff run --only size`` at 95f9185
+     - 167,720 cells, 11.8% above the limit and within the size bar (was 159,982); utilization and power open
+   * - R33
+     - The paced threshold could be read as a count of 2 or as the last beat's records less two, and after a beat of one record the second reading allows no paced grant.
+     - minor
+     - The flags are given as numbers: paced at 0 or at most the last beat's records less 2, urgent at most 1, early at most 3, each clear in the cycle after a stream grant. After a beat of one or two records a stream beat waits for a count of 0 and can cost the parser a cycle, which the specification now says.
+     - ``workload``, ``partial``
+     - specification fixed; RTL unchanged
+   * - R34
+     - The spacing of descriptor reads was not given, and back-to-back descriptor beats stall R behind a buffer said to drain in two cycles.
+     - minor
+     - Descriptor reads are spaced as segment reads (at least four cycles, and three other grants or eight cycles), and the buffer drains in at most four cycles with its writes alternating with registration reads. A second descriptor beat right behind the first waits, which the specification now says.
+     - ``workload``, ``dependencies``
+     - specification fixed; RTL unchanged
+   * - R35
+     - "After three other grants" did not say whether other grants are any reads or segment reads only.
+     - minor
+     - Any reads: three reads of any kind since the core's last segment grant, or eight cycles, and never less than four cycles.
+     - ``workload``
+     - specification fixed
+   * - R36
+     - "The core granted sits out that cycle as well" was redundant or meant a second cycle.
+     - minor
+     - A core granted a stream beat is not ready in the next cycle, the same cycle in which no stream beat is granted at all. It can be granted again two cycles after its grant.
+     - ``workload``
+     - specification fixed
+   * - R37
+     - "No list read is in flight" did not say whether descriptor reads count.
+     - minor
+     - Only header and bin table reads count.
+     - ``workload``
+     - specification fixed
+   * - R38
+     - A bin's last stream beat needs four free entries or only its own records.
+     - minor
+     - Four, and it reserves only its own records.
+     - ``workload``, ``dependencies`` (bins of 1 to 24 records)
+     - specification fixed
+   * - R39
+     - Whether a bin start costs a parser cycle was not stated.
+     - minor
+     - The bin start has its own register beside the parse output, and the first record of a bin is parsed only after its bin start has been sent.
+     - ``workload``
+     - specification fixed
+   * - R40
+     - The timing of ``beat_busy`` and what "a beat waits" means were open.
+     - minor
+     - As R28.
+     - ``workload``
+     - specification fixed
+   * - R41
+     - Where the stream and segment FIFOs pop was not stated. Popping after the skid buffer would let the 64-entry segment FIFO overflow.
+     - minor
+     - Both pop when their beat leaves the port register, where a read stops counting as outstanding.
+     - ``workload``, ``backpressure``
+     - specification fixed; RTL unchanged
+   * - R42
+     - After a replay error, it was not said what happens to stream beats of bins behind the fault, and error 7 on a stream beat could give the next beat's records the faulty beat's numbers.
+     - minor
+     - The rule that a fault stops the replay at its place in API order stands, and beats of bins behind the fault are dropped. Error 7 is now stated as taken when its beat leaves the port register: the parser stops there, and the completion stream returns the records up to the first one not parsed.
+     - ``errors`` (every error code)
+     - specification fixed; the numbering of a later beat of the faulty bin is not read again, open
+   * - R43
+     - A stream beat waiting at the skid head for a full parse buffer when ``ABORT`` is taken would never move, and the abort would not end.
+     - serious
+     - While the block aborts, the beat at the head of the skid buffer is dropped in the cycle it is offered, as the RTL does.
+     - ``registers`` (``ABORT`` in mid-replay)
+     - specification fixed; RTL unchanged
+   * - R44
+     - The place in API order and the pass to log for error 7 on a segment beat were not defined.
+     - minor
+     - Error 7 is logged with the pass being parsed and index 0, and has no place in API order, as R42.
+     - ``errors`` (error 7)
+     - specification fixed
+   * - R45
+     - "A record register" of the carry could be one register for both stages, so two carries in a row lose a record.
+     - serious
+     - One record register in each stage, as the RTL has.
+     - ``workload``
+     - specification fixed; RTL unchanged
+   * - R46
+     - When the valid map bit of a written record shows was not clear.
+     - minor
+     - The bit is set in the cycle after the write turn and shows two cycles after the record leaves the buffer. A record that becomes the head in between waits one cycle.
+     - ``workload`` (8 window cycles without a record)
+     - specification fixed; RTL unchanged
+   * - R47
+     - Whether a bypass needs output credit was not stated.
+     - minor
+     - It does, and a head that cannot be taken for lack of credit is taken in a later cycle (R27).
+     - ``backpressure`` (``cpl_ready`` held low)
+     - specification fixed; RTL unchanged
+   * - R48
+     - The order of the reorderer's write buffer was not stated.
+     - minor
+     - It is not a FIFO: it writes, in rotation, the first entry whose write may go (a marked entry, any entry when the head read does not hold the turn, or an entry for the free bank).
+     - ``workload``
+     - specification fixed; RTL unchanged

@@ -116,8 +116,13 @@ return in order. Beats of different IDs may return in any order.
 ``axi_rlast`` is not used, because every read is one beat. A response of
 SLVERR or DECERR is replay error 7, and its data is discarded.
 
-Up to 64 reads are outstanding. ``axi_rready`` is high in normal operation
-and falls only when a beat cannot be stored, for a few cycles.
+Up to 64 reads are outstanding. ``axi_rready`` is high while L2 returns
+each beat at one latency, and falls only when a beat cannot be stored. After
+an L2 stall that returns the beats of one ID back to back, it can stay low
+for about three cycles for each stream beat beyond the first two (about 20
+cycles for the 9 stream reads outstanding at 32 cycles of latency, at most
+about 40), and for a few cycles for segment beats of one core or descriptor
+beats.
 
 A read may return at any latency, from the cycle after its address is
 accepted on. The block's function does not depend on the latency. Its

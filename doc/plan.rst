@@ -152,8 +152,12 @@ on each other. A registration in the same cycle as a retire masks the retiring
 entries out of the new wait vector.
 
 The parser increments a draw's outstanding-records counter for every record
-it parses, and a completion decrements it. When the parser reaches the end of
-a pass, it marks every draw of the pass as parsed. An entry retires in the
+it parses, and a completion decrements it. The reader counts, for each open
+pass, the bins whose records are not all parsed, loaded from ``bin_count``
+and decremented when a bin's last record is parsed. When that count of the
+oldest open pass reaches zero, the pass is parsed to its end, and the
+reader marks every draw of the pass as parsed. Bins are streamed in rotation,
+so the last bin in API order is not always the last one parsed. An entry retires in the
 first cycle in which it is parsed, registered and has no outstanding records.
 Retiring clears its column in every wait vector and frees the entry. A draw
 with no records retires as soon as its pass is parsed.
@@ -190,8 +194,10 @@ read                   reserved before the AR
 =====================  ==================================================
 pass header beat       room for one beat in the header buffer
 bin table beat         room for four bin entries in the bin buffer
-descriptor beat        nothing: the descriptor write buffer drains in two
-                       cycles and is never blocked
+descriptor beat        nothing: the descriptor write buffer drains in at
+                       most four cycles, its two writes alternating with
+                       registration reads, and descriptor reads are at
+                       least four cycles apart
 visibility stream      four entries of the bin's core's job queue (fewer
 beat                   for the last beat of a bin)
 segment beat           four free words in the core's ring
@@ -243,6 +249,16 @@ parsed only once the check of the pass before it has ended, so each pass
 gets its own check even when all of its records were parsed before the pass
 ahead of it ended, as happens at a short L2 latency.
 
+Error 7 has no place in API order, because a descriptor or segment beat
+serves many records and a stream beat's records are not yet numbered. It is
+taken in the cycle in which its beat leaves the port register, and logged
+with the pass being parsed and index 0. The parser stops there: every record
+parsed before it is still issued and completed, no record is parsed after
+it, and the completion stream returns the records up to the first one that
+was not parsed. Records of bins streamed in rotation that were parsed beyond
+that point stay in the reorderer until ``ABORT`` or a reset of the core
+domain, as after the other errors. The faulty beat's data is dropped.
+
 =====  ============================================================
 code   index logged
 =====  ============================================================
@@ -271,6 +287,14 @@ allows, synthesis gives about 160,000 cells, of which about 145,000 are
 neither buffers nor ties. The planned size is therefore 150,000 cells, which
 is the specification's cell limit. Nothing is added or removed to move the
 count.
+
+The changes to the reader's stream order, the job queue of 20 entries, the
+reorderer's head carry and the descriptor store read raise the count. Synthesis
+of commit 95f9185 (``make synth``) gives 167,720 cells, of which 151,097 are
+neither buffers nor ties, against 159,982 at the frozen RTL, so the block is
+11.8% above the cell limit and within the sign-off size bar of 1.5 times it.
+All twelve SRAMs remain. The split by unit, utilization and power were not
+measured again.
 
 ============================  ===================================  =========  ==========
 unit                          module                               estimate   run p1
@@ -379,7 +403,9 @@ signal                 width  meaning
                               subtracts what it has reserved and not pushed,
                               and counts a push out of its reservation one
                               cycle late to match this register
-``beat_busy[c]``       1      the write buffer holds a beat
+``beat_busy[c]``       1      a beat steered in the next cycle would find
+                              the write buffer still writing: high in the
+                              three cycles after a beat is taken
 ``head_valid[c]``      1      the head job is staged and the port has space
 ``head_tag[c]``        7      its tag
 ``slice_idle[c]``      1      queue empty, nothing staged, requested or sent
@@ -418,42 +444,65 @@ Pipelines
 kinds of read, each on its own ID: pass headers and bin table beats (ID 0),
 descriptors (ID 1), visibility streams (ID 2) and segment beats (ID 3). L2
 returns the beats of one ID in order, so a FIFO of core numbers for the stream
-and segment IDs steers each beat, and stream beats arrive in pass order.
-Up to 64 beats are in flight (see L2 latency and job queue depth).
+and segment IDs steers each beat. Stream beats arrive in the order of their
+grants, so the bins of one pass, and of two passes, interleave. Up to 64
+beats are in flight (see L2 latency and job queue depth). Each FIFO pops when
+its beat leaves the port register, where a read stops counting as
+outstanding. The segment FIFO has 64 entries, one for every read that can be
+outstanding. The stream FIFO has 16, and a stream beat is granted only while
+it has a free entry after the grants already counted.
 
 A read is eligible once the space that its beat needs is reserved (see
 Reservation rules) and its own ordering rule lets it go. A core is ready to
 stream when it has a bin with stream beats left, the bin's pass is
 registered, and its job queue has four free entries beyond those already
-reserved. The arbiter grants the first eligible read in this order:
+reserved. The last beat of a bin also needs four, and reserves only its own
+records. A core granted a stream beat is not ready in the next cycle, because
+its bin state and reservation change with the grant.
+
+Three flags of the pacing count (below) order the stream beats. Each compares
+the count as it will stand in the next cycle without a new grant, is
+registered, and is clear in the cycle after a stream grant:
+
+=======  ==============================================================
+flag     set when the pacing count is
+=======  ==============================================================
+paced    0, or at most the record count of the last stream beat less 2
+urgent   at most 1
+early    at most 3
+=======  ==============================================================
+
+The arbiter grants the first eligible read in this order:
 
 =====  ====================  ================================================
 order  read                  eligible when
 =====  ====================  ================================================
-1      urgent stream beat    a paced stream beat is eligible and at most one
-                             record is left in the pacing count
+1      urgent stream beat    a paced or early stream beat is eligible and
+                             the urgent flag is set
 2      descriptor beat       the open pass has descriptor beats left and
                              their spacing has passed
 3      bin table beat        bin entries of the pass are left, the bin buffer
-                             is empty and no list read is in flight
+                             is empty and no header or bin table read is in
+                             flight (descriptor reads do not count)
 4      pass header           no header is held, the last pass has not been
-                             read and no list read is in flight
+                             read and no header or bin table read is in
+                             flight
 5      segment beat          a core's segment request has passed its spacing,
                              in rotation over the cores
-6      paced stream beat     a core is ready to stream and at most two
-                             records less than the last beat are left in the
-                             pacing count
-7      early stream beat     a core is ready to stream and at most three
-                             records are left in the pacing count
+6      paced stream beat     a core is ready to stream and the paced flag is
+                             set
+7      early stream beat     a core is ready to stream, the early flag is set
+                             and no read of rows 2 to 5 is eligible
 =====  ====================  ================================================
 
 Stream beats go to the ready cores in rotation. The channel therefore stays
 idle only when no read is eligible at all (no list read, no segment request
 past its spacing, and no core ready to stream or a pacing count above three
-records), when 64 reads are outstanding, or when ``axi_arready`` has held
-both the AR register and its spare. Every grant comes from registered flags and counters (the candidate
-bits, the pacing flags and the spacing counters) through the priority above,
-so ``axi_arready`` and the R channel reach none of it.
+records), when 64 reads are outstanding, or when ``axi_arready`` has held both
+the AR register and its spare. Every grant comes from registered flags and
+counters (the candidate bits, the pacing flags and the spacing counters)
+through the priority above, so ``axi_arready`` and the R channel reach none of
+it.
 
 An urgent stream beat goes ahead of descriptor, bin table and header reads
 because a stream beat granted a cycle late leaves the parser a cycle without
@@ -461,38 +510,59 @@ a record, which is a tile-job lost at one tile-job a cycle, while those reads
 only wait a cycle. Segment beats go ahead of paced stream beats, so that the
 records already parsed get their command words first.
 
-Segment reads rotate over the cores, and a core is granted a segment read at
-most once in four cycles, after three other grants or after eight cycles
-alone. The rotation does not serve the oldest bin first: every core's SRAM is
+Segment reads rotate over the cores. A core's segment request has passed its
+spacing at least four cycles after the core's last segment grant, once three
+reads of any kind have been granted since that grant or eight cycles have
+passed. Descriptor reads are spaced by the same rule from the last
+descriptor grant. The rotation does not serve the oldest bin first: every core's SRAM is
 about three quarters busy, so a core whose requests wait behind an older bin
 on another core loses SRAM cycles that it cannot make up later.
 
 The pacing count holds the records of the stream beats granted and not yet
 parsed, had the beats returned at once, and falls by one a cycle. A paced
-stream beat keeps two records of margin in the two-beat parse buffer: it goes
-out only when the buffer would hold the beat being parsed and at most two
-records less than one more beat. The margin covers a beat that returns a
-cycle late and the cycles from the port to the buffer, so a paced stream beat
-never waits at the port. An early stream beat goes out only in a cycle in
-which no other read is eligible, and keeps one record of margin. That is
-enough while L2 returns each beat at its latency. After an L2 stall that returns
-stream beats back to back, an early stream beat may wait at the port for a
-cycle, and ``axi_rready`` falls, as it does for two segment beats of one core.
-The flags of the pacing count are registered before the grant of their cycle
-is counted, so no stream beat is granted in the cycle after a stream grant,
-and the core granted sits out that cycle as well.
+stream beat keeps two records of margin in the two-beat parse buffer: the
+buffer would hold the beat being parsed and at most two records less than one
+more beat. An early stream beat keeps one record of margin. At a constant L2
+latency these margins cover the cycles from the port to the buffer, so such
+a beat never waits at the port. An urgent stream beat keeps none. At full
+load a segment request is nearly always eligible when the count falls to 2,
+so most stream beats go out urgent at a count of 1. Such a beat that returns
+a cycle later than the stream beat before it leaves the parser a cycle
+without a record, and that tile-job is lost. With the stream beats at one
+latency no cycle is lost this way. After a record count of 1 or 2 in the
+last beat, the paced flag is set only at a count of 0, and a stream beat
+that waits behind segment reads until then also costs the parser a cycle.
+
+After an L2 stall that returns stream beats back to back, the two halves of
+the parse buffer take the first two. Every later one waits at the port until
+a half has been parsed, about three cycles for a beat of four records, and
+``axi_rready`` stays low meanwhile, with the beats of the other IDs behind
+it. With the 9 stream reads in flight at 32 cycles of latency that is about
+20 cycles, and at most about 40 with the 16 that the stream FIFO allows.
+There is no deadlock, because stream beats are granted only for registered
+passes with reserved queue entries, so the parser always takes them in
+time.
 
 R beats are registered at the port, behind a two-beat skid buffer, and
 steered: segment beats to the core's write buffer, descriptor beats to the
 scoreboard, header and bin beats to their buffers, stream beats to the parse
 buffer. ``axi_rready`` falls when the beat at the head of the skid buffer
-cannot move on, for instance when two segment beats for one core arrive
-within four cycles after an L2 stall. The parser takes one record a cycle,
-and parses a pass only after every draw of that pass is registered. Records
-of the next pass may be parsed before the pass ahead of them ends, so the
-parser does not stop at a pass boundary. With the parser waiting at each
-boundary for the count check, the sustained workload parsed only 0.97
-records a cycle.
+cannot move on, for instance when two segment beats for one core arrive within
+four cycles after an L2 stall, or stream beats back to back (see above). The
+reader steers a core's segment beats at least four cycles apart, counted from
+its own steering, the time that the core's write buffer takes to write a
+beat's four words in four consecutive cycles, so beats granted four cycles
+apart pass without a stall. A beat that waits for ``desc_ready`` holds the
+skid buffer too, and a second descriptor beat that returns right behind the
+first waits for its two writes. While the block aborts, the beat at the head
+of the skid buffer is dropped in the cycle it is offered, so no beat waits for
+the parse buffer or the scoreboard. The bin start of a core has its own
+register beside the parse output, and the first record of a bin is parsed only
+after its bin start has been sent. The parser takes one record a cycle, and
+parses a pass only after every draw of that pass is registered. Records of the
+next pass may be parsed before the pass ahead of them ends, so the parser does
+not stop at a pass boundary. With the parser waiting at each boundary for the
+count check, the sustained workload parsed only 0.97 records a cycle.
 
 The reader also holds the replay control: idle, running, stopped after an
 error, and aborting. ``ABORT`` stops all new reads and issue, waits until
@@ -555,7 +625,12 @@ the 512-bit valid map and passes its tag to the scoreboard. The head is read
 in alternate banks, one record a cycle, so each bank takes a write only in
 every other cycle. A four-entry write buffer holds completions that bunch on
 one bank. The buffer takes a completion whenever it has room after this
-cycle's write.
+cycle's write. It is not a FIFO: each cycle it writes, in rotation from the
+entry after the last one written, the first entry whose write may go, which
+is a marked entry, or any entry while the head read does not hold the turn,
+or an entry for the bank that the head read leaves free. The lap marker of a
+record is fixed at the intake register, where its sequence number is at or
+ahead of the read pointer, and is kept with the record in the buffer.
 
 The intake picks one transport register a cycle in this order:
 
@@ -575,26 +650,31 @@ read pointer, both registered.
 
 At one record a cycle each bank is busy in every cycle, with a write or a
 read, so the head never takes a bank write and read when it can be found
-unwritten. In the cycle in which a record becomes the head, it is taken from
-the intake register or from the write buffer, wherever it waits:
+unwritten. In every cycle in which the record at the read pointer is not yet
+in the valid map and waits unmarked in the intake register or the write
+buffer, and the output credit allows one more record, it is taken from
+there:
 
-* With no read in stage 1 or 2 of the bank read pipeline, it goes straight
-  to the output register. This is the head bypass that sets the head
-  latency.
-* With reads in flight, it is carried: it enters stage 1 in place of a bank
-  read, in a record register that loads only for a carry, moves to stage 2
-  with the reads ahead of it, and in stage 2 replaces the bank's data on the
-  way to the output register. The read pointer advances as for a read, so
+* With no read and no carried record in stage 1 or 2 of the bank read
+  pipeline, it goes straight to the output register. This is the head
+  bypass that sets the head latency.
+* Otherwise it is carried: it enters stage 1 in place of a bank read, in a
+  record register of stage 1 that loads only for a carry, moves to the
+  record register of stage 2 with the reads ahead of it, and in stage 2
+  replaces the bank's data on the way to the output register. The read pointer advances as for a read, so
   the next head read goes out in the next cycle and the record stays in
   order behind the reads ahead of it.
 
-A head read and a carry never meet, because a record reaches the valid map
-only a cycle after it has left the write buffer. After a carried head, as
+A record's bit of the valid map is set in the cycle after its write turn,
+so it shows two cycles after the record has left the write buffer. A head
+read and a carry therefore never meet. A record that becomes the head in
+the cycle between waits for its bit, one cycle. After a carried head, as
 after a read, the head read keeps its bank ahead of a buffer write in the
 next cycle. A bypassed or carried record keeps its place in the write buffer,
-marked, and its write turn only sets its bit of the valid map to its lap
-marker, without a bank write. The output credit counts a carried record in
-stage 1 or 2 as it counts a read.
+marked, and its write turn only sets its bit of the valid map to the lap
+marker stored with it, without a bank write. The output credit counts a
+carried record in stage 1 or 2 as it counts a read, and a bypass also needs
+credit.
 
 Memories
 --------
@@ -908,17 +988,56 @@ depend on the latency, and the testbench also replays at 4, 8 and 80 cycles. A
 read counts as outstanding from the cycle after its grant, when it stands in
 the AR register, until its beat has left the R port register: one cycle in the
 AR register, 32 in L2 and one in the port register, 34 cycles. At one beat a
-cycle the block therefore has 34 reads outstanding. It allows 64, which keeps
-one beat a cycle up to an L2 latency of 62 cycles. A quarter of the beats are
-stream beats, so about 9 stream reads are outstanding, and the FIFO of their
-cores holds 16. The FIFO of segment read cores holds all 64.
+cycle the block therefore has 34 reads outstanding. It allows 64, so the AR
+side alone would keep one beat a cycle up to an L2 latency of 62 cycles. A
+quarter of the beats are stream beats, so about 9 stream reads are
+outstanding on average. Stream grants are at least two cycles apart, so more
+can be in flight, and the FIFO of their cores holds 16, with stream grants
+waiting for a free entry. The FIFO of segment read cores holds all 64.
 
 The reads that a core can keep outstanding are bounded by its job queue,
 because a stream read needs four free entries before its grant. An entry is
 reserved at the grant of its record's stream read and freed when the record's
 tile-job issues:
 
-=====================================================  ===
+=====================================================  ==========
+step                                                   cycles
+=====================================================  ==========
+stream read to the record's entry in the queue         about 40
+segment request                                        about 4
+segment read to the issue of the tile-job              about 43
+waits for the segment grant and for the core's SRAM    about 25
+total                                                  about 112
+=====================================================  ==========
+
+The stream read counts the AR register, L2, the port and skid registers, the
+parse buffer, the parse of up to four records, the job register and the
+slice's push register. The segment request counts planning and the request
+register. The segment read counts the AR register, L2, the port and skid
+registers, steering, four write cycles, staging and the issue. A core's SRAM
+is three quarters busy, and its tile-jobs issue in order, so a staged
+tile-job waits for the ones ahead of it.
+
+A core takes a tile-job every 8 cycles, so it holds about 14 entries on
+average. While they are held, the core must still find four free entries for
+its next stream beat, or its stream read waits and the parser runs dry. The
+entries in use also swing around their mean as beats of four records arrive
+and a core's segment beats bunch. The queue therefore has 14 entries for the
+mean, four for the next stream beat and two for the swing, 20 in all.
+Counting only the segment round trip gives 16 entries, which is too few: with
+every queue at its mean and one reservation, no core can reserve a stream
+beat, the parser runs dry and the read channel idles behind it.
+
+The hold time of an entry holds two L2 round trips, about 112 + 2(L - 32)
+cycles at an L2 latency of L cycles, so the entries held grow by one for
+every four cycles of latency. The 20 entries keep one tile-job a cycle up to
+about 40 to 48 cycles of latency (the upper figure when a core's occupancy
+just before a stream grant is counted instead of its mean), and the twelve
+places for beat addresses run out at about the same latency. Above it the
+throughput falls about as 14 / ((112 + 2(L - 32)) / 8) of full rate, about
+0.65 tile-jobs a cycle at 62 cycles. These figures are estimates from the
+table above and were not run.
+
 A stream beat brings a core four tile-jobs, 32 cycles of its work, so a core
 keeps up only when it can request its next stream beat while the last one's
 records still wait for the fetch pointer. That takes places for the beat

@@ -47,9 +47,9 @@ units hold in flops (run p1 gives the split by unit).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile-jobs issued a cycle | at least 1.0 | 0.9910 (open) | bench `test=workload`, 8544c76 |
-| completions returned a cycle | at least 1.0 | 0.9905 (open) | bench `test=workload`, 8544c76 |
-| bits fetched a cycle | at least 256 | 253.2 (open) | bench `test=workload`, 8544c76 |
+| tile-jobs issued a cycle | at least 1.0 | 1.0011 | bench `test=workload`, 95f9185 |
+| completions returned a cycle | at least 1.0 | 0.9983 (open) | bench `test=workload`, 95f9185 |
+| bits fetched a cycle | at least 256 | 255.94 (open) | bench `test=workload`, 95f9185 |
 | head latency | at most 7 cycles | 4 | bench `test=latency`, 63ea86d |
 | setup at SS, placed, ideal clocks | slack at least 0 | +3.1 ps | [p7](runs/p7-global-route-repair.rst) |
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | -11.1 ps, TNS -50.0 ps (open: scoreboard entry `ready` registers) | [p11](runs/p11-first-routed.rst) |
@@ -62,7 +62,7 @@ units hold in flops (run p1 gives the split by unit).
 | power with every core parked | at most 15% of full load | 10.45% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
 | power with two cores busy | at most 40% of full load | 36.73% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
 | static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.43% on VDD and 1.19% on VSS in sign-off's static analysis from the bump array at full load; the check passes | `signoff run`, [p19](runs/p19-hold-margin.rst) |
-| cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 159,982 synthesized | [p5](runs/p5-frozen-rtl.rst) |
+| cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 167,720 synthesized (open; 159,982 on the frozen RTL in [p5](runs/p5-frozen-rtl.rst)) | `make synth` and `signoff run --only size` at 95f9185 |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
 | utilization over the L, final database | (53% planned) | 56.52%, taps and repair buffers in, fill out | `make utilization-check` on [p19](runs/p19-hold-margin.rst) |
 | detailed route violations | none | 0 after iteration 7 of the one detailed route; sign-off's routing group: 0 violations, opens and shorts | [p18](runs/p18-far-leaves.rst) |
@@ -72,28 +72,29 @@ units hold in flops (run p1 gives the split by unit).
 
 These were found by runs, probes or reading, and are not yet mended. The
 mutation run catches 29 of the 30 mutants it draws and 20 of 20 in control
-logic, and coverage reaches 99.39% of lines and 98.69% of branches
-(`signoff run --only design,bench,coverage,mutants` at a374cbd). The
+logic, and coverage reaches 99.72% of lines and 99.10% of branches
+(`signoff run --only design,bench,coverage,mutants` on the RTL of 95f9185). The
 eleven gate-level runs pass on the synthesized netlist of run p7
 (`signoff run --only coverage,gatesim` at 5af0a25).
 
 - One mutant survives the bench: the reorderer's write buffer entries lose
   the `!read_first_q` term of their eligibility (`completion_reorderer.sv`,
-  the write buffer; mutant 28 of the run at a374cbd). It costs throughput
+  the write buffer; mutant 28 of the run at a374cbd, mutant 29 of the run
+  on the RTL of 95f9185). It costs throughput
   only: 0.9895 completions a cycle in the steady window instead of 0.9905,
   and 17 cycles on the whole workload. The bench at 03e2068 caught it only
   because its window, which was not steady, gave 0.9705 with the mutant
   and 0.9771 without, 0.002 above the bench's floor of 0.975. No run yet
   measures the reorderer's bank scheduling closely enough to catch it.
-- The workload's figures stay short of one a cycle on its steady window,
-  passes 2 to 9 of its twelve (specification, Throughput measurement):
-  0.9910 jobs, 0.9905 completions and 253.19 bits a cycle on the frozen
-  RTL (bench at 8544c76; the RTL has not changed since 63ea86d). The fetch
-  budget is exactly one beat a tile-job, and R carries no beat in 51 of the
-  window's 4,652 cycles, each with reads outstanding and none due yet, so
-  the block sent no read a latency earlier. That limits all three figures
-  to about 0.989 in the long run. The pending row `goals` gives the lost
-  cycles by cause. Until 8544c76 the figures came from a quarter to three
+- The completions and fetch figures stay short of one a cycle on the
+  workload's steady window, passes 2 to 9 of its twelve (specification,
+  Throughput measurement): 1.0011 jobs, 0.9983 completions and 255.94 bits
+  a cycle at 95f9185, after the reader's stream order, the 20-entry job
+  queue and the reorderer's head carry (0.9910, 0.9905 and 253.19 on the
+  frozen RTL of 63ea86d). In the window's 4,616 cycles R carries no beat in
+  1 and the completion stream no record in 8, each with the head record's
+  completion taken the head latency or more before. The pending row `goals`
+  gives the lost cycles by cause. Until 8544c76 the figures came from a quarter to three
   quarters of a four-pass replay (0.9992, 0.9771 and 252.53), a window that
   was not steady: the records outstanding rose from 185 to 211 through it,
   and the bench now fails such a window.
@@ -113,10 +114,20 @@ eleven gate-level runs pass on the synthesized netlist of run p7
   0.975 at 21 of the 40 latencies, among them 30 and 31 cycles (0.9443 and
   0.9616). Tile-jobs stayed above 1.0 a cycle up to 31 cycles and fell to
   0.9381 at 39. Every other run passed at every latency.
-- The scoreboard's descriptor store read path (`draw_scoreboard.sv`, the
-  store's read side) is never reached by any run: a pass opens only after
-  the pass before has sent all its descriptor beats, so the store never
-  fills ahead of registration. It may be dead logic.
+- The reader lets a pass stream only once every opened pass is registered
+  (``registered_passes``). When the next pass opens before the one ahead of
+  it has finished registering, that one's stream reads wait for the next
+  pass's registration too. In the partial run, where a pass of 24 draws
+  registers from 12 descriptor beats, reading every descriptor from the
+  store (95f9185) delayed the end of pass 4's registration by 7 cycles, past
+  the opening of pass 5 (a probe copy of the RTL with printouts, not kept),
+  and pass 4's stream reads waited about 140 cycles more. The partial
+  window's figure fell from 0.2267 to 0.2087 tile-jobs a cycle. A flag per
+  pass from the scoreboard would remove the wait. The workload's steady
+  window is not affected.
+- The reader's rules after an L2 stall, at latencies above 48 cycles and
+  with stream beats of varying latency are stated in the specification
+  from reasoning (design review rows R23, R29 to R31); no run covers them.
 - Global routing needed 29 extra iterations at the notch's inner corner
   while the clock tree's root nets kept their double-spacing rule (runs p5,
   p7 and p8). The tree is now built without it (`flow/back.mk`), and
