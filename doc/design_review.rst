@@ -192,7 +192,7 @@ before the fix).
      - serious
      - Every descriptor is written to the store and read back through its two read stages for its registration, reads ahead of writes, and the path from the write buffer is removed. Registration takes one draw a cycle from stored descriptors, and otherwise follows the descriptor fetch with two writes and two reads in every four cycles.
      - coverage of the store's read side; ``workload`` (every pass returns 4 cycles later, once, from the read stages at the first pass; the steady window is unchanged); every bench run
-     - passes, steady window 1.0011 tile-jobs, 0.9983 completions, 255.94 bits a cycle at 95f9185 and at 55e8574
+     - passes, steady window 1.0011 tile-jobs, 0.9983 completions, 255.94 bits a cycle at 95f9185 and at 55e8574; every line of the store's read side covered (``--only coverage`` at 95f9185)
 
 
 Changes after the review

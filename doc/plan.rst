@@ -615,7 +615,12 @@ one before has started on its port.
 
 Registration runs beside the loop, one draw a cycle: the descriptor is read
 from the low SRAM, compared with every registered entry that is not of the
-open pass, and written with its wait vector. The end of a pass's parse can
+open pass, and written with its wait vector. Every descriptor is written to
+the store from the write buffer and read back through the store's two read
+stages, and registration reads go ahead of writes. Registration therefore
+takes one draw a cycle from descriptors already stored, and follows the
+descriptor fetch otherwise, two writes and two reads in every four cycles.
+A descriptor is registered four cycles after its write at the earliest. The end of a pass's parse can
 retire many draws at once, so the wake clears any set of columns in one cycle.
 
 **Completion reorderer.** Each completion port has a registered skid buffer
