@@ -513,8 +513,8 @@ records already parsed get their command words first.
 Segment reads rotate over the cores. A core's segment request has passed its
 spacing at least four cycles after the core's last segment grant, once three
 reads of any kind have been granted since that grant or eight cycles have
-passed. Descriptor reads are spaced by the same rule from the last
-descriptor grant. The rotation does not serve the oldest bin first: every core's SRAM is
+passed. Descriptor reads are spaced by the same rule from the last descriptor
+grant. The rotation does not serve the oldest bin first: every core's SRAM is
 about three quarters busy, so a core whose requests wait behind an older bin
 on another core loses SRAM cycles that it cannot make up later.
 
