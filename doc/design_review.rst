@@ -326,8 +326,8 @@ which every bench run passes.
      - The area, utilization, cell count and power tables predate the larger queue, about 5,000 to 6,000 more cells.
      - minor
      - Synthesis was run on the changed RTL, and the cell count is given in the specification's unit notes. Utilization and power were not measured again.
-     - ``make synth`` and ``signoff run --only size`` at 95f9185
-     - 167,720 cells, 11.8% above the limit and within the size bar (was 159,982); utilization and power open
+     - ``make synth``, ``signoff run --only size`` and ``make place`` with ``make check-floorplan`` on the RTL of 95f9185
+     - 167,720 cells, 11.8% above the limit and within the size bar (was 159,982); 54.5% of the L placed (was 52.91%); power open
    * - R33
      - The paced threshold could be read as a count of 2 or as the last beat's records less two, and after a beat of one record the second reading allows no paced grant.
      - minor

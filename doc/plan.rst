@@ -293,8 +293,10 @@ reorderer's head carry and the descriptor store read raise the count. Synthesis
 of commit 95f9185 (``make synth``) gives 167,720 cells, of which 151,097 are
 neither buffers nor ties, against 159,982 at the frozen RTL, so the block is
 11.8% above the cell limit and within the sign-off size bar of 1.5 times it.
-All twelve SRAMs remain. The split by unit, utilization and power were not
-measured again.
+All twelve SRAMs remain. Placed on the frozen outline (``make place``), the
+same RTL fills 54.5% of the L, against 52.91% at RTL freeze, within the
+floorplan check's two points of the 53% target. The split by unit and power
+were not measured again.
 
 ============================  ===================================  =========  ==========
 unit                          module                               estimate   run p1

@@ -51,7 +51,7 @@ units hold in flops (run p1 gives the split by unit).
 | completions returned a cycle | at least 1.0 | 0.9983 (open) | bench `test=workload`, 95f9185 |
 | bits fetched a cycle | at least 256 | 255.94 (open) | bench `test=workload`, 95f9185 |
 | head latency | at most 7 cycles | 4 | bench `test=latency`, 63ea86d |
-| setup at SS, placed, ideal clocks | slack at least 0 | +3.1 ps | [p7](runs/p7-global-route-repair.rst) |
+| setup at SS, placed, ideal clocks | slack at least 0 | +1.3 ps on the RTL of 95f9185 (+3.1 ps on the frozen RTL) | `make place` at 95f9185, [p7](runs/p7-global-route-repair.rst) |
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | -11.1 ps, TNS -50.0 ps (open: scoreboard entry `ready` registers) | [p11](runs/p11-first-routed.rst) |
 | hold at FF after the clock tree, global route parasitics | slack at least 0 | -1.8 ps after 151 hold buffers at global route | [p11](runs/p11-first-routed.rst) |
 | setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +12.41 ps at SS (function mode), hold +11.29 ps at TT and +7.58 ps at FF (both modes) | `signoff run`, [p19](runs/p19-hold-margin.rst) |
@@ -63,7 +63,7 @@ units hold in flops (run p1 gives the split by unit).
 | power with two cores busy | at most 40% of full load | 36.73% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
 | static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.43% on VDD and 1.19% on VSS in sign-off's static analysis from the bump array at full load; the check passes | `signoff run`, [p19](runs/p19-hold-margin.rst) |
 | cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 167,720 synthesized (open; 159,982 on the frozen RTL in [p5](runs/p5-frozen-rtl.rst)) | `make synth` and `signoff run --only size` at 95f9185 |
-| utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
+| utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um; 54.5% on the RTL of 95f9185 | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst); `make place` and `make check-floorplan` at 95f9185 |
 | utilization over the L, final database | (53% planned) | 56.52%, taps and repair buffers in, fill out | `make utilization-check` on [p19](runs/p19-hold-margin.rst) |
 | detailed route violations | none | 0 after iteration 7 of the one detailed route; sign-off's routing group: 0 violations, opens and shorts | [p18](runs/p18-far-leaves.rst) |
 | setup and hold at SS and FF, routed, flow's extraction | slack at least 0 | setup +15.13 ps, hold +7.58 ps after the threshold voltage ECO's 251 swaps (before it +16.06 and -0.56 ps) | [p19](runs/p19-hold-margin.rst) |
