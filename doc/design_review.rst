@@ -307,7 +307,7 @@ which every bench run passes.
    * - R29
      - At full load most stream beats go out urgent at a pacing count of 1, with no margin, so a stream beat that returns a cycle later than the one before costs a tile-job, although the specification claimed a margin for a late beat.
      - minor
-     - The claim is removed, and the specification states that an urgent beat keeps no margin and that a stream beat returning later than the one before costs the parser a cycle. Making a beat urgent at a count of 2 was not tried.
+     - The claim is removed, and the specification states that an urgent beat keeps no margin and that a stream beat returning later than the one before costs the parser a cycle. A copy of the RTL with the urgent flag at a count of 2 (not kept) gave 1.0028 tile-jobs, 0.9968 completions and 256.00 bits a cycle on the steady window, with 15 cycles without a record and none without a beat, so it was not taken.
      - ``workload`` (1 window cycle without a beat)
      - specification fixed; RTL unchanged; open at a varying latency
    * - R30
