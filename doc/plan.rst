@@ -152,8 +152,12 @@ on each other. A registration in the same cycle as a retire masks the retiring
 entries out of the new wait vector.
 
 The parser increments a draw's outstanding-records counter for every record
-it parses, and a completion decrements it. When the parser reaches the end of
-a pass, it marks every draw of the pass as parsed. An entry retires in the
+it parses, and a completion decrements it. The reader counts, for each open
+pass, the bins whose records are not all parsed, loaded from ``bin_count``
+and decremented when a bin's last record is parsed. When that count of the
+oldest open pass reaches zero, the pass is parsed to its end, and the
+reader marks every draw of the pass as parsed. Bins are streamed in rotation,
+so the last bin in API order is not always the last one parsed. An entry retires in the
 first cycle in which it is parsed, registered and has no outstanding records.
 Retiring clears its column in every wait vector and frees the entry. A draw
 with no records retires as soon as its pass is parsed.
@@ -190,8 +194,10 @@ read                   reserved before the AR
 =====================  ==================================================
 pass header beat       room for one beat in the header buffer
 bin table beat         room for four bin entries in the bin buffer
-descriptor beat        nothing: the descriptor write buffer drains in two
-                       cycles and is never blocked
+descriptor beat        nothing: the descriptor write buffer drains in at
+                       most four cycles, its two writes alternating with
+                       registration reads, and descriptor reads are at
+                       least four cycles apart
 visibility stream      four entries of the bin's core's job queue (fewer
 beat                   for the last beat of a bin)
 segment beat           four free words in the core's ring
@@ -243,6 +249,16 @@ parsed only once the check of the pass before it has ended, so each pass
 gets its own check even when all of its records were parsed before the pass
 ahead of it ended, as happens at a short L2 latency.
 
+Error 7 has no place in API order, because a descriptor or segment beat
+serves many records and a stream beat's records are not yet numbered. It is
+taken in the cycle in which its beat leaves the port register, and logged
+with the pass being parsed and index 0. The parser stops there: every record
+parsed before it is still issued and completed, no record is parsed after
+it, and the completion stream returns the records up to the first one that
+was not parsed. Records of bins streamed in rotation that were parsed beyond
+that point stay in the reorderer until ``ABORT`` or a reset of the core
+domain, as after the other errors. The faulty beat's data is dropped.
+
 =====  ============================================================
 code   index logged
 =====  ============================================================
@@ -271,6 +287,16 @@ allows, synthesis gives about 160,000 cells, of which about 145,000 are
 neither buffers nor ties. The planned size is therefore 150,000 cells, which
 is the specification's cell limit. Nothing is added or removed to move the
 count.
+
+The changes to the reader's stream order, the job queue of 20 entries, the
+reorderer's head carry and the descriptor store read raise the count. Synthesis
+of commit 95f9185 (``make synth``) gives 167,720 cells, of which 151,097 are
+neither buffers nor ties, against 159,982 at the frozen RTL, so the block is
+11.8% above the cell limit and within the sign-off size bar of 1.5 times it.
+All twelve SRAMs remain. Placed on the frozen outline (``make place``), the
+same RTL fills 54.5% of the L, against 52.91% at RTL freeze, within the
+floorplan check's two points of the 53% target. The split by unit and power
+were not measured again.
 
 ============================  ===================================  =========  ==========
 unit                          module                               estimate   run p1
@@ -373,13 +399,15 @@ signal                 width  meaning
 ``seg_request[c]``     1      a segment beat is wanted, ring words reserved;
                               held until the grant, then updated a cycle later
 ``seg_address[c]``     35     its beat address (address bits 39:5)
-``queue_free[c]``      5      free job-queue entries (0 to 16), and no more
+``queue_free[c]``      5      free job-queue entries (0 to 20), and no more
                               than the free places for beat addresses (0 to
                               12); the reader
                               subtracts what it has reserved and not pushed,
                               and counts a push out of its reservation one
                               cycle late to match this register
-``beat_busy[c]``       1      the write buffer holds a beat
+``beat_busy[c]``       1      a beat steered in the next cycle would find
+                              the write buffer still writing: high in the
+                              three cycles after a beat is taken
 ``head_valid[c]``      1      the head job is staged and the port has space
 ``head_tag[c]``        7      its tag
 ``slice_idle[c]``      1      queue empty, nothing staged, requested or sent
@@ -418,25 +446,125 @@ Pipelines
 kinds of read, each on its own ID: pass headers and bin table beats (ID 0),
 descriptors (ID 1), visibility streams (ID 2) and segment beats (ID 3). L2
 returns the beats of one ID in order, so a FIFO of core numbers for the stream
-and segment IDs steers each beat, and stream beats arrive in pass order.
-Segment and descriptor reads go first, then stream beats in rotation over the
-cores with an assigned bin, then headers and bin table beats. Up to 64 beats
-are in flight. A core is granted a segment read at most once in four cycles.
+and segment IDs steers each beat. Stream beats arrive in the order of their
+grants, so the bins of one pass, and of two passes, interleave. Up to 64
+beats are in flight (see L2 latency and job queue depth). Each FIFO pops when
+its beat leaves the port register, where a read stops counting as
+outstanding. The segment FIFO has 64 entries, one for every read that can be
+outstanding. The stream FIFO has 16, and a stream beat is granted only while
+it has a free entry after the grants already counted.
+
+A read is eligible once the space that its beat needs is reserved (see
+Reservation rules) and its own ordering rule lets it go. A core is ready to
+stream when it has a bin with stream beats left, the bin's pass is
+registered, and its job queue has four free entries beyond those already
+reserved. The last beat of a bin also needs four, and reserves only its own
+records. A core granted a stream beat is not ready in the next cycle, because
+its bin state and reservation change with the grant.
+
+Three flags of the pacing count (below) order the stream beats. Each compares
+the count as it will stand in the next cycle without a new grant, is
+registered, and is clear in the cycle after a stream grant:
+
+=======  ==============================================================
+flag     set when the pacing count is
+=======  ==============================================================
+paced    0, or at most the record count of the last stream beat less 2
+urgent   at most 1
+early    at most 3
+=======  ==============================================================
+
+The arbiter grants the first eligible read in this order:
+
+=====  ====================  ================================================
+order  read                  eligible when
+=====  ====================  ================================================
+1      urgent stream beat    a paced or early stream beat is eligible and
+                             the urgent flag is set
+2      descriptor beat       the open pass has descriptor beats left and
+                             their spacing has passed
+3      bin table beat        bin entries of the pass are left, the bin buffer
+                             is empty and no header or bin table read is in
+                             flight (descriptor reads do not count)
+4      pass header           no header is held, the last pass has not been
+                             read and no header or bin table read is in
+                             flight
+5      segment beat          a core's segment request has passed its spacing,
+                             in rotation over the cores
+6      paced stream beat     a core is ready to stream and the paced flag is
+                             set
+7      early stream beat     a core is ready to stream, the early flag is set
+                             and no read of rows 2 to 5 is eligible
+=====  ====================  ================================================
+
+Stream beats go to the ready cores in rotation. The channel therefore stays
+idle only when no read is eligible at all (no list read, no segment request
+past its spacing, and no core ready to stream or a pacing count above three
+records), when 64 reads are outstanding, or when ``axi_arready`` has held both
+the AR register and its spare. Every grant comes from registered flags and
+counters (the candidate bits, the pacing flags and the spacing counters)
+through the priority above, so ``axi_arready`` and the R channel reach none of
+it.
+
+An urgent stream beat goes ahead of descriptor, bin table and header reads
+because a stream beat granted a cycle late leaves the parser a cycle without
+a record, which is a tile-job lost at one tile-job a cycle, while those reads
+only wait a cycle. Segment beats go ahead of paced stream beats, so that the
+records already parsed get their command words first.
+
+Segment reads rotate over the cores. A core's segment request has passed its
+spacing at least four cycles after the core's last segment grant, once three
+reads of any kind have been granted since that grant or eight cycles have
+passed. Descriptor reads are spaced by the same rule from the last descriptor
+grant. The rotation does not serve the oldest bin first: every core's SRAM is
+about three quarters busy, so a core whose requests wait behind an older bin
+on another core loses SRAM cycles that it cannot make up later.
+
+The pacing count holds the records of the stream beats granted and not yet
+parsed, had the beats returned at once, and falls by one a cycle. A paced
+stream beat keeps two records of margin in the two-beat parse buffer: the
+buffer would hold the beat being parsed and at most two records less than one
+more beat. An early stream beat keeps one record of margin. At a constant L2
+latency these margins cover the cycles from the port to the buffer, so such
+a beat never waits at the port. An urgent stream beat keeps none. At full
+load a segment request is nearly always eligible when the count falls to 2,
+so most stream beats go out urgent at a count of 1. Such a beat that returns
+a cycle later than the stream beat before it leaves the parser a cycle
+without a record, and that tile-job is lost. With the stream beats at one
+latency no cycle is lost this way. After a record count of 1 or 2 in the
+last beat, the paced flag is set only at a count of 0, and a stream beat
+that waits behind segment reads until then also costs the parser a cycle.
+
+After an L2 stall that returns stream beats back to back, the two halves of
+the parse buffer take the first two. Every later one waits at the port until
+a half has been parsed, about three cycles for a beat of four records, and
+``axi_rready`` stays low meanwhile, with the beats of the other IDs behind
+it. With the 9 stream reads in flight at 32 cycles of latency that is about
+20 cycles, and at most about 40 with the 16 that the stream FIFO allows.
+There is no deadlock, because stream beats are granted only for registered
+passes with reserved queue entries, so the parser always takes them in
+time.
+
 R beats are registered at the port, behind a two-beat skid buffer, and
 steered: segment beats to the core's write buffer, descriptor beats to the
 scoreboard, header and bin beats to their buffers, stream beats to the parse
 buffer. ``axi_rready`` falls when the beat at the head of the skid buffer
-cannot move on, for instance when two segment beats for one core arrive
-within four cycles after an L2 stall. The parser takes one record a cycle,
-and parses a pass only after every draw of that pass is registered. Records
-of the next pass may be parsed before the pass ahead of them ends, so the
-parser does not stop at a pass boundary. With the parser waiting at each
-boundary for the count check, the sustained workload parsed only 0.97
-records a cycle. Stream reads are paced so that, had the beats returned at
-once, the two-beat parse buffer would hold the beat being parsed and at most
-two records less than one more beat. The margin covers a beat that returns a
-cycle late and the cycles from the port to the buffer, so a stream beat never
-waits at the port.
+cannot move on, for instance when two segment beats for one core arrive within
+four cycles after an L2 stall, or stream beats back to back (see above). The
+reader steers a core's segment beats at least four cycles apart, counted from
+its own steering, the time that the core's write buffer takes to write a
+beat's four words in four consecutive cycles, so beats granted four cycles
+apart pass without a stall. A beat that waits for ``desc_ready`` holds the
+skid buffer too, and a second descriptor beat that returns right behind the
+first waits for its two writes. While the block aborts, the beat at the head
+of the skid buffer is dropped in the cycle it is offered, so no beat waits for
+the parse buffer or the scoreboard. The bin start of a core has its own
+register beside the parse output, and the first record of a bin is parsed only
+after its bin start has been sent. The parser takes one record a cycle, and
+parses a pass only after every draw of that pass is registered. Records of the
+next pass may be parsed before the pass ahead of them ends, so the parser does
+not stop at a pass boundary. With the parser waiting at each boundary for the
+count check, the sustained workload parsed only 0.97 records a cycle.
 
 The reader also holds the replay control: idle, running, stopped after an
 error, and aborting. ``ABORT`` stops all new reads and issue, waits until
@@ -454,9 +582,12 @@ core in one registered step, and keeps per core a count of unfinished records
 and a FIFO of its unfinished bins (tile and remaining records), which
 completions from that core count down in order.
 
-**Segment prefetcher.** A job queue of 16 entries in flops, a 256-word ring
+**Segment prefetcher.** A job queue of 20 entries in flops, a 256-word ring
 in its SRAM (64 beats), a one-beat write buffer and a four-word output buffer
-with the registered command port. The fetch pointer walks the queue: for each
+with the registered command port. The queue's pointers wrap at 20, and two
+registered counts, of the jobs queued and of the jobs that the fetch pointer
+has not reached, give the free entries and the fetch pointer's place without
+a subtraction of pointers. The fetch pointer walks the queue: for each
 record it requests the beats that its segment needs and that are not already
 fetched, reserving four ring words each. The beat addresses of the jobs that
 the fetch pointer has not reached are kept in a ring of twelve, so at most
@@ -486,29 +617,71 @@ one before has started on its port.
 
 Registration runs beside the loop, one draw a cycle: the descriptor is read
 from the low SRAM, compared with every registered entry that is not of the
-open pass, and written with its wait vector. The end of a pass's parse can
+open pass, and written with its wait vector. Every descriptor is written to
+the store from the write buffer and read back through the store's two read
+stages, and registration reads go ahead of writes. Registration therefore
+takes one draw a cycle from descriptors already stored, and follows the
+descriptor fetch otherwise, two writes and two reads in every four cycles.
+A descriptor is registered four cycles after its write at the earliest. The end of a pass's parse can
 retire many draws at once, so the wake clears any set of columns in one cycle.
 
 **Completion reorderer.** Each completion port has a registered skid buffer
-at the pin and one transport register. The intake takes one completion a cycle
-in rotation over the cores, writes its 64-bit record into bank ``seq[0]`` at
-``seq[8:1]``, sets its bit of the 512-bit valid map and passes its tag to the
-scoreboard. The head is read in alternate banks, one record a cycle, so each
-bank takes a write only in every other cycle. A four-entry write buffer holds
-completions that bunch on one bank, and a completion that is the head goes
-straight to the output register. Each core returns consecutive sequence
-numbers, so a plain rotation brings completions of one bank in runs that fill
-the buffer. The intake therefore takes, in rotation, a completion for the bank
-that the head read leaves free when it reaches the buffer two cycles later,
-and any other completion only when none waits. The buffer takes a completion
-whenever it has room after this cycle's write.
+at the pin and one transport register. The intake takes one completion a cycle,
+writes its 64-bit record into bank ``seq[0]`` at ``seq[8:1]``, sets its bit of
+the 512-bit valid map and passes its tag to the scoreboard. The head is read
+in alternate banks, one record a cycle, so each bank takes a write only in
+every other cycle. A four-entry write buffer holds completions that bunch on
+one bank. The buffer takes a completion whenever it has room after this
+cycle's write. It is not a FIFO: each cycle it writes, in rotation from the
+entry after the last one written, the first entry whose write may go, which
+is a marked entry, or any entry while the head read does not hold the turn,
+or an entry for the bank that the head read leaves free. The lap marker of a
+record is fixed at the intake register, where its sequence number is at or
+ahead of the read pointer, and is kept with the record in the buffer.
+
+The intake picks one transport register a cycle in this order:
+
+1. the completion that is the head, whose sequence number equals the read
+   pointer;
+2. in rotation, a completion for the bank that the head read leaves free when
+   the completion reaches the buffer two cycles later;
+3. in rotation, any other completion.
+
+Each core returns consecutive sequence numbers, so a plain rotation brings
+completions of one bank in runs that fill the buffer, which the second rule
+prevents. The head itself is always of the bank being read, so without the
+first rule it waits in its transport register while other cores offer
+completions for the free bank, and the completion stream stops behind it.
+The head compare is a 9-bit equality of each transport register with the
+read pointer, both registered.
 
 At one record a cycle each bank is busy in every cycle, with a write or a
-read, so a record that skips the banks gives the others room. A completion
-that is the head goes out from the intake register, or from the write buffer
-once the reads ahead of it have left, without a bank write or read. Without
-the second path the heads that arrived during reads waited for their write
-and read, and the completion stream stayed at 0.96 records a cycle.
+read, so the head never takes a bank write and read when it can be found
+unwritten. In every cycle in which the record at the read pointer is not yet
+in the valid map and waits unmarked in the intake register or the write
+buffer, and the output credit allows one more record, it is taken from
+there:
+
+* With no read and no carried record in stage 1 or 2 of the bank read
+  pipeline, it goes straight to the output register. This is the head
+  bypass that sets the head latency.
+* Otherwise it is carried: it enters stage 1 in place of a bank read, in a
+  record register of stage 1 that loads only for a carry, moves to the
+  record register of stage 2 with the reads ahead of it, and in stage 2
+  replaces the bank's data on the way to the output register. The read pointer advances as for a read, so
+  the next head read goes out in the next cycle and the record stays in
+  order behind the reads ahead of it.
+
+A record's bit of the valid map is set in the cycle after its write turn,
+so it shows two cycles after the record has left the write buffer. A head
+read and a carry therefore never meet. A record that becomes the head in
+the cycle between waits for its bit, one cycle. After a carried head, as
+after a read, the head read keeps its bank ahead of a buffer write in the
+next cycle. A bypassed or carried record keeps its place in the write buffer,
+marked, and its write turn only sets its bit of the valid map to the lap
+marker stored with it, without a bank write. The output credit counts a
+carried record in stage 1 or 2 as it counts a read, and a bypass also needs
+credit.
 
 Memories
 --------
@@ -817,14 +990,60 @@ transport register, the intake with the head bypass and the output register:
 L2 latency and job queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Full throughput assumes an L2 latency of 32 core cycles. The function does
-not depend on the latency, and the testbench also replays at 4, 8 and 80
-cycles. A core takes a tile-job every 8 cycles. Its queue holds the four
-entries reserved for the stream beat in flight, the records that wait for
-their segment beats (about (32 + 4 + 4) / 8 = 5), two staged tile-jobs that
-absorb the arbiter's choice, and the four entries reserved for the next
-stream beat, 15 in all, so the queue has 16 entries. Up to 64 reads are in
-flight, twice the 32 that one beat a cycle at that latency needs.
+Full throughput assumes an L2 latency of 32 core cycles. The function does not
+depend on the latency, and the testbench also replays at 4, 8 and 80 cycles. A
+read counts as outstanding from the cycle after its grant, when it stands in
+the AR register, until its beat has left the R port register: one cycle in the
+AR register, 32 in L2 and one in the port register, 34 cycles. At one beat a
+cycle the block therefore has 34 reads outstanding. It allows 64, so the AR
+side alone would keep one beat a cycle up to an L2 latency of 62 cycles. A
+quarter of the beats are stream beats, so about 9 stream reads are
+outstanding on average. Stream grants are at least two cycles apart, so more
+can be in flight, and the FIFO of their cores holds 16, with stream grants
+waiting for a free entry. The FIFO of segment read cores holds all 64.
+
+The reads that a core can keep outstanding are bounded by its job queue,
+because a stream read needs four free entries before its grant. An entry is
+reserved at the grant of its record's stream read and freed when the record's
+tile-job issues:
+
+=====================================================  ==========
+step                                                   cycles
+=====================================================  ==========
+stream read to the record's entry in the queue         about 40
+segment request                                        about 4
+segment read to the issue of the tile-job              about 43
+waits for the segment grant and for the core's SRAM    about 25
+total                                                  about 112
+=====================================================  ==========
+
+The stream read counts the AR register, L2, the port and skid registers, the
+parse buffer, the parse of up to four records, the job register and the
+slice's push register. The segment request counts planning and the request
+register. The segment read counts the AR register, L2, the port and skid
+registers, steering, four write cycles, staging and the issue. A core's SRAM
+is three quarters busy, and its tile-jobs issue in order, so a staged
+tile-job waits for the ones ahead of it.
+
+A core takes a tile-job every 8 cycles, so it holds about 14 entries on
+average. While they are held, the core must still find four free entries for
+its next stream beat, or its stream read waits and the parser runs dry. The
+entries in use also swing around their mean as beats of four records arrive
+and a core's segment beats bunch. The queue therefore has 14 entries for the
+mean, four for the next stream beat and two for the swing, 20 in all.
+Counting only the segment round trip gives 16 entries, which is too few: with
+every queue at its mean and one reservation, no core can reserve a stream
+beat, the parser runs dry and the read channel idles behind it.
+
+The hold time of an entry holds two L2 round trips, about 112 + 2(L - 32)
+cycles at an L2 latency of L cycles, so the entries held grow by one for
+every four cycles of latency. The 20 entries keep one tile-job a cycle up to
+about 40 to 48 cycles of latency (the upper figure when a core's occupancy
+just before a stream grant is counted instead of its mean), and the twelve
+places for beat addresses run out at about the same latency. Above it the
+throughput falls about as 14 / ((112 + 2(L - 32)) / 8) of full rate, about
+0.65 tile-jobs a cycle at 62 cycles. These figures are estimates from the
+table above and were not run.
 
 A stream beat brings a core four tile-jobs, 32 cycles of its work, so a core
 keeps up only when it can request its next stream beat while the last one's
