@@ -343,6 +343,40 @@ def wrap_list(entries, distance=7, chain=7):
     return specs
 
 
+def one_word_list(passes, draw_count, tiles, records):
+    """Build passes of bins that each hold records of one command word.
+
+    Four records share a segment beat, so the read channel carries a segment
+    beat for every stream beat and stays idle in about half its cycles. Draws
+    read and write nothing, so no tile-job waits on another.
+    """
+    specs = []
+    first_draw = 0
+    for _ in range(passes):
+        draws = [DrawSpec(0, 0) for _ in range(draw_count)]
+        bins = [BinSpec(tile, [(offset % draw_count, 1) for offset in range(records)]) for tile in tiles]
+        specs.append(PassSpec(first_draw, draws, bins))
+        first_draw = (first_draw + draw_count) % 256
+    return specs
+
+
+def single_record_list(passes, draw_count, tiles_per_pass):
+    """Build passes of one-record bins on distinct tiles.
+
+    Neighbouring records then go to different cores, so the testbench can
+    hold one record's completion while the records behind it complete.
+    """
+    specs = []
+    first_draw = 0
+    tiles = iter(range(1 << 16))
+    for _ in range(passes):
+        draws = [DrawSpec(0, 0) for _ in range(draw_count)]
+        bins = [BinSpec(next(tiles), [(index % draw_count, 1 + index % 3)]) for index in range(tiles_per_pass)]
+        specs.append(PassSpec(first_draw, draws, bins))
+        first_draw = (first_draw + draw_count) % 256
+    return specs
+
+
 # Error cases
 
 def error_prefix(rng):
@@ -475,6 +509,15 @@ def build_case(name, entries):
         specs = retire_registration_list(passes=24, entries=entries)
     elif name == "wrap":
         specs = wrap_list(entries)
+    elif name == "read_gaps":
+        # Stream reads paced by the parser, with room on the read channel
+        specs = one_word_list(passes=3, draw_count=half, tiles=rng.sample(range(64), 16), records=half)
+    elif name == "queue_depth":
+        # Long bins for one core, whose queue holds its stream reads back
+        specs = one_word_list(passes=1, draw_count=half, tiles=rng.sample(range(64), 8), records=half)
+    elif name == "reorder":
+        # Neighbouring records complete on different cores
+        specs = single_record_list(passes=4, draw_count=half, tiles_per_pass=96)
     elif name == "registers":
         specs = random_list(rng, passes=2, max_draws=4, screen_tiles=4, max_bins=4,
                             groups=4, record_chance=0.8, cull_chance=0.0)
@@ -493,7 +536,8 @@ def build_case(name, entries):
 
 CASES = ["workload", "idle", "partial", "dependencies", "latency", "backpressure",
          "core_reset", "ahb_reset", "park", "registers", "retire_registration", "wrap",
-         "errors_1", "errors_2", "errors_3", "errors_4", "errors_5", "errors_6", "errors_4_ahead"]
+         "errors_1", "errors_2", "errors_3", "errors_4", "errors_5", "errors_6", "errors_4_ahead",
+         "read_gaps", "queue_depth", "reorder"]
 
 
 def main():
