@@ -37,6 +37,42 @@ module tile_replay_scheduler_tb;
     // buffer and the write buffer's two cycles, with margin.
     localparam int DESCRIPTOR_STALL_CYCLES = 6;
 
+    // Job-queue entries of a core and places for the beat addresses of the jobs
+    // that its fetch pointer has not reached (specification, Segment prefetcher)
+    localparam int QUEUE_DEPTH = 20;
+    localparam int FETCH_PLACES = 12;
+
+    // Records left in the pacing count at which a stream beat is still eligible
+    // as an early beat (specification, Visibility reader)
+    localparam int EARLY_PACING = 3;
+
+    // Cycles after a header is taken, or a segment read accepted, by which the
+    // reader has counted the job's queue entry free, or the job passed by the
+    // fetch pointer. The issue or the grant comes first, and the news passes the
+    // slice's count registers, queue_free and the reader's readiness register,
+    // three registers, so six cycles bound it with margin.
+    localparam int READINESS_LAG = 6;
+
+    // Reads outstanding, and stream reads among them, below which the read
+    // channel has room for a stream read. The block allows 64 and 16, counted
+    // from the grant until the beat leaves its port register, a cycle or two
+    // longer than the testbench counts them.
+    localparam int ROOM_READS = 60;
+    localparam int ROOM_STREAM_READS = 12;
+
+    // Cycles from the acceptance of a completion to its record in a bank with
+    // its valid bit set, while no bank is read and at most one completion is
+    // accepted a cycle. It passes the port, transport and intake registers and
+    // the write buffer, a cycle each, is written in the cycle it reaches the
+    // buffer, and its valid bit is set a cycle later: six cycles, and eight
+    // leave margin.
+    localparam int BANK_WRITE_CYCLES = 8;
+
+    // Cycles from a bypassed head on cpl_data to the next record, read from its
+    // bank once the read pointer has passed the head: the read and the two read
+    // stages (specification, Completion reorderer)
+    localparam int READ_AFTER_BYPASS_CYCLES = 3;
+
     // Register offsets
     localparam logic [11:0] ID_REGISTER = 12'h000;
     localparam logic [11:0] CONTROL = 12'h004;
@@ -377,6 +413,41 @@ module tile_replay_scheduler_tb;
     int          latency_worst = -1;
     int          latency_samples = 0;
 
+    // Read channel watch: one entry a cycle from the START of a watched replay
+    bit          read_watch = 1'b0;
+    longint      read_watch_start = 0;
+    bit          watch_read [$];
+    int          watch_stream_records [$];
+    int          watch_stream_bin [$];
+    int          watch_outstanding [$];
+    int          watch_stream_outstanding [$];
+    int          stream_outstanding = 0;
+    longint      header_cycle [];
+    longint      segment_read_cycle [logic [39:0]];
+    int          stream_beat_bin [logic [39:0]];
+    int          stream_beat_index [logic [39:0]];
+    bit          cycle_read = 1'b0;
+    logic [39:0] cycle_read_address;
+    logic [5:0]  cycle_read_id;
+
+    // Completions held at the head of the order, and the stretch behind a held head
+    int          hold_head_cycles = 0;
+    int          quiet_before_release = 0;
+    int          settle_cycles = 0;
+    bit          carry_partner = 1'b0;
+    bit          one_completion = 1'b0;
+    bit          head_latency_strict = 1'b0;
+    bit          stretch_check = 1'b0;
+    longint      head_since = 0;
+    longint      leave_cycle [];
+    bit          strict_head [];
+    int          stretch_head = -1;
+    bit          stretch_open = 1'b0;
+    int          stretch_records = 0;
+    int          stretch_heads = 0;
+    int          strict_samples = 0;
+    int          strict_worst = -1;
+
     // Descriptor beats back to back
     bit          check_descriptor_stall = 1'b0;
     longint      descriptor_cycle = -10;
@@ -629,6 +700,7 @@ module tile_replay_scheduler_tb;
 
         issued_core[position] = c;
         issued_tag[position] = tag;
+        header_cycle[position] = cycle;
         headers_issued++;
         next_record[c] = position + 1 < case_records && rec_bin[position + 1] == rec_bin[position] ? position + 1 : -1;
         command_position[c] = position;
@@ -710,6 +782,48 @@ module tile_replay_scheduler_tb;
                            position, data, expected, expected[8:0], expected[11:9], expected[18:12],
                            expected[26:19], expected[34:27]));
         end
+        leave_cycle[position] = cycle;
+        head_since = cycle;
+        if (stretch_check) begin
+            check_stretch(position);
+        end
+    endfunction
+
+    // Check the records that leave behind a held head
+    // While the head is held no bank is read, so every completion accepted
+    // BANK_WRITE_CYCLES before the head's is in its bank when the head leaves.
+    // The head, which arrived with the stream idle, is bypassed, and those
+    // records are then read one a cycle in alternate banks, the first
+    // READ_AFTER_BYPASS_CYCLES after the head. A record two after the head
+    // whose completion was taken with the head's, behind a record in its bank,
+    // reaches the intake register after the head and the write buffer in the
+    // cycle in which the read of the record before it makes it the head. It is
+    // carried through the read stages, and it leaves in the cycle after that
+    // record (specification, Completion reorderer).
+    function automatic void check_stretch(int position);
+        int gap;
+        int allowed;
+        if (position > 0 && stretch_open && position > stretch_head
+            && (accept_cycle[position] + longint'(BANK_WRITE_CYCLES) <= accept_cycle[stretch_head]
+                || (carry_partner && position == stretch_head + 2 && accept_cycle[position] == accept_cycle[stretch_head]))) begin
+            gap = int'(leave_cycle[position] - leave_cycle[position - 1]);
+            allowed = position == stretch_head + 1 ? READ_AFTER_BYPASS_CYCLES : 1;
+            stretch_records++;
+            if (gap > allowed && accept_cycle[position] == accept_cycle[stretch_head]) begin
+                fail($sformatf("record %0d left %0d cycles after record %0d, at most %0d: its completion was taken with that of the held head %0d, so it waited in the write buffer to be carried",
+                               position, gap, position - 1, allowed, stretch_head));
+            end else if (gap > allowed) begin
+                fail($sformatf("record %0d left %0d cycles after record %0d, at most %0d: its completion was taken %0d cycles before that of the held head %0d, so it was in its bank",
+                               position, gap, position - 1, allowed, accept_cycle[stretch_head] - accept_cycle[position], stretch_head));
+            end
+            return;
+        end
+        stretch_open = 1'b0;
+        if (latency_pending.size() > position && strict_head[position]) begin
+            stretch_head = position;
+            stretch_open = 1'b1;
+            stretch_heads++;
+        end
     endfunction
 
     // Decide whether core c may show its next completion now
@@ -725,6 +839,20 @@ module tile_replay_scheduler_tb;
         if (latency_gate && (position != sink_count || cpl_valid)) begin
             return 1'b0;
         end
+
+        // Hold the head for a while after it becomes the head. Show nothing else
+        // in the first cycles of the hold, so that the records behind the head
+        // come in order from an empty write buffer, and nothing in its last
+        // cycles, so that the buffer is empty again when the head arrives.
+        if (hold_head_cycles > 0 && cycle < head_since + longint'(hold_head_cycles)) begin
+            if (position == sink_count || (carry_partner && position == sink_count + 2)) begin
+                return 1'b0;
+            end
+            if (cycle < head_since + longint'(settle_cycles)
+                || cycle >= head_since + longint'(hold_head_cycles - quiet_before_release)) begin
+                return 1'b0;
+            end
+        end
         return chance(cpl_valid_percent[c]);
     endfunction
 
@@ -738,6 +866,15 @@ module tile_replay_scheduler_tb;
             void'(u_l2.accepted.pop_front());
             void'(u_l2.accepted_id.pop_front());
             ar_total++;
+            cycle_read = 1'b1;
+            cycle_read_address = address;
+            cycle_read_id = id;
+            if (id == 6'd2) begin
+                stream_outstanding++;
+            end
+            if (id == 6'd3 && !segment_read_cycle.exists(address)) begin
+                segment_read_cycle[address] = cycle;
+            end
             if (expect_first_read) begin
                 expect_first_read = 1'b0;
                 if (address != list_base || id != 6'd0) begin
@@ -772,6 +909,7 @@ module tile_replay_scheduler_tb;
             reset_low_edges++;
             reset_after_edges = 3;
             rready_fall_due = 0;
+            stream_outstanding = 0;
             if (reset_low_edges >= 6) begin
                 check_ports_quiet("while rst_n is low");
             end
@@ -792,9 +930,12 @@ module tile_replay_scheduler_tb;
             last_busy_cycle = cycle;
         end else begin
             logic   busy;
+            int     oldest_core;
+            int     second_core;
             int     left_before [CORES];
             longint headers_before;
             busy = 1'b0;
+            cycle_read = 1'b0;
             check_reads();
 
             // Note the beats that return on R, and the cause of a cycle without one
@@ -809,6 +950,15 @@ module tile_replay_scheduler_tb;
                     lost_total[BEAT_LATENCY]++;
                 end
             end
+
+            // Keep the read channel's state of this cycle for a watched replay
+            if (u_l2.beat_taken && axi_rid == 6'd2) begin
+                stream_outstanding--;
+            end
+            if (read_watch && tracking) begin
+                watch_cycle_step();
+            end
+            cycle_read = 1'b0;
 
             // Check that axi_rready falls behind two descriptor beats taken back to back
             // The descriptor write buffer holds one beat and drains it in two cycles, so
@@ -862,6 +1012,18 @@ module tile_replay_scheduler_tb;
                     end
                     if (latency > 7) begin
                         fail($sformatf("record %0d reached cpl_data %0d cycles after its completion was taken", sink_count, latency));
+                    end
+
+                    // A head that arrives with the stream idle is taken first by the
+                    // intake and bypassed, whatever the other ports offer
+                    // (specification, Completion reorderer and Head latency)
+                    if (strict_head[sink_count]) begin
+                        strict_samples++;
+                        strict_worst = latency > strict_worst ? latency : strict_worst;
+                        if (latency > HEAD_LATENCY_CYCLES) begin
+                            fail($sformatf("head record %0d reached cpl_data %0d cycles after its completion was taken with the stream idle, more than the head latency of %0d",
+                                           sink_count, latency, HEAD_LATENCY_CYCLES));
+                        end
                     end
                 end
                 if (cpl_ready) begin
@@ -929,8 +1091,34 @@ module tile_replay_scheduler_tb;
             end
 
             // Completion ports
+            // With one_completion set, a completion is shown only while no other is,
+            // and the oldest record that may complete goes first. The two oldest go
+            // together in the first cycle after a hold's settling, so that the
+            // second of them, of the head's bank, waits in the write buffer behind
+            // the first. With carry_partner set, the record two after the head is
+            // held with it and goes with it.
+            oldest_core = -1;
+            second_core = -1;
+            if (one_completion && !(1'b1 inside {completion_shown})) begin
+                for (int c = 0; c < CORES; c++) begin
+                    if (job_queue[c].size() > 0 && may_complete(c)) begin
+                        if (oldest_core < 0 || job_queue[c][0] < job_queue[oldest_core][0]) begin
+                            second_core = oldest_core;
+                            oldest_core = c;
+                        end else if (second_core < 0 || job_queue[c][0] < job_queue[second_core][0]) begin
+                            second_core = c;
+                        end
+                    end
+                end
+                if (cycle != head_since + longint'(settle_cycles)
+                    && !(carry_partner && oldest_core >= 0 && second_core >= 0
+                         && job_queue[oldest_core][0] == sink_count && job_queue[second_core][0] == sink_count + 2)) begin
+                    second_core = -1;
+                end
+            end
             for (int c = 0; c < CORES; c++) begin
-                if (!completion_shown[c] && job_queue[c].size() > 0 && may_complete(c)) begin
+                if (!completion_shown[c] && job_queue[c].size() > 0
+                    && (one_completion ? c == oldest_core || c == second_core : may_complete(c))) begin
                     logic [7:0] status;
                     status = 8'($urandom());
                     status_of[job_queue[c][0]] = status;
@@ -949,8 +1137,9 @@ module tile_replay_scheduler_tb;
                         completion_total++;
                         draw_done[rec_draw[position]]++;
                         accept_cycle[position] = cycle;
-                        if (latency_gate && position == sink_count && !cpl_valid) begin
+                        if ((latency_gate || head_latency_strict) && position == sink_count && !cpl_valid) begin
                             latency_pending[position] = 1'b1;
+                            strict_head[position] = head_latency_strict;
                         end
                     end
                 end
@@ -1015,6 +1204,209 @@ module tile_replay_scheduler_tb;
         window_multiple_issue[point] = multiple_issue_cycles;
         window_extra_issues[point] = extra_issues;
     endfunction
+
+    // Keep one cycle of a watched replay: the read accepted, if any, and the reads outstanding
+    function automatic void watch_cycle_step();
+        int records;
+        int bin;
+        records = 0;
+        bin = -1;
+        if (cycle_read && cycle_read_id == 6'd2) begin
+            if (!stream_beat_bin.exists(cycle_read_address)) begin
+                fail($sformatf("stream read at %h is no stream beat of the list", cycle_read_address));
+            end else begin
+                bin = stream_beat_bin[cycle_read_address];
+                records = bin_records(bin) - 4 * stream_beat_index[cycle_read_address];
+                records = records > 4 ? 4 : records;
+            end
+        end
+        watch_read.push_back(cycle_read);
+        watch_stream_records.push_back(records);
+        watch_stream_bin.push_back(bin);
+        watch_outstanding.push_back(u_l2.outstanding);
+        watch_stream_outstanding.push_back(stream_outstanding);
+    endfunction
+
+    // Records of a bin
+    function automatic int bin_records(int bin);
+        return (bin + 1 < bin_first_position.size() ? bin_first_position[bin + 1] : case_records) - bin_first_position[bin];
+    endfunction
+
+    // Check a watched replay for cycles in which the read channel idled while a stream read was eligible
+    // The replay is judged once it has ended, when the core of every bin is known
+    // from its headers. A stream read is eligible (specification, Visibility
+    // reader) when the pacing count holds at most EARLY_PACING records, no stream
+    // read was granted in the cycle before, and a core is ready to stream: its bin
+    // has stream beats left, and its job queue has four free entries beyond those
+    // reserved, both among the QUEUE_DEPTH entries and among the FETCH_PLACES
+    // places of the jobs that its fetch pointer has not reached. The testbench
+    // counts a core ready only where it is sure of it: a bin counts once one of
+    // its beats has been granted, an entry is free and a job passed by the fetch
+    // pointer only READINESS_LAG cycles after its header or its last new segment
+    // read, and a job that needs no new segment beat is passed only with a later
+    // job. A read is granted in the cycle before it is accepted, since L2 keeps
+    // axi_arready high.
+    task automatic check_read_channel(input string what);
+        int     cycles;
+        int     pacing;
+        int     bin_total;
+        int     bin_core [];
+        int     bin_granted [];
+        int     core_bins [CORES][$];
+        int     core_jobs [CORES][$];
+        longint job_passed [CORES][$];
+        int     core_bin_pointer [CORES];
+        int     core_granted [CORES];
+        int     core_issued [CORES];
+        int     core_passed [CORES];
+        int     header_pointer [CORES];
+        int     eligible_cycles;
+        int     idle_cycles;
+        int     violations;
+
+        cycles = watch_read.size();
+        bin_total = bin_first_position.size();
+        bin_core = new[bin_total];
+        bin_granted = new[bin_total];
+        for (int b = 0; b < bin_total; b++) begin
+            bin_core[b] = issued_core[bin_first_position[b]];
+            bin_granted[b] = 0;
+            if (bin_core[b] < 0) begin
+                fatal($sformatf("%s: bin %0d never issued", what, b));
+            end
+            core_bins[bin_core[b]].push_back(b);
+        end
+
+        // Find when the fetch pointer has surely passed each job of a core
+        for (int c = 0; c < CORES; c++) begin
+            longint      last_beat;
+            int          last_bin;
+            core_bin_pointer[c] = 0;
+            core_granted[c] = 0;
+            core_issued[c] = 0;
+            core_passed[c] = 0;
+            header_pointer[c] = 0;
+            last_beat = -1;
+            last_bin = -1;
+            foreach (core_bins[c][k]) begin
+                int b;
+                b = core_bins[c][k];
+                for (int position = bin_first_position[b]; position < bin_first_position[b] + bin_records(b); position++) begin
+                    logic [39:0] first;
+                    logic [39:0] last;
+                    longint      evidence;
+                    first = {rec_address[position][39:5], 5'd0};
+                    last = rec_address[position] + 40'(8 * rec_words[position] - 8);
+                    last = {last[39:5], 5'd0};
+                    evidence = -1;
+                    if (b != last_bin || longint'(last) > last_beat) begin
+                        logic [39:0] needed;
+                        needed = (b == last_bin && longint'(first) <= last_beat) ? 40'(last_beat + 32) : first;
+                        evidence = segment_read_cycle.exists(last) ? segment_read_cycle[last] - read_watch_start : longint'(cycles);
+                        for (logic [39:0] beat = needed; beat <= last; beat += 40'd32) begin
+                            if (!segment_read_cycle.exists(beat)) begin
+                                evidence = longint'(cycles);
+                            end
+                        end
+                    end
+                    if (header_cycle[position] >= 0 && (evidence < 0 || header_cycle[position] - read_watch_start < evidence)) begin
+                        evidence = header_cycle[position] - read_watch_start;
+                    end
+                    core_jobs[c].push_back(position);
+                    job_passed[c].push_back(evidence < 0 ? longint'(cycles) : evidence);
+                    last_beat = longint'(last);
+                    last_bin = b;
+                end
+            end
+
+            // A job is passed once any later job of its core is
+            for (int j = job_passed[c].size() - 2; j >= 0; j--) begin
+                if (job_passed[c][j + 1] < job_passed[c][j]) begin
+                    job_passed[c][j] = job_passed[c][j + 1];
+                end
+            end
+        end
+
+        // Walk the cycles
+        pacing = 0;
+        eligible_cycles = 0;
+        idle_cycles = 0;
+        violations = 0;
+        for (int i = 0; i + 1 < cycles; i++) begin
+            int  ready_core;
+            bit  room;
+            pacing = (pacing > 0 ? pacing - 1 : 0) + watch_stream_records[i];
+
+            // Count a bin's beats granted up to two cycles ago, which its core's
+            // readiness in this cycle has seen
+            if (i >= 1 && watch_stream_records[i - 1] > 0) begin
+                bin_granted[watch_stream_bin[i - 1]]++;
+            end
+            if (watch_stream_records[i] > 0) begin
+                int b;
+                b = watch_stream_bin[i];
+                core_granted[bin_core[b]] += watch_stream_records[i];
+            end
+
+            // Count headers taken and jobs passed long enough ago
+            for (int c = 0; c < CORES; c++) begin
+                while (header_pointer[c] < core_jobs[c].size()
+                       && header_cycle[core_jobs[c][header_pointer[c]]] >= 0
+                       && header_cycle[core_jobs[c][header_pointer[c]]] - read_watch_start + longint'(READINESS_LAG) <= longint'(i)) begin
+                    header_pointer[c]++;
+                end
+                core_issued[c] = header_pointer[c];
+                while (core_passed[c] < job_passed[c].size() && job_passed[c][core_passed[c]] + longint'(READINESS_LAG) <= longint'(i)) begin
+                    core_passed[c]++;
+                end
+            end
+
+            // Find a core surely ready to stream
+            ready_core = -1;
+            room = watch_outstanding[i] <= ROOM_READS && watch_stream_outstanding[i] <= ROOM_STREAM_READS;
+            for (int c = 0; c < CORES && room && watch_stream_records[i] == 0 && pacing <= EARLY_PACING; c++) begin
+                int b;
+                int beats;
+                while (core_bin_pointer[c] < core_bins[c].size()
+                       && bin_granted[core_bins[c][core_bin_pointer[c]]] == (bin_records(core_bins[c][core_bin_pointer[c]]) + 3) / 4) begin
+                    core_bin_pointer[c]++;
+                end
+                if (core_bin_pointer[c] >= core_bins[c].size()) begin
+                    continue;
+                end
+                b = core_bins[c][core_bin_pointer[c]];
+                beats = (bin_records(b) + 3) / 4;
+                if (bin_granted[b] >= 1 && bin_granted[b] < beats
+                    && core_granted[c] - core_issued[c] <= QUEUE_DEPTH - 4
+                    && core_granted[c] - core_passed[c] <= FETCH_PLACES - 4) begin
+                    ready_core = c;
+                    break;
+                end
+            end
+
+            // The grant of this cycle shows as a read in the next
+            if (ready_core >= 0) begin
+                eligible_cycles++;
+                if (!watch_read[i + 1]) begin
+                    int b;
+                    b = core_bins[ready_core][core_bin_pointer[ready_core]];
+                    idle_cycles++;
+                    if (violations < 5) begin
+                        fail($sformatf("%s: read channel idle in cycle %0d with a stream read eligible: core %0d has %0d of %0d beats of bin %0d granted, %0d records reserved or queued (at most %0d), %0d not surely passed by its fetch pointer (at most %0d), %0d records in the pacing count (at most %0d)",
+                                       what, longint'(i) + read_watch_start, ready_core, bin_granted[b], (bin_records(b) + 3) / 4, b,
+                                       core_granted[ready_core] - core_issued[ready_core], QUEUE_DEPTH - 4,
+                                       core_granted[ready_core] - core_passed[ready_core], FETCH_PLACES - 4, pacing, EARLY_PACING));
+                    end
+                    violations++;
+                end
+            end
+        end
+        if (violations > 5) begin
+            fail($sformatf("%s: %0d more cycles with the read channel idle and a stream read eligible", what, violations - 5));
+        end
+        $display("%s: %0d cycles watched, a stream read surely eligible in %0d, the read channel idle in %0d of them",
+                 what, cycles, eligible_cycles, idle_cycles);
+    endtask
 
     // Read one text file into lines, skipping comment lines
     task automatic read_lines(input string path, output string lines [$]);
@@ -1191,6 +1583,8 @@ module tile_replay_scheduler_tb;
         bin_stream.delete();
         bin_first_position.delete();
         two_descriptor_beat.delete();
+        stream_beat_bin.delete();
+        stream_beat_index.delete();
         rec_stream_beat = new[case_records];
         address = list_base;
         position = 0;
@@ -1216,6 +1610,10 @@ module tile_replay_scheduler_tb;
                 entry = u_l2.word_at(address + 40'd32 + 40'(8 * b));
                 bin_stream.push_back(address + 40'(entry[63:32]) * 40'd32);
                 bin_first_position.push_back(position);
+                for (int k = 0; 4 * k < int'(entry[21:16]); k++) begin
+                    stream_beat_bin[address + 40'(entry[63:32]) * 40'd32 + 40'(32 * k)] = bin_stream.size() - 1;
+                    stream_beat_index[address + 40'(entry[63:32]) * 40'd32 + 40'(32 * k)] = k;
+                end
                 for (int k = 0; k < int'(entry[21:16]) && position + k < case_records; k++) begin
                     rec_stream_beat[position + k] = address + 40'(entry[63:32]) * 40'd32 + 40'(32 * (k / 4));
                 end
@@ -1239,6 +1637,9 @@ module tile_replay_scheduler_tb;
         completed = new[case_records];
         accept_cycle = new[case_records];
         latency_pending = new[case_records];
+        strict_head = new[case_records];
+        header_cycle = new[case_records];
+        leave_cycle = new[case_records];
         status_of = new[case_records];
         draw_done = new[case_draws];
         foreach (issued_core[i]) begin
@@ -1246,6 +1647,9 @@ module tile_replay_scheduler_tb;
             issued_tag[i] = -1;
             completed[i] = 1'b0;
             latency_pending[i] = 1'b0;
+            strict_head[i] = 1'b0;
+            header_cycle[i] = -1;
+            leave_cycle[i] = -1;
         end
         foreach (draw_done[i]) begin
             draw_done[i] = 0;
@@ -1264,6 +1668,16 @@ module tile_replay_scheduler_tb;
         extra_issues = 0;
         next_pass_mark = 0;
         tag_base = -1;
+        stretch_head = -1;
+        stretch_open = 1'b0;
+        head_since = cycle;
+        watch_read.delete();
+        watch_stream_records.delete();
+        watch_stream_bin.delete();
+        watch_outstanding.delete();
+        watch_stream_outstanding.delete();
+        segment_read_cycle.delete();
+        read_watch_start = cycle + 1;
         expected_stream = stream_records;
         prefix_mode = prefix;
         error_stop_cycle = 0;
@@ -1685,6 +2099,34 @@ module tile_replay_scheduler_tb;
         window_middle_count = case_records / 2;
         run_clean("partial", 30000);
         report_window("partial_", 1'b0);
+        window_enabled = 1'b0;
+        run_read_channel();
+    endtask
+
+    // Read channel: a core of one job in about ten cycles alone, whose next
+    // stream beat must be granted while its last ones' records wait for their
+    // segment beats, then eight cores that the parser's pace limits
+    task automatic run_read_channel();
+        default_behaviour();
+        u_l2.latency = 32;
+        load_case("queue_depth");
+        walk_list();
+        park(8'hFE, 400);
+        core_depth = 1;
+        core_latency[0] = 6;
+        read_watch = 1'b1;
+        run_clean("queue_depth", 30000);
+        read_watch = 1'b0;
+        check_read_channel("queue_depth");
+
+        default_behaviour();
+        park(8'h00, 400);
+        load_case("read_gaps");
+        walk_list();
+        read_watch = 1'b1;
+        run_clean("read_gaps", 30000);
+        read_watch = 1'b0;
+        check_read_channel("read_gaps");
     endtask
 
     // Random dependencies with skewed core speeds and a slow L2 that fills the 64 reads,
@@ -1715,6 +2157,70 @@ module tile_replay_scheduler_tb;
         end
         $display("latency: %0d samples, worst %0d cycles", latency_samples, latency_worst);
         $display("FIGURE head_latency_cycles %0d", latency_worst);
+        run_head_contention();
+        run_bank_stretch(1'b0);
+        run_bank_stretch(1'b1);
+    endtask
+
+    // Every head held while the other cores pour completions into the reorderer,
+    // then shown with the stream idle: it must still reach cpl_data in the head
+    // latency, because the intake takes the head first
+    task automatic run_head_contention();
+        default_behaviour();
+        load_case("reorder");
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 8;
+        end
+        hold_head_cycles = 24;
+        head_latency_strict = 1'b1;
+        strict_samples = 0;
+        strict_worst = -1;
+        run_clean("head contention", 30000);
+        $display("head contention: %0d heads shown with the stream idle, worst %0d cycles to cpl_data", strict_samples, strict_worst);
+        if (strict_samples < case_records / 4) begin
+            fail($sformatf("head contention: only %0d of %0d heads shown with the stream idle", strict_samples, case_records));
+        end
+        hold_head_cycles = 0;
+        head_latency_strict = 1'b0;
+    endtask
+
+    // Every head held while the records behind it complete one at a time, oldest
+    // first, with none in the last cycles of the hold: once the head leaves, the
+    // records behind it leave one a cycle from their banks. With carry set, the
+    // record two after the head is held with it, and it must be carried through
+    // the read stages right behind the record before it.
+    task automatic run_bank_stretch(input bit carry);
+        string what;
+        what = carry ? "head carry" : "bank stretch";
+        default_behaviour();
+        load_case("reorder");
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 8;
+        end
+        hold_head_cycles = 96;
+        settle_cycles = 32;
+        quiet_before_release = BANK_WRITE_CYCLES;
+        one_completion = 1'b1;
+        head_latency_strict = 1'b1;
+        stretch_check = 1'b1;
+        carry_partner = carry;
+        stretch_records = 0;
+        stretch_heads = 0;
+        strict_samples = 0;
+        strict_worst = -1;
+        run_clean(what, 40000);
+        $display("%s: %0d held heads, %0d records behind them checked, worst head latency %0d cycles",
+                 what, stretch_heads, stretch_records, strict_worst);
+        if (stretch_records < case_records / 4) begin
+            fail($sformatf("%s: only %0d of %0d records checked behind a held head", what, stretch_records, case_records));
+        end
+        hold_head_cycles = 0;
+        settle_cycles = 0;
+        quiet_before_release = 0;
+        one_completion = 1'b0;
+        head_latency_strict = 1'b0;
+        stretch_check = 1'b0;
+        carry_partner = 1'b0;
     endtask
 
     // Random ready everywhere, a slow head and a stalled stream, then descriptor beats in pairs
