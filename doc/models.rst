@@ -139,6 +139,50 @@ prints one line a case. To print the expected streams of a case, run::
      - 24
      - error 4 in the last bin of a pass, parsed while long bins ahead of it,
        one of them core 1's second bin, still stream
+   * - ``read_gaps``
+     - 3
+     - 1,152
+     - 1,152
+     - 77
+     - 16 bins of 24 one-word records a pass, so that four records share a
+       segment beat, the parser's pace limits the stream reads of eight cores
+       and the read channel has room for an early stream beat
+   * - ``queue_depth``
+     - 1
+     - 192
+     - 192
+     - 14
+     - 8 bins of 24 one-word records, all for one core when the other seven
+       are parked, so that its job queue, not the pacing, holds its stream
+       reads back
+   * - ``reorder``
+     - 4
+     - 384
+     - 384
+     - 73
+     - 96 bins of one record a pass on distinct tiles, so that neighbouring
+       records complete on different cores while the testbench holds the head
+
+The ``partial`` run replays ``queue_depth`` with one core unparked and then
+``read_gaps`` with all eight, and checks the read channel against the read
+arbiter's order and the job queue depth of the specification (section
+Pipelines, Visibility reader and Segment prefetcher). Once a replay has ended
+and the core of every bin is known, the testbench fails every cycle in which
+no read was granted while a stream read was surely eligible: at most three
+records in the pacing count, no stream grant in the cycle before, and a core
+whose bin has stream beats left and whose queue surely has four free entries
+of its 20 and four free places of the 12 for jobs that its fetch pointer has
+not reached. The ``latency`` run replays ``reorder`` three times with the head
+of the order held. In the first, the other cores complete freely, and every
+head shown with the stream idle must reach ``cpl_data`` in the head latency of
+4 cycles, which needs the intake to take the head first. In the second and
+third, the records behind the head complete one at a time, and once the head
+has left, each record that was in its bank leaves in the cycle after the one
+before it (three cycles after the bypassed head), and so does the record two
+after the head, shown with the head, which must be carried through the read
+stages. The RTL frozen at 63ea86d has neither the early stream beat, nor the
+queue of 20 entries, nor the head-first intake and the carry, so it fails
+``partial`` and ``latency`` on these checks until those changes land.
 
 The stream of an error case stops exactly where ``records_before_gap`` says
 only if the block takes errors in API order, as described under Decisions.
