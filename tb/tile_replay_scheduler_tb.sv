@@ -48,9 +48,10 @@ module tile_replay_scheduler_tb;
 
     // Cycles after a header is taken, or a segment read accepted, by which the
     // reader has counted the job's queue entry free, or the job passed by the
-    // fetch pointer. The issue or the grant comes first, and the news passes the
-    // slice's count registers, queue_free and the reader's readiness register,
-    // three registers, so six cycles bound it with margin.
+    // fetch pointer. The issue or the grant comes a cycle before the port shows
+    // it, and the news then passes at most four registers (the grant pulse, the
+    // slice's counts, queue_free and the reader's readiness register), so six
+    // cycles bound it with margin.
     localparam int READINESS_LAG = 6;
 
     // Reads outstanding, and stream reads among them, below which the read
