@@ -131,8 +131,8 @@ power-sources:
 		openroad -exit -no_init flow/power_sources.tcl
 
 # Whole sign-off: the flow to the GDS, the sign-off command in every group,
-# mode and corner, then the project's own checks. Every check runs, and the
-# target fails if any of them fails.
+# mode and corner, then the project's own checks and the hand-off views.
+# Every check runs, and the target fails if any of them fails.
 SIGNOFF_OUT = build/signoff/tile_replay_scheduler
 OWN_CHECKS = scan-check reset-check slvt-check utilization-check power-check
 
@@ -142,9 +142,13 @@ signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
 
 # The project's own checks on the netlist and the layout
 include $(wildcard checks/*.mk)
+
+# Hand-off views and the IR report
+include flow/views/views.mk

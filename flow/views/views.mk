@@ -1,0 +1,83 @@
+# Hand-off views of the block
+
+# Every view comes from the final database by default. The abstract and the
+# netlists can come from any stage, for example VIEWS_STAGE=3_place; the
+# parasitics, timing models and constraints need a routed one.
+VIEWS_STAGE = 6_final
+VIEWS_DB = $(FLOW_RESULTS)/$(VIEWS_STAGE).odb
+VIEWS_GDS = $(FLOW_RESULTS)/$(VIEWS_STAGE).gds
+VIEWS_SPEF_SOURCE = $(FLOW_RESULTS)/$(VIEWS_STAGE).spef
+VIEWS_DIR = build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_THREADS = 4
+VIEWS_CORNERS = SS TT FF
+VIEWS_CLOCKS = clk hclk
+VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEWS_NAME = $(VIEWS_DIR)/tile_replay_scheduler
+
+.PHONY: views views-gds views-abstract views-parasitics views-sdc views-liberty views-list
+
+views: views-gds views-abstract views-parasitics views-sdc views-liberty
+	$(MAKE) --no-print-directory views-list
+
+# Copy the final stream, with its filler and decap cells
+views-gds:
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_GDS) $(VIEWS_NAME).gds
+
+# Write the abstract and both netlists, then read the abstract back
+views-abstract:
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$(VIEWS_NAME).lef VIEWS_CLOCKS="$(VIEWS_CLOCKS)" \
+		VIEWS_NETLIST=$(VIEWS_NAME).v VIEWS_POWER_NETLIST=$(VIEWS_NAME)_supply.v \
+		openroad -exit -no_init -threads $(VIEWS_THREADS) flow/views/abstract.tcl
+	ABSTRACT_TECH_LEF=$(VIEWS_TECH_LEF) ABSTRACT_LEF=$(VIEWS_NAME).lef ABSTRACT_DB=$(VIEWS_DB) \
+		openroad -exit -no_init -threads $(VIEWS_THREADS) checks/abstract_check.tcl
+	if [ -f $(FLOW_RESULTS)/$(VIEWS_STAGE).v ]; then \
+		diff -q -I '^// Generated' $(FLOW_RESULTS)/$(VIEWS_STAGE).v $(VIEWS_NAME).v \
+		&& echo "The netlist equals the flow's $(VIEWS_STAGE).v"; \
+	fi
+
+# Copy the flow's parasitics: the kit's rules hold one extraction corner
+views-parasitics:
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_SPEF_SOURCE) $(VIEWS_NAME).spef
+
+# Write each mode's constraints without the installed sign-off file, and
+# the timing model's without set_driving_cell, then time the block with
+# both the project's and the hand-off constraints
+views-sdc: views-parasitics
+	mkdir -p $(VIEWS_WORK)
+	for mode in func shift; do \
+		if [ $$mode = func ]; then sdc="constraints/func.sdc constraints/scan.sdc"; \
+		else sdc="constraints/shift.sdc constraints/scan.sdc"; fi; \
+		FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_MODE=$$mode \
+			VIEWS_SDC="$$sdc" VIEWS_REFERENCES=$(VIEWS_WORK)/references_$$mode.txt \
+			openroad -exit -no_init -threads $(VIEWS_THREADS) flow/views/clock_reference.tcl \
+			> $(VIEWS_WORK)/references_$$mode.log 2>&1 || { tail -20 $(VIEWS_WORK)/references_$$mode.log; exit 1; }; \
+		grep "^Clock reference" $(VIEWS_WORK)/references_$$mode.log; \
+		python3 flow/views/handoff_sdc.py --mode $$mode --sdc $$sdc --database $(VIEWS_DB) \
+			--references $(VIEWS_WORK)/references_$$mode.txt --output $(VIEWS_NAME)_$$mode.sdc || exit 1; \
+	done
+	python3 flow/views/handoff_sdc.py --mode func --sdc constraints/func.sdc constraints/scan.sdc \
+		--database $(VIEWS_DB) --references $(VIEWS_WORK)/references_func.txt \
+		--leave-out set_driving_cell --output $(VIEWS_WORK)/timing_model.sdc
+	FLOW_HOME=$(FLOW_HOME) python3 flow/views/sdc_compare.py --database $(VIEWS_DB) --spef $(VIEWS_NAME).spef \
+		--handoff $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_shift.sdc --work $(VIEWS_WORK)/compare -j $(VIEWS_THREADS)
+
+# Write each corner's timing model in a session of its own, then compare them
+views-liberty: views-sdc
+	for corner in $(VIEWS_CORNERS); do \
+		lower=`echo $$corner | tr A-Z a-z`; \
+		FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_CORNER=$$corner \
+			VIEWS_MODEL_SDC=$(VIEWS_WORK)/timing_model.sdc VIEWS_LIBERTY=$(VIEWS_NAME)_$$lower.lib \
+			openroad -exit -no_init -threads $(VIEWS_THREADS) flow/views/timing_model.tcl \
+			> $(VIEWS_WORK)/timing_model_$$lower.log 2>&1 || { tail -20 $(VIEWS_WORK)/timing_model_$$lower.log; exit 1; }; \
+		grep "^Timing model" $(VIEWS_WORK)/timing_model_$$lower.log; \
+	done
+	python3 checks/liberty_check.py --design tile_replay_scheduler --netlist $(VIEWS_NAME).v \
+		--liberty $(VIEWS_NAME)_ss.lib $(VIEWS_NAME)_tt.lib $(VIEWS_NAME)_ff.lib --clocks $(VIEWS_CLOCKS)
+
+views-list:
+	@echo "Hand-off views in $(VIEWS_DIR):"
+	@ls -l $(VIEWS_DIR) | awk '$$1 ~ /^-/ { printf "  %-40s %12d bytes\n", $$9, $$5 }'
