@@ -46,7 +46,7 @@ views-parasitics:
 # Write each mode's constraints without the installed sign-off file, and
 # the timing model's without set_driving_cell, then time the block with
 # both the project's and the hand-off constraints
-views-sdc: views-parasitics
+views-sdc: views-abstract views-parasitics
 	mkdir -p $(VIEWS_WORK)
 	for mode in func shift; do \
 		if [ $$mode = func ]; then sdc="constraints/func.sdc constraints/scan.sdc"; \
@@ -63,7 +63,7 @@ views-sdc: views-parasitics
 		--database $(VIEWS_DB) --references $(VIEWS_WORK)/references_func.txt \
 		--leave-out set_driving_cell --output $(VIEWS_WORK)/timing_model.sdc
 	FLOW_HOME=$(FLOW_HOME) python3 flow/views/sdc_compare.py --database $(VIEWS_DB) --spef $(VIEWS_NAME).spef \
-		--handoff $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_shift.sdc --work $(VIEWS_WORK)/compare -j $(VIEWS_THREADS)
+		--netlist $(VIEWS_NAME).v --handoff $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_shift.sdc --work $(VIEWS_WORK)/compare -j $(VIEWS_THREADS)
 
 # Write each corner's timing model in a session of its own, then compare them
 views-liberty: views-sdc
@@ -81,3 +81,19 @@ views-liberty: views-sdc
 views-list:
 	@echo "Hand-off views in $(VIEWS_DIR):"
 	@ls -l $(VIEWS_DIR) | awk '$$1 ~ /^-/ { printf "  %-40s %12d bytes\n", $$9, $$5 }'
+
+# Full-load IR report from sign-off's power and ir groups on the final
+# database, with the SRAM enables of the power check's workload window
+IR_OUT = build/signoff/views-ir
+IR_ACTIVITY = $(POWER_WORK)/workload.window.saif
+
+.PHONY: ir-report
+
+ir-report:
+	mkdir -p $(VIEWS_DIR)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(IR_OUT) -j $(VIEWS_THREADS) || status=1; \
+	python3 flow/views/ir_report.py --run $(IR_OUT) --config $(SIGNOFF_CONFIG) --sources signoff/power_sources.toml \
+		$(if $(wildcard $(IR_ACTIVITY)),--activity $(IR_ACTIVITY) --netlist $(POWER_NETLIST)) \
+		--image $(VIEWS_DIR)/ir_drop.png --output $(VIEWS_DIR)/ir_report.txt || status=1; \
+	exit $$status

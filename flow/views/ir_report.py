@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+# Full-load IR report from sign-off's power and ir groups
+
+import argparse
+import csv
+import json
+import math
+import sys
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "checks"))
+import power_check  # noqa: E402
+
+# The specification's figures
+LIMIT_PCT = 3.0
+LOAD_FACTOR = 1.25
+SRAM_ENABLED_MW = 1.5
+SRAM_DISABLED_MW = 0.1
+SRAM_MASTER = "fakeram_256x64"
+
+# The plan's bump array, as flow/power_sources.tcl places it
+BUMP_PITCH_UM = 50.0
+BUMP_FIRST_UM = 25.0
+BUMP_SQUARE_UM = 20.0
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_table(path, delimiter):
+    if not path.exists():
+        raise ReportError(f"{path} is missing")
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter=delimiter))
+    if not rows:
+        raise ReportError(f"{path} holds no row")
+    return rows
+
+
+def column(rows, path, *names):
+    """Return the first of the named columns that the table has."""
+    for name in names:
+        if name in rows[0]:
+            return name
+    raise ReportError(f"{path} has none of the columns {names}, only {list(rows[0])}")
+
+
+def worst_node(path, supply, volts):
+    """Find the node of a rail's voltage table farthest from its supply."""
+    rows = read_table(path, ",")
+    voltage = column(rows, path, "voltage_v", "voltage", "V", "volts")
+    x_name = column(rows, path, "x_um", "x")
+    y_name = column(rows, path, "y_um", "y")
+    layer = next((name for name in ("layer", "metal") if name in rows[0]), None)
+    ground = supply == "VSS"
+    node = max(rows, key=lambda row: float(row[voltage]) if ground else -float(row[voltage]))
+    drop = float(node[voltage]) if ground else volts - float(node[voltage])
+    return {"drop_mv": 1e3 * drop, "x": float(node[x_name]), "y": float(node[y_name]),
+            "layer": node[layer] if layer else "", "nodes": len(rows)}
+
+
+def sram_power(path):
+    """Read each SRAM's counted power in mW from the per-instance table."""
+    rows = read_table(path, "\t")
+    instance = column(rows, path, "instance", "name")
+    master = column(rows, path, "master", "cell", "lib_cell", "ref_name")
+    total = column(rows, path, "total_mw", "total_w", "total", "power_mw")
+    scale = 1e3 if total.endswith("_w") else 1.0
+    found = {row[instance]: float(row[total]) * scale for row in rows if row[master] == SRAM_MASTER}
+    if len(found) != 12:
+        raise ReportError(f"{path} gives {len(found)} SRAMs, not 12")
+    return found
+
+
+def sram_enabled(activity, netlist):
+    """Return each SRAM's share of the window with its chip enable asserted."""
+    masters, _ = power_check.netlist_masters(netlist)
+    cells = power_check.read_cell_activity(activity, masters, ("fakeram",))
+    duration = None
+    for line in open(activity):
+        if line.startswith("(DURATION"):
+            duration = int(line.split()[1].rstrip(")"))
+            break
+    if not duration or len(cells) != 12:
+        raise ReportError(f"{activity} gives {len(cells)} SRAMs or no duration")
+    return {name: pins["ce_in"][0] / duration for name, pins in cells.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the full-load IR report from a sign-off run")
+    parser.add_argument("--run", required=True, type=Path, help="sign-off output folder of the power and ir groups")
+    parser.add_argument("--config", required=True, type=Path)
+    parser.add_argument("--sources", required=True, type=Path)
+    parser.add_argument("--activity", type=Path, help="workload window of the power check, for the SRAM enables")
+    parser.add_argument("--netlist", type=Path, help="netlist of that power check")
+    parser.add_argument("--output", required=True, type=Path)
+    arguments = parser.parse_args()
+
+    lines = []
+    say = lines.append
+    try:
+        report = json.loads((arguments.run / "report.json").read_text())
+        checks = report.get("checks", {})
+        figures = report.get("figures", {})
+        for group in ("power", "ir"):
+            if group not in checks:
+                raise ReportError(f"{arguments.run}/report.json has no {group} group")
+        config = tomllib.loads(arguments.config.read_text())
+        added = config.get("power", {}).get("macro_mw", {}).get(SRAM_MASTER, 0.0)
+        sources = tomllib.loads(arguments.sources.read_text())["power"]["sources"]
+
+        say("Full-load IR report of tile_replay_scheduler")
+        say(f"Sign-off run {arguments.run}: power {checks['power']['status']}, ir {checks['ir']['status']}")
+        say(f"Workload power {figures.get('power_mw', float('nan')):.2f} mW at the typical corner, "
+            f"SRAMs {figures.get('macro_power_mw', float('nan')):.2f} mW"
+            + (f", with {added} mW added to each SRAM by [power] macro_mw" if added else ""))
+        say("")
+
+        # Worst static drop on each rail
+        volts = float(figures.get("supply_v", 0.7))
+        say("Worst static drop at the workload's power")
+        say(f"{'rail':6} {'drop mV':>8} {'drop %':>7} {'at 1.25x %':>11} {'limit %':>8}  place")
+        worst = {}
+        for supply in ("VDD", "VSS"):
+            node = worst_node(arguments.run / "ir" / f"{supply}.voltage.csv", supply, volts)
+            worst[supply] = node
+            percent = 100 * node["drop_mv"] / (1e3 * volts)
+            say(f"{supply:6} {node['drop_mv']:8.2f} {percent:7.3f} {LOAD_FACTOR * percent:11.3f} {LIMIT_PCT:8.1f}  "
+                f"({node['x']:.2f}, {node['y']:.2f}) um {node['layer']}, of {node['nodes']} nodes")
+        for item in checks["ir"].get("items", []):
+            say(f"  sign-off: {item['name']} {item['status']}: {item['text']}")
+        say("")
+        say(f"A static drop is linear in the current, so {LIMIT_PCT}% at {LOAD_FACTOR} times the workload's power is "
+            f"{LIMIT_PCT / LOAD_FACTOR:.1f}% at the workload's power, the limit that sign-off holds.")
+        say("")
+
+        # Bumps and feed points
+        say(f"Bumps: a {BUMP_PITCH_UM:.0f} um pitch from ({BUMP_FIRST_UM:.0f}, {BUMP_FIRST_UM:.0f}) um, VDD and VSS "
+            f"in a checkerboard, each over a {BUMP_SQUARE_UM:.0f} um square of the M9 straps")
+        for supply in ("VDD", "VSS"):
+            points = sources.get(supply, [])
+            bumps = {(round((x - BUMP_FIRST_UM) / BUMP_PITCH_UM), round((y - BUMP_FIRST_UM) / BUMP_PITCH_UM))
+                     for _, x, y in points}
+            say(f"  {supply}: {len(points)} feed points on M9 under {len(bumps)} bumps")
+        say("")
+
+        # Power of each SRAM against the specification's figures
+        counted = sram_power(arguments.run / "power" / "instances.tsv")
+        enabled = {}
+        if arguments.activity:
+            enabled = sram_enabled(arguments.activity, arguments.netlist)
+        say(f"SRAM power counted by the analysis against the specification's {SRAM_ENABLED_MW} mW enabled and "
+            f"{SRAM_DISABLED_MW} mW disabled")
+        say(f"{'instance':44} {'enabled':>8} {'counted mW':>11} {'required mW':>12}  state")
+        short = 0
+        for name in sorted(counted):
+            share = next((value for key, value in enabled.items() if key.replace("\\", "") == name), None)
+            required = SRAM_ENABLED_MW if share is None or share > 0 else SRAM_DISABLED_MW
+            state = "meets" if counted[name] >= required else "below"
+            short += state == "below"
+            share_text = "-" if share is None else f"{100 * share:.1f}%"
+            say(f"{name:44} {share_text:>8} {counted[name]:11.3f} {required:12.1f}  {state}")
+        lowest = min(counted.values())
+        say(f"Lowest {lowest:.3f} mW; {short} of 12 below their required figure")
+        if short:
+            say(f"To count the requirement's figure, [power] macro_mw.{SRAM_MASTER} = "
+                f"{math.ceil(1e3 * (SRAM_ENABLED_MW - lowest + added)) / 1e3:.3f} lifts the lowest to "
+                f"{SRAM_ENABLED_MW} mW")
+    except (ReportError, OSError, KeyError, ValueError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
+        print(f"IR REPORT FAILED: {error}")
+        return 1
+
+    arguments.output.parent.mkdir(parents=True, exist_ok=True)
+    arguments.output.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"Wrote {arguments.output}")
+    return 0 if short == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
