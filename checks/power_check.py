@@ -511,16 +511,31 @@ def main():
                        "none": "none (synthesized netlist, zero wire load)"}[arguments.parasitics]
     say(f"Power at the {CORNER_TEXT}, parasitics {parasitics_text}"
         + ("" if arguments.parasitics == "extract" else f", clock pins at {CLOCK_TRANSITION_PS} ps"))
-    say(f"{'run':10} {'window ns':>19} {'total mW':>9} {'SRAMs mW':>9} {'cells mW':>9} {'clock mW':>9} "
-        f"{'leak mW':>8} {'ratio':>7} {'limit':>6}")
+    say(f"{'run':10} {'window ns':>19} {'cycles':>7} {'total mW':>9} {'clock mW':>9} {'seq mW':>9} "
+        f"{'comb mW':>9} {'leak mW':>8} {'SRAMs mW':>9} {'cells mW':>9}")
+    columns = {}
     for run in RUNS:
         result = results[run]
-        ratio = 100 * result["cells"] / full
+        groups = result["groups"]
+        columns[run] = [result["total"], groups["Clock"][3], groups["Sequential"][3], groups["Combinational"][3],
+                        sum(groups[name][2] for name in ("Sequential", "Combinational", "Clock")),
+                        result["macro"], result["cells"]]
+        say(f"{run:10} {result['window'][0]:9.1f}-{result['window'][1]:9.1f} {result['cycles']:7.0f} "
+            + " ".join(f"{1e3 * value:{8 if index == 4 else 9}.3f}" for index, value in enumerate(columns[run])))
+    say("Leakage is that of the standard cells; the SRAMs' column holds their own.")
+    say("")
+    say("Each figure against the workload's")
+    say(f"{'run':10} {'total':>7} {'clock':>7} {'seq':>7} {'comb':>7} {'leak':>7} {'SRAMs':>7} {'cells':>7} {'limit':>6}")
+    for run in RUNS:
         limit = f"{LIMITS[run]:.0f}%" if run in LIMITS else ""
-        leakage = sum(result["groups"][name][2] for name in ("Sequential", "Combinational", "Clock"))
-        say(f"{run:10} {result['window'][0]:9.1f}-{result['window'][1]:9.1f} {1e3 * result['total']:9.3f} "
-            f"{1e3 * result['macro']:9.3f} {1e3 * result['cells']:9.3f} {1e3 * result['groups']['Clock'][3]:9.3f} "
-            f"{1e3 * leakage:8.3f} {ratio:6.1f}% {limit:>6}")
+        say(f"{run:10} " + " ".join(f"{100 * value / reference:6.1f}%" if reference else f"{'-':>7}"
+                                     for value, reference in zip(columns[run], columns["workload"]))
+            + f" {limit:>6}")
+    say("")
+    say("Activity behind each run, and the command that writes it again")
+    for run in RUNS:
+        say(f"{run:10} {work / (run + '.window.saif')} (window of {work / (run + '.saif')})")
+        say(f"{'':10} {binary} +test={run} +saif={work / (run + '.saif')} +period_ns={period_ns}")
     say("")
     say(f"{'run':10} {'cycles':>7} {'pins annotated':>15} {'flop toggles':>13} {'flops clocked':>14} "
         f"{'gates open':>11} {'gates shut':>11} {'SRAMs enabled':>14}")

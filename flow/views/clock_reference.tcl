@@ -40,9 +40,10 @@ foreach key [lsort $chosen] {
     puts $file "reference $clock $name"
     set pin $::clock_arrival::chosen($key)
     set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set means [lindex [::clock_arrival::measure $clock] 2]
     foreach corner $corners {
         set arrival [expr {[dict get $rising $clock $corner] * 1e12}]
-        set mean [mean_clock_arrival $clock $corner]
+        set mean [expr {[dict get $means $corner] * 1e12}]
         puts $file [format "arrival %s at %s: pin %.1f, mean %.1f" $clock $corner $arrival $mean]
         step [format "%s at %s: %s arrives at %.1f ps, mean %.1f ps" $clock $corner $name $arrival $mean]
     }

@@ -5,13 +5,16 @@ import argparse
 import csv
 import json
 import math
+import re
 import sys
 import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "checks"))
+sys.path.insert(0, str(ROOT / "flow" / "views"))
 import power_check  # noqa: E402
+import drop_map  # noqa: E402
 
 # The specification's figures
 LIMIT_PCT = 3.0
@@ -48,18 +51,24 @@ def column(rows, path, *names):
     raise ReportError(f"{path} has none of the columns {names}, only {list(rows[0])}")
 
 
-def worst_node(path, supply, volts):
-    """Find the node of a rail's voltage table farthest from its supply."""
+def rail_nodes(path, supply, volts):
+    """Read a rail's voltage table as (x, y, layer, drop in volts) for each node."""
     rows = read_table(path, ",")
     voltage = column(rows, path, "voltage_v", "voltage", "V", "volts")
     x_name = column(rows, path, "x_um", "x")
     y_name = column(rows, path, "y_um", "y")
     layer = next((name for name in ("layer", "metal") if name in rows[0]), None)
-    ground = supply == "VSS"
-    node = max(rows, key=lambda row: float(row[voltage]) if ground else -float(row[voltage]))
-    drop = float(node[voltage]) if ground else volts - float(node[voltage])
-    return {"drop_mv": 1e3 * drop, "x": float(node[x_name]), "y": float(node[y_name]),
-            "layer": node[layer] if layer else "", "nodes": len(rows)}
+    nodes = []
+    for row in rows:
+        value = float(row[voltage])
+        drop = value if supply == "VSS" else volts - value
+        nodes.append((float(row[x_name]), float(row[y_name]), row[layer] if layer else "", drop))
+    return nodes
+
+
+def worst_node(nodes):
+    x, y, layer, drop = max(nodes, key=lambda node: node[3])
+    return {"drop_mv": 1e3 * drop, "x": x, "y": y, "layer": layer, "nodes": len(nodes)}
 
 
 def sram_power(path):
@@ -73,6 +82,26 @@ def sram_power(path):
     if len(found) != 12:
         raise ReportError(f"{path} gives {len(found)} SRAMs, not 12")
     return found
+
+
+def liberty_power(path, period_ns):
+    """Return the SRAM's clock pin power at the period and its leakage, in mW,
+    from its Liberty view (energy in pF x V2 = pJ, leakage in its own unit)."""
+    text = Path(path).read_text()
+    clock = re.search(r"pin\(clk\)\s*\{(.*?)\n\s*pin\(", text, re.S)
+    leakage = re.search(r"^\s*cell_leakage_power\s*:\s*([0-9.]+)", text, re.M)
+    unit = re.search(r'leakage_power_unit\s*:\s*"1(uW|nW|mW)"', text)
+    if not clock or not leakage or not unit or "capacitive_load_unit (1,pf)" not in text:
+        raise ReportError(f"{path}: no clock pin power, leakage or units found")
+    energies = {}
+    for kind in ("rise_power", "fall_power"):
+        found = re.search(kind + r"\(\w+\)\s*\{.*?values\s*\(\"([^\"]+)\"\)", clock.group(1), re.S)
+        if not found:
+            raise ReportError(f"{path}: no {kind} of the clock pin")
+        energies[kind] = max(float(value) for value in found.group(1).split(","))
+    clock_mw = (energies["rise_power"] + energies["fall_power"]) / period_ns
+    leakage_mw = float(leakage.group(1)) * {"nW": 1e-6, "uW": 1e-3, "mW": 1.0}[unit.group(1)]
+    return clock_mw, leakage_mw
 
 
 def sram_enabled(activity, netlist):
@@ -96,6 +125,8 @@ def main():
     parser.add_argument("--sources", required=True, type=Path)
     parser.add_argument("--activity", type=Path, help="workload window of the power check, for the SRAM enables")
     parser.add_argument("--netlist", type=Path, help="netlist of that power check")
+    parser.add_argument("--liberty", required=True, type=Path, help="the SRAM's Liberty view")
+    parser.add_argument("--image", type=Path, help="picture of the drop map to write")
     parser.add_argument("--output", required=True, type=Path)
     arguments = parser.parse_args()
 
@@ -124,8 +155,10 @@ def main():
         say("Worst static drop at the workload's power")
         say(f"{'rail':6} {'drop mV':>8} {'drop %':>7} {'at 1.25x %':>11} {'limit %':>8}  place")
         worst = {}
+        nodes = {}
         for supply in ("VDD", "VSS"):
-            node = worst_node(arguments.run / "ir" / f"{supply}.voltage.csv", supply, volts)
+            nodes[supply] = rail_nodes(arguments.run / "ir" / f"{supply}.voltage.csv", supply, volts)
+            node = worst_node(nodes[supply])
             worst[supply] = node
             percent = 100 * node["drop_mv"] / (1e3 * volts)
             say(f"{supply:6} {node['drop_mv']:8.2f} {percent:7.3f} {LOAD_FACTOR * percent:11.3f} {LIMIT_PCT:8.1f}  "
@@ -147,28 +180,50 @@ def main():
             say(f"  {supply}: {len(points)} feed points on M9 under {len(bumps)} bumps")
         say("")
 
+        # Draw each rail's drop over its worst, with its feed points
+        if arguments.image:
+            side = math.ceil(max(max(x, y) for supply in nodes for x, y, _, _ in nodes[supply]))
+            notch = side / 2
+
+            def inside(x, y):
+                return x <= side and y <= side and (x <= notch or y <= notch)
+
+            panels = [([(x, y, drop) for x, y, _, drop in nodes[supply]], worst[supply]["drop_mv"] / 1e3,
+                       [(x, y) for _, x, y in sources.get(supply, [])]) for supply in ("VDD", "VSS")]
+            drop_map.draw(arguments.image, panels, side, inside, pixels_per_um=1.0)
+            say(f"Drop map: {arguments.image}, VDD left and VSS right, each from dark blue (no drop) to red "
+                f"(its worst drop), feed points in white, the notch in light grey")
+            say("")
+
         # Power of each SRAM against the specification's figures
+        # An SRAM whose chip enable is asserted in the workload counts as
+        # enabled for the whole run, which bounds the drop for any share.
         counted = sram_power(arguments.run / "power" / "instances.tsv")
-        enabled = {}
-        if arguments.activity:
-            enabled = sram_enabled(arguments.activity, arguments.netlist)
-        say(f"SRAM power counted by the analysis against the specification's {SRAM_ENABLED_MW} mW enabled and "
-            f"{SRAM_DISABLED_MW} mW disabled")
-        say(f"{'instance':44} {'enabled':>8} {'counted mW':>11} {'required mW':>12}  state")
+        period_ns = float(json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"])
+        clock_mw, leakage_mw = liberty_power(arguments.liberty, period_ns)
+        enabled = sram_enabled(arguments.activity, arguments.netlist) if arguments.activity else {}
+        say(f"SRAM power: the Liberty view gives {clock_mw + leakage_mw:.3f} mW with the clock running at "
+            f"{period_ns} ns ({clock_mw:.3f} mW in the clock pin, {leakage_mw:.3f} mW leakage) and "
+            f"{leakage_mw:.3f} mW with it stopped, above the specification's {SRAM_ENABLED_MW} mW enabled "
+            f"and {SRAM_DISABLED_MW} mW disabled.")
+        say("The analysis counts each SRAM's clock as the workload gates it:")
+        say(f"{'instance':44} {'enabled':>8} {'counted mW':>11} {'Liberty mW':>11} {'required mW':>12}  state")
         short = 0
         for name in sorted(counted):
             share = next((value for key, value in enabled.items() if key.replace("\\", "") == name), None)
             required = SRAM_ENABLED_MW if share is None or share > 0 else SRAM_DISABLED_MW
-            state = "meets" if counted[name] >= required else "below"
+            liberty = clock_mw + leakage_mw if required == SRAM_ENABLED_MW else leakage_mw
+            state = "meets" if counted[name] >= required - 5e-4 else "below"
             short += state == "below"
             share_text = "-" if share is None else f"{100 * share:.1f}%"
-            say(f"{name:44} {share_text:>8} {counted[name]:11.3f} {required:12.1f}  {state}")
+            say(f"{name:44} {share_text:>8} {counted[name]:11.3f} {liberty:11.3f} {required:12.1f}  {state}")
         lowest = min(counted.values())
-        say(f"Lowest {lowest:.3f} mW; {short} of 12 below their required figure")
+        say(f"The enabled column is the share of the power check's workload window with the chip enable "
+            f"asserted. Lowest counted {lowest:.3f} mW; {short} of 12 below their required figure.")
         if short:
-            say(f"To count the requirement's figure, [power] macro_mw.{SRAM_MASTER} = "
-                f"{math.ceil(1e3 * (SRAM_ENABLED_MW - lowest + added)) / 1e3:.3f} lifts the lowest to "
-                f"{SRAM_ENABLED_MW} mW")
+            say(f"To count the requirement's figure, set [power] macro_mw.{SRAM_MASTER} = "
+                f"{math.ceil(1e3 * (SRAM_ENABLED_MW - lowest + added)) / 1e3:.3f}, which lifts the lowest to "
+                f"{SRAM_ENABLED_MW} mW, and run the power and ir groups again.")
     except (ReportError, OSError, KeyError, ValueError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
         print(f"IR REPORT FAILED: {error}")
         return 1

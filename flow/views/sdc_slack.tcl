@@ -27,7 +27,7 @@ foreach sdc $::env(COMPARE_SDC) {
 
 # Report the worst slack from the inputs, to the outputs and over the design
 proc worst {delay arguments} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$arguments]
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$arguments]
     if {[llength $paths] == 0} {
         return "none"
     }

@@ -94,6 +94,7 @@ ir-report:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(IR_OUT) -j $(VIEWS_THREADS) || status=1; \
 	python3 flow/views/ir_report.py --run $(IR_OUT) --config $(SIGNOFF_CONFIG) --sources signoff/power_sources.toml \
+		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
 		$(if $(wildcard $(IR_ACTIVITY)),--activity $(IR_ACTIVITY) --netlist $(POWER_NETLIST)) \
 		--image $(VIEWS_DIR)/ir_drop.png --output $(VIEWS_DIR)/ir_report.txt || status=1; \
 	exit $$status
