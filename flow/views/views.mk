@@ -45,36 +45,42 @@ views-parasitics:
 
 # Write each mode's constraints without the installed sign-off file, and
 # the timing model's without set_driving_cell, then time the block with
-# both the project's and the hand-off constraints
-views-sdc: views-abstract views-parasitics
+# both the project's and the hand-off constraints. The modes and the
+# corners are targets of their own, so make -j runs them side by side.
+VIEWS_SDC_func = constraints/func.sdc constraints/scan.sdc
+VIEWS_SDC_shift = constraints/shift.sdc constraints/scan.sdc
+VIEWS_MODE_TARGETS = views-sdc-func views-sdc-shift
+VIEWS_CORNER_TARGETS = $(VIEWS_CORNERS:%=views-liberty-%)
+
+.PHONY: $(VIEWS_MODE_TARGETS) $(VIEWS_CORNER_TARGETS)
+
+$(VIEWS_MODE_TARGETS): views-sdc-%: views-abstract views-parasitics
 	mkdir -p $(VIEWS_WORK)
-	for mode in func shift; do \
-		if [ $$mode = func ]; then sdc="constraints/func.sdc constraints/scan.sdc"; \
-		else sdc="constraints/shift.sdc constraints/scan.sdc"; fi; \
-		FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_MODE=$$mode \
-			VIEWS_SDC="$$sdc" VIEWS_REFERENCES=$(VIEWS_WORK)/references_$$mode.txt \
-			openroad -exit -no_init -threads $(VIEWS_THREADS) flow/views/clock_reference.tcl \
-			> $(VIEWS_WORK)/references_$$mode.log 2>&1 || { tail -20 $(VIEWS_WORK)/references_$$mode.log; exit 1; }; \
-		grep "^Clock reference" $(VIEWS_WORK)/references_$$mode.log; \
-		python3 flow/views/handoff_sdc.py --mode $$mode --sdc $$sdc --database $(VIEWS_DB) \
-			--references $(VIEWS_WORK)/references_$$mode.txt --output $(VIEWS_NAME)_$$mode.sdc || exit 1; \
-	done
-	python3 flow/views/handoff_sdc.py --mode func --sdc constraints/func.sdc constraints/scan.sdc \
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_MODE=$* \
+		VIEWS_SDC="$(VIEWS_SDC_$*)" VIEWS_REFERENCES=$(VIEWS_WORK)/references_$*.txt \
+		openroad -exit -no_init -threads $(VIEWS_THREADS) flow/views/clock_reference.tcl \
+		> $(VIEWS_WORK)/references_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/references_$*.log; exit 1; }
+	grep "^Clock reference" $(VIEWS_WORK)/references_$*.log
+	python3 flow/views/handoff_sdc.py --mode $* --sdc $(VIEWS_SDC_$*) --database $(VIEWS_DB) \
+		--references $(VIEWS_WORK)/references_$*.txt --output $(VIEWS_NAME)_$*.sdc
+
+views-sdc: $(VIEWS_MODE_TARGETS)
+	python3 flow/views/handoff_sdc.py --mode func --sdc $(VIEWS_SDC_func) \
 		--database $(VIEWS_DB) --references $(VIEWS_WORK)/references_func.txt \
 		--leave-out set_driving_cell --output $(VIEWS_WORK)/timing_model.sdc
 	FLOW_HOME=$(FLOW_HOME) python3 flow/views/sdc_compare.py --database $(VIEWS_DB) --spef $(VIEWS_NAME).spef \
-		--netlist $(VIEWS_NAME).v --handoff $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_shift.sdc --work $(VIEWS_WORK)/compare -j $(VIEWS_THREADS)
+		--netlist $(VIEWS_NAME).v --handoff $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_shift.sdc \
+		--work $(VIEWS_WORK)/compare -j $(VIEWS_THREADS)
 
 # Write each corner's timing model in a session of its own, then compare them
-views-liberty: views-sdc
-	for corner in $(VIEWS_CORNERS); do \
-		lower=`echo $$corner | tr A-Z a-z`; \
-		FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_CORNER=$$corner \
-			VIEWS_MODEL_SDC=$(VIEWS_WORK)/timing_model.sdc VIEWS_LIBERTY=$(VIEWS_NAME)_$$lower.lib \
-			openroad -exit -no_init -threads $(VIEWS_THREADS) flow/views/timing_model.tcl \
-			> $(VIEWS_WORK)/timing_model_$$lower.log 2>&1 || { tail -20 $(VIEWS_WORK)/timing_model_$$lower.log; exit 1; }; \
-		grep "^Timing model" $(VIEWS_WORK)/timing_model_$$lower.log; \
-	done
+$(VIEWS_CORNER_TARGETS): views-liberty-%: views-sdc
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_CORNER=$* \
+		VIEWS_MODEL_SDC=$(VIEWS_WORK)/timing_model.sdc VIEWS_LIBERTY=$(VIEWS_NAME)_$(shell echo $* | tr A-Z a-z).lib \
+		openroad -exit -no_init -threads $(VIEWS_THREADS) flow/views/timing_model.tcl \
+		> $(VIEWS_WORK)/timing_model_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/timing_model_$*.log; exit 1; }
+	grep "^Timing model" $(VIEWS_WORK)/timing_model_$*.log
+
+views-liberty: $(VIEWS_CORNER_TARGETS)
 	python3 checks/liberty_check.py --design tile_replay_scheduler --netlist $(VIEWS_NAME).v \
 		--liberty $(VIEWS_NAME)_ss.lib $(VIEWS_NAME)_tt.lib $(VIEWS_NAME)_ff.lib --clocks $(VIEWS_CLOCKS)
 

@@ -241,10 +241,12 @@ You need these installed tools. None is shipped here.
 |---|---|
 | `make ci` | the test command: lock, design, testbench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow up to each stage; `finish` writes the final database and the GDS |
-| `make signoff` | the flow to the GDS, `signoff run` with every group in both modes, then the project's own checks |
+| `make signoff` | the flow to the GDS, `signoff run` with every group in both modes, then the project's own checks and the hand-off views |
 | `make own-checks` | the project's own checks on the final netlist and layout: `scan-check`, `reset-check`, `slvt-check`, `utilization-check`, `power-check` (see `doc/netlist_checks.rst` and `doc/layout_checks.rst`) |
 | `make check-floorplan` | the floorplan, supply and scan rules on the placed database |
 | `make power-sources` | writes `signoff/power_sources.toml`, the bump feed points, from the floorplan's grid |
+| `make views` | the hand-off views of the final database in `build/views/`: GDS, abstract, timing models at SS, TT and FF, netlists with and without supply pins, parasitics and the constraints of each mode (see `doc/integration.rst`) |
+| `make ir-report` | sign-off's power and ir groups on the final database, then the full-load IR report in `build/views/ir_report.txt` with the drop on each rail and each SRAM's counted power |
 | `make model` | the two Rumur models of the replay rules |
 | `python3 model/make_cases.py` | writes the test cases in `tests/cases` |
 
