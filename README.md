@@ -11,29 +11,30 @@ L-shaped outline.
 
 ![Routed design, run p18, from the flow's final picture](runs/images/p18-routed.png)
 
-The block is **not signed off**: the workload's throughput goals are
-open, and every other group of the sign-off passes on the routed design.
-The RTL, the testbench, the reference model, the constraints, the
-project's own checks and the flow to the GDS are in place. Run p18 made
-the flow from an empty build folder, with registers far from their leaf
-moved to a nearer leaf in the tree stage, margins in the global route
-repair, and a threshold voltage ECO in the final stage
-(`flow/final/vt_swap.tcl`) ([record](runs/p18-far-leaves.rst)). Run p19
-ran the final stages again on that route with the ECO aiming at 8 ps of
-hold. Its whole sign-off run (`signoff run
-signoff/tile_replay_scheduler.toml --record`, both modes, every corner,
-12 threads, 8,678 s) ended **SIGNOFF OPEN**: 27 groups pass and goals is
-the only open one. Setup is +12.41 ps at SS, hold +7.58 ps at FF, clock
-pin slew 44.89 ps at TT; routing, DRC, LVS, electrical limits, grid, IR
-drop, power, crossings, equivalence, gate-level simulation, coverage and
-mutants pass. The project's own checks all pass on the same database.
-`runs/signoff.csv` holds this run's figures, and the
-[record](runs/p19-hold-margin.rst) gives the rest. The records of earlier
-runs are listed in [runs/index.rst](runs/index.rst).
+The block is **not signed off**. The completions and fetched-bits goals of
+the workload are open on its steady window (0.9983 completions and 255.94
+bits a cycle against 1.0 and 256; tile-jobs reach 1.0011), and the RTL
+that reaches these figures has not yet been taken through the flow. Since
+the RTL freeze at 63ea86d the RTL has changed for failing goals and
+failing tests only: the reader's read arbitration, a job queue of 20
+entries per core, the reorderer's head taken first and carried through its
+read stages, registration that reads every descriptor from the descriptor
+store, and two faults found at short L2 latency (review rows R20 to R48 in
+`doc/design_review.rst`). The changed specification was reviewed against
+the requirements before the RTL changed. On the new RTL, synthesis gives
+167,720 cells and placement meets setup at SS with ideal clocks (+1.3 ps);
+the testbench, coverage (99.72% of lines) and mutants (50 of 50) pass
+(`signoff run --only design,bench,coverage,mutants` at 42f4f56).
 
-The RTL is frozen (see RTL freeze in `doc/plan.rst`, which also gives the
-outline set at freeze). From here on an RTL change needs a reason from a
-report, a review or a failing test.
+The routed figures below are those of the frozen RTL. Run p19's whole
+sign-off run (`signoff run signoff/tile_replay_scheduler.toml --record`,
+both modes, every corner, 12 threads, 8,678 s) ended **SIGNOFF OPEN**: 27
+groups passed and goals was the only open one, with setup +12.41 ps at SS,
+hold +7.58 ps at FF and clock pin slew 44.89 ps at TT
+([record](runs/p19-hold-margin.rst)). Run p20 made the same database again
+from an empty build folder on a new machine, with the same figures at
+every stage ([record](runs/p20-rebuild.rst)). The records of every run are
+listed in [runs/index.rst](runs/index.rst).
 
 ## Targets
 
