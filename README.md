@@ -72,21 +72,14 @@ units hold in flops (run p1 gives the split by unit).
 ## Known weaknesses
 
 These were found by runs, probes or reading, and are not yet mended. The
-mutation run catches 29 of the 30 mutants it draws and 20 of 20 in control
-logic, and coverage reaches 99.72% of lines and 99.10% of branches
-(`signoff run --only design,bench,coverage,mutants` on the RTL of 95f9185). The
-eleven gate-level runs pass on the synthesized netlist of run p7
-(`signoff run --only coverage,gatesim` at 5af0a25).
+mutation run catches all 50 mutants it draws (49 fail a run and one hangs
+it), among them the reorderer write buffer's `!read_first_q` term, which the
+`latency` run's bank scheduling check now catches, and coverage reaches
+99.72% of lines and 99.10% of branches (`signoff run --only
+design,bench,coverage,mutants` at 42f4f56). The eleven gate-level runs pass
+on the synthesized netlist of run p7 (`signoff run --only coverage,gatesim`
+at 5af0a25); they have not been run on the RTL of 42f4f56.
 
-- One mutant survives the bench: the reorderer's write buffer entries lose
-  the `!read_first_q` term of their eligibility (`completion_reorderer.sv`,
-  the write buffer; mutant 28 of the run at a374cbd, mutant 29 of the run
-  on the RTL of 95f9185). It costs throughput
-  only: 0.9895 completions a cycle in the steady window instead of 0.9905,
-  and 17 cycles on the whole workload. The bench at 03e2068 caught it only
-  because its window, which was not steady, gave 0.9705 with the mutant
-  and 0.9771 without, 0.002 above the bench's floor of 0.975. No run yet
-  measures the reorderer's bank scheduling closely enough to catch it.
 - The completions and fetch figures stay short of one a cycle on the
   workload's steady window, passes 2 to 9 of its twelve (specification,
   Throughput measurement): 1.0011 jobs, 0.9983 completions and 255.94 bits
