@@ -227,9 +227,17 @@ at 5af0a25); they have not been run on the RTL of 42f4f56.
   not part of the project, is kept on the machine for it.
 - Before a routed database exists, the power check gives every clock pin a
   20 ps transition, also on a database whose tree is built.
-- `make ci` took 50 minutes in its last run (3,003 s), against an aim of
-  20. Most of it is the flow through placement at this size: synthesis
-  takes 9 minutes and global placement 20 to 34 (runs p6 and p7).
+- `make ci` takes about 50 minutes against an aim of 20. Since 5b80f28 the
+  function checks run beside the flow, on 6 and 8 threads, and end well
+  inside it (about 9 minutes for lock, design, bench, coverage and
+  mutants). The flow through placement is the rest: synthesis 7 minutes,
+  floorplan 3, global placement 24 and detailed placement with its repair
+  11 (run p20), then `signoff --early` 5 minutes and the floorplan check.
+  It cannot stop after global placement, because the grid connectivity
+  and halo rules of the floorplan check need cells on rows (PSM-0069 on
+  run p20's globally placed database). A whole `bash .ci/run` from a fresh
+  clone of 405bc82, with an empty home and build folder, passed in 2,993 s
+  on this machine while other jobs used about half of its cores.
 - The flow from an empty build folder to the GDS takes about three hours
   and a quarter (run p18, from the flow's logs: synthesis 8 minutes,
   floorplan 3, placement 27, clock tree 28, global route with its repair
