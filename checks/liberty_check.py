@@ -175,8 +175,8 @@ def main():
                 failures.append(f"{corner}: {clock} is no clock pin")
 
     # Count the arcs and compare the corners
-    # A slow corner's clock-to-output and setup lie above a fast one's; a
-    # view written with several corners loaded has the slow figures in all.
+    # A slow corner's clock-to-output lies above a fast one's; a view
+    # written with several corners loaded has the slow figures in all.
     for kind, label in [("rising_edge", "clock-to-output"), ("setup_rising", "setup"), ("hold_rising", "hold")]:
         counts = []
         middles = {}
@@ -193,15 +193,23 @@ def main():
         print(f"      {label} arcs: " + ", ".join(f"{corner} {count}" for corner, count in zip(CORNERS, counts)))
         if len(set(counts)) != 1:
             failures.append(f"the corners have {counts} {label} arcs")
-        if kind != "hold_rising" and common:
-            slower = [key for key in common
-                      if None not in (middles["SS"][key], middles["FF"][key]) and middles["FF"][key] >= middles["SS"][key]]
+        if common:
             medians = {corner: statistics.median(value for key in common if (value := middles[corner][key]) is not None)
                        for corner in CORNERS}
             print(f"      {label} middle table entry, median over the arcs: "
                   + ", ".join(f"{corner} {medians[corner]:.1f}" for corner in CORNERS))
-            if slower:
-                failures.append(f"{len(slower)} {label} arcs are no faster at FF than at SS, such as {sorted(slower)[0]}")
+
+            # A setup or hold arc counts the clock insertion against the
+            # data path, so its order over the corners differs from arc to
+            # arc, but no arc is the same at two corners
+            if kind == "rising_edge":
+                wrong = [key for key in common if middles["FF"][key] >= middles["SS"][key]]
+                text = "no faster at FF than at SS"
+            else:
+                wrong = [key for key in common if middles["FF"][key] == middles["SS"][key]]
+                text = "the same at FF as at SS"
+            if wrong:
+                failures.append(f"{len(wrong)} {label} arcs are {text}, such as {sorted(wrong)[0]}")
     if sum(len(pin["arcs"]) for pin in models["SS"].values()) == 0:
         failures.append("the SS model has no arc")
 

@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--spef", required=True, type=Path)
     parser.add_argument("--handoff", required=True, nargs=2, type=Path, help="func and shift files")
     parser.add_argument("--work", required=True, type=Path)
+    parser.add_argument("--modes", nargs="+", default=list(MODES), choices=list(MODES))
+    parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     parser.add_argument("-j", type=int, default=2)
     arguments = parser.parse_args()
     arguments.work.mkdir(parents=True, exist_ok=True)
@@ -71,8 +73,9 @@ def main():
     handoff = dict(zip(MODES, (path.absolute() for path in arguments.handoff)))
 
     jobs = []
-    for mode, files in MODES.items():
-        for corner in CORNERS:
+    for mode in arguments.modes:
+        files = MODES[mode]
+        for corner in arguments.corners:
             jobs.append(("project", mode, corner, files))
             jobs.append(("handoff", mode, corner, [handoff[mode]]))
     print(f"Timing {len(jobs)} sessions, {arguments.j} at a time", flush=True)
@@ -88,8 +91,8 @@ def main():
         table[(kind, mode, corner)] = slacks
 
     print(f"{'mode':6} {'corner':6} {'check':6} {'paths':8} {'project ps':>11} {'hand-off ps':>12}")
-    for mode in MODES:
-        for corner in CORNERS:
+    for mode in arguments.modes:
+        for corner in arguments.corners:
             for delay in ("max", "min"):
                 for group in ("inputs", "outputs", "design"):
                     project = table[("project", mode, corner)].get((delay, group), "missing")
