@@ -24,6 +24,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched after global placement"
 
+# Count each SRAM at no less than the specification's 1.5 mW while enabled.
+# Sign-off counts an SRAM's Liberty power with its clock as the workload
+# gates it, and the descriptor SRAMs, clocked only around an access, came to
+# 0.244 mW each (run p20, make ir-report). The shortfall of the lowest is
+# added to every SRAM, so that each counts at least 1.5 mW.
+[power]
+macro_mw.fakeram_256x64 = 1.257
+
 [files]
 synth = "build/flow/results/asap7/tile_replay_scheduler/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/tile_replay_scheduler/base/6_final.odb"

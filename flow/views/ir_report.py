@@ -16,6 +16,9 @@ sys.path.insert(0, str(ROOT / "flow" / "views"))
 import power_check  # noqa: E402
 import drop_map  # noqa: E402
 
+# Supply at the typical corner, where sign-off's power and ir groups work
+SUPPLY_V = 0.7
+
 # The specification's figures
 LIMIT_PCT = 3.0
 LOAD_FACTOR = 1.25
@@ -54,31 +57,31 @@ def column(rows, path, *names):
 def rail_nodes(path, supply, volts):
     """Read a rail's voltage table as (x, y, layer, drop in volts) for each node."""
     rows = read_table(path, ",")
-    voltage = column(rows, path, "voltage_v", "voltage", "V", "volts")
-    x_name = column(rows, path, "x_um", "x")
-    y_name = column(rows, path, "y_um", "y")
-    layer = next((name for name in ("layer", "metal") if name in rows[0]), None)
+    voltage = column(rows, path, "Voltage")
+    x_name = column(rows, path, "X location")
+    y_name = column(rows, path, "Y location")
+    layer = column(rows, path, "Layer")
+    instance = column(rows, path, "Instance")
     nodes = []
     for row in rows:
         value = float(row[voltage])
         drop = value if supply == "VSS" else volts - value
-        nodes.append((float(row[x_name]), float(row[y_name]), row[layer] if layer else "", drop))
+        nodes.append((float(row[x_name]), float(row[y_name]), f"{row[layer]} at {row[instance]}", drop))
     return nodes
 
 
 def worst_node(nodes):
-    x, y, layer, drop = max(nodes, key=lambda node: node[3])
-    return {"drop_mv": 1e3 * drop, "x": x, "y": y, "layer": layer, "nodes": len(nodes)}
+    x, y, place, drop = max(nodes, key=lambda node: node[3])
+    return {"drop_mv": 1e3 * drop, "x": x, "y": y, "place": place, "nodes": len(nodes)}
 
 
 def sram_power(path):
     """Read each SRAM's counted power in mW from the per-instance table."""
     rows = read_table(path, "\t")
-    instance = column(rows, path, "instance", "name")
-    master = column(rows, path, "master", "cell", "lib_cell", "ref_name")
-    total = column(rows, path, "total_mw", "total_w", "total", "power_mw")
-    scale = 1e3 if total.endswith("_w") else 1.0
-    found = {row[instance]: float(row[total]) * scale for row in rows if row[master] == SRAM_MASTER}
+    instance = column(rows, path, "instance")
+    master = column(rows, path, "cell")
+    total = column(rows, path, "total_w")
+    found = {row[instance]: 1e3 * float(row[total]) for row in rows if row[master] == SRAM_MASTER}
     if len(found) != 12:
         raise ReportError(f"{path} gives {len(found)} SRAMs, not 12")
     return found
@@ -145,13 +148,13 @@ def main():
 
         say("Full-load IR report of tile_replay_scheduler")
         say(f"Sign-off run {arguments.run}: power {checks['power']['status']}, ir {checks['ir']['status']}")
-        say(f"Workload power {figures.get('power_mw', float('nan')):.2f} mW at the typical corner, "
-            f"SRAMs {figures.get('macro_power_mw', float('nan')):.2f} mW"
+        say(f"Workload power {figures['power_mw']:.2f} mW at the typical corner, "
+            f"SRAMs {figures['macro_power_mw']:.2f} mW"
             + (f", with {added} mW added to each SRAM by [power] macro_mw" if added else ""))
         say("")
 
         # Worst static drop on each rail
-        volts = float(figures.get("supply_v", 0.7))
+        volts = SUPPLY_V
         say("Worst static drop at the workload's power")
         say(f"{'rail':6} {'drop mV':>8} {'drop %':>7} {'at 1.25x %':>11} {'limit %':>8}  place")
         worst = {}
@@ -162,7 +165,7 @@ def main():
             worst[supply] = node
             percent = 100 * node["drop_mv"] / (1e3 * volts)
             say(f"{supply:6} {node['drop_mv']:8.2f} {percent:7.3f} {LOAD_FACTOR * percent:11.3f} {LIMIT_PCT:8.1f}  "
-                f"({node['x']:.2f}, {node['y']:.2f}) um {node['layer']}, of {node['nodes']} nodes")
+                f"({node['x']:.2f}, {node['y']:.2f}) um, {node['place']}, of {node['nodes']} pins")
         for item in checks["ir"].get("items", []):
             say(f"  sign-off: {item['name']} {item['status']}: {item['text']}")
         say("")
@@ -206,23 +209,27 @@ def main():
             f"{period_ns} ns ({clock_mw:.3f} mW in the clock pin, {leakage_mw:.3f} mW leakage) and "
             f"{leakage_mw:.3f} mW with it stopped, above the specification's {SRAM_ENABLED_MW} mW enabled "
             f"and {SRAM_DISABLED_MW} mW disabled.")
-        say("The analysis counts each SRAM's clock as the workload gates it:")
-        say(f"{'instance':44} {'enabled':>8} {'counted mW':>11} {'Liberty mW':>11} {'required mW':>12}  state")
+        say("The analysis counts each SRAM's clock as the workload gates it, and adds [power] macro_mw:")
+        say(f"{'instance':38} {'enabled':>8} {'Liberty mW':>11} {'analysis mW':>12} {'added mW':>9} "
+            f"{'counted mW':>11} {'required mW':>12}  state")
         short = 0
         for name in sorted(counted):
             share = next((value for key, value in enabled.items() if key.replace("\\", "") == name), None)
             required = SRAM_ENABLED_MW if share is None or share > 0 else SRAM_DISABLED_MW
             liberty = clock_mw + leakage_mw if required == SRAM_ENABLED_MW else leakage_mw
-            state = "meets" if counted[name] >= required - 5e-4 else "below"
+            total = counted[name] + added
+            state = "meets" if total >= required - 5e-4 else "below"
             short += state == "below"
             share_text = "-" if share is None else f"{100 * share:.1f}%"
-            say(f"{name:44} {share_text:>8} {counted[name]:11.3f} {liberty:11.3f} {required:12.1f}  {state}")
+            say(f"{name:38} {share_text:>8} {liberty:11.3f} {counted[name]:12.3f} {added:9.3f} {total:11.3f} "
+                f"{required:12.1f}  {state}")
         lowest = min(counted.values())
         say(f"The enabled column is the share of the power check's workload window with the chip enable "
-            f"asserted. Lowest counted {lowest:.3f} mW; {short} of 12 below their required figure.")
+            f"asserted; an SRAM enabled at all counts as enabled throughout. Lowest in the analysis "
+            f"{lowest:.3f} mW; {short} of 12 below their required figure.")
         if short:
             say(f"To count the requirement's figure, set [power] macro_mw.{SRAM_MASTER} = "
-                f"{math.ceil(1e3 * (SRAM_ENABLED_MW - lowest + added)) / 1e3:.3f}, which lifts the lowest to "
+                f"{math.ceil(1e3 * (SRAM_ENABLED_MW - lowest)) / 1e3:.3f}, which lifts the lowest to "
                 f"{SRAM_ENABLED_MW} mW, and run the power and ir groups again.")
     except (ReportError, OSError, KeyError, ValueError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
         print(f"IR REPORT FAILED: {error}")
