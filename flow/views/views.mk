@@ -10,6 +10,7 @@ VIEWS_SPEF_SOURCE = $(FLOW_RESULTS)/$(VIEWS_STAGE).spef
 VIEWS_DIR = build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_THREADS = 4
+VIEWS_JOBS = $(VIEWS_THREADS)
 VIEWS_CORNERS = SS TT FF
 VIEWS_CLOCKS = clk hclk
 VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -20,10 +21,11 @@ VIEWS_NAME = $(VIEWS_DIR)/tile_replay_scheduler
 views: views-gds views-abstract views-parasitics views-sdc views-liberty
 	$(MAKE) --no-print-directory views-list
 
-# Copy the final stream, with its filler and decap cells
-views-gds:
+# Copy the final stream, with its filler and decap cells, and read it back
+views-gds: views-abstract
 	mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_GDS) $(VIEWS_NAME).gds
+	python3 checks/gds_check.py --gds $(VIEWS_NAME).gds --lef $(VIEWS_NAME).lef --design tile_replay_scheduler
 
 # Write the abstract and both netlists, then read the abstract back
 views-abstract:
@@ -70,7 +72,7 @@ views-sdc: $(VIEWS_MODE_TARGETS)
 		--leave-out set_driving_cell --output $(VIEWS_WORK)/timing_model.sdc
 	FLOW_HOME=$(FLOW_HOME) python3 flow/views/sdc_compare.py --database $(VIEWS_DB) --spef $(VIEWS_NAME).spef \
 		--netlist $(VIEWS_NAME).v --handoff $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_shift.sdc \
-		--work $(VIEWS_WORK)/compare -j $(VIEWS_THREADS)
+		--work $(VIEWS_WORK)/compare -j $(VIEWS_JOBS)
 
 # Write each corner's timing model in a session of its own, then compare them
 $(VIEWS_CORNER_TARGETS): views-liberty-%: views-sdc
