@@ -2,9 +2,79 @@ Integration notes
 =================
 
 This note tells you what the tile replay scheduler expects from the chip
-around it: its clocks and resets, where its ports stand on the outline, and
-what you must provide. The behaviour at the ports is in the interface document
-and the replay list format in the specification.
+around it: its outline and pins, its supplies, clocks, resets and scan, and
+the views that it is handed over with. The behaviour at the ports is in the
+interface document and the replay list format in the specification. Figures
+come from run p20, the rebuild of the design from the flow inputs of commit
+03e2068, whose final database the views were written from.
+
+Outline
+-------
+
+The block is an L: a 286.20 um square less its top-right quarter, a notch of
+143.10 x 143.10 um where the command processor sits. The die covers
+61,432.8 um2. Its corners, counted anticlockwise from the origin, are these.
+
+======  ===========  ===========
+corner  x (um)       y (um)
+======  ===========  ===========
+1       0            0
+2       286.20       0
+3       286.20       143.10
+4       143.10       143.10
+5       143.10       286.20
+6       0            286.20
+======  ===========  ===========
+
+Corners 3, 4 and 5 bound the notch. The core stands 1.08 um inside every edge.
+Signals use M2 to M7, and the supply grid ends in a mesh on M8 and M9. The
+notch carries no metal of the block on any layer.
+
+Ports by edge
+-------------
+
+Every signal pin touches the outline. Pins on a vertical edge are on M4 and
+pins on a horizontal edge on M5, so that each leaves the block in its layer's
+routing direction. Each pin is 0.084 um deep and as wide as its layer's
+minimum wire.
+
+=====================================  =====  ======  ====================================================
+edge                                   layer  pins    ports, in order along the edge
+=====================================  =====  ======  ====================================================
+left, x = 0                            M4     800     core command and completion ports, core 0 at the
+                                                      bottom, each core in its own band of 35.775 um
+bottom, y = 0                          M5     337     AXI4 read data channel from x = 58.1 um, ``clk``
+                                                      and ``rst_n`` near the middle, then the read
+                                                      address channel up to x = 281.2 um
+notch, horizontal, y = 143.10          M5     66      completion stream (``cpl_*``), from x = 183.8 to
+                                                      281.4 um
+notch, vertical, x = 143.10            M4     95      AHB-Lite slave from y = 147.8 to 281.5 um, with
+                                                      ``hclk`` and ``hresetn`` near the middle
+top of the vertical leg, y = 286.20    M5     35      ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+                                                      from x = 5.9 to 137.1 um
+=====================================  =====  ======  ====================================================
+
+The abstract gives each pin's exact place.
+
+Supplies
+--------
+
+The block is fed from a bump array over it at a 50 um pitch, the first bump
+at (25, 25) um, VDD and VSS in a checkerboard (VDD where the column and row
+numbers add up to an even number). Each bump lands on the M9 straps under a
+20 um square around its centre. A bump over the notch has no strap under it
+and is left out, so 27 bumps feed the block. The abstract gives the strap
+pieces under each bump as the supply pins, on M9.
+
+Under the bumps, the grid has vertical M9 straps and horizontal M8 straps,
+each 1.6 um wide with VDD and VSS alternating at a pitch of 10.8 um, straps
+on M7 under the mesh, sparse straps on M5 and M6, and rails on M1 and M2
+under the rows. Each SRAM has a grid of its own on M5 over its M4 supply
+pins. You must not route over the block on any layer up to M9, and you must
+connect nothing to the mesh but the bumps.
+
+The static drop at the workload's power, from the sign-off's IR analysis with
+these bumps as the only feed points, is given under IR drop below.
 
 Clocks
 ------
@@ -18,9 +88,77 @@ clock      frequency   notes
 =========  ==========  =========================================================
 
 In scan shift both clocks run at 100 MHz. The block has no clock output and
-no generated clock. Its timing assumes that ``clk`` reaches the cores, L2 and
-command processor with the latency at which it reaches the block's port
-registers, because the port budgets count from that mean arrival.
+no generated clock.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The table gives the delay from each clock pin to the clock pins of that
+clock's registers on the final database with its extracted parasitics.
+
+.. note::
+
+   This table is open. It is to be filled from the project's clock insertion
+   check (``make clock-insertion``) on run p20's final database, once that
+   check is in the repository. Until then the timing models' clock tree
+   paths, under Hand-off views, give the earliest and latest register.
+
+=========  ======  ==============  ===========  ==============
+clock      corner  minimum (ps)    mean (ps)    maximum (ps)
+=========  ======  ==============  ===========  ==============
+``clk``    SS      open            open         open
+``clk``    TT      open            open         open
+``clk``    FF      open            open         open
+``hclk``   SS      open            open         open
+``hclk``   TT      open            open         open
+``hclk``   FF      open            open         open
+=========  ======  ==============  ===========  ==============
+
+Timing budgets at the ports
+---------------------------
+
+============================  ====================================
+interface                     delay outside the block
+============================  ====================================
+core command and completion   625 ps of ``clk``
+AXI4 read master              560 ps of ``clk``
+completion stream             440 ps of ``clk``
+AHB-Lite                      1.0 ns of ``hclk``
+scan                          half the period of the chain's clock
+============================  ====================================
+
+Each budget counts from the mean arrival of its clock at the block's
+registers, not from the edge at the clock pin. An input on a core port, for
+example, may reach the pin at most 625 ps after ``clk`` has reached the
+block's registers, and an output leaves the block at the latest 625 ps
+before the next such arrival. So the budgets hold as stated when the
+registers outside see ``clk`` with the block's mean insertion; any
+difference between the two insertions comes out of the budget.
+
+In the hand-off constraints each budget counts from one register clock pin
+of its clock, the one nearest the clock's mean arrival at SS, TT and FF
+together, as the project's constraints choose it (``-reference_pin``). Each
+mode's file names its own pin. The table gives, in ps, the arrival at each
+reference pin on run p20's final database with its extracted parasitics. The
+pin lies within 0.5 ps of its clock's mean at every corner.
+
+========  ======  =============================================  ======  ======  ======
+clock     mode    reference pin                                  SS      TT      FF
+========  ======  =============================================  ======  ======  ======
+``clk``   func    ``u_scoreboard.g_entry[23].u_entry.``          609.5   450.0   357.7
+                  ``masks_q[51]$_DFF_P_/CLK``
+``clk``   shift   ``u_reader.stream_write_q[2]$_SDFF_PP0_/CLK``  610.8   451.1   357.9
+``hclk``  both    ``u_crossing.u_sync_core_active.``             329.8   242.5   192.6
+                  ``data_out$_DFF_P_/CLK``
+========  ======  =============================================  ======  ======  ======
+
+The mean arrival of ``clk`` is 609.5 ps at SS, 449.8 ps at TT and 357.9 ps
+at FF in the function mode, and that of ``hclk`` 330.2, 242.2 and 193.0 ps.
+
+``rst_n`` is timed only by a maximum delay of 1,250 ps from the pin that
+ignores clock latency, so its input delay of 625 ps counts from the edge at
+the ``clk`` pin. Each port is driven as if by a ``BUFx4_ASAP7_75t_R`` and
+loaded with 10 fF.
 
 Resets
 ------
@@ -36,45 +174,176 @@ reset          what you must provide
                requires; hold it low for at least 2 ``hclk`` cycles.
 =============  ===========================================================
 
-Either reset may be applied alone. A core-domain reset leaves the registers
-as they are, and a register-file reset leaves a running replay running.
+At power-up, assert both resets and keep both clocks running while they are
+held. You may release them in either order. ``rst_n`` reaches the core
+domain two ``clk`` cycles late through its synchronizer, and ``STATUS``
+shows ``CORE_RESET`` until the core domain has left reset. A write of
+``CONTROL`` before then gets an ERROR response, so start a replay only once
+``CORE_RESET`` reads 0.
 
-Outline
+Either reset may be applied alone. ``rst_n`` alone clears the whole core
+domain: every core-domain port drops valid and ready from the first ``clk``
+edge of the reset until one cycle after it ends, reads issued to L2 before it
+are not waited for, and the core domain comes back idle with no core parked.
+The register file keeps its registers and sends its park mask across again.
+``hresetn`` alone returns the registers to their reset values, with
+``ahb_readyout`` high during the reset, and leaves a running replay running
+with the park mask in force. The interface document gives what each register
+reads after each reset.
+
+Scan
+----
+
+Every flop is a scan flop except the first stage of each synchronizer. There
+are 17 chains, all of ``SDFH`` flops with only the inverting output, so each
+flop inverts the bit that it shifts on.
+
+=========  ========  ======  ===================
+chains     clock     flops   returned pattern
+=========  ========  ======  ===================
+0 to 15    ``clk``   2,005   inverted
+16         ``hclk``  283     inverted
+=========  ========  ======  ===================
+
+The lengths come from the project's chain trace (``checks/scan_chains.tcl``)
+on run p20's final database: 32,363 scan flops, each on one chain. A chain
+of an odd number of flops returns its pattern inverted.
+
+Shift runs at 100 MHz on both clocks, chains 0 to 15 on ``clk`` and chain
+16 on ``hclk``. No chain mixes the clocks, and the project's scan check
+shifts each group while the other clock stands still. Each ``scan_in`` and
+``scan_out`` has half a period of its chain's clock outside the block,
+counted like the other budgets. Every clock gate passes the clock while
+``scan_en`` is 1.
+
+Sign-off times the function mode with ``scan_en`` held at 0 and the shift
+mode with it held at 1, so no transition of ``scan_en`` is timed. Change it
+only while both clocks are stopped, and hold it at 0 in function mode.
+
+SRAM models
+-----------
+
+The twelve ``fakeram_256x64`` SRAMs have a typical Liberty view only. The
+block's timing uses that view at SS and FF with a derate of 10% instead of
+5%, and every figure that rests on it, the SRAMs' power and the IR drop
+among them, is an estimate. The Liberty models of the block carry the same
+view at every corner.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the final database into
+``build/views/``, and ``make signoff`` writes them too. None is kept in the
+repository.
+
+The sizes are those of run p20's views.
+
+=====================================  =========  ===========================  ================================
+file                                   size       how it is made               read back by
+=====================================  =========  ===========================  ================================
+``tile_replay_scheduler.gds``          236.1 MB   the flow's final stream,     KLayout (``checks/gds_check.py``)
+                                                  copied, with filler and
+                                                  decap cells
+``tile_replay_scheduler.lef``          0.3 MB     written from the final       OpenROAD with the kit's
+                                                  database                     technology LEF
+``tile_replay_scheduler_ss.lib``,      1.1 MB     ``write_timing_model``,      OpenSTA
+``_tt.lib``, ``_ff.lib``               each       one corner a session         (``checks/liberty_check.py``)
+``tile_replay_scheduler.v``            22.8 MB    ``write_verilog`` of the     OpenSTA, with the parasitics and
+                                                  final database, equal to     the hand-off constraints
+                                                  the flow's ``6_final.v``
+``tile_replay_scheduler_supply.v``     27.9 MB    the same with ``VDD`` and    not read back
+                                                  ``VSS`` on every cell
+``tile_replay_scheduler.spef``         295.4 MB   the flow's extraction of     OpenROAD and OpenSTA
+                                                  the final database, copied
+``tile_replay_scheduler_func.sdc``,    7.7 and    the project's constraints    OpenSTA, against the project's
+``_shift.sdc``                         6.9 kB     of each mode, standing       constraints
+                                                  alone
+=====================================  =========  ===========================  ================================
+
+Both netlists leave out the cells without a signal pin (filler, decap and
+tap cells), as the flow's final netlist does. The kit's extraction rules
+hold one corner, so one parasitics file serves SS, TT and FF, as in
+sign-off. The stream has no metal density fill, because the flow runs no
+fill step for this kit.
+
+The abstract is written by ``flow/views/abstract.tcl``. Its obstructions
+cover the L on every metal layer from M1 to M9, and each pin is cut out of
+its layer's obstruction with that layer's spacing around it. The technology
+LEF has no overlap layer, so the L appears only in the obstructions: the size
+is the bounding square, and your placement must keep the notch for the
+command processor. ``make views`` reads the abstract back into OpenROAD with
+the kit's technology LEF and holds it to the database
+(``checks/abstract_check.tcl``).
+
+The timing models are written by OpenROAD's ``write_timing_model`` from the
+routed database with its extracted parasitics, one corner to a session, from
+the function mode's hand-off constraints without their ``set_driving_cell``.
+With several corners in one session every model took the slow corner's
+clock-to-output, and a driving cell at the clock port would be counted into
+every arc. ``write_timing_model`` writes ``VDD`` and ``VSS`` as plain inputs,
+so ``flow/views/timing_model.tcl`` turns them into supply pins on a voltage
+of the corner (0.63, 0.70 and 0.77 V). Each model has these arcs.
+
+==========================  =====  ========================================
+arc                         count  from
+==========================  =====  ========================================
+clock-to-output             683    ``clk`` or ``hclk`` to each output
+setup                       604    each input against its clock
+hold                        603    each input but ``rst_n``, whose hold
+                                   is not checked
+clock tree path, min, max   2      on ``clk`` and on ``hclk``
+==========================  =====  ========================================
+
+The clock pins carry the insertion as minimum and maximum clock tree paths.
+For a rising edge of ``clk`` they are 537.7 and 650.0 ps at SS, 405.3 and
+495.4 ps at TT and 326.5 and 405.6 ps at FF, and for ``hclk`` 273.0 and
+304.7, 208.9 and 236.3, and 171.6 and 196.6 ps. The 44 ports without an arc
+are ``scan_en``, which the function mode holds at 0, and the AXI4 and
+AHB-Lite fields that the block drives constant or never reads (fixed read
+length, size, burst, cache, protection and high ID bits, ``axi_rlast``,
+``ahb_burst`` and ``ahb_prot`` among them).
+
+The models leave out the shift mode, the on-chip variation derates, the clock
+uncertainty and the port budgets: ``write_timing_model`` gave the same
+figures with and without derates and uncertainty, so you apply your own at
+the chip. The paths inside the block, the crossings between ``clk`` and
+``hclk`` among them, are not in the models; the block's own sign-off times
+them. The SRAMs in every model are their typical view.
+
+The hand-off constraints are the project's constraints of each mode with
+every condition resolved for the routed block and each port budget tied to
+the reference pin above, so they source no file of an installed tool.
+``make views`` times the block with them in OpenSTA alone, from the hand-off
+netlist and parasitics, and compares the slack with that of the project's own
+constraints on the database, read as sign-off reads them.
+
+IR drop
 -------
 
-The block is an L: a 286.20 um square less its top-right quarter, a notch
-of 143.10 x 143.10 um, so the die covers 61,432.8 um2. The core stands
-1.08 um inside every edge. Signals use M2 to M7, and the supply grid ends
-in straps on M8 and M9.
+``make ir-report`` runs sign-off's power and ir groups on the final database
+and writes the full-load report (``build/views/ir_report.txt``). The analysis
+is static, at the typical corner (0.7 V), with each bump's feed points on its
+M9 straps as ideal supplies: 78 points under 13 bumps for VDD and 84 under 14
+for VSS. Each SRAM counts at least the 1.5 mW that the requirements give for
+an enabled SRAM, as the specification describes under Power and IR drop.
 
-Ports by edge
--------------
+=====  ==============  ============  ===============  ==================================
+rail   drop at         drop at 1.25  limit            worst place
+       90.40 mW        times
+=====  ==============  ============  ===============  ==================================
+VDD    10.97 mV,       1.96%         3% at 1.25       (52.81, 130.41) um, M1 pin of a
+       1.57%                         times, 2.4% at   prefetch slice clock buffer of
+                                     the workload's   core 4
+VSS    10.12 mV,       1.81%         power            (14.09, 24.84) um, M1 pin of a
+       1.45%                                          prefetch slice clock buffer of
+                                                      core 0
+=====  ==============  ============  ===============  ==================================
 
-================================  ===========================================
-edge                              ports
-================================  ===========================================
-left                              core command and completion ports, core 0
-                                  at the bottom, in eight bands of 35.8 um
-bottom                            AXI4 read master, ``clk``, ``rst_n``
-notch, horizontal edge            completion stream (``cpl_*``)
-notch, vertical edge              AHB-Lite slave, ``hclk``, ``hresetn``
-top of the vertical leg           ``scan_en``, ``scan_in``, ``scan_out``
-================================  ===========================================
-
-Timing budgets at the ports
----------------------------
-
-============================  ====================================
-interface                     delay outside the block
-============================  ====================================
-core command and completion   625 ps of ``clk``
-AXI4 read master              560 ps of ``clk``
-completion stream             440 ps of ``clk``
-AHB-Lite                      1.0 ns of ``hclk``
-scan                          half the shift period
-============================  ====================================
-
-Each port is driven as if by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+A static drop grows in proportion to the current, so 3% at 1.25 times the
+workload's power is 2.4% at that power. In a chip the block's drop adds to
+the drop in the package and bumps above it, so your share of the limit must
+leave room for this block's. These figures rest on the SRAMs' typical view
+and are estimates.
 
 What you must provide
 ---------------------
@@ -83,5 +352,7 @@ What you must provide
   outstanding single-beat reads. Full throughput assumes 32 ``clk`` cycles of
   read latency.
 - Cores that complete their tile-jobs in the order they received them.
-- Power from a bump array at a 50 um pitch over the block, on M9, and no
-  routing of your own over the block below M8.
+- Power from the bump array above, on M9, and no routing of your own over the
+  block up to M9.
+- ``clk`` at the cores, L2 and command processor with the latency at which it
+  reaches the block's registers.

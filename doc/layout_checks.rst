@@ -3,7 +3,8 @@ Layout checks
 
 Three targets of the requirements are not judged by sign-off, so the
 project checks them with its own scripts on the layout: the SLVT share, the
-utilization over the L-shaped core and the idle and partial power ratios. You
+utilization over the L-shaped core and the idle and partial power ratios.
+The hand-off views are checked too, as the last section describes. You
 run each from the repository's root with make. Each reads the final database
 (``6_final.odb``) unless you name another on make's command line, prints its
 figures as it goes, and exits non-zero on a miss, a missing input, a tool
@@ -277,3 +278,64 @@ The bad input on which the check was seen to fail is the placed database with
 printed ``POWER the database has no routed wires to extract``, and the check
 printed ``POWER CHECK FAILED: openroad exited with 1`` and exited with 1. The
 extraction itself has not run yet, because no routed database exists.
+
+Hand-off view checks
+--------------------
+
+``make views`` writes the hand-off views (see the integration notes) and
+checks four of them as it goes. It stops at the first check that fails.
+
+The abstract is read back by ``checks/abstract_check.tcl`` in a fresh
+OpenROAD session with the kit's technology LEF, and held to the database that
+it was written from. Each port must have one pin of the same name, direction
+and shapes. Each signal pin must touch an edge of the L on a layer whose
+routing direction crosses that edge. ``VDD`` and ``VSS`` must have shapes on
+M9 only, each on an M9 strap of its own net. The obstructions of every metal
+layer from M1 to M9 must lie inside the L and cover it, but for the pins'
+cut-outs. A LEF that does not read fails the check. On run p20's final
+database it passed with 1,333 signal pins and 26 ``VDD`` and 28 ``VSS``
+shapes. The bad input on which it was seen to fail is a copy of that
+abstract with ``cpl_valid`` removed, ``clk`` moved from M5 to M4 and M3
+obstructed over the whole bounding square::
+
+    FAIL  pin clk has shapes {{M4 141600 0 141624 84}}, the port {{M5 141600 0 141624 84}}
+    FAIL  port cpl_valid has no pin
+    FAIL  M3 is obstructed over 20477.6 um2 outside the L
+    FAIL  M5 leaves 3.41 um2 of the L open, the pins' cut-outs 3.39 um2
+    ABSTRACT CHECK FAILED: 4 faults in build/views/work/broken.lef
+
+The last line of those faults comes from the removed pin, whose cut-out is
+still in the obstruction. A file that is no LEF fails with ``the abstract
+does not read: ODB-0292``.
+
+The timing models are checked by ``checks/liberty_check.py``. Each of the
+three must read in OpenSTA and have one cell with a pin for every port of the
+hand-off netlist, in its direction, ``clk`` and ``hclk`` as clock pins and
+``VDD`` and ``VSS`` as supply pins. The three must have the same arcs, and
+at FF every clock-to-output and setup arc must be shorter than at SS. The
+check was seen to fail on three copies of one corner's model, as a model
+written with several corners loaded would be, on run p20's placed database:
+``666 clock-to-output arcs are no faster at FF than at SS``.
+
+The hand-off constraints are held to the project's by
+``flow/views/sdc_compare.py``. In each mode, at SS and at FF, the database
+is timed in OpenROAD with the project's constraints as sign-off reads them,
+and the hand-off netlist and parasitics in OpenSTA with the hand-off
+constraints. The worst setup and hold slack from the inputs, to the outputs
+and over the design must agree within 5 ps.
+On run p20's final database the two agreed within 2 ps in every row, and
+the project's constraints read the same worst slack as sign-off did on run
+p19 (setup +12.41 ps at SS, hold +7.58 ps at FF). The bad input on which the
+comparison was seen to fail is a copy of the hand-off function mode file
+with the core ports' input budget raised from 625 to 725 ps, compared in the
+function mode at SS::
+
+    func   SS     setup  inputs         12.41       -87.02
+    FAIL  func SS setup inputs: 12.41 ps against -87.02 ps
+    FAIL  func SS setup design: 12.41 ps against -87.02 ps
+    HAND-OFF SDC CHECK FAILED: 2 differences beyond 5.0 ps or sessions that failed
+
+The stream is read back in KLayout by ``checks/gds_check.py``, which
+requires one top cell of the design's name whose extent is the abstract's
+size. A copy of run p20's stream cut at 100 MB fails with KLayout's
+``Unexpected end-of-file``.

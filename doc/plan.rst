@@ -838,33 +838,71 @@ must stay under 15% of full load. With two cores busy, six slices are closed
 and the shared units clock only the groups that the two cores' work touches,
 which must stay under 40%.
 
-The table gives the flops that get a clock edge in an average cycle of each
-run's power window, from a simulation of the RTL with every gate modelled.
-The two busy slices are more than half of the partial load, and the reader's
-port register is clocked while any read is outstanding. On the synthesized
-netlist without parasitics, idle comes to 4.4% and partial load to 32.2% of
-the workload's standard-cell power at the typical corner, and on run p5's
-global route database, with the clock tree, to 8.2% and 35.0%, as the layout
-checks document gives under idle and partial power.
+The power check (``make power-check``, see the layout checks document)
+measures the three runs on the final netlist with extracted parasitics at the
+typical corner. Each run's window, in which its activity is dumped, is the
+bench's steady window for ``workload`` and ``partial``, from a quarter to
+three quarters of the case's records, and for ``idle`` the 2,000 cycles with
+every core parked and reads forbidden before any replay starts.
+
+==============  =========================================  ====================  ========
+run             what runs                                  window (ns)           cycles
+==============  =========================================  ====================  ========
+``workload``    all eight cores busy, fetch at full rate   1,553.8 to 3,027.5    1,179
+``idle``        every core parked, fetch idle, no replay   101.7 to 2,600.6      1,999
+``partial``     cores 0 and 1 busy, cores 2 to 7 parked    1,626.2 to 3,765.0    1,711
+==============  =========================================  ====================  ========
+
+On run p20's final database the figures are these, in mW. Standard-cell
+power is the total less the SRAMs, and its ratio is the one that the
+specification limits.
+
+==============  ======  ======  ==========  =============  =======  ======  ==========  =========
+run             total   clock   sequential  combinational  leakage  SRAMs   cells       ratio
+==============  ======  ======  ==========  =============  =======  ======  ==========  =========
+``workload``    80.31   25.27   22.21       9.59           0.23     23.25   57.06       100%
+``idle``        7.51    4.73    1.09        0.15           0.26     1.55    5.96        10.45%
+``partial``     31.13   11.04   7.27        2.65           0.25     10.18   20.96       36.73%
+==============  ======  ======  ==========  =============  =======  ======  ==========  =========
+
+The leakage column is that of the standard cells, and the SRAMs' column
+includes their own leakage. Run p19 gave the same two ratios, 10.45% and
+36.73%. The table below gives the flops that get a clock edge in an average
+cycle of each window on run p20's final netlist. The two busy slices are more
+than half of the partial load, and the reader's port register is clocked
+while any read is outstanding. The last unit row holds the arbiter, the reset
+synchronizer and 18 flops whose names carry no unit.
 
 ====================  ======  ============  ========  ===========
 unit                  flops   ``workload``  ``idle``  ``partial``
 ====================  ======  ============  ========  ===========
-segment prefetchers   16,136  16,136        8         4,040
-visibility reader     4,080   2,479         529       1,319
-draw scoreboard       8,086   643           319       701
-completion reorderer  1,890   1,036         26        656
-tile distributor      1,736   293           64        119
-crossing              359     81            21        43
-register file         229     17            5         17
-arbiter and reset     14      14            14        14
-total                 32,530  20,699        986       6,909
+segment prefetchers   16,088  16,088        8         4,028
+visibility reader     4,067   2,478         531       1,320
+draw scoreboard       8,077   644           320       700
+completion reorderer  1,786   932           26        569
+tile distributor      1,734   291           62        117
+crossing              358     81            21        43
+register file         228     17            5         17
+arbiter and others    32      32            14        20
+total                 32,370  20,562        987       6,813
 ====================  ======  ============  ========  ===========
 
 The drop limit is 3% at 1.25 times the workload's power, which is 2.4% at the
-workload's power itself. The grid is fed from bumps at a 50 um pitch, VDD and
-VSS in a checkerboard, each feeding the M9 straps under a 20 um square, so
-each rail has a bump about every 71 um. The sign-off IR check counts each
-SRAM at its Liberty power, above the 1.5 mW enabled and 0.1 mW disabled that
-the requirements give, so a pass there bounds the required drop. None of
-these figures has been measured yet.
+workload's power itself, because a static drop grows in proportion to the
+current. The grid is fed from bumps at a 50 um pitch, VDD and VSS in a
+checkerboard, each feeding the M9 straps under a 20 um square, so each rail
+has a bump about every 71 um. Sign-off's power group counts 75.32 mW for the
+workload at the typical corner on run p20 (75.32 mW on run p19 too), and its
+ir group a static drop of 1.43% on VDD and 1.19% on VSS from those bumps.
+
+The SRAM's Liberty view gives 2.28 mW with its clock running at 1.25 ns and
+0.13 mW with it stopped, above the 1.5 mW enabled and 0.1 mW disabled that
+the requirements give. Sign-off counts each SRAM's clock as the workload
+gates it, though, and the descriptor SRAMs, clocked only around an access,
+came to 0.24 mW each while the eight prefetch SRAMs came to 2.29 to 2.32 mW
+and the reorder banks to 1.90 and 1.92 mW. So the sign-off configuration adds
+1.257 mW to every SRAM (``[power] macro_mw``), which lifts each to at least
+1.5 mW, and with that the drop is 1.57% on VDD and 1.45% on VSS at the
+workload's power of 90.40 mW (``make ir-report`` on run p20), which stands
+for 1.96% and 1.81% at 1.25 times that power against 3%. Every SRAM figure rests on
+the typical-only view and is an estimate.

@@ -61,7 +61,7 @@ units hold in flops (run p1 gives the split by unit).
 | SLVT share of cells | at most 32% | 4.27% on the final database | `make slvt-check` on [p19](runs/p19-hold-margin.rst) |
 | power with every core parked | at most 15% of full load | 10.45% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
 | power with two cores busy | at most 40% of full load | 36.73% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
-| static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.43% on VDD and 1.19% on VSS in sign-off's static analysis from the bump array at full load; the check passes | `signoff run`, [p19](runs/p19-hold-margin.rst) |
+| static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.57% on VDD and 1.45% on VSS at full load (1.96% and 1.81% at 1.25 times) in sign-off's static analysis from the bump array, each SRAM counted at 1.5 mW or more (estimate, typical-only SRAM view) | `make ir-report`, [p20](runs/p20-hand-off.rst) |
 | cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 159,982 synthesized | [p5](runs/p5-frozen-rtl.rst) |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
 | utilization over the L, final database | (53% planned) | 56.52%, taps and repair buffers in, fill out | `make utilization-check` on [p19](runs/p19-hold-margin.rst) |
@@ -202,6 +202,18 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
 - Scan chains cut from the bottom of the serpentine end 220 to 270 um from
   their ports on the top edge (run p5), which their half-period budget
   has so far covered.
+- The hand-off abstract gives the L only by its obstructions, since the
+  kit's technology LEF has no overlap layer: its size is the bounding
+  square. The GDS carries filler and decap cells but no metal density fill,
+  because the flow runs no fill step for this kit. The timing models leave
+  out derates, clock uncertainty and the shift mode, and the clock
+  insertion table of the integration notes waits for the project's clock
+  insertion check.
+- Sign-off counts an SRAM's power with its clock as the workload gates it,
+  which left the descriptor SRAMs at 0.244 mW against the 1.5 mW that the
+  requirements give for an enabled SRAM (run p20). The sign-off
+  configuration adds 1.257 mW to every SRAM, so the other ten count more
+  than they need to, and the drop is that much pessimistic.
 - Detailed routing of the whole block needed about 45 GB in run p3,
   26.9 GB in run p11 and 31.8 GB in run p12's repair stage on 14 threads. A swap file on the local disk, which is
   not part of the project, is kept on the machine for it.
