@@ -137,7 +137,16 @@ the drivers without parasitics exceed 1% of the instances (a file of another
 netlist, not judged with ``none``), when the SRAMs' sum differs from the report's macro group, and on
 any tool error or time-out.
 
-For each run the check prints the activity behind its power: the share of
+For each run the check prints its window in ns and cycles, its total power
+and that of the clock network, the sequential and combinational cells, the
+standard cells' leakage, the SRAMs and the standard cells, and then each of
+these against the workload's. It names the activity file of each run
+(``RUN.saif`` in ``POWER_WORK`` and its window, ``RUN.window.saif``) and the
+command of the gate-level bench that writes it again. Run p20's final
+database gave 10.45% at idle and 36.73% at partial load, the figures that
+the specification's Power and IR drop passage gives in full.
+
+The check also prints the activity behind each run's power: the share of
 pins that the SAIF annotates, the mean output toggles of a flop per cycle,
 the share of flop cycles that get a clock edge, the share of clock pulses that
 pass the clock gates, the gates that pass none, and the share of time that
