@@ -134,7 +134,7 @@ power-sources:
 # mode and corner, then the project's own checks. Every check runs, and the
 # target fails if any of them fails.
 SIGNOFF_OUT = build/signoff/tile_replay_scheduler
-OWN_CHECKS = scan-check reset-check slvt-check utilization-check power-check
+OWN_CHECKS = scan-check reset-check slvt-check utilization-check power-check clock-insertion
 
 .PHONY: signoff own-checks
 
