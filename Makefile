@@ -52,6 +52,13 @@ ECO_HOOK = flow/eco/routed_report.tcl
 FINAL_INPUTS = $(sort $(wildcard flow/final/*.tcl))
 FINAL_HOOK = flow/final/final_prepare.tcl
 
+# The final stage times the typical corner too, so that the threshold
+# voltage ECO in its hook holds hold at TT as well as at SS and FF. The
+# earlier stages keep the slow and fast corners of flow/config.mk.
+FINAL_CORNERS = slow fast typical
+TYPICAL_LIB_FILES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_TT_nldm_2*.lib*)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
 .PHONY: flow-inputs
 
 flow-inputs:
@@ -82,7 +89,8 @@ route: grt
 	$(FLOW) NUM_CORES=$(ROUTE_CORES) POST_FILLCELL_TCL=$(ECO_HOOK) route
 
 finish: route
-	$(FLOW) POST_FILLCELL_TCL=$(ECO_HOOK) PRE_FINAL_REPORT_TCL=$(FINAL_HOOK) finish
+	$(FLOW) POST_FILLCELL_TCL=$(ECO_HOOK) PRE_FINAL_REPORT_TCL=$(FINAL_HOOK) \
+		CORNERS="$(FINAL_CORNERS)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" finish
 
 # Hold the placed design to the floorplan and scan rules
 FLOORPLAN_STAGE = 3_place

@@ -9,7 +9,8 @@
 #
 # Timing is read with the routed report's parasitics (5_3_routed.spef, from
 # the layout that this stage fills with metal only), at the flow's slow and
-# fast corners. A setup miss is mended by swapping cells of its data path to
+# fast corners and at the typical one, which the final stage alone loads
+# (the Makefile's finish target). A setup miss is mended by swapping cells of its data path to
 # a faster flavor, a hold miss by swapping them to a slower one. A swap
 # stands only if the endpoint's slack improves and the other kind of slack
 # through the cell and through the cells that drive it stays at its target,
@@ -25,8 +26,8 @@
 namespace eval ::vt_swap {
     # Slack targets in ps (the flow's time unit): sign-off's extraction read
     # the same worst slacks as the routed report in runs p17 and p18, and
-    # its typical corner, which the flow does not load, read a hold miss of
-    # 0.75 ps in run p17 where the fast corner passed. Hold gets 8 ps,
+    # its typical corner read a hold miss of 0.75 ps in run p17 where the
+    # fast corner passed, so that corner is read too. Hold gets 8 ps,
     # since a block timed flat inside a chip reads hold a few ps worse
     # than alone, and run p18's 3 ps left +3.07 ps at FF.
     variable setup_target 3.0
@@ -234,12 +235,25 @@ proc ::vt_swap::try_swap {name endpoint kind} {
 # Worst slack of a kind over every path group, from the paths themselves:
 # after many swaps and undos, the timer's own worst slack figure was seen
 # stale (-874 ps where its worst path read +20 ps)
-proc ::vt_swap::worst_slack_of {kind} {
+proc ::vt_swap::worst_slack_of {kind {corner ""}} {
     set worst 1e9
-    foreach path [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] {
+    set scope {}
+    if {$corner ne ""} {
+        set scope [list -corner $corner]
+    }
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack {*}$scope] {
         set worst [expr {min($worst, [get_property $path slack])}]
     }
     return $worst
+}
+
+# Worst hold slack at each corner, for the report
+proc ::vt_swap::hold_by_corner {} {
+    set figures {}
+    foreach corner $::env(CORNERS) {
+        lappend figures [format "%s %.2f ps" $corner [worst_slack_of min $corner]]
+    }
+    return [join $figures ", "]
 }
 
 proc ::vt_swap::repair {kind} {
@@ -364,17 +378,26 @@ proc ::vt_swap::run {} {
     if {![file exists $spef]} {
         error "Vt swap: the routed parasitics $spef are missing"
     }
+    # Read the parasitics at every corner, the typical one among them
+    set corners $::env(CORNERS)
+    foreach corner {slow fast typical} {
+        if {$corner ni $corners} {
+            error "Vt swap: the session has no $corner corner (corners: $corners)"
+        }
+    }
     set report [open $::env(REPORTS_DIR)/vt_swap.rpt w]
-    foreach corner {slow fast} {
+    foreach corner $corners {
         read_spef -corner $corner $spef
     }
     set_propagated_clock [all_clocks]
     note [format "before: setup %.2f ps, hold %.2f ps" [worst_slack_of max] [worst_slack_of min]]
+    note "before: hold by corner [hold_by_corner]"
     repair min
     repair max
     repair min
     repair_slew
     note [format "after %d swaps: setup %.2f ps, hold %.2f ps" $swaps [worst_slack_of max] [worst_slack_of min]]
+    note "after: hold by corner [hold_by_corner]"
     close $report
 }
 
