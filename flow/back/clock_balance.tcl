@@ -448,6 +448,146 @@ proc clock_balance::split_leaves {block port limit radius} {
     return $buffers
 }
 
+# Hang each clock gate on an earlier net of the trunk, where its branch needs it
+# The builder hangs a gate on a leaf of the trunk, like a register, so a
+# gated branch arrives later than the registers on the trunk by the gate's
+# delay and its own tree's (run p20: the core slices' gates arrive at about
+# 385 ps and their registers at up to 673 ps at SS, the trunk's registers
+# at 390 ps). Chains in front of the trunk's registers then paid for the
+# latest branch (run p18: up to thirteen BUFx4, 1,991 chain buffers). Here
+# each gate's clock input moves to the input net of a trunk buffer within
+# reach um of the gate whose arrival is early enough for its branch to
+# arrive by the target: the latest arrival that the trunk's registers, or
+# a branch hung on the earliest net within its reach, still give. The
+# trunk doubles back, so the buffer need not be an ancestor of the gate.
+# Nets driven by the port are left alone, since their driver is the
+# port's. Buffers left without a load go. Returns that target in ps; the
+# balancing after this measures its own.
+proc clock_balance::hoist_gates {block port reach} {
+    set units [$block getDbUnitsPerMicron]
+    set limit [expr {$reach * $units}]
+    estimate_parasitics -placement
+    lassign [tree $block $port] children pins
+    set means [means $pins]
+    set parent [dict create]
+    dict for {node kids} $children {
+        foreach kid $kids {
+            dict set parent $kid $node
+        }
+    }
+
+    # The latest group below each cell
+    set order [list ""]
+    for {set i 0} {$i < [llength $order]} {incr i} {
+        lappend order {*}[dict get $children [lindex $order $i]]
+    }
+    set latest [dict create]
+    foreach node [lreverse $order] {
+        set value -1e9
+        if {[dict exists $means $node]} {
+            set value [dict get $means $node]
+        }
+        foreach kid [dict get $children $node] {
+            set value [expr {max($value, [dict get $latest $kid])}]
+        }
+        dict set latest $node $value
+    }
+
+    # The trunk: cells with no gate above them, their registers, and the
+    # buffers whose input nets may take a gate
+    set trunk_latest -1e9
+    set gates {}
+    set taps {}
+    foreach node [lrange $order 1 end] {
+        set top $node
+        set gated 0
+        while {$top ne ""} {
+            if {[is_gate [$block findInst $top]]} {
+                set gated 1
+                break
+            }
+            set top [dict get $parent $top]
+        }
+        if {$gated} {
+            if {$top eq $node} {
+                lappend gates $node
+            }
+            continue
+        }
+        if {[dict exists $means $node]} {
+            set trunk_latest [expr {max($trunk_latest, [dict get $means $node])}]
+        }
+        if {[dict get $parent $node] ne ""} {
+            set inst [$block findInst $node]
+            set input [input_pin $inst]
+            lassign [$inst getLocation] x y
+            set time [get_property [get_pins "$node/[[$input getMTerm] getName]"] arrival_max_rise]
+            lappend taps [list $node $x $y $time]
+        }
+    }
+
+    # For each gate, its branch's depth below its clock input and the taps
+    # within reach
+    set target $trunk_latest
+    set plans [dict create]
+    foreach gate $gates {
+        set arrival [get_property [get_pins "$gate/CLK"] arrival_max_rise]
+        set depth [expr {[dict get $latest $gate] - $arrival}]
+        lassign [[$block findInst $gate] getLocation] gate_x gate_y
+        set near {}
+        set earliest $arrival
+        foreach tap $taps {
+            lassign $tap name x y time
+            if {abs($x - $gate_x) + abs($y - $gate_y) <= $limit && $time < $arrival} {
+                lappend near [list $name $time]
+                set earliest [expr {min($earliest, $time)}]
+            }
+        }
+        dict set plans $gate [list $arrival $depth [lsort -real -decreasing -index 1 $near]]
+        set target [expr {max($target, $earliest + $depth)}]
+    }
+
+    # Move each late gate to the latest tap that meets the target
+    set hoisted 0
+    set gained 0.0
+    set pruned 0
+    dict for {gate plan} $plans {
+        lassign $plan arrival depth near
+        if {$arrival + $depth <= $target || [llength $near] == 0} {
+            continue
+        }
+        lassign [lindex $near end] chosen time
+        foreach tap $near {
+            if {[lindex $tap 1] + $depth <= $target} {
+                lassign $tap chosen time
+                break
+            }
+        }
+        set clock_input [[$block findInst $gate] findITerm CLK]
+        set old_net [$clock_input getNet]
+        $clock_input disconnect
+        $clock_input connect [[input_pin [$block findInst $chosen]] getNet]
+        incr hoisted
+        set gained [expr {$gained + $arrival - $time}]
+        # Take out the buffers that drive nothing now
+        set net $old_net
+        while {[llength [$net getITerms]] == 1} {
+            set buffer [[lindex [$net getITerms] 0] getInst]
+            if {![string match BUF* [[$buffer getMaster] getName]]} {
+                break
+            }
+            set source [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr pruned
+            set net $source
+        }
+    }
+    puts [format "Clock gates of %s hung on earlier trunk nets: %d of %d, %.1f ps earlier on average, %d buffers left without a load taken out; target %.1f ps (trunk registers %.1f ps)" \
+        $port $hoisted [llength $gates] [expr {$hoisted ? $gained / $hoisted : 0.0}] $pruned $target $trunk_latest]
+    return $target
+}
+
 # Balance the groups below one clock port. unit is one buffer's delay in
 # ps, measured again after each pass; tolerance is how far below the
 # target a group may stay. Returns the number of buffers in the chains.

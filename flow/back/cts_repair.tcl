@@ -157,6 +157,7 @@ foreach port {clk hclk} {
 }
 detailed_placement
 foreach port {clk hclk} {
+    clock_balance::hoist_gates $block $port 60.0
     clock_balance::run $block $port
 }
 
