@@ -29,10 +29,11 @@ if {$corner ni {SS TT FF}} {
 }
 
 # Limits of the specification's clock tree, in ps, for the core clock
-# The insertion is judged at SS, where the specification derives it; the
-# spread of the registers' arrivals at every corner.
-set insertion_limit(SS) 450.0
-set spread_limit 60.0
+# The mean insertion is judged at SS, where the specification derives it;
+# the spread of the registers' arrivals (1st to 99th percentile) at every
+# corner.
+set insertion_limit(SS) 400.0
+set spread_limit 62.5
 
 # Read the cells at this corner, each threshold flavor with the SRAM's view
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -1,9 +1,10 @@
 Layout checks
 =============
 
-Three targets of the requirements are not judged by sign-off, so the
-project checks them with its own scripts on the layout: the SLVT share, the
-utilization over the L-shaped core and the idle and partial power ratios. You
+Three targets of the requirements and one of the specification are not
+judged by sign-off, so the project checks them with its own scripts on the
+layout: the SLVT share, the utilization over the L-shaped core, the idle and
+partial power ratios and the clock tree's insertion. You
 run each from the repository's root with make. Each reads the final database
 (``6_final.odb``) unless you name another on make's command line, prints its
 figures as it goes, and exits non-zero on a miss, a missing input, a tool
@@ -277,3 +278,38 @@ The bad input on which the check was seen to fail is the placed database with
 printed ``POWER the database has no routed wires to extract``, and the check
 printed ``POWER CHECK FAILED: openroad exited with 1`` and exited with 1. The
 extraction itself has not run yet, because no routed database exists.
+
+Clock insertion
+---------------
+
+``make clock-insertion`` runs ``checks/clock_insertion.tcl`` in OpenROAD once
+for each corner in ``CLOCK_INSERTION_CORNERS`` (SS and FF), one timing
+session a corner, on the database, SDC and SPEF in ``CLOCK_INSERTION_DB``,
+``CLOCK_INSERTION_SDC`` and ``CLOCK_INSERTION_SPEF`` (``6_final.odb``,
+``.sdc`` and ``.spef`` by default). For a database before routing, give
+``CLOCK_INSERTION_PARASITICS=estimate`` and its stage, for example
+``CLOCK_INSERTION_STAGE=4_cts``. The wires are then estimated as the flow
+does: from the global routes where the database holds them, else from
+placement with clock wires on M5. A database with routed wires is timed from
+its SPEF alone.
+
+For each clock it takes the clock pins of every register (every sequential
+cell that is not a clock gate) and of every SRAM, and reads each pin's
+arrival midway between its early and late arrival, so the 5% derates cancel.
+It prints the minimum, mean and maximum, the skew (maximum less minimum)
+and the 1st and 99th percentile for the registers, the same for the SRAMs,
+the spread of the port registers around the registers' mean (the registers
+that a data input reaches or that drive an output, the scan ports left
+out), and the number of tree cells (buffers, inverters and gates) in front
+of a register. It fails when a pin has no arrival or is reached by other
+than one clock, when a register cannot be reached from its port through
+buffers, inverters and gates, when a net of the tree drives more than 200
+pins (the tree is not built), and on a missing input or a tool error. It
+judges the core clock against the specification's clock tree: a mean
+insertion of at most 400 ps at SS, and the registers' 1st to 99th
+percentile within 62.5 ps at every corner.
+
+The bad input on which the check was seen to fail is run p20's floorplan
+database, which has no tree. It printed ``CLOCK INSERTION CHECK FAILED: clk
+drives 1182 pins: the tree of clk is not built`` and exited with 1.
+
