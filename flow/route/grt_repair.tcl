@@ -9,8 +9,14 @@ global_route -start_incremental
 # route that follows lengthens some nets. Run p13's sign-off read slew up
 # to 330.2 ps against the 320 ps limit on 6 pins at SS; with a 10% margin,
 # run p14's read 365.3 ps on a clock gate's enable and 326.2 ps on one
-# more pin, so slew now gets 20%.
-set ::env(SLEW_MARGIN) 20
+# more pin. At 20%, run p20's worst pins grew by 17 to 18% from this
+# repair's estimate to the routed extraction: the read select of core 7's
+# beat words (g_core[7].u_prefetch.beat_read_q[1], a BUFx10 driving 99
+# loads) from 264.0 to 311.1 ps, the value that sign-off read in run p19,
+# and a scoreboard entry's registration gate enable, behind a BUFx2 on a
+# long wire, reached 324.9 ps. Slew now gets 30%, which leaves those nets
+# about 264 ps after routing.
+set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 10
 repair_design_helper
 # Setup is repaired without buffer removal. In runs p9 and p10 every large
