@@ -140,7 +140,11 @@ proc ::vt_swap::worst {pins kind} {
 }
 
 # A path read out as its endpoint's name and the cells of its data part
-# that may be swapped, in path order; with_launch adds the launch flop last
+# that may be swapped, in path order; with_launch adds the launch flop and
+# then the capture flop. A capture flop of RVT or SLVT holds its data
+# shorter than LVT: on run p20's route the four FF hold endpoints that the
+# data path could not lift above 7.58 ps read 9.9 to 10.7 ps with their
+# capture flop at RVT, with setup from those flops still over 300 ps.
 proc ::vt_swap::read_path {path with_launch} {
     variable db_inst
     set cells {}
@@ -175,7 +179,19 @@ proc ::vt_swap::read_path {path with_launch} {
         && ![string match "fakeram*" [[$db_inst($launch) getMaster] getName]]} {
         lappend cells $launch
     }
-    return [list [get_full_name [get_property $path endpoint]] $cells]
+    set endpoint [get_property $path endpoint]
+    # An output port has no capture flop
+    if {$with_launch && [llength [get_ports -quiet [get_full_name $endpoint]]] == 0} {
+        set capture [get_cells -of_objects $endpoint]
+        set name [get_full_name $capture]
+        set inst [sta::sta_to_db_inst $capture]
+        if {$inst ne "NULL" && $inst ne "" && ![string match "fakeram*" [[$inst getMaster] getName]]
+            && [lsearch -exact $cells $name] < 0} {
+            set db_inst($name) $inst
+            lappend cells $name
+        }
+    }
+    return [list [get_full_name $endpoint] $cells]
 }
 
 # Try one swap of a cell on a path towards an endpoint. kind is max for a
