@@ -663,6 +663,49 @@ and flags that a flush clears, the registers at the AXI, core and AHB-Lite
 pins that sample every cycle, the arbiter's pacing and spacing counters, the
 control bits of each scoreboard entry, and each gate's own enable flop.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin lies in the middle of the bottom edge, at (143.1, 0) um, and
+the registers farthest from it, core 7's port registers, at the top of the
+left edge, 429 um away along x and y. A balanced tree gives every register
+the arrival of its longest path, so the insertion is set by that path and by
+the deepest gated branch at the end of it.
+
+The figures below are at SS with the flow's estimate of clock wires on M5
+(19.3 ohm and 0.172 fF a micron). A BUFx12 (LVT) that drives 100 um of M5
+and the next BUFx12 takes 59.6 ps with 56 ps of slew at that input, which is
+0.60 ps a micron; at 50 um a stage takes 38.8 ps (0.78 ps a micron), and at
+150 um the slew reaches 106 ps. A clock gate (ICGx1) and the tree below it
+add, from the gate's clock input to its registers, about 140 ps for 500
+registers within about 50 um, and 218 ps on average (250 ps at most) for a
+whole core slice, 2,013 registers spread over up to 156 by 186 um (run p20's
+placement, the tree builder's trees).
+
+=========================================================  ==========
+part of the longest path                                   SS (ps)
+=========================================================  ==========
+trunk from the pin to the region of core 7's slice         212
+(103 um across and 250 um up, 0.60 ps a micron)
+the slice's gate and its tree, the slice split by region   140 to 165
+into gates of at most 600 registers
+insertion                                                  about 380
+=========================================================  ==========
+
+The free-running registers in the far corner arrive earlier, after the
+whole 429 um (257 ps) and a leaf buffer (about 35 ps). A slice behind a
+single gate would add its 250 ps to a trunk that has to reach the middle of
+the slice instead. The tree therefore needs about 380 ps at SS, and the
+specification plans 400 ps: chip integration balances the block's clock at
+that latency, and the 5% derates act on at most that much of any path's
+clock. That figure holds only for a tree whose trunk runs from the pin to
+each branch no longer than the straight distance, whose gates sit among
+their registers, and whose large or spread gates (a slice, or a gate with
+registers on both sides of the notch's inner corner) are split by region.
+Balancing adds buffers only where a branch is early, and the spread of the
+register arrivals (1st to 99th percentile) stays within 62.5 ps, 5% of the
+period, at every corner. The check ``make clock-insertion`` measures both.
+
 Scan
 ----
 
