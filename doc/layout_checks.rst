@@ -313,3 +313,23 @@ The bad input on which the check was seen to fail is run p20's floorplan
 database, which has no tree. It printed ``CLOCK INSERTION CHECK FAILED: clk
 drives 1182 pins: the tree of clk is not built`` and exited with 1.
 
+On run p20's final database with its extracted SPEF (run p24), the check
+took 6.6 minutes for both corners and failed on the insertion:
+
+======  ==================  ==========  ==============  ==============
+corner  clk registers       1st to      port            hclk
+        min / mean / max    99th        registers       registers
+        (ps)                percentile  around the      mean (ps)
+                            (ps)        mean (ps)
+======  ==================  ==========  ==============  ==============
+SS      582.1 / 609.5 /     586.4 to    -23.3 / +29.5   330.2
+        676.5               638.4
+FF      343.0 / 364.8 /     349.1 to    -18.6 / +22.1   196.6
+        412.9               385.1
+======  ==================  ==========  ==============  ==============
+
+It printed ``CLOCK INSERTION CHECK FAILED: clk mean insertion 609.5 ps at
+SS, above 400.0 ps``, and the miss stands in the pending list. The port
+registers' spread at SS matches the +29.5 ps that sign-off read on the
+identical route of run p18.
+

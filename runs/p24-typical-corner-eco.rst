@@ -1,5 +1,5 @@
 Run p24: the threshold voltage ECO at TT, and run p20's route measured
-=====================================================================
+======================================================================
 
 Run p20 rebuilt main at 03e2068 from an empty build folder and repeated run
 p18 exactly: its routed report read setup +16.0623 ps and hold -0.5649 ps,
