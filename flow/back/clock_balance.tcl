@@ -551,6 +551,7 @@ proc clock_balance::hoist_gates {block port reach} {
     set hoisted 0
     set gained 0.0
     set pruned 0
+    set old_nets {}
     dict for {gate plan} $plans {
         lassign $plan arrival depth near
         if {$arrival + $depth <= $target || [llength $near] == 0} {
@@ -569,9 +570,14 @@ proc clock_balance::hoist_gates {block port reach} {
         $clock_input connect [[input_pin [$block findInst $chosen]] getNet]
         incr hoisted
         set gained [expr {$gained + $arrival - $time}]
-        # Take out the buffers that drive nothing now
-        set net $old_net
-        while {[llength [$net getITerms]] == 1} {
+        lappend old_nets [$old_net getName]
+    }
+
+    # Take out the buffers that drive nothing now, once every gate has
+    # moved, since a later gate may take a tap on such a buffer's input
+    foreach name [lsort -unique $old_nets] {
+        set net [$block findNet $name]
+        while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
             set buffer [[lindex [$net getITerms] 0] getInst]
             if {![string match BUF* [[$buffer getMaster] getName]]} {
                 break
