@@ -157,7 +157,6 @@ foreach port {clk hclk} {
 }
 detailed_placement
 foreach port {clk hclk} {
-    clock_balance::hoist_gates $block $port 60.0
     clock_balance::run $block $port
 }
 
