@@ -213,3 +213,43 @@ reached. Each run that decided something has a record beside this file.
      - 0 (run p18's)
      - 29,454 (synthesis)
      - 251 threshold voltage swaps (run p18: 36), 4 FF hold endpoints left under 8 ps; SIGNOFF OPEN (27 pass), only goals open; own checks pass
+   * - `p21 <p21-gates-hung-higher.rst>`_
+     - 63ea86d, frozen RTL
+     - run p20's placement; clock tree and global route
+     - +17.2 (global route)
+     - 0
+     - -12.8 (global route, FF)
+     - 0 (25.73% used)
+     - \-
+     - 29,454 (synthesis)
+     - clock gates placed among their registers and hung on earlier trunk nets: balancing target 555.7 ps (run p20: 693.5), clk mean insertion at SS 509.3 ps on the tree database (638.1), 1,753 chain buffers (2,015), 8,825 hold buffers (9,657); hold missed at the crossing's snapshot registers after the global route repair's incremental route; not kept
+   * - `p22 <p22-slice-gates-split.rst>`_
+     - 63ea86d, frozen RTL
+     - run p20's placement; clock tree, stopped in its hold repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,454 (synthesis)
+     - core slice gates split by region into gates of at most 600 registers: the trunk's registers came 64 ps later, 120 gates hung on trunk nets slowed them, and the balancing ended at 647.7 to 743.0 ps; not kept
+   * - `p23 <p23-corner-gates-split.rst>`_
+     - 63ea86d, frozen RTL
+     - run p20's placement; clock tree and global route
+     - -28.1 (global route)
+     - -56.2
+     - -11.1 (global route, FF)
+     - 0 (25.52% used)
+     - \-
+     - 29,454 (synthesis)
+     - 27 gates with registers on both sides of the notch's inner corner split in two: clk mean insertion at SS 572.3 ps on the tree database, setup and hold missed after the global route repair's incremental route; slew repair at 30%; not kept, tree scripts back to run p20's
+   * - `p24 <p24-typical-corner-eco.rst>`_
+     - 63ea86d, frozen RTL
+     - run p20's route; final stages again with the ECO reading TT
+     - +15.13 (flow's extraction)
+     - 0
+     - +8.01 (FF), +11.29 (TT)
+     - 0 (run p20's)
+     - 0 (run p20's)
+     - 29,454 (synthesis)
+     - the threshold voltage ECO at SS, TT and FF, with capture flops swappable: 255 swaps; clk mean insertion at SS 609.5 ps routed (make clock-insertion); the worst data slews traced to their drivers

@@ -46,9 +46,10 @@ then hung 120 gates on trunk nets, whose pins and wires slowed those nets:
 the latest group measured 682.7 ps where the hoist had estimated 524.7 ps,
 and the balancing did not settle (groups up to 743.0 ps, 60 ps over its
 target, after four passes). The stage was stopped in its hold repair, and
-the split by size was dropped. The pruning of buffers left without a load
-now runs after every gate has moved, because a later gate could take a tap
-on a buffer that an earlier move had emptied (seen on a probe, where the
-hoist stopped on a buffer that it had already taken out).
+the split by size was dropped. For run p23 the pruning of buffers left
+without a load moved to after every gate has moved, because a later gate
+could take a tap on a buffer that an earlier move had emptied (seen on a
+probe, where the hoist stopped on a buffer that it had already taken
+out).
 
 Not checked: hold repair, global route and everything after.

@@ -57,6 +57,7 @@ units hold in flops (run p1 gives the split by unit).
 | setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +12.41 ps at SS (function mode), hold +11.29 ps at TT and +7.58 ps at FF (both modes) | `signoff run`, [p19](runs/p19-hold-margin.rst) |
 | port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 29.5 ps at SS, 0 of 1,300 over | `signoff run`, [p19](runs/p19-hold-margin.rst) |
 | clock pin slew at TT, routed | at most 60 ps | 44.89 ps, 0 of 32,370 pins over | `signoff run`, [p19](runs/p19-hold-margin.rst) |
+| clk mean insertion at SS, routed (specification) | at most 400 ps, registers' 1st to 99th percentile within 62.5 ps | 609.5 ps (open), 52.0 ps | `make clock-insertion` on run p20's route ([p24](runs/p24-typical-corner-eco.rst)) |
 | global route overflow | none | none (25.79% of M2 to M7 used) | [p18](runs/p18-far-leaves.rst) |
 | SLVT share of cells | at most 32% | 4.27% on the final database | `make slvt-check` on [p19](runs/p19-hold-margin.rst) |
 | power with every core parked | at most 15% of full load | 10.45% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
@@ -66,7 +67,7 @@ units hold in flops (run p1 gives the split by unit).
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
 | utilization over the L, final database | (53% planned) | 56.52%, taps and repair buffers in, fill out | `make utilization-check` on [p19](runs/p19-hold-margin.rst) |
 | detailed route violations | none | 0 after iteration 7 of the one detailed route; sign-off's routing group: 0 violations, opens and shorts | [p18](runs/p18-far-leaves.rst) |
-| setup and hold at SS and FF, routed, flow's extraction | slack at least 0 | setup +15.13 ps, hold +7.58 ps after the threshold voltage ECO's 251 swaps (before it +16.06 and -0.56 ps) | [p19](runs/p19-hold-margin.rst) |
+| setup and hold at SS, TT and FF, routed, flow's extraction | slack at least 0 (8 ps of hold aimed at) | setup +15.13 ps, hold +8.01 ps at FF, +11.29 ps at TT after the threshold voltage ECO's 255 swaps (before it +16.06 and -0.56 ps) | [p24](runs/p24-typical-corner-eco.rst) on run p20's route |
 
 ## Known weaknesses
 
@@ -119,9 +120,11 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   their threshold voltage flavors, which share one footprint, to mend the
   last setup, hold and slew misses (`flow/final/vt_swap.tcl`); it moves
   no pin and adds no wire, so it cannot mend a miss that needs a new
-  buffer, and it reads timing at the flow's slow and fast corners only,
-  not at TT (on run p19 sign-off read hold +11.29 ps at TT, against +7.58
-  ps at FF). No repair that changes wires follows the route: a repair that takes
+  buffer. Since run p24 it reads TT as well as the slow and fast corners
+  (the final stage alone loads TT, from the Makefile's finish target),
+  and it may swap a hold path's capture flop; on run p20's route it then
+  left hold at +8.01 ps at FF, +11.29 ps at TT and +18.60 ps at SS, setup
+  at +15.13 ps, with 255 swaps. No repair that changes wires follows the route: a repair that takes
   the wires off only the changed nets made the router count 1.9 million
   violations at 20% of its first iteration (run p14's probe), and one that
   routes every net again costs a whole detailed route. Run p14's and run
@@ -147,13 +150,25 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   which part near the root, cost about 38 ps after reconvergence
   pessimism. The entry's ready logic takes 1,129 ps of the 1,250 ps cycle.
 - The balanced tree is deep: the clk registers' mean arrival at SS is
-  620.8 ps on run p16's routed database (run p14: 544.0 ps; sign-off read
-  609.5 ps at the port registers on run p18), through up
-  to thirteen chain buffers in front of a leaf, so the derates weigh more
-  on every path whose clock paths part early. The chain buffers in front
-  of the clock gates toggle in every run, and the idle power rose from
-  8.0% to 10.6% of full load (run p14 to p16; 10.45% in run p18). The tree's hold repair
-  inserted 9,920 buffers (run p14: 8,803).
+  609.5 ps on run p20's routed database (`make clock-insertion`; 620.8 ps
+  on run p16's), through up to thirteen chain buffers in front of a leaf,
+  against the 400 ps that the specification derives (Clock tree, under
+  Clocks, resets and modes), so the derates weigh more on every path whose
+  clock paths part early. The chain buffers in front of the clock gates
+  toggle in every run, and the idle power rose from 8.0% to 10.6% of full
+  load (run p14 to p16; 10.45% in run p18). The tree's hold repair
+  inserted 9,657 buffers in run p20. The tree builder's own trunk brings
+  its leaves to 338 ps and its registers to 390 ps at SS, and it hangs
+  every gate at that level, so each gated branch (218 to 288 ps below its
+  gate for a core slice) comes on top. Runs p21 to p23 placed the gates
+  among their registers, hung them on earlier trunk nets and split the
+  gates that span the notch's inner corner; the tree stage came down to
+  509 ps (run p21), but hold missed at global route or the trunk slowed
+  under the added loads, so the tree's scripts stay as they were
+  ([p21](runs/p21-gates-hung-higher.rst), [p22](runs/p22-slice-gates-split.rst),
+  [p23](runs/p23-corner-gates-split.rst)). A trunk of the project's own,
+  whose path to each gate is no longer than the straight distance, with
+  taps of their own for the gates, is the next step.
 - The balancing reads placement parasitics with clock wires estimated on
   M5. On run p14 the routed mean arrival per gated branch differed from
   that estimate by 11 ps (standard deviation) and by up to 40 ps on the
@@ -198,7 +213,13 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
 - Three root nets of gated clocks (`u_crossing.sent_clk`,
   `u_register_file.gated_hclk` and `u_scoreboard.registration_clk`) span
   the notch's inner corner, so their trees cross the narrowest part of the
-  L (run p7).
+  L (run p7). Run p23 split these and 24 more gates in two at the corner,
+  and setup and hold then missed at global route; that change was not kept.
+- The worst data slew on the routed layout is 311.1 ps at SS against 320
+  (sign-off on run p19, the flow's extraction on run p20): a BUFx10 that
+  drives the 99 loads of `g_core[7].u_prefetch.beat_read_q[1]`, which grew
+  by 18% from the global route repair's estimate. The repair now aims 30%
+  under the limit (was 20%); no routed run has confirmed it yet.
 - Scan chains cut from the bottom of the serpentine end 220 to 270 um from
   their ports on the top edge (run p5), which their half-period budget
   has so far covered.
@@ -242,7 +263,8 @@ You need these installed tools. None is shipped here.
 | `make ci` | the test command: lock, design, testbench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow up to each stage; `finish` writes the final database and the GDS |
 | `make signoff` | the flow to the GDS, `signoff run` with every group in both modes, then the project's own checks |
-| `make own-checks` | the project's own checks on the final netlist and layout: `scan-check`, `reset-check`, `slvt-check`, `utilization-check`, `power-check` (see `doc/netlist_checks.rst` and `doc/layout_checks.rst`) |
+| `make own-checks` | the project's own checks on the final netlist and layout: `scan-check`, `reset-check`, `slvt-check`, `utilization-check`, `power-check`, `clock-insertion` (see `doc/netlist_checks.rst` and `doc/layout_checks.rst`) |
+| `make clock-insertion` | each clock's arrival at register and SRAM clock pins at SS and FF, with skew, port register spread and tree depth, on the final database or, with `CLOCK_INSERTION_STAGE` and `CLOCK_INSERTION_PARASITICS=estimate`, on an earlier one |
 | `make check-floorplan` | the floorplan, supply and scan rules on the placed database |
 | `make power-sources` | writes `signoff/power_sources.toml`, the bump feed points, from the floorplan's grid |
 | `make model` | the two Rumur models of the replay rules |
