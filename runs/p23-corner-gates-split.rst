@@ -83,6 +83,21 @@ hanging a gate early does not load the trunk (run p22), and a balance that
 reads the global routes rather than the M5 estimate for the branches
 round the corner.
 
+Slew at 30% under the limit
+---------------------------
+
+The global route repair inserted 482 buffers in 252 nets (run p20: 229 in
+116). Read after the repair and its incremental route, from the global
+routes at SS: the read select of core 7's beat words
+(``g_core[7].u_prefetch.beat_read_q[1]``, 99 loads behind one buffer),
+which reached 311.1 ps routed in run p20 from 264.0 ps at global route,
+read 205.6 ps. The worst data pin read 305.4 ps, the enable of
+``u_scoreboard.g_entry[31].u_entry.u_registration_gate.u_icg``, a gate that
+this run had moved away from its enable flop; the next were 258.7 and
+253.4 ps on a net that a BUFx3 drives to 5 loads, above the repair's
+224 ps aim (run p20's worst at global route: 264.0 ps). The margin is kept
+(47d15a2); whether it leaves the routed layout under 300 ps was not seen.
+
 The global route database (the flow's picture):
 
 .. image:: images/p23-global-route.png
