@@ -22,6 +22,13 @@ no generated clock. Its timing assumes that ``clk`` reaches the cores, L2 and
 command processor with the latency at which it reaches the block's port
 registers, because the port budgets count from that mean arrival.
 
+That mean arrival, from the clock port to the registers, is 609.5 ps for
+``clk`` at SS and 364.8 ps at FF, and 330.2 ps for ``hclk`` at SS, on run
+p20's routed layout with its extracted parasitics (``make clock-insertion``).
+The specification plans 400 ps for ``clk`` at SS (Clock tree, under Clocks,
+resets and modes), which the present tree does not reach yet, so balance
+the block's clock at its measured latency.
+
 Resets
 ------
 
