@@ -32,6 +32,7 @@ namespace eval ::vt_swap {
     # than alone, and run p18's 3 ps left +3.07 ps at FF.
     variable setup_target 3.0
     variable hold_target 8.0
+    variable slew_share 0.9
     # Bounds on the work
     variable max_rounds 40
     variable max_swaps 600
@@ -317,16 +318,25 @@ proc ::vt_swap::repair {kind} {
     }
 }
 
-# Slew misses: the pins over their Liberty limit, read off the timer's
-# report, each mended by swapping the cell that drives its net to a faster
-# flavor, under the same slack rules as above
+# Slew misses: the pins above slew_share of their Liberty limit, read off
+# the timer's report of the worst pins, each mended by swapping the cell
+# that drives its net to a faster flavor, under the same slack rules as
+# above. Run p20's route read up to 311.1 ps against 320 after the ECO,
+# so pins over 90% of the limit are taken too, to leave the electrical
+# limits some margin. In run p24 this took five drivers from
+# 300.4 to 324.9 ps down to 214.1 to 293.3 ps; the read select behind a
+# BUFx10 on 99 loads stayed at 313.5 ps, since its wire sets its slew, and
+# only the global route repair's buffering mends it.
 proc ::vt_swap::slew_violators {} {
+    variable slew_share
     sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 4
+    report_check_types -max_slew -max_count 1000 -digits 4
     set text [sta::redirect_string_end]
     set pins {}
     foreach line [split $text "\n"] {
-        if {[string match "*(VIOLATED)*" $line]} {
+        if {[llength $line] >= 4 && [string is double -strict [lindex $line 1]]
+            && [string is double -strict [lindex $line 2]]
+            && [lindex $line 2] > $slew_share * [lindex $line 1]} {
             lappend pins [lindex $line 0]
         }
     }
@@ -384,7 +394,7 @@ proc ::vt_swap::repair_slew {} {
         }
     }
     set left [slew_violators]
-    note "slew: [llength $left] pins over their limit after the swaps: $left"
+    note "slew: [llength $left] pins over [expr {round(100 * $::vt_swap::slew_share)}]% of their limit after the swaps: $left"
 }
 
 proc ::vt_swap::run {} {
