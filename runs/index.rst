@@ -252,4 +252,4 @@ reached. Each run that decided something has a record beside this file.
      - 0 (run p20's)
      - 0 (run p20's)
      - 29,454 (synthesis)
-     - the threshold voltage ECO at SS, TT and FF, with capture flops swappable: 255 swaps; clk mean insertion at SS 609.5 ps routed (make clock-insertion); the worst data slews traced to their drivers
+     - the threshold voltage ECO at SS, TT and FF, with capture flops swappable (255 swaps) and pins over 90% of their slew limit (261 swaps, worst slew 313.5 ps left on a 99-load net); clk mean insertion at SS 609.5 ps routed (make clock-insertion)

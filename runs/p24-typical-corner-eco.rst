@@ -5,8 +5,9 @@ Run p20 rebuilt main at 03e2068 from an empty build folder and repeated run
 p18 exactly: its routed report read setup +16.0623 ps and hold -0.5649 ps,
 and slew 324.9 ps at ``u_scoreboard.g_entry[23].u_entry.u_registration_gate.u_icg/ENA``.
 Run p24 copied run p20's build folder through the routed report and ran the
-final stages again (``make finish`` at four, then two threads, from a copy
-of 03e2068 with the final stage's changes, logs not committed), twice.
+final stages again (``make finish`` at two to four threads, from a copy
+of 03e2068 with the final stage's changes, logs not committed), three
+times.
 
 Cause and fix
 -------------
@@ -97,6 +98,23 @@ The global route repair had left these nets at 254 to 264 ps by its
 estimate, just under its 20% margin (256 ps), and routing added 17 to 18%
 (264.0 to 311.1 ps on the read select). The repair now takes slew to 30%
 under the limit (47d15a2), which the next rebuild's route has to confirm.
+
+A third pass of the final stages ran with the ECO taking every pin over
+90% of its slew limit (eeadc89). It swapped five drivers to a faster
+flavor with no loss of setup or hold through them::
+
+    slew place24855  BUFx2 L -> SL      u_scoreboard.g_entry[23]...u_registration_gate.u_icg/ENA  324.90 -> 293.31
+    slew place24268  BUFx10 L -> SL     _186877_/B                                                316.49 -> 313.54
+    slew place23454  BUFx3 L -> SL      _183566_/A                                                305.97 -> 290.75
+    slew place22376  BUFx2 L -> SL      place22375/A                                              303.01 -> 277.88
+    slew place24856  BUFx2 L -> SL      u_scoreboard.g_entry[22]...u_registration_gate.u_icg/ENA  301.63 -> 272.58
+    slew _281379_    NAND2x1 R -> SL    u_scoreboard.g_entry[4].u_entry.u_entry_gate.u_icg/ENA    300.44 -> 214.14
+    slew: 29 pins over 90% of their limit after the swaps
+    after 261 swaps: setup 15.13 ps, hold 8.01 ps
+
+The read select's slew is set by its wire and 99 loads, so a faster buffer
+barely moves it (the 29 pins left over 288 ps are mostly its loads, at up to
+313.5 ps); the global route repair's buffering has to mend that net.
 
 The final database (the flow's picture, run p20's route):
 

@@ -67,7 +67,7 @@ units hold in flops (run p1 gives the split by unit).
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst) |
 | utilization over the L, final database | (53% planned) | 56.52%, taps and repair buffers in, fill out | `make utilization-check` on [p19](runs/p19-hold-margin.rst) |
 | detailed route violations | none | 0 after iteration 7 of the one detailed route; sign-off's routing group: 0 violations, opens and shorts | [p18](runs/p18-far-leaves.rst) |
-| setup and hold at SS, TT and FF, routed, flow's extraction | slack at least 0 (8 ps of hold aimed at) | setup +15.13 ps, hold +8.01 ps at FF, +11.29 ps at TT after the threshold voltage ECO's 255 swaps (before it +16.06 and -0.56 ps) | [p24](runs/p24-typical-corner-eco.rst) on run p20's route |
+| setup and hold at SS, TT and FF, routed, flow's extraction | slack at least 0 (8 ps of hold aimed at) | setup +15.13 ps, hold +8.01 ps at FF, +11.29 ps at TT after the threshold voltage ECO's 261 swaps (before it +16.06 and -0.56 ps) | [p24](runs/p24-typical-corner-eco.rst) on run p20's route |
 
 ## Known weaknesses
 
@@ -124,7 +124,8 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
   (the final stage alone loads TT, from the Makefile's finish target),
   and it may swap a hold path's capture flop; on run p20's route it then
   left hold at +8.01 ps at FF, +11.29 ps at TT and +18.60 ps at SS, setup
-  at +15.13 ps, with 255 swaps. No repair that changes wires follows the route: a repair that takes
+  at +15.13 ps, with 261 swaps, six of them on drivers of pins over 90% of
+  their slew limit. No repair that changes wires follows the route: a repair that takes
   the wires off only the changed nets made the router count 1.9 million
   violations at 20% of its first iteration (run p14's probe), and one that
   routes every net again costs a whole detailed route. Run p14's and run
@@ -218,8 +219,10 @@ and the eleven gate-level runs pass on the synthesized netlist of run p7
 - The worst data slew on the routed layout is 311.1 ps at SS against 320
   (sign-off on run p19, the flow's extraction on run p20): a BUFx10 that
   drives the 99 loads of `g_core[7].u_prefetch.beat_read_q[1]`, which grew
-  by 18% from the global route repair's estimate. The repair now aims 30%
-  under the limit (was 20%); no routed run has confirmed it yet.
+  by 18% from the global route repair's estimate, and whose wire sets its
+  slew, so a faster buffer leaves it at 313.5 ps (run p24). The repair now
+  aims 30% under the limit (was 20%), which took that net to 205.6 ps at
+  global route in run p23; no routed run has confirmed it yet.
 - Scan chains cut from the bottom of the serpentine end 220 to 270 um from
   their ports on the top edge (run p5), which their half-period budget
   has so far covered.
