@@ -160,6 +160,13 @@ ignores clock latency, so its input delay of 625 ps counts from the edge at
 the ``clk`` pin. Each port is driven as if by a ``BUFx4_ASAP7_75t_R`` and
 loaded with 10 fF.
 
+That mean arrival, from the clock port to the registers, is 609.5 ps for
+``clk`` at SS and 364.8 ps at FF, and 330.2 ps for ``hclk`` at SS, on run
+p20's routed layout with its extracted parasitics (``make clock-insertion``).
+The specification plans 400 ps for ``clk`` at SS (Clock tree, under Clocks,
+resets and modes), which the present tree does not reach yet, so balance
+the block's clock at its measured latency.
+
 Resets
 ------
 

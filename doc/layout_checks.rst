@@ -1,10 +1,11 @@
 Layout checks
 =============
 
-Three targets of the requirements are not judged by sign-off, so the
-project checks them with its own scripts on the layout: the SLVT share, the
-utilization over the L-shaped core and the idle and partial power ratios.
-The hand-off views are checked too, as the last section describes. You
+Three targets of the requirements and one of the specification are not
+judged by sign-off, so the project checks them with its own scripts on the
+layout: the SLVT share, the utilization over the L-shaped core, the idle and
+partial power ratios and the clock tree's insertion. The hand-off views are
+checked too, as the last section describes. You
 run each from the repository's root with make. Each reads the final database
 (``6_final.odb``) unless you name another on make's command line, prints its
 figures as it goes, and exits non-zero on a miss, a missing input, a tool
@@ -288,6 +289,61 @@ The bad input on which the check was seen to fail is the placed database with
 printed ``POWER the database has no routed wires to extract``, and the check
 printed ``POWER CHECK FAILED: openroad exited with 1`` and exited with 1. The
 extraction itself has not run yet, because no routed database exists.
+
+Clock insertion
+---------------
+
+``make clock-insertion`` runs ``checks/clock_insertion.tcl`` in OpenROAD once
+for each corner in ``CLOCK_INSERTION_CORNERS`` (SS and FF), one timing
+session a corner, on the database, SDC and SPEF in ``CLOCK_INSERTION_DB``,
+``CLOCK_INSERTION_SDC`` and ``CLOCK_INSERTION_SPEF`` (``6_final.odb``,
+``.sdc`` and ``.spef`` by default). For a database before routing, give
+``CLOCK_INSERTION_PARASITICS=estimate`` and its stage, for example
+``CLOCK_INSERTION_STAGE=4_cts``. The wires are then estimated as the flow
+does: from the global routes where the database holds them, else from
+placement with clock wires on M5. A database with routed wires is timed from
+its SPEF alone.
+
+For each clock it takes the clock pins of every register (every sequential
+cell that is not a clock gate) and of every SRAM, and reads each pin's
+arrival midway between its early and late arrival, so the 5% derates cancel.
+It prints the minimum, mean and maximum, the skew (maximum less minimum)
+and the 1st and 99th percentile for the registers, the same for the SRAMs,
+the spread of the port registers around the registers' mean (the registers
+that a data input reaches or that drive an output, the scan ports left
+out), and the number of tree cells (buffers, inverters and gates) in front
+of a register. It fails when a pin has no arrival or is reached by other
+than one clock, when a register cannot be reached from its port through
+buffers, inverters and gates, when a net of the tree drives more than 200
+pins (the tree is not built), and on a missing input or a tool error. It
+judges the core clock against the specification's clock tree: a mean
+insertion of at most 400 ps at SS, and the registers' 1st to 99th
+percentile within 62.5 ps at every corner.
+
+The bad input on which the check was seen to fail is run p20's floorplan
+database, which has no tree. It printed ``CLOCK INSERTION CHECK FAILED: clk
+drives 1182 pins: the tree of clk is not built`` and exited with 1.
+
+On run p20's final database with its extracted SPEF (run p24), the check
+took 6.6 minutes for both corners and failed on the insertion:
+
+======  ==================  ==========  ==============  ==============
+corner  clk registers       1st to      port            hclk
+        min / mean / max    99th        registers       registers
+        (ps)                percentile  around the      mean (ps)
+                            (ps)        mean (ps)
+======  ==================  ==========  ==============  ==============
+SS      582.1 / 609.5 /     586.4 to    -23.3 / +29.5   330.2
+        676.5               638.4
+FF      343.0 / 364.8 /     349.1 to    -18.6 / +22.1   196.6
+        412.9               385.1
+======  ==================  ==========  ==============  ==============
+
+It printed ``CLOCK INSERTION CHECK FAILED: clk mean insertion 609.5 ps at
+SS, above 400.0 ps``, and the miss stands in the pending list. The port
+registers' spread at SS matches the +29.5 ps that sign-off read on the
+identical route of run p18.
+
 
 Hand-off view checks
 --------------------
