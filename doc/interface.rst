@@ -68,12 +68,12 @@ it received them, and may do so once it has taken the header word. A
 completion transfers when ``core_cpl_valid[c]`` and ``core_cpl_ready[c]`` are
 both high.
 
-``core_cpl_ready[c]`` is low while the port is idle, so that the port's clock
-gate can close. It is high while the reorderer holds any record, and
-otherwise rises in the cycle after the core raises ``core_cpl_valid[c]``
-(with room in the port's two-word buffer in either case), so hold
-``core_cpl_valid[c]`` and its data until the transfer, and do not wait for
-ready before raising valid.
+``core_cpl_ready[c]`` is high, while the port's two-word buffer has room, in
+every cycle in which the reorderer holds a completion that it has taken from
+any core and not yet returned. Otherwise it is low, so that the port's clock
+gate can close, and rises at the second ``clk`` edge after
+``core_cpl_valid[c]`` rises. So hold ``core_cpl_valid[c]`` and its data until
+the transfer, and do not wait for ready before raising valid.
 
 =======  ============================================
 bits     field
@@ -116,13 +116,13 @@ return in order. Beats of different IDs may return in any order.
 ``axi_rlast`` is not used, because every read is one beat. A response of
 SLVERR or DECERR is replay error 7, and its data is discarded.
 
-Up to 64 reads are outstanding. ``axi_rready`` is high while L2 returns
-each beat at one latency, and falls only when a beat cannot be stored. After
-an L2 stall that returns the beats of one ID back to back, it can stay low
-for about three cycles for each stream beat beyond the first two (about 20
-cycles for the 9 stream reads outstanding at 32 cycles of latency, at most
-about 40), and for a few cycles for segment beats of one core or descriptor
-beats.
+Up to 64 reads are outstanding. ``axi_rready`` falls only when a beat cannot
+be stored. At one L2 latency it falls for a few cycles at most, when stream
+beats arrive faster than the parser takes them. After an L2 stall that
+returns the beats of one ID back to back, it can stay low for about three
+cycles for each stream beat beyond the first two (about 20 cycles for the 9
+stream reads outstanding at 32 cycles of latency, at most about 40), and for
+a few cycles for segment beats of one core or descriptor beats.
 
 A read may return at any latency, from the cycle after its address is
 accepted on. The block's function does not depend on the latency. Its
@@ -135,7 +135,8 @@ AHB-Lite slave
 The slave decodes ``ahb_addr[11:0]`` when ``ahb_sel`` is high, ``ahb_trans``
 is NONSEQ or SEQ, and ``ahb_ready`` is high. Only 32-bit transfers are
 supported: a transfer of another size gets an ERROR response. An address with
-no register reads zero, and a write to it is ignored with an OKAY response.
+no register reads zero. A write to it, or to a read-only register, is ignored
+with an OKAY response.
 ``ahb_burst`` and ``ahb_prot`` are not used.
 
 Registers
@@ -161,21 +162,53 @@ offset   register          access  fields
 0x028    ``PASS_COUNT``    RO      passes parsed since start
 =======  ================  ======  ===========================================
 
+Bits that no field names (``LIST_BASE_LO`` bits 4:0 and the upper bits of
+each register) read 0, and writes to them are ignored.
+
 Writing ``START`` begins a replay at ``LIST_BASE`` with the counters and the
 error log cleared. Writing ``ABORT`` stops a replay as the specification
-describes. ``STATUS``, ``PARK_STATUS``, ``ERROR_LOG`` and the counters show a
-snapshot from the core domain that is at most 16 ``hclk`` cycles old. While
-the core domain is in reset (``CORE_RESET``), they keep the last snapshot that
-it launched before the reset.
+describes. A ``CONTROL`` write with both bits set is an ``ABORT``. ``ABORT``
+while idle is ignored. ``START`` or ``ABORT`` written as a replay ends acts by
+the state that it finds in the core domain, so either outcome can occur.
+
+==============  ============================================================
+``STATUS`` bit  set
+==============  ============================================================
+``BUSY``        from ``START`` until the replay is ``DONE`` or ``ABORTED``,
+                the stopped state after an error included, so ``START`` is
+                ignored there
+``DONE``        once every record has returned and every command word of the
+                replay has been taken by its core
+``ERROR``       while ``ERROR_LOG`` holds an error, through ``ABORT``, until
+                the next ``START``
+``CORE_RESET``  while the core domain is in reset
+``PENDING``     while a ``CONTROL`` or ``PARK_MASK`` write crosses to the core
+                domain, and while a park mask waits to cross, as it does from
+                a core reset until the mask has crossed after it
+``ABORTED``     once an ``ABORT`` has finished. An ``ABORT`` that reaches the
+                core domain after ``DONE`` is ignored.
+==============  ============================================================
+
+``START`` clears ``DONE``, ``ERROR`` and ``ABORTED``.
+
+``STATUS``, ``PARK_STATUS``, ``ERROR_LOG`` and the counters show the core
+domain as it stood at most 16 ``hclk`` cycles before the read's address
+phase. ``JOB_COUNT`` counts a tile-job when it issues, a few cycles before its
+header reaches the port. After a replay error, ``PASS_COUNT`` may also count
+passes parsed beyond the fault. While the core domain is in reset
+(``CORE_RESET``), the registers keep the last snapshot that it launched before
+the reset. ``hclk`` may stop between AHB-Lite transfers. The core domain runs
+on, and the registers show it again within 16 ``hclk`` cycles after ``hclk``
+restarts.
 
 A write of ``CONTROL`` or ``PARK_MASK`` starts a crossing to the core domain.
 While one is under way (``PENDING``), the next such write waits with
-``ahb_readyout`` low until it completes. A write of ``CONTROL`` while the core
-domain is in reset (``CORE_RESET``) gets an ERROR response and has no effect.
-A ``PARK_MASK`` write then updates the register and crosses once the core
-domain leaves reset.
-
-``START`` while ``BUSY`` is ignored. ``ABORT`` while idle is ignored.
+``ahb_readyout`` low until it completes. Such a write that waits behind
+``PENDING`` when ``hresetn`` falls is dropped. A write of ``CONTROL`` while the
+core domain is in reset (``CORE_RESET``) gets an ERROR response and has no
+effect. ``PARK_MASK`` writes then complete at once, without waiting behind
+``PENDING``, and the last value written crosses once the core domain leaves
+reset.
 
 After ``hresetn`` alone, every register reads its reset value (zero, and
 ``ID``) until the core domain's next snapshot arrives, within 16 ``hclk``
