@@ -71,8 +71,12 @@ word   bits     field
                 ``last`` is set)
 =====  =======  ============================================================
 
+Passes need not take consecutive draw indices, and ``next_pass`` may point
+anywhere in L2.
+
 The bin table follows the header in the next beats, four 64-bit bin entries a
-beat, in API order.
+beat, in API order. Bin entries after ``bin_count`` in the last beat of the
+bin table are ignored.
 
 =======  ==================================================================
 bits     field
@@ -93,7 +97,8 @@ Draw descriptors
 
 Descriptor ``i`` of a pass (the draw with global index ``first_draw + i``,
 modulo 256) lies at ``descriptor_base + 16 * i``, two to a beat. Word 0 is the
-low half and word 1 the high half.
+low half and word 1 the high half. The second descriptor of a beat beyond
+``draw_count`` is ignored.
 
 =====  =======  =========================================================
 word   bits     field
@@ -175,12 +180,14 @@ Tile affinity
 Inside a bin a core executes tile-jobs in stream order. Each core executes
 and completes its tile-jobs in the order it received them. A bin goes to the
 core that still holds an unfinished bin of the same tile. Otherwise it goes to
-the unparked core with the fewest unfinished records, ties to the lowest
-index. A bin is unfinished from its assignment until its last record
+the core with the fewest unfinished records among the unparked cores with
+room for another bin, ties to the lowest index.
+A bin is unfinished from its assignment until its last record
 completes. So a tile's passes run in order on one core, and a pass needs no
 scoreboard among its own draws.
 
-Each core holds at most 8 unfinished bins and one bin being streamed. A bin
+Each core holds at most 8 unfinished bins, those being streamed included.
+A bin
 whose tile is held by a core that cannot take it (eight unfinished bins, or
 parked) waits, and so does the reader behind it.
 
@@ -232,8 +239,10 @@ code, the pass number (counted from 0 at ``START``) and an index, and stops at
 the fault's place in API order: every record before the faulty header, bin
 entry or record is still read, parsed, issued, completed and returned, and no
 record after it is returned. So the reader finishes the streams of the bins
-ahead of a faulty bin or record, and reads no pass, bin table or stream beyond
-it. The pass being parsed is marked parsed as it stands, so that every draw
+ahead of a faulty bin or record. Once the error is taken, it reads no pass,
+bin table or stream beyond the fault. Reads issued while the error waited may
+lie beyond it.
+The pass being parsed is marked parsed as it stands, so that every draw
 retires once its parsed records complete. Records behind the fault that were
 already parsed (from bins streamed in rotation) still run on their cores, and
 their completion records stay in the reorderer until software writes
@@ -252,7 +261,8 @@ ahead of it ended, as happens at a short L2 latency.
 Error 7 has no place in API order, because a descriptor or segment beat
 serves many records and a stream beat's records are not yet numbered. It is
 taken in the cycle in which its beat leaves the port register, and logged
-with the pass being parsed and index 0. The parser stops there: every record
+with the pass being parsed, or the next pass when every pass read so far has
+been parsed, and index 0. The parser stops there: every record
 parsed before it is still issued and completed, no record is parsed after
 it, and the completion stream returns the records up to the first one that
 was not parsed. Records of bins streamed in rotation that were parsed beyond
@@ -266,11 +276,16 @@ code   index logged
        entry fault
 3      the bin's index (bits 7:0)
 4, 5   the record's ``draw`` field
-6      the draw's global index
+6      the draw's global index (with several draws in error, the first
+       of them in the pass)
 7      0
 =====  ============================================================
 
-Error 1 is checked before error 2, and error 4 before error 5. Bits 63:40 of
+Error 1 is checked before error 2 in a header, error 2 before error 3 in a
+bin entry, and error 4 before error 5 in a record. When an AXI error is taken
+while a faulty record waits for the bins ahead of it, the record's error is
+logged and the parser stops at the AXI error. A faulty header or bin entry
+that waits in the same way is not logged, and error 7 is. Bits 63:40 of
 header words 1 to 3 are ignored. A record beyond its draw's ``tile_count`` is
 parsed and returned, and a draw short of its ``tile_count`` raises error 6 at
 the end of its pass. Tags start at 0 at every ``START``.
@@ -524,9 +539,11 @@ The pacing count holds the records of the stream beats granted and not yet
 parsed, had the beats returned at once, and falls by one a cycle. A paced
 stream beat keeps two records of margin in the two-beat parse buffer: the
 buffer would hold the beat being parsed and at most two records less than one
-more beat. An early stream beat keeps one record of margin. At a constant L2
-latency these margins cover the cycles from the port to the buffer, so such
-a beat never waits at the port. An urgent stream beat keeps none. At full
+more beat. An early stream beat keeps one record of margin. These margins
+cover the cycles from the port to the buffer while the parser takes a record
+a cycle. At one L2 latency such a beat waits at the port for a few cycles at
+most, when stream beats arrive faster than the parser takes them.
+An urgent stream beat keeps none. At full
 load a segment request is nearly always eligible when the count falls to 2,
 so most stream beats go out urgent at a count of 1. Such a beat that returns
 a cycle later than the stream beat before it leaves the parser a cycle
@@ -570,7 +587,9 @@ The reader also holds the replay control: idle, running, stopped after an
 error, and aborting. ``ABORT`` stops all new reads and issue, waits until
 every issued tile-job has completed and every read has returned (the beats
 are dropped), and then clears the whole core domain with a one-cycle
-``flush``. A tile-job whose header has left on its command port is sent to
+``flush``. An error response to a read that returns while the block aborts is
+dropped with its beat and not logged.
+A tile-job whose header has left on its command port is sent to
 its end first. The arbiter chooses no tile-job while the reader is aborting,
 and one chosen in the cycle that takes ``ABORT`` issues and is waited for.
 Otherwise the last completion could wake a staged tile-job as the flush
@@ -993,8 +1012,11 @@ tile-job on average and segments back to back within each bin, the beats are
 
     D T / 4 + D T w / 4 + D / 2 + 1 + T / 4
 
-so one beat per tile-job needs w = 3 - (2 D + 4 + T) / (D T). With D = 24 and
-T = 64 this is w = 2.92 words. The sustained workload is built that way.
+so one beat per tile-job needs w = 3 - (2 D + 4 + T) / (D T). The sustained
+workload is built that way with D = 24 and T = 24 (576 records a pass), which
+gives w = 2.87 words. The throughput targets assume bins as long as the
+workload's 24 records. Bins of 9 records with about one fetched beat a
+tile-job run at about 0.67 tile-jobs and 174 bits a cycle.
 Partly used beats at the start and end of each bin lower w further.
 
 SRAM traffic
@@ -1105,7 +1127,8 @@ three over the same cycles. The window is placed by pass. It opens when the
 completion stream has returned the last record of pass 1 and closes when it
 has returned the last record of pass n - 3, where n is the number of passes in
 the list, so it holds exactly the records of passes 2 to n - 3. The workload
-has 12 passes, and its window holds passes 2 to 9 (4,608 records). The rule is
+has 12 passes of 576 records (D = 24, T = 24 and w = 2.87 words, see Fetch),
+and its window holds passes 2 to 9 (4,608 records). The rule is
 fixed, and it is never moved to improve a figure.
 
 Two passes are left out at each end. In the first two the read pipeline and
