@@ -90,6 +90,10 @@ clock      frequency   notes
 In scan shift both clocks run at 100 MHz. The block has no clock output and
 no generated clock.
 
+``hclk`` may stop between AHB-Lite transfers. The core domain runs on, and
+the registers show it again within 16 ``hclk`` cycles after ``hclk``
+restarts.
+
 Clock insertion
 ~~~~~~~~~~~~~~~
 
