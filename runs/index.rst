@@ -263,3 +263,13 @@ reached. Each run that decided something has a record beside this file.
      - 0 (run p20's)
      - 29,454 (synthesis)
      - the threshold voltage ECO at SS, TT and FF, with capture flops swappable (255 swaps) and pins over 90% of their slew limit (261 swaps, worst slew 313.5 ps left on a 99-load net); clk mean insertion at SS 609.5 ps routed (make clock-insertion)
+   * - `p25 <p25-new-rtl-global-route.rst>`_
+     - 6c3362c
+     - global route
+     - +11.5
+     - 0
+     - +6.2 (FF)
+     - 0 (26.13% used)
+     - \-
+     - 30,379 (synthesis)
+     - the RTL after the throughput changes, 167,720 cells synthesized; clk mean insertion at SS 714.1 ps at the tree stage; stopped at global route as planned
