@@ -7,7 +7,7 @@ module power_window;
     string run_name;
     string activity_file;
 
-    // Dump the design's activity over the run's steady window
+    // Dump the design's activity over the first steady window of the run
     // The idle run has no record window, so its span with every core parked
     // and reads forbidden stands in for it.
     initial begin

@@ -104,9 +104,10 @@ netlist and the SDC in ``POWER_DB``, ``POWER_NETLIST`` and ``POWER_SDC``
    of every cell pin from the start to the end of the run's steady window and
    then ends the simulation. For ``workload`` and ``partial`` that is the
    bench's own window, over which the bench measures throughput, so the start
-   of the replay and its drain are left out: passes 2 to 9 of the workload's
-   twelve (specification, Throughput measurement), and a quarter to three
-   quarters of the partial case's records. For ``idle`` it is the bench's
+   of the replay and its drain are left out: passes 2 to 9 of the twelve of
+   the ``workload`` case in the run's first replay, with the cores completing
+   24 cycles after the last word (specification, Throughput measurement), and
+   a quarter to three quarters of the partial case's records. For ``idle`` it is the bench's
    2,000 cycles with every core parked and reads forbidden, before it starts
    a replay. The script sets the SAIF duration to the window's length, since
    Verilator counts it from time zero. A pin that is high when the dump opens counts

@@ -35,7 +35,9 @@ overrides it, and writes it into each ``case.txt``. Every pass size follows
 from E: the full-screen passes of ``workload``, ``partial`` and
 ``backpressure`` hold E/2 draws, the random passes hold up to E/2, and the
 oversize pass of ``errors_1`` holds E/2 + 1. The generator is seeded by the
-case name, so the files come out the same on every run. It checks the model's parse against the fault that it built in and
+case name, so the files come out the same on every run. The split cases of
+the workload are laid out from the seed of ``workload`` and draw only their
+splits from their own. It checks the model's parse against the fault that it built in and
 prints one line a case. To print the expected streams of a case, run::
 
     python3 model/trs_model.py tests/cases/NAME [--assignment FILE] [--show SECTIONS]
@@ -63,6 +65,20 @@ the design holds fewer.
      - 24 tiles, 24 full-screen draws a pass, neighbouring passes on disjoint
        state groups, exactly one fetched beat per tile-job; twelve passes so
        that the steady window keeps eight
+   * - ``workload_split_1`` to ``workload_split_3``
+     - 12
+     - 6,912
+     - 6,912
+     - 666 each
+     - ``workload`` with each bin's command words split over its records
+       again, by a seed of each case's own
+   * - ``workload_budget``
+     - 8
+     - 12,288
+     - 12,288
+     - 1,182
+     - the workload of the specification's fetch budget: 24 full-screen
+       draws a pass over all 64 tiles, exactly one fetched beat per tile-job
    * - ``idle``
      - 1
      - 1

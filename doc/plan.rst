@@ -994,8 +994,12 @@ tile-job on average and segments back to back within each bin, the beats are
     D T / 4 + D T w / 4 + D / 2 + 1 + T / 4
 
 so one beat per tile-job needs w = 3 - (2 D + 4 + T) / (D T). With D = 24 and
-T = 64 this is w = 2.92 words. The sustained workload is built that way.
-Partly used beats at the start and end of each bin lower w further.
+T = 64 this is w = 2.924 words, 1,123 segment beats a pass. Partly used
+beats at the start and end of each bin lower w further. The workload of
+these budgets has passes of D = 24 draws over all T = 64 tiles, with exactly
+one fetched beat per tile-job: each bin's command words fill whole beats, 68
+or 72 words a bin. It is one of the variants on which the throughput figures
+are taken (Throughput measurement).
 
 SRAM traffic
 ~~~~~~~~~~~~
@@ -1100,30 +1104,73 @@ Throughput measurement
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The ``workload`` run measures the three throughput figures (tile-jobs issued,
-records returned and bits fetched a cycle) over one window of its replay, all
-three over the same cycles. The window is placed by pass. It opens when the
-completion stream has returned the last record of pass 1 and closes when it
-has returned the last record of pass n - 3, where n is the number of passes in
-the list, so it holds exactly the records of passes 2 to n - 3. The workload
-has 12 passes, and its window holds passes 2 to 9 (4,608 records). The rule is
-fixed, and it is never moved to improve a figure.
+records returned and bits fetched a cycle) on a fixed set of ten variants of
+the sustained workload, and each figure is the worst over the set. Every
+variant is a list of full-screen passes of D = 24 draws in which neighbouring
+passes touch disjoint state groups, so that no tile-job waits on another,
+and every pass fetches exactly one beat per tile-job. The L2 answers every
+read after 32 cycles, and the cores and the completion sink are always ready.
+The variants differ in the number of tiles, in how each bin's command words
+are split over its records, and in the delay from a tile-job's last command
+word to its completion. The set is fixed, and it is never changed to improve
+a figure.
+
+====================  =====  ======  =============  ==================================
+case                  tiles  passes  window         split of each bin's words
+====================  =====  ======  =============  ==================================
+``workload``          24     12      passes 2 to 9  the case's own
+``workload_split_1``  24     12      passes 2 to 9  drawn again with a seed of its own
+``workload_split_2``  24     12      passes 2 to 9  drawn again with a seed of its own
+``workload_split_3``  24     12      passes 2 to 9  drawn again with a seed of its own
+``workload_budget``   64     8       passes 2 to 5  the case's own
+====================  =====  ======  =============  ==================================
+
+The three split cases keep the tiles, the state masks and each bin's word
+total of ``workload``, so that only the split differs. ``workload_budget`` is
+the workload of the fetch budget (Budgets, Fetch).
+
+Each of the five cases is replayed twice, with the cores completing each
+tile-job 24 cycles and 8 cycles after its last command word, so the set holds
+ten replays. The replays follow one another in one run, and each is measured
+over a window of its own, all three figures over the same cycles. The first
+replay (``workload`` at 24 cycles) gives the window of the power runs (Power
+and IR drop).
+
+The window is placed by pass. It opens when the completion stream has
+returned the last record of pass 1 and closes when it has returned the last
+record of pass n - 3, where n is the number of passes in the list, so it
+holds exactly the records of passes 2 to n - 3: 4,608 records in the cases
+of 24 tiles and 6,144 in ``workload_budget``.
+
+The records figure is the records returned in the window over its cycles,
+and the bits figure is 256 times the beats taken on R over the same cycles.
+The tile-jobs figure is the tile-jobs issued in the window less any rise of
+the records outstanding from the window's start to its end, over the
+window's cycles. The 512-record window bounds the records outstanding, so
+in steady state the block issues at the rate at which it returns records,
+and a rise across the window is issue ahead of the returns that the block
+cannot keep up. A fall is not added. The run also prints the tile-jobs
+issued a cycle without that correction.
 
 Two passes are left out at each end. In the first two the read pipeline and
 the reorderer fill, and the records outstanding (issued on a command port and
 not yet returned on the completion stream) climb to about 200 by the end of
 pass 1. At the other end the fetch runs about 260 beats and the issue about
 200 records ahead of the completion stream, so the end of the list already
-changes the counts at the end of pass n - 2. Copies of the workload with 8,
-10 and 32 passes (made by the generator, not kept) gave the same cycle,
+changes the counts at the end of pass n - 2. Copies of the ``workload`` case
+with 8, 10 and 32 passes (made by the generator, not kept) gave the same cycle,
 issue, return and fetch counts at every pass end up to their pass n - 3 as
 the longest list, and in the 32-pass copy the records outstanding stayed
-between 191 and 223 at every pass end from pass 1 to pass 29.
+between 191 and 223 at every pass end from pass 1 to pass 29. A pass of
+``workload_budget`` holds 1,536 records, three times the 512-record window,
+so its eight passes leave a window of four.
 
-The run fails when its window is not steady by either of two bounds:
+The run fails when the window of any variant is not steady by either of two
+bounds:
 
 * The records outstanding at the window's two ends differ by more than 1% of
   the records in the window. That difference over the window's cycles is the
-  difference between the issue and completion figures.
+  difference between the tile-jobs issued a cycle and the records figure.
 * A rate (tile-jobs, records or beats a cycle) in the first half of the
   window differs from the same rate in the second half by more than 0.025.
   The halves meet at the first record of pass n/2.
@@ -1135,10 +1182,11 @@ earlier window of the four-pass workload, from a quarter to three quarters of
 its records, broke both: its records outstanding rose from 185 to 211, and it
 returned 0.962 records a cycle in its first half and 0.993 in its second.
 
-The run also prints, for the window, the records outstanding and the records
-in the reorderer (completions taken from the cores and not yet returned) at
-both ends, and counts the cycles without an issue, without a returned record
-and without an R beat, each by the cause that the ports show.
+The run also prints, for each variant's window, the records outstanding and
+the records in the reorderer (completions taken from the cores and not yet
+returned) at both ends, and counts the cycles without an issue, without a
+returned record and without an R beat, each by the cause that the ports
+show.
 
 ==================  ========================================================
 cycle without       causes told apart
@@ -1215,10 +1263,11 @@ which must stay under 40%.
 
 The power check (``make power-check``, see the layout checks document)
 measures the three runs on the final netlist with extracted parasitics at the
-typical corner. Each run's window, in which its activity is dumped, is the
-bench's steady window for ``workload`` and ``partial``, from a quarter to
-three quarters of the case's records, and for ``idle`` the 2,000 cycles with
-every core parked and reads forbidden before any replay starts.
+typical corner. Each run's window, in which its activity is dumped, is for
+``workload`` the steady window of its first replay (Throughput measurement),
+for ``partial`` a quarter to three quarters of the case's records, and for
+``idle`` the 2,000 cycles with every core parked and reads forbidden before
+any replay starts.
 
 ==============  =========================================  ====================  ========
 run             what runs                                  window (ns)           cycles

@@ -17,6 +17,13 @@ WINDOW_MULTIPLE = 3
 
 # The workload's steady window leaves out two passes at each end and keeps eight
 WORKLOAD_PASSES = 12
+WORKLOAD_TILES = 24
+
+# Variants of the workload: its word splits drawn again, and the Budgets form
+# on every tile of the screen (specification, Throughput measurement)
+WORKLOAD_SPLITS = 3
+BUDGET_TILES = 64
+BUDGET_PASSES = 8
 
 
 def rtl_entries():
@@ -171,6 +178,18 @@ def split_words(total, count, rng):
             words[source] -= 1
             words[target] += 1
     return words
+
+
+def split_again(specs, rng):
+    """Draw each bin's split of its command words over its records again.
+
+    Tiles, masks and each bin's word total stay as they are.
+    """
+    for spec in specs:
+        for this_bin in spec.bins:
+            total = sum(word_count for _, word_count in this_bin.records)
+            offsets = [offset for offset, _ in this_bin.records]
+            this_bin.records = list(zip(offsets, split_words(total, len(offsets), rng)))
 
 
 def half_masks(pass_number, draw_count, rng):
@@ -474,8 +493,18 @@ def fetch_beats(replay):
 
 # Case table
 
+def name_seed(name):
+    return sum(ord(c) << (8 * (i % 4)) for i, c in enumerate(name))
+
+
+def workload_list(half):
+    rng = random.Random(name_seed("workload"))
+    return full_screen_list(passes=WORKLOAD_PASSES, draw_count=half, tiles=rng.sample(range(64), WORKLOAD_TILES),
+                            rng=rng, balanced=True)
+
+
 def build_case(name, entries):
-    seed = sum(ord(c) << (8 * (i % 4)) for i, c in enumerate(name))
+    seed = name_seed(name)
     rng = random.Random(seed)
     expected_error = 0
 
@@ -483,7 +512,16 @@ def build_case(name, entries):
     half = entries // 2
 
     if name == "workload":
-        specs = full_screen_list(passes=WORKLOAD_PASSES, draw_count=half, tiles=rng.sample(range(64), 24),
+        specs = workload_list(half)
+    elif name.startswith("workload_split_"):
+        # Lay the list out as the workload does, so that only the splits differ
+        specs = workload_list(half)
+        split_again(specs, rng)
+        builder = ListBuilder(name_seed("workload"))
+        builder.build(specs)
+        return builder, expected_error, seed
+    elif name == "workload_budget":
+        specs = full_screen_list(passes=BUDGET_PASSES, draw_count=half, tiles=rng.sample(range(64), BUDGET_TILES),
                                  rng=rng, balanced=True)
     elif name == "idle":
         specs = [PassSpec(0, [DrawSpec(1, 2)], [BinSpec(5, [(0, 3)])])]
@@ -534,8 +572,8 @@ def build_case(name, entries):
     return builder, expected_error, seed
 
 
-CASES = ["workload", "idle", "partial", "dependencies", "latency", "backpressure",
-         "core_reset", "ahb_reset", "park", "registers", "retire_registration", "wrap",
+CASES = ["workload", *[f"workload_split_{k}" for k in range(1, WORKLOAD_SPLITS + 1)], "workload_budget",
+         "idle", "partial", "dependencies", "latency", "backpressure", "core_reset", "ahb_reset", "park", "registers", "retire_registration", "wrap",
          "errors_1", "errors_2", "errors_3", "errors_4", "errors_5", "errors_6", "errors_4_ahead",
          "read_gaps", "queue_depth", "reorder"]
 

@@ -23,6 +23,14 @@ module tile_replay_scheduler_tb;
     localparam real STEADY_DRIFT = 0.01;
     localparam real STEADY_HALF_DIFFERENCE = 0.025;
 
+    // Variants of the workload, each case at each core completion delay; the
+    // throughput figures are the worst over them (specification, Throughput
+    // measurement). The first is the window of the power runs.
+    localparam int WORKLOAD_VARIANTS = 10;
+    localparam string WORKLOAD_CASES [5] = '{"workload", "workload_split_1", "workload_split_2", "workload_split_3",
+                                             "workload_budget"};
+    localparam int WORKLOAD_DELAYS [2] = '{24, 8};
+
     // Cycles from a completion that arrives as the head to its record on
     // cpl_data (specification, Head latency)
     localparam int HEAD_LATENCY_CYCLES = 4;
@@ -310,6 +318,8 @@ module tile_replay_scheduler_tb;
     int          tile_last [TILES];
     int          sink_count = 0;
     int          headers_issued = 0;
+    longint      replay_start_cycle = 0;
+    longint      replay_start_beats = 0;
     int          tag_base = -1;
 
     // Core models
@@ -384,6 +394,14 @@ module tile_replay_scheduler_tb;
     longint      window_lost [3][LOSS_CAUSES];
     realtime     window_time [3];
     int          next_pass_mark = 0;
+
+    // Workload figures by variant: tile-jobs as judged, records and bits a cycle
+    string       variant_label [WORKLOAD_VARIANTS];
+    real         variant_figure [WORKLOAD_VARIANTS][3];
+    real         variant_issued [WORKLOAD_VARIANTS];
+    longint      variant_cycles [WORKLOAD_VARIANTS];
+    longint      variant_records [WORKLOAD_VARIANTS];
+    realtime     variant_window_time [2];
 
     // Cycles without an issue, a record or a beat, by cause
     localparam int ISSUE_REFUSED = 0;
@@ -1166,7 +1184,7 @@ module tile_replay_scheduler_tb;
             if (window_enabled && tracking && next_pass_mark < pass_first_bin.size()
                 && sink_count >= pass_first_record(next_pass_mark + 1)) begin
                 $display("%s: pass %0d returned at cycle %0d: %0d headers, %0d records, %0d beats, %0d records in the reorderer, %0d outstanding",
-                         case_name, next_pass_mark, cycle, header_total, sink_count, beat_total,
+                         case_name, next_pass_mark, cycle - replay_start_cycle, headers_issued, sink_count, beat_total - replay_start_beats,
                          completion_total - longint'(sink_count), headers_issued - sink_count);
                 next_pass_mark++;
             end
@@ -1186,7 +1204,7 @@ module tile_replay_scheduler_tb;
     // Keep the counters at one point of the steady window
     function automatic void take_window_sample(int point);
         window_cycle[point] = cycle;
-        window_headers[point] = header_total;
+        window_headers[point] = headers_issued;
         window_beats[point] = beat_total;
         window_records[point] = sink_count;
         window_completions[point] = completion_total;
@@ -1661,6 +1679,8 @@ module tile_replay_scheduler_tb;
         sink_count = 0;
         headers_issued = 0;
         completion_total = 0;
+        replay_start_cycle = cycle;
+        replay_start_beats = beat_total;
         beat_returned.delete();
         foreach (lost_total[i]) begin
             lost_total[i] = 0;
@@ -1980,19 +2000,15 @@ module tile_replay_scheduler_tb;
                  prefix, drift, STEADY_DRIFT * real'(records), STEADY_HALF_DIFFERENCE, steady_errors == errors ? "steady" : "not steady");
     endfunction
 
-    // Print the rates of the steady window
-    task automatic report_window(input string prefix, input bit require_full);
+    // Print the counts of the steady window and check it
+    task automatic check_window(input string prefix, input bit require_full);
         longint cycles;
-        real    jobs;
         real    records;
-        real    bits;
         if (window_state < 2 || !window_middle_taken) begin
-            fatal($sformatf("%s window never closed", prefix));
+            fatal($sformatf("%swindow never closed", prefix));
         end
         cycles = window_cycle[1] - window_cycle[0];
-        jobs = window_rate(0, 0, 1);
         records = window_rate(1, 0, 1);
-        bits = 256.0 * window_rate(2, 0, 1);
         $display("%swindow: records %0d to %0d, %0d cycles, %0d headers, %0d records, %0d beats, axi_rready low in %0d cycles",
                  prefix, window_records[0], window_records[1], cycles, window_headers[1] - window_headers[0],
                  window_records[1] - window_records[0], window_beats[1] - window_beats[0],
@@ -2004,51 +2020,131 @@ module tile_replay_scheduler_tb;
         for (int c = 0; c < CORES; c++) begin
             $display("%swindow: core %0d took %0d headers", prefix, c, window_core_headers[1][c] - window_core_headers[0][c]);
             if (require_full && window_core_headers[1][c] == window_core_headers[0][c]) begin
-                fail($sformatf("core %0d took no header in the steady window", c));
+                fail($sformatf("%score %0d took no header in the steady window", prefix, c));
             end
         end
         report_losses(prefix);
         if (require_full) begin
             check_steady(prefix);
         end
-        $display("FIGURE %sjobs_per_cycle %0.4f", prefix, jobs);
-        $display("FIGURE %scompletions_per_cycle %0.4f", prefix, records);
-        $display("FIGURE %sfetch_bits_per_cycle %0.2f", prefix, bits);
-        $display("FIGURE %swindow_start_ns %0.3f", prefix, window_time[0]);
-        $display("FIGURE %swindow_end_ns %0.3f", prefix, window_time[1]);
         if (require_full && window_rready_low[1] != window_rready_low[0]) begin
-            fail($sformatf("axi_rready low in %0d cycles of the steady window", window_rready_low[1] - window_rready_low[0]));
+            fail($sformatf("%saxi_rready low in %0d cycles of the steady window", prefix, window_rready_low[1] - window_rready_low[0]));
         end
         if (require_full && records < COMPLETION_FLOOR) begin
-            fail($sformatf("%0.4f completions a cycle in the steady window, below the floor of %0.3f", records, COMPLETION_FLOOR));
+            fail($sformatf("%s%0.4f completions a cycle in the steady window, below the floor of %0.3f", prefix, records, COMPLETION_FLOOR));
         end
     endtask
+
+    // Print the rates of the steady window
+    task automatic report_window(input string prefix, input bit require_full);
+        check_window(prefix, require_full);
+        $display("FIGURE %sjobs_per_cycle %0.4f", prefix, window_rate(0, 0, 1));
+        $display("FIGURE %scompletions_per_cycle %0.4f", prefix, window_rate(1, 0, 1));
+        $display("FIGURE %sfetch_bits_per_cycle %0.2f", prefix, 256.0 * window_rate(2, 0, 1));
+        $display("FIGURE %swindow_start_ns %0.3f", prefix, window_time[0]);
+        $display("FIGURE %swindow_end_ns %0.3f", prefix, window_time[1]);
+    endtask
+
+    // Tile-jobs a cycle as the goal judges them: a rise of the records
+    // outstanding over the window is taken off the tile-jobs issued. The
+    // 512-record window bounds the records outstanding, so issue runs ahead of
+    // the returns only for a while, and the rise would count that lead as rate.
+    function automatic real judged_jobs_rate();
+        longint rise;
+        rise = (window_headers[1] - window_records[1]) - (window_headers[0] - window_records[0]);
+        if (rise < 0) begin
+            rise = 0;
+        end
+        return real'(window_headers[1] - window_headers[0] - rise) / real'(window_cycle[1] - window_cycle[0]);
+    endfunction
 
     // First record of a pass, or the record count after the last pass
     function automatic int pass_first_record(int pass_number);
         return pass_number < pass_first_bin.size() ? bin_first_position[pass_first_bin[pass_number]] : case_records;
     endfunction
 
-    // Sustained eight-core workload, measured from the first record of pass 2 to the
-    // first record of the last pass but one (specification, Throughput measurement)
-    task automatic run_workload();
-        int last_pass;
-        load_case("workload");
+    // Replay one variant of the sustained workload and keep its figures. The window
+    // runs from the first record of pass 2 to the first record of the last pass but
+    // one (specification, Throughput measurement).
+    task automatic run_workload_variant(input int variant, input string name, input int delay);
+        int    last_pass;
+        string label;
+        default_behaviour();
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = delay;
+        end
+        load_case(name);
         walk_list();
         last_pass = case_passes - STEADY_END_PASSES;
         if (last_pass - STEADY_START_PASSES < 2) begin
-            fatal($sformatf("workload: %0d passes leave no steady window of two passes or more between pass %0d and pass %0d",
-                            case_passes, STEADY_START_PASSES, last_pass));
+            fatal($sformatf("%s: %0d passes leave no steady window of two passes or more between pass %0d and pass %0d",
+                            name, case_passes, STEADY_START_PASSES, last_pass));
             return;
         end
+        label = $sformatf("%s at delay %0d", name, delay);
         window_enabled = 1'b1;
+        window_state = 0;
+        window_middle_taken = 1'b0;
         window_open_count = pass_first_record(STEADY_START_PASSES);
         window_close_count = pass_first_record(last_pass);
         window_middle_count = pass_first_record((STEADY_START_PASSES + last_pass) / 2);
-        $display("workload: window from the first record of pass %0d (record %0d) to the first record of pass %0d (record %0d)",
-                 STEADY_START_PASSES, window_open_count, last_pass, window_close_count);
-        run_clean("workload", 30000);
-        report_window("", 1'b1);
+        $display("workload variant %0d, %s: cores complete %0d cycles after the last word, window from the first record of pass %0d (record %0d) to the first record of pass %0d (record %0d)",
+                 variant, name, delay, STEADY_START_PASSES, window_open_count, last_pass, window_close_count);
+        run_clean(label, 30000);
+        check_window({label, ", "}, 1'b1);
+        window_enabled = 1'b0;
+
+        variant_label[variant] = label;
+        variant_figure[variant][0] = judged_jobs_rate();
+        variant_figure[variant][1] = window_rate(1, 0, 1);
+        variant_figure[variant][2] = 256.0 * window_rate(2, 0, 1);
+        variant_issued[variant] = window_rate(0, 0, 1);
+        variant_cycles[variant] = window_cycle[1] - window_cycle[0];
+        variant_records[variant] = window_records[1] - window_records[0];
+        if (variant == 0) begin
+            variant_window_time[0] = window_time[0];
+            variant_window_time[1] = window_time[1];
+        end
+    endtask
+
+    // Sustained eight-core workload: every variant of the set, each on its own
+    // steady window, and the worst of each figure over the set
+    task automatic run_workload();
+        int  variant;
+        real worst [3];
+        int  worst_variant [3];
+        variant = 0;
+        foreach (WORKLOAD_CASES[k]) begin
+            foreach (WORKLOAD_DELAYS[d]) begin
+                run_workload_variant(variant, WORKLOAD_CASES[k], WORKLOAD_DELAYS[d]);
+                variant++;
+            end
+        end
+
+        // Take the worst of each figure over the set
+        for (int figure = 0; figure < 3; figure++) begin
+            worst[figure] = variant_figure[0][figure];
+            worst_variant[figure] = 0;
+            for (int v = 1; v < WORKLOAD_VARIANTS; v++) begin
+                if (variant_figure[v][figure] < worst[figure]) begin
+                    worst[figure] = variant_figure[v][figure];
+                    worst_variant[figure] = v;
+                end
+            end
+        end
+        for (int v = 0; v < WORKLOAD_VARIANTS; v++) begin
+            $display("workload variant %0d, %s: %0.4f tile-jobs a cycle (%0.4f issued), %0.4f records, %0.2f bits, %0d records in %0d cycles",
+                     v, variant_label[v], variant_figure[v][0], variant_issued[v], variant_figure[v][1], variant_figure[v][2],
+                     variant_records[v], variant_cycles[v]);
+        end
+        $display("workload: worst of %0d variants: %0.4f tile-jobs a cycle (%s), %0.4f records (%s), %0.2f bits (%s)",
+                 WORKLOAD_VARIANTS, worst[0], variant_label[worst_variant[0]], worst[1], variant_label[worst_variant[1]],
+                 worst[2], variant_label[worst_variant[2]]);
+        $display("FIGURE jobs_per_cycle %0.4f", worst[0]);
+        $display("FIGURE completions_per_cycle %0.4f", worst[1]);
+        $display("FIGURE fetch_bits_per_cycle %0.2f", worst[2]);
+        $display("FIGURE window_start_ns %0.3f", variant_window_time[0]);
+        $display("FIGURE window_end_ns %0.3f", variant_window_time[1]);
     endtask
 
     // All cores parked: nothing may be fetched
