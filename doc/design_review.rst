@@ -26,13 +26,13 @@ Faults in the first plan
      - serious
      - Single-beat segment reads on one ID, in rotation over cores, at most one grant per core in four cycles, ring words reserved before the AR, a skid buffer on R.
      - ``workload`` (``fetch_bits_per_cycle`` at 256 with ``axi_rready`` high in the window), ``backpressure``
-     - runs pass; ``axi_rready`` high in the steady window, but 253.19 of 256 bits a cycle (open, 8544c76)
+     - runs pass; ``axi_rready`` high in every variant's steady window, but 255.67 of 256 bits a cycle at worst (open, 7909c0d)
    * - R2
      - The fetch budget left out descriptors, headers and partly used beats, so full throughput was out of reach.
      - serious
      - One beat per tile-job as fetched, all shares included, with back-to-back segments sharing beats.
-     - ``workload`` (all three figures in one steady window)
-     - open: 0.9910 jobs and 0.9905 completions a cycle in the steady window (8544c76)
+     - ``workload`` (all three figures over the same window of each variant)
+     - open: 0.9887 tile-jobs and 0.9887 completions a cycle, the worst of the ten workload variants (7909c0d)
    * - R3
      - A pass of E draws leaves no entry for the next pass, so the pipe drains at every pass boundary.
      - serious

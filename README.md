@@ -11,9 +11,9 @@ L-shaped outline.
 
 ![Routed design, run p18, from the flow's final picture](runs/images/p18-routed.png)
 
-The block is **not signed off**. The completions and fetched-bits goals of
-the workload are open on its steady window (0.9983 completions and 255.94
-bits a cycle against 1.0 and 256; tile-jobs reach 1.0011), and the RTL
+The block is **not signed off**. The three throughput goals are open: the
+worst of the workload's ten variants gives 0.9887 tile-jobs, 0.9887
+completions and 255.67 bits a cycle against 1.0, 1.0 and 256, and the RTL
 that reaches these figures has not yet been taken through the flow. Since
 the RTL freeze at 63ea86d the RTL has changed for failing goals and
 failing tests only: the reader's read arbitration, a job queue of 20
@@ -48,9 +48,9 @@ units hold in flops (run p1 gives the split by unit).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile-jobs issued a cycle | at least 1.0 | 1.0011 | bench `test=workload`, 95f9185 |
-| completions returned a cycle | at least 1.0 | 0.9983 (open) | bench `test=workload`, 95f9185 |
-| bits fetched a cycle | at least 256 | 255.94 (open) | bench `test=workload`, 95f9185 |
+| tile-jobs issued a cycle, less any rise of the records outstanding, worst of the ten workload variants | at least 1.0 | 0.9887 (open) | bench `test=workload`, 7909c0d on the RTL of 6c3362c |
+| completions returned a cycle, worst of the ten workload variants | at least 1.0 | 0.9887 (open) | bench `test=workload`, 7909c0d on the RTL of 6c3362c |
+| bits fetched a cycle, worst of the ten workload variants | at least 256 | 255.67 (open) | bench `test=workload`, 7909c0d on the RTL of 6c3362c |
 | head latency | at most 7 cycles | 4 | bench `test=latency`, 63ea86d |
 | setup at SS, placed, ideal clocks | slack at least 0 | +1.3 ps on the RTL of 95f9185 (+3.1 ps on the frozen RTL) | `make place` at 95f9185, [p7](runs/p7-global-route-repair.rst) |
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | -11.1 ps, TNS -50.0 ps (open: scoreboard entry `ready` registers) | [p11](runs/p11-first-routed.rst) |
@@ -81,18 +81,21 @@ design,bench,coverage,mutants` at 42f4f56). The eleven gate-level runs pass
 on the synthesized netlist of run p7 (`signoff run --only coverage,gatesim`
 at 5af0a25); they have not been run on the RTL of 42f4f56.
 
-- The completions and fetch figures stay short of one a cycle on the
-  workload's steady window, passes 2 to 9 of its twelve (specification,
-  Throughput measurement): 1.0011 jobs, 0.9983 completions and 255.94 bits
-  a cycle at 95f9185, after the reader's stream order, the 20-entry job
-  queue and the reorderer's head carry (0.9910, 0.9905 and 253.19 on the
-  frozen RTL of 63ea86d). In the window's 4,616 cycles R carries no beat in
-  1 and the completion stream no record in 8, each with the head record's
-  completion taken the head latency or more before. The pending row `goals`
-  gives the lost cycles by cause. Until 8544c76 the figures came from a quarter to three
-  quarters of a four-pass replay (0.9992, 0.9771 and 252.53), a window that
-  was not steady: the records outstanding rose from 185 to 211 through it,
-  and the bench now fails such a window.
+- The three throughput goals stay short on the worst of the workload's ten
+  variants (specification, Throughput measurement): 0.9887 tile-jobs,
+  0.9887 completions and 255.67 bits a cycle, all on `workload_budget` with
+  the cores completing 24 cycles after the last word, against 0.9929 to
+  0.9983 and 255.71 to 255.94 on the other nine (bench at 7909c0d on the
+  RTL of 6c3362c). The tile-job figure is the tile-jobs issued less any
+  rise of the records outstanding over the window: the `workload` case
+  with the cores at 24 cycles issues 1.0011 a cycle and is judged at
+  0.9983. In the worst variant's 6,214
+  cycles the completion stream returns no record in 70, most of them in
+  pass 4: the first record of a pass waits until the count check of the
+  pass before ends, so the core of that pass's first bin falls behind the
+  return order. The other variants lose 8 to 33 cycles each, mostly one or
+  two at a time at bin boundaries with the head record in the block. The
+  pending rows of the three goals give the lost cycles by cause.
 - The `core_reset` run catches held snapshot registers that load during the
   core reset only where the reset falls after the register file has seen
   the snapshot's request and before it takes the snapshot: at delays 6 to 10
