@@ -1021,7 +1021,9 @@ bin. It is one of the variants on which the throughput figures are taken
 2.87 words). Partly used beats at the start and end of each bin lower w
 further. The throughput targets assume bins as long as the workload's, 24
 records or more. Bins of 9 records with about one fetched beat a tile-job
-run at about 0.67 tile-jobs and 174 bits a cycle.
+run at about 0.65 tile-jobs and 165 bits a cycle (the workload run on the
+workload's list built with D = 9, at 2cfe85b: 0.6462 records and 0.6458
+beats a cycle at a completion delay of 24 cycles).
 
 SRAM traffic
 ~~~~~~~~~~~~
