@@ -424,3 +424,9 @@ which every bench run passes.
      - It is not a FIFO: it writes, in rotation, the first entry whose write may go (a marked entry, any entry when the head read does not hold the turn, or an entry for the free bank).
      - ``workload``
      - specification fixed; RTL unchanged
+   * - R49
+     - Error 7 on the segment beat of record 2 of an 8-record bin, with every record parsed before any segment beat returned: the faulty beat never reached its core, whose ring write position fell a beat behind, so records 3 to 6 carried the next record's command words and record 7 never issued.
+     - serious
+     - A faulty segment beat goes to its core's write buffer with the spacing of any other beat, into the ring words reserved for it. Only the tile-jobs whose words lie in that beat carry its data.
+     - error 7 on a segment beat after the whole bin is parsed; the testbench has no such run yet
+     - RTL fixed; testbench run open

@@ -257,7 +257,12 @@ parsed before it is still issued and completed, no record is parsed after
 it, and the completion stream returns the records up to the first one that
 was not parsed. Records of bins streamed in rotation that were parsed beyond
 that point stay in the reorderer until ``ABORT`` or a reset of the core
-domain, as after the other errors. The faulty beat's data is dropped.
+domain, as after the other errors. The data of a faulty header, bin table,
+descriptor or stream beat is dropped. A faulty segment beat is written to its
+core's ring like any other, in the four words that the core reserved before
+the read, so that the core's later beats keep their places. The tile-jobs
+whose command words lie in that beat are sent with the words as they
+returned.
 
 =====  ============================================================
 code   index logged

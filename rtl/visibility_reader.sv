@@ -826,7 +826,10 @@ module visibility_reader #(
     assign r_data = head_data_q;
 
     // Decide whether the next head moves on
-    // Beats that nobody may take any more are dropped at once.
+    // Beats that nobody may take any more are dropped at once. A segment
+    // beat with an error response still goes to its core's write buffer,
+    // with the spacing of any other, because the core reserved its four ring
+    // words before the read, and its later beats must keep their places.
     assign next_error = head_meta_next[7];
     assign next_kind = head_meta_next[6:4];
     assign next_core = head_meta_next[3:1];
@@ -839,9 +842,9 @@ module visibility_reader #(
 
     always_comb begin
         next_movable = 1'b1;
-        if (!next_error && !aborting) begin
+        if (!aborting) begin
             if (next_kind == KIND_STREAM) begin
-                next_movable = !running || stream_space_next;
+                next_movable = next_error || !running || stream_space_next;
             end else if (next_kind == KIND_SEGMENT) begin
                 next_movable = !fetching || segment_ready[next_core];
             end
@@ -853,7 +856,7 @@ module visibility_reader #(
 
     always_comb begin
         for (int c = 0; c < 8; c++) begin
-            seg_beat_next[c] = offer_next && !next_error && fetching && next_kind == KIND_SEGMENT && next_core == 3'(c);
+            seg_beat_next[c] = offer_next && fetching && next_kind == KIND_SEGMENT && next_core == 3'(c);
         end
     end
 
