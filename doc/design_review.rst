@@ -430,3 +430,9 @@ which every bench run passes.
      - A faulty segment beat goes to its core's write buffer with the spacing of any other beat, into the ring words reserved for it. Only the tile-jobs whose words lie in that beat carry its data.
      - error 7 on a segment beat after the whole bin is parsed; the testbench has no such run yet
      - RTL fixed; testbench run open
+   * - R50
+     - Pass 0 with draws d0 to d2 in four bins, d0 with ``tile_count`` 1 and two records: the excess record raised error 6 in the cycle it was parsed, so the parser stopped in the middle of the pass and record 6, in the last bin, never issued.
+     - serious
+     - Each scoreboard entry notes a record beyond its count and reports it with the pass end, where a short count is found, so error 6 always comes after the whole pass is parsed and returned.
+     - error 6 for a draw over its count with bins after its second record; the testbench has no such run yet
+     - RTL fixed; testbench run open

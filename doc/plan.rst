@@ -277,8 +277,10 @@ code   index logged
 
 Error 1 is checked before error 2, and error 4 before error 5. Bits 63:40 of
 header words 1 to 3 are ignored. A record beyond its draw's ``tile_count`` is
-parsed and returned, and a draw short of its ``tile_count`` raises error 6 at
-the end of its pass. Tags start at 0 at every ``START``.
+parsed and returned like any other. Error 6 is raised at the end of the pass
+for a draw with records beyond its ``tile_count`` as for a draw short of it,
+and the index logged is that of the first such draw in the pass. Tags start
+at 0 at every ``START``.
 
 Units
 -----
@@ -368,9 +370,9 @@ signal                 width  meaning
 The scoreboard keeps, for each entry, the draw index, the read and write
 masks, the wait vector, the outstanding-records counter (parsed less
 completed) and the unparsed counter (``tile_count`` less parsed, loaded at
-registration from the high descriptor half). A parse on an entry whose
-unparsed count is zero, or a pass parsed with any entry's unparsed count
-above zero, raises ``count_error``.
+registration from the high descriptor half). An entry notes a parse while
+its unparsed count is zero. When its pass is parsed, an entry that noted one,
+or whose unparsed count is above zero, raises ``count_error``.
 
 Reader and distributor to prefetcher ``c``:
 

@@ -250,7 +250,6 @@ def parse_list(memory, list_base, entries):
                 if word_count == 0 or word >> 36:
                     return stop(5, draw_field)
                 draw = draws[offset]
-                excess = draw.parsed_records == draw.tile_count
                 draw.parsed_records += 1
                 record = Record(position=len(replay.records),
                                 pass_number=pass_number,
@@ -261,10 +260,6 @@ def parse_list(memory, list_base, entries):
                                 word_address=segment_base + 8 * word_offset)
                 replay.records.append(record)
                 this_bin.records.append(record)
-
-                # A record beyond tile_count is parsed before the scoreboard sees it
-                if excess:
-                    return stop(6, draw.index)
 
         # Check every draw's count at the end of the pass
         for draw in draws:

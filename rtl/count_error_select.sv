@@ -38,8 +38,8 @@ module count_error_select #(
     end
 
     // Open the clock for a parse or a pass end, and the cycle after a mismatch
-    // Mismatches arise only from a parse or a pass end, so the mismatch
-    // registers hold zeros whenever the gate is closed, as they would clocked.
+    // Mismatches arise only at a pass end, so the mismatch registers hold
+    // zeros whenever the gate is closed, as they would clocked.
     logic select_enable;
     logic select_clk;
 

@@ -55,6 +55,7 @@ module scoreboard_entry #(
     logic [11:0] unparsed_q;
     logic        unparsed_zero;
     logic        unparsed_one;
+    logic        excess_q;
     logic        too_many_records;
     logic        too_few_records;
 
@@ -157,11 +158,22 @@ module scoreboard_entry #(
         end
     end
 
-    // Check the record count against the tile count
+    // Note a record beyond the tile count
+    // It is kept until the pass end, because error 6 must not stop the
+    // parse in the middle of the pass.
+    always_ff @(posedge entry_clk) begin
+        if (registration_write) begin
+            excess_q <= 1'b0;
+        end else if (parse_hit && unparsed_zero) begin
+            excess_q <= 1'b1;
+        end
+    end
+
+    // Check the record count against the tile count at the pass end
     // A parse in the cycle of the pass end is counted before the check.
-    assign too_many_records = parse_hit && unparsed_zero;
-    assign too_few_records = parsed_set && !unparsed_zero && !(parse_hit && unparsed_one);
-    assign count_mismatch = registered_q && (too_many_records || too_few_records);
+    assign too_many_records = excess_q || (parse_hit && unparsed_zero);
+    assign too_few_records = !unparsed_zero && !(parse_hit && unparsed_one);
+    assign count_mismatch = registered_q && parsed_set && (too_many_records || too_few_records);
 
     // Clear retired columns and load the row at registration
     // The old row is dropped while the registration clock is open, which
