@@ -436,3 +436,9 @@ which every bench run passes.
      - Each scoreboard entry notes a record beyond its count and reports it with the pass end, where a short count is found, so error 6 always comes after the whole pass is parsed and returned.
      - error 6 for a draw over its count with bins after its second record; the testbench has no such run yet
      - RTL fixed; testbench run open
+   * - R51
+     - ``ABORT`` while ``cpl_ready`` holds a record on ``cpl_data``: once every tile-job had completed and every read returned, the flush cleared the output register and ``cpl_valid`` fell without a transfer. With ``cpl_ready`` high, a flush at the edge of the last record's transfer dropped its release pulse, and ``RECORD_COUNT`` stayed one short (3 of 8 such aborts).
+     - serious
+     - Once the abort waits only for the completion stream, the reorderer starts no further record toward ``cpl_data`` (its credit is withdrawn), and the flush waits until the records on their way and the one on offer have been taken.
+     - ``ABORT`` with ``cpl_ready`` held low on an offered record, and with completions returned during the abort; the testbench has no such run yet
+     - RTL fixed; testbench run open

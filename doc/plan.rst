@@ -433,6 +433,11 @@ stream this cycle). The
 reader keeps the count of allocated sequence numbers not yet released, which
 must stay at or below 512.
 
+Reader and reorderer during an abort: ``stream_hold`` (the abort waits only
+for the completion stream, so no record may start toward ``cpl_data``) and
+``stream_idle`` (held, with no record on offer or on its way to
+``cpl_data``).
+
 Distributor: takes each bin entry (``tile``, ``record_count``) from the
 reader with ``bin_offer``, ``cpl_valid`` and ``cpl_core`` from the
 reorderer, the park mask from the crossing, and ``slice_idle`` and the
@@ -574,11 +579,16 @@ not stop at a pass boundary. With the parser waiting at each boundary for the
 count check, the sustained workload parsed only 0.97 records a cycle.
 
 The reader also holds the replay control: idle, running, stopped after an
-error, and aborting. ``ABORT`` stops all new reads and issue, waits until
+error, and aborting. ``ABORT`` stops all new reads and issue, and waits until
 every issued tile-job has completed and every read has returned (the beats
-are dropped), and then clears the whole core domain with a one-cycle
-``flush``. A tile-job whose header has left on its command port is sent to
-its end first. The arbiter chooses no tile-job while the reader is aborting,
+are dropped). The reorderer then starts no further record toward
+``cpl_data``, and once the records already on their way and the one on offer
+have been taken, the reader clears the whole core domain with a one-cycle
+``flush``. A record on offer therefore stays on ``cpl_data`` until it is
+taken, however long ``cpl_ready`` is held low, and every record that leaves
+is counted in ``RECORD_COUNT``. The records still held in the reorderer are
+dropped by the flush. A tile-job whose header has left on its command port
+is sent to its end first. The arbiter chooses no tile-job while the reader is aborting,
 and one chosen in the cycle that takes ``ABORT`` issues and is waited for.
 Otherwise the last completion could wake a staged tile-job as the flush
 begins, and it would issue into a cleared slice.

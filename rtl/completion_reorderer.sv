@@ -12,12 +12,15 @@ module completion_reorderer (
     output logic [6:0]   cpl_tag,
     output logic [2:0]   cpl_core,
     output logic         record_released,
+    input  logic         stream_hold,
+    output logic         stream_idle,
     output logic         cpl_valid,
     input  logic         cpl_ready,
     output logic [63:0]  cpl_data
 );
 
     // Clock gate of the reorderer and the transport
+    logic       hold_q;
     logic       flush_pending_q;
     logic       gate_enable_q;
     logic       reorder_clk;
@@ -476,7 +479,7 @@ module completion_reorderer (
     assign position = position_q + {37'd0, loaded_q};
 
     assign tokens_held = {1'b0, out_count_q} + {2'd0, out_valid_q} + {2'd0, stage1_valid_q} + {2'd0, stage2_valid_q};
-    assign credit = tokens_held <= 3'd3;
+    assign credit = tokens_held <= 3'd3 && !hold_q;
 
     assign incoming_valid = stage2_valid_q | bypass | buffer_bypass;
     assign incoming_record = !stage2_valid_q ? (bypass ? intake_record : waiting_record)
@@ -546,6 +549,25 @@ module completion_reorderer (
 
     assign record_released = record_released_q;
     assign active = held_count_q != 10'd0;
+
+    // Hold the stream for the abort's flush
+    // With the credit withdrawn no record starts toward the port register,
+    // so once the records on their way have been taken, none is on offer
+    // until the flush. These flags run on the free clock, because the gate
+    // may be closed while nothing is held.
+    logic idle_q;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            hold_q <= 1'b0;
+            idle_q <= 1'b0;
+        end else begin
+            hold_q <= stream_hold;
+            idle_q <= hold_q && !out_valid_q && out_count_q == 2'd0 && !stage1_valid_q && !stage2_valid_q;
+        end
+    end
+
+    assign stream_idle = idle_q;
 
     // Keep the clock while anything is held or a pulse must fall
     assign busy = active | (|holding) | intake_valid_q | (|buffer_valid_q) | set_valid_q | out_valid_q | record_released_q;

@@ -162,6 +162,8 @@ module tile_replay_scheduler (
     logic [6:0]                    cpl_tag;
     logic [2:0]                    cpl_core;
     logic                          record_released;
+    logic                          stream_hold;
+    logic                          stream_idle;
 
     // Distributor
     logic                          bin_offer;
@@ -354,6 +356,8 @@ module tile_replay_scheduler (
         .issue_count            (issue_count),
         .cpl_valid              (intake_valid),
         .record_released        (record_released),
+        .stream_hold            (stream_hold),
+        .stream_idle            (stream_idle),
         .bin_offer              (bin_offer),
         .bin_offer_tile         (bin_offer_tile),
         .bin_offer_record_count (bin_offer_record_count),
@@ -475,6 +479,8 @@ module tile_replay_scheduler (
         .cpl_tag         (cpl_tag),
         .cpl_core        (cpl_core),
         .record_released (record_released),
+        .stream_hold     (stream_hold),
+        .stream_idle     (stream_idle),
         .cpl_valid       (cpl_valid),
         .cpl_ready       (cpl_ready),
         .cpl_data        (cpl_data)

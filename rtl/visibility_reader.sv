@@ -79,6 +79,8 @@ module visibility_reader #(
     input  logic [3:0]                    issue_count,
     input  logic                          cpl_valid,
     input  logic                          record_released,
+    output logic                          stream_hold,
+    input  logic                          stream_idle,
 
     // Distributor
     output logic                          bin_offer,
@@ -163,6 +165,7 @@ module visibility_reader #(
     logic        finish_now;
     logic        flush_now;
     logic        flush_q;
+    logic        settled_q;
     logic        clear;
 
     // Error log and pending record error
@@ -512,8 +515,23 @@ module visibility_reader #(
     assign start_now = cmd_start && (state_q == STATE_IDLE || state_q == STATE_DONE || state_q == STATE_ABORTED);
     assign abort_now = cmd_abort && fetching;
 
-    // Flush once every read has returned and every issued tile-job has completed
-    assign flush_now = aborting && outstanding_q == 7'd0 && issued_q == 10'd0 && issue_count == 4'd0;
+    // Note when every read has returned and every issued tile-job has completed
+    // Nothing is read or issued while aborting, so the flag stays set until
+    // the flush, and a cycle beyond it, which holds the completion stream
+    // until the flush has cleared the reorderer.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            settled_q <= 1'b0;
+        end else begin
+            settled_q <= aborting && outstanding_q == 7'd0 && issued_q == 10'd0 && issue_count == 4'd0;
+        end
+    end
+
+    // Hold the completion stream, and flush once nothing is on offer or on its way
+    // A flush that cleared a record on offer would withdraw it, and one at
+    // the edge of a transfer would drop its count.
+    assign stream_hold = settled_q;
+    assign flush_now = aborting && settled_q && stream_idle;
     // A start clears the reader and, through flush, every other unit, so that
     // sequence numbers, tags and positions count from 0 again.
     assign clear = reset || flush_now || start_now;
