@@ -442,3 +442,9 @@ which every bench run passes.
      - Once the abort waits only for the completion stream, the reorderer starts no further record toward ``cpl_data`` (its credit is withdrawn), and the flush waits until the records on their way and the one on offer have been taken.
      - ``ABORT`` with ``cpl_ready`` held low on an offered record, and with completions returned during the abort; the testbench has no such run yet
      - RTL fixed; testbench run open
+   * - R52
+     - A core that completes a tile-job after its header and then holds ``core_cmd_ready`` low: ``ABORT``, or ``DONE`` followed by ``START``, flushed its slice with 7 of 8 command words unsent, and the next replay's header reached that core as one of its words.
+     - serious
+     - Each prefetcher registers ``slice_sending`` while words of an issued tile-job are in its read stages, output buffer or port register. The abort's flush and the end of the replay wait until it is low on every core.
+     - ``ABORT`` and ``DONE`` with command words owed to a core that completed early; the testbench has no such run yet
+     - RTL fixed; testbench run open

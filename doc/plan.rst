@@ -418,6 +418,8 @@ signal                 width  meaning
 ``head_valid[c]``      1      the head job is staged and the port has space
 ``head_tag[c]``        7      its tag
 ``slice_idle[c]``      1      queue empty, nothing staged, requested or sent
+``slice_sending[c]``   1      words of an issued tile-job are in the read
+                              stages, the output buffer or the port register
 =====================  =====  ===============================================
 
 Arbiter to prefetchers: ``issue[c]``, for any number of cores in a cycle.
@@ -588,7 +590,11 @@ have been taken, the reader clears the whole core domain with a one-cycle
 taken, however long ``cpl_ready`` is held low, and every record that leaves
 is counted in ``RECORD_COUNT``. The records still held in the reorderer are
 dropped by the flush. A tile-job whose header has left on its command port
-is sent to its end first. The arbiter chooses no tile-job while the reader is aborting,
+is sent to its end first, because its core may complete it once it has taken
+the header: the flush waits until ``slice_sending`` is low on every core. A
+replay is done only once its last record has left on the completion stream
+and every ``slice_sending`` is low, so a ``START`` written before then is a
+``START`` while ``BUSY`` and is ignored. The arbiter chooses no tile-job while the reader is aborting,
 and one chosen in the cycle that takes ``ABORT`` issues and is waited for.
 Otherwise the last completion could wake a staged tile-job as the flush
 begins, and it would issue into a cleared slice.

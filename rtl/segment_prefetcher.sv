@@ -28,6 +28,7 @@ module segment_prefetcher (
     output logic         head_valid,
     output logic [6:0]   head_tag,
     output logic         slice_idle,
+    output logic         slice_sending,
     output logic         core_cmd_valid,
     input  logic         core_cmd_ready,
     output logic [63:0]  core_cmd_data
@@ -579,6 +580,23 @@ module segment_prefetcher (
 
     assign queue_free = queue_free_q;
     assign slice_idle = slice_idle_q;
+
+    // Note a tile-job still sending its words
+    // A core may complete a tile-job once it has taken the header, so the
+    // abort's flush and the end of the replay wait for this flag as well.
+    // A flag that a new issue would set is covered by the issued count.
+    logic sending_q;
+
+    always_ff @(posedge slice_clk) begin
+        if (clear) begin
+            sending_q <= 1'b0;
+        end else begin
+            sending_q <= queued_q | (words_left_q != 4'd0) | stage1_valid_q | stage2_valid_q
+                       | (buffer_count_q != 2'd0) | out_valid_q;
+        end
+    end
+
+    assign slice_sending = sending_q;
 
     // Interface rules that the other units keep
     // They hold only once the synchronized reset has acted, because from a

@@ -153,6 +153,7 @@ module tile_replay_scheduler (
     logic [7:0]                    head_valid;
     logic [55:0]                   head_tag;
     logic [7:0]                    slice_idle;
+    logic [7:0]                    slice_sending;
 
     // Arbiter and reorderer
     logic [7:0]                    issue;
@@ -353,6 +354,7 @@ module tile_replay_scheduler (
         .seg_address            (seg_address),
         .queue_free             (queue_free),
         .beat_busy              (beat_busy),
+        .slice_sending          (slice_sending),
         .issue_count            (issue_count),
         .cpl_valid              (intake_valid),
         .record_released        (record_released),
@@ -416,6 +418,7 @@ module tile_replay_scheduler (
             .head_valid        (head_valid[c]),
             .head_tag          (head_tag[7*c +: 7]),
             .slice_idle        (slice_idle[c]),
+            .slice_sending     (slice_sending[c]),
             .core_cmd_valid    (core_cmd_valid[c]),
             .core_cmd_ready    (core_cmd_ready[c]),
             .core_cmd_data     (core_cmd_data[64*c +: 64])

@@ -74,6 +74,7 @@ module visibility_reader #(
     input  logic [279:0]                  seg_address,
     input  logic [39:0]                   queue_free,
     input  logic [7:0]                    beat_busy,
+    input  logic [7:0]                    slice_sending,
 
     // Arbiter and reorderer
     input  logic [3:0]                    issue_count,
@@ -516,6 +517,7 @@ module visibility_reader #(
     assign abort_now = cmd_abort && fetching;
 
     // Note when every read has returned and every issued tile-job has completed
+    // and sent its last word
     // Nothing is read or issued while aborting, so the flag stays set until
     // the flush, and a cycle beyond it, which holds the completion stream
     // until the flush has cleared the reorderer.
@@ -523,7 +525,8 @@ module visibility_reader #(
         if (reset) begin
             settled_q <= 1'b0;
         end else begin
-            settled_q <= aborting && outstanding_q == 7'd0 && issued_q == 10'd0 && issue_count == 4'd0;
+            settled_q <= aborting && outstanding_q == 7'd0 && issued_q == 10'd0 && issue_count == 4'd0
+                      && slice_sending == 8'd0;
         end
     end
 
@@ -570,7 +573,8 @@ module visibility_reader #(
                       && allocated_q == 10'd0
                       && outstanding_q == 7'd0
                       && count_hold_q == 3'd0
-                      && !record_error_q;
+                      && !record_error_q
+                      && slice_sending == 8'd0;
 
     // Count issued tile-jobs against completions
     always_ff @(posedge clk) begin
