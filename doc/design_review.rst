@@ -448,3 +448,9 @@ which every bench run passes.
      - Each prefetcher registers ``slice_sending`` while words of an issued tile-job are in its read stages, output buffer or port register. The abort's flush and the end of the replay wait until it is low on every core.
      - ``ABORT`` and ``DONE`` with command words owed to a core that completed early; the testbench has no such run yet
      - RTL fixed; testbench run open
+   * - R53
+     - ``PARK_MASK`` 0, tile-jobs issuing in most cycles, ``rst_n`` low for 4 to 8 ``clk`` cycles at random: the reset dropped a snapshot request that the register file, seeing the reset late, still acknowledged. The core side took that acknowledge for its first snapshot after the reset and dropped it uncaptured, so ``STATUS`` kept reading BUSY and the counters their old values (2 to 5 of 48 resets).
+     - serious
+     - The core reset no longer drops the snapshot request. It is held until its own acknowledge, so no acknowledge is stale and the held registers never reload while the register file captures them. Only ``hresetn`` drops it.
+     - short core resets swept across the snapshot handshake with ``PARK_MASK`` 0; the testbench has no such run yet
+     - RTL fixed; testbench run open

@@ -770,6 +770,21 @@ the register file therefore keeps the last snapshot launched before the reset,
 and it shows the reset state only with the first snapshot after ``rst_n``
 rises.
 
+A snapshot request that is raised when ``rst_n`` falls is not dropped by the
+reset. It is held until the register file acknowledges it, after the reset if
+not before, and only an ``hresetn``, which clears the register file's side of
+the handshake, drops it. The register file sees a short core reset two to
+three ``hclk`` cycles late and may still acknowledge the request, and an
+acknowledge of a dropped request would be taken for the next snapshot, which
+would then never be captured. Held, the request always ends with its own
+acknowledge, and the held registers stay still from launch to acknowledge
+across a core reset too. When such a request is still open as ``CORE_RESET``
+clears, the register file captures it, and the first snapshot after the reset
+follows a full handshake later: capture and acknowledge (2 ``hclk`` cycles),
+the request dropped (about 2), seen low and the acknowledge dropped (about 4),
+the new launch (about 2) and its capture (about 4), so 14 to 15 ``hclk``
+cycles after ``CORE_RESET`` reads 0, within the 16 of the interface.
+
 A ``PARK_MASK`` write gives the crossing's latency in both directions. The
 table counts ``clk`` cycles from the ``hclk`` edge at which the write
 completes. Each synchronizer takes two edges of its receiving clock, plus up to

@@ -443,10 +443,16 @@ module register_crossing (
     // Launch a snapshot when idle and something changed
     assign snapshot_launch = !snapshot_request_q & !snapshot_acknowledge_sync & host_ready & !reset & (snapshot_stale_q | snapshot_differs);
 
+    // Hold a request through a core reset until it is acknowledged
+    // The register file sees a short core reset two to three hclk cycles
+    // late and may still acknowledge a request that the reset had dropped,
+    // and that acknowledge would then be taken for the next snapshot, which
+    // the register file never captures. Held, the request always ends with
+    // its own acknowledge, and the held registers stay still until they are
+    // captured. Only a register file reset, which clears its side of the
+    // handshake, drops the request, and it does so at power-up too.
     always_ff @(posedge clk) begin
-        if (reset) begin
-            snapshot_request_q <= 1'b0;
-        end else if (snapshot_launch) begin
+        if (snapshot_launch) begin
             snapshot_request_q <= 1'b1;
         end else if (snapshot_acknowledge_sync || !host_ready) begin
             snapshot_request_q <= 1'b0;
