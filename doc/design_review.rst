@@ -424,3 +424,33 @@ which every bench run passes.
      - It is not a FIFO: it writes, in rotation, the first entry whose write may go (a marked entry, any entry when the head read does not hold the turn, or an entry for the free bank).
      - ``workload``
      - specification fixed; RTL unchanged
+   * - R49
+     - Error 7 on the segment beat of record 2 of an 8-record bin, with every record parsed before any segment beat returned: the faulty beat never reached its core, whose ring write position fell a beat behind, so records 3 to 6 carried the next record's command words and record 7 never issued.
+     - serious
+     - A faulty segment beat goes to its core's write buffer with the spacing of any other beat, into the ring words reserved for it. Only the tile-jobs whose words lie in that beat carry its data.
+     - error 7 on a segment beat after the whole bin is parsed; the testbench has no such run yet
+     - RTL fixed; testbench run open
+   * - R50
+     - Pass 0 with draws d0 to d2 in four bins, d0 with ``tile_count`` 1 and two records: the excess record raised error 6 in the cycle it was parsed, so the parser stopped in the middle of the pass and record 6, in the last bin, never issued.
+     - serious
+     - Each scoreboard entry notes a record beyond its count and reports it with the pass end, where a short count is found, so error 6 always comes after the whole pass is parsed and returned.
+     - error 6 for a draw over its count with bins after its second record; the testbench has no such run yet
+     - RTL fixed; testbench run open
+   * - R51
+     - ``ABORT`` while ``cpl_ready`` holds a record on ``cpl_data``: once every tile-job had completed and every read returned, the flush cleared the output register and ``cpl_valid`` fell without a transfer. With ``cpl_ready`` high, a flush at the edge of the last record's transfer dropped its release pulse, and ``RECORD_COUNT`` stayed one short (3 of 8 such aborts).
+     - serious
+     - Once the abort waits only for the completion stream, the reorderer starts no further record toward ``cpl_data`` (its credit is withdrawn), and the flush waits until the records on their way and the one on offer have been taken.
+     - ``ABORT`` with ``cpl_ready`` held low on an offered record, and with completions returned during the abort; the testbench has no such run yet
+     - RTL fixed; testbench run open
+   * - R52
+     - A core that completes a tile-job after its header and then holds ``core_cmd_ready`` low: ``ABORT``, or ``DONE`` followed by ``START``, flushed its slice with 7 of 8 command words unsent, and the next replay's header reached that core as one of its words.
+     - serious
+     - Each prefetcher registers ``slice_sending`` while words of an issued tile-job are in its read stages, output buffer or port register. The abort's flush and the end of the replay wait until it is low on every core.
+     - ``ABORT`` and ``DONE`` with command words owed to a core that completed early; the testbench has no such run yet
+     - RTL fixed; testbench run open
+   * - R53
+     - ``PARK_MASK`` 0, tile-jobs issuing in most cycles, ``rst_n`` low for 4 to 8 ``clk`` cycles at random: the reset dropped a snapshot request that the register file, seeing the reset late, still acknowledged. The core side took that acknowledge for its first snapshot after the reset and dropped it uncaptured, so ``STATUS`` kept reading BUSY and the counters their old values (2 to 5 of 48 resets).
+     - serious
+     - The core reset no longer drops the snapshot request. It is held until its own acknowledge, so no acknowledge is stale and the held registers never reload while the register file captures them. Only ``hresetn`` drops it.
+     - short core resets swept across the snapshot handshake with ``PARK_MASK`` 0; the testbench has no such run yet
+     - RTL fixed; testbench run open

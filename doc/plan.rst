@@ -267,7 +267,12 @@ parsed before it is still issued and completed, no record is parsed after
 it, and the completion stream returns the records up to the first one that
 was not parsed. Records of bins streamed in rotation that were parsed beyond
 that point stay in the reorderer until ``ABORT`` or a reset of the core
-domain, as after the other errors. The faulty beat's data is dropped.
+domain, as after the other errors. The data of a faulty header, bin table,
+descriptor or stream beat is dropped. A faulty segment beat is written to its
+core's ring like any other, in the four words that the core reserved before
+the read, so that the core's later beats keep their places. The tile-jobs
+whose command words lie in that beat are sent with the words as they
+returned.
 
 =====  ============================================================
 code   index logged
@@ -287,8 +292,10 @@ while a faulty record waits for the bins ahead of it, the record's error is
 logged and the parser stops at the AXI error. A faulty header or bin entry
 that waits in the same way is not logged, and error 7 is. Bits 63:40 of
 header words 1 to 3 are ignored. A record beyond its draw's ``tile_count`` is
-parsed and returned, and a draw short of its ``tile_count`` raises error 6 at
-the end of its pass. Tags start at 0 at every ``START``.
+parsed and returned like any other. Error 6 is raised at the end of the pass
+for a draw with records beyond its ``tile_count`` as for a draw short of it,
+and the index logged is that of the first such draw in the pass. Tags start
+at 0 at every ``START``.
 
 Units
 -----
@@ -378,9 +385,9 @@ signal                 width  meaning
 The scoreboard keeps, for each entry, the draw index, the read and write
 masks, the wait vector, the outstanding-records counter (parsed less
 completed) and the unparsed counter (``tile_count`` less parsed, loaded at
-registration from the high descriptor half). A parse on an entry whose
-unparsed count is zero, or a pass parsed with any entry's unparsed count
-above zero, raises ``count_error``.
+registration from the high descriptor half). An entry notes a parse while
+its unparsed count is zero. When its pass is parsed, an entry that noted one,
+or whose unparsed count is above zero, raises ``count_error``.
 
 Reader and distributor to prefetcher ``c``:
 
@@ -426,6 +433,8 @@ signal                 width  meaning
 ``head_valid[c]``      1      the head job is staged and the port has space
 ``head_tag[c]``        7      its tag
 ``slice_idle[c]``      1      queue empty, nothing staged, requested or sent
+``slice_sending[c]``   1      words of an issued tile-job are in the read
+                              stages, the output buffer or the port register
 =====================  =====  ===============================================
 
 Arbiter to prefetchers: ``issue[c]``, for any number of cores in a cycle.
@@ -440,6 +449,11 @@ Reorderer to reader: ``record_released`` (a record left on the completion
 stream this cycle). The
 reader keeps the count of allocated sequence numbers not yet released, which
 must stay at or below 512.
+
+Reader and reorderer during an abort: ``stream_hold`` (the abort waits only
+for the completion stream, so no record may start toward ``cpl_data``) and
+``stream_idle`` (held, with no record on offer or on its way to
+``cpl_data``).
 
 Distributor: takes each bin entry (``tile``, ``record_count``) from the
 reader with ``bin_offer``, ``cpl_valid`` and ``cpl_core`` from the
@@ -584,13 +598,21 @@ not stop at a pass boundary. With the parser waiting at each boundary for the
 count check, the sustained workload parsed only 0.97 records a cycle.
 
 The reader also holds the replay control: idle, running, stopped after an
-error, and aborting. ``ABORT`` stops all new reads and issue, waits until
+error, and aborting. ``ABORT`` stops all new reads and issue, and waits until
 every issued tile-job has completed and every read has returned (the beats
-are dropped), and then clears the whole core domain with a one-cycle
-``flush``. An error response to a read that returns while the block aborts is
-dropped with its beat and not logged.
-A tile-job whose header has left on its command port is sent to
-its end first. The arbiter chooses no tile-job while the reader is aborting,
+are dropped). The reorderer then starts no further record toward
+``cpl_data``, and once the records already on their way and the one on offer
+have been taken, the reader clears the whole core domain with a one-cycle
+``flush``. A record on offer therefore stays on ``cpl_data`` until it is
+taken, however long ``cpl_ready`` is held low, and every record that leaves
+is counted in ``RECORD_COUNT``. The records still held in the reorderer are
+dropped by the flush. An error response to a read that returns while the
+block aborts is dropped with its beat and not logged. A tile-job whose header has left on its command port
+is sent to its end first, because its core may complete it once it has taken
+the header: the flush waits until ``slice_sending`` is low on every core. A
+replay is done only once its last record has left on the completion stream
+and every ``slice_sending`` is low, so a ``START`` written before then is a
+``START`` while ``BUSY`` and is ignored. The arbiter chooses no tile-job while the reader is aborting,
 and one chosen in the cycle that takes ``ABORT`` issues and is waited for.
 Otherwise the last completion could wake a staged tile-job as the flush
 begins, and it would issue into a cleared slice.
@@ -765,6 +787,21 @@ never while it is in reset. While ``rst_n`` holds the core domain in reset,
 the register file therefore keeps the last snapshot launched before the reset,
 and it shows the reset state only with the first snapshot after ``rst_n``
 rises.
+
+A snapshot request that is raised when ``rst_n`` falls is not dropped by the
+reset. It is held until the register file acknowledges it, after the reset if
+not before, and only an ``hresetn``, which clears the register file's side of
+the handshake, drops it. The register file sees a short core reset two to
+three ``hclk`` cycles late and may still acknowledge the request, and an
+acknowledge of a dropped request would be taken for the next snapshot, which
+would then never be captured. Held, the request always ends with its own
+acknowledge, and the held registers stay still from launch to acknowledge
+across a core reset too. When such a request is still open as ``CORE_RESET``
+clears, the register file captures it, and the first snapshot after the reset
+follows a full handshake later: capture and acknowledge (2 ``hclk`` cycles),
+the request dropped (about 2), seen low and the acknowledge dropped (about 4),
+the new launch (about 2) and its capture (about 4), so 14 to 15 ``hclk``
+cycles after ``CORE_RESET`` reads 0, within the 16 of the interface.
 
 A ``PARK_MASK`` write gives the crossing's latency in both directions. The
 table counts ``clk`` cycles from the ``hclk`` edge at which the write

@@ -153,6 +153,7 @@ module tile_replay_scheduler (
     logic [7:0]                    head_valid;
     logic [55:0]                   head_tag;
     logic [7:0]                    slice_idle;
+    logic [7:0]                    slice_sending;
 
     // Arbiter and reorderer
     logic [7:0]                    issue;
@@ -162,6 +163,8 @@ module tile_replay_scheduler (
     logic [6:0]                    cpl_tag;
     logic [2:0]                    cpl_core;
     logic                          record_released;
+    logic                          stream_hold;
+    logic                          stream_idle;
 
     // Distributor
     logic                          bin_offer;
@@ -351,9 +354,12 @@ module tile_replay_scheduler (
         .seg_address            (seg_address),
         .queue_free             (queue_free),
         .beat_busy              (beat_busy),
+        .slice_sending          (slice_sending),
         .issue_count            (issue_count),
         .cpl_valid              (intake_valid),
         .record_released        (record_released),
+        .stream_hold            (stream_hold),
+        .stream_idle            (stream_idle),
         .bin_offer              (bin_offer),
         .bin_offer_tile         (bin_offer_tile),
         .bin_offer_record_count (bin_offer_record_count),
@@ -412,6 +418,7 @@ module tile_replay_scheduler (
             .head_valid        (head_valid[c]),
             .head_tag          (head_tag[7*c +: 7]),
             .slice_idle        (slice_idle[c]),
+            .slice_sending     (slice_sending[c]),
             .core_cmd_valid    (core_cmd_valid[c]),
             .core_cmd_ready    (core_cmd_ready[c]),
             .core_cmd_data     (core_cmd_data[64*c +: 64])
@@ -475,6 +482,8 @@ module tile_replay_scheduler (
         .cpl_tag         (cpl_tag),
         .cpl_core        (cpl_core),
         .record_released (record_released),
+        .stream_hold     (stream_hold),
+        .stream_idle     (stream_idle),
         .cpl_valid       (cpl_valid),
         .cpl_ready       (cpl_ready),
         .cpl_data        (cpl_data)

@@ -74,11 +74,14 @@ module visibility_reader #(
     input  logic [279:0]                  seg_address,
     input  logic [39:0]                   queue_free,
     input  logic [7:0]                    beat_busy,
+    input  logic [7:0]                    slice_sending,
 
     // Arbiter and reorderer
     input  logic [3:0]                    issue_count,
     input  logic                          cpl_valid,
     input  logic                          record_released,
+    output logic                          stream_hold,
+    input  logic                          stream_idle,
 
     // Distributor
     output logic                          bin_offer,
@@ -163,6 +166,7 @@ module visibility_reader #(
     logic        finish_now;
     logic        flush_now;
     logic        flush_q;
+    logic        settled_q;
     logic        clear;
 
     // Error log and pending record error
@@ -512,8 +516,25 @@ module visibility_reader #(
     assign start_now = cmd_start && (state_q == STATE_IDLE || state_q == STATE_DONE || state_q == STATE_ABORTED);
     assign abort_now = cmd_abort && fetching;
 
-    // Flush once every read has returned and every issued tile-job has completed
-    assign flush_now = aborting && outstanding_q == 7'd0 && issued_q == 10'd0 && issue_count == 4'd0;
+    // Note when every read has returned and every issued tile-job has completed
+    // and sent its last word
+    // Nothing is read or issued while aborting, so the flag stays set until
+    // the flush, and a cycle beyond it, which holds the completion stream
+    // until the flush has cleared the reorderer.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            settled_q <= 1'b0;
+        end else begin
+            settled_q <= aborting && outstanding_q == 7'd0 && issued_q == 10'd0 && issue_count == 4'd0
+                      && slice_sending == 8'd0;
+        end
+    end
+
+    // Hold the completion stream, and flush once nothing is on offer or on its way
+    // A flush that cleared a record on offer would withdraw it, and one at
+    // the edge of a transfer would drop its count.
+    assign stream_hold = settled_q;
+    assign flush_now = aborting && settled_q && stream_idle;
     // A start clears the reader and, through flush, every other unit, so that
     // sequence numbers, tags and positions count from 0 again.
     assign clear = reset || flush_now || start_now;
@@ -552,7 +573,8 @@ module visibility_reader #(
                       && allocated_q == 10'd0
                       && outstanding_q == 7'd0
                       && count_hold_q == 3'd0
-                      && !record_error_q;
+                      && !record_error_q
+                      && slice_sending == 8'd0;
 
     // Count issued tile-jobs against completions
     always_ff @(posedge clk) begin
@@ -826,7 +848,10 @@ module visibility_reader #(
     assign r_data = head_data_q;
 
     // Decide whether the next head moves on
-    // Beats that nobody may take any more are dropped at once.
+    // Beats that nobody may take any more are dropped at once. A segment
+    // beat with an error response still goes to its core's write buffer,
+    // with the spacing of any other, because the core reserved its four ring
+    // words before the read, and its later beats must keep their places.
     assign next_error = head_meta_next[7];
     assign next_kind = head_meta_next[6:4];
     assign next_core = head_meta_next[3:1];
@@ -839,9 +864,9 @@ module visibility_reader #(
 
     always_comb begin
         next_movable = 1'b1;
-        if (!next_error && !aborting) begin
+        if (!aborting) begin
             if (next_kind == KIND_STREAM) begin
-                next_movable = !running || stream_space_next;
+                next_movable = next_error || !running || stream_space_next;
             end else if (next_kind == KIND_SEGMENT) begin
                 next_movable = !fetching || segment_ready[next_core];
             end
@@ -853,7 +878,7 @@ module visibility_reader #(
 
     always_comb begin
         for (int c = 0; c < 8; c++) begin
-            seg_beat_next[c] = offer_next && !next_error && fetching && next_kind == KIND_SEGMENT && next_core == 3'(c);
+            seg_beat_next[c] = offer_next && fetching && next_kind == KIND_SEGMENT && next_core == 3'(c);
         end
     end
 
