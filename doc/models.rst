@@ -146,6 +146,13 @@ the design holds fewer.
      - 24
      - error 4 in the last bin of a pass, parsed while long bins ahead of it,
        one of them core 1's second bin, still stream
+   * - ``segment_error``
+     - 1
+     - 8
+     - 8
+     - 2
+     - one bin of eight records of four command words, so that each segment
+       beat serves exactly one record
    * - ``read_gaps``
      - 3
      - 1,152
@@ -193,7 +200,66 @@ queue of 20 entries, nor the head-first intake and the carry, so it fails
 
 The stream of an error case stops exactly where ``records_before_gap`` says
 only if the block takes errors in API order, as described under Decisions.
-Error 7 comes from the testbench's L2 model and needs no case of its own.
+Error 7 comes from the testbench's L2 model, which answers one chosen read
+with SLVERR or DECERR. The case ``segment_error`` has no fault of its own,
+and the testbench answers the segment beat of its record 2 with SLVERR.
+
+Testbench runs
+--------------
+
+The testbench has eleven runs, each named by its ``+test`` plusarg. Every
+run checks the ports throughout: each record on the completion stream in API
+order with its fields, each command word against L2, each header against its
+dependencies, tile order and the park mask, and the words of a tile-job one
+a cycle while its core is ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - cases and what the run adds
+   * - ``workload``
+     - ``workload``: the three throughput figures over the steady window,
+       which must be steady, with ``axi_rready`` high and completions at
+       0.975 a cycle or more
+   * - ``idle``
+     - ``idle``: no read with every core parked, before and during a replay,
+       then the replay after unparking
+   * - ``partial``
+     - ``partial`` with cores 2 to 7 parked, then ``queue_depth`` and
+       ``read_gaps`` with the read channel checks above
+   * - ``dependencies``
+     - ``dependencies`` at an L2 latency of 80 cycles with cores of unequal
+       speed, then ``wrap``, also with either half of the cores parked
+   * - ``latency``
+     - ``latency`` with one completion at a time at the head of the order,
+       then ``reorder`` three times with the head held
+   * - ``backpressure``
+     - ``backpressure`` with random ready on every port, L2 stalls, the head
+       held past the 512-record window and ``RECORD_COUNT`` read while the
+       stream stalls, then ``workload`` with descriptor beats in pairs
+   * - ``core_reset``
+     - ``core_reset`` with ``rst_n`` in mid-traffic, ``START`` during and
+       right after it, and a park mask written during it, then ``errors_2``
+       with ``rst_n`` 0 to 48 cycles after a ``PARK_MASK`` write
+   * - ``ahb_reset``
+     - ``ahb_reset`` with ``hresetn`` right after ``START`` and in
+       mid-traffic
+   * - ``errors``
+     - ``errors_1`` to ``errors_6``, ``errors_6`` again at an L2 latency of
+       8 cycles, and ``errors_4_ahead``, each stopped at its fault and
+       aborted. ``dependencies`` with SLVERR on a stream beat, DECERR on a
+       pass header and SLVERR on a segment beat in mid-replay, and
+       ``segment_error`` with SLVERR on record 2's segment beat after every
+       record has been parsed, which must still issue and return all eight
+       records with their own command words but record 2's
+   * - ``park``
+     - ``park`` with every core, then halves and single cores, parked
+   * - ``registers``
+     - every register, ERROR responses and wait states, then ``registers``
+       at an L2 latency of 4 cycles with ``START`` while busy, ``ABORT``
+       while idle and in mid-replay
 
 Replay message model
 --------------------

@@ -377,6 +377,12 @@ def single_record_list(passes, draw_count, tiles_per_pass):
     return specs
 
 
+def segment_beat_list(records, tile):
+    """Build one bin whose records each fill exactly one segment beat."""
+    draws = [DrawSpec(0, 0) for _ in range(records)]
+    return [PassSpec(0, draws, [BinSpec(tile, [(offset, 4) for offset in range(records)])])]
+
+
 # Error cases
 
 def error_prefix(rng):
@@ -521,6 +527,9 @@ def build_case(name, entries):
     elif name == "registers":
         specs = random_list(rng, passes=2, max_draws=4, screen_tiles=4, max_bins=4,
                             groups=4, record_chance=0.8, cull_chance=0.0)
+    elif name == "segment_error":
+        # Eight records of four words, so each segment beat serves one record
+        specs = segment_beat_list(records=8, tile=5)
     elif name == "errors_4_ahead":
         return error_ahead_case(rng), 4, seed
     elif name.startswith("errors_"):
@@ -537,7 +546,7 @@ def build_case(name, entries):
 CASES = ["workload", "idle", "partial", "dependencies", "latency", "backpressure",
          "core_reset", "ahb_reset", "park", "registers", "retire_registration", "wrap",
          "errors_1", "errors_2", "errors_3", "errors_4", "errors_5", "errors_6", "errors_4_ahead",
-         "read_gaps", "queue_depth", "reorder"]
+         "segment_error", "read_gaps", "queue_depth", "reorder"]
 
 
 def main():

@@ -39,6 +39,7 @@ module l2_read_slave (
 
     // Settings that the test changes between phases
     int          latency = 32;
+    int          id_latency [IDS];
     int          arready_percent = 100;
     int          stall_percent = 0;
     int          pause_percent = 0;
@@ -52,6 +53,7 @@ module l2_read_slave (
     logic [39:0] inject_address;
     logic [1:0]  inject_response;
     bit          inject_done = 1'b0;
+    bit          error_beats [logic [39:0]];
 
     // Traffic counters
     longint      cycle = 0;
@@ -83,6 +85,7 @@ module l2_read_slave (
         error_count = 0;
         foreach (reads_by_id[i]) begin
             reads_by_id[i] = 0;
+            id_latency[i] = -1;
         end
     end
 
@@ -97,6 +100,7 @@ module l2_read_slave (
         for (int i = 0; i < BEATS; i++) begin
             memory[i] = '0;
         end
+        error_beats.delete();
         file = $fopen(path, "r");
         if (file == 0) begin
             report($sformatf("cannot open %s", path));
@@ -229,12 +233,13 @@ module l2_read_slave (
         ar_waiting_id = axi_arid;
         if (axi_arvalid && axi_arready) begin
             check_read(axi_araddr, axi_arid);
-            read.due = cycle + longint'(latency);
+            read.due = cycle + longint'(id_latency[int'(axi_arid) % IDS] >= 0 ? id_latency[int'(axi_arid) % IDS] : latency);
             read.address = axi_araddr;
             read.response = 2'b00;
             if (inject_armed && axi_araddr == inject_address) begin
                 read.response = inject_response;
                 inject_armed = 1'b0;
+                error_beats[axi_araddr] = 1'b1;
             end
             queue[int'(axi_arid) % IDS].push_back(read);
             accepted.push_back(read);

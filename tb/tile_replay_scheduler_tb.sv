@@ -323,6 +323,8 @@ module tile_replay_scheduler_tb;
     logic [23:0] job_word [CORES][$];
     longint      last_due [CORES];
     bit          completion_shown [CORES];
+    int          word_mismatches [CORES];
+    int          words_unchecked = 0;
 
     // Core and sink behaviour, set by each run
     int          core_latency [CORES];
@@ -458,6 +460,9 @@ module tile_replay_scheduler_tb;
     int          descriptor_pairs_checked = 0;
     int          descriptor_stalls_seen = 0;
 
+    // Repeats of a sweep that failed; the first two are reported in full
+    int          sweep_failures = 0;
+
     // Report a failed check
     function automatic void fail(string message);
         errors++;
@@ -467,6 +472,21 @@ module tile_replay_scheduler_tb;
             $display("BENCH FAIL");
             $finish;
         end
+    endfunction
+
+    function automatic void sweep_fail(string message);
+        sweep_failures++;
+        if (sweep_failures <= 2) begin
+            fail(message);
+        end
+    endfunction
+
+    function automatic void end_sweep(string what, int repeats);
+        if (sweep_failures > 2) begin
+            fail($sformatf("%s: %0d more of the %0d repeats failed", what, sweep_failures - 2, repeats));
+        end
+        $display("%s: %0d of %0d repeats failed", what, sweep_failures, repeats);
+        sweep_failures = 0;
     endfunction
 
     function automatic bit chance(int percent);
@@ -657,6 +677,7 @@ module tile_replay_scheduler_tb;
         header_by_core[c]++;
         header_watched[c] = 1'b0;
         spacing_armed[c] = 1'b1;
+        word_mismatches[c] = 0;
         command_left[c] = int'(word[43:40]);
         command_position[c] = -1;
         command_index[c] = 0;
@@ -731,6 +752,9 @@ module tile_replay_scheduler_tb;
     endfunction
 
     // Take a command word and compare it with L2
+    // A word of a beat that L2 answered with an error response is not
+    // compared, because the block drops that beat's data. The first word of
+    // a tile-job that differs is reported, and the others are counted.
     function automatic void take_word(int c, logic [63:0] word);
         int          position;
         logic [39:0] address;
@@ -739,14 +763,22 @@ module tile_replay_scheduler_tb;
         if (position >= 0) begin
             address = rec_address[position] + 40'(8 * command_index[c]);
             expected = u_l2.word_at(address);
-            if (word != expected) begin
-                fail($sformatf("command word %0d of record %0d on core %0d is %h, L2 holds %h at %h",
-                               command_index[c], position, c, word, expected, address));
+            if (u_l2.error_beats.exists({address[39:5], 5'd0})) begin
+                words_unchecked++;
+            end else if (word != expected) begin
+                word_mismatches[c]++;
+                if (word_mismatches[c] == 1) begin
+                    fail($sformatf("command word %0d of record %0d on core %0d is %h, L2 holds %h at %h",
+                                   command_index[c], position, c, word, expected, address));
+                end
             end
         end
         command_index[c]++;
         command_left[c]--;
         if (command_left[c] == 0) begin
+            if (word_mismatches[c] > 1) begin
+                $display("%0d command words of record %0d on core %0d differ from L2", word_mismatches[c], position, c);
+            end
             if (spacing_armed[c]) begin
                 spacing_checked++;
             end
@@ -1701,6 +1733,36 @@ module tile_replay_scheduler_tb;
         end
     endtask
 
+    // Wait for records, and fail once the ports have been quiet for a while without them
+    task automatic settle_records(input int count, input int quiet, input longint limit, input string what);
+        longint start;
+        start = cycle;
+        while (sink_count < count && cycle - start < limit && (cycle - start < quiet || cycle - last_busy_cycle < quiet)) begin
+            @(posedge clk);
+        end
+        if (sink_count < count) begin
+            fail($sformatf("%s: %0d of %0d records returned with %0d headers issued, the ports quiet for %0d cycles",
+                           what, sink_count, count, headers_issued, cycle - last_busy_cycle));
+        end
+    endtask
+
+    // Fail when a record below count never issued
+    function automatic void check_all_issued(string what, int count);
+        int missing;
+        int first;
+        missing = 0;
+        first = -1;
+        for (int i = 0; i < count; i++) begin
+            if (issued_core[i] < 0) begin
+                missing++;
+                first = first < 0 ? i : first;
+            end
+        end
+        if (missing > 0) begin
+            fail($sformatf("%s: %0d of %0d records never issued, the first of them record %0d", what, missing, count, first));
+        end
+    endfunction
+
     task automatic wait_quiet(input int quiet, input longint limit, input string what);
         longint start;
         start = cycle;
@@ -2519,7 +2581,7 @@ module tile_replay_scheduler_tb;
 
         // Leave the bus idle until the block has stopped
         start_replay(case_gap, 1'b0);
-        wait_records(case_gap, 50000, name);
+        settle_records(case_gap, 400, 50000, name);
         wait_quiet(400, 50000, name);
         register_read(STATUS, data);
         if ((data & (ERROR | DONE)) != ERROR) begin
@@ -2565,6 +2627,48 @@ module tile_replay_scheduler_tb;
         abort_and_replay(what);
     endtask
 
+    // SLVERR on the segment beat of record 2 of eight, each record filling one
+    // beat. Stream beats return after 2 cycles and segment beats after 300, so
+    // every record is parsed before any segment beat returns. All eight are
+    // issued and returned, and only record 2's words come from the faulty beat
+    // (specification, Replay errors).
+    task automatic run_segment_error();
+        string       what;
+        logic [31:0] data;
+        what = "SLVERR on the segment beat of record 2";
+        load_case("segment_error");
+        u_l2.id_latency[2] = 2;
+        u_l2.id_latency[3] = 300;
+        u_l2.inject_address = {rec_address[2][39:5], 5'd0};
+        u_l2.inject_response = 2'b10;
+        u_l2.inject_done = 1'b0;
+        u_l2.inject_armed = 1'b1;
+        start_replay(case_records, 1'b0);
+        settle_records(case_records, 400, 20000, what);
+        wait_quiet(400, 20000, what);
+        u_l2.id_latency[2] = -1;
+        u_l2.id_latency[3] = -1;
+        if (!u_l2.inject_done) begin
+            fail($sformatf("%s: the read at %h never came", what, u_l2.inject_address));
+        end
+        check_all_issued(what, case_records);
+
+        // Error 7 with index 0, and every record counted
+        // The pass logged after the last pass has been parsed is left open.
+        register_read(STATUS, data);
+        if ((data & (ERROR | DONE)) != ERROR) begin
+            fail($sformatf("%s: STATUS reads %h after the block stopped, expected ERROR", what, data));
+        end
+        register_read(ERROR_LOG, data);
+        if (data[15:0] != 16'h0007) begin
+            fail($sformatf("%s: ERROR_LOG reads %h, expected code 7 and index 0", what, data));
+        end
+        expect_register(RECORD_COUNT, 32'(sink_count), {what, ": RECORD_COUNT"});
+        expect_register(JOB_COUNT, 32'(headers_issued), {what, ": JOB_COUNT"});
+        $display("%s: %0d records returned, %0d words of the faulty beat not compared", what, sink_count, words_unchecked);
+        abort_and_replay(what);
+    endtask
+
     task automatic run_errors();
         logic [39:0] header;
         logic [39:0] stream;
@@ -2594,6 +2698,15 @@ module tile_replay_scheduler_tb;
         header = pass_header[3];
         bound = bin_first_position[pass_first_bin[3]];
         run_axi_error("DECERR on a pass header", header, 2'b11, bound);
+
+        // SLVERR on a segment beat, with every record parsed before it returns
+        run_segment_error();
+
+        // SLVERR on a segment beat in mid-replay: records parsed before it keep their own words
+        load_case("dependencies");
+        walk_list();
+        bound = bin_first_position[pass_first_bin[2]] + 3;
+        run_axi_error("SLVERR on a segment beat", {rec_address[bound][39:5], 5'd0}, 2'b10, case_records);
     endtask
 
     // Park every core early in the replay, then park and unpark halves and single cores
