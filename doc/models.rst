@@ -146,6 +146,14 @@ the design holds fewer.
      - 24
      - error 4 in the last bin of a pass, parsed while long bins ahead of it,
        one of them core 1's second bin, still stream
+   * - ``errors_6_excess``
+     - 2
+     - 7
+     - 7
+     - 3
+     - draws 0 to 2 in four bins, draw 0 with two records against a
+       ``tile_count`` of 1, its second record in bin 1, then a pass of one
+       record
    * - ``segment_error``
      - 1
      - 8
@@ -248,12 +256,13 @@ a cycle while its core is ready.
        mid-traffic
    * - ``errors``
      - ``errors_1`` to ``errors_6``, ``errors_6`` again at an L2 latency of
-       8 cycles, and ``errors_4_ahead``, each stopped at its fault and
-       aborted. ``dependencies`` with SLVERR on a stream beat, DECERR on a
-       pass header and SLVERR on a segment beat in mid-replay, and
-       ``segment_error`` with SLVERR on record 2's segment beat after every
-       record has been parsed, which must still issue and return all eight
-       records with their own command words but record 2's
+       8 cycles, ``errors_4_ahead``, and ``errors_6_excess`` at 32 and 8
+       cycles, each stopped at its fault and aborted. ``dependencies`` with
+       SLVERR on a stream beat, DECERR on a pass header and SLVERR on a
+       segment beat in mid-replay, and ``segment_error`` with SLVERR on
+       record 2's segment beat after every record has been parsed, which
+       must still issue and return all eight records with their own command
+       words but record 2's
    * - ``park``
      - ``park`` with every core, then halves and single cores, parked
    * - ``registers``
@@ -461,12 +470,13 @@ write the models and the test cases. Each must hold in the RTL.
        in the error cases starts at draw index 0 and has its fault in bin 0,
        so errors 1 to 3 give 0 under any reading.
    * - Within a header, error 1 is checked before error 2, and within a
-       record, error 4 before error 5. A record beyond its draw's
-       ``tile_count`` is parsed and returned before error 6 stops the block.
-       A draw short of its ``tile_count`` raises error 6 at the end of the
-       pass.
-     - The scoreboard sees the excess record only after the reader has
-       pushed it.
+       record, error 4 before error 5. A draw with more or fewer parsed
+       records than its ``tile_count`` raises error 6 at the end of its
+       pass, after every record of the pass has been parsed, and the log
+       holds the first such draw of the pass.
+     - The specification checks ``tile_count`` only at the end of a pass. A
+       case holds at most one such draw in a pass, so the draw logged does
+       not depend on the order in which the block compares them.
    * - Only word 0 bits 63:33 of a header, bits 31:22 of a bin entry and bits
        63:36 of a record are reserved fields. Bits 63:40 of header words 1 to
        3 are ignored.

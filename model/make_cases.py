@@ -460,6 +460,22 @@ def error_ahead_case(rng):
     return builder
 
 
+def excess_record_list():
+    """Build a pass in which draw 0 has one record more than its tile_count.
+
+    The second record of draw 0 lies in bin 1 of four, so the pass must still
+    be parsed and returned to its end before error 6 stops the stream ahead
+    of the next pass.
+    """
+    draws = [DrawSpec(0, 0, tile_count=1), DrawSpec(0, 0, tile_count=2), DrawSpec(0, 0, tile_count=3)]
+    bins = [BinSpec(0, [(0, 3), (1, 2)]),
+            BinSpec(1, [(0, 4), (2, 1)]),
+            BinSpec(2, [(1, 5), (2, 2)]),
+            BinSpec(3, [(2, 3)])]
+    trailer = PassSpec(3, [DrawSpec(0, 0)], [BinSpec(4, [(0, 2)])])
+    return [PassSpec(0, draws, bins), trailer]
+
+
 # Fetch accounting
 
 def fetch_beats(replay):
@@ -530,6 +546,9 @@ def build_case(name, entries):
     elif name == "segment_error":
         # Eight records of four words, so each segment beat serves one record
         specs = segment_beat_list(records=8, tile=5)
+    elif name == "errors_6_excess":
+        specs = excess_record_list()
+        expected_error = 6
     elif name == "errors_4_ahead":
         return error_ahead_case(rng), 4, seed
     elif name.startswith("errors_"):
@@ -546,7 +565,7 @@ def build_case(name, entries):
 CASES = ["workload", "idle", "partial", "dependencies", "latency", "backpressure",
          "core_reset", "ahb_reset", "park", "registers", "retire_registration", "wrap",
          "errors_1", "errors_2", "errors_3", "errors_4", "errors_5", "errors_6", "errors_4_ahead",
-         "segment_error", "read_gaps", "queue_depth", "reorder"]
+         "errors_6_excess", "segment_error", "read_gaps", "queue_depth", "reorder"]
 
 
 def main():

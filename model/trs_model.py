@@ -170,7 +170,9 @@ def parse_list(memory, list_base, entries):
     """Walk the replay list as the block must, stopping at the first error.
 
     An error is taken in API order: every record ahead of the faulty header,
-    bin or record is parsed and returned, and none behind it.
+    bin or record is parsed and returned, and none behind it. A draw's
+    record count is checked only at the end of its pass, so a record beyond
+    the draw's tile_count is parsed like any other.
     """
     replay = Replay(entries)
     owners = [None] * entries
@@ -250,7 +252,6 @@ def parse_list(memory, list_base, entries):
                 if word_count == 0 or word >> 36:
                     return stop(5, draw_field)
                 draw = draws[offset]
-                excess = draw.parsed_records == draw.tile_count
                 draw.parsed_records += 1
                 record = Record(position=len(replay.records),
                                 pass_number=pass_number,
@@ -261,10 +262,6 @@ def parse_list(memory, list_base, entries):
                                 word_address=segment_base + 8 * word_offset)
                 replay.records.append(record)
                 this_bin.records.append(record)
-
-                # A record beyond tile_count is parsed before the scoreboard sees it
-                if excess:
-                    return stop(6, draw.index)
 
         # Check every draw's count at the end of the pass
         for draw in draws:

@@ -2687,6 +2687,14 @@ module tile_replay_scheduler_tb;
         // A record fault parsed while bins ahead of it still stream on other cores
         run_error_case("errors_4_ahead", 4);
 
+        // A record beyond its draw's tile_count in bin 1 of four: the pass is
+        // returned to its end, and error 6 stops the stream ahead of the next
+        run_error_case("errors_6_excess", 6);
+        u_l2.latency = 8;
+        $display("errors: a record beyond its tile_count at an L2 latency of %0d cycles", u_l2.latency);
+        run_error_case("errors_6_excess", 6);
+        u_l2.latency = 32;
+
         // SLVERR on the first stream beat of pass 2, DECERR on the header of pass 3
         load_case("dependencies");
         walk_list();
