@@ -184,6 +184,14 @@ the design holds fewer.
      - 73
      - 96 bins of one record a pass on distinct tiles, so that neighbouring
        records complete on different cores while the testbench holds the head
+   * - ``abort_flush``
+     - 2
+     - 17
+     - 17
+     - 5
+     - nine one-record bins whose draws write one state group, then eight
+       records whose draws read it, so that the second pass waits for every
+       completion of the first
 
 The ``partial`` run replays ``queue_depth`` with one core unparked and then
 ``read_gaps`` with all eight, and checks the read channel against the read
@@ -217,9 +225,10 @@ Testbench runs
 
 The testbench has eleven runs, each named by its ``+test`` plusarg. Every
 run checks the ports throughout: each record on the completion stream in API
-order with its fields, each command word against L2, each header against its
-dependencies, tile order and the park mask, and the words of a tile-job one
-a cycle while its core is ready.
+order with its fields, each record offered on ``cpl_data`` held there
+unchanged until it is taken, each command word against L2, each header
+against its dependencies, tile order and the park mask, and the words of a
+tile-job one a cycle while its core is ready.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +255,12 @@ a cycle while its core is ready.
    * - ``backpressure``
      - ``backpressure`` with random ready on every port, L2 stalls, the head
        held past the 512-record window and ``RECORD_COUNT`` read while the
-       stream stalls, then ``workload`` with descriptor beats in pairs
+       stream stalls, then ``workload`` with descriptor beats in pairs.
+       ``abort_flush`` with ``ABORT`` 1 to 40 cycles after ``cpl_ready``
+       falls under the fifth record, held until the abort has nothing else
+       to wait for, and with 3 to 9 records of the first pass returned 50
+       to 200 cycles after ``ABORT``; ``RECORD_COUNT`` must equal the
+       records that left
    * - ``core_reset``
      - ``core_reset`` with ``rst_n`` in mid-traffic, ``START`` during and
        right after it, and a park mask written during it, then ``errors_2``

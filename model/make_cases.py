@@ -383,6 +383,20 @@ def segment_beat_list(records, tile):
     return [PassSpec(0, draws, [BinSpec(tile, [(offset, 4) for offset in range(records)])])]
 
 
+def waiting_pass_list(first_records, later_bins):
+    """Build a pass of one-record bins and a pass that waits on all of it.
+
+    Every draw of the first pass writes group 0 and every draw of the second
+    reads it, so no tile-job of the second pass issues before every record of
+    the first has completed.
+    """
+    first = PassSpec(0, [DrawSpec(0, 1) for _ in range(first_records)],
+                     [BinSpec(tile, [(tile, 1 + tile % 4)]) for tile in range(first_records)])
+    second = PassSpec(first_records, [DrawSpec(1, 0) for _ in range(4)],
+                      [BinSpec(0x10 + index, [(index % 4, 2)]) for index in range(later_bins)])
+    return [first, second]
+
+
 # Error cases
 
 def error_prefix(rng):
@@ -546,6 +560,9 @@ def build_case(name, entries):
     elif name == "segment_error":
         # Eight records of four words, so each segment beat serves one record
         specs = segment_beat_list(records=8, tile=5)
+    elif name == "abort_flush":
+        # Nine records that the next pass waits on, then eight more
+        specs = waiting_pass_list(first_records=9, later_bins=8)
     elif name == "errors_6_excess":
         specs = excess_record_list()
         expected_error = 6
@@ -565,7 +582,7 @@ def build_case(name, entries):
 CASES = ["workload", "idle", "partial", "dependencies", "latency", "backpressure",
          "core_reset", "ahb_reset", "park", "registers", "retire_registration", "wrap",
          "errors_1", "errors_2", "errors_3", "errors_4", "errors_5", "errors_6", "errors_4_ahead",
-         "errors_6_excess", "segment_error", "read_gaps", "queue_depth", "reorder"]
+         "errors_6_excess", "segment_error", "read_gaps", "queue_depth", "reorder", "abort_flush"]
 
 
 def main():

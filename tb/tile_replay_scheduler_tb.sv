@@ -338,6 +338,15 @@ module tile_replay_scheduler_tb;
     int          slow_core = -1;
     bit          slow_armed = 1'b0;
     longint      slow_until = 0;
+    int          offer_hold_at = -1;
+    int          hold_from = -1;
+    longint      hold_release [CORES];
+
+    // Completion stream handshake: the record offered and not taken at the last edge
+    bit          offer_pending = 1'b0;
+    logic [63:0] offer_data;
+    longint      offer_cycle = 0;
+    int          offer_violations = 0;
 
     // Port rules, set by each run
     bit          forbid_header [CORES];
@@ -582,6 +591,9 @@ module tile_replay_scheduler_tb;
     // Count every failure and print the verdict
     task automatic finish_run();
         int total;
+        if (offer_violations > 3) begin
+            fail($sformatf("%0d more records left cpl_data without a transfer", offer_violations - 3));
+        end
         total = errors + l2_errors + ahb_errors;
         $display("FIGURE cycles %0d", cycle);
         $display("run %s: %0d cycles, %0d headers, %0d records, %0d beats, %0d reads, most %0d outstanding, %0d errors",
@@ -859,6 +871,29 @@ module tile_replay_scheduler_tb;
         end
     endfunction
 
+    // Check that a record offered on cpl_data stays there, unchanged, until it is taken
+    // A raised valid is held with its data until the transfer, as the
+    // interface asks of the cores for core_cpl_valid.
+    function automatic void check_offer();
+        if (offer_pending && (!cpl_valid || cpl_data != offer_data)) begin
+            offer_violations++;
+            if (offer_violations <= 3) begin
+                fail($sformatf("record %0d, offered on cpl_data since cycle %0d, was %s without a transfer",
+                               sink_count, offer_cycle, cpl_valid ? "replaced" : "withdrawn"));
+            end
+            offer_pending = 1'b0;
+        end
+        if (cpl_valid && !cpl_ready) begin
+            if (!offer_pending) begin
+                offer_cycle = cycle;
+            end
+            offer_pending = 1'b1;
+            offer_data = cpl_data;
+        end else begin
+            offer_pending = 1'b0;
+        end
+    endfunction
+
     // Decide whether core c may show its next completion now
     function automatic bit may_complete(int c);
         int position;
@@ -867,6 +902,9 @@ module tile_replay_scheduler_tb;
             return 1'b0;
         end
         if (slow_armed && c == slow_core && cycle < slow_until) begin
+            return 1'b0;
+        end
+        if (hold_from >= 0 && position >= hold_from && cycle < hold_release[c]) begin
             return 1'b0;
         end
         if (latency_gate && (position != sink_count || cpl_valid)) begin
@@ -942,6 +980,7 @@ module tile_replay_scheduler_tb;
             reset_low_edges++;
             reset_after_edges = 3;
             rready_fall_due = 0;
+            offer_pending = 1'b0;
             stream_outstanding = 0;
             if (reset_low_edges >= 6) begin
                 check_ports_quiet("while rst_n is low");
@@ -959,6 +998,7 @@ module tile_replay_scheduler_tb;
             // The cycles after rst_n rises
             reset_low_edges = 0;
             reset_after_edges--;
+            offer_pending = 1'b0;
             check_ports_quiet("in the cycles after rst_n rises");
             last_busy_cycle = cycle;
         end else begin
@@ -1016,8 +1056,13 @@ module tile_replay_scheduler_tb;
                 rready_fall_due = 0;
             end
 
-            // Completion stream
+            // Completion stream, held from the first record offered at or after offer_hold_at
+            if (offer_hold_at >= 0 && cpl_valid && sink_count >= offer_hold_at) begin
+                cpl_ready_hold = 1'b1;
+                offer_hold_at = -1;
+            end
             cpl_ready = !cpl_ready_hold && chance(cpl_ready_percent);
+            check_offer();
 
             // Classify a cycle without a record by the state of the head record
             if (tracking && window_enabled && !(cpl_valid && cpl_ready) && sink_count < case_records) begin
@@ -1785,6 +1830,27 @@ module tile_replay_scheduler_tb;
         end
     endtask
 
+    // Wait until no core owes a completion and no read is outstanding
+    function automatic bit drained();
+        for (int c = 0; c < CORES; c++) begin
+            if (job_queue[c].size() > 0) begin
+                return 1'b0;
+            end
+        end
+        return u_l2.outstanding == 0 && !axi_arvalid;
+    endfunction
+
+    task automatic wait_drained(input longint limit, input string what);
+        longint start;
+        start = cycle;
+        while (!drained() && cycle - start < limit) begin
+            @(posedge clk);
+        end
+        if (!drained()) begin
+            fatal($sformatf("%s: completions or reads still owed after %0d cycles", what, limit));
+        end
+    endtask
+
     // AHB transfers, served by the master one at a time
     function automatic void post_request(input logic select, input logic [1:0] kind, input logic write,
                                          input logic [11:0] address, input logic [2:0] size,
@@ -1972,6 +2038,8 @@ module tile_replay_scheduler_tb;
         latency_gate = 1'b0;
         slow_armed = 1'b0;
         slow_core = -1;
+        offer_hold_at = -1;
+        hold_from = -1;
         clear_cores();
     endtask
 
@@ -2334,6 +2402,105 @@ module tile_replay_scheduler_tb;
         check_clean_end("backpressure");
         $display("backpressure: %0d records returned in order, cycle %0d", case_records, cycle);
         run_descriptor_pairs();
+        run_abort_stream();
+    endtask
+
+    // The completion stream through an ABORT
+    task automatic run_abort_stream();
+        default_behaviour();
+        load_case("abort_flush");
+        run_abort_held_offer();
+        run_abort_count();
+    endtask
+
+    // A record held on cpl_data 1 to 40 cycles before an ABORT stays there until
+    // it is taken, however long the abort then waits for it. The hold begins
+    // at the record after the fourth returned and lasts until every issued
+    // tile-job has completed, every read has returned and 200 cycles more
+    // have passed.
+    task automatic run_abort_held_offer();
+        logic [31:0] data;
+        string       what;
+        string       problems;
+        int          held;
+        longint      start;
+        for (int delay = 1; delay <= 40; delay++) begin
+            what = $sformatf("backpressure: ABORT %0d cycles into a hold of cpl_ready", delay);
+            start_replay(case_records, 1'b1);
+            offer_hold_at = 4;
+            start = cycle;
+            while (!cpl_ready_hold && cycle - start < 20000) begin
+                @(posedge clk);
+            end
+            if (!cpl_ready_hold) begin
+                fatal($sformatf("%s: record 4 never offered", what));
+            end
+            held = sink_count;
+            wait_clk(delay);
+            register_write(CONTROL, ABORT);
+            wait_drained(20000, what);
+            wait_clk(200);
+
+            // Release the stream and let the abort finish
+            problems = "";
+            if (!offer_pending) begin
+                problems = $sformatf(" record %0d left cpl_data without a transfer;", held);
+            end
+            cpl_ready_hold = 1'b0;
+            poll_register(STATUS, BUSY | ABORTED, ABORTED, 400, what, data);
+            wait_quiet(64, 4000, what);
+            if (sink_count <= held) begin
+                problems = {problems, $sformatf(" record %0d never transferred;", held)};
+            end
+            register_read(RECORD_COUNT, data);
+            if (int'(data) != sink_count) begin
+                problems = {problems, $sformatf(" RECORD_COUNT reads %0d after %0d records transferred;", data, sink_count)};
+            end
+            if (problems != "") begin
+                sweep_fail({what, ":", problems});
+            end
+            tracking = 1'b0;
+        end
+        end_sweep("backpressure: a record held on cpl_data through an ABORT", 40);
+    endtask
+
+    // Every record that leaves while an ABORT waits for its completion is
+    // counted. The last 3 to 9 records of the first pass are held at their
+    // cores, the second pass waits on them, and 50 to 200 cycles after the
+    // ABORT their cores return them one to seven cycles apart.
+    task automatic run_abort_count();
+        localparam int REPEATS = 28;
+        logic [31:0] data;
+        string       what;
+        int          held_records;
+        int          delay;
+        for (int i = 0; i < REPEATS; i++) begin
+            held_records = 3 + i % 7;
+            delay = 50 + (i * 53) % 151;
+            what = $sformatf("backpressure: %0d records returned %0d cycles after ABORT", held_records, delay);
+            hold_from = 9 - held_records;
+            for (int c = 0; c < CORES; c++) begin
+                hold_release[c] = 64'h7FFF_FFFF_FFFF;
+            end
+            start_replay(case_records, 1'b1);
+            wait_headers(9, 20000, what);
+            wait_records(9 - held_records, 20000, what);
+            wait_clk(16);
+            register_write(CONTROL, ABORT);
+            wait_clk(delay);
+            for (int c = 0; c < CORES; c++) begin
+                hold_release[c] = cycle + longint'($urandom_range(7, 1));
+            end
+            poll_register(STATUS, BUSY | ABORTED, ABORTED, 400, what, data);
+            wait_quiet(64, 4000, what);
+            register_read(RECORD_COUNT, data);
+            if (int'(data) != sink_count) begin
+                sweep_fail($sformatf("%s: RECORD_COUNT reads %0d after %0d records transferred", what, data, sink_count));
+            end
+            hold_from = -1;
+            tracking = 1'b0;
+        end
+        end_sweep("backpressure: records returned while an ABORT waits", REPEATS);
     endtask
 
     // Descriptor beats two at a time from an otherwise quiet L2
