@@ -192,6 +192,18 @@ the design holds fewer.
      - nine one-record bins whose draws write one state group, then eight
        records whose draws read it, so that the second pass waits for every
        completion of the first
+   * - ``abort_words``
+     - 1
+     - 2
+     - 2
+     - 2
+     - two one-record bins of one draw, each record of eight command words
+   * - ``done_words``
+     - 1
+     - 1
+     - 1
+     - 1
+     - one record of eight command words
 
 The ``partial`` run replays ``queue_depth`` with one core unparked and then
 ``read_gaps`` with all eight, and checks the read channel against the read
@@ -256,11 +268,17 @@ tile-job one a cycle while its core is ready.
      - ``backpressure`` with random ready on every port, L2 stalls, the head
        held past the 512-record window and ``RECORD_COUNT`` read while the
        stream stalls, then ``workload`` with descriptor beats in pairs.
-       ``abort_flush`` with ``ABORT`` 1 to 40 cycles after ``cpl_ready``
-       falls under the fifth record, held until the abort has nothing else
-       to wait for, and with 3 to 9 records of the first pass returned 50
-       to 200 cycles after ``ABORT``; ``RECORD_COUNT`` must equal the
-       records that left
+       Then ``abort_flush``, with ``ABORT`` written 1 to 40 cycles after
+       ``cpl_ready`` falls under the fifth record and held low until the
+       abort has nothing else to wait for, and with the last 3 to 9 records
+       of the first pass returned 50 to 200 cycles after ``ABORT``.
+       ``RECORD_COUNT`` must equal the records that left. Last, cores that
+       complete a tile-job at its header. In ``abort_words`` and
+       ``done_words`` a core then holds ``core_cmd_ready`` low, and neither
+       ``ABORT`` nor ``DONE`` may end the replay while it owes words, nor a
+       ``START`` begin the next. ``dependencies`` is aborted at 24 points
+       with cores ready in half the cycles, and no word may be owed when
+       the abort ends.
    * - ``core_reset``
      - ``core_reset`` with ``rst_n`` in mid-traffic, ``START`` during and
        right after it, and a park mask written during it, then ``errors_2``
@@ -276,7 +294,7 @@ tile-job one a cycle while its core is ready.
        segment beat in mid-replay, and ``segment_error`` with SLVERR on
        record 2's segment beat after every record has been parsed, which
        must still issue and return all eight records with their own command
-       words but record 2's
+       words but record 2's.
    * - ``park``
      - ``park`` with every core, then halves and single cores, parked
    * - ``registers``

@@ -397,6 +397,11 @@ def waiting_pass_list(first_records, later_bins):
     return [first, second]
 
 
+def long_job_list(bins, words):
+    """Build one-record bins of one draw, each record of many command words."""
+    return [PassSpec(0, [DrawSpec(0, 0)], [BinSpec(tile, [(0, words)]) for tile in range(bins)])]
+
+
 # Error cases
 
 def error_prefix(rng):
@@ -563,6 +568,10 @@ def build_case(name, entries):
     elif name == "abort_flush":
         # Nine records that the next pass waits on, then eight more
         specs = waiting_pass_list(first_records=9, later_bins=8)
+    elif name == "abort_words":
+        specs = long_job_list(bins=2, words=8)
+    elif name == "done_words":
+        specs = long_job_list(bins=1, words=8)
     elif name == "errors_6_excess":
         specs = excess_record_list()
         expected_error = 6
@@ -582,7 +591,8 @@ def build_case(name, entries):
 CASES = ["workload", "idle", "partial", "dependencies", "latency", "backpressure",
          "core_reset", "ahb_reset", "park", "registers", "retire_registration", "wrap",
          "errors_1", "errors_2", "errors_3", "errors_4", "errors_5", "errors_6", "errors_4_ahead",
-         "errors_6_excess", "segment_error", "read_gaps", "queue_depth", "reorder", "abort_flush"]
+         "errors_6_excess", "segment_error", "read_gaps", "queue_depth", "reorder", "abort_flush",
+         "abort_words", "done_words"]
 
 
 def main():

@@ -324,6 +324,7 @@ module tile_replay_scheduler_tb;
     longint      last_due [CORES];
     bit          completion_shown [CORES];
     int          word_mismatches [CORES];
+    bit          completion_queued [CORES];
     int          words_unchecked = 0;
 
     // Core and sink behaviour, set by each run
@@ -340,6 +341,8 @@ module tile_replay_scheduler_tb;
     longint      slow_until = 0;
     int          offer_hold_at = -1;
     int          hold_from = -1;
+    bit          early_completion = 1'b0;
+    int          stall_position = -1;
     longint      hold_release [CORES];
 
     // Completion stream handshake: the record offered and not taken at the last edge
@@ -643,6 +646,7 @@ module tile_replay_scheduler_tb;
             job_word[c].delete();
             last_due[c] = 0;
             completion_shown[c] = 1'b0;
+            completion_queued[c] = 1'b0;
             next_record[c] = -1;
         end
     endfunction
@@ -738,7 +742,10 @@ module tile_replay_scheduler_tb;
         headers_issued++;
         next_record[c] = position + 1 < case_records && rec_bin[position + 1] == rec_bin[position] ? position + 1 : -1;
         command_position[c] = position;
-        if (command_left[c] == 0) begin
+
+        // Complete at the end of the tile-job, or at its header (interface, Completion port)
+        completion_queued[c] = early_completion || command_left[c] == 0;
+        if (completion_queued[c]) begin
             queue_completion(c, word);
         end
         header_watched_word[c] = word;
@@ -794,8 +801,23 @@ module tile_replay_scheduler_tb;
             if (spacing_armed[c]) begin
                 spacing_checked++;
             end
-            queue_completion(c, header_watched_word[c]);
+            if (!completion_queued[c]) begin
+                queue_completion(c, header_watched_word[c]);
+            end
         end
+    endfunction
+
+    // Name every core that owes command words of a tile-job whose header it has taken
+    function automatic string words_owed();
+        string owed;
+        owed = "";
+        for (int c = 0; c < CORES; c++) begin
+            if (command_left[c] > 0) begin
+                owed = {owed, owed == "" ? "" : ", ", $sformatf("core %0d has taken %0d of the %0d command words of record %0d",
+                                                                 c, command_index[c], command_index[c] + command_left[c], command_position[c])};
+            end
+        end
+        return owed;
     endfunction
 
     // Check a record taken from the completion stream
@@ -1137,6 +1159,11 @@ module tile_replay_scheduler_tb;
 
                 // A core of bounded depth takes no header while it owes that many completions
                 if (core_depth > 0 && command_left[c] == 0 && job_queue[c].size() >= core_depth) begin
+                    core_cmd_ready[c] = 1'b0;
+                end
+
+                // A stalled core takes the header of its record and then no word
+                if (stall_position >= 0 && command_left[c] > 0 && command_position[c] == stall_position) begin
                     core_cmd_ready[c] = 1'b0;
                 end
                 if (!core_cmd_ready[c]) begin
@@ -2040,6 +2067,8 @@ module tile_replay_scheduler_tb;
         slow_core = -1;
         offer_hold_at = -1;
         hold_from = -1;
+        early_completion = 1'b0;
+        stall_position = -1;
         clear_cores();
     endtask
 
@@ -2403,6 +2432,186 @@ module tile_replay_scheduler_tb;
         $display("backpressure: %0d records returned in order, cycle %0d", case_records, cycle);
         run_descriptor_pairs();
         run_abort_stream();
+        run_abort_words();
+        run_abort_word_sweep();
+        run_done_words();
+    endtask
+
+    // Clear the core domain with rst_n after a failed check, so that the next
+    // test starts from an idle block
+    task automatic reset_core_domain(input string what);
+        logic [31:0] data;
+        $display("%s: rst_n to clear the core domain after the failure", what);
+        stall_position = -1;
+        hold_from = -1;
+        offer_hold_at = -1;
+        cpl_ready_hold = 1'b0;
+        early_completion = 1'b0;
+        drive_core_reset(1'b0);
+        repeat (7) @(posedge clk);
+        drive_core_reset(1'b1);
+        poll_register(STATUS, CORE_RESET, '0, 40, what, data);
+        wait_clk(100);
+    endtask
+
+    // Replay the loaded case after a port may have been left owing words
+    // A header that reaches such a port is taken as one of its words, and
+    // fails against L2 there.
+    task automatic replay_after(input string what, input int errors_before);
+        string again;
+        again = {what, ", next replay"};
+        start_replay(case_records, 1'b0);
+        settle_records(case_records, 400, 3000, again);
+        if (errors != errors_before) begin
+            reset_core_domain(again);
+            return;
+        end
+        wait_quiet(64, 4000, again);
+        check_clean_end(again);
+    endtask
+
+    // A core completes its tile-job in the cycle after the header and then
+    // holds core_cmd_ready low while the command processor holds cpl_ready
+    // low. After ABORT, every command word of that tile-job reaches its core
+    // before the flush, and no header of the next replay comes before them
+    // (specification, replay control; interface, Command port).
+    task automatic run_abort_words();
+        logic [31:0] data;
+        string       what;
+        string       owed;
+        int          errors_before;
+        what = "backpressure: ABORT while a core owes the words of a completed tile-job";
+        default_behaviour();
+        load_case("abort_words");
+        errors_before = errors;
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 1;
+        end
+        early_completion = 1'b1;
+        stall_position = 0;
+        cpl_ready_hold = 1'b1;
+        start_replay(case_records, 1'b1);
+        wait_headers(case_records, 20000, what);
+        wait_drained(20000, what);
+        register_write(CONTROL, ABORT);
+        wait_clk(300);
+
+        // The abort may not end while a word is owed
+        owed = words_owed();
+        register_read(STATUS, data);
+        if ((data & (BUSY | ABORTED)) == ABORTED && owed != "") begin
+            fail($sformatf("%s: STATUS reads %h, the abort ended, while %s", what, data, owed));
+        end
+        $display("%s: %s, STATUS reads %h", what, owed == "" ? "no word owed" : owed, data);
+
+        // The core takes words again
+        stall_position = -1;
+        wait_clk(100);
+        owed = words_owed();
+        if (owed != "") begin
+            fail($sformatf("%s: %s, 100 cycles after it raised core_cmd_ready again", what, owed));
+        end
+        cpl_ready_hold = 1'b0;
+        poll_register(STATUS, BUSY | ABORTED, ABORTED, 400, what, data);
+        if (owed == "") begin
+            wait_quiet(64, 4000, what);
+        end
+        tracking = 1'b0;
+        early_completion = 1'b0;
+        replay_after(what, errors_before);
+    endtask
+
+    // ABORT at 24 points of a replay whose cores complete each tile-job at its
+    // header and take words in half the cycles. When the abort has ended, no
+    // core owes a word of a tile-job whose header it has taken.
+    task automatic run_abort_word_sweep();
+        localparam int REPEATS = 24;
+        logic [31:0] data;
+        string       what;
+        string       owed;
+        default_behaviour();
+        load_case("dependencies");
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 1;
+            cmd_ready_percent[c] = 50;
+        end
+        early_completion = 1'b1;
+        for (int i = 0; i < REPEATS; i++) begin
+            what = $sformatf("backpressure: ABORT %0d cycles after header %0d, cores completing at the header", i % 4, 4 + 3 * i);
+            start_replay(case_records, 1'b1);
+            wait_headers(4 + 3 * i, 20000, what);
+            wait_clk(i % 4);
+            register_write(CONTROL, ABORT);
+            poll_register(STATUS, BUSY | ABORTED, ABORTED, 400, what, data);
+            owed = words_owed();
+            if (owed != "") begin
+                sweep_fail($sformatf("%s: the abort ended while %s", what, owed));
+            end
+
+            // Forget the words that were cut off
+            clear_cores();
+            wait_quiet(64, 4000, what);
+            tracking = 1'b0;
+        end
+        end_sweep("backpressure: ABORT with cores completing at the header", REPEATS);
+        early_completion = 1'b0;
+    endtask
+
+    // A record returns while its core still owes command words. The replay is
+    // not DONE until they have been sent, so a START then is a START while
+    // BUSY and is ignored; once they have been sent, START runs the list again.
+    task automatic run_done_words();
+        logic [31:0] data;
+        longint      reads_before;
+        string       what;
+        string       owed;
+        int          errors_before;
+        what = "backpressure: START while a core owes the words of a returned record";
+        default_behaviour();
+        load_case("done_words");
+        errors_before = errors;
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 1;
+        end
+        early_completion = 1'b1;
+        stall_position = 0;
+        start_replay(case_records, 1'b0);
+        wait_records(case_records, 20000, what);
+        wait_clk(100);
+
+        // Not DONE while a word is owed
+        owed = words_owed();
+        register_read(STATUS, data);
+        if ((data & DONE) != '0 && owed != "") begin
+            fail($sformatf("%s: STATUS reads %h (DONE) while %s", what, data, owed));
+        end
+        $display("%s: %s, STATUS reads %h", what, owed == "" ? "no word owed" : owed, data);
+
+        // START for the next list is ignored
+        reads_before = ar_total;
+        register_write(LIST_BASE_LO, {list_base[31:5], 5'd0});
+        register_write(LIST_BASE_HI, {24'd0, list_base[39:32]});
+        register_write(CONTROL, START);
+        wait_clk(200);
+        if (ar_total != reads_before) begin
+            fail($sformatf("%s: the START began a replay (%0d reads) while %s", what, ar_total - reads_before, owed));
+        end
+
+        // The core takes words again
+        stall_position = -1;
+        wait_clk(100);
+        owed = words_owed();
+        if (owed != "") begin
+            fail($sformatf("%s: %s, 100 cycles after it raised core_cmd_ready again", what, owed));
+        end
+        if (errors != errors_before) begin
+            reset_core_domain(what);
+            return;
+        end
+        poll_register(STATUS, BUSY | DONE, DONE, 40, what, data);
+        tracking = 1'b0;
+        early_completion = 1'b0;
+        run_clean({what, ", START after DONE"}, 20000);
     endtask
 
     // The completion stream through an ABORT
