@@ -162,6 +162,21 @@ the design holds fewer.
      - 24
      - error 4 in the last bin of a pass, parsed while long bins ahead of it,
        one of them core 1's second bin, still stream
+   * - ``errors_6_excess``
+     - 2
+     - 7
+     - 7
+     - 3
+     - draws 0 to 2 in four bins, draw 0 with two records against a
+       ``tile_count`` of 1, its second record in bin 1, then a pass of one
+       record
+   * - ``segment_error``
+     - 1
+     - 8
+     - 8
+     - 2
+     - one bin of eight records of four command words, so that each segment
+       beat serves exactly one record
    * - ``read_gaps``
      - 3
      - 1,152
@@ -185,6 +200,26 @@ the design holds fewer.
      - 73
      - 96 bins of one record a pass on distinct tiles, so that neighbouring
        records complete on different cores while the testbench holds the head
+   * - ``abort_flush``
+     - 2
+     - 17
+     - 17
+     - 5
+     - nine one-record bins whose draws write one state group, then eight
+       records whose draws read it, so that the second pass waits for every
+       completion of the first
+   * - ``abort_words``
+     - 1
+     - 2
+     - 2
+     - 2
+     - two one-record bins of one draw, each record of eight command words
+   * - ``done_words``
+     - 1
+     - 1
+     - 1
+     - 1
+     - one record of eight command words
 
 The ``partial`` run replays ``queue_depth`` with one core unparked and then
 ``read_gaps`` with all eight, and checks the read channel against the read
@@ -209,7 +244,79 @@ queue of 20 entries, nor the head-first intake and the carry, so it fails
 
 The stream of an error case stops exactly where ``records_before_gap`` says
 only if the block takes errors in API order, as described under Decisions.
-Error 7 comes from the testbench's L2 model and needs no case of its own.
+Error 7 comes from the testbench's L2 model, which answers one chosen read
+with SLVERR or DECERR. The case ``segment_error`` has no fault of its own,
+and the testbench answers the segment beat of its record 2 with SLVERR.
+
+Testbench runs
+--------------
+
+The testbench has eleven runs, each named by its ``+test`` plusarg. Every
+run checks the ports throughout: each record on the completion stream in API
+order with its fields, each record offered on ``cpl_data`` held there
+unchanged until it is taken, each command word against L2, each header
+against its dependencies, tile order and the park mask, and the words of a
+tile-job one a cycle while its core is ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - cases and what the run adds
+   * - ``workload``
+     - ``workload``: the three throughput figures over the steady window,
+       which must be steady, with ``axi_rready`` high and completions at
+       0.975 a cycle or more
+   * - ``idle``
+     - ``idle``: no read with every core parked, before and during a replay,
+       then the replay after unparking
+   * - ``partial``
+     - ``partial`` with cores 2 to 7 parked, then ``queue_depth`` and
+       ``read_gaps`` with the read channel checks above
+   * - ``dependencies``
+     - ``dependencies`` at an L2 latency of 80 cycles with cores of unequal
+       speed, then ``wrap``, also with either half of the cores parked
+   * - ``latency``
+     - ``latency`` with one completion at a time at the head of the order,
+       then ``reorder`` three times with the head held
+   * - ``backpressure``
+     - ``backpressure`` with random ready on every port, L2 stalls, the head
+       held past the 512-record window and ``RECORD_COUNT`` read while the
+       stream stalls, then ``workload`` with descriptor beats in pairs.
+       Then ``abort_flush``, with ``ABORT`` written 1 to 40 cycles after
+       ``cpl_ready`` falls under the fifth record and held low until the
+       abort has nothing else to wait for, and with the last 3 to 9 records
+       of the first pass returned 50 to 200 cycles after ``ABORT``.
+       ``RECORD_COUNT`` must equal the records that left. Last, cores that
+       complete a tile-job at its header. In ``abort_words`` and
+       ``done_words`` a core then holds ``core_cmd_ready`` low, and neither
+       ``ABORT`` nor ``DONE`` may end the replay while it owes words, nor a
+       ``START`` begin the next. ``dependencies`` is aborted at 24 points
+       with cores ready in half the cycles, and no word may be owed when
+       the abort ends.
+   * - ``core_reset``
+     - ``core_reset`` with ``rst_n`` in mid-traffic, ``START`` during and
+       right after it, and a park mask written during it, then ``errors_2``
+       with ``rst_n`` 0 to 48 cycles after a ``PARK_MASK`` write
+   * - ``ahb_reset``
+     - ``ahb_reset`` with ``hresetn`` right after ``START`` and in
+       mid-traffic
+   * - ``errors``
+     - ``errors_1`` to ``errors_6``, ``errors_6`` again at an L2 latency of
+       8 cycles, ``errors_4_ahead``, and ``errors_6_excess`` at 32 and 8
+       cycles, each stopped at its fault and aborted. ``dependencies`` with
+       SLVERR on a stream beat, DECERR on a pass header and SLVERR on a
+       segment beat in mid-replay, and ``segment_error`` with SLVERR on
+       record 2's segment beat after every record has been parsed, which
+       must still issue and return all eight records with their own command
+       words but record 2's.
+   * - ``park``
+     - ``park`` with every core, then halves and single cores, parked
+   * - ``registers``
+     - every register, ERROR responses and wait states, then ``registers``
+       at an L2 latency of 4 cycles with ``START`` while busy, ``ABORT``
+       while idle and in mid-replay
 
 Replay message model
 --------------------
@@ -411,12 +518,13 @@ write the models and the test cases. Each must hold in the RTL.
        in the error cases starts at draw index 0 and has its fault in bin 0,
        so errors 1 to 3 give 0 under any reading.
    * - Within a header, error 1 is checked before error 2, and within a
-       record, error 4 before error 5. A record beyond its draw's
-       ``tile_count`` is parsed and returned before error 6 stops the block.
-       A draw short of its ``tile_count`` raises error 6 at the end of the
-       pass.
-     - The scoreboard sees the excess record only after the reader has
-       pushed it.
+       record, error 4 before error 5. A draw with more or fewer parsed
+       records than its ``tile_count`` raises error 6 at the end of its
+       pass, after every record of the pass has been parsed, and the log
+       holds the first such draw of the pass.
+     - The specification checks ``tile_count`` only at the end of a pass. A
+       case holds at most one such draw in a pass, so the draw logged does
+       not depend on the order in which the block compares them.
    * - Only word 0 bits 63:33 of a header, bits 31:22 of a bin entry and bits
        63:36 of a record are reserved fields. Bits 63:40 of header words 1 to
        3 are ignored.

@@ -396,6 +396,31 @@ def single_record_list(passes, draw_count, tiles_per_pass):
     return specs
 
 
+def segment_beat_list(records, tile):
+    """Build one bin whose records each fill exactly one segment beat."""
+    draws = [DrawSpec(0, 0) for _ in range(records)]
+    return [PassSpec(0, draws, [BinSpec(tile, [(offset, 4) for offset in range(records)])])]
+
+
+def waiting_pass_list(first_records, later_bins):
+    """Build a pass of one-record bins and a pass that waits on all of it.
+
+    Every draw of the first pass writes group 0 and every draw of the second
+    reads it, so no tile-job of the second pass issues before every record of
+    the first has completed.
+    """
+    first = PassSpec(0, [DrawSpec(0, 1) for _ in range(first_records)],
+                     [BinSpec(tile, [(tile, 1 + tile % 4)]) for tile in range(first_records)])
+    second = PassSpec(first_records, [DrawSpec(1, 0) for _ in range(4)],
+                      [BinSpec(0x10 + index, [(index % 4, 2)]) for index in range(later_bins)])
+    return [first, second]
+
+
+def long_job_list(bins, words):
+    """Build one-record bins of one draw, each record of many command words."""
+    return [PassSpec(0, [DrawSpec(0, 0)], [BinSpec(tile, [(0, words)]) for tile in range(bins)])]
+
+
 # Error cases
 
 def error_prefix(rng):
@@ -471,6 +496,22 @@ def error_ahead_case(rng):
     address = places[0].streams[-1] + 16
     memory.write_word(address, (memory.word(address) & ~0xFF) | 0x80)
     return builder
+
+
+def excess_record_list():
+    """Build a pass in which draw 0 has one record more than its tile_count.
+
+    The second record of draw 0 lies in bin 1 of four, so the pass must still
+    be parsed and returned to its end before error 6 stops the stream ahead
+    of the next pass.
+    """
+    draws = [DrawSpec(0, 0, tile_count=1), DrawSpec(0, 0, tile_count=2), DrawSpec(0, 0, tile_count=3)]
+    bins = [BinSpec(0, [(0, 3), (1, 2)]),
+            BinSpec(1, [(0, 4), (2, 1)]),
+            BinSpec(2, [(1, 5), (2, 2)]),
+            BinSpec(3, [(2, 3)])]
+    trailer = PassSpec(3, [DrawSpec(0, 0)], [BinSpec(4, [(0, 2)])])
+    return [PassSpec(0, draws, bins), trailer]
 
 
 # Fetch accounting
@@ -559,6 +600,19 @@ def build_case(name, entries):
     elif name == "registers":
         specs = random_list(rng, passes=2, max_draws=4, screen_tiles=4, max_bins=4,
                             groups=4, record_chance=0.8, cull_chance=0.0)
+    elif name == "segment_error":
+        # Eight records of four words, so each segment beat serves one record
+        specs = segment_beat_list(records=8, tile=5)
+    elif name == "abort_flush":
+        # Nine records that the next pass waits on, then eight more
+        specs = waiting_pass_list(first_records=9, later_bins=8)
+    elif name == "abort_words":
+        specs = long_job_list(bins=2, words=8)
+    elif name == "done_words":
+        specs = long_job_list(bins=1, words=8)
+    elif name == "errors_6_excess":
+        specs = excess_record_list()
+        expected_error = 6
     elif name == "errors_4_ahead":
         return error_ahead_case(rng), 4, seed
     elif name.startswith("errors_"):
@@ -575,7 +629,8 @@ def build_case(name, entries):
 CASES = ["workload", *[f"workload_split_{k}" for k in range(1, WORKLOAD_SPLITS + 1)], "workload_budget",
          "idle", "partial", "dependencies", "latency", "backpressure", "core_reset", "ahb_reset", "park", "registers", "retire_registration", "wrap",
          "errors_1", "errors_2", "errors_3", "errors_4", "errors_5", "errors_6", "errors_4_ahead",
-         "read_gaps", "queue_depth", "reorder"]
+         "errors_6_excess", "segment_error", "read_gaps", "queue_depth", "reorder", "abort_flush",
+         "abort_words", "done_words"]
 
 
 def main():

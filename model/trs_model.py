@@ -170,7 +170,9 @@ def parse_list(memory, list_base, entries):
     """Walk the replay list as the block must, stopping at the first error.
 
     An error is taken in API order: every record ahead of the faulty header,
-    bin or record is parsed and returned, and none behind it.
+    bin or record is parsed and returned, and none behind it. A draw's
+    record count is checked only at the end of its pass, so a record beyond
+    the draw's tile_count is parsed like any other.
     """
     replay = Replay(entries)
     owners = [None] * entries

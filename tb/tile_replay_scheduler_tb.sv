@@ -333,6 +333,9 @@ module tile_replay_scheduler_tb;
     logic [23:0] job_word [CORES][$];
     longint      last_due [CORES];
     bit          completion_shown [CORES];
+    int          word_mismatches [CORES];
+    bit          completion_queued [CORES];
+    int          words_unchecked = 0;
 
     // Core and sink behaviour, set by each run
     int          core_latency [CORES];
@@ -346,6 +349,17 @@ module tile_replay_scheduler_tb;
     int          slow_core = -1;
     bit          slow_armed = 1'b0;
     longint      slow_until = 0;
+    int          offer_hold_at = -1;
+    int          hold_from = -1;
+    bit          early_completion = 1'b0;
+    int          stall_position = -1;
+    longint      hold_release [CORES];
+
+    // Completion stream handshake: the record offered and not taken at the last edge
+    bit          offer_pending = 1'b0;
+    logic [63:0] offer_data;
+    longint      offer_cycle = 0;
+    int          offer_violations = 0;
 
     // Port rules, set by each run
     bit          forbid_header [CORES];
@@ -476,6 +490,9 @@ module tile_replay_scheduler_tb;
     int          descriptor_pairs_checked = 0;
     int          descriptor_stalls_seen = 0;
 
+    // Repeats of a sweep that failed; the first two are reported in full
+    int          sweep_failures = 0;
+
     // Report a failed check
     function automatic void fail(string message);
         errors++;
@@ -485,6 +502,21 @@ module tile_replay_scheduler_tb;
             $display("BENCH FAIL");
             $finish;
         end
+    endfunction
+
+    function automatic void sweep_fail(string message);
+        sweep_failures++;
+        if (sweep_failures <= 2) begin
+            fail(message);
+        end
+    endfunction
+
+    function automatic void end_sweep(string what, int repeats);
+        if (sweep_failures > 2) begin
+            fail($sformatf("%s: %0d more of the %0d repeats failed", what, sweep_failures - 2, repeats));
+        end
+        $display("%s: %0d of %0d repeats failed", what, sweep_failures, repeats);
+        sweep_failures = 0;
     endfunction
 
     function automatic bit chance(int percent);
@@ -580,6 +612,9 @@ module tile_replay_scheduler_tb;
     // Count every failure and print the verdict
     task automatic finish_run();
         int total;
+        if (offer_violations > 3) begin
+            fail($sformatf("%0d more records left cpl_data without a transfer", offer_violations - 3));
+        end
         total = errors + l2_errors + ahb_errors;
         $display("FIGURE cycles %0d", cycle);
         $display("run %s: %0d cycles, %0d headers, %0d records, %0d beats, %0d reads, most %0d outstanding, %0d errors",
@@ -629,6 +664,7 @@ module tile_replay_scheduler_tb;
             job_word[c].delete();
             last_due[c] = 0;
             completion_shown[c] = 1'b0;
+            completion_queued[c] = 1'b0;
             next_record[c] = -1;
         end
     endfunction
@@ -675,6 +711,7 @@ module tile_replay_scheduler_tb;
         header_by_core[c]++;
         header_watched[c] = 1'b0;
         spacing_armed[c] = 1'b1;
+        word_mismatches[c] = 0;
         command_left[c] = int'(word[43:40]);
         command_position[c] = -1;
         command_index[c] = 0;
@@ -723,7 +760,10 @@ module tile_replay_scheduler_tb;
         headers_issued++;
         next_record[c] = position + 1 < case_records && rec_bin[position + 1] == rec_bin[position] ? position + 1 : -1;
         command_position[c] = position;
-        if (command_left[c] == 0) begin
+
+        // Complete at the end of the tile-job, or at its header (interface, Completion port)
+        completion_queued[c] = early_completion || command_left[c] == 0;
+        if (completion_queued[c]) begin
             queue_completion(c, word);
         end
         header_watched_word[c] = word;
@@ -749,6 +789,9 @@ module tile_replay_scheduler_tb;
     endfunction
 
     // Take a command word and compare it with L2
+    // A word of a beat that L2 answered with an error response is not
+    // compared, because the block drops that beat's data. The first word of
+    // a tile-job that differs is reported, and the others are counted.
     function automatic void take_word(int c, logic [63:0] word);
         int          position;
         logic [39:0] address;
@@ -757,19 +800,42 @@ module tile_replay_scheduler_tb;
         if (position >= 0) begin
             address = rec_address[position] + 40'(8 * command_index[c]);
             expected = u_l2.word_at(address);
-            if (word != expected) begin
-                fail($sformatf("command word %0d of record %0d on core %0d is %h, L2 holds %h at %h",
-                               command_index[c], position, c, word, expected, address));
+            if (u_l2.error_beats.exists({address[39:5], 5'd0})) begin
+                words_unchecked++;
+            end else if (word != expected) begin
+                word_mismatches[c]++;
+                if (word_mismatches[c] == 1) begin
+                    fail($sformatf("command word %0d of record %0d on core %0d is %h, L2 holds %h at %h",
+                                   command_index[c], position, c, word, expected, address));
+                end
             end
         end
         command_index[c]++;
         command_left[c]--;
         if (command_left[c] == 0) begin
+            if (word_mismatches[c] > 1) begin
+                $display("%0d command words of record %0d on core %0d differ from L2", word_mismatches[c], position, c);
+            end
             if (spacing_armed[c]) begin
                 spacing_checked++;
             end
-            queue_completion(c, header_watched_word[c]);
+            if (!completion_queued[c]) begin
+                queue_completion(c, header_watched_word[c]);
+            end
         end
+    endfunction
+
+    // Name every core that owes command words of a tile-job whose header it has taken
+    function automatic string words_owed();
+        string owed;
+        owed = "";
+        for (int c = 0; c < CORES; c++) begin
+            if (command_left[c] > 0) begin
+                owed = {owed, owed == "" ? "" : ", ", $sformatf("core %0d has taken %0d of the %0d command words of record %0d",
+                                                                 c, command_index[c], command_index[c] + command_left[c], command_position[c])};
+            end
+        end
+        return owed;
     endfunction
 
     // Check a record taken from the completion stream
@@ -845,6 +911,29 @@ module tile_replay_scheduler_tb;
         end
     endfunction
 
+    // Check that a record offered on cpl_data stays there, unchanged, until it is taken
+    // A raised valid is held with its data until the transfer, as the
+    // interface asks of the cores for core_cpl_valid.
+    function automatic void check_offer();
+        if (offer_pending && (!cpl_valid || cpl_data != offer_data)) begin
+            offer_violations++;
+            if (offer_violations <= 3) begin
+                fail($sformatf("record %0d, offered on cpl_data since cycle %0d, was %s without a transfer",
+                               sink_count, offer_cycle, cpl_valid ? "replaced" : "withdrawn"));
+            end
+            offer_pending = 1'b0;
+        end
+        if (cpl_valid && !cpl_ready) begin
+            if (!offer_pending) begin
+                offer_cycle = cycle;
+            end
+            offer_pending = 1'b1;
+            offer_data = cpl_data;
+        end else begin
+            offer_pending = 1'b0;
+        end
+    endfunction
+
     // Decide whether core c may show its next completion now
     function automatic bit may_complete(int c);
         int position;
@@ -853,6 +942,9 @@ module tile_replay_scheduler_tb;
             return 1'b0;
         end
         if (slow_armed && c == slow_core && cycle < slow_until) begin
+            return 1'b0;
+        end
+        if (hold_from >= 0 && position >= hold_from && cycle < hold_release[c]) begin
             return 1'b0;
         end
         if (latency_gate && (position != sink_count || cpl_valid)) begin
@@ -928,6 +1020,7 @@ module tile_replay_scheduler_tb;
             reset_low_edges++;
             reset_after_edges = 3;
             rready_fall_due = 0;
+            offer_pending = 1'b0;
             stream_outstanding = 0;
             if (reset_low_edges >= 6) begin
                 check_ports_quiet("while rst_n is low");
@@ -945,6 +1038,7 @@ module tile_replay_scheduler_tb;
             // The cycles after rst_n rises
             reset_low_edges = 0;
             reset_after_edges--;
+            offer_pending = 1'b0;
             check_ports_quiet("in the cycles after rst_n rises");
             last_busy_cycle = cycle;
         end else begin
@@ -1002,8 +1096,13 @@ module tile_replay_scheduler_tb;
                 rready_fall_due = 0;
             end
 
-            // Completion stream
+            // Completion stream, held from the first record offered at or after offer_hold_at
+            if (offer_hold_at >= 0 && cpl_valid && sink_count >= offer_hold_at) begin
+                cpl_ready_hold = 1'b1;
+                offer_hold_at = -1;
+            end
             cpl_ready = !cpl_ready_hold && chance(cpl_ready_percent);
+            check_offer();
 
             // Classify a cycle without a record by the state of the head record
             if (tracking && window_enabled && !(cpl_valid && cpl_ready) && sink_count < case_records) begin
@@ -1078,6 +1177,11 @@ module tile_replay_scheduler_tb;
 
                 // A core of bounded depth takes no header while it owes that many completions
                 if (core_depth > 0 && command_left[c] == 0 && job_queue[c].size() >= core_depth) begin
+                    core_cmd_ready[c] = 1'b0;
+                end
+
+                // A stalled core takes the header of its record and then no word
+                if (stall_position >= 0 && command_left[c] > 0 && command_position[c] == stall_position) begin
                     core_cmd_ready[c] = 1'b0;
                 end
                 if (!core_cmd_ready[c]) begin
@@ -1721,6 +1825,36 @@ module tile_replay_scheduler_tb;
         end
     endtask
 
+    // Wait for records, and fail once the ports have been quiet for a while without them
+    task automatic settle_records(input int count, input int quiet, input longint limit, input string what);
+        longint start;
+        start = cycle;
+        while (sink_count < count && cycle - start < limit && (cycle - start < quiet || cycle - last_busy_cycle < quiet)) begin
+            @(posedge clk);
+        end
+        if (sink_count < count) begin
+            fail($sformatf("%s: %0d of %0d records returned with %0d headers issued, the ports quiet for %0d cycles",
+                           what, sink_count, count, headers_issued, cycle - last_busy_cycle));
+        end
+    endtask
+
+    // Fail when a record below count never issued
+    function automatic void check_all_issued(string what, int count);
+        int missing;
+        int first;
+        missing = 0;
+        first = -1;
+        for (int i = 0; i < count; i++) begin
+            if (issued_core[i] < 0) begin
+                missing++;
+                first = first < 0 ? i : first;
+            end
+        end
+        if (missing > 0) begin
+            fail($sformatf("%s: %0d of %0d records never issued, the first of them record %0d", what, missing, count, first));
+        end
+    endfunction
+
     task automatic wait_quiet(input int quiet, input longint limit, input string what);
         longint start;
         start = cycle;
@@ -1740,6 +1874,27 @@ module tile_replay_scheduler_tb;
         end
         if (headers_issued < count) begin
             fatal($sformatf("%s: %0d of %0d headers after %0d cycles", what, headers_issued, count, limit));
+        end
+    endtask
+
+    // Wait until no core owes a completion and no read is outstanding
+    function automatic bit drained();
+        for (int c = 0; c < CORES; c++) begin
+            if (job_queue[c].size() > 0) begin
+                return 1'b0;
+            end
+        end
+        return u_l2.outstanding == 0 && !axi_arvalid;
+    endfunction
+
+    task automatic wait_drained(input longint limit, input string what);
+        longint start;
+        start = cycle;
+        while (!drained() && cycle - start < limit) begin
+            @(posedge clk);
+        end
+        if (!drained()) begin
+            fatal($sformatf("%s: completions or reads still owed after %0d cycles", what, limit));
         end
     endtask
 
@@ -1930,6 +2085,10 @@ module tile_replay_scheduler_tb;
         latency_gate = 1'b0;
         slow_armed = 1'b0;
         slow_core = -1;
+        offer_hold_at = -1;
+        hold_from = -1;
+        early_completion = 1'b0;
+        stall_position = -1;
         clear_cores();
     endtask
 
@@ -2368,6 +2527,285 @@ module tile_replay_scheduler_tb;
         check_clean_end("backpressure");
         $display("backpressure: %0d records returned in order, cycle %0d", case_records, cycle);
         run_descriptor_pairs();
+        run_abort_stream();
+        run_abort_words();
+        run_abort_word_sweep();
+        run_done_words();
+    endtask
+
+    // Clear the core domain with rst_n after a failed check, so that the next
+    // test starts from an idle block
+    task automatic reset_core_domain(input string what);
+        logic [31:0] data;
+        $display("%s: rst_n to clear the core domain after the failure", what);
+        stall_position = -1;
+        hold_from = -1;
+        offer_hold_at = -1;
+        cpl_ready_hold = 1'b0;
+        early_completion = 1'b0;
+        drive_core_reset(1'b0);
+        repeat (7) @(posedge clk);
+        drive_core_reset(1'b1);
+        poll_register(STATUS, CORE_RESET, '0, 40, what, data);
+        wait_clk(100);
+    endtask
+
+    // Replay the loaded case after a port may have been left owing words
+    // A header that reaches such a port is taken as one of its words, and
+    // fails against L2 there.
+    task automatic replay_after(input string what, input int errors_before);
+        string again;
+        again = {what, ", next replay"};
+        start_replay(case_records, 1'b0);
+        settle_records(case_records, 400, 3000, again);
+        if (errors != errors_before) begin
+            reset_core_domain(again);
+            return;
+        end
+        wait_quiet(64, 4000, again);
+        check_clean_end(again);
+    endtask
+
+    // A core completes its tile-job in the cycle after the header and then
+    // holds core_cmd_ready low while the command processor holds cpl_ready
+    // low. After ABORT, every command word of that tile-job reaches its core
+    // before the flush, and no header of the next replay comes before them
+    // (specification, replay control; interface, Command port).
+    task automatic run_abort_words();
+        logic [31:0] data;
+        string       what;
+        string       owed;
+        int          errors_before;
+        what = "backpressure: ABORT while a core owes the words of a completed tile-job";
+        default_behaviour();
+        load_case("abort_words");
+        errors_before = errors;
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 1;
+        end
+        early_completion = 1'b1;
+        stall_position = 0;
+        cpl_ready_hold = 1'b1;
+        start_replay(case_records, 1'b1);
+        wait_headers(case_records, 20000, what);
+        wait_drained(20000, what);
+        register_write(CONTROL, ABORT);
+        wait_clk(300);
+
+        // The abort may not end while a word is owed
+        owed = words_owed();
+        register_read(STATUS, data);
+        if ((data & (BUSY | ABORTED)) == ABORTED && owed != "") begin
+            fail($sformatf("%s: STATUS reads %h, the abort ended, while %s", what, data, owed));
+        end
+        $display("%s: %s, STATUS reads %h", what, owed == "" ? "no word owed" : owed, data);
+
+        // The core takes words again
+        stall_position = -1;
+        wait_clk(100);
+        owed = words_owed();
+        if (owed != "") begin
+            fail($sformatf("%s: %s, 100 cycles after it raised core_cmd_ready again", what, owed));
+        end
+        cpl_ready_hold = 1'b0;
+        poll_register(STATUS, BUSY | ABORTED, ABORTED, 400, what, data);
+        if (owed == "") begin
+            wait_quiet(64, 4000, what);
+        end
+        tracking = 1'b0;
+        early_completion = 1'b0;
+        replay_after(what, errors_before);
+    endtask
+
+    // ABORT at 24 points of a replay whose cores complete each tile-job at its
+    // header and take words in half the cycles. When the abort has ended, no
+    // core owes a word of a tile-job whose header it has taken.
+    task automatic run_abort_word_sweep();
+        localparam int REPEATS = 24;
+        logic [31:0] data;
+        string       what;
+        string       owed;
+        default_behaviour();
+        load_case("dependencies");
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 1;
+            cmd_ready_percent[c] = 50;
+        end
+        early_completion = 1'b1;
+        for (int i = 0; i < REPEATS; i++) begin
+            what = $sformatf("backpressure: ABORT %0d cycles after header %0d, cores completing at the header", i % 4, 4 + 3 * i);
+            start_replay(case_records, 1'b1);
+            wait_headers(4 + 3 * i, 20000, what);
+            wait_clk(i % 4);
+            register_write(CONTROL, ABORT);
+            poll_register(STATUS, BUSY | ABORTED, ABORTED, 400, what, data);
+            owed = words_owed();
+            if (owed != "") begin
+                sweep_fail($sformatf("%s: the abort ended while %s", what, owed));
+            end
+
+            // Forget the words that were cut off
+            clear_cores();
+            wait_quiet(64, 4000, what);
+            tracking = 1'b0;
+        end
+        end_sweep("backpressure: ABORT with cores completing at the header", REPEATS);
+        early_completion = 1'b0;
+    endtask
+
+    // A record returns while its core still owes command words. The replay is
+    // not DONE until they have been sent, so a START then is a START while
+    // BUSY and is ignored; once they have been sent, START runs the list again.
+    task automatic run_done_words();
+        logic [31:0] data;
+        longint      reads_before;
+        string       what;
+        string       owed;
+        int          errors_before;
+        what = "backpressure: START while a core owes the words of a returned record";
+        default_behaviour();
+        load_case("done_words");
+        errors_before = errors;
+        for (int c = 0; c < CORES; c++) begin
+            core_latency[c] = 1;
+        end
+        early_completion = 1'b1;
+        stall_position = 0;
+        start_replay(case_records, 1'b0);
+        wait_records(case_records, 20000, what);
+        wait_clk(100);
+
+        // Not DONE while a word is owed
+        owed = words_owed();
+        register_read(STATUS, data);
+        if ((data & DONE) != '0 && owed != "") begin
+            fail($sformatf("%s: STATUS reads %h (DONE) while %s", what, data, owed));
+        end
+        $display("%s: %s, STATUS reads %h", what, owed == "" ? "no word owed" : owed, data);
+
+        // START for the next list is ignored
+        reads_before = ar_total;
+        register_write(LIST_BASE_LO, {list_base[31:5], 5'd0});
+        register_write(LIST_BASE_HI, {24'd0, list_base[39:32]});
+        register_write(CONTROL, START);
+        wait_clk(200);
+        if (ar_total != reads_before) begin
+            fail($sformatf("%s: the START began a replay (%0d reads) while %s", what, ar_total - reads_before, owed));
+        end
+
+        // The core takes words again
+        stall_position = -1;
+        wait_clk(100);
+        owed = words_owed();
+        if (owed != "") begin
+            fail($sformatf("%s: %s, 100 cycles after it raised core_cmd_ready again", what, owed));
+        end
+        if (errors != errors_before) begin
+            reset_core_domain(what);
+            return;
+        end
+        poll_register(STATUS, BUSY | DONE, DONE, 40, what, data);
+        tracking = 1'b0;
+        early_completion = 1'b0;
+        run_clean({what, ", START after DONE"}, 20000);
+    endtask
+
+    // The completion stream through an ABORT
+    task automatic run_abort_stream();
+        default_behaviour();
+        load_case("abort_flush");
+        run_abort_held_offer();
+        run_abort_count();
+    endtask
+
+    // A record held on cpl_data 1 to 40 cycles before an ABORT stays there until
+    // it is taken, however long the abort then waits for it. The hold begins
+    // at the record after the fourth returned and lasts until every issued
+    // tile-job has completed, every read has returned and 200 cycles more
+    // have passed.
+    task automatic run_abort_held_offer();
+        logic [31:0] data;
+        string       what;
+        string       problems;
+        int          held;
+        longint      start;
+        for (int delay = 1; delay <= 40; delay++) begin
+            what = $sformatf("backpressure: ABORT %0d cycles into a hold of cpl_ready", delay);
+            start_replay(case_records, 1'b1);
+            offer_hold_at = 4;
+            start = cycle;
+            while (!cpl_ready_hold && cycle - start < 20000) begin
+                @(posedge clk);
+            end
+            if (!cpl_ready_hold) begin
+                fatal($sformatf("%s: record 4 never offered", what));
+            end
+            held = sink_count;
+            wait_clk(delay);
+            register_write(CONTROL, ABORT);
+            wait_drained(20000, what);
+            wait_clk(200);
+
+            // Release the stream and let the abort finish
+            problems = "";
+            if (!offer_pending) begin
+                problems = $sformatf(" record %0d left cpl_data without a transfer;", held);
+            end
+            cpl_ready_hold = 1'b0;
+            poll_register(STATUS, BUSY | ABORTED, ABORTED, 400, what, data);
+            wait_quiet(64, 4000, what);
+            if (sink_count <= held) begin
+                problems = {problems, $sformatf(" record %0d never transferred;", held)};
+            end
+            register_read(RECORD_COUNT, data);
+            if (int'(data) != sink_count) begin
+                problems = {problems, $sformatf(" RECORD_COUNT reads %0d after %0d records transferred;", data, sink_count)};
+            end
+            if (problems != "") begin
+                sweep_fail({what, ":", problems});
+            end
+            tracking = 1'b0;
+        end
+        end_sweep("backpressure: a record held on cpl_data through an ABORT", 40);
+    endtask
+
+    // Every record that leaves while an ABORT waits for its completion is
+    // counted. The last 3 to 9 records of the first pass are held at their
+    // cores, the second pass waits on them, and 50 to 200 cycles after the
+    // ABORT their cores return them one to seven cycles apart.
+    task automatic run_abort_count();
+        localparam int REPEATS = 28;
+        logic [31:0] data;
+        string       what;
+        int          held_records;
+        int          delay;
+        for (int i = 0; i < REPEATS; i++) begin
+            held_records = 3 + i % 7;
+            delay = 50 + (i * 53) % 151;
+            what = $sformatf("backpressure: %0d records returned %0d cycles after ABORT", held_records, delay);
+            hold_from = 9 - held_records;
+            for (int c = 0; c < CORES; c++) begin
+                hold_release[c] = 64'h7FFF_FFFF_FFFF;
+            end
+            start_replay(case_records, 1'b1);
+            wait_headers(9, 20000, what);
+            wait_records(9 - held_records, 20000, what);
+            wait_clk(16);
+            register_write(CONTROL, ABORT);
+            wait_clk(delay);
+            for (int c = 0; c < CORES; c++) begin
+                hold_release[c] = cycle + longint'($urandom_range(7, 1));
+            end
+            poll_register(STATUS, BUSY | ABORTED, ABORTED, 400, what, data);
+            wait_quiet(64, 4000, what);
+            register_read(RECORD_COUNT, data);
+            if (int'(data) != sink_count) begin
+                sweep_fail($sformatf("%s: RECORD_COUNT reads %0d after %0d records transferred", what, data, sink_count));
+            end
+            hold_from = -1;
+            tracking = 1'b0;
+        end
+        end_sweep("backpressure: records returned while an ABORT waits", REPEATS);
     endtask
 
     // Descriptor beats two at a time from an otherwise quiet L2
@@ -2615,7 +3053,7 @@ module tile_replay_scheduler_tb;
 
         // Leave the bus idle until the block has stopped
         start_replay(case_gap, 1'b0);
-        wait_records(case_gap, 50000, name);
+        settle_records(case_gap, 400, 50000, name);
         wait_quiet(400, 50000, name);
         register_read(STATUS, data);
         if ((data & (ERROR | DONE)) != ERROR) begin
@@ -2661,6 +3099,48 @@ module tile_replay_scheduler_tb;
         abort_and_replay(what);
     endtask
 
+    // SLVERR on the segment beat of record 2 of eight, each record filling one
+    // beat. Stream beats return after 2 cycles and segment beats after 300, so
+    // every record is parsed before any segment beat returns. All eight are
+    // issued and returned, and only record 2's words come from the faulty beat
+    // (specification, Replay errors).
+    task automatic run_segment_error();
+        string       what;
+        logic [31:0] data;
+        what = "SLVERR on the segment beat of record 2";
+        load_case("segment_error");
+        u_l2.id_latency[2] = 2;
+        u_l2.id_latency[3] = 300;
+        u_l2.inject_address = {rec_address[2][39:5], 5'd0};
+        u_l2.inject_response = 2'b10;
+        u_l2.inject_done = 1'b0;
+        u_l2.inject_armed = 1'b1;
+        start_replay(case_records, 1'b0);
+        settle_records(case_records, 400, 20000, what);
+        wait_quiet(400, 20000, what);
+        u_l2.id_latency[2] = -1;
+        u_l2.id_latency[3] = -1;
+        if (!u_l2.inject_done) begin
+            fail($sformatf("%s: the read at %h never came", what, u_l2.inject_address));
+        end
+        check_all_issued(what, case_records);
+
+        // Error 7 with index 0, and every record counted
+        // The pass logged after the last pass has been parsed is left open.
+        register_read(STATUS, data);
+        if ((data & (ERROR | DONE)) != ERROR) begin
+            fail($sformatf("%s: STATUS reads %h after the block stopped, expected ERROR", what, data));
+        end
+        register_read(ERROR_LOG, data);
+        if (data[15:0] != 16'h0007) begin
+            fail($sformatf("%s: ERROR_LOG reads %h, expected code 7 and index 0", what, data));
+        end
+        expect_register(RECORD_COUNT, 32'(sink_count), {what, ": RECORD_COUNT"});
+        expect_register(JOB_COUNT, 32'(headers_issued), {what, ": JOB_COUNT"});
+        $display("%s: %0d records returned, %0d words of the faulty beat not compared", what, sink_count, words_unchecked);
+        abort_and_replay(what);
+    endtask
+
     task automatic run_errors();
         logic [39:0] header;
         logic [39:0] stream;
@@ -2679,6 +3159,14 @@ module tile_replay_scheduler_tb;
         // A record fault parsed while bins ahead of it still stream on other cores
         run_error_case("errors_4_ahead", 4);
 
+        // A record beyond its draw's tile_count in bin 1 of four: the pass is
+        // returned to its end, and error 6 stops the stream ahead of the next
+        run_error_case("errors_6_excess", 6);
+        u_l2.latency = 8;
+        $display("errors: a record beyond its tile_count at an L2 latency of %0d cycles", u_l2.latency);
+        run_error_case("errors_6_excess", 6);
+        u_l2.latency = 32;
+
         // SLVERR on the first stream beat of pass 2, DECERR on the header of pass 3
         load_case("dependencies");
         walk_list();
@@ -2690,6 +3178,15 @@ module tile_replay_scheduler_tb;
         header = pass_header[3];
         bound = bin_first_position[pass_first_bin[3]];
         run_axi_error("DECERR on a pass header", header, 2'b11, bound);
+
+        // SLVERR on a segment beat, with every record parsed before it returns
+        run_segment_error();
+
+        // SLVERR on a segment beat in mid-replay: records parsed before it keep their own words
+        load_case("dependencies");
+        walk_list();
+        bound = bin_first_position[pass_first_bin[2]] + 3;
+        run_axi_error("SLVERR on a segment beat", {rec_address[bound][39:5], 5'd0}, 2'b10, case_records);
     endtask
 
     // Park every core early in the replay, then park and unpark halves and single cores
