@@ -282,7 +282,12 @@ tile-job one a cycle while its core is ready.
    * - ``core_reset``
      - ``core_reset`` with ``rst_n`` in mid-traffic, ``START`` during and
        right after it, and a park mask written during it, then ``errors_2``
-       with ``rst_n`` 0 to 48 cycles after a ``PARK_MASK`` write
+       with ``rst_n`` 0 to 48 cycles after a ``PARK_MASK`` write. Last,
+       ``workload`` with ``PARK_MASK`` 0 at an L2 latency of 8 cycles and
+       110 resets of 4 to 8 cycles, 0 to 21 cycles after the eighth header,
+       each with the ``hclk`` phase moved by 390 ps. ``STATUS``,
+       ``PARK_STATUS``, ``ERROR_LOG`` and the counters must read 0 once
+       ``CORE_RESET`` has read 0 and 40 ``hclk`` cycles have passed.
    * - ``ahb_reset``
      - ``ahb_reset`` with ``hresetn`` right after ``START`` and in
        mid-traffic

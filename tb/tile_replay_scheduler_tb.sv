@@ -250,6 +250,9 @@ module tile_replay_scheduler_tb;
     end
 
     // AHB clock at 2.5 ns with a phase offset and up to 20 ps of jitter a period
+    // A run may move the phase against clk by stretching one low phase by
+    // hclk_shift_ps.
+    int hclk_shift_ps = 0;
     initial begin
         int jitter_ps;
         #0.37;
@@ -257,7 +260,8 @@ module tile_replay_scheduler_tb;
             hclk = 1'b1;
             #1.25;
             hclk = 1'b0;
-            jitter_ps = int'($urandom_range(40)) - 20;
+            jitter_ps = int'($urandom_range(40)) - 20 + hclk_shift_ps;
+            hclk_shift_ps = 0;
             #(1.25 + jitter_ps / 1000.0);
         end
     end
@@ -2802,6 +2806,68 @@ module tile_replay_scheduler_tb;
         // A clean replay from the start
         run_clean("core_reset replay after rst_n", 30000);
         run_reset_during_snapshot();
+        run_short_resets();
+    endtask
+
+    // Short core resets in mid-traffic with PARK_MASK 0
+    // With a tile-job issuing in most cycles a status snapshot is nearly
+    // always owed, and no park mask sent again after the reset forces a new
+    // one. rst_n is held low for 4 to 8 cycles and falls 0 to 21 cycles after
+    // the eighth header of a replay, which covers the snapshot handshake's
+    // round trip (specification, Clock crossing), and each reset meets an
+    // hclk phase moved by 390 ps. Once CORE_RESET reads 0 and 40 hclk cycles
+    // have passed, the register file must show the idle core domain
+    // (interface, Registers).
+    task automatic run_short_resets();
+        localparam int DELAYS = 22;
+        localparam int REPEATS = 5 * DELAYS;
+        logic [31:0] data;
+        logic [11:0] registers [6];
+        string       names [6];
+        string       what;
+        string       stale;
+        int          length;
+        int          delay;
+        registers = '{STATUS, PARK_STATUS, ERROR_LOG, JOB_COUNT, RECORD_COUNT, PASS_COUNT};
+        names = '{"STATUS", "PARK_STATUS", "ERROR_LOG", "JOB_COUNT", "RECORD_COUNT", "PASS_COUNT"};
+        default_behaviour();
+        load_case("workload");
+        park(8'h00, 400);
+
+        // LIST_BASE keeps its value through rst_n, so each replay needs only START
+        u_l2.latency = 8;
+        register_write(LIST_BASE_LO, {list_base[31:5], 5'd0});
+        register_write(LIST_BASE_HI, {24'd0, list_base[39:32]});
+        for (int i = 0; i < REPEATS; i++) begin
+            length = 4 + i / DELAYS;
+            delay = i % DELAYS;
+            what = $sformatf("core_reset: rst_n low for %0d cycles, %0d cycles after header 8", length, delay);
+            begin_tracking(case_records, 1'b1);
+            expect_first_read = 1'b1;
+            register_write(CONTROL, START);
+            wait_headers(8, 20000, what);
+            hclk_shift_ps = 390;
+            wait_clk(delay);
+            drive_core_reset(1'b0);
+            repeat (length - 1) @(posedge clk);
+            drive_core_reset(1'b1);
+            poll_register(STATUS, CORE_RESET, '0, 40, what, data);
+            repeat (40) @(posedge hclk);
+
+            // Every status register of the idle core domain reads 0
+            stale = "";
+            foreach (registers[k]) begin
+                register_read(registers[k], data);
+                if (data != '0) begin
+                    stale = {stale, $sformatf(" %s %h", names[k], data)};
+                end
+            end
+            if (stale != "") begin
+                sweep_fail($sformatf("%s: 40 hclk cycles after CORE_RESET read 0,%s", what, stale));
+            end
+        end
+        end_sweep("core_reset: short resets with PARK_MASK 0", REPEATS);
+        u_l2.latency = 32;
     endtask
 
     // Read ERROR_LOG, which must show the logged error, or after rst_n also the cleared log
