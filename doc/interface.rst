@@ -114,7 +114,9 @@ Every read is one 256-bit beat: ``axi_arlen`` = 0, ``axi_arsize`` = 5,
 visibility streams and 3 for command segments, and beats of one ID must
 return in order. Beats of different IDs may return in any order.
 ``axi_rlast`` is not used, because every read is one beat. A response of
-SLVERR or DECERR is replay error 7, and its data is discarded.
+SLVERR or DECERR is replay error 7. The data of a faulty header, bin table,
+descriptor or stream beat is discarded; a faulty segment beat's words go to
+their tile-jobs as they returned.
 
 Up to 64 reads are outstanding. ``axi_rready`` falls only when a beat cannot
 be stored. At one L2 latency it falls for a few cycles at most, when stream
@@ -185,8 +187,9 @@ the state that it finds in the core domain, so either outcome can occur.
 ``PENDING``     while a ``CONTROL`` or ``PARK_MASK`` write crosses to the core
                 domain, and while a park mask waits to cross, as it does from
                 a core reset until the mask has crossed after it
-``ABORTED``     once an ``ABORT`` has finished. An ``ABORT`` that reaches the
-                core domain after ``DONE`` is ignored.
+``ABORTED``     once an ``ABORT`` has finished, which waits until the record
+                on ``cpl_data``, if any, has been taken. An ``ABORT`` that
+                reaches the core domain after ``DONE`` is ignored.
 ==============  ============================================================
 
 ``START`` clears ``DONE``, ``ERROR`` and ``ABORTED``.
