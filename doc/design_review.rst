@@ -428,29 +428,53 @@ which every bench run passes.
      - Error 7 on the segment beat of record 2 of an 8-record bin, with every record parsed before any segment beat returned: the faulty beat never reached its core, whose ring write position fell a beat behind, so records 3 to 6 carried the next record's command words and record 7 never issued.
      - serious
      - A faulty segment beat goes to its core's write buffer with the spacing of any other beat, into the ring words reserved for it. Only the tile-jobs whose words lie in that beat carry its data.
-     - error 7 on a segment beat after the whole bin is parsed; the testbench has no such run yet
-     - RTL fixed; testbench run open
+     - ``errors`` (case ``segment_error``: every record's command words against L2, all 8 records returned)
+     - run passes (ffb3234); it fails on the RTL of 6c3362c
    * - R50
      - Pass 0 with draws d0 to d2 in four bins, d0 with ``tile_count`` 1 and two records: the excess record raised error 6 in the cycle it was parsed, so the parser stopped in the middle of the pass and record 6, in the last bin, never issued.
      - serious
      - Each scoreboard entry notes a record beyond its count and reports it with the pass end, where a short count is found, so error 6 always comes after the whole pass is parsed and returned.
-     - error 6 for a draw over its count with bins after its second record; the testbench has no such run yet
-     - RTL fixed; testbench run open
+     - ``errors`` (case ``errors_6_excess``: all 7 records of the pass returned, then the stream stops)
+     - run passes (ffb3234); it fails on the RTL of 6c3362c
    * - R51
      - ``ABORT`` while ``cpl_ready`` holds a record on ``cpl_data``: once every tile-job had completed and every read returned, the flush cleared the output register and ``cpl_valid`` fell without a transfer. With ``cpl_ready`` high, a flush at the edge of the last record's transfer dropped its release pulse, and ``RECORD_COUNT`` stayed one short (3 of 8 such aborts).
      - serious
      - Once the abort waits only for the completion stream, the reorderer starts no further record toward ``cpl_data`` (its credit is withdrawn), and the flush waits until the records on their way and the one on offer have been taken.
-     - ``ABORT`` with ``cpl_ready`` held low on an offered record, and with completions returned during the abort; the testbench has no such run yet
-     - RTL fixed; testbench run open
+     - ``backpressure`` (case ``abort_flush``: ``ABORT`` 1 to 40 cycles into a hold of ``cpl_ready``, completions returned 50 to 200 cycles after ``ABORT``; every run checks that an offered record stays until taken)
+     - run passes (ffb3234); it fails on the RTL of 6c3362c
    * - R52
      - A core that completes a tile-job after its header and then holds ``core_cmd_ready`` low: ``ABORT``, or ``DONE`` followed by ``START``, flushed its slice with 7 of 8 command words unsent, and the next replay's header reached that core as one of its words.
      - serious
      - Each prefetcher registers ``slice_sending`` while words of an issued tile-job are in its read stages, output buffer or port register. The abort's flush and the end of the replay wait until it is low on every core.
-     - ``ABORT`` and ``DONE`` with command words owed to a core that completed early; the testbench has no such run yet
-     - RTL fixed; testbench run open
+     - ``backpressure`` (cases ``abort_words`` and ``done_words``, and aborts at random cycles with cores that complete at the header)
+     - run passes (ffb3234); it fails on the RTL of 6c3362c
    * - R53
      - ``PARK_MASK`` 0, tile-jobs issuing in most cycles, ``rst_n`` low for 4 to 8 ``clk`` cycles at random: the reset dropped a snapshot request that the register file, seeing the reset late, still acknowledged. The core side took that acknowledge for its first snapshot after the reset and dropped it uncaptured, so ``STATUS`` kept reading BUSY and the counters their old values (2 to 5 of 48 resets).
      - serious
      - The core reset no longer drops the snapshot request. It is held until its own acknowledge, so no acknowledge is stale and the held registers never reload while the register file captures them. Only ``hresetn`` drops it.
-     - short core resets swept across the snapshot handshake with ``PARK_MASK`` 0; the testbench has no such run yet
-     - RTL fixed; testbench run open
+     - ``core_reset`` (110 resets of 4 to 8 cycles with ``PARK_MASK`` 0, 0 to 21 cycles after a header, the ``hclk`` phase moved each time)
+     - run passes (ffb3234); it fails on the RTL of 6c3362c
+   * - R54
+     - An AXI error taken while a faulty header or bin entry waits for the bins ahead of it: the reader logs error 7 and the parse error is never logged (``error_code_next`` gives a waiting faulty record priority, then the response error; header and bin entry errors need the parser running).
+     - minor
+     - Not mended. The specification states the behaviour: a waiting faulty record's error is logged, a waiting header or bin entry fault is not, and error 7 is.
+     - found by reading the RTL; no run
+     - open
+   * - R55
+     - Passes in flight that share draw indices: error 6's pass is found by matching the draw against the head pass's first draw after the head has moved on, so it can be logged with pass P + 1 or P + 2 instead of P.
+     - minor
+     - Not mended. The descriptor store stays right in that case, since registration reads go ahead of writes in order.
+     - found by reading the RTL; no run
+     - open
+   * - R56
+     - After a short core reset with a snapshot handshake open, the first clean snapshot arrives 14 to 15 ``hclk`` cycles after ``CORE_RESET`` reads 0, against the interface's 16.
+     - minor
+     - None needed within the interface's bound; the margin is one to two cycles.
+     - ``core_reset`` reads the registers 40 ``hclk`` cycles after ``CORE_RESET`` reads 0, so it does not measure the margin
+     - open (margin only)
+   * - R57
+     - The command handshake of the crossing may have the race of R53 in the other direction, after a short ``hresetn`` alone while a ``CONTROL`` write crosses.
+     - unknown
+     - Not examined beyond reading; no change.
+     - no run (``ahb_reset`` does not sweep short resets across the handshake)
+     - open
