@@ -7,7 +7,8 @@ flops in, and ideal clocks until the clock tree is built. Hold before the
 clock tree is read at the fast corner with ideal clocks and is repaired only
 after the tree. After the tree, slack comes from global route parasitics
 until the run is routed. A dash means that the stage that gives the figure was not
-reached. Each run that decided something has a record beside this file.
+reached. Each run that decided something has a record beside this file, and the
+weaknesses that later runs mended are in `history.rst <history.rst>`_.
 
 .. list-table::
    :header-rows: 1

@@ -126,10 +126,6 @@ at 5af0a25); they have not been run on the RTL of 42f4f56.
 - The reader's rules after an L2 stall, at latencies above 48 cycles and
   with stream beats of varying latency are stated in the specification
   from reasoning (design review rows R23, R29 to R31); no run covers them.
-- Global routing needed 29 extra iterations at the notch's inner corner
-  while the clock tree's root nets kept their double-spacing rule (runs p5,
-  p7 and p8). The tree is now built without it (`flow/back.mk`), and
-  global route clears its overflow in 8 (runs p9 to p11).
 - The setup repair at global route stopped twice with GRT-0229 (an edge
   usage of 65535) after undoing buffer removals (runs p9 and p10). It now
   runs without buffer removal, and run p11 ended without the stop; the
@@ -156,23 +152,6 @@ at 5af0a25); they have not been run on the RTL of 42f4f56.
   Run p16's detailed route left one M2 spacing violation beside
   obstructions at the edge of the rows, from iteration 6 to the end of its
   64 iterations.
-- extract_parasitics takes the router's patches off the wires. Runs p12 to
-  p14 extracted on the routed database before it was written, and their
-  GDS broke V1.M2.EN.2 (48,679 places in run p14), the M2 and M3 corner
-  spacings and V1.S.3, lacked M2 items, and sign-off's routing check found
-  corner spacing and end-of-line misses. On five sample windows of run
-  p14's route database streamed with its patches, the kit's deck found
-  none of the judged rules. The routed report now runs after the fill step
-  has written its database, and on run p15's final database sign-off's
-  drc, lvs and routing groups passed every check.
-- The scoreboard entries' `ready` registers missed setup by up to 22.8 ps
-  after routing (run p16; 37.7 ps in run p14, 9.8 ps in run p17); in run
-  p18 setup passes at SS by 11.98 ps, at a prefetch buffer register fed
-  from `core_cmd_ready[2]`. With the tree balanced,
-  the capturing clock still arrives about 45 ps before the launching
-  `compare_masks_q` clock, and the 5% derates on the two clock paths,
-  which part near the root, cost about 38 ps after reconvergence
-  pessimism. The entry's ready logic takes 1,129 ps of the 1,250 ps cycle.
 - The balanced tree is deep: the clk registers' mean arrival at SS is
   609.5 ps on run p20's routed database (`make clock-insertion`; 620.8 ps
   on run p16's), through up to thirteen chain buffers in front of a leaf,
@@ -199,27 +178,6 @@ at 5af0a25); they have not been run on the RTL of 42f4f56.
   scoreboard entries and the crossing; on run p16 27 scoreboard `wait_q`
   clock pins arrive more than 62.5 ps after the mean (none is a port
   register).
-- In run p16 the SRAM clock pins joined the wrapper leaf nearest each
-  macro after the balancing. Both reorder bank SRAMs hung on a leaf whose
-  buffer is 59.4 and 26.0 um from their clock pins, and two registers on
-  that leaf read 86.7 ps of clock slew at TT (the limit is 60). The
-  prefetch SRAMs' write data inputs missed hold by up to 4.6 ps at FF
-  after routing. Since 16046ed each SRAM clock pin hangs behind a buffer
-  of its own that the balancing treats as a leaf, and the hold repairs
-  give the SRAM clock pins 10 ps more hold uncertainty; the tree stage of
-  run p17 kept the balancing target at 693.5 ps and left hold at +4.8 ps
-  (run p16: +0.8 ps). On run p17's routed layout the flow's own
-  extraction read setup -9.8 ps (2 endpoints) and hold -16.3 ps at a
-  scoreboard entry's scan input, with no SRAM input among the ten worst
-  hold endpoints and no detailed route violation; sign-off read the same
-  ([record](runs/p17-sram-clock-buffers.rst)).
-- The clock tree builder placed leaf buffers over SRAMs and in the notch,
-  and legalization moved them to the macros' and the notch's edges (run
-  p11: 192 clock nets with their driver more than 25 um from the mean
-  place of their sinks). The tree stage now moves such buffers back beside
-  their loads (157 in run p16, 43 still over 25 um after legalization) and
-  splits the leaves whose clock pins read over 50 ps of slew on placement
-  parasitics (11 nets in run p16).
 - The routed block passes sign-off with small margins: hold +7.58 ps at
   FF and setup +12.41 ps at SS (run p19). Timed flat inside a chip, hold
   of a block of this kind reads a few picoseconds worse than alone, which
