@@ -1,0 +1,99 @@
+Run p26: the RTL with the fault repairs, rebuilt to the GDS
+===========================================================
+
+``make finish`` from an empty build folder in a checkout of 6045948 of its
+own, on 8 threads (detailed routing on 14), with nothing else running
+during detailed routing. Its RTL is the RTL after the throughput changes
+with the repairs of review rows R49 to R53 (a faulty segment beat steered
+to its core, a record beyond ``tile_count`` reported at the pass end, the
+completion stream held before an abort's flush, flush and DONE waiting for
+every slice's words, the snapshot request held through a core reset). The
+flow's scripts and settings are those of run p24. Later commits up to the
+sign-off run change only the bench, its cases and the documents, not the
+RTL, the constraints or the flow.
+
+Figures
+-------
+
+Read from the flow's reports and logs (``3_place_repair.rpt``,
+``4_cts_repair.rpt``, ``5_grt_repair.rpt``, ``5_3_routed.rpt``,
+``vt_swap.rpt`` and the stage logs in build/flow).
+
+=============================================  ===============  ===============
+figure                                         run p20          run p26
+                                               (frozen RTL)
+=============================================  ===============  ===============
+cells synthesized                              159,982 (p5)     167,711
+cells, buffers and ties aside (size check)     \-               151,070
+placement, setup at SS, ideal clocks           +3.1 ps          +21.8 ps
+clock balance: clk group means at SS           \-               648.8 to
+                                                                690.1 ps
+chain buffers (clk and hclk)                   2,015            2,051
+hold buffers, tree stage                       9,657            9,595
+tree stage after repair: setup / hold          +2.3 / +4.8 ps   +0.2 / +7.3 ps
+global route overflow                          0                0 (25.84% used)
+slew repair at global route                    229 buffers      302 buffers
+hold buffers, global route repair              402              263
+global route: setup / hold after the repair    +21.8 / +7.4 ps  +25.9 / +8.0 ps
+detailed route violations by iteration         49,666, 5,365,   50,828, 5,566,
+                                               3,117, 75, 7,    3,272, 64, 14,
+                                               7, 3, 0          5, 0
+routed report (5_3): setup / hold              +16.06 / -0.56   +17.96 / -6.65
+threshold voltage ECO swaps                    261 (p24)        128
+after the ECO: setup at SS                     +15.13 ps        +17.96 ps
+after the ECO: hold at FF / TT / SS            +8.01 / +11.29   +7.36 / +13.83
+                                               / +18.60 ps      / +20.97 ps
+pins over 90% of their slew limit after it     1 (313.5 ps)     0
+=============================================  ===============  ===============
+
+Before the ECO, hold read -6.65 ps at FF, -3.64 ps at TT and -0.64 ps at SS.
+The ECO's 128 swaps (118 capture scan flops from the L to the R flavor, 10
+AO21 and OR4 gates toward a slower flavor) took every hold path positive.
+One FF path stays at +7.36 ps, under the 8 ps that the ECO aims at: its
+rounds 2 and 3 found no swap for it that kept setup (``vt_swap.rpt``).
+
+Worst setup path at global route (SS)::
+
+    u_reader.bin_offer_tile[2] -> u_distributor.cost[78]
+    660.1  launch clock; 23-load and 15-load buffers on the offered tile
+    the distributor's cost compare and least-loaded select, 1754.3 arrival
+    580.3  capture clock (80 ps earlier than the launch)
+    +25.9  slack
+
+Stage times (elapsed, from the flow's log): synthesis 5 min, floorplan 2,
+placement 17, clock tree 21, global route with its repair 23, detailed
+route 40, fill step with the routed report 5, final stages with the ECO
+16; 7,635 s in all. Detailed routing peaked at 26.5 GB.
+
+Pictures
+--------
+
+.. image:: images/p26-routed.png
+   :width: 600
+
+The routed block (the flow's final picture).
+
+.. image:: images/p26-congestion.png
+   :width: 600
+
+Global route congestion (the flow's final picture).
+
+Sign-off
+--------
+
+``signoff run signoff/tile_replay_scheduler.toml --record`` on this
+database, both modes and every corner, 12 threads, started at e032c8b.
+
+Own checks
+----------
+
+``make -k own-checks`` on this database, at e032c8b:
+
+- ``scan-check``: SCAN CHECK PASSED, 17 chains return their patterns
+  (33,581 scan flops traced).
+- ``reset-check``: RESET CHECK PASSED, 4 runs with no unknown control in 48
+  clk and 48 hclk cycles.
+- ``slvt-check``: 3.88% of the standard cells are SLVT, at most 32%.
+- ``utilization-check``: 58.27% over the L-shaped core (standard cells
+  26,440.0 um2, taps 215.2, SRAMs 8,426.9 over 60,201.1), 5.27 points above
+  the planned 53%.

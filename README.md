@@ -9,32 +9,39 @@ to the command processor in API order. It is one flat block,
 `tile_replay_scheduler`, in ASAP7 at 800 MHz, with twelve 256x64 SRAMs and an
 L-shaped outline.
 
-![Routed design, run p18, from the flow's final picture](runs/images/p18-routed.png)
+![Routed design, run p26, from the flow's final picture](runs/images/p26-routed.png)
 
 The block is **not signed off**. The three throughput goals are open: the
 worst of the workload's ten variants gives 0.9887 tile-jobs, 0.9887
-completions and 255.67 bits a cycle against 1.0, 1.0 and 256, and the RTL
-that reaches these figures has not yet been taken through the flow. Since
-the RTL freeze at 63ea86d the RTL has changed for failing goals and
+completions and 255.67 bits a cycle against 1.0, 1.0 and 256 (bench at
+ffb3234), each with a row of its own in `signoff/pending`. The clk mean
+insertion at SS, which the specification derives at 400 ps, is open too.
+
+The present layout is run p26 ([record](runs/p26-fault-repairs.rst)): the
+RTL after the throughput changes and the repairs of review rows R49 to R53,
+taken from an empty build folder to the GDS at 6045948, with no detailed
+route violation, setup +17.96 ps at SS and hold +7.36 ps at FF, +13.83 ps
+at TT and +20.97 ps at SS in the flow's own extraction after the threshold
+voltage ECO. The whole sign-off run on this database has not ended at this
+commit, so the table's sign-off rows still name the frozen RTL's runs p19
+and p20.
+
+Since the RTL freeze at 63ea86d the RTL has changed for failing goals and
 failing tests only: the reader's read arbitration, a job queue of 20
 entries per core, the reorderer's head taken first and carried through its
 read stages, registration that reads every descriptor from the descriptor
-store, and two faults found at short L2 latency (review rows R20 to R48 in
-`doc/design_review.rst`). The changed specification was reviewed against
-the requirements before the RTL changed. On the new RTL, synthesis gives
-167,720 cells and placement meets setup at SS with ideal clocks (+1.3 ps);
-the testbench, coverage (99.72% of lines) and mutants (50 of 50) pass
-(`signoff run --only design,bench,coverage,mutants` at 42f4f56).
-
-The routed figures below are those of the frozen RTL. Run p19's whole
-sign-off run (`signoff run signoff/tile_replay_scheduler.toml --record`,
-both modes, every corner, 12 threads, 8,678 s) ended **SIGNOFF OPEN**: 27
-groups passed and goals was the only open one, with setup +12.41 ps at SS,
-hold +7.58 ps at FF and clock pin slew 44.89 ps at TT
-([record](runs/p19-hold-margin.rst)). Run p20 made the same database again
-from an empty build folder on a new machine, with the same figures at
-every stage ([record](runs/p20-rebuild.rst)). The records of every run are
-listed in [runs/index.rst](runs/index.rst).
+store, two faults found at short L2 latency, and five design faults found
+at the ports (a faulty segment beat, a record beyond its draw's
+`tile_count`, the abort's flush on the completion stream, command words
+owed at a flush or DONE, and the snapshot after a short core reset); each
+has its row, failing case and covering run in `doc/design_review.rst`
+(rows R20 to R53). On the RTL of run p26, the testbench (15 of 15),
+coverage (99.73% of lines, 99.11% of branches) and mutants (30 of 30, and
+20 of 20 in control logic) pass (`signoff run --only
+lock,design,bench,coverage,mutants` at ffb3234), and the eleven gate-level
+runs pass on run p26's synthesized netlist from three random starts and
+from all ones (`signoff run --only size,gatesim` at ffb3234). The
+records of every run are listed in [runs/index.rst](runs/index.rst).
 
 ## Targets
 
@@ -48,45 +55,38 @@ units hold in flops (run p1 gives the split by unit).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile-jobs issued a cycle, less any rise of the records outstanding, worst of the ten workload variants | at least 1.0 | 0.9887 (open) | bench `test=workload`, 7909c0d on the RTL of 6c3362c |
-| completions returned a cycle, worst of the ten workload variants | at least 1.0 | 0.9887 (open) | bench `test=workload`, 7909c0d on the RTL of 6c3362c |
-| bits fetched a cycle, worst of the ten workload variants | at least 256 | 255.67 (open) | bench `test=workload`, 7909c0d on the RTL of 6c3362c |
-| head latency | at most 7 cycles | 4 | bench `test=latency`, 63ea86d |
-| setup at SS, placed, ideal clocks | slack at least 0 | +1.3 ps on the RTL of 95f9185 (+3.1 ps on the frozen RTL) | `make place` at 95f9185, [p7](runs/p7-global-route-repair.rst) |
-| setup at SS after the clock tree, global route parasitics | slack at least 0 | -11.1 ps, TNS -50.0 ps (open: scoreboard entry `ready` registers) | [p11](runs/p11-first-routed.rst) |
-| hold at FF after the clock tree, global route parasitics | slack at least 0 | -1.8 ps after 151 hold buffers at global route | [p11](runs/p11-first-routed.rst) |
+| tile-jobs issued a cycle, less any rise of the records outstanding, worst of the ten workload variants | at least 1.0 | 0.9887 (open) | bench `test=workload`, ffb3234 (RTL of run p26) |
+| completions returned a cycle, worst of the ten workload variants | at least 1.0 | 0.9887 (open) | bench `test=workload`, ffb3234 (RTL of run p26) |
+| bits fetched a cycle, worst of the ten workload variants | at least 256 | 255.67 (open) | bench `test=workload`, ffb3234 (RTL of run p26) |
+| head latency | at most 7 cycles | 4 | bench `test=latency`, ffb3234 |
+| setup at SS, placed, ideal clocks | slack at least 0 | +21.8 ps | [p26](runs/p26-fault-repairs.rst) |
+| setup at SS after the clock tree, global route parasitics | slack at least 0 | +25.9 ps, TNS 0 | [p26](runs/p26-fault-repairs.rst) |
+| hold at FF after the clock tree, global route parasitics | slack at least 0 | +8.0 ps after 263 hold buffers at global route | [p26](runs/p26-fault-repairs.rst) |
 | setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +12.41 ps at SS (function mode), hold +11.29 ps at TT and +7.58 ps at FF (both modes) | `signoff run`, [p19](runs/p19-hold-margin.rst) |
 | port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 29.5 ps at SS, 0 of 1,300 over | `signoff run`, [p19](runs/p19-hold-margin.rst) |
 | clock pin slew at TT, routed | at most 60 ps | 44.89 ps, 0 of 32,370 pins over | `signoff run`, [p19](runs/p19-hold-margin.rst) |
 | clk mean insertion at SS, routed (specification) | at most 400 ps, registers' 1st to 99th percentile within 62.5 ps | 609.5 ps (open), 52.0 ps | `make clock-insertion` on run p20's route ([p24](runs/p24-typical-corner-eco.rst)) |
-| global route overflow | none | none (25.79% of M2 to M7 used) | [p18](runs/p18-far-leaves.rst) |
-| SLVT share of cells | at most 32% | 4.27% on the final database | `make slvt-check` on [p19](runs/p19-hold-margin.rst) |
+| global route overflow | none | none (25.84% of M2 to M7 used) | [p26](runs/p26-fault-repairs.rst) |
+| SLVT share of cells | at most 32% | 3.88% on the final database | `make slvt-check` on [p26](runs/p26-fault-repairs.rst) |
 | power with every core parked | at most 15% of full load | 10.45% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
 | power with two cores busy | at most 40% of full load | 36.73% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
 | static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.57% on VDD and 1.45% on VSS at full load (1.96% and 1.81% at 1.25 times) in sign-off's static analysis from the bump array, each SRAM counted at 1.5 mW or more (estimate, typical-only SRAM view) | `make ir-report`, [p20](runs/p20-hand-off.rst) |
-| cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 167,720 synthesized (open; 159,982 on the frozen RTL in [p5](runs/p5-frozen-rtl.rst)) | `make synth` and `signoff run --only size` at 95f9185 |
+| cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 151,070, buffers and ties aside (167,711 synthesized) | `signoff run --only size` at ffb3234 on run p26's netlist |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um; 54.5% on the RTL of 95f9185 | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst); `make place` and `make check-floorplan` at 95f9185 |
-| utilization over the L, final database | (53% planned) | 56.52%, taps and repair buffers in, fill out | `make utilization-check` on [p19](runs/p19-hold-margin.rst) |
-| detailed route violations | none | 0 after iteration 7 of the one detailed route; sign-off's routing group: 0 violations, opens and shorts | [p18](runs/p18-far-leaves.rst) |
-| setup and hold at SS, TT and FF, routed, flow's extraction | slack at least 0 (8 ps of hold aimed at) | setup +15.13 ps, hold +8.01 ps at FF, +11.29 ps at TT after the threshold voltage ECO's 261 swaps (before it +16.06 and -0.56 ps) | [p24](runs/p24-typical-corner-eco.rst) on run p20's route |
+| utilization over the L, final database | (53% planned) | 58.27%, taps and repair buffers in, fill out | `make utilization-check` on [p26](runs/p26-fault-repairs.rst) |
+| detailed route violations | none | 0 after iteration 6 of the one detailed route | [p26](runs/p26-fault-repairs.rst) |
+| setup and hold at SS, TT and FF, routed, flow's extraction | slack at least 0 (8 ps of hold aimed at) | setup +17.96 ps, hold +7.36 ps at FF, +13.83 ps at TT and +20.97 ps at SS after the threshold voltage ECO's 128 swaps (before it +17.96 and -6.65 ps) | [p26](runs/p26-fault-repairs.rst) |
 
 ## Known weaknesses
 
-These were found by runs, probes or reading, and are not yet mended. The
-mutation run catches all 50 mutants it draws (49 fail a run and one hangs
-it), among them the reorderer write buffer's `!read_first_q` term, which the
-`latency` run's bank scheduling check now catches, and coverage reaches
-99.72% of lines and 99.10% of branches (`signoff run --only
-design,bench,coverage,mutants` at 42f4f56). The eleven gate-level runs pass
-on the synthesized netlist of run p7 (`signoff run --only coverage,gatesim`
-at 5af0a25); they have not been run on the RTL of 42f4f56.
+These were found by runs, probes or reading, and are not yet mended.
 
 - The three throughput goals stay short on the worst of the workload's ten
   variants (specification, Throughput measurement): 0.9887 tile-jobs,
   0.9887 completions and 255.67 bits a cycle, all on `workload_budget` with
   the cores completing 24 cycles after the last word, against 0.9929 to
-  0.9983 and 255.71 to 255.94 on the other nine (bench at 7909c0d on the
-  RTL of 6c3362c). The tile-job figure is the tile-jobs issued less any
+  0.9983 and 255.71 to 255.94 on the other nine (bench at ffb3234, the RTL of
+  run p26). The tile-job figure is the tile-jobs issued less any
   rise of the records outstanding over the window: the `workload` case
   with the cores at 24 cycles issues 1.0011 a cycle and is judged at
   0.9983. In the worst variant's 6,214
