@@ -274,3 +274,13 @@ weaknesses that later runs mended are in `history.rst <history.rst>`_.
      - \-
      - 30,379 (synthesis)
      - the RTL after the throughput changes, 167,720 cells synthesized; clk mean insertion at SS 714.1 ps at the tree stage; stopped at global route as planned
+   * - `p26 <p26-fault-repairs.rst>`_
+     - 6045948
+     - GDS, final stages with the ECO
+     - +17.96 (flow's extraction)
+     - 0
+     - +7.36 (FF), +13.83 (TT)
+     - 0 (25.84% used)
+     - 0
+     - 30,399 (synthesis)
+     - the RTL with the repairs of review rows R49 to R53, rebuilt from an empty build folder; 128 ECO swaps; 151,070 cells, buffers and ties aside
