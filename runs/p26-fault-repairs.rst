@@ -97,3 +97,25 @@ Own checks
 - ``utilization-check``: 58.27% over the L-shaped core (standard cells
   26,440.0 um2, taps 215.2, SRAMs 8,426.9 over 60,201.1), 5.27 points above
   the planned 53%.
+- ``scan-check`` shift: 17 chains (16 of 2,068 to 2,082 flops on clk, one
+  of 283 on hclk), 0 of 64 bits wrong in each.
+- ``power-check`` at TT on the final netlist with extracted parasitics:
+
+  ========  ===================  ======  ========  ========  ======  =======  =======  ========
+  run       window (ns)          cycles  total mW  clock mW  seq mW  comb mW  leak mW  SRAMs mW
+  ========  ===================  ======  ========  ========  ======  =======  =======  ========
+  workload  2,281.2 to 8,051.2   4,616   85.111    27.951    23.722  9.953    0.223    23.492
+  idle      101.7 to 2,600.6     1,999   7.697     4.907     1.097   0.147    0.266    1.547
+  partial   1,573.8 to 3,873.8   1,840   31.380    11.503    7.417   2.490    0.247    9.970
+  ========  ===================  ======  ========  ========  ======  =======  =======  ========
+
+  POWER CHECK PASSED: idle at 9.98% and partial at 34.74% of full load
+  (at most 15% and 40%). The workload window is that of the first of the
+  workload run's ten replays, the case ``workload`` at a completion delay
+  of 24 cycles.
+- ``clock-insertion``: clk registers at SS 584.6 / 611.6 / 636.7 ps
+  (minimum, mean, maximum; 1st to 99th percentile 592.2 to 628.8 ps), up
+  to 19 tree cells in front of a register; at FF 347.7 / 363.3 / 380.2 ps;
+  hclk at SS 161.4 / 170.6 / 184.4 ps. CLOCK INSERTION CHECK FAILED at SS:
+  the mean is above the specification's 400 ps (pending row
+  ``clock-insertion``); it passes at FF.

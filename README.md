@@ -65,11 +65,11 @@ units hold in flops (run p1 gives the split by unit).
 | setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +12.41 ps at SS (function mode), hold +11.29 ps at TT and +7.58 ps at FF (both modes) | `signoff run`, [p19](runs/p19-hold-margin.rst) |
 | port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 29.5 ps at SS, 0 of 1,300 over | `signoff run`, [p19](runs/p19-hold-margin.rst) |
 | clock pin slew at TT, routed | at most 60 ps | 44.89 ps, 0 of 32,370 pins over | `signoff run`, [p19](runs/p19-hold-margin.rst) |
-| clk mean insertion at SS, routed (specification) | at most 400 ps, registers' 1st to 99th percentile within 62.5 ps | 609.5 ps (open), 52.0 ps | `make clock-insertion` on run p20's route ([p24](runs/p24-typical-corner-eco.rst)) |
+| clk mean insertion at SS, routed (specification) | at most 400 ps, registers' 1st to 99th percentile within 62.5 ps | 611.6 ps (open), 36.6 ps | `make clock-insertion` on [p26](runs/p26-fault-repairs.rst) |
 | global route overflow | none | none (25.84% of M2 to M7 used) | [p26](runs/p26-fault-repairs.rst) |
 | SLVT share of cells | at most 32% | 3.88% on the final database | `make slvt-check` on [p26](runs/p26-fault-repairs.rst) |
-| power with every core parked | at most 15% of full load | 10.45% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
-| power with two cores busy | at most 40% of full load | 36.73% on the final netlist with extracted parasitics | `make power-check` on [p19](runs/p19-hold-margin.rst) |
+| power with every core parked | at most 15% of full load | 9.98% on the final netlist with extracted parasitics | `make power-check` on [p26](runs/p26-fault-repairs.rst) |
+| power with two cores busy | at most 40% of full load | 34.74% on the final netlist with extracted parasitics | `make power-check` on [p26](runs/p26-fault-repairs.rst) |
 | static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.57% on VDD and 1.45% on VSS at full load (1.96% and 1.81% at 1.25 times) in sign-off's static analysis from the bump array, each SRAM counted at 1.5 mW or more (estimate, typical-only SRAM view) | `make ir-report`, [p20](runs/p20-hand-off.rst) |
 | cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 151,070, buffers and ties aside (167,711 synthesized) | `signoff run --only size` at ffb3234 on run p26's netlist |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um; 54.5% on the RTL of 95f9185 | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst); `make place` and `make check-floorplan` at 95f9185 |
