@@ -283,4 +283,4 @@ weaknesses that later runs mended are in `history.rst <history.rst>`_.
      - 0 (25.84% used)
      - 0
      - 30,399 (synthesis)
-     - the RTL with the repairs of review rows R49 to R53, rebuilt from an empty build folder; 128 ECO swaps; 151,070 cells, buffers and ties aside
+     - the RTL with the repairs of review rows R49 to R53, rebuilt from an empty build folder; 128 ECO swaps; 151,070 cells, buffers and ties aside; sign-off: SIGNOFF FAIL, 26 groups pass, goals open, ir fails (VSS 2.55%)

@@ -82,7 +82,50 @@ Sign-off
 --------
 
 ``signoff run signoff/tile_replay_scheduler.toml --record`` on this
-database, both modes and every corner, 12 threads, started at e032c8b.
+database, both modes and every corner, 12 threads, started at e032c8b
+(5,436 s in all). Its last line::
+
+    SIGNOFF FAIL tile_replay_scheduler (not signed off): 26 passed; failed: ir;
+    open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The tool's lines for the figures that decide (report.json)::
+
+    slack hold/func/FF pass 0.007363 ns, u_reorderer.g_port[5].u_port.skid_data_q[3]/QN
+                                        to u_scoreboard.u_desc_low.write_data_q[2]/SI
+    slack setup/func/SS pass 0.017964 ns, u_scoreboard.compare_masks_q[48]/QN
+                                        to u_scoreboard.g_entry[33].u_entry.ready/D
+    slack hold/func/TT pass 0.013833 ns; hold/func/SS pass 0.020974 ns
+    clocks port_skew/func/SS/clk pass 0.024776 ns (at most 0.0625), 0 of 1298 over
+    clocks slew/func/TT pass 33.83 ps (at most 60), 0 of 33588 pins over
+    electrical slew/func/SS pass 0 pins over; worst 0.2762 ns (at most 0.32)
+    routing rules pass 0 violations; opens 0 of 177702; shorts 0
+    lvs opens pass 0 of 177704 nets open; drc deck pass, 258 rules
+    power total pass 98.29 mW on the run test=workload, mode func, corner TT
+    ir drop/VDD pass 1.408 % (at most 2.4), 9.86 mV at g_core[4].u_prefetch.u_sram.u_macro
+    ir drop/VSS fail 2.5461 % (at most 2.4), 17.8 mV at
+                clkbuf_4_5__f_g_core[1].u_prefetch.slice_clk (36.18, 58.86)
+    goals: bench_jobs_per_cycle 0.9887, bench_completions_per_cycle 0.9887,
+           bench_fetch_bits_per_cycle 255.67 (open on their pending rows);
+           head latency and die area pass
+
+The shift mode reads the same hold slacks. Groups gatesim (22 of 22, the
+synthesized and the final netlist, from three random starts and all
+ones), equiv, crossings, lvs, drc, grid, placement, macros, structure,
+rtl, bench, coverage and mutants pass.
+
+The VSS drop sits in one row of cells at y = 58.86 um, x = 34 to 41 um
+(24 supply pins over 2.4% in ``ir/VSS.voltage.csv``): the first VSS rail
+above the SRAMs of cores 0 and 1, whose top edge is at 56.78 um. Read from
+the database: the core grid's M5 straps over that span start at 58.84 um,
+at the SRAM grid's 2 um halo, and the M2 to M5 via stacks begin on the
+rail above (59.40 um), so this rail is fed along M1 and M2 from the
+straps beyond the SRAMs' width. In this run the leaf buffer
+``clkbuf_4_5__f_g_core[1].u_prefetch.slice_clk`` and hold buffers sit on
+it. Run p20, with the same grid, read 1.45% on VSS. The miss stands in
+``signoff/pending`` until the grid or the placement at the SRAMs' halo is
+changed in a layout run.
+
+``runs/signoff.csv`` holds this run's 27 figures (written by ``--record``).
 
 Own checks
 ----------

@@ -11,20 +11,26 @@ L-shaped outline.
 
 ![Routed design, run p26, from the flow's final picture](runs/images/p26-routed.png)
 
-The block is **not signed off**. The three throughput goals are open: the
-worst of the workload's ten variants gives 0.9887 tile-jobs, 0.9887
-completions and 255.67 bits a cycle against 1.0, 1.0 and 256 (bench at
-ffb3234), each with a row of its own in `signoff/pending`. The clk mean
-insertion at SS, which the specification derives at 400 ps, is open too.
+The block is **not signed off**. Run p26's whole sign-off run
+(`signoff run signoff/tile_replay_scheduler.toml --record`, both modes,
+every corner) ended **SIGNOFF FAIL**: 26 groups passed, goals is open and
+ir failed ([record](runs/p26-fault-repairs.rst)). Open, each with its row
+in `signoff/pending`:
 
-The present layout is run p26 ([record](runs/p26-fault-repairs.rst)): the
-RTL after the throughput changes and the repairs of review rows R49 to R53,
-taken from an empty build folder to the GDS at 6045948, with no detailed
-route violation, setup +17.96 ps at SS and hold +7.36 ps at FF, +13.83 ps
-at TT and +20.97 ps at SS in the flow's own extraction after the threshold
-voltage ECO. The whole sign-off run on this database has not ended at this
-commit, so the table's sign-off rows still name the frozen RTL's runs p19
-and p20.
+- the three throughput goals: the worst of the workload's ten variants
+  gives 0.9887 tile-jobs, 0.9887 completions and 255.67 bits a cycle
+  against 1.0, 1.0 and 256 (bench at ffb3234);
+- the static drop on VSS: 2.55% at full load against 2.4%, in one row of
+  cells just above the SRAMs of cores 0 and 1, where that rail has no via
+  to the straps over the SRAMs' width (VDD reads 1.41%);
+- the clk mean insertion at SS: 611.6 ps against the specification's
+  400 ps.
+
+Run p26 is the RTL after the throughput changes and the repairs of review
+rows R49 to R53, taken from an empty build folder to the GDS at 6045948:
+no detailed route violation, setup +17.96 ps at SS, hold +7.36 ps at FF,
++13.83 ps at TT and +20.97 ps at SS in sign-off's timing, which equals
+the flow's own extraction after the threshold voltage ECO.
 
 Since the RTL freeze at 63ea86d the RTL has changed for failing goals and
 failing tests only: the reader's read arbitration, a job queue of 20
@@ -62,15 +68,15 @@ units hold in flops (run p1 gives the split by unit).
 | setup at SS, placed, ideal clocks | slack at least 0 | +21.8 ps | [p26](runs/p26-fault-repairs.rst) |
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | +25.9 ps, TNS 0 | [p26](runs/p26-fault-repairs.rst) |
 | hold at FF after the clock tree, global route parasitics | slack at least 0 | +8.0 ps after 263 hold buffers at global route | [p26](runs/p26-fault-repairs.rst) |
-| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +12.41 ps at SS (function mode), hold +11.29 ps at TT and +7.58 ps at FF (both modes) | `signoff run`, [p19](runs/p19-hold-margin.rst) |
-| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 29.5 ps at SS, 0 of 1,300 over | `signoff run`, [p19](runs/p19-hold-margin.rst) |
-| clock pin slew at TT, routed | at most 60 ps | 44.89 ps, 0 of 32,370 pins over | `signoff run`, [p19](runs/p19-hold-margin.rst) |
+| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +17.96 ps at SS (function mode), hold +7.36 ps at FF, +13.83 ps at TT and +20.97 ps at SS (both modes) | `signoff run`, [p26](runs/p26-fault-repairs.rst) |
+| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 24.8 ps at SS, 0 of 1,298 over | `signoff run`, [p26](runs/p26-fault-repairs.rst) |
+| clock pin slew at TT, routed | at most 60 ps | 33.83 ps, 0 of 33,588 pins over | `signoff run`, [p26](runs/p26-fault-repairs.rst) |
 | clk mean insertion at SS, routed (specification) | at most 400 ps, registers' 1st to 99th percentile within 62.5 ps | 611.6 ps (open), 36.6 ps | `make clock-insertion` on [p26](runs/p26-fault-repairs.rst) |
 | global route overflow | none | none (25.84% of M2 to M7 used) | [p26](runs/p26-fault-repairs.rst) |
 | SLVT share of cells | at most 32% | 3.88% on the final database | `make slvt-check` on [p26](runs/p26-fault-repairs.rst) |
 | power with every core parked | at most 15% of full load | 9.98% on the final netlist with extracted parasitics | `make power-check` on [p26](runs/p26-fault-repairs.rst) |
 | power with two cores busy | at most 40% of full load | 34.74% on the final netlist with extracted parasitics | `make power-check` on [p26](runs/p26-fault-repairs.rst) |
-| static IR drop at 1.25 times full load | at most 3% (2.4% at full load) | 1.57% on VDD and 1.45% on VSS at full load (1.96% and 1.81% at 1.25 times) in sign-off's static analysis from the bump array, each SRAM counted at 1.5 mW or more (estimate, typical-only SRAM view) | `make ir-report`, [p20](runs/p20-hand-off.rst) |
+| static IR drop at full load | at most 2.4% (3% at 1.25 times full load) | 1.41% on VDD, 2.55% on VSS (open) at 98.29 mW, each SRAM counted at 1.5 mW or more (estimate, typical-only SRAM view) | `signoff run`, [p26](runs/p26-fault-repairs.rst) |
 | cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 151,070, buffers and ties aside (167,711 synthesized) | `signoff run --only size` at ffb3234 on run p26's netlist |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um; 54.5% on the RTL of 95f9185 | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst); `make place` and `make check-floorplan` at 95f9185 |
 | utilization over the L, final database | (53% planned) | 58.27%, taps and repair buffers in, fill out | `make utilization-check` on [p26](runs/p26-fault-repairs.rst) |
@@ -141,10 +147,9 @@ These were found by runs, probes or reading, and are not yet mended.
   no pin and adds no wire, so it cannot mend a miss that needs a new
   buffer. Since run p24 it reads TT as well as the slow and fast corners
   (the final stage alone loads TT, from the Makefile's finish target),
-  and it may swap a hold path's capture flop; on run p20's route it then
-  left hold at +8.01 ps at FF, +11.29 ps at TT and +18.60 ps at SS, setup
-  at +15.13 ps, with 261 swaps, six of them on drivers of pins over 90% of
-  their slew limit. No repair that changes wires follows the route: a repair that takes
+  and it may swap a hold path's capture flop; on run p26's route it
+  made 128 swaps and left hold at +7.36 ps at FF, +13.83 ps at TT and
+  +20.97 ps at SS, setup at +17.96 ps. No repair that changes wires follows the route: a repair that takes
   the wires off only the changed nets made the router count 1.9 million
   violations at 20% of its first iteration (run p14's probe), and one that
   routes every net again costs a whole detailed route. Run p14's and run
@@ -153,14 +158,14 @@ These were found by runs, probes or reading, and are not yet mended.
   obstructions at the edge of the rows, from iteration 6 to the end of its
   64 iterations.
 - The balanced tree is deep: the clk registers' mean arrival at SS is
-  609.5 ps on run p20's routed database (`make clock-insertion`; 620.8 ps
-  on run p16's), through up to thirteen chain buffers in front of a leaf,
+  611.6 ps on run p26's routed database (`make clock-insertion`; 609.5 ps
+  on run p20's), with up to 19 tree cells in front of a register,
   against the 400 ps that the specification derives (Clock tree, under
   Clocks, resets and modes), so the derates weigh more on every path whose
   clock paths part early. The chain buffers in front of the clock gates
   toggle in every run, and the idle power rose from 8.0% to 10.6% of full
-  load (run p14 to p16; 10.45% in run p18). The tree's hold repair
-  inserted 9,657 buffers in run p20. The tree builder's own trunk brings
+  load (run p14 to p16; 9.98% in run p26). The tree's hold repair
+  inserted 9,595 buffers in run p26. The tree builder's own trunk brings
   its leaves to 338 ps and its registers to 390 ps at SS, and it hangs
   every gate at that level, so each gated branch (218 to 288 ps below its
   gate for a core slice) comes on top. Runs p21 to p23 placed the gates
@@ -178,12 +183,11 @@ These were found by runs, probes or reading, and are not yet mended.
   scoreboard entries and the crossing; on run p16 27 scoreboard `wait_q`
   clock pins arrive more than 62.5 ps after the mean (none is a port
   register).
-- The routed block passes sign-off with small margins: hold +7.58 ps at
-  FF and setup +12.41 ps at SS (run p19). Timed flat inside a chip, hold
-  of a block of this kind reads a few picoseconds worse than alone, which
-  is why the threshold voltage ECO aims at 8 ps of hold since run p19 (3
-  ps in run p18, which left +3.07 ps). Four FF hold paths stay between
-  7.58 and 8 ps, where no swap was allowed.
+- The routed block passes timing with small margins: hold +7.36 ps at FF
+  and setup +17.96 ps at SS (run p26). Timed flat inside a chip, hold of a
+  block of this kind reads a few picoseconds worse than alone, which is
+  why the threshold voltage ECO aims at 8 ps of hold. One FF hold path
+  stays at 7.36 ps, for which the ECO found no swap that kept setup.
 - `rst_n` is timed only by a `set_max_delay` of 1,250 ps that ignores
   clock latency, in both modes, with an input delay of 625 ps counted from
   the clock's edge at the port. Counted from the mean clock arrival, as
@@ -197,13 +201,9 @@ These were found by runs, probes or reading, and are not yet mended.
   the notch's inner corner, so their trees cross the narrowest part of the
   L (run p7). Run p23 split these and 24 more gates in two at the corner,
   and setup and hold then missed at global route; that change was not kept.
-- The worst data slew on the routed layout is 311.1 ps at SS against 320
-  (sign-off on run p19, the flow's extraction on run p20): a BUFx10 that
-  drives the 99 loads of `g_core[7].u_prefetch.beat_read_q[1]`, which grew
-  by 18% from the global route repair's estimate, and whose wire sets its
-  slew, so a faster buffer leaves it at 313.5 ps (run p24). The repair now
-  aims 30% under the limit (was 20%), which took that net to 205.6 ps at
-  global route in run p23; no routed run has confirmed it yet.
+- The worst data slew on the routed layout is 276.2 ps at SS against 320
+  (sign-off on run p26; 311.1 ps on run p19), with the global route
+  repair aiming 30% under the limit.
 - Scan chains cut from the bottom of the serpentine end 220 to 270 um from
   their ports on the top edge (run p5), which their half-period budget
   has so far covered.
@@ -235,16 +235,15 @@ These were found by runs, probes or reading, and are not yet mended.
   run p20's globally placed database). A whole `bash .ci/run` from a fresh
   clone of 405bc82, with an empty home and build folder, passed in 2,993 s
   on this machine while other jobs used about half of its cores.
-- The flow from an empty build folder to the GDS takes about three hours
-  and a quarter (run p18, from the flow's logs: synthesis 8 minutes,
-  floorplan 3, placement 27, clock tree 28, global route with its repair
-  42, detailed route 68, fill 5, final stages with the ECO 16), the whole
-  sign-off run 2 to 2.5 hours on 12 threads (7,245 s in run p18 and
-  8,678 s in run p19, which shared the machine with the own checks; in
-  run p18 the exceptions group ended 58 minutes after the group before it,
-  while the timer went through the ports one at a time at SS), and the own
-  checks about half an hour, so `make signoff` from an empty build folder
-  takes about six hours.
+- The flow from an empty build folder to the GDS took 7,635 s in run p26
+  with nothing else on the machine during detailed routing (synthesis 5
+  minutes, floorplan 2, placement 17, clock tree 21, global route with its
+  repair 23, detailed route 40, fill 5, final stages with the ECO 16). The
+  whole sign-off run took about 5,400 s on 12 threads beside the own
+  checks (the constrained group alone ended 40 minutes after the group
+  before it), and the own checks about an hour, so `make signoff` from an
+  empty build folder takes about four and a half hours, more with the
+  hand-off views.
 
 ## Tools
 
