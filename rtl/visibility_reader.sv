@@ -195,6 +195,7 @@ module visibility_reader #(
     logic        response_error_now;
     logic        count_error_now;
     logic [15:0] count_error_pass;
+    logic [15:0] check_pass_q;
     logic [7:0]  stream_ahead;
     logic [3:0]  bin_entry_bad;
     logic        bin_buffer_fault;
@@ -618,20 +619,20 @@ module visibility_reader #(
     assign record_finish = running && record_error_q && !classify_q && (ahead_q & core_bin_valid_q) == 16'd0 && count_hold_q == 3'd0;
     assign error_now = response_error_now || count_error_now || record_finish || bin_error_now || header_error_now;
 
-    // Find the pass of a count error from its draw index
-    always_comb begin
-        logic [7:0] head_offset;
-        logic [7:0] next_offset;
-        head_offset = count_error_draw - table_first_draw_q[head_parity];
-        next_offset = count_error_draw - table_first_draw_q[!head_parity];
-        if (table_valid_q[head_parity] && head_offset < {2'b00, table_draw_count_q[head_parity]}) begin
-            count_error_pass = parse_pass_q;
-        end else if (table_valid_q[!head_parity] && next_offset < {2'b00, table_draw_count_q[!head_parity]}) begin
-            count_error_pass = parse_pass_q + 16'd1;
-        end else begin
-            count_error_pass = parse_pass_q - 16'd1;
+    // Take the pass of a count error from the pass end that raised it
+    // The check runs on the pass marked parsed by head_done, whose number is
+    // kept here. Passes in flight may take the same draw indices, so the
+    // draw index of the error cannot name its pass. The next pass end waits
+    // for count_hold_q to run out, after the check has reported.
+    always_ff @(posedge clk) begin
+        if (clear || start_now) begin
+            check_pass_q <= 16'd0;
+        end else if (head_done) begin
+            check_pass_q <= parse_pass_q;
         end
     end
+
+    assign count_error_pass = check_pass_q;
 
     // Pick the error to log
     // A pending record error was found first, so it wins over any other.
