@@ -37,7 +37,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid over each SRAM's M4 supply pins
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2 2 2 2}
+# Its halo {left bottom right top} is where the core grid's shapes stop.
+# Above and below an SRAM it is 1 um, inside the rows' 2 um halo
+# (MACRO_ROWS_HALO_Y in flow/config.mk), so that the vertical M5 straps run
+# past the first rail of the rows over the SRAM's width with room for the
+# via enclosure, and every rail there gets its M2 to M5 stacks. With 2 um the
+# straps ended on the first rail and took no via to it: over the width of
+# each of the twelve SRAMs one rail was fed from the ends alone. Beside an
+# SRAM the rails are horizontal and cross the straps beyond the halo, so the
+# sides keep 2 um, clear of the SRAM's pins.
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2 1 2 1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
