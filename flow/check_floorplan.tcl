@@ -199,6 +199,74 @@ foreach inst [$block getInsts] {
 }
 rule [expr {$intruders == 0}] "no standard cell in an SRAM's halo ($intruders found)"
 
+# Supply vias on the rails beside each SRAM
+# The rows above and below an SRAM carry their M1 and M2 rails over its
+# width, and every rail there must take M2 to M5 via stacks from the core
+# grid's straps at their pitch (5.4 um in flow/scripts/pdn.tcl): the widest
+# run of a rail over the SRAM's width without a via, ends included, stays
+# within one pitch and a half. A rail fed from beyond the SRAM's ends alone
+# drops too far at full load.
+set strap_pitch_um 5.4
+proc rail_via_xs {block y x0 x1} {
+    set xs {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} continue
+                set via [$shape getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getTechVia]
+                }
+                if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M2"} continue
+                if {[$shape yMin] > $y || [$shape yMax] < $y} continue
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                if {$x >= $x0 && $x <= $x1} {
+                    lappend xs $x
+                }
+            }
+        }
+    }
+    return [lsort -integer $xs]
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set above {}
+    set below {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+        if {[$row_box yMin] >= [$box yMax]} {
+            lappend above [$row_box yMin]
+        }
+        if {[$row_box yMax] <= [$box yMin]} {
+            lappend below [$row_box yMax]
+        }
+    }
+    set rails {}
+    if {[llength $above]} {
+        set row_bottom [tcl::mathfunc::min {*}$above]
+        lappend rails $row_bottom [expr {$row_bottom + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    }
+    if {[llength $below]} {
+        set row_top [tcl::mathfunc::max {*}$below]
+        lappend rails $row_top [expr {$row_top - [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    }
+    rule [expr {[llength $rails] == 4}] "[$inst getName] has rows above and below it"
+    foreach y $rails {
+        set xs [rail_via_xs $block $y $x0 $x1]
+        set widest 0
+        set last $x0
+        foreach x [concat $xs [list $x1]] {
+            set widest [expr {max($widest, $x - $last)}]
+            set last $x
+        }
+        rule [expr {$widest <= 1.5 * $strap_pitch_um * $units}] \
+            "the rail at [format %.3f [expr {$y / $units}]] um beside [$inst getName] takes [llength $xs] M2 vias over its width, at most [format %.2f [expr {$widest / $units}]] um apart"
+    }
+}
+
 # Soft blockages in the channels between SRAMs
 # Each gap under 20 um between vertically neighbouring SRAMs must be covered.
 set soft {}
