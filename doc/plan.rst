@@ -1204,8 +1204,7 @@ holds exactly the records of passes 2 to n - 3: 4,608 records in the cases
 of 24 tiles (576 records a pass, w = 2.87 words, see Fetch) and 6,144 in
 ``workload_budget``.
 
-The records figure is the records returned in the window over its cycles,
-and the bits figure is 256 times the beats taken on R over the same cycles.
+The records figure is the records returned in the window over its cycles.
 The tile-jobs figure is the tile-jobs issued in the window less any rise of
 the records outstanding from the window's start to its end, over the
 window's cycles. The 512-record window bounds the records outstanding, so
@@ -1213,6 +1212,20 @@ in steady state the block issues at the rate at which it returns records,
 and a rise across the window is issue ahead of the returns that the block
 cannot keep up. A fall is not added. The run also prints the tile-jobs
 issued a cycle without that correction.
+
+The bits figure is taken the same way, from the beats fetched ahead of the
+records returned. At any cycle of a replay these are the beats taken on R
+since the replay began less the records returned on the completion
+stream since then. Every pass of the variants fetches exactly one beat per
+tile-job, so each returned record accounts for one fetched beat. The bits
+figure is 256 times the beats taken on R in the window, less any rise of the
+beats fetched ahead from the window's start to its end, over the window's
+cycles. A fall is not added. The 512-record window bounds how far the fetch
+can run ahead of the returns, so a rise is fetch that the block cannot keep
+up. Both counts are taken over the same cycles, so the figure comes to 256
+times the lesser of the beats and the records in the window, over its cycles.
+The run also prints the bits fetched a cycle without that correction, and
+the beats fetched ahead at the window's start, middle and end.
 
 Two passes are left out at each end. In the first two the read pipeline and
 the reorderer fill, and the records outstanding (issued on a command port and

@@ -413,10 +413,11 @@ module tile_replay_scheduler_tb;
     realtime     window_time [3];
     int          next_pass_mark = 0;
 
-    // Workload figures by variant: tile-jobs as judged, records and bits a cycle
+    // Workload figures by variant: tile-jobs and bits as judged, records a cycle
     string       variant_label [WORKLOAD_VARIANTS];
     real         variant_figure [WORKLOAD_VARIANTS][3];
     real         variant_issued [WORKLOAD_VARIANTS];
+    real         variant_fetched [WORKLOAD_VARIANTS];
     longint      variant_cycles [WORKLOAD_VARIANTS];
     longint      variant_records [WORKLOAD_VARIANTS];
     realtime     variant_window_time [2];
@@ -2105,6 +2106,8 @@ module tile_replay_scheduler_tb;
         $display("%swindow: records outstanding (issued, not yet returned) %0d at the start, %0d at the middle, %0d at the end",
                  prefix, window_headers[0] - window_records[0], window_headers[2] - window_records[2],
                  window_headers[1] - window_records[1]);
+        $display("%swindow: beats fetched ahead of the records returned %0d at the start, %0d at the middle, %0d at the end",
+                 prefix, beats_ahead(0), beats_ahead(2), beats_ahead(1));
         count = '{0, 0, 0};
         for (int i = 0; i < LOSS_CAUSES; i++) begin
             count[i <= ISSUE_BETWEEN_BINS ? 0 : i <= RECORD_IN_BLOCK ? 1 : 2] += window_lost[1][i] - window_lost[0][i];
@@ -2221,6 +2224,25 @@ module tile_replay_scheduler_tb;
         return real'(window_headers[1] - window_headers[0] - rise) / real'(window_cycle[1] - window_cycle[0]);
     endfunction
 
+    // Beats taken on R since the replay began less the records returned since
+    // then, at one point of the window. Every pass of the workload fetches
+    // exactly one beat per tile-job, so each returned record accounts for one beat.
+    function automatic longint beats_ahead(int point);
+        return window_beats[point] - replay_start_beats - window_records[point];
+    endfunction
+
+    // Bits a cycle as the goal judges them: a rise of the beats fetched ahead
+    // of the records returned is taken off the beats, as for the tile-jobs,
+    // because the fetch cannot run ahead of the returns for long.
+    function automatic real judged_bits_rate();
+        longint rise;
+        rise = beats_ahead(1) - beats_ahead(0);
+        if (rise < 0) begin
+            rise = 0;
+        end
+        return 256.0 * real'(window_beats[1] - window_beats[0] - rise) / real'(window_cycle[1] - window_cycle[0]);
+    endfunction
+
     // First record of a pass, or the record count after the last pass
     function automatic int pass_first_record(int pass_number);
         return pass_number < pass_first_bin.size() ? bin_first_position[pass_first_bin[pass_number]] : case_records;
@@ -2260,8 +2282,9 @@ module tile_replay_scheduler_tb;
         variant_label[variant] = label;
         variant_figure[variant][0] = judged_jobs_rate();
         variant_figure[variant][1] = window_rate(1, 0, 1);
-        variant_figure[variant][2] = 256.0 * window_rate(2, 0, 1);
+        variant_figure[variant][2] = judged_bits_rate();
         variant_issued[variant] = window_rate(0, 0, 1);
+        variant_fetched[variant] = 256.0 * window_rate(2, 0, 1);
         variant_cycles[variant] = window_cycle[1] - window_cycle[0];
         variant_records[variant] = window_records[1] - window_records[0];
         if (variant == 0) begin
@@ -2296,9 +2319,9 @@ module tile_replay_scheduler_tb;
             end
         end
         for (int v = 0; v < WORKLOAD_VARIANTS; v++) begin
-            $display("workload variant %0d, %s: %0.4f tile-jobs a cycle (%0.4f issued), %0.4f records, %0.2f bits, %0d records in %0d cycles",
+            $display("workload variant %0d, %s: %0.4f tile-jobs a cycle (%0.4f issued), %0.4f records, %0.2f bits (%0.2f fetched), %0d records in %0d cycles",
                      v, variant_label[v], variant_figure[v][0], variant_issued[v], variant_figure[v][1], variant_figure[v][2],
-                     variant_records[v], variant_cycles[v]);
+                     variant_fetched[v], variant_records[v], variant_cycles[v]);
         end
         $display("workload: worst of %0d variants: %0.4f tile-jobs a cycle (%s), %0.4f records (%s), %0.2f bits (%s)",
                  WORKLOAD_VARIANTS, worst[0], variant_label[worst_variant[0]], worst[1], variant_label[worst_variant[1]],
