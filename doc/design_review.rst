@@ -26,7 +26,7 @@ Faults in the first plan
      - serious
      - Single-beat segment reads on one ID, in rotation over cores, at most one grant per core in four cycles, ring words reserved before the AR, a skid buffer on R.
      - ``workload`` (``fetch_bits_per_cycle`` at 256 with ``axi_rready`` high in the window), ``backpressure``
-     - runs pass; ``axi_rready`` high in every variant's steady window, but 255.67 of 256 bits a cycle at worst (open, 7909c0d)
+     - runs pass; ``axi_rready`` high in every variant's steady window, but 253.12 of 256 bits a cycle at worst, less the rise of the beats fetched ahead of the records returned (255.67 fetched), so held to the completions (open, 31c8f42)
    * - R2
      - The fetch budget left out descriptors, headers and partly used beats, so full throughput was out of reach.
      - serious

@@ -18,8 +18,8 @@ ir failed ([record](runs/p26-fault-repairs.rst)). Open, each with its row
 in `signoff/pending`:
 
 - the three throughput goals: the worst of the workload's ten variants
-  gives 0.9887 tile-jobs, 0.9887 completions and 255.67 bits a cycle
-  against 1.0, 1.0 and 256 (bench at ffb3234);
+  gives 0.9887 tile-jobs, 0.9887 completions and 253.12 bits a cycle
+  against 1.0, 1.0 and 256 (bench at 31c8f42);
 - the static drop on VSS: 2.55% at full load against 2.4%, in one row of
   cells just above the SRAMs of cores 0 and 1, where that rail has no via
   to the straps over the SRAMs' width (VDD reads 1.41%);
@@ -61,9 +61,9 @@ units hold in flops (run p1 gives the split by unit).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile-jobs issued a cycle, less any rise of the records outstanding, worst of the ten workload variants | at least 1.0 | 0.9887 (open) | bench `test=workload`, ffb3234 (RTL of run p26) |
-| completions returned a cycle, worst of the ten workload variants | at least 1.0 | 0.9887 (open) | bench `test=workload`, ffb3234 (RTL of run p26) |
-| bits fetched a cycle, worst of the ten workload variants | at least 256 | 255.67 (open) | bench `test=workload`, ffb3234 (RTL of run p26) |
+| tile-jobs issued a cycle, less any rise of the records outstanding, worst of the ten workload variants | at least 1.0 | 0.9887 (open) | bench `test=workload`, 31c8f42 (RTL of d67f250) |
+| completions returned a cycle, worst of the ten workload variants | at least 1.0 | 0.9887 (open) | bench `test=workload`, 31c8f42 (RTL of d67f250) |
+| bits fetched a cycle, less any rise of the beats fetched ahead of the records returned, worst of the ten workload variants | at least 256 | 253.12 (open) | bench `test=workload`, 31c8f42 (RTL of d67f250) |
 | head latency | at most 7 cycles | 4 | bench `test=latency`, ffb3234 |
 | setup at SS, placed, ideal clocks | slack at least 0 | +21.8 ps | [p26](runs/p26-fault-repairs.rst) |
 | setup at SS after the clock tree, global route parasitics | slack at least 0 | +25.9 ps, TNS 0 | [p26](runs/p26-fault-repairs.rst) |
@@ -89,13 +89,17 @@ These were found by runs, probes or reading, and are not yet mended.
 
 - The three throughput goals stay short on the worst of the workload's ten
   variants (specification, Throughput measurement): 0.9887 tile-jobs,
-  0.9887 completions and 255.67 bits a cycle, all on `workload_budget` with
+  0.9887 completions and 253.12 bits a cycle, all on `workload_budget` with
   the cores completing 24 cycles after the last word, against 0.9929 to
-  0.9983 and 255.71 to 255.94 on the other nine (bench at ffb3234, the RTL of
-  run p26). The tile-job figure is the tile-jobs issued less any
+  0.9983 and 254.18 to 255.56 on the other nine (bench at 31c8f42, the RTL of
+  d67f250). The tile-job figure is the tile-jobs issued less any
   rise of the records outstanding over the window: the `workload` case
   with the cores at 24 cycles issues 1.0011 a cycle and is judged at
-  0.9983. In the worst variant's 6,214
+  0.9983. The bits figure is taken the same way from the beats fetched
+  ahead of the records returned: the worst variant takes 6,206 beats on R
+  (255.67 bits a cycle), but the fetch runs 62 beats further ahead of the
+  returns over the window, so it is judged at 6,144 beats, the rate of the
+  completions. In the worst variant's 6,214
   cycles the completion stream returns no record in 70, most of them in
   pass 4: the first record of a pass waits until the count check of the
   pass before ends, so the core of that pass's first bin falls behind the
