@@ -170,6 +170,20 @@ the design holds fewer.
      - draws 0 to 2 in four bins, draw 0 with two records against a
        ``tile_count`` of 1, its second record in bin 1, then a pass of one
        record
+   * - ``errors_6_shared``
+     - 2
+     - 2
+     - 2
+     - 2
+     - two passes that both start at draw index 0, each with draws 0 and 1
+       and one bin of a record of each, draw 1 of pass 0 with a
+       ``tile_count`` of 2
+   * - ``errors_6_shared_pass_0`` to ``errors_6_shared_pass_2``
+     - 4
+     - 2, 4 or 6
+     - all records
+     - 3 each
+     - four passes of that form, the short draw in pass 0, 1 or 2
    * - ``segment_error``
      - 1
      - 8
@@ -309,8 +323,11 @@ tile-job one a cycle while its core is ready.
        mid-traffic
    * - ``errors``
      - ``errors_1`` to ``errors_6``, ``errors_6`` again at an L2 latency of
-       8 cycles, ``errors_4_ahead``, and ``errors_6_excess`` at 32 and 8
-       cycles, each stopped at its fault and aborted. ``dependencies`` with
+       8 cycles, ``errors_4_ahead``, ``errors_6_excess`` at 32 and 8 cycles,
+       ``errors_6_shared``, and ``errors_6_shared_pass_0`` to
+       ``errors_6_shared_pass_2`` at 32 and 8 cycles, each stopped at its
+       fault and aborted. ``ERROR_LOG`` must hold the case's code, pass and
+       index. ``dependencies`` with
        SLVERR on a stream beat, DECERR on a pass header and SLVERR on a
        segment beat in mid-replay, and ``segment_error`` with SLVERR on
        record 2's segment beat after every record has been parsed, which

@@ -3233,6 +3233,19 @@ module tile_replay_scheduler_tb;
         run_error_case("errors_6_excess", 6);
         u_l2.latency = 32;
 
+        // Error 6 in passes on the same draw indices, in the first of two
+        // passes and in each of the first three of four, logged with that pass
+        run_error_case("errors_6_shared", 6);
+        for (int p = 0; p < 3; p++) begin
+            run_error_case($sformatf("errors_6_shared_pass_%0d", p), 6);
+        end
+        u_l2.latency = 8;
+        $display("errors: passes on the same draw indices at an L2 latency of %0d cycles", u_l2.latency);
+        for (int p = 0; p < 3; p++) begin
+            run_error_case($sformatf("errors_6_shared_pass_%0d", p), 6);
+        end
+        u_l2.latency = 32;
+
         // SLVERR on the first stream beat of pass 2, DECERR on the header of pass 3
         load_case("dependencies");
         walk_list();
