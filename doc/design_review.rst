@@ -461,11 +461,11 @@ which every bench run passes.
      - found by reading the RTL; no run
      - open
    * - R55
-     - Passes in flight that share draw indices: error 6's pass is found by matching the draw against the head pass's first draw after the head has moved on, so it can be logged with pass P + 1 or P + 2 instead of P.
+     - Passes 0 and 1 both at ``first_draw`` 0, each with draws 0 and 1 in one bin, draw 1 of pass 0 with a ``tile_count`` of 2 and one record: error 6's pass was found by matching the draw index against the pass tables after the head had moved on, so ``ERROR_LOG`` read 0x00010106 (pass 1) instead of 0x00000106. With four such passes, a short draw in pass 0, 1 or 2 was logged with the pass after it.
      - minor
-     - Not mended. The descriptor store stays right in that case, since registration reads go ahead of writes in order.
-     - found by reading the RTL; no run
-     - open
+     - The reader keeps the pass number at the pass end (``head_done``) that starts the count check and logs error 6 with it. The descriptor store stays right in that case, since registration reads go ahead of writes in order.
+     - ``errors`` (cases ``errors_6_shared`` and ``errors_6_shared_pass_0`` to ``errors_6_shared_pass_2``, at L2 latencies of 32 and 8 cycles: ``ERROR_LOG`` names the short pass)
+     - run passes (3384c75); it fails on 1491e0d
    * - R56
      - After a short core reset with a snapshot handshake open, the first clean snapshot arrives 14 to 15 ``hclk`` cycles after ``CORE_RESET`` reads 0, against the interface's 16.
      - minor
