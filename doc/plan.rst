@@ -1034,7 +1034,10 @@ because the SRAM pins are on M4.
 Signals route on M2 to M7. The power grid has rails on M1 and M2, straps on
 M5 and M6 with a macro grid over each SRAM, straps on M7, and a mesh on M8
 (horizontal) and M9 (vertical) fed from a bump array at a 50 um pitch, VDD
-and VSS in a checkerboard. The notch carries no grid of this block.
+and VSS in a checkerboard. The notch carries no grid of this block. The core
+grid stops 2 um beside each SRAM and 1 um above and below it, inside the
+rows' 2 um halo, so that the vertical M5 straps cross every rail of the rows
+above and below an SRAM over its width and feed it through M2 to M5 vias.
 
 Budgets
 -------
