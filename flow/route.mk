@@ -13,6 +13,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route/grt_prepare.tcl
 # of them, when the run was cut off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
+# Detailed route: M3 keeps off the last track beside the notch's vertical
+# edge, where via landings on that track reach into the notch's spacing
+export PRE_DETAIL_ROUTE_TCL = flow/route/drt_prepare.tcl
+
 # Detailed route: the flow's default of up to 64 iterations, to no
 # violation if it can. The layout is routed once: runs p12 and p13 routed
 # every net a second time after a repair on the routed layout, and their
