@@ -284,3 +284,23 @@ weaknesses that later runs mended are in `history.rst <history.rst>`_.
      - 0
      - 30,399 (synthesis)
      - the RTL with the repairs of review rows R49 to R53, rebuilt from an empty build folder; 128 ECO swaps; 151,070 cells, buffers and ties aside; sign-off: SIGNOFF FAIL, 26 groups pass, goals open, ir fails (VSS 2.55%)
+   * - `p27 <p27-grid-halo.rst>`_
+     - 0219654 (flow at ff6d95a)
+     - GDS, final stages with the ECO
+     - +6.55 (flow's extraction)
+     - 0
+     - +2.89 (FF), +12.30 (TT)
+     - 0 (27.09% used)
+     - 0
+     - 30,362 (synthesis)
+     - the error 6 pass taken from its pass end (R55); the SRAM grid's halo 1 um above and below, so every rail beside an SRAM takes its vias; an M3 blockage beside the notch after the first detailed route kept one marker to the end; 500 ECO swaps; sign-off: SIGNOFF FAIL, 24 groups pass, ir meets the limit (VDD 1.49%, VSS 1.50%) and fails only on its stale pending row, slack fails (hold -1.05 ps at SS on scan_in[3]), clocks fail (port skew 79.5 ps at SS, clock pin slew 78.93 ps at TT), goals open
+   * - `p28 <p28-port-budgets-eco.rst>`_
+     - 0219654 (flow at de8c8b4)
+     - run p27's route; final stages again
+     - +6.55 (flow's extraction)
+     - 0
+     - +2.90 (FF), +3.67 (SS)
+     - 0 (run p27's)
+     - 0 (run p27's)
+     - 30,362 (synthesis)
+     - the threshold voltage ECO reads the constraints again with the routed parasitics, so port budgets count from the routed mean arrival (503 swaps); sign-off not run on it

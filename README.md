@@ -9,28 +9,43 @@ to the command processor in API order. It is one flat block,
 `tile_replay_scheduler`, in ASAP7 at 800 MHz, with twelve 256x64 SRAMs and an
 L-shaped outline.
 
-![Routed design, run p26, from the flow's final picture](runs/images/p26-routed.png)
+![Routed design, run p27, from the flow's final picture](runs/images/p27-routed.png)
 
-The block is **not signed off**. Run p26's whole sign-off run
+The block is **not signed off**. Run p27's whole sign-off run
 (`signoff run signoff/tile_replay_scheduler.toml --record`, both modes,
-every corner) ended **SIGNOFF FAIL**: 26 groups passed, goals is open and
-ir failed ([record](runs/p26-fault-repairs.rst)). Open, each with its row
-in `signoff/pending`:
+every corner) ended **SIGNOFF FAIL**: 24 groups passed, goals is open, and
+ir, slack and clocks failed ([record](runs/p27-grid-halo.rst)). The static
+drop now meets the limit on both rails (VDD 1.49%, VSS 1.50% against 2.4%);
+the ir group failed only on its pending row for the old VSS miss, which is
+removed. Open:
 
-- the three throughput goals: the worst of the workload's ten variants
-  gives 0.9887 tile-jobs, 0.9887 completions and 253.12 bits a cycle
-  against 1.0, 1.0 and 256 (bench at 31c8f42);
-- the static drop on VSS: 2.55% at full load against 2.4%, in one row of
-  cells just above the SRAMs of cores 0 and 1, where that rail has no via
-  to the straps over the SRAMs' width (VDD reads 1.41%);
-- the clk mean insertion at SS: 611.6 ps against the specification's
-  400 ps.
+- hold at SS: -1.05 ps on one path, from `scan_in[3]` to a prefetch
+  register's scan input. The final stage's ECO counted port budgets from a
+  reference pin chosen before routing and read it over 17 ps. Run p28
+  redoes the final stages on run p27's route with the ECO reading the
+  routed port budgets, and ends with hold at +3.67 ps at SS in the flow's
+  own timing ([record](runs/p28-port-budgets-eco.rst)); sign-off has not
+  been run on it;
+- port register clock skew: two port registers of clk, among them
+  `u_crossing.snapshot_record_count[23]`, take their clock 79.5 ps after
+  the mean at SS against 62.5 ps;
+- clock pin slew at TT: 7 of 33,604 clock pins over 60 ps, the worst
+  78.93 ps;
+- the three throughput goals (pending rows in `signoff/pending`): the
+  worst of the workload's ten variants gives 0.9887 tile-jobs, 0.9887
+  completions and 253.12 bits a cycle against 1.0, 1.0 and 256 (bench at
+  31c8f42);
+- the clk mean insertion at SS: 633.5 ps against the specification's
+  400 ps (pending row `clock-insertion`).
 
-Run p26 is the RTL after the throughput changes and the repairs of review
-rows R49 to R53, taken from an empty build folder to the GDS at 6045948:
-no detailed route violation, setup +17.96 ps at SS, hold +7.36 ps at FF,
-+13.83 ps at TT and +20.97 ps at SS in sign-off's timing, which equals
-the flow's own extraction after the threshold voltage ECO.
+Run p27 is the RTL with the error 6 pass taken from its pass end (review
+row R55), with the SRAM grid's halo at 1 um above and below each SRAM so
+that every rail beside an SRAM takes its vias, taken from an empty build
+folder to the GDS. Its first detailed route left one spacing marker beside
+the notch, so an M3 blockage along the notch's vertical edge went in and
+routing was redone from global route: no detailed route violation, setup
++6.55 ps at SS and hold +2.18 ps at FF and +5.43 ps at TT in sign-off's
+timing.
 
 Since the RTL freeze at 63ea86d the RTL has changed for failing goals and
 failing tests only: the reader's read arbitration, a job queue of 20
@@ -39,14 +54,14 @@ read stages, registration that reads every descriptor from the descriptor
 store, two faults found at short L2 latency, and five design faults found
 at the ports (a faulty segment beat, a record beyond its draw's
 `tile_count`, the abort's flush on the completion stream, command words
-owed at a flush or DONE, and the snapshot after a short core reset); each
-has its row, failing case and covering run in `doc/design_review.rst`
-(rows R20 to R53). On the RTL of run p26, the testbench (15 of 15),
-coverage (99.73% of lines, 99.11% of branches) and mutants (30 of 30, and
-20 of 20 in control logic) pass (`signoff run --only
-lock,design,bench,coverage,mutants` at ffb3234), and the eleven gate-level
-runs pass on run p26's synthesized netlist from three random starts and
-from all ones (`signoff run --only size,gatesim` at ffb3234). The
+owed at a flush or DONE, the snapshot after a short core reset, and error
+6's pass when passes in flight share draw indices); each has its row,
+failing case and covering run in `doc/design_review.rst` (rows R20 to
+R55). On the RTL of run p27, the testbench (15 of 15), coverage (99.73% of
+lines, 99.11% of branches) and mutants (30 of 30, and 20 of 20 in control
+logic) pass, and the eleven gate-level runs pass on run p27's synthesized
+and final netlists from three random starts and from all ones (run p27's
+whole sign-off run at ff6d95a). The
 records of every run are listed in [runs/index.rst](runs/index.rst).
 
 ## Targets
@@ -65,23 +80,23 @@ units hold in flops (run p1 gives the split by unit).
 | completions returned a cycle, worst of the ten workload variants | at least 1.0 | 0.9887 (open) | bench `test=workload`, 31c8f42 (RTL of d67f250) |
 | bits fetched a cycle, less any rise of the beats fetched ahead of the records returned, worst of the ten workload variants | at least 256 | 253.12 (open) | bench `test=workload`, 31c8f42 (RTL of d67f250) |
 | head latency | at most 7 cycles | 4 | bench `test=latency`, ffb3234 |
-| setup at SS, placed, ideal clocks | slack at least 0 | +21.8 ps | [p26](runs/p26-fault-repairs.rst) |
-| setup at SS after the clock tree, global route parasitics | slack at least 0 | +25.9 ps, TNS 0 | [p26](runs/p26-fault-repairs.rst) |
-| hold at FF after the clock tree, global route parasitics | slack at least 0 | +8.0 ps after 263 hold buffers at global route | [p26](runs/p26-fault-repairs.rst) |
-| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +17.96 ps at SS (function mode), hold +7.36 ps at FF, +13.83 ps at TT and +20.97 ps at SS (both modes) | `signoff run`, [p26](runs/p26-fault-repairs.rst) |
-| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 24.8 ps at SS, 0 of 1,298 over | `signoff run`, [p26](runs/p26-fault-repairs.rst) |
-| clock pin slew at TT, routed | at most 60 ps | 33.83 ps, 0 of 33,588 pins over | `signoff run`, [p26](runs/p26-fault-repairs.rst) |
-| clk mean insertion at SS, routed (specification) | at most 400 ps, registers' 1st to 99th percentile within 62.5 ps | 611.6 ps (open), 36.6 ps | `make clock-insertion` on [p26](runs/p26-fault-repairs.rst) |
-| global route overflow | none | none (25.84% of M2 to M7 used) | [p26](runs/p26-fault-repairs.rst) |
-| SLVT share of cells | at most 32% | 3.88% on the final database | `make slvt-check` on [p26](runs/p26-fault-repairs.rst) |
-| power with every core parked | at most 15% of full load | 9.98% on the final netlist with extracted parasitics | `make power-check` on [p26](runs/p26-fault-repairs.rst) |
-| power with two cores busy | at most 40% of full load | 34.74% on the final netlist with extracted parasitics | `make power-check` on [p26](runs/p26-fault-repairs.rst) |
-| static IR drop at full load | at most 2.4% (3% at 1.25 times full load) | 1.41% on VDD, 2.55% on VSS (open) at 98.29 mW, each SRAM counted at 1.5 mW or more (estimate, typical-only SRAM view) | `signoff run`, [p26](runs/p26-fault-repairs.rst) |
-| cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 151,070, buffers and ties aside (167,711 synthesized) | `signoff run --only size` at ffb3234 on run p26's netlist |
+| setup at SS, placed, ideal clocks | slack at least 0 | +6.9 ps | [p27](runs/p27-grid-halo.rst) |
+| setup at SS after the clock tree, global route parasitics | slack at least 0 | -9.0 ps, TNS -18.9 ps on four endpoints, after the hold repair (mended on the routed layout by the ECO) | [p27](runs/p27-grid-halo.rst) |
+| hold at FF after the clock tree, global route parasitics | slack at least 0 | +7.0 ps after 1,028 hold buffers at global route | [p27](runs/p27-grid-halo.rst) |
+| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +6.55 ps at SS (function mode), hold +2.18 ps at FF, +5.43 ps at TT and -1.05 ps at SS (fail, one path from `scan_in[3]`; both modes) | `signoff run`, [p27](runs/p27-grid-halo.rst) |
+| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 79.5 ps at SS (fail), 2 of 1,300 over; 71.2 ps at TT and 64.7 ps at FF (fail) | `signoff run`, [p27](runs/p27-grid-halo.rst) |
+| clock pin slew at TT, routed | at most 60 ps | 78.93 ps (fail), 7 of 33,604 pins over | `signoff run`, [p27](runs/p27-grid-halo.rst) |
+| clk mean insertion at SS, routed (specification) | at most 400 ps, registers' 1st to 99th percentile within 62.5 ps | 633.5 ps (open), 52.4 ps | `make clock-insertion` on [p27](runs/p27-grid-halo.rst) |
+| global route overflow | none | none (27.09% of M2 to M7 used) | [p27](runs/p27-grid-halo.rst) |
+| SLVT share of cells | at most 32% | 3.95% on the final database | `make slvt-check` on [p27](runs/p27-grid-halo.rst) |
+| power with every core parked | at most 15% of full load | 10.0% on the final netlist with extracted parasitics | `make power-check` on [p27](runs/p27-grid-halo.rst) |
+| power with two cores busy | at most 40% of full load | 34.7% on the final netlist with extracted parasitics | `make power-check` on [p27](runs/p27-grid-halo.rst) |
+| static IR drop at full load | at most 2.4% (3% at 1.25 times full load) | 1.49% on VDD, 1.50% on VSS at 97.93 mW, each SRAM counted at 1.5 mW or more (estimate, typical-only SRAM view) | `signoff run`, [p27](runs/p27-grid-halo.rst) |
+| cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 150,830, buffers and ties aside (167,322 synthesized) | `signoff run` on [p27](runs/p27-grid-halo.rst) |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um; 54.5% on the RTL of 95f9185 | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst); `make place` and `make check-floorplan` at 95f9185 |
-| utilization over the L, final database | (53% planned) | 58.27%, taps and repair buffers in, fill out | `make utilization-check` on [p26](runs/p26-fault-repairs.rst) |
-| detailed route violations | none | 0 after iteration 6 of the one detailed route | [p26](runs/p26-fault-repairs.rst) |
-| setup and hold at SS, TT and FF, routed, flow's extraction | slack at least 0 (8 ps of hold aimed at) | setup +17.96 ps, hold +7.36 ps at FF, +13.83 ps at TT and +20.97 ps at SS after the threshold voltage ECO's 128 swaps (before it +17.96 and -6.65 ps) | [p26](runs/p26-fault-repairs.rst) |
+| utilization over the L, final database | (53% planned) | 58.44%, taps and repair buffers in, fill out | `make utilization-check` on [p27](runs/p27-grid-halo.rst) |
+| detailed route violations | none | 0 after iteration 6 of the second detailed route (the first left one marker beside the notch to its end) | [p27](runs/p27-grid-halo.rst) |
+| setup and hold at SS, TT and FF, routed, flow's extraction | slack at least 0 (8 ps of hold aimed at) | setup +6.55 ps, hold +2.89 ps at FF, +12.30 ps at TT and +17.52 ps at SS after the threshold voltage ECO's 500 swaps (before it -36.86 and -17.31 ps); run p28: +6.55 ps, hold +2.90, +9.04 and +3.67 ps after 503 swaps with the routed port budgets | [p27](runs/p27-grid-halo.rst), [p28](runs/p28-port-budgets-eco.rst) |
 
 ## Known weaknesses
 
@@ -151,25 +166,30 @@ These were found by runs, probes or reading, and are not yet mended.
   no pin and adds no wire, so it cannot mend a miss that needs a new
   buffer. Since run p24 it reads TT as well as the slow and fast corners
   (the final stage alone loads TT, from the Makefile's finish target),
-  and it may swap a hold path's capture flop; on run p26's route it
-  made 128 swaps and left hold at +7.36 ps at FF, +13.83 ps at TT and
-  +20.97 ps at SS, setup at +17.96 ps. No repair that changes wires follows the route: a repair that takes
+  and it may swap a hold path's capture flop; on run p27's route it
+  made 500 swaps and left hold at +2.89 ps at FF, +12.30 ps at TT and
+  +17.52 ps at SS, setup at +6.55 ps. Since run p28 it reads the
+  constraints again once the routed parasitics are in, so that port
+  budgets count from the routed mean arrival as sign-off's do. No repair that changes wires follows the route: a repair that takes
   the wires off only the changed nets made the router count 1.9 million
   violations at 20% of its first iteration (run p14's probe), and one that
   routes every net again costs a whole detailed route. Run p14's and run
   p16's sign-off read the same worst slacks as the flow's own extraction.
   Run p16's detailed route left one M2 spacing violation beside
   obstructions at the edge of the rows, from iteration 6 to the end of its
-  64 iterations.
+  64 iterations, and run p27's first one a VIA23 on the last M3 track
+  beside the notch, 13 nm from it; since then an M3 blockage one track
+  wide keeps wires off that track (`flow/route/drt_prepare.tcl`).
 - The balanced tree is deep: the clk registers' mean arrival at SS is
-  611.6 ps on run p26's routed database (`make clock-insertion`; 609.5 ps
-  on run p20's), with up to 19 tree cells in front of a register,
+  633.5 ps on run p27's routed database (`make clock-insertion`; 611.6 ps
+  on run p26's, 609.5 ps on run p20's), with up to 20 tree cells in front
+  of a register,
   against the 400 ps that the specification derives (Clock tree, under
   Clocks, resets and modes), so the derates weigh more on every path whose
   clock paths part early. The chain buffers in front of the clock gates
   toggle in every run, and the idle power rose from 8.0% to 10.6% of full
-  load (run p14 to p16; 9.98% in run p26). The tree's hold repair
-  inserted 9,595 buffers in run p26. The tree builder's own trunk brings
+  load (run p14 to p16; 10.0% in run p27). The tree's hold repair
+  inserted 9,540 buffers in run p27. The tree builder's own trunk brings
   its leaves to 338 ps and its registers to 390 ps at SS, and it hangs
   every gate at that level, so each gated branch (218 to 288 ps below its
   gate for a core slice) comes on top. Runs p21 to p23 placed the gates
@@ -187,11 +207,18 @@ These were found by runs, probes or reading, and are not yet mended.
   scoreboard entries and the crossing; on run p16 27 scoreboard `wait_q`
   clock pins arrive more than 62.5 ps after the mean (none is a port
   register).
-- The routed block passes timing with small margins: hold +7.36 ps at FF
-  and setup +17.96 ps at SS (run p26). Timed flat inside a chip, hold of a
-  block of this kind reads a few picoseconds worse than alone, which is
-  why the threshold voltage ECO aims at 8 ps of hold. One FF hold path
-  stays at 7.36 ps, for which the ECO found no swap that kept setup.
+- The routed block's timing margins are small: hold +2.18 ps at FF and
+  setup +6.55 ps at SS in sign-off (run p27), with one SS hold path at
+  -1.05 ps. Timed flat inside a chip, hold of a block of this kind reads a
+  few picoseconds worse than alone, which is why the threshold voltage
+  ECO aims at 8 ps of hold; on run p27's route it found no swap that kept
+  setup for the four FF paths left under that.
+- Run p27's clock tree misses two of sign-off's clock bars that run p26's
+  met: two port registers of clk arrive 79.5 ps after the mean at SS
+  (run p26: 24.8 ps at worst), and 7 clock pins have a slew over 60 ps at
+  TT, the worst 78.93 ps (run p26: 33.83 ps). Their clock nets on the
+  routed layout are not read yet. The threshold voltage ECO never swaps
+  clock tree cells, so it leaves both.
 - `rst_n` is timed only by a `set_max_delay` of 1,250 ps that ignores
   clock latency, in both modes, with an input delay of 625 ps counted from
   the clock's edge at the port. Counted from the mean clock arrival, as
@@ -205,8 +232,8 @@ These were found by runs, probes or reading, and are not yet mended.
   the notch's inner corner, so their trees cross the narrowest part of the
   L (run p7). Run p23 split these and 24 more gates in two at the corner,
   and setup and hold then missed at global route; that change was not kept.
-- The worst data slew on the routed layout is 276.2 ps at SS against 320
-  (sign-off on run p26; 311.1 ps on run p19), with the global route
+- The worst data slew on the routed layout is 296.9 ps at SS and 306.6 ps
+  at FF against 320 (sign-off on run p27; 276.2 ps on run p26), with the global route
   repair aiming 30% under the limit.
 - Scan chains cut from the bottom of the serpentine end 220 to 270 um from
   their ports on the top edge (run p5), which their half-period budget
@@ -239,15 +266,14 @@ These were found by runs, probes or reading, and are not yet mended.
   run p20's globally placed database). A whole `bash .ci/run` from a fresh
   clone of 405bc82, with an empty home and build folder, passed in 2,993 s
   on this machine while other jobs used about half of its cores.
-- The flow from an empty build folder to the GDS took 7,635 s in run p26
-  with nothing else on the machine during detailed routing (synthesis 5
-  minutes, floorplan 2, placement 17, clock tree 21, global route with its
-  repair 23, detailed route 40, fill 5, final stages with the ECO 16). The
-  whole sign-off run took about 5,400 s on 12 threads beside the own
-  checks (the constrained group alone ended 40 minutes after the group
-  before it), and the own checks about an hour, so `make signoff` from an
-  empty build folder takes about four and a half hours, more with the
-  hand-off views.
+- The flow from an empty build folder to the GDS took 8,948 s in run p27's
+  first pass (synthesis to the clock tree 41 minutes; detailed route 39)
+  and 7,635 s in run p26, with nothing else on the machine during
+  detailed routing. The whole sign-off run took 4,760 s on
+  12 threads beside the own checks in run p27 (the constrained group alone
+  ended 37 minutes after the group before it), and the own checks about
+  an hour, so `make signoff` from an empty build folder takes about four
+  and a half hours, more with the hand-off views.
 
 ## Tools
 
