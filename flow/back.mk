@@ -19,7 +19,15 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # with its own delay buffers; flow/back/clock_balance.tcl balances them
 # after the tree is built (run p14: up to fourteen delay buffers in front
 # of short branches, and a spread of 200 ps between branches)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none -no_insertion_delay
+#
+# -dont_use_dummy_load: the builder hangs no dummy loads on its leaves.
+# They served its own balancing, which the flow does not use. Run p27's
+# tree had 2,839 of them (INVx4, SLVT), which the clock buffer moves in
+# flow/back/cts_repair.tcl leave where the builder put them: one lay
+# 68 um from its leaf buffer across an SRAM, its routed wire ran 155 um,
+# and it put 78.93 ps of clock slew at TT on the entry registers of the
+# same leaf, against 60 (sign-off of run p27).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none -no_insertion_delay -dont_use_dummy_load
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/back/final_prepare.tcl
