@@ -14,14 +14,15 @@
 # a faster flavor, a hold miss by swapping them to a slower one. A swap
 # stands only if the endpoint's slack improves and the other kind of slack
 # through the cell and through the cells that drive it stays at its target,
-# or no worse than it was. Clock tree cells are never swapped, so the tree's
+# or no worse than it was. This ECO never swaps clock tree cells, so the tree's
 # balance is kept; a flop is swapped only as a hold path's launch point.
 #
 # The same swaps, towards a faster flavor, mend a pin whose slew is over
 # its Liberty limit, by the cell that drives its net.
 #
 # Each swap is written to the stage's report (vt_swap.rpt), and the stage
-# stops with an error if the parasitics are missing.
+# stops with an error if the parasitics are missing. The clock tree's swaps
+# (flow/final/clock_vt.tcl) run first, with their own report.
 
 namespace eval ::vt_swap {
     # Slack targets in ps (the flow's time unit): sign-off's extraction read
@@ -425,6 +426,16 @@ proc ::vt_swap::run {} {
     # The constraints are read again, as the clock tree stage reads them,
     # with the routed parasitics in.
     set ::clock_tree_built 1
+    foreach sdc $::env(FLOW_SDC_FILES) {
+        source $sdc
+    }
+    set_false_path -hold -from [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+    # The clock tree's own swaps come first (flow/final/clock_vt.tcl); the
+    # constraints are read again after them, since they move the mean
+    # arrival that the port budgets count from
+    source flow/final/clock_vt.tcl
+    ::clock_vt::run
     foreach sdc $::env(FLOW_SDC_FILES) {
         source $sdc
     }
