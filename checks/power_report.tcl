@@ -14,9 +14,10 @@ if {$::env(POWER_SPEF) ne ""} {
     report_parasitic_annotation
 
     # Count the unannotated drivers that drive a load
-    # The tree's dummy loads, unused SRAM outputs and unread input ports
-    # drive nothing, so they carry no parasitics and switch no load. A name
-    # that is not found counts as loaded.
+    # Unused SRAM outputs and unread input ports (and a tree builder's
+    # dummy loads, in trees built with them) drive nothing, so they carry
+    # no parasitics and switch no load. A name that is not found counts as
+    # loaded.
     with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
     set loaded 0
     foreach line [split $unannotated "\n"] {
