@@ -304,3 +304,23 @@ weaknesses that later runs mended are in `history.rst <history.rst>`_.
      - 0 (run p27's)
      - 30,362 (synthesis)
      - the threshold voltage ECO reads the constraints again with the routed parasitics, so port budgets count from the routed mean arrival (503 swaps); sign-off not run on it
+   * - `p29 <p29-no-dummy-loads.rst>`_
+     - 0219654 (flow at 2c90615)
+     - GDS, from the clock tree; final stages with both ECOs
+     - +3.72 (flow's extraction)
+     - 0
+     - +2.14 (FF), +12.43 (TT)
+     - 0 (26.90% used)
+     - 0
+     - 30,362 (synthesis)
+     - the clock tree without the builder's dummy loads; the clock tree ECO took the crossing's sent_clk branch and one entry gate's branch to SLVT (63 swaps, worst port register +76.2 to +47.7 ps at SS); 491 data ECO swaps; two crossing registers 68 to 70 um from their leaf read 61.7 and 61.5 ps of clock slew at TT; sign-off: SIGNOFF FAIL, 25 groups pass, slack passes (setup +3.72 ps, hold +2.14 ps at FF), port registers within 47.6 ps, clocks fail (clock pin slew 61.70 ps at TT on two registers), electrical fails (data slew 372.8 ps at SS on one net round the notch's inner corner), goals open
+   * - `p30 <p30-clock-eco.rst>`_
+     - 0219654 (flow at bc18baf)
+     - run p27's route; final stages again
+     - +6.53 (flow's extraction)
+     - 0
+     - +5.61 (FF), +3.74 (SS)
+     - 0 (run p27's)
+     - 0 (run p27's)
+     - 30,362 (synthesis)
+     - the clock tree ECO on run p27's route: the sent_clk branch to SLVT (40 swaps, worst port register +79.5 to +51.5 ps); the dummy load's wire keeps 85.5 ps of clock slew at SS; not signed off

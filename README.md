@@ -9,43 +9,40 @@ to the command processor in API order. It is one flat block,
 `tile_replay_scheduler`, in ASAP7 at 800 MHz, with twelve 256x64 SRAMs and an
 L-shaped outline.
 
-![Routed design, run p27, from the flow's final picture](runs/images/p27-routed.png)
+![Routed design, run p29, from the flow's final picture](runs/images/p29-routed.png)
 
-The block is **not signed off**. Run p27's whole sign-off run
+The block is **not signed off**. Run p29's whole sign-off run
 (`signoff run signoff/tile_replay_scheduler.toml --record`, both modes,
-every corner) ended **SIGNOFF FAIL**: 24 groups passed, goals is open, and
-ir, slack and clocks failed ([record](runs/p27-grid-halo.rst)). The static
-drop now meets the limit on both rails (VDD 1.49%, VSS 1.50% against 2.4%);
-the ir group failed only on its pending row for the old VSS miss, which is
-removed. Open:
+every corner) ended **SIGNOFF FAIL**: 25 groups passed, goals is open, and
+clocks and electrical failed ([record](runs/p29-no-dummy-loads.rst)).
+Setup and hold pass at every corner in both modes (setup +3.72 ps at SS,
+hold +2.14 ps at FF), the port registers arrive within 47.6 ps of the
+mean against 62.5, and the static drop is 1.44% on VDD and 1.57% on VSS
+against 2.4%. Open:
 
-- hold at SS: -1.05 ps on one path, from `scan_in[3]` to a prefetch
-  register's scan input. The final stage's ECO counted port budgets from a
-  reference pin chosen before routing and read it over 17 ps. Run p28
-  redoes the final stages on run p27's route with the ECO reading the
-  routed port budgets, and ends with hold at +3.67 ps at SS in the flow's
-  own timing ([record](runs/p28-port-budgets-eco.rst)); sign-off has not
-  been run on it;
-- port register clock skew: two port registers of clk, among them
-  `u_crossing.snapshot_record_count[23]`, take their clock 79.5 ps after
-  the mean at SS against 62.5 ps;
-- clock pin slew at TT: 7 of 33,604 clock pins over 60 ps, the worst
-  78.93 ps;
+- clock pin slew at TT: `u_crossing.job_count_q[13]` and `[11]` read
+  61.70 and 61.5 ps against 60. The clock tree stage left them 68 to
+  70 um from the leaf of their small gated branch;
+- data slew: three loads of one net read 372.8 ps at SS (348.6 ps at TT,
+  336.9 ps at FF) against 320. The net runs from a placement repair
+  buffer beside the notch's vertical edge round the notch's inner corner
+  to loads 135 um away, and no repair before routing buffered it;
 - the three throughput goals (pending rows in `signoff/pending`): the
   worst of the workload's ten variants gives 0.9887 tile-jobs, 0.9887
   completions and 253.12 bits a cycle against 1.0, 1.0 and 256 (bench at
   31c8f42);
-- the clk mean insertion at SS: 633.5 ps against the specification's
+- the clk mean insertion at SS: 630.8 ps on run p29 against the specification's
   400 ps (pending row `clock-insertion`).
 
-Run p27 is the RTL with the error 6 pass taken from its pass end (review
-row R55), with the SRAM grid's halo at 1 um above and below each SRAM so
-that every rail beside an SRAM takes its vias, taken from an empty build
-folder to the GDS. Its first detailed route left one spacing marker beside
-the notch, so an M3 blockage along the notch's vertical edge went in and
-routing was redone from global route: no detailed route violation, setup
-+6.55 ps at SS and hold +2.18 ps at FF and +5.43 ps at TT in sign-off's
-timing.
+Run p29 is run p27's RTL and placement (the error 6 pass taken from its
+pass end, review row R55, and the SRAM grid's halo at 1 um above and below
+each SRAM), with the clock tree built again without the tree builder's
+dummy loads, routed with no detailed route violation, and finished by two
+threshold voltage ECOs on the routed database: one on the clock tree, which
+swapped the crossing's late `sent_clk` branch and one entry gate's branch
+to SLVT, and one on the data paths. Run p27 had missed hold at SS by
+1.05 ps, two port registers by 17 ps and the clock pin slew on 7 pins, the
+worst at 78.93 ps; run p29 mends those and shows the two misses above.
 
 Since the RTL freeze at 63ea86d the RTL has changed for failing goals and
 failing tests only: the reader's read arbitration, a job queue of 20
@@ -57,11 +54,11 @@ at the ports (a faulty segment beat, a record beyond its draw's
 owed at a flush or DONE, the snapshot after a short core reset, and error
 6's pass when passes in flight share draw indices); each has its row,
 failing case and covering run in `doc/design_review.rst` (rows R20 to
-R55). On the RTL of run p27, the testbench (15 of 15), coverage (99.73% of
+R55). On the RTL of run p29, the testbench (15 of 15), coverage (99.73% of
 lines, 99.11% of branches) and mutants (30 of 30, and 20 of 20 in control
-logic) pass, and the eleven gate-level runs pass on run p27's synthesized
-and final netlists from three random starts and from all ones (run p27's
-whole sign-off run at ff6d95a). The
+logic) pass, and the eleven gate-level runs pass on run p29's synthesized
+and final netlists from three random starts and from all ones (run p29's
+whole sign-off run at 2c90615). The
 records of every run are listed in [runs/index.rst](runs/index.rst).
 
 ## Targets
@@ -81,22 +78,23 @@ units hold in flops (run p1 gives the split by unit).
 | bits fetched a cycle, less any rise of the beats fetched ahead of the records returned, worst of the ten workload variants | at least 256 | 253.12 (open) | bench `test=workload`, 31c8f42 (RTL of d67f250) |
 | head latency | at most 7 cycles | 4 | bench `test=latency`, ffb3234 |
 | setup at SS, placed, ideal clocks | slack at least 0 | +6.9 ps | [p27](runs/p27-grid-halo.rst) |
-| setup at SS after the clock tree, global route parasitics | slack at least 0 | -9.0 ps, TNS -18.9 ps on four endpoints, after the hold repair (mended on the routed layout by the ECO) | [p27](runs/p27-grid-halo.rst) |
-| hold at FF after the clock tree, global route parasitics | slack at least 0 | +7.0 ps after 1,028 hold buffers at global route | [p27](runs/p27-grid-halo.rst) |
-| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +6.55 ps at SS (function mode), hold +2.18 ps at FF, +5.43 ps at TT and -1.05 ps at SS (fail, one path from `scan_in[3]`; both modes) | `signoff run`, [p27](runs/p27-grid-halo.rst) |
-| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 79.5 ps at SS (fail), 2 of 1,300 over; 71.2 ps at TT and 64.7 ps at FF (fail) | `signoff run`, [p27](runs/p27-grid-halo.rst) |
-| clock pin slew at TT, routed | at most 60 ps | 78.93 ps (fail), 7 of 33,604 pins over | `signoff run`, [p27](runs/p27-grid-halo.rst) |
-| clk mean insertion at SS, routed (specification) | at most 400 ps, registers' 1st to 99th percentile within 62.5 ps | 633.5 ps (open), 52.4 ps | `make clock-insertion` on [p27](runs/p27-grid-halo.rst) |
-| global route overflow | none | none (27.09% of M2 to M7 used) | [p27](runs/p27-grid-halo.rst) |
-| SLVT share of cells | at most 32% | 3.95% on the final database | `make slvt-check` on [p27](runs/p27-grid-halo.rst) |
-| power with every core parked | at most 15% of full load | 10.0% on the final netlist with extracted parasitics | `make power-check` on [p27](runs/p27-grid-halo.rst) |
-| power with two cores busy | at most 40% of full load | 34.7% on the final netlist with extracted parasitics | `make power-check` on [p27](runs/p27-grid-halo.rst) |
-| static IR drop at full load | at most 2.4% (3% at 1.25 times full load) | 1.49% on VDD, 1.50% on VSS at 97.93 mW, each SRAM counted at 1.5 mW or more (estimate, typical-only SRAM view) | `signoff run`, [p27](runs/p27-grid-halo.rst) |
-| cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 150,830, buffers and ties aside (167,322 synthesized) | `signoff run` on [p27](runs/p27-grid-halo.rst) |
+| setup at SS after the clock tree, global route parasitics | slack at least 0 | -19.1 ps, TNS -21.3 ps, after the hold repair (mended on the routed layout by the ECO) | [p29](runs/p29-no-dummy-loads.rst) |
+| hold at FF after the clock tree, global route parasitics | slack at least 0 | +3.9 ps after 1,097 hold buffers at global route | [p29](runs/p29-no-dummy-loads.rst) |
+| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +3.72 ps at SS (function mode), hold +2.14 ps at FF, +12.43 ps at TT and +22.10 ps at SS (both modes) | `signoff run`, [p29](runs/p29-no-dummy-loads.rst) |
+| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 47.6 ps at SS, 42.9 ps at TT and 47.6 ps at FF, after the clock tree ECO (76.2 ps at SS before it, in the flow) | `signoff run`, [p29](runs/p29-no-dummy-loads.rst) |
+| clock pin slew at TT, routed | at most 60 ps | 61.70 ps (fail), 2 of 33,604 pins over | `signoff run`, [p29](runs/p29-no-dummy-loads.rst) |
+| data slew, routed, every corner | at most 320 ps (Liberty) | 372.8 ps at SS (fail), 3 pins of one net over | `signoff run`, [p29](runs/p29-no-dummy-loads.rst) |
+| clk mean insertion at SS, routed (specification) | at most 400 ps, registers' 1st to 99th percentile within 62.5 ps | 630.8 ps (open), 60.0 ps | `make clock-insertion` on [p29](runs/p29-no-dummy-loads.rst) |
+| global route overflow | none | none (26.90% of M2 to M7 used) | [p29](runs/p29-no-dummy-loads.rst) |
+| SLVT share of cells | at most 32% | 3.05% on the final database | `make slvt-check` on [p29](runs/p29-no-dummy-loads.rst) |
+| power with every core parked | at most 15% of full load | 9.9% on the final netlist with extracted parasitics | `make power-check` on [p29](runs/p29-no-dummy-loads.rst) |
+| power with two cores busy | at most 40% of full load | 34.6% on the final netlist with extracted parasitics | `make power-check` on [p29](runs/p29-no-dummy-loads.rst) |
+| static IR drop at full load | at most 2.4% (3% at 1.25 times full load) | 1.44% on VDD, 1.57% on VSS at 95.91 mW, each SRAM counted at 1.5 mW or more (estimate, typical-only SRAM view) | `signoff run`, [p29](runs/p29-no-dummy-loads.rst) |
+| cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 150,830, buffers and ties aside (167,322 synthesized) | `signoff run` on [p29](runs/p29-no-dummy-loads.rst) |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um; 54.5% on the RTL of 95f9185 | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst); `make place` and `make check-floorplan` at 95f9185 |
-| utilization over the L, final database | (53% planned) | 58.44%, taps and repair buffers in, fill out | `make utilization-check` on [p27](runs/p27-grid-halo.rst) |
-| detailed route violations | none | 0 after iteration 6 of the second detailed route (the first left one marker beside the notch to its end) | [p27](runs/p27-grid-halo.rst) |
-| setup and hold at SS, TT and FF, routed, flow's extraction | slack at least 0 (8 ps of hold aimed at) | setup +6.55 ps, hold +2.89 ps at FF, +12.30 ps at TT and +17.52 ps at SS after the threshold voltage ECO's 500 swaps (before it -36.86 and -17.31 ps); run p28: +6.55 ps, hold +2.90, +9.04 and +3.67 ps after 503 swaps with the routed port budgets | [p27](runs/p27-grid-halo.rst), [p28](runs/p28-port-budgets-eco.rst) |
+| utilization over the L, final database | (53% planned) | 58.06%, taps and repair buffers in, fill out | `make utilization-check` on [p29](runs/p29-no-dummy-loads.rst) |
+| detailed route violations | none | 0 after iteration 7 | [p29](runs/p29-no-dummy-loads.rst) |
+| setup and hold at SS, TT and FF, routed, flow's extraction | slack at least 0 (8 ps of hold aimed at) | setup +3.72 ps, hold +2.14 ps at FF, +12.43 ps at TT and +22.10 ps at SS after the clock tree ECO's 63 swaps and the data ECO's 491 (before them -23.98 and -9.28 ps) | [p29](runs/p29-no-dummy-loads.rst) |
 
 ## Known weaknesses
 
@@ -166,11 +164,14 @@ These were found by runs, probes or reading, and are not yet mended.
   no pin and adds no wire, so it cannot mend a miss that needs a new
   buffer. Since run p24 it reads TT as well as the slow and fast corners
   (the final stage alone loads TT, from the Makefile's finish target),
-  and it may swap a hold path's capture flop; on run p27's route it
-  made 500 swaps and left hold at +2.89 ps at FF, +12.30 ps at TT and
-  +17.52 ps at SS, setup at +6.55 ps. Since run p28 it reads the
+  and it may swap a hold path's capture flop. Since run p28 it reads the
   constraints again once the routed parasitics are in, so that port
-  budgets count from the routed mean arrival as sign-off's do. No repair that changes wires follows the route: a repair that takes
+  budgets count from the routed mean arrival as sign-off's do. Since run
+  p29 a clock tree ECO runs ahead of it (`flow/final/clock_vt.tcl`): a late
+  port register's whole branch, and a leaf buffer whose clock pins are
+  slow, swap one flavor faster. On run p29's route the two ECOs made 63
+  and 491 swaps and left setup at +3.72 ps, hold at +2.14 ps at FF,
+  +12.43 ps at TT and +22.10 ps at SS. No repair that changes wires follows the route: a repair that takes
   the wires off only the changed nets made the router count 1.9 million
   violations at 20% of its first iteration (run p14's probe), and one that
   routes every net again costs a whole detailed route. Run p14's and run
@@ -181,15 +182,15 @@ These were found by runs, probes or reading, and are not yet mended.
   beside the notch, 13 nm from it; since then an M3 blockage one track
   wide keeps wires off that track (`flow/route/drt_prepare.tcl`).
 - The balanced tree is deep: the clk registers' mean arrival at SS is
-  633.5 ps on run p27's routed database (`make clock-insertion`; 611.6 ps
-  on run p26's, 609.5 ps on run p20's), with up to 20 tree cells in front
+  630.8 ps on run p29's routed database (`make clock-insertion`; 633.5 ps
+  on run p27's, 611.6 ps on run p26's, 609.5 ps on run p20's), with up to 20 tree cells in front
   of a register,
   against the 400 ps that the specification derives (Clock tree, under
   Clocks, resets and modes), so the derates weigh more on every path whose
   clock paths part early. The chain buffers in front of the clock gates
   toggle in every run, and the idle power rose from 8.0% to 10.6% of full
-  load (run p14 to p16; 10.0% in run p27). The tree's hold repair
-  inserted 9,540 buffers in run p27. The tree builder's own trunk brings
+  load (run p14 to p16; 9.9% in run p29). The tree's hold repair
+  inserted 9,462 buffers in run p29. The tree builder's own trunk brings
   its leaves to 338 ps and its registers to 390 ps at SS, and it hangs
   every gate at that level, so each gated branch (218 to 288 ps below its
   gate for a core slice) comes on top. Runs p21 to p23 placed the gates
@@ -207,18 +208,30 @@ These were found by runs, probes or reading, and are not yet mended.
   scoreboard entries and the crossing; on run p16 27 scoreboard `wait_q`
   clock pins arrive more than 62.5 ps after the mean (none is a port
   register).
-- The routed block's timing margins are small: hold +2.18 ps at FF and
-  setup +6.55 ps at SS in sign-off (run p27), with one SS hold path at
-  -1.05 ps. Timed flat inside a chip, hold of a block of this kind reads a
-  few picoseconds worse than alone, which is why the threshold voltage
-  ECO aims at 8 ps of hold; on run p27's route it found no swap that kept
-  setup for the four FF paths left under that.
-- Run p27's clock tree misses two of sign-off's clock bars that run p26's
-  met: two port registers of clk arrive 79.5 ps after the mean at SS
-  (run p26: 24.8 ps at worst), and 7 clock pins have a slew over 60 ps at
-  TT, the worst 78.93 ps (run p26: 33.83 ps). Their clock nets on the
-  routed layout are not read yet. The threshold voltage ECO never swaps
-  clock tree cells, so it leaves both.
+- The routed block's timing margins are small: hold +2.14 ps at FF and
+  setup +3.72 ps at SS in sign-off (run p29). Timed flat inside a chip,
+  hold of a block of this kind reads a few picoseconds worse than alone,
+  which is why the threshold voltage ECO aims at 8 ps of hold; on run
+  p29's route it found no swap that kept setup for the four FF paths left
+  under that.
+- Run p29's clock tree leaves `u_crossing.job_count_q[13]` and `[11]`
+  68 to 70 um from their leaf buffer, since the leaves of their gated
+  branch (32 registers) lie no nearer; routed, their clock pins read 61.70
+  and 61.5 ps of slew at TT against 60, and the clock tree ECO's swap of
+  that leaf buffer to SLVT took only 2.7 ps off at SS. The clock tree stage
+  splits a leaf net only where its placement estimate reads a clock pin
+  over 50 ps, and here it read less.
+- The clock tree stage balances the tree on placement parasitics, and a
+  few clock nets are routed far longer than estimated, round the SRAMs and
+  the notch's inner corner. The crossing's `sent_clk` branch arrived 76 to
+  80 ps after the clk mean at SS on runs p27 and p29, against a limit of
+  62.5 ps for its two port registers: its root net, from the gate at the
+  inner corner, was routed about 180 um where the straight way is under
+  40 um. The clock tree ECO swaps that branch to SLVT (47.6 ps in run
+  p29's sign-off); the balancing itself does not see the detour. Run p27's
+  worst clock pin slew (78.93 ps at TT) came from a dummy load of the tree
+  builder 68 um from its leaf buffer; the tree is built without dummy
+  loads since run p29.
 - `rst_n` is timed only by a `set_max_delay` of 1,250 ps that ignores
   clock latency, in both modes, with an input delay of 625 ps counted from
   the clock's edge at the port. Counted from the mean clock arrival, as
@@ -232,9 +245,14 @@ These were found by runs, probes or reading, and are not yet mended.
   the notch's inner corner, so their trees cross the narrowest part of the
   L (run p7). Run p23 split these and 24 more gates in two at the corner,
   and setup and hold then missed at global route; that change was not kept.
-- The worst data slew on the routed layout is 296.9 ps at SS and 306.6 ps
-  at FF against 320 (sign-off on run p27; 276.2 ps on run p26), with the global route
-  repair aiming 30% under the limit.
+- The worst data slew on the routed layout is 372.8 ps at SS, 348.6 ps at
+  TT and 336.9 ps at FF against 320, on the three loads of one net (sign-off
+  on run p29; 306.6 ps at FF on run p27, 276.2 ps on run p26). The net runs
+  from a placement repair buffer at (140.6, 179.8) um, beside the notch's
+  vertical edge, round the notch's inner corner to loads 135 um away, and
+  the global route repair, which aims 30% under the limit, left it
+  unbuffered. The threshold voltage ECO cannot mend a miss that needs a
+  new buffer.
 - Scan chains cut from the bottom of the serpentine end 220 to 270 um from
   their ports on the top edge (run p5), which their half-period budget
   has so far covered.
@@ -319,7 +337,7 @@ the stages from the first one whose group changed.
 | `model/` | the Python reference model, the case generator and the Rumur models |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and `scan.sdc` for the scan ports |
-| `flow/` | flow settings and hook scripts: `config.mk` and `scripts/` up to placement, `back.mk` and `back/` for the clock tree, `route.mk` and `route/` for routing, `eco/` for the routed report, `final/` for the final stage and its threshold voltage ECO |
+| `flow/` | flow settings and hook scripts: `config.mk` and `scripts/` up to placement, `back.mk` and `back/` for the clock tree, `route.mk` and `route/` for routing, `eco/` for the routed report, `final/` for the final stage and its threshold voltage ECOs on the clock tree and the data paths |
 | `checks/` | the project's own checks on the netlist and the layout |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface, the review table, the models and the integration notes |
