@@ -43,7 +43,6 @@ namespace eval ::clock_vt {
     variable skew_share 0.8
     variable slew_aim 55.0
     variable max_rounds 6
-    variable flavors {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
     variable report
     variable swaps 0
 }
@@ -54,25 +53,10 @@ proc ::clock_vt::note {line} {
     puts "Clock Vt: $line"
 }
 
-# The master of the same cell one flavor faster, or an empty string
+# The master of the same cell one flavor faster, or an empty string, as
+# the data ECO finds it (flow/final/vt_swap.tcl sources this file)
 proc ::clock_vt::faster_master {master} {
-    variable flavors
-    set name [$master getName]
-    foreach flavor $flavors {
-        if {[string match "*$flavor" $name]} {
-            set base [string range $name 0 end-[string length $flavor]]
-            set index [expr {[lsearch -exact $flavors $flavor] + 1}]
-            if {$index >= [llength $flavors]} {
-                return ""
-            }
-            set other [[ord::get_db] findMaster "$base[lindex $flavors $index]"]
-            if {$other eq "NULL"} {
-                return ""
-            }
-            return $other
-        }
-    }
-    return ""
+    return [::vt_swap::neighbour_master $master 1]
 }
 
 # The clock tree: for each tree cell (buffer or clock gate, by database
