@@ -135,8 +135,9 @@ drc, routing, crossings, sdc, constrained and exceptions, and the port
 register items of clocks, at every corner in both modes. Failed:
 
 - ``clocks``: ``slew/func/TT`` and ``slew/shift/TT``, 61.697 ps at
-  ``u_crossing.job_count_q[13]/CLK`` and 61.5 ps at ``job_count_q[11]``,
-  against 60 (above).
+  ``u_crossing.job_count_q[13]/CLK``, 2 of 33,604 pins over 60; the other
+  is ``job_count_q[11]`` (61.52 ps with the final stage's parasitics,
+  above).
 - ``electrical``: data slew at every corner in both modes, 3 pins of one
   net over 320 ps: 372.8 ps at SS, 348.6 ps at TT and 336.9 ps at FF at
   ``_194258_/B``, ``_194257_/A`` and ``_286312_/B``. Read on the final

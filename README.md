@@ -20,8 +20,9 @@ hold +2.14 ps at FF), the port registers arrive within 47.6 ps of the
 mean against 62.5, and the static drop is 1.44% on VDD and 1.57% on VSS
 against 2.4%. Open:
 
-- clock pin slew at TT: `u_crossing.job_count_q[13]` and `[11]` read
-  61.70 and 61.5 ps against 60. The clock tree stage left them 68 to
+- clock pin slew at TT: `u_crossing.job_count_q[13]` reads 61.70 ps
+  against 60, and sign-off counts one more pin over, `[11]` (61.52 ps
+  with the final stage's parasitics). The clock tree stage left them 68 to
   70 um from the leaf of their small gated branch;
 - data slew: three loads of one net read 372.8 ps at SS (348.6 ps at TT,
   336.9 ps at FF) against 320. The net runs from a placement repair
@@ -217,7 +218,8 @@ These were found by runs, probes or reading, and are not yet mended.
 - Run p29's clock tree leaves `u_crossing.job_count_q[13]` and `[11]`
   68 to 70 um from their leaf buffer, since the leaves of their gated
   branch (32 registers) lie no nearer; routed, their clock pins read 61.70
-  and 61.5 ps of slew at TT against 60, and the clock tree ECO's swap of
+  ps (sign-off) and 61.52 ps (the final stage's parasitics) of slew at TT
+  against 60, and the clock tree ECO's swap of
   that leaf buffer to SLVT took only 2.7 ps off at SS. The clock tree stage
   splits a leaf net only where its placement estimate reads a clock pin
   over 50 ps, and here it read less.
