@@ -49,7 +49,7 @@ Since the RTL freeze at 63ea86d the RTL has changed for failing goals and
 failing tests only: the reader's read arbitration, a job queue of 20
 entries per core, the reorderer's head taken first and carried through its
 read stages, registration that reads every descriptor from the descriptor
-store, two faults found at short L2 latency, and five design faults found
+store, two faults found at short L2 latency, and six design faults found
 at the ports (a faulty segment beat, a record beyond its draw's
 `tile_count`, the abort's flush on the completion stream, command words
 owed at a flush or DONE, the snapshot after a short core reset, and error
