@@ -59,6 +59,20 @@ proc clock_balance::is_gate {inst} {
     string match ICG* [[$inst getMaster] getName]
 }
 
+# A clock buffer named name, fed from net source and placed at (x, y) in
+# database units, driving a new clock net named after it; returns the
+# buffer
+proc clock_balance::new_buffer {block master name net_name source x y} {
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $net_name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # Put n buffers in front of a cell's clock input, beside the cell
 proc clock_balance::insert_chain {block head n} {
     variable cell
@@ -70,14 +84,8 @@ proc clock_balance::insert_chain {block head n} {
     $head disconnect
     for {set i 0} {$i < $n} {incr i} {
         incr count
-        set buffer [odb::dbInst_create $block $master ${prefix}$count]
-        set output [odb::dbNet_create $block ${prefix}net_$count]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation {*}$location
-        $buffer setPlacementStatus PLACED
-        set net $output
+        set buffer [new_buffer $block $master ${prefix}$count ${prefix}net_$count $net {*}$location]
+        set net [[$buffer findITerm Y] getNet]
     }
     $head connect $net
 }
@@ -246,14 +254,8 @@ proc clock_balance::move_behind_chain {block names n} {
     for {set i 0} {$i < $n} {incr i} {
         incr count
         set master [$db findMaster [expr {$i == $n - 1 ? "BUFx12_ASAP7_75t_L" : $cell}]]
-        set buffer [odb::dbInst_create $block $master ${prefix}$count]
-        set output [odb::dbNet_create $block ${prefix}net_$count]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net $output
+        set buffer [new_buffer $block $master ${prefix}$count ${prefix}net_$count $net $x $y]
+        set net [[$buffer findITerm Y] getNet]
     }
     foreach iterm $iterms {
         $iterm disconnect
@@ -354,6 +356,125 @@ proc clock_balance::reattach_far {block port limit} {
     return $moved
 }
 
+# Hang clock pins behind new buffers on a net, a buffer for each cluster
+# Items are lists of an iterm and its x and y in database units, with
+# anything after them kept. A cluster is the items within radius um of the
+# lowest-left one left; its buffer stands at their middle. Returns a list
+# of each buffer with its cluster's items.
+proc clock_balance::hang_clusters {block source items radius} {
+    variable split_prefix
+    variable split_count
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set reach [expr {int($radius * [$block getDbUnitsPerMicron])}]
+    set hung {}
+    while {[llength $items] > 0} {
+        set items [lsort -integer -command {apply {{a b} {
+            expr {([lindex $a 1] + [lindex $a 2]) - ([lindex $b 1] + [lindex $b 2])}}}} $items]
+        lassign [lindex $items 0] seed seed_x seed_y
+        set cluster {}
+        set rest {}
+        foreach item $items {
+            lassign $item iterm x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+                lappend cluster $item
+            } else {
+                lappend rest $item
+            }
+        }
+        set items $rest
+        set sum_x 0
+        set sum_y 0
+        foreach item $cluster {
+            incr sum_x [lindex $item 1]
+            incr sum_y [lindex $item 2]
+        }
+        incr split_count
+        set buffer [new_buffer $block $master ${split_prefix}$split_count ${split_prefix}net_$split_count \
+            $source [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+        set output [[$buffer findITerm Y] getNet]
+        foreach item $cluster {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend hung [list $buffer $cluster]
+    }
+    return $hung
+}
+
+# Hang the registers that stay far from their leaf behind a buffer of
+# their own
+# reattach_far leaves a register on its leaf where its branch has no
+# nearer leaf. In run p29 two crossing registers,
+# u_crossing.job_count_q[13] and [11], stayed 70.1 and 67.9 um from the
+# leaf of their gated branch (32 registers), the placement estimate read
+# their clock pins under the split limit of split_leaves, and routed and
+# extracted they read 61.7 and 61.5 ps of clock slew at TT against 60.
+# The same run's registers that stayed 47.3 to 62.7 um from their leaf
+# read under 50 ps there. Each register more than limit um from the
+# driver of its net now goes, with the far registers of that net within
+# radius um of it, behind a new buffer at their middle. The buffer hangs
+# on the net that feeds the leaf buffer, beside it, so that the far
+# registers keep the leaf's level and the rest of the net is untouched;
+# where the leaf is a clock gate it hangs on the gate's own net, one
+# level down, and the balancing after this gives the gate's other
+# registers a chain to match. Run p31 split whole nets instead, at 30 um:
+# that put 28 buffers and a level more in front of every register of 13
+# leaf nets.
+proc clock_balance::hang_far {block port limit radius} {
+    set units [$block getDbUnitsPerMicron]
+    set reach [expr {$limit * $units}]
+    lassign [tree $block $port] children pins
+    set registers 0
+    set buffers 0
+    dict for {node names} $pins {
+        if {$node eq ""} {
+            continue
+        }
+        set leaf [$block findInst $node]
+        set box [$leaf getBBox]
+        set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set leaf_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set items {}
+        foreach name $names {
+            set cut [string last / $name]
+            set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} {
+                lappend items [list [$inst findITerm [string range $name [expr {$cut + 1}] end]] $x $y $name]
+            }
+        }
+        if {[llength $items] == 0} {
+            continue
+        }
+        # The net that the new buffers hang on
+        if {[is_gate $leaf]} {
+            set source [[output_pin $leaf] getNet]
+        } else {
+            set source [[input_pin $leaf] getNet]
+        }
+        foreach hung [hang_clusters $block $source $items $radius] {
+            lassign $hung buffer cluster
+            lassign [$buffer getLocation] x y
+            foreach item $cluster {
+                incr registers
+                puts [format "Clock pin %s, %.1f um from its leaf %s, hangs on %s at (%.1f, %.1f) um on net %s" \
+                    [lindex $item 3] [expr {(abs([lindex $item 1] - $leaf_x) + abs([lindex $item 2] - $leaf_y)) / double($units)}] \
+                    $node [$buffer getName] [expr {$x / double($units)}] [expr {$y / double($units)}] [$source getName]]
+            }
+            incr buffers
+        }
+    }
+    puts [format "Clock pins of %s over %.1f um from their leaf: %d, behind %d buffers of their own" \
+        $port $limit $registers $buffers]
+    return $buffers
+}
+
 # The output pin of a clock tree cell
 proc clock_balance::output_pin {inst} {
     foreach iterm [$inst getITerms] {
@@ -373,10 +494,6 @@ proc clock_balance::output_pin {inst} {
 # registers within radius um of the lowest-left one left. The balancing
 # after this pays for the added level.
 proc clock_balance::split_leaves {block port limit radius} {
-    variable split_prefix
-    variable split_count
-    set units [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
     estimate_parasitics -placement
     lassign [tree $block $port] children pins
     set nets 0
@@ -404,43 +521,7 @@ proc clock_balance::split_leaves {block port limit radius} {
             lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
         set net [[lindex $items 0 0] getNet]
-        set reach [expr {int($radius * $units)}]
-        while {[llength $items] > 0} {
-            set items [lsort -integer -command {apply {{a b} {
-                expr {([lindex $a 1] + [lindex $a 2]) - ([lindex $b 1] + [lindex $b 2])}}}} $items]
-            lassign [lindex $items 0] seed seed_x seed_y
-            set cluster {}
-            set rest {}
-            foreach item $items {
-                lassign $item iterm x y
-                if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
-                    lappend cluster $item
-                } else {
-                    lappend rest $item
-                }
-            }
-            set items $rest
-            set sum_x 0
-            set sum_y 0
-            foreach item $cluster {
-                incr sum_x [lindex $item 1]
-                incr sum_y [lindex $item 2]
-            }
-            incr split_count
-            set buffer [odb::dbInst_create $block $master ${split_prefix}$split_count]
-            set output [odb::dbNet_create $block ${split_prefix}net_$split_count]
-            $output setSigType CLOCK
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $output
-            $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
-            $buffer setPlacementStatus PLACED
-            foreach item $cluster {
-                set iterm [lindex $item 0]
-                $iterm disconnect
-                $iterm connect $output
-            }
-            incr buffers
-        }
+        incr buffers [llength [hang_clusters $block $net $items $radius]]
         incr nets
     }
     puts [format "Clock nets of %s split: %d (worst clock pin slew before %.1f ps, limit %.1f), %d buffers" \

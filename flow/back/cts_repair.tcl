@@ -147,12 +147,14 @@ foreach {macro_name old_net} $::sram_clock_nets {
 detailed_placement
 
 # Move the registers far from their leaf to a nearer leaf of their branch,
-# split the slow leaves and balance the tree (flow/back/clock_balance.tcl),
-# with the SRAMs' clock buffers in it
+# hang those still far behind buffers of their own, split the slow leaves
+# and balance the tree (flow/back/clock_balance.tcl), with the SRAMs' clock
+# buffers in it
 set_propagated_clock [all_clocks]
 source flow/back/clock_balance.tcl
 foreach port {clk hclk} {
     clock_balance::reattach_far $block $port 30.0
+    clock_balance::hang_far $block $port 45.0 12.0
     clock_balance::split_leaves $block $port 50.0 12.0
 }
 detailed_placement

@@ -34,7 +34,10 @@ namespace eval ::vt_swap {
     variable setup_target 3.0
     variable hold_target 8.0
     variable slew_share 0.9
-    # Bounds on the work
+    # Bounds on the work, for each repair pass (hold, setup, hold again).
+    # Run p31's first hold pass took all of a cap of 600 swaps for the
+    # whole ECO, on paths under the 8 ps aim, and left setup at -15.11 ps
+    # without a setup pass; run p29 took 491 in all.
     variable max_rounds 40
     variable max_swaps 600
     variable paths_per_round 100
@@ -282,7 +285,8 @@ proc ::vt_swap::repair {kind} {
     variable paths_per_round
     variable swaps
     set target [expr {$kind eq "max" ? $setup_target : $hold_target}]
-    for {set round 1} {$round <= $max_rounds && $swaps < $max_swaps} {incr round} {
+    set first $swaps
+    for {set round 1} {$round <= $max_rounds && $swaps - $first < $max_swaps} {incr round} {
         set paths [find_timing_paths -path_delay $kind -group_path_count $paths_per_round \
             -endpoint_path_count 1 -slack_max $target -sort_by_slack]
         if {[llength $paths] == 0} {
@@ -306,7 +310,7 @@ proc ::vt_swap::repair {kind} {
                     break
                 }
             }
-            if {$swaps >= $max_swaps} {
+            if {$swaps - $first >= $max_swaps} {
                 break
             }
         }

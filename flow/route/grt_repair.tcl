@@ -61,6 +61,21 @@ check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 
+# Repair slew and capacitance once more, on the guides of that route
+# The incremental route reroutes each net whose pins the repair or the
+# legalisation moved, and nothing after it read those nets' slew. On run
+# p29's database from this stage, net21228 (placement repair buffer
+# place21229, a BUFx3 at (140.6, 179.8) um, to three loads about 135 um
+# away) read 378.0 ps at SS against 320: its guide from that route climbs
+# in steps through M3 and M4 round the notch's inner corner. Routed and
+# extracted, sign-off read 372.8 ps there. The same margins hold here.
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew.rpt
+estimate_parasitics -global_routing
+
 # Connect the supply pins of the repair's cells
 global_connect
 
@@ -69,6 +84,7 @@ set report $::env(REPORTS_DIR)/5_grt_repair.rpt
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -format end -corner slow >> $report
 report_checks -path_delay max -group_path_count 2 -fields {fanout} -digits 1 -corner slow >> $report
 report_checks -path_delay min -group_path_count 10 -format end -corner fast >> $report
