@@ -324,3 +324,13 @@ weaknesses that later runs mended are in `history.rst <history.rst>`_.
      - 0 (run p27's)
      - 30,362 (synthesis)
      - the clock tree ECO on run p27's route: the sent_clk branch to SLVT (40 swaps, worst port register +79.5 to +51.5 ps); the dummy load's wire keeps 85.5 ps of clock slew at SS; not signed off
+   * - `p31 <p31-far-leaves-split.rst>`_
+     - 0219654 (flow at 1ffb6b5, with whole leaf nets split; not kept)
+     - GDS, from the clock tree; final stages with both ECOs
+     - -15.11 (flow's extraction)
+     - \-
+     - -3.36 (FF)
+     - 0 (26.95% used)
+     - 0
+     - 30,362 (synthesis)
+     - 13 leaf nets with a register over 30 um from their driver split whole (28 buffers): worst clock pin slew 39.5 ps at SS; hold -18.8 ps at global route in scoreboard entry 33, whose clock nets round the notch's inner corner were routed twice their half perimeter; the data ECO's one cap of 600 swaps went to hold; not signed off
