@@ -334,3 +334,13 @@ weaknesses that later runs mended are in `history.rst <history.rst>`_.
      - 0
      - 30,362 (synthesis)
      - 13 leaf nets with a register over 30 um from their driver split whole (28 buffers): worst clock pin slew 39.5 ps at SS; hold -18.8 ps at global route in scoreboard entry 33, whose clock nets round the notch's inner corner were routed twice their half perimeter; the data ECO's one cap of 600 swaps went to hold; not signed off
+   * - `p32 <p32-far-registers-hung.rst>`_
+     - 0219654 (flow at 0b72337)
+     - GDS, from the clock tree; final stages with both ECOs
+     - +3.68 (flow's extraction)
+     - 0
+     - +3.24 (FF), +13.19 (TT)
+     - 0 (26.91% used)
+     - 0
+     - 30,362 (synthesis)
+     - 8 registers over 45 um from their leaf behind 5 buffers of their own (worst clock pin slew 34.8 ps at TT); a second slew repair at global route (8 nets, 13 buffers; worst data slew 279.7 ps at SS); 47 clock and 406 data ECO swaps; sign-off: SIGNOFF OPEN, 27 groups pass, none fails, goals open on the three throughput goals

@@ -9,41 +9,34 @@ to the command processor in API order. It is one flat block,
 `tile_replay_scheduler`, in ASAP7 at 800 MHz, with twelve 256x64 SRAMs and an
 L-shaped outline.
 
-![Routed design, run p29, from the flow's final picture](runs/images/p29-routed.png)
+![Routed design, run p32, from the flow's final picture](runs/images/p32-routed.png)
 
-The block is **not signed off**. Run p29's whole sign-off run
+The block is **not signed off**. Run p32's whole sign-off run
 (`signoff run signoff/tile_replay_scheduler.toml --record`, both modes,
-every corner) ended **SIGNOFF FAIL**: 25 groups passed, goals is open, and
-clocks and electrical failed ([record](runs/p29-no-dummy-loads.rst)).
-Setup and hold pass at every corner in both modes (setup +3.72 ps at SS,
-hold +2.14 ps at FF), the port registers arrive within 47.6 ps of the
-mean against 62.5, and the static drop is 1.44% on VDD and 1.57% on VSS
-against 2.4%. Open:
+every corner) ended **SIGNOFF OPEN**: 27 groups passed, none failed, and
+goals is open ([record](runs/p32-far-registers-hung.rst)). Setup and hold
+pass at every corner in both modes (setup +3.68 ps at SS, hold +3.24 ps at
+FF), the port registers arrive within 45.3 ps of the mean against 62.5,
+the worst clock pin slew is 34.8 ps at TT against 60, the worst data slew
+279.7 ps at SS against 320, and the static drop is 1.46% on VDD and 1.60%
+on VSS against 2.4%. Open:
 
-- clock pin slew at TT: `u_crossing.job_count_q[13]` reads 61.70 ps
-  against 60, and sign-off counts one more pin over, `[11]` (61.52 ps
-  with the final stage's parasitics). The clock tree stage left them 68 to
-  70 um from the leaf of their small gated branch;
-- data slew: three loads of one net read 372.8 ps at SS (348.6 ps at TT,
-  336.9 ps at FF) against 320. The net runs from a placement repair
-  buffer beside the notch's vertical edge round the notch's inner corner
-  to loads 135 um away, and no repair before routing buffered it;
 - the three throughput goals (pending rows in `signoff/pending`): the
   worst of the workload's ten variants gives 0.9887 tile-jobs, 0.9887
   completions and 253.12 bits a cycle against 1.0, 1.0 and 256 (bench at
   31c8f42);
-- the clk mean insertion at SS: 630.8 ps on run p29 against the specification's
-  400 ps (pending row `clock-insertion`).
+- the clk mean insertion at SS: 634.2 ps on run p32 against the
+  specification's 400 ps (pending row `clock-insertion`).
 
-Run p29 is run p27's RTL and placement (the error 6 pass taken from its
+Run p32 is run p27's RTL and placement (the error 6 pass taken from its
 pass end, review row R55, and the SRAM grid's halo at 1 um above and below
 each SRAM), with the clock tree built again without the tree builder's
-dummy loads, routed with no detailed route violation, and finished by two
-threshold voltage ECOs on the routed database: one on the clock tree, which
-swapped the crossing's late `sent_clk` branch and one entry gate's branch
-to SLVT, and one on the data paths. Run p27 had missed hold at SS by
-1.05 ps, two port registers by 17 ps and the clock pin slew on 7 pins, the
-worst at 78.93 ps; run p29 mends those and shows the two misses above.
+dummy loads and with the registers that stay over 45 um from their leaf
+behind buffers of their own, a second slew repair after the global
+route's incremental route, no detailed route violation, and two threshold
+voltage ECOs on the routed database: one on the clock tree, which swapped
+the crossing's late `sent_clk` branch and a four-cell branch in front of
+scoreboard entry 40 to SLVT, and one on the data paths.
 
 Since the RTL freeze at 63ea86d the RTL has changed for failing goals and
 failing tests only: the reader's read arbitration, a job queue of 20
@@ -55,11 +48,11 @@ at the ports (a faulty segment beat, a record beyond its draw's
 owed at a flush or DONE, the snapshot after a short core reset, and error
 6's pass when passes in flight share draw indices); each has its row,
 failing case and covering run in `doc/design_review.rst` (rows R20 to
-R55). On the RTL of run p29, the testbench (15 of 15), coverage (99.73% of
+R55). On the RTL of run p32, the testbench (15 of 15), coverage (99.73% of
 lines, 99.11% of branches) and mutants (30 of 30, and 20 of 20 in control
-logic) pass, and the eleven gate-level runs pass on run p29's synthesized
-and final netlists from three random starts and from all ones (run p29's
-whole sign-off run at 2c90615). The
+logic) pass, and the eleven gate-level runs pass on run p32's synthesized
+and final netlists from three random starts and from all ones (run p32's
+whole sign-off run at d6dc7d2). The
 records of every run are listed in [runs/index.rst](runs/index.rst).
 
 ## Targets
@@ -79,23 +72,23 @@ units hold in flops (run p1 gives the split by unit).
 | bits fetched a cycle, less any rise of the beats fetched ahead of the records returned, worst of the ten workload variants | at least 256 | 253.12 (open) | bench `test=workload`, 31c8f42 (RTL of d67f250) |
 | head latency | at most 7 cycles | 4 | bench `test=latency`, ffb3234 |
 | setup at SS, placed, ideal clocks | slack at least 0 | +6.9 ps | [p27](runs/p27-grid-halo.rst) |
-| setup at SS after the clock tree, global route parasitics | slack at least 0 | -19.1 ps, TNS -21.3 ps, after the hold repair (mended on the routed layout by the ECO) | [p29](runs/p29-no-dummy-loads.rst) |
-| hold at FF after the clock tree, global route parasitics | slack at least 0 | +3.9 ps after 1,097 hold buffers at global route | [p29](runs/p29-no-dummy-loads.rst) |
-| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +3.72 ps at SS (function mode), hold +2.14 ps at FF, +12.43 ps at TT and +22.10 ps at SS (both modes) | `signoff run`, [p29](runs/p29-no-dummy-loads.rst) |
-| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 47.6 ps at SS, 42.9 ps at TT and 47.6 ps at FF, after the clock tree ECO (76.2 ps at SS before it, in the flow) | `signoff run`, [p29](runs/p29-no-dummy-loads.rst) |
-| clock pin slew at TT, routed | at most 60 ps | 61.70 ps (fail), 2 of 33,604 pins over | `signoff run`, [p29](runs/p29-no-dummy-loads.rst) |
-| data slew, routed, every corner | at most 320 ps (Liberty) | 372.8 ps at SS (fail), 3 pins of one net over | `signoff run`, [p29](runs/p29-no-dummy-loads.rst) |
-| clk mean insertion at SS, routed (specification) | at most 400 ps, registers' 1st to 99th percentile within 62.5 ps | 630.8 ps (open), 60.0 ps | `make clock-insertion` on [p29](runs/p29-no-dummy-loads.rst) |
-| global route overflow | none | none (26.90% of M2 to M7 used) | [p29](runs/p29-no-dummy-loads.rst) |
-| SLVT share of cells | at most 32% | 3.05% on the final database | `make slvt-check` on [p29](runs/p29-no-dummy-loads.rst) |
-| power with every core parked | at most 15% of full load | 9.9% on the final netlist with extracted parasitics | `make power-check` on [p29](runs/p29-no-dummy-loads.rst) |
-| power with two cores busy | at most 40% of full load | 34.6% on the final netlist with extracted parasitics | `make power-check` on [p29](runs/p29-no-dummy-loads.rst) |
-| static IR drop at full load | at most 2.4% (3% at 1.25 times full load) | 1.44% on VDD, 1.57% on VSS at 95.91 mW, each SRAM counted at 1.5 mW or more (estimate, typical-only SRAM view) | `signoff run`, [p29](runs/p29-no-dummy-loads.rst) |
-| cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 150,830, buffers and ties aside (167,322 synthesized) | `signoff run` on [p29](runs/p29-no-dummy-loads.rst) |
+| setup at SS after the clock tree, global route parasitics | slack at least 0 | -6.2 ps, TNS -6.2 ps, after the hold repair (mended on the routed layout by the ECO) | [p32](runs/p32-far-registers-hung.rst) |
+| hold at FF after the clock tree, global route parasitics | slack at least 0 | +4.9 ps after 1,166 hold buffers at global route | [p32](runs/p32-far-registers-hung.rst) |
+| setup and hold at SS, TT and FF, both modes, routed | slack at least 0 | setup +3.68 ps at SS (function mode), hold +3.24 ps at FF, +13.19 ps at TT and +20.98 ps at SS (both modes) | `signoff run`, [p32](runs/p32-far-registers-hung.rst) |
+| port register clock arrival, routed | within 62.5 ps of the mean at every corner | worst 45.3 ps at SS, 40.2 ps at TT and 41.4 ps at FF, after the clock tree ECO (69.4 ps at SS before it, in the flow) | `signoff run`, [p32](runs/p32-far-registers-hung.rst) |
+| clock pin slew at TT, routed | at most 60 ps | 34.8 ps, 0 of 33,604 pins over | `signoff run`, [p32](runs/p32-far-registers-hung.rst) |
+| data slew, routed, every corner | at most 320 ps (Liberty) | 279.7 ps at SS, 255.3 ps at TT, 259.7 ps at FF, 0 pins over | `signoff run`, [p32](runs/p32-far-registers-hung.rst) |
+| clk mean insertion at SS, routed (specification) | at most 400 ps, registers' 1st to 99th percentile within 62.5 ps | 634.2 ps (open), 57.7 ps | `make clock-insertion` on [p32](runs/p32-far-registers-hung.rst) |
+| global route overflow | none | none (26.91% of M2 to M7 used) | [p32](runs/p32-far-registers-hung.rst) |
+| SLVT share of cells | at most 32% | 3.03% on the final database | `make slvt-check` on [p32](runs/p32-far-registers-hung.rst) |
+| power with every core parked | at most 15% of full load | 9.9% on the final netlist with extracted parasitics | `make power-check` on [p32](runs/p32-far-registers-hung.rst) |
+| power with two cores busy | at most 40% of full load | 34.6% on the final netlist with extracted parasitics | `make power-check` on [p32](runs/p32-far-registers-hung.rst) |
+| static IR drop at full load | at most 2.4% (3% at 1.25 times full load) | 1.46% on VDD, 1.60% on VSS at 95.92 mW, each SRAM counted at 1.5 mW or more (estimate, typical-only SRAM view) | `signoff run`, [p32](runs/p32-far-registers-hung.rst) |
+| cells | 150,000 planned after trial synthesis (size bar 1.5 times that) | 150,830, buffers and ties aside (167,322 synthesized) | `signoff run` on [p32](runs/p32-far-registers-hung.rst) |
 | utilization over the L at RTL freeze | 53% | 52.91% placed on the frozen outline of 286.20 um; 54.5% on the RTL of 95f9185 | [p6](runs/p6-frozen-outline.rst), [p7](runs/p7-global-route-repair.rst); `make place` and `make check-floorplan` at 95f9185 |
-| utilization over the L, final database | (53% planned) | 58.06%, taps and repair buffers in, fill out | `make utilization-check` on [p29](runs/p29-no-dummy-loads.rst) |
-| detailed route violations | none | 0 after iteration 7 | [p29](runs/p29-no-dummy-loads.rst) |
-| setup and hold at SS, TT and FF, routed, flow's extraction | slack at least 0 (8 ps of hold aimed at) | setup +3.72 ps, hold +2.14 ps at FF, +12.43 ps at TT and +22.10 ps at SS after the clock tree ECO's 63 swaps and the data ECO's 491 (before them -23.98 and -9.28 ps) | [p29](runs/p29-no-dummy-loads.rst) |
+| utilization over the L, final database | (53% planned) | 58.07%, taps and repair buffers in, fill out | `make utilization-check` on [p32](runs/p32-far-registers-hung.rst) |
+| detailed route violations | none | 0 after iteration 7 | [p32](runs/p32-far-registers-hung.rst) |
+| setup and hold at SS, TT and FF, routed, flow's extraction | slack at least 0 (8 ps of hold aimed at) | setup +3.68 ps, hold +3.24 ps at FF, +13.19 ps at TT and +20.98 ps at SS after the clock tree ECO's 47 swaps and the data ECO's 406 (before them -16.06 and -4.21 ps) | [p32](runs/p32-far-registers-hung.rst) |
 
 ## Known weaknesses
 
@@ -170,9 +163,13 @@ These were found by runs, probes or reading, and are not yet mended.
   budgets count from the routed mean arrival as sign-off's do. Since run
   p29 a clock tree ECO runs ahead of it (`flow/final/clock_vt.tcl`): a late
   port register's whole branch, and a leaf buffer whose clock pins are
-  slow, swap one flavor faster. On run p29's route the two ECOs made 63
-  and 491 swaps and left setup at +3.72 ps, hold at +2.14 ps at FF,
-  +12.43 ps at TT and +22.10 ps at SS. No repair that changes wires follows the route: a repair that takes
+  slow, swap one flavor faster. On run p32's route the two ECOs made 47
+  and 406 swaps and left setup at +3.68 ps, hold at +3.24 ps at FF,
+  +13.19 ps at TT and +20.98 ps at SS. A buffer that a miss needs must
+  come before detailed routing: since run p32 the global route stage
+  repairs slew and capacitance a second time after its incremental route,
+  which had left one net round the notch's inner corner at 378.0 ps in
+  run p29. No repair that changes wires follows the route: a repair that takes
   the wires off only the changed nets made the router count 1.9 million
   violations at 20% of its first iteration (run p14's probe), and one that
   routes every net again costs a whole detailed route. Run p14's and run
@@ -183,15 +180,15 @@ These were found by runs, probes or reading, and are not yet mended.
   beside the notch, 13 nm from it; since then an M3 blockage one track
   wide keeps wires off that track (`flow/route/drt_prepare.tcl`).
 - The balanced tree is deep: the clk registers' mean arrival at SS is
-  630.8 ps on run p29's routed database (`make clock-insertion`; 633.5 ps
-  on run p27's, 611.6 ps on run p26's, 609.5 ps on run p20's), with up to 20 tree cells in front
+  634.2 ps on run p32's routed database (`make clock-insertion`; 630.8 ps
+  on run p29's, 633.5 ps on run p27's, 609.5 ps on run p20's), with up to 20 tree cells in front
   of a register,
   against the 400 ps that the specification derives (Clock tree, under
   Clocks, resets and modes), so the derates weigh more on every path whose
   clock paths part early. The chain buffers in front of the clock gates
   toggle in every run, and the idle power rose from 8.0% to 10.6% of full
-  load (run p14 to p16; 9.9% in run p29). The tree's hold repair
-  inserted 9,462 buffers in run p29. The tree builder's own trunk brings
+  load (run p14 to p16; 9.9% in run p32). The tree's hold repair
+  inserted 9,463 buffers in run p32. The tree builder's own trunk brings
   its leaves to 338 ps and its registers to 390 ps at SS, and it hangs
   every gate at that level, so each gated branch (218 to 288 ps below its
   gate for a core slice) comes on top. Runs p21 to p23 placed the gates
@@ -209,28 +206,34 @@ These were found by runs, probes or reading, and are not yet mended.
   scoreboard entries and the crossing; on run p16 27 scoreboard `wait_q`
   clock pins arrive more than 62.5 ps after the mean (none is a port
   register).
-- The routed block's timing margins are small: hold +2.14 ps at FF and
-  setup +3.72 ps at SS in sign-off (run p29). Timed flat inside a chip,
+- The routed block's timing margins are small: hold +3.24 ps at FF and
+  setup +3.68 ps at SS in sign-off (run p32). Timed flat inside a chip,
   hold of a block of this kind reads a few picoseconds worse than alone,
   which is why the threshold voltage ECO aims at 8 ps of hold; on run
-  p29's route it found no swap that kept setup for the four FF paths left
-  under that.
-- Run p29's clock tree leaves `u_crossing.job_count_q[13]` and `[11]`
-  68 to 70 um from their leaf buffer, since the leaves of their gated
-  branch (32 registers) lie no nearer; routed, their clock pins read 61.70
-  ps (sign-off) and 61.52 ps (the final stage's parasitics) of slew at TT
-  against 60, and the clock tree ECO's swap of
-  that leaf buffer to SLVT took only 2.7 ps off at SS. The clock tree stage
-  splits a leaf net only where its placement estimate reads a clock pin
-  over 50 ps, and here it read less.
+  p32's route it found no swap that kept setup for the ten FF paths left
+  under that. The worst of them are scan inputs of scoreboard entry 33
+  (`wait_q[46]/SI`, +3.24 ps), whose gated clock branch spans the notch's
+  inner corner (next item).
+- A register that stays more than 45 um from its leaf buffer, where its
+  gated branch has no nearer leaf, hangs behind a buffer of its own beside
+  that leaf (8 registers behind 5 buffers in run p32). The 45 um rests on
+  run p29 alone: its registers 47 to 63 um from their leaf read under
+  50 ps of clock slew at TT and those 68 to 70 um away 61.5 to 61.7 ps.
+  Registers 30 to 45 um from their leaf stay on it, and the split of a
+  leaf net still follows the placement estimate of its slew.
 - The clock tree stage balances the tree on placement parasitics, and a
   few clock nets are routed far longer than estimated, round the SRAMs and
   the notch's inner corner. The crossing's `sent_clk` branch arrived 76 to
   80 ps after the clk mean at SS on runs p27 and p29, against a limit of
   62.5 ps for its two port registers: its root net, from the gate at the
   inner corner, was routed about 180 um where the straight way is under
-  40 um. The clock tree ECO swaps that branch to SLVT (47.6 ps in run
-  p29's sign-off); the balancing itself does not see the detour. Run p27's
+  40 um. The clock tree ECO swaps that branch to SLVT (45.3 ps in run
+  p32's sign-off); the balancing itself does not see the detour. Scoreboard
+  entry 33's gated clock sits just below the inner corner with registers
+  on both sides of it: in run p31 two of its tree nets were routed 223 and
+  128 um against half perimeters of 114 and 47 um, and three of its leaves
+  came 47 to 57 ps later at FF than the tree stage estimated, which left
+  hold at -18.8 ps there after the global route repair. Run p27's
   worst clock pin slew (78.93 ps at TT) came from a dummy load of the tree
   builder 68 um from its leaf buffer; the tree is built without dummy
   loads since run p29.
@@ -247,14 +250,6 @@ These were found by runs, probes or reading, and are not yet mended.
   the notch's inner corner, so their trees cross the narrowest part of the
   L (run p7). Run p23 split these and 24 more gates in two at the corner,
   and setup and hold then missed at global route; that change was not kept.
-- The worst data slew on the routed layout is 372.8 ps at SS, 348.6 ps at
-  TT and 336.9 ps at FF against 320, on the three loads of one net (sign-off
-  on run p29; 306.6 ps at FF on run p27, 276.2 ps on run p26). The net runs
-  from a placement repair buffer at (140.6, 179.8) um, beside the notch's
-  vertical edge, round the notch's inner corner to loads 135 um away, and
-  the global route repair, which aims 30% under the limit, left it
-  unbuffered. The threshold voltage ECO cannot mend a miss that needs a
-  new buffer.
 - Scan chains cut from the bottom of the serpentine end 220 to 270 um from
   their ports on the top edge (run p5), which their half-period budget
   has so far covered.
@@ -262,9 +257,18 @@ These were found by runs, probes or reading, and are not yet mended.
   kit's technology LEF has no overlap layer: its size is the bounding
   square. The GDS carries filler and decap cells but no metal density fill,
   because the flow runs no fill step for this kit. The timing models leave
-  out derates, clock uncertainty and the shift mode, and the clock
-  insertion table of the integration notes waits for the project's clock
-  insertion check.
+  out derates, clock uncertainty and the shift mode.
+- The hand-off constraints' reference pins are chosen in one timing
+  session with SS, TT and FF loaded (`flow/views/clock_reference.tcl`).
+  With several corners in one session the clock arrivals mix corners: on
+  run p32 that session read the clk mean in the function mode at
+  634.2 ps at SS, as one-corner sessions do, but at 467.2 ps at TT and
+  371.4 ps at FF, where a TT session alone reads 470.5 ps (the same
+  script, outside `make views`) and `make clock-insertion`, one corner a
+  session, 470.5 and 377.7 ps. The hand-off constraints still time every
+  port within 5 ps of the project's constraints (`make views` on run p32),
+  but the reference pins' TT and FF figures in the integration notes come
+  from the three-corner session.
 - Sign-off counts an SRAM's power with its clock as the workload gates it,
   which left the descriptor SRAMs at 0.244 mW against the 1.5 mW that the
   requirements give for an enabled SRAM (run p20). The sign-off
@@ -289,11 +293,12 @@ These were found by runs, probes or reading, and are not yet mended.
 - The flow from an empty build folder to the GDS took 8,948 s in run p27's
   first pass (synthesis to the clock tree 41 minutes; detailed route 39)
   and 7,635 s in run p26, with nothing else on the machine during
-  detailed routing. The whole sign-off run took 4,760 s on
-  12 threads beside the own checks in run p27 (the constrained group alone
-  ended 37 minutes after the group before it), and the own checks about
-  an hour, so `make signoff` from an empty build folder takes about four
-  and a half hours, more with the hand-off views.
+  detailed routing. The whole sign-off run took 4,790 s on
+  12 threads in run p32, beside the own checks and then the hand-off views
+  and the IR report (the ir group alone ended 36 minutes after the group
+  before it), and the own checks about half an hour, so `make signoff`
+  from an empty build folder takes about four and a half hours, more with
+  the hand-off views.
 
 ## Tools
 
