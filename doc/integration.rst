@@ -5,8 +5,9 @@ This note tells you what the tile replay scheduler expects from the chip
 around it: its outline and pins, its supplies, clocks, resets and scan, and
 the views that it is handed over with. The behaviour at the ports is in the
 interface document and the replay list format in the specification. Figures
-come from run p20, the rebuild of the design from the flow inputs of commit
-03e2068, whose final database the views were written from.
+come from run p32, the layout of the RTL of 0219654 by the flow of 0b72337,
+whose final database the views were written from (``make views``,
+``make clock-insertion`` and ``make ir-report`` at d6dc7d2).
 
 Outline
 -------
@@ -98,25 +99,24 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The table gives the delay from each clock pin to the clock pins of that
-clock's registers on the final database with its extracted parasitics.
-
-.. note::
-
-   This table is open. It is to be filled from the project's clock insertion
-   check (``make clock-insertion``) on run p20's final database, once that
-   check is in the repository. Until then the timing models' clock tree
-   paths, under Hand-off views, give the earliest and latest register.
+clock's registers on the final database with its extracted parasitics,
+from the project's clock insertion check (``make clock-insertion``, one
+corner a session; TT with ``CLOCK_INSERTION_CORNERS=TT``).
 
 =========  ======  ==============  ===========  ==============
 clock      corner  minimum (ps)    mean (ps)    maximum (ps)
 =========  ======  ==============  ===========  ==============
-``clk``    SS      open            open         open
-``clk``    TT      open            open         open
-``clk``    FF      open            open         open
-``hclk``   SS      open            open         open
-``hclk``   TT      open            open         open
-``hclk``   FF      open            open         open
+``clk``    SS      606.3           634.2        702.2
+``clk``    TT      447.8           470.5        525.9
+``clk``    FF      358.3           377.7        425.5
+``hclk``   SS      315.6           360.6        381.6
+``hclk``   TT      232.3           274.4        295.4
+``hclk``   FF      186.7           227.1        247.6
 =========  ======  ==============  ===========  ==============
+
+The port registers of ``clk`` lie from 26.8 ps before to 25.7 ps after
+its mean at SS, and those of ``hclk`` from 44.4 ps before to 20.3 ps
+after.
 
 Timing budgets at the ports
 ---------------------------
@@ -143,30 +143,38 @@ In the hand-off constraints each budget counts from one register clock pin
 of its clock, the one nearest the clock's mean arrival at SS, TT and FF
 together, as the project's constraints choose it (``-reference_pin``). Each
 mode's file names its own pin. The table gives, in ps, the arrival at each
-reference pin on run p20's final database with its extracted parasitics. The
-pin lies within 0.5 ps of its clock's mean at every corner.
+reference pin on run p32's final database with its extracted parasitics, as
+``make views`` read them in one session with the three corners loaded.
 
 ========  ======  =============================================  ======  ======  ======
 clock     mode    reference pin                                  SS      TT      FF
 ========  ======  =============================================  ======  ======  ======
-``clk``   func    ``u_scoreboard.g_entry[23].u_entry.``          609.5   450.0   357.7
-                  ``masks_q[51]$_DFF_P_/CLK``
-``clk``   shift   ``u_reader.stream_write_q[2]$_SDFF_PP0_/CLK``  610.8   451.1   357.9
-``hclk``  both    ``u_crossing.u_sync_core_active.``             329.8   242.5   192.6
-                  ``data_out$_DFF_P_/CLK``
+``clk``   func    ``u_distributor.g_core[6].g_bin[1].``          634.1   467.3   371.3
+                  ``tile_q[1]$_DFFE_PP_/CLK``
+``clk``   shift   ``u_distributor.selectable_q[1]$_SDFF_PN0_``   636.4   470.3   374.2
+                  ``/CLK``
+``hclk``  func    ``u_register_file.job_count_q[20]``            360.0   272.4   223.5
+                  ``$_SDFFE_PN0P_/CLK``
+``hclk``  shift   ``u_register_file.ahb_readyout$_SDFF_PN1_``    325.9   240.7   192.7
+                  ``/CLK``
 ========  ======  =============================================  ======  ======  ======
 
-The mean arrival of ``clk`` is 609.5 ps at SS, 449.8 ps at TT and 357.9 ps
-at FF in the function mode, and that of ``hclk`` 330.2, 242.2 and 193.0 ps.
+In that session the mean arrival of ``clk`` is 634.2 ps at SS, 467.2 ps at
+TT and 371.4 ps at FF in the function mode, and that of ``hclk`` 360.6,
+272.3 and 223.0 ps; each function-mode pin lies within 0.6 ps of its
+clock's mean. With several corners in one session the arrivals mix the
+corners: one corner a session, as the clock insertion table above and
+sign-off read them, the ``clk`` mean is 470.5 ps at TT and 377.7 ps at FF,
+so the TT and FF figures of this table are 3 to 6 ps early.
 
 ``rst_n`` is timed only by a maximum delay of 1,250 ps from the pin that
 ignores clock latency, so its input delay of 625 ps counts from the edge at
 the ``clk`` pin. Each port is driven as if by a ``BUFx4_ASAP7_75t_R`` and
 loaded with 10 fF.
 
-That mean arrival, from the clock port to the registers, is 609.5 ps for
-``clk`` at SS and 364.8 ps at FF, and 330.2 ps for ``hclk`` at SS, on run
-p20's routed layout with its extracted parasitics (``make clock-insertion``).
+That mean arrival, from the clock port to the registers, is 634.2 ps for
+``clk`` at SS and 377.7 ps at FF, and 360.6 ps for ``hclk`` at SS, on run
+p32's routed layout with its extracted parasitics (``make clock-insertion``).
 The specification plans 400 ps for ``clk`` at SS (Clock tree, under Clocks,
 resets and modes), which the present tree does not reach yet, so balance
 the block's clock at its measured latency.
@@ -212,12 +220,13 @@ flop inverts the bit that it shifts on.
 =========  ========  ======  ===================
 chains     clock     flops   returned pattern
 =========  ========  ======  ===================
-0 to 15    ``clk``   2,005   inverted
+0 to 14    ``clk``   2,083   inverted
+15         ``clk``   2,069   inverted
 16         ``hclk``  283     inverted
 =========  ========  ======  ===================
 
 The lengths come from the project's chain trace (``checks/scan_chains.tcl``)
-on run p20's final database: 32,363 scan flops, each on one chain. A chain
+on run p32's final database: 33,597 scan flops, each on one chain. A chain
 of an odd number of flops returns its pattern inverted.
 
 Shift runs at 100 MHz on both clocks, chains 0 to 15 on ``clk`` and chain
@@ -247,27 +256,27 @@ Hand-off views
 ``build/views/``, and ``make signoff`` writes them too. None is kept in the
 repository.
 
-The sizes are those of run p20's views.
+The sizes are those of run p32's views.
 
 =====================================  =========  ===========================  ================================
 file                                   size       how it is made               read back by
 =====================================  =========  ===========================  ================================
-``tile_replay_scheduler.gds``          236.1 MB   the flow's final stream,     KLayout (``checks/gds_check.py``)
+``tile_replay_scheduler.gds``          245.3 MB   the flow's final stream,     KLayout (``checks/gds_check.py``)
                                                   copied, with filler and
                                                   decap cells
 ``tile_replay_scheduler.lef``          0.3 MB     written from the final       OpenROAD with the kit's
                                                   database                     technology LEF
 ``tile_replay_scheduler_ss.lib``,      1.1 MB     ``write_timing_model``,      OpenSTA
 ``_tt.lib``, ``_ff.lib``               each       one corner a session         (``checks/liberty_check.py``)
-``tile_replay_scheduler.v``            22.8 MB    ``write_verilog`` of the     OpenSTA, with the parasitics and
+``tile_replay_scheduler.v``            23.6 MB    ``write_verilog`` of the     OpenSTA, with the parasitics and
                                                   final database, equal to     the hand-off constraints
                                                   the flow's ``6_final.v``
-``tile_replay_scheduler_supply.v``     27.9 MB    the same with ``VDD`` and    not read back
+``tile_replay_scheduler_supply.v``     28.9 MB    the same with ``VDD`` and    not read back
                                                   ``VSS`` on every cell
-``tile_replay_scheduler.spef``         295.4 MB   the flow's extraction of     OpenROAD and OpenSTA
+``tile_replay_scheduler.spef``         309.7 MB   the flow's extraction of     OpenROAD and OpenSTA
                                                   the final database, copied
 ``tile_replay_scheduler_func.sdc``,    7.7 and    the project's constraints    OpenSTA, against the project's
-``_shift.sdc``                         6.9 kB     of each mode, standing       constraints
+``_shift.sdc``                         6.8 kB     of each mode, standing       constraints
                                                   alone
 =====================================  =========  ===========================  ================================
 
@@ -306,9 +315,9 @@ clock tree path, min, max   2      on ``clk`` and on ``hclk``
 ==========================  =====  ========================================
 
 The clock pins carry the insertion as minimum and maximum clock tree paths.
-For a rising edge of ``clk`` they are 537.7 and 650.0 ps at SS, 405.3 and
-495.4 ps at TT and 326.5 and 405.6 ps at FF, and for ``hclk`` 273.0 and
-304.7, 208.9 and 236.3, and 171.6 and 196.6 ps. The 44 ports without an arc
+For a rising edge of ``clk`` they are 564.8 and 676.4 ps at SS, 423.9 and
+513.1 ps at TT and 342.3 and 417.7 ps at FF, and for ``hclk`` 268.6 and
+341.9, 207.0 and 275.6, and 170.8 and 236.0 ps. The 44 ports without an arc
 are ``scan_en``, which the function mode holds at 0, and the AXI4 and
 AHB-Lite fields that the block drives constant or never reads (fixed read
 length, size, burst, cache, protection and high ID bits, ``axi_rlast``,
@@ -340,14 +349,13 @@ an enabled SRAM, as the specification describes under Power and IR drop.
 
 =====  ==============  ============  ===============  ==================================
 rail   drop at         drop at 1.25  limit            worst place
-       90.40 mW        times
+       95.92 mW        times
 =====  ==============  ============  ===============  ==================================
-VDD    10.97 mV,       1.96%         3% at 1.25       (52.81, 130.41) um, M1 pin of a
-       1.57%                         times, 2.4% at   prefetch slice clock buffer of
-                                     the workload's   core 4
-VSS    10.12 mV,       1.81%         power            (14.09, 24.84) um, M1 pin of a
-       1.45%                                          prefetch slice clock buffer of
-                                                      core 0
+VDD    10.25 mV,       1.83%         3% at 1.25       (92.61, 148.77) um, M1 pin of a
+       1.47%                         times, 2.4% at   filler cell beside a prefetch
+                                     the workload's   slice clock buffer of core 6
+VSS    11.19 mV,       2.00%         power            (92.50, 149.04) um, M1 pin of
+       1.60%                                          that clock buffer
 =====  ==============  ============  ===============  ==================================
 
 A static drop grows in proportion to the current, so 3% at 1.25 times the
