@@ -9,6 +9,10 @@ after the tree. After the tree, slack comes from global route parasitics
 until the run is routed. A dash means that the stage that gives the figure was not
 reached. Each run that decided something has a record beside this file, and the
 weaknesses that later runs mended are in `history.rst <history.rst>`_.
+The routed and congestion pictures in ``images/`` are generated: the flow's
+final pictures (``final_routing.webp.png`` and ``final_congestion.webp.png``
+in the run's reports folder) reduced by ImageMagick with
+``convert PICTURE -resize 700x700 -colors 256 PNG8:OUTPUT``.
 
 .. list-table::
    :header-rows: 1
