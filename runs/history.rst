@@ -51,3 +51,24 @@ the README lists only what is open.
   their loads (157 in run p16, 43 still over 25 um after legalization) and
   splits the leaves whose clock pins read over 50 ps of slew on placement
   parasitics (11 nets in run p16).
+
+- Run p29's clock tree left two crossing registers,
+  ``u_crossing.job_count_q[13]`` and ``[11]``, 70.1 and 67.9 um from the
+  leaf of their gated branch (32 registers), which had no nearer leaf; the
+  placement estimate read their clock pins under the 50 ps split limit,
+  and routed they read 61.70 and 61.52 ps of clock slew at TT against 60.
+  The clock tree ECO's swap of that leaf buffer to SLVT took only 2.7 ps
+  off. Since run p32 a register that stays over 45 um from its leaf hangs
+  behind a buffer of its own beside the leaf (``clock_balance::hang_far``),
+  and run p32's worst clock pin read 34.82 ps at TT in sign-off
+  ([record](p32-far-registers-hung.rst)).
+
+- Run p29's worst data slew was 372.8 ps at SS against 320, on three loads
+  of ``net21228``, from a placement repair buffer at (140.6, 179.8) um
+  round the notch's inner corner to loads 135 um away. The net read
+  378.0 ps on the global route database: the incremental route after the
+  global route repair had given it a guide that climbs in steps through M3
+  and M4 along the corner, and nothing repaired it after that route. Since
+  run p32 the global route stage repairs slew and capacitance a second
+  time after its incremental route (8 nets and 13 buffers in run p32), and
+  run p32's worst data slew read 279.7 ps at SS in sign-off.
