@@ -141,31 +141,33 @@ difference between the two insertions comes out of the budget.
 
 In the hand-off constraints each budget counts from one register clock pin
 of its clock, the one nearest the clock's mean arrival at SS, TT and FF
-together, as the project's constraints choose it (``-reference_pin``). Each
-mode's file names its own pin. The table gives, in ps, the arrival at each
-reference pin on run p32's final database with its extracted parasitics, as
-``make views`` read them in one session with the three corners loaded.
+together, ranked as the project's constraints rank the pins
+(``-reference_pin``), from one timing session a corner
+(``flow/views/clock_reference.tcl`` and ``flow/views/clock_reference.py``).
+Each mode's file names its own pin. The table gives, in ps, the arrival at
+each reference pin on run p32's final database with its extracted
+parasitics.
 
 ========  ======  =============================================  ======  ======  ======
 clock     mode    reference pin                                  SS      TT      FF
 ========  ======  =============================================  ======  ======  ======
-``clk``   func    ``u_distributor.g_core[6].g_bin[1].``          634.1   467.3   371.3
-                  ``tile_q[1]$_DFFE_PP_/CLK``
-``clk``   shift   ``u_distributor.selectable_q[1]$_SDFF_PN0_``   636.4   470.3   374.2
+``clk``   func    ``g_core[0].u_prefetch.entry_beat_q[0][12]``   634.3   470.4   377.7
+                  ``$_DFFE_PP_/CLK``
+``clk``   shift   ``u_reader.core_reads_pending[7]$_SDFF_PP0_``  636.6   472.5   378.0
                   ``/CLK``
-``hclk``  func    ``u_register_file.job_count_q[20]``            360.0   272.4   223.5
+``hclk``  func    ``u_register_file.record_count_q[19]``         360.0   274.4   227.7
                   ``$_SDFFE_PN0P_/CLK``
-``hclk``  shift   ``u_register_file.ahb_readyout$_SDFF_PN1_``    325.9   240.7   192.7
+``hclk``  shift   ``u_register_file.ahb_readyout$_SDFF_PN1_``    325.9   241.8   194.6
                   ``/CLK``
 ========  ======  =============================================  ======  ======  ======
 
-In that session the mean arrival of ``clk`` is 634.2 ps at SS, 467.2 ps at
-TT and 371.4 ps at FF in the function mode, and that of ``hclk`` 360.6,
-272.3 and 223.0 ps; each function-mode pin lies within 0.6 ps of its
-clock's mean. With several corners in one session the arrivals mix the
-corners: one corner a session, as the clock insertion table above and
-sign-off read them, the ``clk`` mean is 470.5 ps at TT and 377.7 ps at FF,
-so the TT and FF figures of this table are 3 to 6 ps early.
+In the function mode the mean arrival of ``clk`` is 634.2 ps at SS,
+470.5 ps at TT and 377.7 ps at FF, and that of ``hclk`` 360.6, 274.4 and
+227.1 ps, as in the clock insertion table, and each function-mode pin lies
+within 0.6 ps of its clock's mean. In the shift mode the means are 637.0,
+472.4 and 377.4 ps for ``clk`` and 321.8, 238.1 and 191.8 ps for ``hclk``;
+its ``hclk`` pin lies 2.8 to 4.1 ps after that mean, the nearest at every
+corner together.
 
 ``rst_n`` is timed only by a maximum delay of 1,250 ps from the pin that
 ignores clock latency, so its input delay of 625 ps counts from the edge at

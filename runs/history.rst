@@ -72,3 +72,11 @@ the README lists only what is open.
   run p32 the global route stage repairs slew and capacitance a second
   time after its incremental route (8 nets and 13 buffers in run p32), and
   run p32's worst data slew read 279.7 ps at SS in sign-off.
+
+- The hand-off constraints' reference pins were chosen in one timing
+  session with SS, TT and FF loaded, where the clock arrivals mix the
+  corners: on run p32's final database that session read the clk mean in
+  the function mode at 467.2 ps at TT and 371.4 ps at FF, where sessions
+  of one corner read 470.5 and 377.7 ps. The reference pins now come from
+  one session a corner, and on run p32 they read the clock insertion
+  check's means at every corner ([record](p32-far-registers-hung.rst)).

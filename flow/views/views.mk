@@ -56,13 +56,26 @@ VIEWS_CORNER_TARGETS = $(VIEWS_CORNERS:%=views-liberty-%)
 
 .PHONY: $(VIEWS_MODE_TARGETS) $(VIEWS_CORNER_TARGETS)
 
+# Each mode's reference pins come from one timing session a corner, the
+# corners side by side, and any session that fails fails the target
 $(VIEWS_MODE_TARGETS): views-sdc-%: views-abstract views-parasitics
 	mkdir -p $(VIEWS_WORK)
-	FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_MODE=$* \
-		VIEWS_SDC="$(VIEWS_SDC_$*)" VIEWS_REFERENCES=$(VIEWS_WORK)/references_$*.txt \
-		openroad -exit -no_init -threads $(VIEWS_THREADS) flow/views/clock_reference.tcl \
-		> $(VIEWS_WORK)/references_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/references_$*.log; exit 1; }
-	grep "^Clock reference" $(VIEWS_WORK)/references_$*.log
+	pids=""; \
+	for corner in $(VIEWS_CORNERS); do \
+		FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_NAME).spef VIEWS_MODE=$* \
+			VIEWS_SDC="$(VIEWS_SDC_$*)" VIEWS_CORNER=$$corner VIEWS_ARRIVALS=$(VIEWS_WORK)/arrivals_$*_$$corner.txt \
+			openroad -exit -no_init -threads $(VIEWS_THREADS) flow/views/clock_reference.tcl \
+			> $(VIEWS_WORK)/references_$*_$$corner.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(VIEWS_CORNERS); do \
+		grep "^Clock reference" $(VIEWS_WORK)/references_$*_$$corner.log \
+		|| tail -20 $(VIEWS_WORK)/references_$*_$$corner.log; \
+	done; \
+	exit $$status
+	python3 flow/views/clock_reference.py --arrivals $(VIEWS_CORNERS:%=$(VIEWS_WORK)/arrivals_$*_%.txt) \
+		--output $(VIEWS_WORK)/references_$*.txt
 	python3 flow/views/handoff_sdc.py --mode $* --sdc $(VIEWS_SDC_$*) --database $(VIEWS_DB) \
 		--references $(VIEWS_WORK)/references_$*.txt --output $(VIEWS_NAME)_$*.sdc
 

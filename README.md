@@ -258,17 +258,6 @@ These were found by runs, probes or reading, and are not yet mended.
   square. The GDS carries filler and decap cells but no metal density fill,
   because the flow runs no fill step for this kit. The timing models leave
   out derates, clock uncertainty and the shift mode.
-- The hand-off constraints' reference pins are chosen in one timing
-  session with SS, TT and FF loaded (`flow/views/clock_reference.tcl`).
-  With several corners in one session the clock arrivals mix corners: on
-  run p32 that session read the clk mean in the function mode at
-  634.2 ps at SS, as one-corner sessions do, but at 467.2 ps at TT and
-  371.4 ps at FF, where a TT session alone reads 470.5 ps (the same
-  script, outside `make views`) and `make clock-insertion`, one corner a
-  session, 470.5 and 377.7 ps. The hand-off constraints still time every
-  port within 5 ps of the project's constraints (`make views` on run p32),
-  but the reference pins' TT and FF figures in the integration notes come
-  from the three-corner session.
 - Sign-off counts an SRAM's power with its clock as the workload gates it,
   which left the descriptor SRAMs at 0.244 mW against the 1.5 mW that the
   requirements give for an enabled SRAM (run p20). The sign-off
