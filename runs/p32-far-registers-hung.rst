@@ -172,9 +172,14 @@ hand-off constraints (every port and the design's slack within 5 ps of the
 project's constraints) and timing model checks. Its clock reference
 session, with SS, TT and FF loaded at once, read the clk mean in the
 function mode at 634.2, 467.2 and 371.4 ps; the clock insertion check, one
-corner a session, reads 634.2, 470.5 and 377.7 ps. The same reference
-script with TT alone read 470.5 ps, so the three-corner session mixes the
-corners' arrivals at TT and FF (a weakness in the README).
+corner a session, reads 634.2, 470.5 and 377.7 ps, and the same reference
+script with TT alone read 470.5 ps: with several corners in one session
+the arrivals mix the corners at TT and FF. From 55afb54 on the
+reference pins come from one session a corner, and ``make views-sdc
+views-liberty`` on this database read the means of the clock insertion
+check at every corner, chose a pin within 0.6 ps of the mean in the
+function mode, and passed the hand-off constraints' and the timing models'
+checks again.
 
 ``make ir-report`` (sign-off's power and ir groups again, 4 threads):
 1.465% on VDD and 1.599% on VSS at the workload's 95.92 mW, 1.831% and
